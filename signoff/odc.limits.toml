@@ -1,0 +1,110 @@
+# ODC overdrive frame compressor: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# ceiling: twice the planned 31,000 cells
+cells = 62000
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# 2% per rail at 1.25 times the peak workload's power is 1.6% at that power
+[limits]
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[timing]
+max_delay_ns = 8.51
+
+# clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 8.51
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "aclk"
+modes = ["func", "bist"]
+period_ns = 17.02
+uncertainty_ns = [0.05, 0.5]
+
+[[timing.clock]]
+name = "tck"
+modes = ["func", "shift", "bist"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.25]
+
+# scan shift: every port against the test clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# functional ports
+[[timing.port]]
+name = "pix_in_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["mem_wr_*", "mem_rd_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["func", "bist"]
+input_ns = [0.0, 6.8]
+output_ns = [0.0, 6.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo", "scan_*"]
+modes = ["func", "bist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# clocks and resets
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# sustained throughput and latency of the workload run
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 9
