@@ -1,0 +1,66 @@
+{
+  "top": "odc",
+  "files": [
+    "rtl/odc_pkg.sv",
+    "rtl/odc_clock_gate.sv",
+    "rtl/odc_clock_mux.sv",
+    "rtl/odc_sync.sv",
+    "rtl/odc_reset_sync.sv",
+    "rtl/odc_bist_collar.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/sram_1p_256x32.sv",
+    "rtl/sram_1p_512x64.sv",
+    "rtl/odc_clkrst.sv",
+    "rtl/odc_linebuf.sv",
+    "rtl/odc_enc.sv",
+    "rtl/odc_dec.sv",
+    "rtl/odc_od.sv",
+    "rtl/odc_sm.sv",
+    "rtl/odc_regs.sv",
+    "rtl/odc_mbist.sv",
+    "rtl/odc_tap.sv",
+    "rtl/odc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "aclk", "period_ns": 17.02, "target_ns": 17.02},
+    {"port": "tck", "period_ns": 50, "target_ns": 50}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "aresetn", "active": "low", "sync": true},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "odc_tb",
+    "files": ["tb/odc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=natural",
+      "+test=reload",
+      "+test=frames",
+      "+test=overflow",
+      "+test=starve",
+      "+test=resets",
+      "+test=reset_all +seed=1",
+      "+test=bist",
+      "+test=tap",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/odc_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
