@@ -1,0 +1,953 @@
+=================================
+ODC overdrive frame compressor
+=================================
+
+The ODC block overdrives the pixel stream of a 1920x720, 60 Hz automotive LCD
+panel. Liquid crystal responds slowly in the cold, so each colour level is
+pushed past its target by an amount that depends on the level the same pixel
+had in the previous frame. To know that level the block keeps the previous
+frame in the external frame memory, compressed to an average of 8 bits per
+pixel.
+
+Every core cycle one RGB888 pixel of the current frame comes in and one
+overdriven pixel goes out, 7 cycles later. The encoder compresses the incoming
+pixel and the store manager writes the compressed frame to memory as 64-bit
+words. At the same time the decoder reads the previous frame back, decompresses
+it a few pixels ahead of the input, and the overdrive unit looks both the
+previous and the current level up in a 17x17 table per colour. The core clock
+is 117.5 MHz (8.51 ns), against the panel's 99 MHz pixel clock, so blanking is
+not needed for throughput.
+
+The process is IHP SG13G2. The block holds about 31,000 standard cells and 14
+SRAM macros.
+
+
+Data flow
+=========
+
+A pixel takes two paths through the block.
+
+The direct path runs from the input registers in the encoder to the overdrive
+unit, where the current level meets the decoded previous level and the tables.
+This path is fixed at 7 cycles and never stalls.
+
+The compression path runs from the encoder through its rate buffer and the
+store manager to memory, and from memory through the decoder's input buffer and
+its 16-pixel output FIFO back to the overdrive unit. This path absorbs memory
+stalls in the two buffers. The decoder runs ahead of the input, so the FIFO
+already holds the previous frame's pixel when the current one reaches the
+overdrive unit.
+
+A frame is a bitstream of three-pixel groups. The encoder converts each pixel
+to YCoCg-R, predicts the group from the reconstructed line above or from the
+group to its left, quantizes the residuals with a step chosen by rate control,
+and falls back to a midpoint code where prediction would cost more bits. The
+decoder holds its own copy of the reconstructed line above and repeats every
+decision from the bitstream alone.
+
+
+Units
+=====
+
+The sizing parameter is ``BP_VECTORS``, the number of block-prediction
+candidates per group (8 planned, 6 to 10 allowed). It is set once, after the
+first synthesis, to the value whose cell count (logic cells, buffers and ties
+aside) comes nearest 31,000. The bitstream's vector field follows it, so the
+reference model takes it as a parameter too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 18 10
+
+   * - unit
+     - instance
+     - job
+     - macros
+     - cells
+   * - encoder
+     - ``u_enc``
+     - pixel input registers, framing, colour transform, search over
+       ``BP_VECTORS`` candidates, midpoint fallback, quantizer, rate control,
+       reconstruction, group coder and 64-bit packer
+     - 4 line-buffer banks, rate buffer
+     - 12,500
+   * - decoder
+     - ``u_dec``
+     - read prefetch, parser, mirrored rate control and prediction,
+       reconstruction, inverse transform, 16-pixel output FIFO
+     - 4 line-buffer banks, input buffer
+     - 8,000
+   * - overdrive
+     - ``u_od``
+     - transit register, bilinear interpolation per colour, bypass, output
+       registers, software table slot
+     - 3 tables
+     - 2,000
+   * - store manager
+     - ``u_sm``
+     - write stream, frame regions, line start pointers
+     - pointer table
+     - 2,500
+   * - registers
+     - ``u_regs``
+     - AXI4-Lite slave, control and status, table access handshake, interrupt
+     -
+     - 2,000
+   * - memory BIST
+     - ``u_mbist``
+     - March C- sequencer (one collar per macro sits in the SRAM wrappers)
+     -
+     - 3,300
+   * - test and clocks
+     - ``u_tap``, ``u_clkrst``
+     - IEEE 1149.1 TAP, clock muxes, reset synchronizers, scan-mode forcing
+     -
+     - 700
+
+The budget adds up to 31,000 cells. On top of it we reserve room for up to
+2,800 delay cells on the macro inputs (section Hold into the macros).
+
+Units talk over the signals below, all in the core clock domain. The register
+values are ``aclk`` flip-flops that the core logic reads directly, which is
+safe because the two clocks are synchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - from, to
+     - signals
+   * - ``u_enc`` to ``u_od``
+     - the pixel after the input registers (``s1_valid``, ``s1_sof``,
+       ``s1_sol``, ``s1_data``) with ``s1_in_frame`` and ``s1_frame_tag[1:0]``
+   * - ``u_enc`` to ``u_sm``
+     - word stream (``wr_valid``, ``wr_ready``, ``wr_data[63:0]``,
+       ``wr_first`` for the header word, ``wr_region``), and pulses
+       ``frame_start`` (region, tag, width, height), ``frame_end`` (region,
+       total words) and ``line_done`` (region, line, valid, start word)
+   * - ``u_sm`` to ``u_dec``
+     - per region: tag, live, lines written, words accepted by memory, done,
+       total words, width, height and base, and a pointer read port
+       (``ptr_req``, ``ptr_region``, ``ptr_line`` answered by ``ptr_ack``,
+       ``ptr_valid``, ``ptr_start``)
+   * - ``u_dec`` to ``u_od``
+     - FIFO head (``fifo_valid``, ``fifo_first``, ``fifo_tag``, ``fifo_ok``,
+       ``fifo_data``), answered by ``od_pop``, plus ``od_frame_sof`` with its
+       tag and ``od_starved``
+   * - ``u_regs`` to units
+     - ``ctrl_enable``, ``ctrl_force_bypass``, frame width and height, both
+       frame bases
+   * - ``u_regs`` and ``u_od``
+     - four-phase table request (``tbl_req`` held until ``tbl_ack``) with
+       ``tbl_we``, ``tbl_sel``, ``tbl_index``, ``tbl_wdata``, ``tbl_wmask``,
+       answered with ``tbl_rdata`` and ``tbl_err``
+   * - units to ``u_regs``
+     - event pulses (overflow, starved, framing, displaced) and the frame count
+   * - ``u_mbist`` and all
+     - BIST broadcast, ``bist_hold`` (units idle, frame state and
+       ``tables_loaded`` cleared), ``bist_busy``, ``bist_done``,
+       ``bist_fail[13:0]``
+
+
+Pipeline and timing
+===================
+
+SRAM read paths
+---------------
+
+The SRAMs set the shape of every pipeline. The period is 8.51 ns, and with
+0.25 ns of setup uncertainty a path has 8.26 ns. At the slow corner (1.08 V,
+125 C) the macros' clock-to-data times and the same with the 5% derate are:
+
+================================  ===============  ===========  ==========
+macro                             clock to data    with derate  left
+================================  ===============  ===========  ==========
+RM_IHPSG13_2P_512x32_c2_bm_bist   6.6 to 6.9 ns    7.20 ns      1.06 ns
+RM_IHPSG13_1P_512x64_c2_bm_bist   6.4 to 6.7 ns    7.07 ns      1.19 ns
+RM_IHPSG13_1P_256x32_c2_bm_bist   5.1 to 5.4 ns    5.71 ns      2.55 ns
+================================  ===============  ===========  ==========
+
+About 1 ns is left for the capture flip-flop's setup and the wire, so every
+macro's read data goes straight into a flip-flop placed at its pins, with no
+logic in between, and nothing else is done in that cycle. The wrappers do this
+for both functional and BIST reads. Seen from a unit, an address presented in
+cycle n is sampled by the macro at the end of cycle n, and the read data is in
+the wrapper's capture register in cycle n+2.
+
+Hold into the macros
+--------------------
+
+The macro inputs need up to 1.03 ns of hold at the slow corner and 0.40 ns at
+the fast one, at the slews we expect. A scan flip-flop and one
+``sg13g2_dlygate4sd3_1`` give about 1.06 ns at slow after derate, so we keep
+room beside the pins for one or two delay cells on each of the roughly 1,400
+timed macro inputs (up to 2,800 cells). The router's hold repair takes a 0.1 ns
+margin on these pins.
+
+Pixel latency
+-------------
+
+The pixel path is 7 cycles, against the limit of 9. A pixel sampled by the
+input registers at edge 1 is driven on the outputs after edge 7.
+
+====  ===========================================================================
+edge  stage
+====  ===========================================================================
+1     input registers at the pins (in ``u_enc``)
+2     transit register beside the tables, which also forms the table address
+      from the previous (decoded) level and the current level
+3     the tables sample the address
+4     read data captured at the table pins
+5     first interpolation stage (horizontal, ``top`` and ``bot``)
+6     second interpolation stage (vertical and rounding)
+7     bypass mux and output registers
+====  ===========================================================================
+
+The transit register takes the decoded pixel from the FIFO head at edge 2, so
+the FIFO must already hold it when the current pixel arrives. The timing generator next to the block delays
+its sync signals by the same 7 cycles.
+
+Groups and the two loops
+------------------------
+
+The encoder works on three-pixel groups, 640 per 1920-pixel line. Pixels are
+gathered into a group, and the group is then processed in parallel, one group
+every three cycles at most. Two loops must close within one group:
+
+- Rate control takes the group's coded length, updates the fullness and gives
+  the quantizer step for the next group.
+- Reconstruction gives the pixels that the next group may predict from on the
+  left (candidate 0).
+
+Each loop is three register stages (quantize, measure and decide, update), so
+group g+1 enters its quantize stage in the cycle after group g has updated both
+the fullness and the left reference. Neither loop may have a path longer than
+one cycle at the slow corner. The search runs on original pixels one group
+ahead, so it sits outside both loops.
+
+The midpoint mode bounds a group's code at 79 bits, and block prediction is
+chosen only when shorter. 79 bits in three cycles is less than one 32-bit word
+a cycle, so the rate and input buffers keep up with one pixel per cycle.
+
+Line-buffer banking
+-------------------
+
+A line is 1920 pixels and a bank holds 512 words, so each line buffer is four
+two-port banks. Pixel x of a line lives in bank ``x mod 4`` at word
+``x div 4``, and a bank uses 480 of its 512 words. Each word holds one
+reconstructed pixel as ``{6'b0, Cg[8:0], Co[8:0], Y[7:0]}``.
+
+The three pixels of a group always fall in three different banks, so one write
+cycle on port A stores a whole group. Reads use port B, one pixel per cycle,
+and run ahead of the current position into a small flip-flop window that holds
+the candidates. Each bank is therefore read and written about every fourth
+cycle. The buffer is one line deep. A read of x in line y-1 always happens
+before the write of x in line y, and the window keeps the two ports off the same
+address in the same cycle.
+
+Rate buffer and fullness
+------------------------
+
+Rate control works on a model fullness F, the coded bits (line padding and the
+header word included) less 8 bits per pixel, floored at 0 and capped at 12,288
+bits. The encoder and the decoder compute F alike from the bitstream alone, so
+a memory stall never moves the quantizer.
+
+The rate buffer and the input buffer each hold 16,384 bits (512 x 32). The cap
+leaves 4,096 bits of each for the memory. We keep 128 bits of that for the
+registers around the macros, so 3,968 bits remain, which is 496 cycles at 8 bits
+a cycle. On the write side this is the longest stall that ``mem_wr`` may
+impose. On the read side it is the longest read latency that the prefetcher can
+hide. The section Memory interfaces of the interface specification turns both
+into rules for the memory controller.
+
+Frame region size
+-----------------
+
+A full frame has 1,382,400 pixels, which is 11,059,200 bits or 172,800 words at
+8 bits per pixel. Because padding and the header are charged to F, the lines of
+a frame can exceed that only by the cap, 12,288 bits or 192 words. With the
+header word a frame is therefore at most 172,993 words. A region is 174,080
+words (``0x2A800``, 170 x 1,024), which leaves 1,087 words to spare, and two
+regions fit the 20-bit word address. A word index of 174,080 or more counts as
+an overflow and is not written.
+
+Port budgets
+------------
+
+============================  ==============  =========  ==============================
+interface                     external delay  clock      left inside the block
+============================  ==============  =========  ==============================
+pixel in                      4.3 ns          ``clk``    3.96 ns to the input registers
+pixel out                     3.4 ns          ``clk``    4.86 ns from the output registers
+memory write and read         3.8 ns          ``clk``    4.46 ns
+AXI4-Lite and ``irq``         6.8 ns          ``aclk``   9.72 ns
+test pins (func, bist)        20 ns           ``tck``    29.75 ns
+every port (shift, capture)   20 ns           ``tck``    29.75 ns
+============================  ==============  =========  ==============================
+
+Setup uncertainty is 0.25 ns on ``clk`` and 0.5 ns on ``aclk``, and hold
+uncertainty is 50 ps. The test-pin delay is 40% of the 50 ns ``tck`` period.
+Every port is registered directly at its pins.
+
+
+Algorithm
+=========
+
+The model in ``model/`` and the RTL follow this section bit for bit.
+``VBITS`` is 3 for ``BP_VECTORS`` up to 8 and 4 above.
+
+Colour transform
+----------------
+
+Each pixel is converted from R, G, B (0 to 255) to YCoCg-R::
+
+   Co = R - B
+   t  = B + (Co >>> 1)
+   Cg = G - t
+   Y  = t + (Cg >>> 1)
+
+``>>>`` is an arithmetic shift. Y is 0 to 255 (8 bits), Co and Cg are -255 to
+255 (9-bit two's complement). The decoder inverts it and clamps each colour to
+0 to 255::
+
+   t = Y - (Cg >>> 1)
+   G = Cg + t
+   B = t - (Co >>> 1)
+   R = B + Co
+
+============  ====  ====  ====  ========
+component     lo    hi    N     midpoint
+============  ====  ====  ====  ========
+Y             0     255   8     128
+Co, Cg        -255  255   9     0
+============  ====  ====  ====  ========
+
+Geometry
+--------
+
+The frame width W (a multiple of 3, 480 to 1920) and height H (1 to 720) are
+taken from the registers at each accepted start of frame and hold for that
+frame. Group g covers pixels ``x = 3g + i`` for ``i = 0, 1, 2``. For line 0 the
+reconstructed line above reads as the midpoint (128, 0, 0) at every x.
+
+Candidates and search
+---------------------
+
+Candidate v = 0 predicts from the left. Its prediction ``P_i`` is the
+reconstructed pixel ``R(y, 3g-3+i)`` of the previous group in the same line,
+or the midpoint for g = 0.
+
+Candidates v = 1 to ``BP_VECTORS``-1 predict from the line above with the
+offset ``d_v = v - 1 - ((BP_VECTORS - 2) >> 1)``, so ``P_i = R(y-1,
+clamp(3g+i+d_v, 0, W-1))``. With 8 candidates the offsets run from -3 to +3.
+
+The search runs one group ahead and does not wait for reconstruction. For each
+candidate it sums ``|O - S|`` over the three pixels and three components, where
+O is the original pixel. S is the original previous group ``O(y, 3g-3+i)`` for
+v = 0 (the midpoint for g = 0) and the candidate's prediction P from the
+reconstructed line above for the others. The candidate with the smallest sum
+wins, and a tie goes to the lowest v.
+
+Quantizer
+---------
+
+The step is ``qp = min(7, floor(F / 1536))``, taken from F as it stands after
+the previous group.
+
+Block prediction
+----------------
+
+With the chosen vector v and its prediction P, each component of each pixel is
+coded as::
+
+   r = O - P
+   h = (1 << qp) >> 1
+   q = sign(r) * ((|r| + h) >> qp)
+   R = clamp(P + q * 2^qp, lo, hi)
+
+A value q needs w(q) bits in two's complement, with w(0) = w(-1) = 1,
+w(1) = w(-2) = 2, w(2) = 3 and so on. The size of component c is
+``s_c = 0`` when its three q are all 0, and the largest ``w(q_i)`` otherwise
+(0 to 11). The group's length is::
+
+   len_BP = 1 + VBITS + 12 + 3 * (s_Y + s_Co + s_Cg)
+
+Midpoint
+--------
+
+The midpoint mode codes each value directly at the reduced precision::
+
+   Y:      q = Y >> qp                 (8 - qp bits)
+           R = (q << qp) + h
+   Co, Cg: q = (C + 256) >> qp         (9 - qp bits)
+           R = clamp((q << qp) + h - 256, -255, 255)
+
+   len_MPP = 79 - 9 * qp
+
+Mode choice
+-----------
+
+Block prediction is used when ``len_BP < len_MPP``, and the midpoint mode
+otherwise, so no group is longer than 79 bits. The reconstructed group of the
+chosen mode is written to the line buffer and is the left reference of the next
+group.
+
+Group code
+----------
+
+Fields go out most significant bit first, in this order:
+
+=====  ===========================================================================
+mode   fields
+=====  ===========================================================================
+BP     ``1``, v (VBITS), then for Y, Co, Cg in turn: ``s_c`` (4 bits) followed
+       by ``q_c0``, ``q_c1``, ``q_c2`` (``s_c`` bits each, two's complement)
+MPP    ``0``, then for Y, Co, Cg in turn: ``q_c0``, ``q_c1``, ``q_c2``
+       (``N_c - qp`` bits each, unsigned)
+=====  ===========================================================================
+
+Rate control
+------------
+
+F lives in 0 to 12,288, and encoder and decoder update it alike:
+
+==========================  ===========================================
+event                       update
+==========================  ===========================================
+after each group            ``F = min(12288, max(0, F + len - 24))``
+line end, padding p bits    ``F = min(12288, F + p)``
+frame end                   ``F = min(12288, F + 64)``
+rst_n or BIST               ``F = 64``
+==========================  ===========================================
+
+The frame-end charge pays for the next frame's header word, and the reset value
+pays for the first one. F is carried across frames and never reset at a frame
+boundary. A frame that is cut short (an early start of frame or a framing
+error) gets no end charge. The next header still carries the F in force, so the
+decoder never depends on the previous frame being complete.
+
+The constants come from the buffers. The step 1536 spreads the seven steps over
+the lower 10,752 bits. At qp 7 the midpoint code is 16 bits, 8 less than the
+24-bit average, so F falls again long before the 12,288-bit cap.
+
+Line padding
+------------
+
+At the end of each line the packer pads with p zeros (0 to 63) up to the next
+64-bit boundary, so the next line starts on a new word. Neither side loses a
+cycle at a line or frame boundary, and the decoder can start any line from its
+pointer.
+
+Frame layout in memory
+----------------------
+
+Frame k goes to region ``k mod 2``, at ``FRAME_BASE0`` or ``FRAME_BASE1``.
+Word addresses are 64-bit words, and the address of word index i is
+``base + i``.
+
+=========  ======================================================================
+index      content
+=========  ======================================================================
+0          header word: bits [13:0] hold F at the frame's first group, bits
+           [63:14] are 0
+1          first word of line 0
+2 and up   rest of line 0, then line 1 from the next word, and so on
+=========  ======================================================================
+
+Bits fill each 64-bit word from bit 63 down. Towards the rate buffer a 64-bit
+word is two 32-bit words, upper half first.
+
+Pointer table
+-------------
+
+The pointer table (``u_sm.u_ptr``, 512x64) holds, for both regions, each line's
+start word and a valid bit. An entry is 21 bits, ``{valid, start_word[19:0]}``,
+where the start word is the word index within the region. Line L of region r
+sits at address ``r * 256 + L div 3`` in field ``f = L mod 3``, bits
+``[21f+20 : 21f]``, and is written with a bit mask. A region uses 240 words,
+so 480 of the 512 are used.
+
+The encoder writes the entry of every line of every frame. Valid is 1 once the
+whole line is in the rate buffer without overflow. It is 0 for the line in which
+an overflow happened and for every later line of that frame. The table is not
+reset, so region state in ``u_sm`` (below) decides which entries are read at
+all.
+
+Worked example
+--------------
+
+Take group 10 (x = 30 to 32) of a line with F = 2,000, so qp = 1 and h = 1.
+The search has chosen v = 4, which with 8 candidates is the offset 0, straight
+above.
+
+=========  ==============  ===============  ===============  =============
+pixel      original RGB    original YCoCg   prediction       q (Y, Co, Cg)
+=========  ==============  ===============  ===============  =============
+x = 30     120, 100, 80    100, 40, 0       99, 38, 1        1, 1, -1
+x = 31     122, 101, 82    101, 40, -1      100, 40, -1      1, 0, 0
+x = 32     125, 103, 83    103, 42, -1      103, 40, -2      0, 1, 1
+=========  ==============  ===============  ===============  =============
+
+Each component needs 2 bits (Y has q of 1, 1, 0, Co 1, 0, 1 and Cg -1, 0, 1),
+so ``len_BP = 1 + 3 + 12 + 3 * 6 = 34`` against ``len_MPP = 79 - 9 = 70``, and
+block prediction is chosen. The code is::
+
+   1 100  0010 01 01 00  0010 01 00 01  0010 11 00 01
+
+The reconstruction is Y = 101, 102, 103, Co = 40, 40, 42 and Cg = -1, -1, 0,
+and F becomes 2,000 + 34 - 24 = 2,010. If this is the first group of a line,
+the 34 bits are bits [63:30] of the line's first word.
+
+
+Overdrive
+=========
+
+Each colour has its own 17x17 table T(i, j), where i indexes the previous level
+and j the current level in steps of 16. The table is stored as 256 words, one
+per cell, so one read gives all four corners of the cell a pixel falls in:
+
+===========  ==============
+byte         corner
+===========  ==============
+0 [7:0]      T(i, j)
+1 [15:8]     T(i, j+1)
+2 [23:16]    T(i+1, j)
+3 [31:24]    T(i+1, j+1)
+===========  ==============
+
+With ``prev`` the decoded level of the previous frame and ``cur`` the current
+level, the word is read at address ``{prev[7:4], cur[7:4]}``, and with
+``a = prev[3:0]`` and ``b = cur[3:0]``::
+
+   top = T00 * (16 - b) + T01 * b
+   bot = T10 * (16 - b) + T11 * b
+   out = (top * (16 - a) + bot * a + 128) >> 8
+
+For example, take prev = 90 (``0x5A``) and cur = 200 (``0xC8``). The word is at
+``0x5C``, a = 10 and b = 8. If its corners are T(5,12) = 214, T(5,13) = 231,
+T(6,12) = 211 and T(6,13) = 228, then top = 3,560, bot = 3,512 and
+out = (3,560 * 6 + 3,512 * 10 + 128) >> 8 = 221. The level rises from 90 to
+200, and the panel is driven at 221 for this frame.
+
+A pixel goes out in bypass (out = cur) when any of these holds:
+
+- ``CTRL.force_bypass`` is 1, or ``tables_loaded`` is 0
+- the frame has no decodable previous frame
+- the FIFO entry is not a decoded pixel (``fifo_ok`` = 0)
+- the frame has starved
+- a software table access displaced the pixel
+- the pixel lies outside a frame, or BIST is running
+
+
+Frame sequence
+==============
+
+Encoder
+-------
+
+A frame starts at a valid pixel with sof = 1, which must also have sol = 1.
+After it the encoder expects W x H valid pixels, with sol = 1 on exactly the
+first pixel of each line. A sol in the wrong place or a sof in mid-frame sets
+``STATUS.framing_error``. A sof always starts a new frame. A misplaced sol
+aborts the current frame, whose remaining lines are marked invalid, until the
+next sof.
+
+A sof is accepted only when ``CTRL.enable`` is 1, the core is out of reset and
+BIST is not running. Frame number k counts accepted frames from 0 after rst_n or
+BIST, and its low two bits are the frame tag. Valid pixels outside a frame
+(before the first accepted sof, after H lines, or in a frame not accepted) go
+out in bypass.
+
+At an accepted sof the encoder sends ``frame_start`` to the store manager,
+writes the header word, then the lines. After each line it reports the line's
+start word and valid bit, and after the last line the frame's total words.
+
+Store manager
+-------------
+
+The store manager writes the word stream to ``base + index`` of the frame's
+region and keeps, per region, the state that tells the decoder what it may read:
+tag, live (a frame has started there since rst_n or BIST), lines whose pointer
+entry is written, words accepted by ``mem_wr``, done (frame end seen), total
+words, width, height and base. rst_n and BIST clear it.
+
+The pointer table has one port, shared by the encoder's writes and the
+decoder's reads. When both come in the same cycle the write goes first and the
+read waits one cycle, so a read never returns an entry older than a write that
+came with it.
+
+Decoder
+-------
+
+The decoder decodes frame fd while input frame fd+1 comes in, with fd = 0 after
+reset. It starts frame fd once the region ``fd mod 2`` is live with tag
+``fd[1:0]``. It reads the header word (loading F) and then the lines. It starts
+line L only once ``region_lines > L``, reads pointer entry L and checks that the
+start word equals its own word position. It never reads a word at or beyond
+the region's words accepted so far. This lets the decoder prefetch and decode
+the first lines of a region while the encoder is still finishing it, which
+matters when there is no blanking between frames.
+
+The prefetcher owns ``mem_rd_req`` and ``mem_rd``. It runs ahead of the parser,
+frame after frame, with its own frame counter. Its outstanding requests never
+exceed the free space of the input buffer (256 64-bit words), so ``mem_rd_ready``
+is 1 whenever the block is out of reset and the 64-bit staging register is
+free. The buffer takes 32 bits a cycle, so that is at most one response every
+two cycles.
+
+The decoder pushes exactly W x H entries per frame into the FIFO, entry 0
+marked first and tagged with ``fd[1:0]``. Lines whose pointer entry is invalid,
+and the rest of that frame, give entries with ``fifo_ok`` = 0, and the parser
+discards the frame's remaining words.
+
+At an accepted sof of frame k, the overdrive unit overdrives the frame only if
+the FIFO head is a first entry tagged ``(k-1)[1:0]``, ``tables_loaded`` is 1
+and ``force_bypass`` is 0. Otherwise the whole frame goes out in bypass. Frame 0
+after any reset of the core therefore goes out in bypass.
+
+Overflow and starvation
+-----------------------
+
+If the rate buffer overflows, or a word index reaches the region size, the
+encoder drops the frame's remaining words, marks that line and every later line
+invalid and sets ``STATUS.overflow``. The next frame starts normally.
+
+If the FIFO is empty when an overdriven frame needs a pixel, the frame has
+starved. ``STATUS.starved`` is set, the rest of the frame goes out in bypass and
+the decoder aborts, flushing its FIFO, its input buffer and its outstanding
+reads. It also aborts when, at an accepted sof of frame k, it is still on a
+frame older than k-1. After an abort fd = k, so the frame after next is
+overdriven again.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 8 16 28
+
+   * - use
+     - instance
+     - macro
+     - ports
+     - access at peak
+   * - encoder line above
+     - ``u_enc.u_linebuf.u_bank0`` to ``u_bank3``
+     - 2P
+     - A writes, B reads
+     - each bank about every fourth cycle
+   * - encoder rate buffer
+     - ``u_enc.u_ratebuf``
+     - 2P
+     - A writes, B reads
+     - one word per 4 cycles on average
+   * - decoder line above
+     - ``u_dec.u_linebuf.u_bank0`` to ``u_bank3``
+     - 2P
+     - A writes, B reads
+     - as the encoder's
+   * - decoder input buffer
+     - ``u_dec.u_inbuf``
+     - 2P
+     - A writes, B reads
+     - one word per 4 cycles on average
+   * - overdrive tables R, G, B
+     - ``u_od.u_table_r``, ``u_od.u_table_g``, ``u_od.u_table_b``
+     - 256
+     - one
+     - every pixel, and software in free slots
+   * - line start pointers
+     - ``u_sm.u_ptr``
+     - 512
+     - one
+     - a few accesses per line
+
+2P is ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (10 instances), 256 is
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` (3) and 512 is
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` (1). The macro inside every wrapper is
+named ``u_ram``. The wrappers (``sram_2p_512x32``, ``sram_1p_256x32``,
+``sram_1p_512x64``) tie ``A_DLY`` and ``B_DLY`` to 1, hold the BIST collar and
+the read-data capture registers, and are the only place a macro is
+instantiated.
+
+With this organization only the tables are read every cycle under the peak
+workload. The rest see one access in two to four cycles, and the power grid is
+sized for more (section Power grid).
+
+BIST numbers the macros 0 to 3 for the encoder's banks, 4 for the rate buffer,
+5 to 8 for the decoder's banks, 9 for the input buffer, 10 to 12 for the tables
+R, G and B, and 13 for the pointer table.
+
+Table access from software
+--------------------------
+
+A software access to a table takes a free slot, a cycle in which the transit
+register holds no pixel that needs the tables. If no slot comes within 16 core
+cycles, the access takes the 17th cycle anyway. The pixel displaced there goes
+out in bypass, and ``DISPLACED_COUNT`` and ``STATUS.displaced`` record it.
+Software reloads the tables in vertical blanking, where no pixel is displaced.
+
+
+Clocks, resets and modes
+========================
+
+=========  ===========  ===================  ======================================================
+clock      port         period               domain
+=========  ===========  ===================  ======================================================
+clk        ``clk``      8.51 ns (117.5 MHz)  everything but the AXI slave and the TAP
+aclk       ``aclk``     17.02 ns             AXI slave and registers, timed as synchronous to clk
+tck        ``tck``      50 ns (20 MHz)       the TAP in every mode, and every flip-flop in scan mode
+=========  ===========  ===================  ======================================================
+
+``aclk`` comes from the same source as ``clk`` at half its rate, with rising
+edges aligned, so the paths between them are timed with one ``clk`` period.
+``tck`` is asynchronous. In scan mode the clock muxes ``u_clkrst.u_clk_mux``
+and ``u_clkrst.u_aclk_mux`` put ``tck`` on both functional roots. Each unit
+has one clock gate (``u_clock_gate``, an ``sg13g2_slgcp_1`` in a wrapper) at
+its top, whose test enable is ``scan_en``. Synthesis may infer more.
+
+The only crossings are between ``tck`` and the core clock (the BIST start
+request and status, through ``odc_sync`` with two stages) and the reset
+releases.
+
+Resets
+------
+
+=========  ======  ========================================================  ====================
+reset      domain  kind                                                      minimum low time
+=========  ======  ========================================================  ====================
+rst_n      clk     both edges pass a two-stage synchronizer                  4 clk cycles
+aresetn    aclk    synchronous, registered once                              2 aclk cycles
+trst_n     tck     asynchronous (IEEE 1149.1)                                50 ns
+=========  ======  ========================================================  ====================
+
+Assertion of ``rst_n`` passes the synchronizer as well as its release. The
+synchronized reset then drives the asynchronous clears of the core flip-flops,
+so it only ever changes just after a clock edge and never inside a macro's hold
+window. Recovery and removal of those clears are timed. The core stays in reset
+for as many cycles as ``rst_n`` was low. Four cycles cover two full ``aclk``
+cycles, so the register slave always sees the core reset and can end a pending
+table access.
+
+What each reset does alone:
+
+- ``rst_n`` clears the core. Pixels in flight are lost and ``pix_out_valid``
+  is 0. F returns to 64, the frame number to 0, and both regions are no longer
+  live, so the first frame after release goes out in bypass. The sticky status
+  bits, ``DISPLACED_COUNT``, ``FRAME_COUNT``, the BIST status and
+  ``tables_loaded`` are cleared. A pending table access ends with SLVERR. The
+  SRAM contents are kept. ``rst_n`` also resets the memory controller's ports
+  toward the block, so nothing is outstanding across it. The ``aclk``
+  registers keep their values.
+- ``aresetn`` returns the AXI slave and the ``aclk`` registers to their reset
+  values and drops ``irq``. The frame in progress completes, because width,
+  height and enable are sampled at sof. Later frames go out in bypass until
+  software sets ``CTRL.enable`` again.
+- ``trst_n`` puts the TAP in Test-Logic-Reset with ``BYPASS`` selected. It
+  neither starts nor stops BIST.
+
+Modes
+-----
+
+=======  ====================================  ==========================================
+mode     settings                              clocks
+=======  ====================================  ==========================================
+func     ``scan_mode`` = 0                     clk, aclk, and tck for the TAP
+shift    ``scan_mode`` = 1, ``scan_en`` = 1    every flip-flop on tck
+capture  ``scan_mode`` = 1, ``scan_en`` = 0    every flip-flop on tck, one capture cycle
+bist     func with BIST running                as func
+=======  ====================================  ==========================================
+
+In scan mode the core and AXI resets are held inactive and the muxes put
+``tck`` on both roots. Capture mode is timed like the others, at setup and hold
+at every corner, because the capture cycle launches and captures on the muxed
+``tck`` through the functional logic.
+
+
+Test
+====
+
+Scan
+----
+
+Every flip-flop except the TAP's own is a scan flip-flop (``sg13g2_sdfrbpq_1``)
+on one of eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``), balanced in
+length within 5%. The chains are stitched by location after the first global
+placement and grouped by clock root, with a lockup latch where a chain changes
+root. Until then ``scan_out`` is tied to 0 in the RTL. Shift runs at 20 MHz.
+
+In shift mode the TAP's registers and the port registers behind the clock muxes
+share ``tck``, and port registers must arrive within 1 ns of their mean. The
+``tck`` branch to the TAP is therefore balanced to the insertion delay of the
+muxed trees.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 and has no boundary scan. ``tdo`` changes on the
+falling edge of ``tck``. The instruction register is 4 bits and captures
+``0001``.
+
+===========  ======  ====================  ==================================================
+instruction  code    data register         use
+===========  ======  ====================  ==================================================
+BYPASS       1111    1 bit                 default after Test-Logic-Reset, and every unused code
+BIST_START   0001    1 bit                 Update-DR loads the start request level
+BIST_STATUS  0010    16 bits, read only    ``{busy, done, fail[13:0]}``, captured in Capture-DR
+===========  ======  ====================  ==================================================
+
+The start request is a level in the ``tck`` domain. The core starts BIST when
+the synchronized level goes from 0 to 1, and only if it has seen the level at 0
+since ``rst_n`` was released. A tester therefore writes 1 to start and 0 before
+the next start. Neither ``trst_n`` nor ``rst_n`` can start BIST this way. Read
+the fail bits only after ``done`` is 1, when they are stable.
+
+Memory BIST
+-----------
+
+``u_mbist`` runs March C- (10 operations per address) on the macros in three
+groups, one after the other:
+
+=====  ============  ======================================
+group  macros        content
+=====  ============  ======================================
+A      0 to 4        encoder line buffer and rate buffer
+B      5 to 9        decoder line buffer and input buffer
+C      10 to 13      tables and pointer table
+=====  ============  ======================================
+
+Testing one group at a time keeps BIST power below the functional peak. The
+sequencer broadcasts one operation per cycle (address, read or write, data
+background), and each collar registers it beside its macro and compares the
+read data locally two cycles after the read, so only a few wires cross the die.
+Two-port macros are written on port A and read on port B. The 256-word tables
+ignore addresses of 256 and above. A group takes 5,120 operation cycles, and a
+whole run about 15,400 core cycles (131 us).
+
+A macro's ``BIST_EN`` must not change within one cycle of a read or write.
+Starting BIST therefore first forces bypass on the pixel output, stops the
+encoder and decoder, clears the frame state and ``tables_loaded``, and holds
+every macro idle for two cycles on each side of each ``BIST_EN`` change. Pixels
+keep flowing in bypass with the usual latency. While BIST runs, table accesses
+from software end with SLVERR and a second start is ignored.
+
+BIST can be started from ``BIST_CTRL`` or from the TAP. At the end ``busy``
+falls, ``done`` rises, and the fail bits show each macro that failed. BIST
+leaves test patterns in every macro, so ``tables_loaded`` keeps the output in
+bypass until software has reloaded the tables and written ``TABLES``.
+
+
+Floorplan
+=========
+
+The core is a rectangle of about 1.5:1, sized for 53% utilization counted as
+standard cells plus macros over the core area. The macros take 1.81 mm2
+(10 x 0.151, 3 x 0.049 and 1 x 0.150 mm2) and the cells about 0.85 mm2 after
+repair, so the core is 2.66 / 0.53 = 5.02 mm2, about 2,745 x 1,830 um. The
+block has no supply ring of its own, because the chip's core ring lies outside
+it, so the die is the core plus a few microns for pins. The outline is fixed at
+RTL freeze from the routed cell area of the first full pass.
+
+The macros block Metal1 to Metal4 and have their pins on one long edge (south in
+R0). Metal5 runs horizontally and is the only layer over a macro, so a signal
+can cross a macro only east to west on Metal5, and the layout keeps such
+crossings few.
+
+Macro placement follows the data flow:
+
+- The encoder's five two-port macros stand in a column on the west edge and the
+  decoder's five on the east edge, from the north edge down. A two-port macro
+  is 685.5 x 219.8 um, so a column is about 706 um wide with halos and about
+  1,100 um of macro height, which leaves the south third of the core free
+  under each column.
+- In each column, pairs face each other across a pin channel (R0 above, MX
+  below), and the lowest macro faces south. Every channel opens toward the
+  center, so pin escapes run east or west on Metal3 and Metal5 and never cross
+  a macro.
+- The three tables sit south of center toward the east end, pins down over the
+  overdrive logic and the pixel outputs.
+- The pointer table sits in the middle beside the store manager and the memory
+  ports.
+- The registers, TAP and BIST sequencer sit in the south-west corner below the
+  encoder column, next to the west-edge pins.
+
+Every macro keeps a 10 um halo. Only R0 and MX are used, because the macros'
+supply pins run upright on Metal4 and the Metal5 straps must cross them.
+
+============  ======================================================================
+edge          pins
+============  ======================================================================
+south         pixel in (west end), memory write, ``clk`` and ``rst_n`` (middle),
+              memory read, pixel out (east end), 230 pins in the order fixed in the
+              pin-order file
+west          AXI4-Lite with ``aclk``, ``aresetn`` and ``irq`` (115 pins), test
+              pins (23 pins)
+north, east   supply taps only
+============  ======================================================================
+
+
+Power grid
+==========
+
+Supply enters on TopMetal2 only, at three taps per rail on the north edge and
+three on the east edge, where the chip's core ring straps enter. The grid runs:
+
+- Metal1 rails along the standard-cell rows
+- Metal5 straps over the macros, limited to the band over each macro's supply
+  pins
+- TopMetal1 straps upright
+- TopMetal2 straps across
+
+The densest logic lies in the south-west, farthest from the taps, so the
+TopMetal straps are widest there.
+
+The static drop must stay within 2% of the supply per rail at 1.25 times the
+peak workload's power, which is 1.6% (19.2 mV at 1.2 V) at the workload's own
+power, the figure that sign-off measures. Every supply wire and via must stay
+under 70% of the technology LEF's DC current limit at 1.25 times that power.
+This is the block's share of the chip's drop, measured from its taps.
+
+At about 100 mW the block draws about 83 mA per rail, 104 mA at 1.25 times.
+Over six taps that is about 17 mA per tap, and up to 25 mA where the sharing is
+uneven. A TopMetal2 tap 10 um wide carries 160 mA at the LEF's 16 mA/um, or
+112 mA at 70%, so each tap is at least 10 um wide with a full TopVia2 array.
+
+The power workload is the testbench's sustained run of full-motion
+random-noise frames of 1920-pixel lines with blanking removed, over the frames
+in which both the encoder and the decoder run. That run accesses each
+line-buffer bank every fourth cycle, about 32 mW of macro power. A macro under
+BIST, or under the requirements' description of the peak, is accessed every
+cycle, about 109 mW for all fourteen. The straps and vias over each macro are
+therefore sized for one access per port per cycle, and the drop and
+electromigration scripts also run on the BIST workload's power.
+
+
+Verification and sign-off
+=========================
+
+This specification and a bit-exact reference model (``model/``) come before the
+RTL, and the model produces the expected data that the testbench checks. The
+testbench runs 1920-pixel lines in short frames of 4 to 16 lines, since the
+frame width and height are registers. doc/verification.rst lists the runs, their
+lengths in cycles and what each checks.
+
+The workload run prints two figures over its sustained frames:
+
+=====================  ========================================================  ========
+figure                 meaning                                                   target
+=====================  ========================================================  ========
+``pixels_per_kcycle``  overdriven pixels matching the model per 1000 cycles      1000
+``latency_cycles``     cycles from pixel in to overdriven pixel out              at most 9
+=====================  ========================================================  ========
+
+It also prints the start and end of the power window.
+
+Sign-off runs the block in the modes func, shift, capture and bist at the kit's
+slow, typical and fast corners, with setup at slow (1.08 V, 125 C) and 5% OCV,
+and hold at slow and fast. The project's own scripts add a scan shift through
+every chain, a four-state check that no control output is unknown after reset,
+utilization, the floorplan rules, electromigration and the current at each tap,
+and the IR and current-density maps at 1.25 times the peak. Memory BIST must
+pass on every macro in simulation of the final netlist.
