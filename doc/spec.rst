@@ -745,8 +745,8 @@ What each reset does alone:
   values and drops ``irq``. The frame in progress completes, because width,
   height and enable are sampled at sof. Later frames go out in bypass until
   software sets ``CTRL.enable`` again.
-- ``trst_n`` puts the TAP in Test-Logic-Reset with ``BYPASS`` selected. It
-  neither starts nor stops BIST.
+- ``trst_n`` puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and
+  drops a pending start request. It never starts or stops a BIST run.
 
 Modes
 -----
@@ -790,19 +790,23 @@ The TAP follows IEEE 1149.1 and has no boundary scan. ``tdo`` changes on the
 falling edge of ``tck``. The instruction register is 4 bits and captures
 ``0001``.
 
-===========  ======  ====================  ==================================================
-instruction  code    data register         use
-===========  ======  ====================  ==================================================
-BYPASS       1111    1 bit                 default after Test-Logic-Reset, and every unused code
-BIST_START   0001    1 bit                 Update-DR loads the start request level
-BIST_STATUS  0010    16 bits, read only    ``{busy, done, fail[13:0]}``, captured in Capture-DR
-===========  ======  ====================  ==================================================
+============  ====  ==============  ==================================================
+instruction   code  data register   use
+============  ====  ==============  ==================================================
+IDCODE        0001  32 bits         ``0x1000_0001``, selected after Test-Logic-Reset
+MBIST_STATUS  0010  16 bits         ``{done, busy, fail[13:0]}``, captured in Capture-DR
+MBIST_START   0011  1 bit           Update-DR with bit 0 = 1 raises the start request
+BYPASS        1111  1 bit           also every unused code
+============  ====  ==============  ==================================================
 
-The start request is a level in the ``tck`` domain. The core starts BIST when
-the synchronized level goes from 0 to 1, and only if it has seen the level at 0
-since ``rst_n`` was released. A tester therefore writes 1 to start and 0 before
-the next start. Neither ``trst_n`` nor ``rst_n`` can start BIST this way. Read
-the fail bits only after ``done`` is 1, when they are stable.
+The start request is a level in the ``tck`` domain. It stays up until the
+synchronized ``busy`` comes back, and Test-Logic-Reset or ``trst_n`` drops it.
+The sequencer starts on a rising edge of the synchronized request. After
+``rst_n`` it first learns the request's level, so a request left high across a
+core reset does not start a run, and a TAP reset can only drop the request.
+The status crosses to ``tck`` through a two-stage synchronizer, and ``done``
+rises a cycle after the fail bits settle, so a reader that sees ``done`` also
+sees the final fail bits.
 
 Memory BIST
 -----------
