@@ -683,11 +683,11 @@ R, G and B, and 13 for the pointer table.
 Table access from software
 --------------------------
 
-A software access to a table takes a free slot, a cycle in which the transit
-register holds no pixel that needs the tables. If no slot comes within 16 core
-cycles, the access takes the 17th cycle anyway. The pixel displaced there goes
-out in bypass, and ``DISPLACED_COUNT`` and ``STATUS.displaced`` record it.
-Software reloads the tables in vertical blanking, where no pixel is displaced.
+A software access to a table takes a cycle in which the transit register holds
+no pixel that needs the tables. After a bounded wait it takes a cycle anyway
+and sends the pixel there out in bypass (interface specification, section Table
+windows). Software reloads the tables in vertical blanking, where no pixel is
+displaced.
 
 
 Clocks, resets and modes
@@ -786,27 +786,19 @@ muxed trees.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 and has no boundary scan. ``tdo`` changes on the
-falling edge of ``tck``. The instruction register is 4 bits and captures
-``0001``.
+The TAP follows IEEE 1149.1, with IDCODE, BYPASS and two instructions for the
+memory BIST (MBIST_START and MBIST_STATUS), and has no boundary scan. The
+interface specification, section Test access port, gives the codes and data
+registers.
 
-============  ====  ==============  ==================================================
-instruction   code  data register   use
-============  ====  ==============  ==================================================
-IDCODE        0001  32 bits         ``0x1000_0001``, selected after Test-Logic-Reset
-MBIST_STATUS  0010  16 bits         ``{done, busy, fail[13:0]}``, captured in Capture-DR
-MBIST_START   0011  1 bit           Update-DR with bit 0 = 1 raises the start request
-BYPASS        1111  1 bit           also every unused code
-============  ====  ==============  ==================================================
-
-The start request is a level in the ``tck`` domain. It stays up until the
-synchronized ``busy`` comes back, and Test-Logic-Reset or ``trst_n`` drops it.
-The sequencer starts on a rising edge of the synchronized request. After
-``rst_n`` it first learns the request's level, so a request left high across a
-core reset does not start a run, and a TAP reset can only drop the request.
-The status crosses to ``tck`` through a two-stage synchronizer, and ``done``
-rises a cycle after the fail bits settle, so a reader that sees ``done`` also
-sees the final fail bits.
+The start request crosses from ``tck`` to the core as a level, through a
+two-stage synchronizer. It stays up until the synchronized ``busy`` comes back,
+and Test-Logic-Reset or ``trst_n`` drops it. The sequencer starts on a rising
+edge of the synchronized request. After ``rst_n`` it first learns the
+request's level, so a request left high across a core reset does not start a
+run, and a TAP reset can only drop the request. The status goes the other way
+through a synchronizer too. ``done`` rises a cycle after the fail bits settle,
+so a reader that sees ``done`` also sees the final fail bits.
 
 Memory BIST
 -----------
