@@ -104,9 +104,11 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def frame_report(k, encoded, decoded, table_name, memwr_line, width, height):
+def frame_report(k, encoded, table_name, memwr_line, width, height, bp_vectors):
     pixels = width * height
     modes = sum(1 for record in encoded.groups if record.mode == "BP")
+    vectors = [sum(1 for record in encoded.groups if record.mode == "BP" and record.vector == v)
+               for v in range(bp_vectors)]
     lines = [
         f"frame {k}",
         f"  region {k % 2}, tag {k % 4}, output {'in bypass' if k == 0 else 'overdriven with ' + table_name}",
@@ -117,13 +119,15 @@ def frame_report(k, encoded, decoded, table_name, memwr_line, width, height):
         f"  bits per pixel {64 * len(encoded.words) / pixels:.3f}",
         f"  groups BP {modes}, MPP {len(encoded.groups) - modes}",
         f"  qp histogram {histogram_text(encoded.qp_histogram())}",
-        "  pointer entries",
-        "    line  valid  start_word  entry   address  field",
+        f"  BP vector histogram {histogram_text(vectors)}",
+        "  pointer entries, with the fullness at each line's first group",
+        "    line  valid  start_word  entry   address  field  fullness",
     ]
     for line, (valid, start_word) in enumerate(encoded.pointers):
         address = (k % 2) * 256 + line // 3
+        fullness = encoded.groups[line * width // 3].fullness
         lines.append(f"    {line:4d}  {int(valid):5d}  {start_word:10d}  {model.pointer_entry(valid, start_word):06x}"
-                     f"  {address:7d}  {line % 3:5d}")
+                     f"  {address:7d}  {line % 3:5d}  {fullness:8d}")
     lines.append("  first groups of line 0 (qp mode vector length fullness)")
     for record in encoded.groups[:8]:
         lines.append(f"    g {record.g:3d}  {record.qp}  {record.mode:3s}  {record.vector}"
@@ -170,7 +174,7 @@ def generate_case(directory, name, count, height, content, seed, tables, params)
     ]
     memwr_line = 1
     for k, encoded in enumerate(sequence):
-        report += frame_report(k, encoded, decoded[k], tables[k], memwr_line, WIDTH, height)
+        report += frame_report(k, encoded, tables[k], memwr_line, WIDTH, height, params.bp_vectors)
         memwr_line += len(encoded.words)
     write_lines(directory / "frames.txt", report)
 

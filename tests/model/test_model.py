@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model."""
+
+import random
+import subprocess
+import sys
+import unittest
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(REPO / "model"))
+import odc_model as model
+import gen_cases
+
+WIDTHS = (480, 960, 1920)
+VECTOR_COUNTS = (6, 8, 10)
+LINES = 4
+
+
+def flat_frames(count, width, height):
+    return [[[0x808080 + 0x010101 * k] * width for y in range(height)] for k in range(count)]
+
+
+def content(name, count, width, height, seed=7):
+    if name == "noise":
+        return gen_cases.noise_frames(seed, count, width, height)
+    if name == "natural":
+        return gen_cases.natural_frames(count, width, height)
+    return flat_frames(count, width, height)
+
+
+def frame_bound(width, height):
+    return 1 + (8 * width * height + model.FULLNESS_MAX) // 64
+
+
+class ColourTransform(unittest.TestCase):
+    def test_round_trip_and_ranges(self):
+        generator = random.Random(1)
+        pixels = [generator.getrandbits(24) for n in range(50000)]
+        pixels += [0x000000, 0xFFFFFF, 0xFF0000, 0x00FF00, 0x0000FF, 0xFF00FF, 0x00FFFF]
+        for pixel in pixels:
+            y, co, cg = model.rgb_to_ycocg(pixel)
+            self.assertTrue(0 <= y <= 255 and -255 <= co <= 255 and -255 <= cg <= 255, hex(pixel))
+            self.assertEqual(model.ycocg_to_rgb((y, co, cg)), pixel)
+
+    def test_known_values(self):
+        self.assertEqual(model.rgb_to_ycocg(0xFF0000), (63, 255, -127))
+        self.assertEqual(model.rgb_to_ycocg(0x00FF00), (127, 0, 255))
+        self.assertEqual(model.rgb_to_ycocg(0x0000FF), (63, -255, -127))
+
+
+class Parameters(unittest.TestCase):
+    def test_package_value(self):
+        self.assertIn(model.read_bp_vectors(), range(6, 11))
+
+    def test_offsets(self):
+        self.assertEqual(model.candidate_offsets(6), [-2, -1, 0, 1, 2])
+        self.assertEqual(model.candidate_offsets(8), [-3, -2, -1, 0, 1, 2, 3])
+        self.assertEqual(model.candidate_offsets(10), [-4, -3, -2, -1, 0, 1, 2, 3, 4])
+        self.assertEqual(model.Params(9).vbits, 4)
+        self.assertEqual(model.Params(8).vbits, 3)
+
+    def test_twos_width(self):
+        widths = {0: 1, -1: 1, 1: 2, -2: 2, 2: 3, -3: 3, 3: 3, -4: 3, 4: 4, 255: 9, -256: 9, 510: 10}
+        for value, width in widths.items():
+            self.assertEqual(model.twos_width(value), width, value)
+
+
+class HandDerivedStreams(unittest.TestCase):
+    """Streams worked out by hand from the specification, independent of the decoder."""
+
+    def test_flat_grey_line(self):
+        # Every group predicts exactly from the midpoint: '1', v = 0, three zero sizes.
+        params = model.Params(8)
+        encoded = model.encode_frame([[0x808080] * 1920], model.FULLNESS_RESET, params)
+        self.assertEqual(encoded.words[0], 64)
+        self.assertEqual(encoded.words[1:], [0x8000800080008000] * 160)
+        self.assertEqual(encoded.pointers, [(True, 1)])
+        self.assertEqual(encoded.end_fullness, 64)
+
+    def test_primaries_group_is_midpoint(self):
+        # BP would need 16 + 3 * (8 + 9 + 9) = 94 bits, so MPP at qp 0 (79 bits) is chosen.
+        params = model.Params(8)
+        row = [0xFF0000, 0x00FF00, 0x0000FF] + [0x808080] * 477
+        encoded = model.encode_frame([row], model.FULLNESS_RESET, params)
+        expected = "0"
+        expected += "".join(format(value, "08b") for value in (63, 127, 63))
+        expected += "".join(format(value + 256, "09b") for value in (255, 0, -255))
+        expected += "".join(format(value + 256, "09b") for value in (-127, 255, -127))
+        stream = "".join(format(word, "064b") for word in encoded.words[1:])
+        self.assertEqual(stream[:79], expected)
+        first = encoded.groups[0]
+        self.assertEqual((first.mode, first.qp, first.length), ("MPP", 0, 79))
+
+
+class RoundTrip(unittest.TestCase):
+    def check_sequence(self, frames, params):
+        width = len(frames[0][0])
+        height = len(frames[0])
+        sequence = model.encode_sequence(frames, params)
+        for k, encoded in enumerate(sequence):
+            label = f"frame {k}, width {width}, BP_VECTORS {params.bp_vectors}"
+
+            decoded = model.decode_frame(encoded.words, width, height, params, encoded.pointers)
+            self.assertEqual(decoded.recon, encoded.recon, label)
+            self.assertEqual(decoded.end_fullness, encoded.end_fullness, label)
+
+            self.assertLessEqual(max(record.length for record in encoded.groups), 79, label)
+            self.assertTrue(all(0 <= record.fullness <= model.FULLNESS_MAX for record in encoded.groups), label)
+            self.assertLessEqual(encoded.end_fullness, model.FULLNESS_MAX, label)
+            self.assertLessEqual(len(encoded.words), frame_bound(width, height), label)
+            self.assertTrue(all(valid for valid, start in encoded.pointers), label)
+            self.assertEqual(encoded.words[0], encoded.header_fullness, label)
+
+            # coded bits plus padding fill the lines' words exactly
+            line_bits = sum(record.length for record in encoded.groups)
+            self.assertLess(64 * (len(encoded.words) - 1) - line_bits, 64 * height, label)
+        return sequence
+
+    def test_contents_widths_vectors(self):
+        for bp_vectors in VECTOR_COUNTS:
+            params = model.Params(bp_vectors)
+            for width in WIDTHS:
+                for name in ("noise", "natural", "flat"):
+                    with self.subTest(content=name, width=width, bp_vectors=bp_vectors):
+                        self.check_sequence(content(name, 2, width, LINES), params)
+
+    def test_odd_vector_counts(self):
+        for bp_vectors in (7, 9):
+            with self.subTest(bp_vectors=bp_vectors):
+                self.check_sequence(content("natural", 2, 960, LINES), model.Params(bp_vectors))
+
+    def test_every_vector_used(self):
+        params = model.Params(8)
+        sequence = model.encode_sequence(content("natural", 2, 1920, 6), params)
+        chosen = {record.vector for encoded in sequence for record in encoded.groups if record.mode == "BP"}
+        self.assertEqual(chosen, set(range(8)))
+
+
+class RateControl(unittest.TestCase):
+    def test_noise_settles(self):
+        params = model.Params()
+        width = 1920
+        height = 8
+        sequence = model.encode_sequence(content("noise", 3, width, height, seed=1), params)
+
+        # the first line ramps up from a fullness of 64
+        settled = [record.qp for encoded in sequence for record in encoded.groups
+                   if not (encoded is sequence[0] and record.line == 0)]
+        self.assertTrue(set(settled) <= {6, 7}, sorted(set(settled)))
+
+        for encoded in sequence[1:]:
+            bits_per_pixel = 64 * len(encoded.words) / (width * height)
+            self.assertTrue(7.9 <= bits_per_pixel <= 8.1, bits_per_pixel)
+
+    def test_fullness_limits(self):
+        self.assertEqual(model.update_fullness(10, 0), 0)
+        self.assertEqual(model.update_fullness(12280, 79), 12288)
+        self.assertEqual(model.charge_padding(12250, 63), 12288)
+        self.assertEqual(model.charge_frame_end(12250), 12288)
+        self.assertEqual([model.quantizer(f) for f in (0, 1535, 1536, 10751, 10752, 12288)],
+                         [0, 0, 1, 6, 7, 7])
+
+    def test_region_overflow(self):
+        params = model.Params()
+        frames = content("noise", 1, 960, LINES)
+        full = model.encode_frame(frames[0], model.FULLNESS_RESET, params)
+        limit = full.pointers[2][1] + 5
+        cut = model.encode_frame(frames[0], model.FULLNESS_RESET, params, region_words=limit)
+        self.assertEqual([valid for valid, start in cut.pointers], [True, True, False, False])
+        self.assertEqual(len(cut.words), limit)
+        self.assertEqual(cut.end_fullness, full.end_fullness)
+
+        decoded = model.decode_frame(cut.words, 960, LINES, params, cut.pointers)
+        self.assertEqual(decoded.recon[:2], full.recon[:2])
+        self.assertEqual(decoded.rgb[2:], [None, None])
+
+        table_set = (model.table_words(model.typical_table()),) * 3
+        output = model.expected_output(frames * 2, [decoded, decoded], [table_set] * 2)
+        self.assertEqual(output[1][2:], frames[0][2:])
+
+
+class Overdrive(unittest.TestCase):
+    def test_grid_points(self):
+        table = model.typical_table()
+        words = model.table_words(table)
+        for i in range(16):
+            for j in range(16):
+                self.assertEqual(model.overdrive_level(words, 16 * i, 16 * j), table[i][j])
+
+    def test_typical_table(self):
+        table = model.typical_table()
+        self.assertEqual(table[0][16], 255)
+        self.assertEqual(table[16][0], 0)
+        self.assertEqual(table[8][12], 214)
+        self.assertEqual(table[12][8], 106)
+        for i in range(17):
+            self.assertEqual(table[i][i], model.table_level(i))
+
+    def test_identity_table(self):
+        words = model.table_words(model.identity_table())
+        for previous in range(0, 256, 5):
+            for current in range(249):
+                self.assertEqual(model.overdrive_level(words, previous, current), current)
+
+    def test_pixel_colours(self):
+        red = model.table_words(model.identity_table())
+        boost = model.table_words(model.typical_table())
+        self.assertEqual(model.overdrive_pixel((red, boost, red), 0x808080, 0x80C080), 0x80D680)
+
+    def test_frame_zero_bypass(self):
+        params = model.Params()
+        frames = content("natural", 2, 480, 2)
+        sequence = model.encode_sequence(frames, params)
+        decoded = [model.decode_frame(encoded.words, 480, 2, params) for encoded in sequence]
+        table_set = (model.table_words(model.typical_table()),) * 3
+        output = model.expected_output(frames, decoded, [table_set] * 2)
+        self.assertEqual(output[0], frames[0])
+        self.assertEqual(output[1][1][7], model.overdrive_pixel(table_set, decoded[0].rgb[1][7], frames[1][1][7]))
+
+
+class Cases(unittest.TestCase):
+    def test_committed_cases_current(self):
+        result = subprocess.run([sys.executable, str(REPO / "model" / "gen_cases.py"), "--check"],
+                                capture_output=True, text=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
