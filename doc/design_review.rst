@@ -1,0 +1,171 @@
+=============
+Design review
+=============
+
+Before design work began, the plan was checked against the requirements alone
+by working concrete cases through it and recomputing its budgets. Each fault
+below comes with the case that shows it. A second review of the changed plan
+found five more (DR-11 to DR-15). The plan and the specification were changed
+as the table says. Run names are the testbench runs listed in
+doc/verification.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - A frame region of 173,056 words was exactly 8 bits per pixel plus the
+       rate buffer, with no room for line padding (31.5 bits a line on
+       average). A noise frame ran about 98 words into the other region, and
+       the next frame overwrote its tail before line 719 was decoded.
+     - Padding and the header are charged to the fullness on both sides, so a
+       frame is at most 172,993 words. A region is 174,080 words, and a word
+       past its end counts as an overflow.
+     - frames (every word against the model), overflow, and the derivation in
+       the specification, section Frame region size
+   * - DR-2
+     - high
+     - The pointer table has no reset. From an all-ones start every line read
+       as valid at word 0xFFFFF, so the first frame after reset was decoded
+       from garbage with no flag. After ``rst_n`` in mid-frame, lines not yet
+       rewritten kept valid bits from two frames back.
+     - Region state in the store manager, cleared by ``rst_n``, decides what
+       the decoder may read. The encoder writes the valid bit of every line in
+       every frame, and the first frame after a reset goes out in bypass.
+     - reset_all (random start state), resets
+   * - DR-3
+     - high
+     - With prefetch reads outstanding, ``rst_n`` alone left the memory
+       controller holding responses. After release the block took them as
+       answers to new requests and the read stream stayed shifted, with no
+       flag. No reset length could clear it.
+     - ``rst_n`` is also the reset of the controller's ports toward the
+       block, so nothing is outstanding across it. The interface specification
+       states the rule and the testbench's memory model follows it.
+     - resets
+   * - DR-4
+     - medium
+     - One 512x32 buffer was both the rate model and the FIFO in front of the
+       write port. If fullness followed occupancy, a write stall raised the
+       encoder's quantizer and the decoder lost step. If it followed the model
+       up to 16,384 bits, a 50-cycle stall overflowed.
+     - The fullness is a model count, computed alike on both sides and capped
+       at 12,288 bits. The 4,096 bits above the cap cover 496 cycles of write
+       stall and the read latency. The interface specification gives both as
+       rules for the controller.
+     - frames (limited write bandwidth), overflow, starve
+   * - DR-5
+     - medium
+     - A table write taken in the first cycle without a valid input pixel met
+       the read of a pixel two stages up the pipeline on the single-port
+       table. With blanking removed it waited for ever and held the AXI bus.
+     - An access takes a cycle in which the table's address stage is empty,
+       or after 16 cycles displaces one pixel into bypass, which is counted. A
+       pending access ends with SLVERR if ``rst_n`` is asserted.
+     - reload (writes in mid-frame), regs, resets
+   * - DR-6
+     - medium
+     - BIST started while pixels flowed changed ``BIST_EN`` next to
+       functional reads, which the macro forbids, sent BIST read data out as
+       pixels, and left test patterns in the tables and line buffers with
+       their valid state set.
+     - BIST start forces bypass, stops the codec, clears the frame state and
+       ``tables_loaded``, and keeps every macro idle for two cycles around each
+       ``BIST_EN`` change. Bypass holds until the tables are reloaded.
+     - bist, tap
+   * - DR-7
+     - medium
+     - The functional workload accesses each line-buffer bank every fourth
+       cycle (about 32 mW of macro power), while BIST and the requirements'
+       description of the peak access every macro every cycle (about
+       109 mW). The straps over each macro were checked only at 1.25 times
+       the lighter load.
+     - The straps and vias over each macro are sized for one access per port
+       per cycle, and the drop and electromigration scripts also run on the
+       BIST workload's power.
+     - power grid, IR and electromigration checks in sign-off, on both
+       workloads
+   * - DR-8
+     - medium
+     - An outline of 2,700 x 1,800 um gives 54.6% utilization for 2.66 mm2
+       of cells and macros, and less room still with a supply ring inside it.
+     - The core is about 2,745 x 1,830 um with no ring of its own, since the
+       chip's ring lies outside it. The outline is derived again at RTL freeze
+       from the routed cell area.
+     - utilization and floorplan checks in sign-off
+   * - DR-9
+     - medium
+     - In shift mode every port is timed against ``tck`` and port registers
+       must arrive within 1 ns of their mean. The TAP's registers sat on a
+       short ``tck`` branch, 1.5 to 2 ns ahead of the south-edge registers
+       behind the clock muxes.
+     - The ``tck`` branch to the TAP is balanced to the insertion delay of the
+       muxed trees, and the first clock-tree run reports shift-mode port skew
+       at the slow corner.
+     - clock-tree run, port skew in shift mode at sign-off
+   * - DR-10
+     - medium
+     - Two full 1920x720 frames take 2.76 million cycles, so the planned runs
+       came to over 16 million cycles against the testbench's 40 seconds,
+       before the netlist simulations repeat them.
+     - Frame width and height are registers. The testbench runs 1920-pixel
+       lines in frames of 4 to 16 lines, and doc/verification.rst lists each
+       run's length.
+     - every run, within the testbench's time limit
+   * - DR-11
+     - high
+     - With blanking removed no frame was ever overdriven. The decoder waited
+       for a frame-complete flag that was set only after the last line, by
+       which time the next frame's first pixels had passed.
+     - Each region counts its written lines (``region_lines``), and the
+       decoder prefetches and decodes a region's first lines while the
+       encoder is still finishing it.
+     - workload (``pixels_per_kcycle`` = 1000)
+   * - DR-12
+     - high
+     - The fullness at a frame boundary either overflowed the buffers, if
+       reset per frame, or put a starved decoder out of step, if carried.
+     - The fullness is carried across frames and written into a header word at
+       the start of each frame, whose 64 bits are charged to it. The decoder
+       loads it from there.
+     - frames (header word checked)
+   * - DR-13
+     - medium
+     - Asynchronous assertion of ``rst_n`` could clear address flip-flops
+       inside a macro's hold window and corrupt the tables, and could upset
+       the ``aclk`` logic.
+     - Assertion passes the two-stage synchronizer as well as release, and
+       the clears are timed for recovery and removal.
+     - resets (tables read back after an ``rst_n`` pulse), setup and hold at
+       sign-off
+   * - DR-14
+     - medium
+     - The scan capture cycle was never timed.
+     - A capture mode (``scan_mode`` = 1, ``scan_en`` = 0) is in setup and
+       hold sign-off at every corner, and the scan simulation includes a
+       capture cycle.
+     - capture mode at sign-off, scan shift simulation
+   * - DR-15
+     - medium
+     - After BIST, or after ``rst_n``, frames could be overdriven from tables
+       that held BIST data or had never been loaded.
+     - ``tables_loaded`` is cleared by ``rst_n`` and by BIST start, and set by
+       software after a complete reload. Every frame goes out in bypass while
+       it is 0.
+     - bist, resets
+
+The first review also recomputed these and found them sound: the SRAM read
+paths at the slow corner (7.20 ns with derate against 8.26 ns), the 7-cycle
+pixel latency, the 79-bit group bound against the 32-bit buffers, both
+three-stage loops within a three-cycle group, the line-buffer banking, the
+pointer packing (480 words of 3 x 21 bits), the table word, the pin counts on
+the south and west edges, the tap current (17 to 25 mA against 112 mA for a
+10 um TopMetal2 tap at 70%) and the TopMetal drop (a few millivolts against
+19.2 mV). Hold into the macros is thin rather than broken, since the worst
+pins need two delay cells, which the cell budget now includes.
