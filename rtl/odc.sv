@@ -185,7 +185,7 @@ module odc (
   logic [4:0]  dec_bist_fail;
   logic [2:0]  od_bist_fail;
   logic        sm_bist_fail;
-  logic        tap_bist_toggle;
+  logic        tap_bist_request;
 
   // encoder
   odc_enc u_enc (
@@ -448,7 +448,7 @@ module odc (
     .rst_n       (rst_core_n),
     .scan_en     (scan_en),
     .bist_start  (bist_start),
-    .tap_toggle  (tap_bist_toggle),
+    .tap_request (tap_bist_request),
     .bist_enable (bist_enable),
     .bist_valid  (bist_valid),
     .bist_write  (bist_write),
@@ -470,7 +470,7 @@ module odc (
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),
-    .bist_toggle (tap_bist_toggle),
+    .bist_request (tap_bist_request),
     .bist_busy   (bist_busy),
     .bist_done   (bist_done),
     .bist_fail   (bist_fail)

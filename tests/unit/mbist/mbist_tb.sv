@@ -1,0 +1,418 @@
+// Unit bench of the BIST sequencer with one wrapper of each kind per group
+`timescale 1ns/1ps
+
+module mbist_tb;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic bist_start = 1'b0;
+  logic tap_request = 1'b0;
+  logic traffic = 1'b0;
+  int   errors = 0;
+
+  always #4.255 clk = !clk;
+
+  // sequencer
+  logic [2:0]  bist_enable;
+  logic        bist_valid;
+  logic        bist_write;
+  logic        bist_port_b;
+  logic [8:0]  bist_addr;
+  logic        bist_data;
+  logic        bist_clear;
+  logic        bist_hold;
+  logic [13:0] collar_fail;
+  logic        bist_busy;
+  logic        bist_done;
+  logic [13:0] bist_fail;
+
+  odc_mbist dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .bist_start  (bist_start),
+    .tap_request (tap_request),
+    .bist_enable (bist_enable),
+    .bist_valid  (bist_valid),
+    .bist_write  (bist_write),
+    .bist_port_b (bist_port_b),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_clear  (bist_clear),
+    .bist_hold   (bist_hold),
+    .collar_fail (collar_fail),
+    .bist_busy   (bist_busy),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail)
+  );
+
+  // Functional users act on bist_hold one cycle late, the slowest that the
+  // sequencer allows for.
+  logic        func_a_en;
+  logic        func_a_we;
+  logic [8:0]  func_a_addr;
+  logic [31:0] func_a_wdata;
+  logic        func_b_en;
+  logic [8:0]  func_b_addr;
+  logic        func_en;
+  logic        func_we;
+  logic [8:0]  func_addr;
+  logic [63:0] func_wdata;
+
+  always_ff @(posedge clk) begin
+    func_a_en    <= traffic && !bist_hold && ($urandom_range(3) == 0);
+    func_a_we    <= $urandom_range(1) == 0;
+    func_a_addr  <= 9'($urandom);
+    func_a_wdata <= $urandom;
+    func_b_en    <= traffic && !bist_hold && ($urandom_range(3) == 0);
+    func_b_addr  <= 9'($urandom);
+    func_en      <= traffic && !bist_hold && ($urandom_range(3) == 0);
+    func_we      <= $urandom_range(1) == 0;
+    func_addr    <= 9'($urandom);
+    func_wdata   <= {$urandom, $urandom};
+  end
+
+  // macros: 0 group A, 5 group B, 10 and 13 group C
+  logic [31:0] enc_a_rdata;
+  logic [31:0] enc_b_rdata;
+  logic [31:0] dec_a_rdata;
+  logic [31:0] dec_b_rdata;
+  logic [31:0] table_rdata;
+  logic [63:0] pointer_rdata;
+
+  sram_2p_512x32 u_enc_bank (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .a_en        (func_a_en),
+    .a_we        (func_a_we),
+    .a_addr      (func_a_addr),
+    .a_wdata     (func_a_wdata),
+    .a_wmask     ('1),
+    .a_rdata     (enc_a_rdata),
+    .b_en        (func_b_en),
+    .b_we        (1'b0),
+    .b_addr      (func_b_addr),
+    .b_wdata     ('0),
+    .b_wmask     ('1),
+    .b_rdata     (enc_b_rdata),
+    .bist_enable (bist_enable[0]),
+    .bist_valid  (bist_valid),
+    .bist_write  (bist_write),
+    .bist_port_b (bist_port_b),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_clear  (bist_clear),
+    .bist_fail   (collar_fail[0])
+  );
+
+  sram_2p_512x32 u_dec_bank (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .a_en        (func_a_en),
+    .a_we        (func_a_we),
+    .a_addr      (func_a_addr),
+    .a_wdata     (func_a_wdata),
+    .a_wmask     ('1),
+    .a_rdata     (dec_a_rdata),
+    .b_en        (func_b_en),
+    .b_we        (1'b0),
+    .b_addr      (func_b_addr),
+    .b_wdata     ('0),
+    .b_wmask     ('1),
+    .b_rdata     (dec_b_rdata),
+    .bist_enable (bist_enable[1]),
+    .bist_valid  (bist_valid),
+    .bist_write  (bist_write),
+    .bist_port_b (bist_port_b),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_clear  (bist_clear),
+    .bist_fail   (collar_fail[5])
+  );
+
+  sram_1p_256x32 u_table (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .en          (func_en),
+    .we          (func_we),
+    .addr        (func_addr[7:0]),
+    .wdata       (func_wdata[31:0]),
+    .wmask       ('1),
+    .rdata       (table_rdata),
+    .bist_enable (bist_enable[2]),
+    .bist_valid  (bist_valid),
+    .bist_write  (bist_write),
+    .bist_port_b (bist_port_b),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_clear  (bist_clear),
+    .bist_fail   (collar_fail[10])
+  );
+
+  sram_1p_512x64 u_pointer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .en          (func_en),
+    .we          (func_we),
+    .addr        (func_addr),
+    .wdata       (func_wdata),
+    .wmask       ('1),
+    .rdata       (pointer_rdata),
+    .bist_enable (bist_enable[2]),
+    .bist_valid  (bist_valid),
+    .bist_write  (bist_write),
+    .bist_port_b (bist_port_b),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_clear  (bist_clear),
+    .bist_fail   (collar_fail[13])
+  );
+
+  assign collar_fail[4:1]   = '0;
+  assign collar_fail[9:6]   = '0;
+  assign collar_fail[12:11] = '0;
+
+  // Each macro pin view: BIST_EN and whether the macro samples an access
+  // at this edge. BIST_EN must not change within two edges of an access.
+  logic [3:0] pin_bist_en;
+  logic [3:0] pin_access;
+  logic [3:0] pin_bist_write;
+  logic [3:0] pin_bist_read;
+
+  assign pin_bist_en[0] = u_enc_bank.u_ram.A_BIST_EN;
+  assign pin_bist_en[1] = u_dec_bank.u_ram.A_BIST_EN;
+  assign pin_bist_en[2] = u_table.u_ram.A_BIST_EN;
+  assign pin_bist_en[3] = u_pointer.u_ram.A_BIST_EN;
+
+  assign pin_access[0] = u_enc_bank.u_ram.A_MEN || u_enc_bank.u_ram.B_MEN
+                      || u_enc_bank.u_ram.A_BIST_MEN || u_enc_bank.u_ram.B_BIST_MEN;
+  assign pin_access[1] = u_dec_bank.u_ram.A_MEN || u_dec_bank.u_ram.B_MEN
+                      || u_dec_bank.u_ram.A_BIST_MEN || u_dec_bank.u_ram.B_BIST_MEN;
+  assign pin_access[2] = u_table.u_ram.A_MEN || u_table.u_ram.A_BIST_MEN;
+  assign pin_access[3] = u_pointer.u_ram.A_MEN || u_pointer.u_ram.A_BIST_MEN;
+
+  assign pin_bist_write[0] = u_enc_bank.u_ram.A_BIST_EN && u_enc_bank.u_ram.A_BIST_MEN && u_enc_bank.u_ram.A_BIST_WEN;
+  assign pin_bist_write[1] = u_dec_bank.u_ram.A_BIST_EN && u_dec_bank.u_ram.A_BIST_MEN && u_dec_bank.u_ram.A_BIST_WEN;
+  assign pin_bist_write[2] = u_table.u_ram.A_BIST_EN && u_table.u_ram.A_BIST_MEN && u_table.u_ram.A_BIST_WEN;
+  assign pin_bist_write[3] = u_pointer.u_ram.A_BIST_EN && u_pointer.u_ram.A_BIST_MEN && u_pointer.u_ram.A_BIST_WEN;
+
+  assign pin_bist_read[0] = u_enc_bank.u_ram.B_BIST_EN && u_enc_bank.u_ram.B_BIST_MEN && u_enc_bank.u_ram.B_BIST_REN;
+  assign pin_bist_read[1] = u_dec_bank.u_ram.B_BIST_EN && u_dec_bank.u_ram.B_BIST_MEN && u_dec_bank.u_ram.B_BIST_REN;
+  assign pin_bist_read[2] = u_table.u_ram.A_BIST_EN && u_table.u_ram.A_BIST_MEN && u_table.u_ram.A_BIST_REN;
+  assign pin_bist_read[3] = u_pointer.u_ram.A_BIST_EN && u_pointer.u_ram.A_BIST_MEN && u_pointer.u_ram.A_BIST_REN;
+
+  logic [3:0] enable_seen [5];
+  logic [3:0] access_seen [5];
+  int         writes [4];
+  int         reads [4];
+
+  always @(posedge clk) begin
+    for (int i = 4; i > 0; i--) begin
+      enable_seen[i] <= enable_seen[i-1];
+      access_seen[i] <= access_seen[i-1];
+    end
+    enable_seen[0] <= pin_bist_en;
+    access_seen[0] <= pin_access;
+    if (rst_n) begin
+      // stage 2 is the first edge after the change; stages 1 to 4 must be idle
+      for (int m = 0; m < 4; m++) begin
+        if (enable_seen[2][m] != enable_seen[3][m]
+            && (access_seen[1][m] || access_seen[2][m] || access_seen[3][m] || access_seen[4][m])) begin
+          $display("ERROR: macro %0d BIST_EN changed next to an access at %0t", m, $time);
+          errors++;
+        end
+        if (pin_bist_write[m]) begin
+          writes[m]++;
+        end
+        if (pin_bist_read[m]) begin
+          reads[m]++;
+        end
+      end
+    end
+  end
+
+  // Group order and one group at a time
+  int enable_changes;
+  logic [2:0] enable_last;
+
+  always @(posedge clk) begin
+    enable_last <= bist_enable;
+    if (rst_n && bist_enable != enable_last) begin
+      enable_changes++;
+    end
+    if (!$onehot0(bist_enable)) begin
+      $display("ERROR: more than one group enabled at %0t", $time);
+      errors++;
+    end
+    if (bist_enable != '0 && !bist_hold) begin
+      $display("ERROR: group enabled without bist_hold at %0t", $time);
+      errors++;
+    end
+  end
+
+  // busy length
+  int busy_cycles;
+
+  always @(posedge clk) begin
+    if (bist_busy) begin
+      busy_cycles++;
+    end
+  end
+
+  task automatic start_pulse();
+    @(negedge clk);
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+  endtask
+
+  task automatic clear_counts();
+    for (int m = 0; m < 4; m++) begin
+      writes[m] = 0;
+      reads[m] = 0;
+    end
+    busy_cycles = 0;
+    enable_changes = 0;
+  endtask
+
+  task automatic wait_done(input string name);
+    int waited;
+    waited = 0;
+    while (!bist_done && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!bist_done) begin
+      $display("ERROR: %s: no bist_done after %0d cycles", name, waited);
+      errors++;
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Every macro sees each of the five writing elements and five reading
+  // elements once over its depth; the 256-word table ignores the upper half.
+  task automatic check_run(input string name, input logic [13:0] expected_fail);
+    int depth [4];
+    depth = '{512, 512, 256, 512};
+    if (bist_busy || bist_hold) begin
+      $display("ERROR: %s: busy or hold still set", name);
+      errors++;
+    end
+    if (bist_fail != expected_fail) begin
+      $display("ERROR: %s: bist_fail %014b, expected %014b", name, bist_fail, expected_fail);
+      errors++;
+    end
+    if (busy_cycles != 15391) begin
+      $display("ERROR: %s: busy for %0d cycles, expected 15391", name, busy_cycles);
+      errors++;
+    end
+    if (enable_changes != 6) begin
+      $display("ERROR: %s: %0d enable changes, expected 6", name, enable_changes);
+      errors++;
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (writes[m] != 5 * depth[m] || reads[m] != 5 * depth[m]) begin
+        $display("ERROR: %s: macro %0d saw %0d writes and %0d reads, expected %0d each",
+                 name, m, writes[m], reads[m], 5 * depth[m]);
+        errors++;
+      end
+    end
+    $display("%s: fail %014b, busy %0d cycles", name, bist_fail, busy_cycles);
+  endtask
+
+  initial begin
+    clear_counts();
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    traffic = 1'b1;
+    repeat (50) @(posedge clk);
+
+    // good macros, started from the registers, with a second start ignored
+    clear_counts();
+    start_pulse();
+    repeat (3000) @(posedge clk);
+    start_pulse();
+    wait_done("good");
+    check_run("good", '0);
+
+    // functional access after the run
+    traffic = 1'b0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    force func_a_en = 1'b1;
+    force func_a_we = 1'b1;
+    force func_a_addr = 9'd7;
+    force func_a_wdata = 32'hA5A5_5A5A;
+    @(negedge clk);
+    force func_a_en = 1'b0;
+    force func_b_en = 1'b1;
+    force func_b_addr = 9'd7;
+    @(negedge clk);
+    force func_b_en = 1'b0;
+    repeat (2) @(negedge clk);
+    if (enc_b_rdata != 32'hA5A5_5A5A) begin
+      $display("ERROR: functional read after BIST gave %h", enc_b_rdata);
+      errors++;
+    end
+    release func_a_en;
+    release func_a_we;
+    release func_a_addr;
+    release func_a_wdata;
+    release func_b_en;
+    release func_b_addr;
+    traffic = 1'b1;
+
+    // stuck read bits in group B and group C
+    clear_counts();
+    force u_dec_bank.b_dout[5] = 1'b1;
+    force u_pointer.dout[40] = 1'b0;
+    start_pulse();
+    wait_done("stuck");
+    check_run("stuck", 14'b10_0000_0010_0000);
+    release u_dec_bank.b_dout[5];
+    release u_pointer.dout[40];
+
+    // the flags clear at the next start, here from the TAP request
+    clear_counts();
+    @(negedge clk);
+    tap_request = 1'b1;
+    repeat (10) @(posedge clk);
+    if (!bist_busy) begin
+      $display("ERROR: TAP request started no run");
+      errors++;
+    end
+    wait_done("tap");
+    check_run("tap", '0);
+
+    // a request still high across a core reset starts nothing
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (50) @(posedge clk);
+    if (bist_busy || bist_done) begin
+      $display("ERROR: a request held across reset started a run");
+      errors++;
+    end
+    tap_request = 1'b0;
+    repeat (20) @(posedge clk);
+    if (bist_busy) begin
+      $display("ERROR: a falling request started a run");
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("TEST PASS");
+    end else begin
+      $display("TEST FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("TEST FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
