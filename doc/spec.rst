@@ -130,10 +130,10 @@ safe because the two clocks are synchronous.
        total words, width, height and base, and a pointer read port
        (``ptr_req``, ``ptr_region``, ``ptr_line`` answered by ``ptr_ack``,
        ``ptr_valid``, ``ptr_start``)
-   * - ``u_dec`` to ``u_od``
-     - FIFO head (``fifo_valid``, ``fifo_first``, ``fifo_tag``, ``fifo_ok``,
-       ``fifo_data``), answered by ``od_pop``, plus ``od_frame_sof`` with its
-       tag and ``od_starved``
+   * - ``u_dec`` and ``u_od``
+     - the FIFO head (``fifo_valid``, ``fifo_first``, ``fifo_tag``,
+       ``fifo_ok``, ``fifo_data``), popped by ``od_pop``, and back to the
+       decoder ``od_frame_sof`` with its tag and ``od_starved``
    * - ``u_regs`` to units
      - ``ctrl_enable``, ``ctrl_force_bypass``, frame width and height, both
        frame bases
@@ -181,8 +181,7 @@ The macro inputs need up to 1.03 ns of hold at the slow corner and 0.40 ns at
 the fast one, at the slews we expect. A scan flip-flop and one
 ``sg13g2_dlygate4sd3_1`` give about 1.06 ns at slow after derate, so we keep
 room beside the pins for one or two delay cells on each of the roughly 1,400
-timed macro inputs (up to 2,800 cells). The router's hold repair takes a 0.1 ns
-margin on these pins.
+timed macro inputs (up to 2,800 cells).
 
 Pixel latency
 -------------
@@ -204,8 +203,8 @@ edge  stage
 ====  ===========================================================================
 
 The transit register takes the decoded pixel from the FIFO head at edge 2, so
-the FIFO must already hold it when the current pixel arrives. The timing generator next to the block delays
-its sync signals by the same 7 cycles.
+the FIFO must already hold it when the current pixel arrives. The timing
+generator next to the block delays its sync signals by the same 7 cycles.
 
 Groups and the two loops
 ------------------------
@@ -546,12 +545,11 @@ Frame sequence
 Encoder
 -------
 
-A frame starts at a valid pixel with sof = 1, which must also have sol = 1.
-After it the encoder expects W x H valid pixels, with sol = 1 on exactly the
-first pixel of each line. A sol in the wrong place or a sof in mid-frame sets
-``STATUS.framing_error``. A sof always starts a new frame. A misplaced sol
-aborts the current frame, whose remaining lines are marked invalid, until the
-next sof.
+A frame starts at a valid pixel with sof = 1 and sol = 1, and then has W x H
+valid pixels with sol = 1 on the first pixel of each line. The interface
+specification, section Pixel interface, gives what happens when the input
+breaks these rules. In short, a sof always starts a new frame, and a misplaced
+sol aborts the current frame, whose remaining lines are marked invalid.
 
 A sof is accepted only when ``CTRL.enable`` is 1, the core is out of reset and
 BIST is not running. Frame number k counts accepted frames from 0 after rst_n or
@@ -675,10 +673,6 @@ instantiated.
 With this organization only the tables are read every cycle under the peak
 workload. The rest see one access in two to four cycles, and the power grid is
 sized for more (section Power grid).
-
-BIST numbers the macros 0 to 3 for the encoder's banks, 4 for the rate buffer,
-5 to 8 for the decoder's banks, 9 for the input buffer, 10 to 12 for the tables
-R, G and B, and 13 for the pointer table.
 
 Table access from software
 --------------------------
@@ -806,13 +800,13 @@ Memory BIST
 ``u_mbist`` runs March C- (10 operations per address) on the macros in three
 groups, one after the other:
 
-=====  ============  ======================================
-group  macros        content
-=====  ============  ======================================
-A      0 to 4        encoder line buffer and rate buffer
-B      5 to 9        decoder line buffer and input buffer
-C      10 to 13      tables and pointer table
-=====  ============  ======================================
+=====  ======================================
+group  macros
+=====  ======================================
+A      encoder line buffer and rate buffer
+B      decoder line buffer and input buffer
+C      tables and pointer table
+=====  ======================================
 
 Testing one group at a time keeps BIST power below the functional peak. The
 sequencer broadcasts one operation per cycle (address, read or write, data
