@@ -155,6 +155,7 @@ def generate_case(directory, name, count, height, content, seed, tables, params)
                 [f"{pixel:06x}" for frame in output for row in frame for pixel in row])
     write_lines(directory / "memwr.hex",
                 [f"{word:016x}" for encoded in sequence for word in encoded.words])
+    write_lines(directory / "frame_words.hex", [f"{len(encoded.words):05x}" for encoded in sequence])
 
     words = sum(len(encoded.words) for encoded in sequence)
     histogram = [sum(encoded.qp_histogram()[qp] for encoded in sequence)

@@ -93,6 +93,31 @@ class HandDerivedStreams(unittest.TestCase):
         self.assertEqual((first.mode, first.qp, first.length), ("MPP", 0, 79))
 
 
+    def test_specification_example(self):
+        # group 10 at F = 2000 with the straight-above vector, from the specification
+        params = model.Params(8)
+        qp = model.quantizer(2000)
+        original = [model.rgb_to_ycocg(p) for p in (0x786450, 0x7A6552, 0x7D6753)]
+        predicted = ((99, 38, 1), (100, 40, -1), (103, 40, -2))
+        self.assertEqual(original, [(100, 40, 0), (101, 40, -1), (103, 42, -1)])
+        self.assertEqual(model.candidate_offsets(8)[4 - 1], 0)
+
+        q, sizes = model.quantize_bp(original, predicted, qp)
+        self.assertEqual(q, [[1, 1, 0], [1, 0, 1], [-1, 0, 1]])
+        self.assertEqual(model.bp_length(sizes, params), 34)
+        self.assertEqual(model.mpp_length(qp), 70)
+
+        writer = model.BitWriter()
+        model.write_bp(writer, 4, q, sizes, params)
+        writer.pad()
+        code = "1100" + "0010010100" + "0010010001" + "0010110001"
+        self.assertEqual(writer.words, [int(code, 2) << 30])
+
+        recon = model.reconstruct_bp(predicted, q, qp)
+        self.assertEqual(recon, ((101, 40, -1), (102, 40, -1), (103, 42, 0)))
+        self.assertEqual(model.update_fullness(2000, 34), 2010)
+
+
 class RoundTrip(unittest.TestCase):
     def check_sequence(self, frames, params):
         width = len(frames[0][0])
@@ -202,6 +227,11 @@ class Overdrive(unittest.TestCase):
         for previous in range(0, 256, 5):
             for current in range(249):
                 self.assertEqual(model.overdrive_level(words, previous, current), current)
+
+    def test_specification_example(self):
+        words = [0] * 256
+        words[0x5C] = 214 | 231 << 8 | 211 << 16 | 228 << 24
+        self.assertEqual(model.overdrive_level(words, 90, 200), 221)
 
     def test_pixel_colours(self):
         red = model.table_words(model.identity_table())
