@@ -1,0 +1,181 @@
+// Read prefetch of the decoder.
+// We walk the frame regions in order with our own frame counter, requesting every word below the
+// store manager's write count, and move on to the next frame as soon as its region is live. A
+// request is made only when the input buffer has room for its two halves, counting every request
+// that is still on its way, so the memory never has to wait for us on the response side.
+module dec_fetch (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic             restart,
+  input  logic [1:0]       restart_frame,
+
+  // memory read ports
+  output logic             mem_rd_req_valid,
+  input  logic             mem_rd_req_ready,
+  output logic [19:0]      mem_rd_req_addr,
+  input  logic             mem_rd_valid,
+  output logic             mem_rd_ready,
+  input  logic [63:0]      mem_rd_data,
+
+  // region state
+  input  logic [1:0][1:0]  region_tag,
+  input  logic [1:0]       region_live,
+  input  logic [1:0][19:0] region_words,
+  input  logic [1:0]       region_done,
+  input  logic [1:0][19:0] region_total,
+  input  logic [1:0][19:0] region_base,
+
+  // input buffer write side
+  output logic             buf_write,
+  output logic [8:0]       buf_write_addr,
+  output logic [31:0]      buf_write_data,
+  output logic [9:0]       buf_written,
+  input  logic             buf_read,
+
+  output logic             busy
+);
+
+  // frame walk
+  logic [1:0]  frame;
+  logic        active;
+  logic [19:0] index;
+  logic        region;
+  logic        region_ours;
+  logic        frame_fetched;
+
+  assign region = frame[0];
+  assign region_ours = region_live[region] && (region_tag[region] == frame);
+  assign frame_fetched = active && region_ours && region_done[region] && (index == region_total[region]);
+
+  // request register
+  logic [9:0] space;
+  logic [8:0] outstanding;
+  logic       discard;
+  logic       request_slot;
+  logic       request_next;
+  logic       request_taken;
+  logic       response;
+
+  assign request_slot = !mem_rd_req_valid || mem_rd_req_ready;
+  assign request_next = active && region_ours && !discard && !clear && !restart
+                        && (index < region_words[region]) && (space >= 10'd2);
+  assign request_taken = mem_rd_req_valid && mem_rd_req_ready;
+  assign response = mem_rd_valid && mem_rd_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame  <= 2'd0;
+      active <= 1'b0;
+      index  <= '0;
+    end else if (clear || restart) begin
+      frame  <= clear ? 2'd0 : restart_frame;
+      active <= 1'b0;
+      index  <= '0;
+    end else if (frame_fetched) begin
+      frame  <= frame + 2'd1;
+      active <= 1'b0;
+      index  <= '0;
+    end else if (!active) begin
+      active <= region_ours;
+    end else if (request_slot && request_next) begin
+      index <= index + 20'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_rd_req_valid <= 1'b0;
+      mem_rd_req_addr  <= '0;
+    end else if (request_slot) begin
+      mem_rd_req_valid <= request_next;
+      if (request_next) begin
+        mem_rd_req_addr <= region_base[region] + index;
+      end
+    end
+  end
+
+  // buffer space in 32-bit words, reserved when a request is made
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      space <= 10'd512;
+    end else if (clear || restart) begin
+      space <= 10'd512;
+    end else begin
+      space <= space - ((request_slot && request_next) ? 10'd2 : 10'd0) + (buf_read ? 10'd1 : 10'd0);
+    end
+  end
+
+  // Responses to requests made before a restart are dropped. No new request goes out until every
+  // old one has been answered, so the count tells exactly which responses are stale.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      discard     <= 1'b0;
+    end else begin
+      outstanding <= outstanding + (request_taken ? 9'd1 : 9'd0) - (response ? 9'd1 : 9'd0);
+      if (clear || restart) begin
+        discard <= 1'b1;
+      end else if (outstanding == 9'd0 && !mem_rd_req_valid) begin
+        discard <= 1'b0;
+      end
+    end
+  end
+
+  // staging register, written to the buffer upper half first
+  logic        running;
+  logic [63:0] staging;
+  logic        staging_full;
+  logic        staging_lower;
+  logic        keep;
+  logic [9:0]  write_count;
+
+  assign keep = response && !discard && !clear && !restart;
+  assign mem_rd_ready = running && (!staging_full || staging_lower);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staging <= '0;
+    end else if (keep) begin
+      staging <= mem_rd_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staging_full  <= 1'b0;
+      staging_lower <= 1'b0;
+      write_count   <= '0;
+    end else if (clear || restart) begin
+      staging_full  <= 1'b0;
+      staging_lower <= 1'b0;
+      write_count   <= '0;
+    end else begin
+      if (keep) begin
+        staging_full <= 1'b1;
+      end else if (staging_lower) begin
+        staging_full <= 1'b0;
+      end
+      staging_lower <= staging_full && !staging_lower;
+      if (staging_full) begin
+        write_count <= write_count + 10'd1;
+      end
+    end
+  end
+
+  assign buf_write      = staging_full && !clear && !restart;
+  assign buf_write_addr = write_count[8:0];
+  assign buf_write_data = staging_lower ? staging[31:0] : staging[63:32];
+  assign buf_written    = write_count;
+
+  assign busy = discard || mem_rd_req_valid || (outstanding != 9'd0) || staging_full;
+
+endmodule
