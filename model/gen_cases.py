@@ -180,6 +180,26 @@ def generate_case(directory, name, count, height, content, seed, tables, params)
     write_lines(directory / "frames.txt", report)
 
 
+def trace_line(name, k, line, params):
+    """Print every group of one line: where its code starts, how it was coded, what it rebuilt."""
+    for case_name, count, height, content, seed, tables in CASES:
+        if case_name == name:
+            break
+    else:
+        raise SystemExit(f"no case {name}")
+    sequence = model.encode_sequence(case_frames(content, seed, count, height), params)
+    encoded = sequence[k]
+    print(f"case {name} frame {k} line {line}: x, word, bit, qp, mode, vector, length,"
+          " fullness before the group, reconstructed YCoCg")
+    for record in encoded.groups:
+        if record.line != line:
+            continue
+        x = 3 * record.g
+        pixels = " ".join(f"{y:3d},{co:4d},{cg:4d}" for y, co, cg in encoded.recon[line][x:x + 3])
+        print(f"{x:4d}  {record.position // 64:6d}  {63 - record.position % 64:2d}  {record.qp}"
+              f"  {record.mode:3s}  {record.vector}  {record.length:2d}  {record.fullness:5d}  {pixels}")
+
+
 def write_tables(directory):
     directory.mkdir(parents=True, exist_ok=True)
     for name, words in TABLE_SETS.items():
@@ -209,8 +229,14 @@ def main():
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and fail if the committed files differ")
+    parser.add_argument("--trace", nargs=3, metavar=("CASE", "FRAME", "LINE"),
+                        help="print the groups of one line instead of writing files")
     args = parser.parse_args()
     params = model.Params(args.bp_vectors)
+
+    if args.trace:
+        trace_line(args.trace[0], int(args.trace[1]), int(args.trace[2]), params)
+        return 0
 
     if args.check:
         with tempfile.TemporaryDirectory() as scratch:

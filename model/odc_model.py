@@ -193,6 +193,9 @@ class BitWriter:
             self.words.append(self.accumulator >> self.count)
             self.accumulator &= (1 << self.count) - 1
 
+    def position(self):
+        return WORD_BITS * len(self.words) + self.count
+
     def pad(self):
         padding = -self.count % WORD_BITS
         if padding:
@@ -234,9 +237,9 @@ def charge_frame_end(fullness):
 # encoder
 
 class GroupRecord:
-    __slots__ = ("line", "g", "qp", "mode", "vector", "length", "fullness")
+    __slots__ = ("line", "g", "qp", "mode", "vector", "length", "fullness", "position")
 
-    def __init__(self, line, g, qp, mode, vector, length, fullness):
+    def __init__(self, line, g, qp, mode, vector, length, fullness, position):
         self.line = line
         self.g = g
         self.qp = qp
@@ -244,6 +247,7 @@ class GroupRecord:
         self.vector = vector
         self.length = length
         self.fullness = fullness
+        self.position = position
 
 
 class EncodedFrame:
@@ -296,10 +300,11 @@ def encode_frame(frame, fullness, params, region_words=REGION_WORDS):
         start_word = 1 + len(writer.words)
 
         for g in range(width // 3):
+            position = WORD_BITS + writer.position()
             mode, vector, qp, length, group = encode_group(
                 writer, original_line, recon_line, above, g, fullness, params)
             recon_line.extend(group)
-            encoded.groups.append(GroupRecord(y, g, qp, mode, vector, length, fullness))
+            encoded.groups.append(GroupRecord(y, g, qp, mode, vector, length, fullness, position))
             fullness = update_fullness(fullness, length)
 
         fullness = charge_padding(fullness, writer.pad())
