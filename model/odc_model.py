@@ -62,8 +62,8 @@ def rgb_to_ycocg(pixel):
     return (y, co, cg)
 
 
-def ycocg_to_rgb(component):
-    y, co, cg = component
+def ycocg_to_rgb(pixel):
+    y, co, cg = pixel
     t = y - (cg >> 1)
     g = cg + t
     b = t - (co >> 1)
