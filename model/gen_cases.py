@@ -71,9 +71,10 @@ def natural_frames(count, width, height):
 
 # cases
 
+# red, green and blue tables differ, so that a swapped colour shows
 TABLE_SETS = {
-    "typical": model.table_words(model.typical_table()),
-    "identity": model.table_words(model.identity_table()),
+    "typical": tuple(model.table_words(model.typical_table(gain)) for gain in (35, 25, 45)),
+    "identity": (model.table_words(model.identity_table()),) * 3,
 }
 
 CASES = [
@@ -146,7 +147,7 @@ def generate_case(directory, name, count, height, content, seed, tables, params)
         if frame.rgb != expected_rgb:
             raise RuntimeError(f"{name} frame {k}: decoder disagrees with the encoder")
 
-    output = model.expected_output(frames, decoded, [(TABLE_SETS[table],) * 3 for table in tables])
+    output = model.expected_output(frames, decoded, [TABLE_SETS[table] for table in tables])
 
     directory.mkdir(parents=True, exist_ok=True)
     write_lines(directory / "input.hex",
@@ -202,8 +203,8 @@ def trace_line(name, k, line, params):
 
 def write_tables(directory):
     directory.mkdir(parents=True, exist_ok=True)
-    for name, words in TABLE_SETS.items():
-        write_lines(directory / f"tables_{name}.hex", [f"{word:08x}" for word in words * 3])
+    for name, table_set in TABLE_SETS.items():
+        write_lines(directory / f"tables_{name}.hex", [f"{word:08x}" for words in table_set for word in words])
 
 
 def generate(directory, params):
