@@ -1,0 +1,241 @@
+// Input registers and framing. The pixel pins go straight into the stage-1
+// registers, whose outputs also feed the overdrive unit. Framing follows x and y
+// through each accepted frame, flags misplaced sol and sof, and hands every
+// accepted pixel to the colour transform with its position flags and the
+// line-buffer read that runs READ_AHEAD pixels ahead of it.
+module enc_framing
+  import odc_pkg::*;
+#(
+  parameter int READ_AHEAD = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        pix_in_valid,
+  input  logic        pix_in_sof,
+  input  logic        pix_in_sol,
+  input  logic [23:0] pix_in_data,
+
+  input  logic        ctrl_enable,
+  input  logic [10:0] frame_width,
+  input  logic [9:0]  frame_height,
+  input  logic        bist_hold,
+
+  // stage 1 toward the overdrive unit
+  output logic        s1_valid,
+  output logic        s1_sof,
+  output logic        s1_sol,
+  output logic [23:0] s1_data,
+  output logic        s1_in_frame,
+  output logic [1:0]  s1_frame_tag,
+
+  // stage 2 toward the colour transform
+  output logic        px_valid,
+  output logic [23:0] px_rgb,
+  output logic        px_start,
+  output logic        px_abort,
+  output logic        px_region,
+  output logic [1:0]  px_phase,
+  output logic        px_head,
+  output logic        px_eol,
+  output logic        px_line0,
+  output logic        px_last_line,
+  output logic        px_wrap,
+  output logic [2:0]  px_prefix,
+
+  // line-buffer read
+  output logic        rd_valid,
+  output logic [10:0] rd_x,
+
+  // frame events
+  output logic        frame_start,
+  output logic        frame_start_region,
+  output logic [1:0]  frame_start_tag,
+  output logic [10:0] frame_start_width,
+  output logic [9:0]  frame_start_height,
+  output logic [9:0]  region_height [2],
+  output logic        ev_framing,
+  output logic [15:0] frame_count,
+  output logic        active
+);
+
+  // input registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_sof   <= 1'b0;
+      s1_sol   <= 1'b0;
+      s1_data  <= '0;
+    end else begin
+      s1_valid <= pix_in_valid;
+      s1_sof   <= pix_in_sof;
+      s1_sol   <= pix_in_sol;
+      s1_data  <= pix_in_data;
+    end
+  end
+
+  // frame state, describing the next pixel of the frame
+  logic        in_frame;
+  logic [10:0] next_x;
+  logic [10:0] next_rem;
+  logic [1:0]  next_phase;
+  logic        next_line0;
+  logic [9:0]  next_lines_left;
+  logic [1:0]  next_tag;
+  logic [1:0]  frame_tag;
+
+  // decisions on the pixel in stage 1
+  logic sof_seen;
+  logic accept;
+  logic continuing;
+  logic sol_bad;
+  logic encode;
+  logic abort;
+
+  assign sof_seen   = s1_valid && s1_sof;
+  assign accept     = sof_seen && s1_sol && ctrl_enable && !bist_hold;
+  assign continuing = s1_valid && !s1_sof && in_frame && !bist_hold;
+  assign sol_bad    = continuing && (s1_sol != (next_x == 11'd0));
+  assign encode     = accept || (continuing && !sol_bad);
+  assign abort      = !bist_hold && ((sof_seen && in_frame) || sol_bad);
+
+  assign s1_in_frame  = encode;
+  assign s1_frame_tag = accept ? next_tag : frame_tag;
+
+  // position of the pixel in stage 1
+  logic [10:0] pixel_x;
+  logic [10:0] pixel_rem;
+  logic [1:0]  pixel_phase;
+  logic        pixel_line0;
+  logic [9:0]  pixel_lines_left;
+  logic        pixel_eol;
+  logic        pixel_last_line;
+
+  assign pixel_x          = accept ? 11'd0 : next_x;
+  assign pixel_rem        = accept ? frame_width - 11'd1 : next_rem;
+  assign pixel_phase      = accept ? 2'd0 : next_phase;
+  assign pixel_line0      = accept ? 1'b1 : next_line0;
+  assign pixel_lines_left = accept ? frame_height - 10'd1 : next_lines_left;
+  assign pixel_eol        = (pixel_rem == 11'd0);
+  assign pixel_last_line  = (pixel_lines_left == 10'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame        <= 1'b0;
+      next_x          <= '0;
+      next_rem        <= '0;
+      next_phase      <= '0;
+      next_line0      <= 1'b0;
+      next_lines_left <= '0;
+    end else if (bist_hold) begin
+      in_frame <= 1'b0;
+    end else if (encode) begin
+      if (pixel_eol) begin
+        in_frame        <= !pixel_last_line;
+        next_x          <= '0;
+        next_rem        <= (accept ? frame_width : frame_start_width) - 11'd1;
+        next_phase      <= '0;
+        next_line0      <= 1'b0;
+        next_lines_left <= pixel_lines_left - 10'd1;
+      end else begin
+        in_frame        <= 1'b1;
+        next_x          <= pixel_x + 11'd1;
+        next_rem        <= pixel_rem - 11'd1;
+        next_phase      <= (pixel_phase == 2'd2) ? 2'd0 : pixel_phase + 2'd1;
+        next_line0      <= pixel_line0;
+        next_lines_left <= pixel_lines_left;
+      end
+    end else if (sof_seen || sol_bad) begin
+      in_frame <= 1'b0;
+    end
+  end
+
+  // frame numbers and geometry, latched at an accepted sof
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_tag           <= '0;
+      frame_tag          <= '0;
+      frame_count        <= '0;
+      frame_start_width  <= 11'(RESET_WIDTH);
+      frame_start_height <= 10'(RESET_HEIGHT);
+      frame_start_region <= 1'b0;
+      frame_start_tag    <= '0;
+      region_height[0]   <= 10'(RESET_HEIGHT);
+      region_height[1]   <= 10'(RESET_HEIGHT);
+    end else if (bist_hold) begin
+      next_tag <= '0;
+    end else if (accept) begin
+      next_tag                <= next_tag + 2'd1;
+      frame_tag               <= next_tag;
+      frame_count             <= frame_count + 16'd1;
+      frame_start_width       <= frame_width;
+      frame_start_height      <= frame_height;
+      frame_start_region      <= next_tag[0];
+      frame_start_tag         <= next_tag;
+      region_height[next_tag[0]] <= frame_height;
+    end
+  end
+
+  // pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start <= 1'b0;
+      ev_framing  <= 1'b0;
+    end else begin
+      frame_start <= accept;
+      ev_framing  <= !bist_hold && ((sof_seen && (in_frame || !s1_sol)) || sol_bad);
+    end
+  end
+
+  // stage 2: accepted pixel, tokens and the line-buffer read
+  logic [10:0] ahead_x;
+  logic        wrap;
+
+  assign ahead_x = pixel_x + 11'(READ_AHEAD);
+  assign wrap    = (pixel_rem < 11'(READ_AHEAD));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      px_valid     <= 1'b0;
+      px_start     <= 1'b0;
+      px_abort     <= 1'b0;
+      px_region    <= 1'b0;
+      px_phase     <= '0;
+      px_head      <= 1'b0;
+      px_eol       <= 1'b0;
+      px_line0     <= 1'b0;
+      px_last_line <= 1'b0;
+      px_wrap      <= 1'b0;
+      px_prefix    <= '0;
+      rd_valid     <= 1'b0;
+      rd_x         <= '0;
+    end else begin
+      px_valid <= encode;
+      px_start <= accept;
+      px_abort <= abort;
+      rd_valid <= encode && (wrap ? !pixel_last_line : !pixel_line0);
+      if (encode) begin
+        px_region    <= accept ? next_tag[0] : frame_tag[0];
+        px_phase     <= pixel_phase;
+        px_head      <= (pixel_x < 11'd3);
+        px_eol       <= pixel_eol;
+        px_line0     <= pixel_line0;
+        px_last_line <= pixel_last_line;
+        px_wrap      <= wrap;
+        px_prefix    <= 3'(READ_AHEAD - 1) - pixel_rem[2:0];
+        rd_x         <= wrap ? 11'(READ_AHEAD - 1) - pixel_rem : ahead_x;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      px_rgb <= '0;
+    end else if (encode) begin
+      px_rgb <= s1_data;
+    end
+  end
+
+  assign active = s1_valid || px_valid || px_abort || frame_start || ev_framing;
+
+endmodule

@@ -1,0 +1,425 @@
+// Packer. Group codes queue in a four-entry FIFO and are appended to a 112-bit
+// accumulator that fills from the top; a 32-bit word goes to the rate buffer in
+// every cycle that holds one. It writes the header at each frame start, pads
+// each line to a 64-bit word, counts word indexes, and reports each line and the
+// frame once their last word is in the rate buffer. After an overflow or an
+// abort the frame's remaining words are dropped, always whole 64-bit words, and
+// an aborted frame's remaining lines are reported invalid one every other cycle.
+module enc_pack
+  import odc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bist_hold,
+
+  input  logic        item_valid,
+  input  logic        item_group,
+  input  logic        item_start,
+  input  logic        item_abort,
+  input  logic [79:0] item_code,
+  input  logic [6:0]  item_length,
+  input  logic [5:0]  item_pad,
+  input  logic        item_line_end,
+  input  logic        item_frame_end,
+  input  logic        item_region,
+
+  input  logic [9:0]  region_height [2],
+
+  // rate buffer port A and the reader's position
+  output logic        buf_write,
+  output logic [8:0]  buf_addr,
+  output logic [31:0] buf_data,
+  output logic [9:0]  write_pointer,
+  input  logic [9:0]  read_pointer,
+
+  // frame start marks for the reader
+  output logic        mark_push,
+  output logic [9:0]  mark_addr,
+  output logic        mark_region,
+  input  logic        mark_full,
+
+  output logic        line_done,
+  output logic        line_done_region,
+  output logic [9:0]  line_done_line,
+  output logic        line_done_valid,
+  output logic [19:0] line_done_start,
+  output logic        frame_end,
+  output logic        frame_end_region,
+  output logic [19:0] frame_end_total,
+  output logic        ev_overflow,
+  output logic        active
+);
+
+  localparam int DEPTH = 4;
+  localparam int ACC_BITS = 112;
+
+  // item queue
+  logic        queue_group [DEPTH];
+  logic        queue_start [DEPTH];
+  logic        queue_abort [DEPTH];
+  logic [79:0] queue_code [DEPTH];
+  logic [6:0]  queue_length [DEPTH];
+  logic [5:0]  queue_pad [DEPTH];
+  logic        queue_line_end [DEPTH];
+  logic        queue_frame_end [DEPTH];
+  logic        queue_region [DEPTH];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic        queue_pop;
+  logic        queue_push;
+  logic        lost;
+
+  assign queue_push = item_valid && queue_count != 3'(DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        queue_group[e]     <= 1'b0;
+        queue_start[e]     <= 1'b0;
+        queue_abort[e]     <= 1'b0;
+        queue_code[e]      <= '0;
+        queue_length[e]    <= '0;
+        queue_pad[e]       <= '0;
+        queue_line_end[e]  <= 1'b0;
+        queue_frame_end[e] <= 1'b0;
+        queue_region[e]    <= 1'b0;
+      end
+    end else if (queue_push) begin
+      queue_group[queue_write]     <= item_group;
+      queue_start[queue_write]     <= item_start;
+      queue_abort[queue_write]     <= item_abort;
+      queue_code[queue_write]      <= item_code;
+      queue_length[queue_write]    <= item_length;
+      queue_pad[queue_write]       <= item_pad;
+      queue_line_end[queue_write]  <= item_line_end;
+      queue_frame_end[queue_write] <= item_frame_end;
+      queue_region[queue_write]    <= item_region;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else if (bist_hold) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
+
+  logic        head_valid;
+  logic        head_group;
+  logic        head_start;
+  logic        head_abort;
+  logic [79:0] head_code;
+  logic [6:0]  head_length;
+  logic [5:0]  head_pad;
+  logic        head_line_end;
+  logic        head_frame_end;
+  logic        head_region;
+
+  assign head_valid     = queue_count != 3'd0;
+  assign head_group     = queue_group[queue_read];
+  assign head_start     = queue_start[queue_read];
+  assign head_abort     = queue_abort[queue_read];
+  assign head_code      = queue_code[queue_read];
+  assign head_length    = queue_length[queue_read];
+  assign head_pad       = queue_pad[queue_read];
+  assign head_line_end  = queue_line_end[queue_read];
+  assign head_frame_end = queue_frame_end[queue_read];
+  assign head_region    = queue_region[queue_read];
+
+  // accumulator and frame state
+  logic [ACC_BITS-1:0] acc;
+  logic [7:0]          count;
+  logic                half;
+  logic                half_keep;
+  logic [2:0]          pending;
+  logic                pending_last;
+  logic                frame_on;
+  logic                frame_region;
+  logic [9:0]          frame_height;
+  logic [9:0]          line;
+  logic [19:0]         word_index;
+  logic [19:0]         written;
+  logic [19:0]         line_start;
+  logic                dead;
+  logic                header_next;
+  logic                abort_done;
+
+  logic drained;
+  assign drained = count == 8'd0 && !half && pending == 3'd0;
+
+  // what the head item does this cycle
+  logic do_group;
+  logic do_abort;
+  logic do_start;
+
+  assign do_group = head_valid && head_group && count < 8'd64
+                    && (!head_line_end || pending == 3'd0);
+  assign do_abort = head_valid && head_abort && !abort_done && pending == 3'd0;
+  assign do_start = head_valid && head_start && (abort_done || !head_abort) && drained;
+
+  assign queue_pop = do_group || do_start || (do_abort && !head_start);
+
+  // emission of the top 32 bits
+  logic        emit;
+  logic        first_half;
+  logic [9:0]  used;
+  logic        room;
+  logic        keep_first;
+  logic        keep;
+  logic        overflow;
+
+  assign emit       = count >= 8'd32;
+  assign first_half = !half;
+  assign used       = write_pointer - read_pointer;
+  assign room       = used <= 10'd510;
+  assign keep_first = !dead && !do_abort && !lost && room && word_index < REGION_WORDS
+                      && !(header_next && mark_full);
+  assign keep       = first_half ? keep_first : half_keep;
+  assign overflow   = emit && first_half && !keep_first && !dead && !do_abort && frame_on;
+
+  logic line_complete;
+  assign line_complete = emit && pending == 3'd1;
+
+  // append
+  logic [6:0]          shift;
+  logic [ACC_BITS-1:0] shifted_acc;
+  logic [ACC_BITS-1:0] placed;
+  logic [7:0]          count_after_emit;
+  logic [5:0]          abort_pad;
+
+  assign shift            = 7'(ACC_BITS) - head_length - {2'b0, count[4:0]};
+  assign shifted_acc      = emit ? {acc[ACC_BITS-33:0], 32'b0} : acc;
+  assign placed           = ACC_BITS'(head_code) << shift;
+  assign count_after_emit = emit ? count - 8'd32 : count;
+  assign abort_pad        = 6'd0 - ({half, 5'b0} + count[5:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc          <= '0;
+      count        <= '0;
+      half         <= 1'b0;
+      half_keep    <= 1'b0;
+      pending      <= '0;
+      pending_last <= 1'b0;
+      header_next  <= 1'b0;
+    end else if (bist_hold) begin
+      acc          <= '0;
+      count        <= '0;
+      half         <= 1'b0;
+      half_keep    <= 1'b0;
+      pending      <= '0;
+      pending_last <= 1'b0;
+      header_next  <= 1'b0;
+    end else begin
+      if (do_group || do_start) begin
+        acc   <= shifted_acc | placed;
+        count <= count_after_emit + {1'b0, head_length} + {2'b0, head_pad};
+      end else if (do_abort && frame_on) begin
+        acc   <= shifted_acc;
+        count <= count_after_emit + {2'b0, abort_pad};
+      end else begin
+        acc   <= shifted_acc;
+        count <= count_after_emit;
+      end
+
+      if (emit) begin
+        half <= !half;
+        if (first_half) begin
+          half_keep   <= keep_first;
+          header_next <= 1'b0;
+        end
+      end
+      if (do_start) begin
+        header_next <= 1'b1;
+      end
+
+      if (do_group && head_line_end) begin
+        pending      <= 3'((count_after_emit + {1'b0, head_length} + {2'b0, head_pad}) >> 5);
+        pending_last <= head_frame_end;
+      end else if (emit && pending != 3'd0) begin
+        pending <= pending - 3'd1;
+      end
+    end
+  end
+
+  // rate buffer write and frame start marks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (bist_hold) begin
+      write_pointer <= '0;
+    end else if (emit && keep) begin
+      write_pointer <= write_pointer + 10'd1;
+    end
+  end
+
+  assign buf_write   = emit && keep && !bist_hold;
+  assign buf_addr    = write_pointer[8:0];
+  assign buf_data    = acc[ACC_BITS-1:ACC_BITS-32];
+  assign mark_push   = emit && first_half && header_next && keep_first && !bist_hold;
+  assign mark_addr   = write_pointer;
+  assign mark_region = frame_region;
+
+  // frame counters
+  logic [19:0] written_next;
+  assign written_next = written + 20'(emit && !first_half && keep);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_on     <= 1'b0;
+      frame_region <= 1'b0;
+      frame_height <= '0;
+      line         <= '0;
+      word_index   <= '0;
+      written      <= '0;
+      line_start   <= '0;
+      dead         <= 1'b0;
+      abort_done   <= 1'b0;
+    end else if (bist_hold) begin
+      frame_on   <= 1'b0;
+      dead       <= 1'b0;
+      abort_done <= 1'b0;
+    end else begin
+      if (emit && !first_half) begin
+        word_index <= word_index + 20'd1;
+      end
+      written <= written_next;
+      if (overflow || (do_abort && frame_on)) begin
+        dead <= 1'b1;
+      end
+      if (line_complete) begin
+        line       <= line + 10'd1;
+        line_start <= word_index + 20'd1;
+        if (pending_last) begin
+          frame_on <= 1'b0;
+        end
+      end
+      if (do_abort) begin
+        frame_on   <= 1'b0;
+        abort_done <= head_start;
+      end
+      if (do_start) begin
+        frame_on     <= 1'b1;
+        frame_region <= head_region;
+        frame_height <= region_height[head_region];
+        line         <= '0;
+        word_index   <= '0;
+        written      <= '0;
+        line_start   <= 20'd1;
+        dead         <= lost;
+        abort_done   <= 1'b0;
+      end
+    end
+  end
+
+  // a queue overflow can only come from a storm of frame starts; the packer then
+  // drops the frame it is on rather than mixing codes of two frames
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost <= 1'b0;
+    end else if (bist_hold) begin
+      lost <= 1'b0;
+    end else if (item_valid && !queue_push) begin
+      lost <= 1'b1;
+    end else if (do_start) begin
+      lost <= 1'b0;
+    end
+  end
+
+  // invalid lines of an aborted frame
+  logic        sweep_on;
+  logic        sweep_tick;
+  logic        sweep_region;
+  logic [9:0]  sweep_line;
+  logic [9:0]  sweep_height;
+  logic [19:0] sweep_total;
+  logic        sweep_line_fire;
+  logic        sweep_end_fire;
+
+  assign sweep_line_fire = sweep_on && sweep_tick && !line_complete && sweep_line != sweep_height;
+  assign sweep_end_fire  = sweep_on && (sweep_line == sweep_height || (do_abort && frame_on))
+                           && !(line_complete && pending_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_on     <= 1'b0;
+      sweep_tick   <= 1'b0;
+      sweep_region <= 1'b0;
+      sweep_line   <= '0;
+      sweep_height <= '0;
+      sweep_total  <= '0;
+    end else if (bist_hold) begin
+      sweep_on <= 1'b0;
+    end else begin
+      sweep_tick <= !sweep_tick;
+      if (sweep_line_fire) begin
+        sweep_line <= sweep_line + 10'd1;
+      end
+      if (sweep_end_fire) begin
+        sweep_on <= 1'b0;
+      end
+      if (do_abort && frame_on) begin
+        sweep_on     <= 1'b1;
+        sweep_region <= frame_region;
+        sweep_line   <= line;
+        sweep_height <= frame_height;
+        sweep_total  <= written + 20'(half && half_keep);
+      end
+    end
+  end
+
+  // reports
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_done        <= 1'b0;
+      line_done_region <= 1'b0;
+      line_done_line   <= '0;
+      line_done_valid  <= 1'b0;
+      line_done_start  <= '0;
+      frame_end        <= 1'b0;
+      frame_end_region <= 1'b0;
+      frame_end_total  <= '0;
+      ev_overflow      <= 1'b0;
+    end else begin
+      line_done   <= !bist_hold && (line_complete || sweep_line_fire);
+      frame_end   <= !bist_hold && ((line_complete && pending_last) || sweep_end_fire);
+      ev_overflow <= !bist_hold && overflow;
+      if (line_complete) begin
+        line_done_region <= frame_region;
+        line_done_line   <= line;
+        line_done_valid  <= !dead;
+        line_done_start  <= line_start;
+      end else if (sweep_line_fire) begin
+        line_done_region <= sweep_region;
+        line_done_line   <= sweep_line;
+        line_done_valid  <= 1'b0;
+        line_done_start  <= '0;
+      end
+      if (line_complete && pending_last) begin
+        frame_end_region <= frame_region;
+        frame_end_total  <= written_next;
+      end else if (sweep_end_fire) begin
+        frame_end_region <= sweep_region;
+        frame_end_total  <= sweep_total;
+      end
+    end
+  end
+
+  assign active = head_valid || count != 8'd0 || half || sweep_on || line_done || frame_end
+                  || ev_overflow;
+
+endmodule
