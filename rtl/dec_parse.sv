@@ -40,7 +40,7 @@ module dec_parse
   output logic [4:0]             consumed_word,
   output logic [4:0]             select_word,
   output logic [4:0]             select_bit,
-  output logic [2:0]             header_slot,
+  output logic [3:0]             header_slot,
   input  logic [4:0]             filled,
   input  logic [79:0]            window,
   input  logic signed [9:0]      window_bits,
@@ -259,7 +259,7 @@ module dec_parse
   assign position_frame = position_round + 10'd64;
   assign round_ahead = filled - position_round[9:5];
   assign header_ready = $signed(round_ahead) >= 5'sd2;
-  assign header_slot = position_round[7:5] + 3'd1;
+  assign header_slot = position_round[8:5] + 4'd1;
   assign pad = 6'd0 - position[5:0];
   assign fullness_padded = {1'b0, fullness} + {9'b0, pad};
   assign fullness_line = (fullness_padded > 15'(FULLNESS_MAX)) ? 14'(FULLNESS_MAX) : fullness_padded[13:0];

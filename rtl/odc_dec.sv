@@ -156,7 +156,7 @@ module odc_dec
   logic [4:0]        consumed_word;
   logic [4:0]        select_word;
   logic [4:0]        select_bit;
-  logic [2:0]        header_slot;
+  logic [3:0]        header_slot;
   logic [4:0]        filled;
   logic [79:0]       window;
   logic signed [9:0] window_bits;
