@@ -2,23 +2,42 @@
   "top": "odc",
   "files": [
     "rtl/odc_pkg.sv",
+    "rtl/dec_color.sv",
+    "rtl/dec_fetch.sv",
+    "rtl/dec_fifo.sv",
+    "rtl/dec_group.sv",
+    "rtl/dec_parse.sv",
+    "rtl/dec_window.sv",
+    "rtl/enc_code.sv",
+    "rtl/enc_color.sv",
+    "rtl/enc_framing.sv",
+    "rtl/enc_group.sv",
+    "rtl/enc_pack.sv",
+    "rtl/enc_search.sv",
+    "rtl/enc_stream.sv",
+    "rtl/od_interp.sv",
+    "rtl/od_table_access.sv",
+    "rtl/odc_bist_collar.sv",
+    "rtl/odc_clkrst.sv",
     "rtl/odc_clock_gate.sv",
     "rtl/odc_clock_mux.sv",
-    "rtl/odc_sync.sv",
+    "rtl/odc_dec.sv",
+    "rtl/odc_enc.sv",
+    "rtl/odc_linebuf.sv",
+    "rtl/odc_mbist.sv",
+    "rtl/odc_od.sv",
+    "rtl/odc_regs.sv",
     "rtl/odc_reset_sync.sv",
-    "rtl/odc_bist_collar.sv",
-    "rtl/sram_2p_512x32.sv",
+    "rtl/odc_sm.sv",
+    "rtl/odc_sync.sv",
+    "rtl/odc_tap.sv",
+    "rtl/regs_axi.sv",
+    "rtl/regs_status.sv",
+    "rtl/sm_pointers.sv",
+    "rtl/sm_write_stream.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/sram_1p_512x64.sv",
-    "rtl/odc_clkrst.sv",
-    "rtl/odc_linebuf.sv",
-    "rtl/odc_enc.sv",
-    "rtl/odc_dec.sv",
-    "rtl/odc_od.sv",
-    "rtl/odc_sm.sv",
-    "rtl/odc_regs.sv",
-    "rtl/odc_mbist.sv",
-    "rtl/odc_tap.sv",
+    "rtl/sram_2p_512x32.sv",
     "rtl/odc.sv"
   ],
   "inc": [],
