@@ -1,0 +1,136 @@
+# ODC block: synthesis, floorplan, power grid, scan and placement
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place \
+  image equiv early check-floorplan check-floorplan-faults signoff-ci ci clean-flow
+
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+STAGES := flow/scripts
+
+export TOP THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS RC_FILE \
+  DONT_USE_CELLS CLOCK_GATE_CELL KEEP_MODULES SDC_FUNC CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO \
+  PIN_CHANNEL TABLE_ROW_Y POINTER_Y PIN_LAYER_SOUTH PIN_LAYER_WEST PIN_PITCH_SOUTH PIN_PITCH_WEST \
+  PIN_END_OFFSET PIN_GROUP_GAP \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_FROM SCAN_FLOP_TO LOCKUP_CELL \
+  PLACE_DENSITY UTILIZATION_TARGET MACROS TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET \
+  MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET MACRO_STRAP_SETS TAP_LENGTH TAP_WIDTH
+
+all: place image
+
+# Each stage keeps a sum of its inputs' content that is rewritten only when it
+# changes, so a stage reruns after a real change and never for a newer time stamp.
+# $(call inputs,STAGE,FILES,VARIABLES,EARLIER STAGE OUTPUTS)
+define inputs
+$(BUILD)/$(1).sum: FORCE | $(4)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(4); $(foreach v,$(3),echo '$(v)=$($(v))';) } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+LIBRARY_VARS := TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS RC_FILE PNR_VERSION
+
+# synthesis
+$(eval $(call inputs,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,\
+  TOP RTL_FILES DONT_USE_CELLS CLOCK_GATE_CELL KEEP_MODULES STDCELL_SLOW_LIB MACRO_SLOW_LIBS MACRO_LEFS SYNTH_VERSION,))
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	@mkdir -p $(LOGS)
+	SYNTH_OUT=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" $(RUN_SYNTH) > $(LOGS)/synth.log 2>&1
+	cp $(BUILD)/synth/synth.v $@
+	flow/scripts/count_cells.py $@ > $(BUILD)/synth/units.rpt
+synth: $(BUILD)/synth.v
+
+# floorplan: outline, rows and tracks
+$(eval $(call inputs,2_1_floorplan,$(STAGES)/floorplan.tcl $(STAGES)/load.tcl,\
+  $(LIBRARY_VARS) CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(BUILD)/synth.v))
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.sum
+	IN=$(BUILD)/synth.v OUT=$@ $(call run_layout,$(STAGES)/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
+floorplan: $(BUILD)/2_1_floorplan.odb
+
+# macros by data flow
+$(eval $(call inputs,2_2_macros,$(STAGES)/macros.tcl $(STAGES)/load.tcl,\
+  $(LIBRARY_VARS) MACRO_HALO PIN_CHANNEL TABLE_ROW_Y POINTER_Y,$(BUILD)/2_1_floorplan.odb))
+$(BUILD)/2_2_macros.odb: $(BUILD)/2_2_macros.sum
+	IN=$(BUILD)/2_1_floorplan.odb OUT=$@ $(call run_layout,$(STAGES)/macros.tcl,$(LOGS)/2_2_macros.log)
+macros: $(BUILD)/2_2_macros.odb
+
+# pins by interface
+$(eval $(call inputs,2_3_pins,$(STAGES)/pins.tcl $(STAGES)/load.tcl,\
+  $(LIBRARY_VARS) PIN_LAYER_SOUTH PIN_LAYER_WEST PIN_PITCH_SOUTH PIN_PITCH_WEST PIN_END_OFFSET PIN_GROUP_GAP,$(BUILD)/2_2_macros.odb))
+$(BUILD)/2_3_pins.odb: $(BUILD)/2_3_pins.sum
+	IN=$(BUILD)/2_2_macros.odb OUT=$@ $(call run_layout,$(STAGES)/pins.tcl,$(LOGS)/2_3_pins.log)
+pins: $(BUILD)/2_3_pins.odb
+
+# scan flip-flops, ahead of the grid
+$(eval $(call inputs,2_4_scan_swap,$(STAGES)/scan_swap.tcl $(STAGES)/load.tcl,\
+  $(LIBRARY_VARS) SCAN_FLOP_FROM SCAN_FLOP_TO,$(BUILD)/2_3_pins.odb))
+$(BUILD)/2_4_scan_swap.odb: $(BUILD)/2_4_scan_swap.sum
+	IN=$(BUILD)/2_3_pins.odb OUT=$@ $(call run_layout,$(STAGES)/scan_swap.tcl,$(LOGS)/2_4_scan_swap.log)
+scan_swap: $(BUILD)/2_4_scan_swap.odb
+
+# power grid
+$(eval $(call inputs,2_5_pdn,$(STAGES)/pdn.tcl $(STAGES)/load.tcl,\
+  $(LIBRARY_VARS) MACROS TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET \
+  MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET MACRO_STRAP_SETS TAP_LENGTH TAP_WIDTH,$(BUILD)/2_4_scan_swap.odb))
+$(BUILD)/2_5_pdn.odb: $(BUILD)/2_5_pdn.sum
+	IN=$(BUILD)/2_4_scan_swap.odb OUT=$@ $(call run_layout,$(STAGES)/pdn.tcl,$(LOGS)/2_5_pdn.log)
+pdn: $(BUILD)/2_5_pdn.odb
+
+# global placement
+$(eval $(call inputs,3_1_global_place,$(STAGES)/global_place.tcl $(STAGES)/load.tcl $(SDC_FUNC),\
+  $(LIBRARY_VARS) PLACE_DENSITY,$(BUILD)/2_5_pdn.odb))
+$(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.sum
+	IN=$(BUILD)/2_5_pdn.odb OUT=$@ $(call run_layout,$(STAGES)/global_place.tcl,$(LOGS)/3_1_global_place.log)
+	$(call run_log_check,$(LOGS)/3_1_global_place.log)
+global_place: $(BUILD)/3_1_global_place.odb
+
+# scan chains by location
+$(eval $(call inputs,3_2_scan_stitch,$(STAGES)/scan_stitch.tcl $(STAGES)/load.tcl,\
+  $(LIBRARY_VARS) SCAN_CHAINS LOCKUP_CELL,$(BUILD)/3_1_global_place.odb))
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_2_scan_stitch.sum
+	IN=$(BUILD)/3_1_global_place.odb OUT=$@ $(call run_layout,$(STAGES)/scan_stitch.tcl,$(LOGS)/3_2_scan_stitch.log)
+scan_stitch: $(BUILD)/3_2_scan_stitch.odb
+
+# detailed placement and the placed timing report
+$(eval $(call inputs,3_3_detail_place,$(STAGES)/detail_place.tcl $(STAGES)/load.tcl $(SDC_FUNC),\
+  $(LIBRARY_VARS),$(BUILD)/3_2_scan_stitch.odb))
+$(BUILD)/3_3_detail_place.odb: $(BUILD)/3_3_detail_place.sum
+	IN=$(BUILD)/3_2_scan_stitch.odb OUT=$@ $(call run_layout,$(STAGES)/detail_place.tcl,$(LOGS)/3_3_detail_place.log)
+	$(call run_log_check,$(LOGS)/3_3_detail_place.log)
+detail_place: $(BUILD)/3_3_detail_place.odb
+place: detail_place
+
+# picture of the placed block
+image: doc/images/placed.png
+doc/images/placed.png: $(BUILD)/3_3_detail_place.odb $(STAGES)/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/3_3_detail_place.def OUT=$@ \
+	  openroad -exit -no_splash $(STAGES)/image.tcl > $(LOGS)/image.log 2>&1
+
+# equivalence of the stitched netlist with the RTL
+equiv: $(BUILD)/3_2_scan_stitch.odb
+	$(call run_equiv,$(BUILD)/equiv)
+
+# the sign-off command's early checks on the stitched layout
+early: $(BUILD)/3_2_scan_stitch.odb
+	signoff run signoff/odc.toml --early $(BUILD)/3_2_scan_stitch.def --out build/signoff-early
+
+# floorplan and scan targets on a placed layout
+PLACED_DEF ?= $(BUILD)/3_2_scan_stitch.def
+check-floorplan: $(BUILD)/3_2_scan_stitch.odb
+	DEF=$(PLACED_DEF) openroad -exit -no_splash flow/check_floorplan.tcl
+check-floorplan-faults: $(BUILD)/3_2_scan_stitch.odb
+	tests/cases/floorplan/run.sh $(BUILD)/3_2_scan_stitch.def $(BUILD)/floorplan_faults
+
+signoff-ci:
+	signoff run signoff/odc.toml --only lock,design,bench --out build/signoff-ci
+
+ci: signoff-ci scan_stitch equiv early check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD)
