@@ -74,13 +74,20 @@ module enc_framing
     end
   end
 
-  // frame state, describing the next pixel of the frame
+  // frame state, describing the next pixel of the frame; the flags are kept
+  // ready so that an accepted sof only selects between two sets of values
   logic        in_frame;
   logic [10:0] next_x;
+  logic [10:0] next_ahead;
   logic [10:0] next_rem;
   logic [1:0]  next_phase;
   logic        next_line0;
   logic [9:0]  next_lines_left;
+  logic        next_eol;
+  logic        next_last_line;
+  logic        next_wrap;
+  logic        next_head;
+  logic [10:0] width_less_one;
   logic [1:0]  next_tag;
   logic [1:0]  frame_tag;
 
@@ -102,48 +109,64 @@ module enc_framing
   assign s1_in_frame  = encode;
   assign s1_frame_tag = accept ? next_tag : frame_tag;
 
-  // position of the pixel in stage 1
+  // position of the pixel in stage 1 (a frame is at least three pixels wide)
   logic [10:0] pixel_x;
-  logic [10:0] pixel_rem;
   logic [1:0]  pixel_phase;
   logic        pixel_line0;
-  logic [9:0]  pixel_lines_left;
   logic        pixel_eol;
   logic        pixel_last_line;
+  logic        pixel_wrap;
+  logic        pixel_head;
+  logic [10:0] pixel_read;
 
   assign pixel_x          = accept ? 11'd0 : next_x;
-  assign pixel_rem        = accept ? frame_width - 11'd1 : next_rem;
   assign pixel_phase      = accept ? 2'd0 : next_phase;
   assign pixel_line0      = accept ? 1'b1 : next_line0;
-  assign pixel_lines_left = accept ? frame_height - 10'd1 : next_lines_left;
-  assign pixel_eol        = (pixel_rem == 11'd0);
-  assign pixel_last_line  = (pixel_lines_left == 10'd0);
+  assign pixel_eol        = accept ? 1'b0 : next_eol;
+  assign pixel_last_line  = accept ? (frame_height == 10'd1) : next_last_line;
+  assign pixel_wrap       = accept ? 1'b0 : next_wrap;
+  assign pixel_head       = accept ? 1'b1 : next_head;
+  assign pixel_read       = pixel_wrap ? 11'(READ_AHEAD - 1) - next_rem
+                                       : (accept ? 11'(READ_AHEAD) : next_ahead);
+
+  // the next pixel's position, from the accepted sof or from the registers
+  logic [10:0] rem_after;
+  logic [9:0]  lines_after;
+
+  assign rem_after   = accept ? frame_width - 11'd2 : (next_eol ? width_less_one : next_rem - 11'd1);
+  assign lines_after = accept ? frame_height - 10'd1
+                              : (next_eol ? next_lines_left - 10'd1 : next_lines_left);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame        <= 1'b0;
       next_x          <= '0;
+      next_ahead      <= '0;
       next_rem        <= '0;
       next_phase      <= '0;
       next_line0      <= 1'b0;
       next_lines_left <= '0;
+      next_eol        <= 1'b0;
+      next_last_line  <= 1'b0;
+      next_wrap       <= 1'b0;
+      next_head       <= 1'b0;
+      width_less_one  <= '0;
     end else if (bist_hold) begin
       in_frame <= 1'b0;
     end else if (encode) begin
-      if (pixel_eol) begin
-        in_frame        <= !pixel_last_line;
-        next_x          <= '0;
-        next_rem        <= (accept ? frame_width : frame_start_width) - 11'd1;
-        next_phase      <= '0;
-        next_line0      <= 1'b0;
-        next_lines_left <= pixel_lines_left - 10'd1;
-      end else begin
-        in_frame        <= 1'b1;
-        next_x          <= pixel_x + 11'd1;
-        next_rem        <= pixel_rem - 11'd1;
-        next_phase      <= (pixel_phase == 2'd2) ? 2'd0 : pixel_phase + 2'd1;
-        next_line0      <= pixel_line0;
-        next_lines_left <= pixel_lines_left;
+      in_frame        <= !(pixel_eol && pixel_last_line);
+      next_x          <= pixel_eol ? 11'd0 : pixel_x + 11'd1;
+      next_ahead      <= pixel_eol ? 11'(READ_AHEAD) : (accept ? 11'(READ_AHEAD + 1) : next_ahead + 11'd1);
+      next_rem        <= rem_after;
+      next_phase      <= (pixel_eol || pixel_phase == 2'd2) ? 2'd0 : pixel_phase + 2'd1;
+      next_line0      <= pixel_line0 && !pixel_eol;
+      next_lines_left <= lines_after;
+      next_eol        <= rem_after == 11'd0;
+      next_last_line  <= lines_after == 10'd0;
+      next_wrap       <= rem_after < 11'(READ_AHEAD);
+      next_head       <= pixel_eol || pixel_x < 11'd2;
+      if (accept) begin
+        width_less_one <= frame_width - 11'd1;
       end
     end else if (sof_seen || sol_bad) begin
       in_frame <= 1'b0;
@@ -188,12 +211,6 @@ module enc_framing
   end
 
   // stage 2: accepted pixel, tokens and the line-buffer read
-  logic [10:0] ahead_x;
-  logic        wrap;
-
-  assign ahead_x = pixel_x + 11'(READ_AHEAD);
-  assign wrap    = (pixel_rem < 11'(READ_AHEAD));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       px_valid     <= 1'b0;
@@ -213,17 +230,17 @@ module enc_framing
       px_valid <= encode;
       px_start <= accept;
       px_abort <= abort;
-      rd_valid <= encode && (wrap ? !pixel_last_line : !pixel_line0);
+      rd_valid <= encode && (pixel_wrap ? !pixel_last_line : !pixel_line0);
       if (encode) begin
         px_region    <= accept ? next_tag[0] : frame_tag[0];
         px_phase     <= pixel_phase;
-        px_head      <= (pixel_x < 11'd3);
+        px_head      <= pixel_head;
         px_eol       <= pixel_eol;
         px_line0     <= pixel_line0;
         px_last_line <= pixel_last_line;
-        px_wrap      <= wrap;
-        px_prefix    <= 3'(READ_AHEAD - 1) - pixel_rem[2:0];
-        rd_x         <= wrap ? 11'(READ_AHEAD - 1) - pixel_rem : ahead_x;
+        px_wrap      <= pixel_wrap;
+        px_prefix    <= 3'(READ_AHEAD - 1) - next_rem[2:0];
+        rd_x         <= pixel_read;
       end
     end
   end

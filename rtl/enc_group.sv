@@ -14,6 +14,7 @@ module enc_group
 
   input  logic              grp_valid,
   input  logic [VBITS-1:0]  grp_vector,
+  input  logic              grp_left,
   input  logic [25:0]       grp_pred [3],
   input  logic [25:0]       grp_orig [3],
   input  logic              grp_first,
@@ -46,7 +47,6 @@ module enc_group
   output logic              active
 );
 
-  localparam logic [25:0] MIDPOINT = {9'd0, 9'd0, 8'd128};
   localparam int BP_FIXED = 1 + VBITS + 12;
   localparam int MPP_LENGTH = 79;
 
@@ -80,47 +80,52 @@ module enc_group
     return step;
   endfunction
 
+  // Block prediction wins when 1 + VBITS + 12 + 3 * sum(s) < 79 - 9 * qp, which is
+  // sum(s) < ceil((66 - VBITS - 9 * qp) / 3); the quantize stage looks that bound up
+  // so the decision needs no multiply.
+  function automatic logic [4:0] size_limit(input logic [2:0] step);
+    int room;
+    room = MPP_LENGTH - BP_FIXED - 9 * int'(step);
+    return (room <= 0) ? 5'd0 : 5'((room + 2) / 3);
+  endfunction
+
   // loop state
   logic [13:0] fullness;
-  logic [2:0]  qp;
   logic [5:0]  phase;
   logic [25:0] recon [3];
 
   // quantize
+  logic [2:0]  qp;
   logic [25:0] pred [3];
   logic [9:0]  half;
   logic [9:0]  low_mask;
 
+  assign qp       = quantizer(fullness);
   assign half     = 10'((1 << qp) >> 1);
   assign low_mask = 10'((1 << qp) - 1);
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      if (grp_vector != '0) begin
-        pred[i] = grp_pred[i];
-      end else if (grp_first) begin
-        pred[i] = MIDPOINT;
-      end else begin
-        pred[i] = recon[i];
-      end
+      pred[i] = grp_left ? recon[i] : grp_pred[i];
     end
   end
 
-  logic       quant_neg [3][3];
-  logic [8:0] quant_mag [3][3];
-  logic [9:0] quant_step [3][3];
+  // |r| + h as (r xor sign) + h + sign, one adder after the residual
+  logic        quant_neg [3][3];
+  logic [8:0]  quant_mag [3][3];
+  logic [9:0]  quant_step [3][3];
   logic [25:0] mpp_recon [3];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       for (int c = 0; c < 3; c++) begin
-        logic signed [10:0] forward;
-        logic [9:0]         backward;
+        logic signed [10:0] residual;
+        logic [9:0]         ones;
         logic [9:0]         rounded;
-        forward  = component(grp_orig[i], c) - component(pred[i], c);
-        backward = 10'(component(pred[i], c) - component(grp_orig[i], c));
-        rounded  = (forward[10] ? backward : forward[9:0]) + half;
-        quant_neg[i][c]  = forward[10];
+        residual = component(grp_orig[i], c) - component(pred[i], c);
+        ones     = residual[9:0] ^ {10{residual[10]}};
+        rounded  = ones + half + {9'b0, residual[10]};
+        quant_neg[i][c]  = residual[10];
         quant_mag[i][c]  = 9'(rounded >> qp);
         quant_step[i][c] = rounded & ~low_mask;
       end
@@ -150,6 +155,7 @@ module enc_group
   logic [25:0]       q_pred [3];
   logic [25:0]       q_mpp [3];
   logic [2:0]        q_qp;
+  logic [4:0]        q_limit;
   logic [VBITS-1:0]  q_vector;
   logic              q_first;
   logic              q_line_end;
@@ -181,6 +187,7 @@ module enc_group
         q_mpp[i]  <= '0;
       end
       q_qp        <= '0;
+      q_limit     <= '0;
       q_vector    <= '0;
       q_first     <= 1'b0;
       q_line_end  <= 1'b0;
@@ -196,6 +203,7 @@ module enc_group
         q_mpp[i]  <= mpp_recon[i];
       end
       q_qp        <= qp;
+      q_limit     <= size_limit(qp);
       q_vector    <= grp_vector;
       q_first     <= grp_first;
       q_line_end  <= grp_line_end;
@@ -204,32 +212,41 @@ module enc_group
   end
 
   // measure and decide
+  // A negative q = -m is ~(m - 1) in two's complement, so w(q) is the bit length of
+  // u = m - 1 (m for q >= 0) plus one, and the size is that of the OR of the three u.
+  logic       nonzero [3][3];
+  logic       negative [3][3];
+  logic [8:0] ones_value [3][3];
   logic [3:0] size [3];
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      size[c] = 4'd0;
+      logic [8:0] merged;
+      logic       any;
+      merged = '0;
+      any = 1'b0;
       for (int i = 0; i < 3; i++) begin
-        logic [3:0] width;
-        logic       power_of_two;
-        power_of_two = (q_mag[i][c] != 9'd0) && ((q_mag[i][c] & (q_mag[i][c] - 9'd1)) == 9'd0);
-        width = bit_length(q_mag[i][c]) + 4'd1 - {3'b0, q_neg[i][c] && power_of_two};
-        if (q_mag[i][c] != 9'd0 && width > size[c]) begin
-          size[c] = width;
-        end
+        nonzero[i][c]    = q_mag[i][c] != 9'd0;
+        negative[i][c]   = q_neg[i][c] && nonzero[i][c];
+        ones_value[i][c] = negative[i][c] ? q_mag[i][c] - 9'd1 : q_mag[i][c];
+        merged = merged | ones_value[i][c];
+        any = any || nonzero[i][c];
       end
+      size[c] = any ? bit_length(merged) + 4'd1 : 4'd0;
     end
   end
 
+  logic [5:0] size_sum;
   logic [6:0] bp_length;
   logic [6:0] mpp_length;
   logic       choose_bp;
 
-  assign bp_length  = 7'(BP_FIXED) + 7'd3 * (7'(size[0]) + 7'(size[1]) + 7'(size[2]));
-  assign mpp_length = 7'(MPP_LENGTH) - 7'd9 * 7'(q_qp);
-  assign choose_bp  = bp_length < mpp_length;
+  assign size_sum   = {2'b0, size[0]} + {2'b0, size[1]} + {2'b0, size[2]};
+  assign choose_bp  = size_sum < {1'b0, q_limit};
+  assign bp_length  = 7'(BP_FIXED) + 7'd3 * {1'b0, size_sum};
+  assign mpp_length = 7'(MPP_LENGTH) - 7'd9 * {4'b0, q_qp};
 
-  // reconstruction of block prediction
+  // reconstruction of block prediction, P + q * 2^qp in one adder
   logic [25:0] bp_recon [3];
 
   always_comb begin
@@ -240,11 +257,8 @@ module enc_group
         logic signed [11:0] high;
         low  = (c == 0) ? 12'sd0 : -12'sd255;
         high = 12'sd255;
-        if (q_neg[i][c]) begin
-          sum = 12'(component(q_pred[i], c)) - $signed({2'b0, q_step[i][c]});
-        end else begin
-          sum = 12'(component(q_pred[i], c)) + $signed({2'b0, q_step[i][c]});
-        end
+        sum  = 12'(component(q_pred[i], c)) + $signed({2'b0, q_step[i][c]} ^ {12{q_neg[i][c]}})
+               + $signed({11'b0, q_neg[i][c]});
         if (sum < low) begin
           sum = low;
         end else if (sum > high) begin
@@ -266,15 +280,14 @@ module enc_group
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       for (int c = 0; c < 3; c++) begin
-        logic [10:0] signed_q;
-        logic [8:0]  offset;
-        signed_q = q_neg[i][c] ? 11'd0 - {2'b0, q_mag[i][c]} : {2'b0, q_mag[i][c]};
+        logic [8:0] offset;
         case (c)
           0:       offset = {1'b0, q_mpp[i][7:0]};
           1:       offset = {~q_mpp[i][16], q_mpp[i][15:8]};
           default: offset = {~q_mpp[i][25], q_mpp[i][24:17]};
         endcase
-        code_value[i][c] = choose_bp ? signed_q : {2'b0, offset >> q_qp};
+        code_value[i][c] = choose_bp ? {2'b0, ones_value[i][c]} ^ {11{negative[i][c]}}
+                                     : {2'b0, offset >> q_qp};
       end
     end
     field_width[0] = choose_bp ? size[0] : 4'd8 - {1'b0, q_qp};
@@ -345,33 +358,39 @@ module enc_group
     end
   end
 
-  // update
+  // update; the floor at 0 can only act before the line and frame charges are added
   logic [5:0]         next_phase;
   logic [5:0]         pad;
+  logic [6:0]         charge;
   logic signed [14:0] delta;
-  logic [13:0]        floored;
   logic [14:0]        charged;
   logic [13:0]        next_fullness;
 
   assign next_phase = phase + d_length[5:0];
   assign pad        = d_line_end ? 6'd0 - next_phase : 6'd0;
+  assign charge     = {1'b0, pad} + (d_frame_end ? 7'(HEADER_BITS) : 7'd0);
   assign delta      = $signed({1'b0, fullness}) + $signed({8'b0, d_length}) - 15'(BITS_PER_GROUP);
-  assign floored    = delta[14] ? 14'd0 : delta[13:0];
-  assign charged    = {1'b0, floored} + {9'b0, pad} + (d_frame_end ? 15'(HEADER_BITS) : 15'd0);
-  assign next_fullness = (charged > 15'(FULLNESS_MAX)) ? 14'(FULLNESS_MAX) : charged[13:0];
+  assign charged    = delta + {8'b0, charge};
+
+  always_comb begin
+    if (delta[14]) begin
+      next_fullness = {7'b0, charge};
+    end else if (charged > 15'(FULLNESS_MAX)) begin
+      next_fullness = 14'(FULLNESS_MAX);
+    end else begin
+      next_fullness = charged[13:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fullness <= 14'(FULLNESS_RESET);
-      qp       <= quantizer(14'(FULLNESS_RESET));
       phase    <= '0;
     end else if (bist_hold) begin
       fullness <= 14'(FULLNESS_RESET);
-      qp       <= quantizer(14'(FULLNESS_RESET));
       phase    <= '0;
     end else if (d_valid) begin
       fullness <= next_fullness;
-      qp       <= quantizer(next_fullness);
       phase    <= d_line_end ? 6'd0 : next_phase;
     end else if (d_start || d_abort) begin
       phase <= '0;

@@ -53,7 +53,7 @@ module enc_pack
   localparam int DEPTH = 4;
   localparam int ACC_BITS = 112;
 
-  // item queue
+  // item queue, shifting toward entry 0 so that the head comes straight from flip-flops
   logic        queue_group [DEPTH];
   logic        queue_start [DEPTH];
   logic        queue_abort [DEPTH];
@@ -63,18 +63,24 @@ module enc_pack
   logic        queue_line_end [DEPTH];
   logic        queue_frame_end [DEPTH];
   logic        queue_region [DEPTH];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
   logic [2:0]  queue_count;
+  logic [2:0]  queue_slot;
   logic        queue_pop;
   logic        queue_push;
   logic        lost;
 
-  assign queue_push = item_valid && queue_count != 3'(DEPTH);
+  assign queue_push = item_valid && (queue_count != 3'(DEPTH) || queue_pop);
+  assign queue_slot = queue_count - 3'(queue_pop);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int e = 0; e < DEPTH; e++) begin
+  for (genvar e = 0; e < DEPTH; e++) begin : g_queue
+    logic load;
+    logic shift;
+
+    assign load  = queue_push && queue_slot == 3'(e);
+    assign shift = queue_pop && !load;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         queue_group[e]     <= 1'b0;
         queue_start[e]     <= 1'b0;
         queue_abort[e]     <= 1'b0;
@@ -84,36 +90,36 @@ module enc_pack
         queue_line_end[e]  <= 1'b0;
         queue_frame_end[e] <= 1'b0;
         queue_region[e]    <= 1'b0;
+      end else if (load) begin
+        queue_group[e]     <= item_group;
+        queue_start[e]     <= item_start;
+        queue_abort[e]     <= item_abort;
+        queue_code[e]      <= item_code;
+        queue_length[e]    <= item_length;
+        queue_pad[e]       <= item_pad;
+        queue_line_end[e]  <= item_line_end;
+        queue_frame_end[e] <= item_frame_end;
+        queue_region[e]    <= item_region;
+      end else if (shift && e < DEPTH - 1) begin
+        queue_group[e]     <= queue_group[(e+1)%DEPTH];
+        queue_start[e]     <= queue_start[(e+1)%DEPTH];
+        queue_abort[e]     <= queue_abort[(e+1)%DEPTH];
+        queue_code[e]      <= queue_code[(e+1)%DEPTH];
+        queue_length[e]    <= queue_length[(e+1)%DEPTH];
+        queue_pad[e]       <= queue_pad[(e+1)%DEPTH];
+        queue_line_end[e]  <= queue_line_end[(e+1)%DEPTH];
+        queue_frame_end[e] <= queue_frame_end[(e+1)%DEPTH];
+        queue_region[e]    <= queue_region[(e+1)%DEPTH];
       end
-    end else if (queue_push) begin
-      queue_group[queue_write]     <= item_group;
-      queue_start[queue_write]     <= item_start;
-      queue_abort[queue_write]     <= item_abort;
-      queue_code[queue_write]      <= item_code;
-      queue_length[queue_write]    <= item_length;
-      queue_pad[queue_write]       <= item_pad;
-      queue_line_end[queue_write]  <= item_line_end;
-      queue_frame_end[queue_write] <= item_frame_end;
-      queue_region[queue_write]    <= item_region;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= '0;
-      queue_read  <= '0;
       queue_count <= '0;
     end else if (bist_hold) begin
-      queue_write <= '0;
-      queue_read  <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_push) begin
-        queue_write <= queue_write + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
-      end
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
@@ -130,15 +136,15 @@ module enc_pack
   logic        head_region;
 
   assign head_valid     = queue_count != 3'd0;
-  assign head_group     = queue_group[queue_read];
-  assign head_start     = queue_start[queue_read];
-  assign head_abort     = queue_abort[queue_read];
-  assign head_code      = queue_code[queue_read];
-  assign head_length    = queue_length[queue_read];
-  assign head_pad       = queue_pad[queue_read];
-  assign head_line_end  = queue_line_end[queue_read];
-  assign head_frame_end = queue_frame_end[queue_read];
-  assign head_region    = queue_region[queue_read];
+  assign head_group     = queue_group[0];
+  assign head_start     = queue_start[0];
+  assign head_abort     = queue_abort[0];
+  assign head_code      = queue_code[0];
+  assign head_length    = queue_length[0];
+  assign head_pad       = queue_pad[0];
+  assign head_line_end  = queue_line_end[0];
+  assign head_frame_end = queue_frame_end[0];
+  assign head_region    = queue_region[0];
 
   // accumulator and frame state
   logic [ACC_BITS-1:0] acc;

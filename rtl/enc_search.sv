@@ -23,6 +23,7 @@ module enc_search
 
   output logic              grp_valid,
   output logic [VBITS-1:0]  grp_vector,
+  output logic              grp_left,
   output logic [25:0]       grp_pred [3],
   output logic [25:0]       grp_orig [3],
   output logic              grp_first,
@@ -119,7 +120,7 @@ module enc_search
     end
   end
 
-  // absolute differences against every candidate
+  // candidate sources
   logic [25:0] source [BP_VECTORS];
 
   always_comb begin
@@ -129,50 +130,13 @@ module enc_search
     end
   end
 
-  function automatic logic [8:0] distance(input logic signed [9:0] a, input logic signed [9:0] b);
-    logic signed [9:0] forward;
-    logic [8:0]        backward;
-    forward = a - b;
-    backward = 9'(b - a);
-    return forward[9] ? backward : forward[8:0];
+  // |a - b| is taken as the one's complement (d xor sign) here, and the three sign
+  // bits are added into the sum below
+  function automatic logic [9:0] distance(input logic signed [9:0] a, input logic signed [9:0] b);
+    logic signed [9:0] difference;
+    difference = a - b;
+    return {difference[9], difference[8:0] ^ {9{difference[9]}}};
   endfunction
-
-  logic [25:0] difference [BP_VECTORS];
-  logic        diff_valid;
-  logic [1:0]  diff_phase;
-  logic        diff_start;
-  logic        diff_abort;
-  logic        diff_region;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int v = 0; v < BP_VECTORS; v++) begin
-        difference[v] <= '0;
-      end
-      diff_phase <= '0;
-    end else if (yc_valid) begin
-      for (int v = 0; v < BP_VECTORS; v++) begin
-        difference[v][7:0]   <= 8'(distance({2'b0, current[7:0]}, {2'b0, source[v][7:0]}));
-        difference[v][16:8]  <= distance({current[16], current[16:8]}, {source[v][16], source[v][16:8]});
-        difference[v][25:17] <= distance({current[25], current[25:17]}, {source[v][25], source[v][25:17]});
-      end
-      diff_phase <= flag_phase;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      diff_valid  <= 1'b0;
-      diff_start  <= 1'b0;
-      diff_abort  <= 1'b0;
-      diff_region <= 1'b0;
-    end else begin
-      diff_valid  <= yc_valid && !bist_hold;
-      diff_start  <= yc_start && !bist_hold;
-      diff_abort  <= yc_abort && !bist_hold;
-      diff_region <= flag_region;
-    end
-  end
 
   // group snapshot at the third pixel: the whole window, the originals and the flags
   logic [25:0] snap_above [WINDOW];
@@ -205,7 +169,49 @@ module enc_search
     end
   end
 
-  // group cost, accumulated over the three pixels
+  // pixel cost per candidate, then the group cost over the three pixels
+  logic [10:0] pixel_cost [BP_VECTORS];
+  logic        pixel_valid;
+  logic [1:0]  pixel_phase;
+  logic        pixel_start;
+  logic        pixel_abort;
+  logic        pixel_region;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int v = 0; v < BP_VECTORS; v++) begin
+        pixel_cost[v] <= '0;
+      end
+      pixel_phase <= '0;
+    end else if (yc_valid) begin
+      for (int v = 0; v < BP_VECTORS; v++) begin
+        logic [9:0] luma;
+        logic [9:0] co;
+        logic [9:0] cg;
+        luma = distance({2'b0, current[7:0]}, {2'b0, source[v][7:0]});
+        co   = distance({current[16], current[16:8]}, {source[v][16], source[v][16:8]});
+        cg   = distance({current[25], current[25:17]}, {source[v][25], source[v][25:17]});
+        pixel_cost[v] <= {2'b0, luma[8:0]} + {2'b0, co[8:0]} + {2'b0, cg[8:0]}
+                         + 11'(luma[9]) + 11'(co[9]) + 11'(cg[9]);
+      end
+      pixel_phase <= flag_phase;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid  <= 1'b0;
+      pixel_start  <= 1'b0;
+      pixel_abort  <= 1'b0;
+      pixel_region <= 1'b0;
+    end else begin
+      pixel_valid  <= yc_valid && !bist_hold;
+      pixel_start  <= yc_start && !bist_hold;
+      pixel_abort  <= yc_abort && !bist_hold;
+      pixel_region <= flag_region;
+    end
+  end
+
   logic [11:0] cost [BP_VECTORS];
   logic        cost_done;
   logic        cost_start;
@@ -217,12 +223,9 @@ module enc_search
       for (int v = 0; v < BP_VECTORS; v++) begin
         cost[v] <= '0;
       end
-    end else if (diff_valid) begin
+    end else if (pixel_valid) begin
       for (int v = 0; v < BP_VECTORS; v++) begin
-        cost[v] <= ((diff_phase == 2'd0) ? 12'd0 : cost[v])
-                   + 12'(difference[v][7:0])
-                   + 12'(difference[v][16:8])
-                   + 12'(difference[v][25:17]);
+        cost[v] <= ((pixel_phase == 2'd0) ? 12'd0 : cost[v]) + {1'b0, pixel_cost[v]};
       end
     end
   end
@@ -234,10 +237,10 @@ module enc_search
       cost_abort  <= 1'b0;
       cost_region <= 1'b0;
     end else begin
-      cost_done   <= diff_valid && diff_phase == 2'd2 && !bist_hold;
-      cost_start  <= diff_start && !bist_hold;
-      cost_abort  <= diff_abort && !bist_hold;
-      cost_region <= diff_region;
+      cost_done   <= pixel_valid && pixel_phase == 2'd2 && !bist_hold;
+      cost_start  <= pixel_start && !bist_hold;
+      cost_abort  <= pixel_abort && !bist_hold;
+      cost_region <= pixel_region;
     end
   end
 
@@ -322,9 +325,11 @@ module enc_search
 
   logic [25:0] best_pred [3];
 
+  // the left candidate's prediction is the engine's own reconstruction, or the
+  // midpoint at the start of a line
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      best_pred[i] = snap_above[i];
+      best_pred[i] = MIDPOINT;
       for (int v = 1; v < BP_VECTORS; v++) begin
         if (best_vector == VBITS'(v)) begin
           best_pred[i] = snap_above[v-1+i];
@@ -350,6 +355,7 @@ module enc_search
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grp_vector    <= '0;
+      grp_left      <= 1'b0;
       grp_first     <= 1'b0;
       grp_line_end  <= 1'b0;
       grp_frame_end <= 1'b0;
@@ -359,6 +365,7 @@ module enc_search
       end
     end else if (final_done) begin
       grp_vector    <= best_vector;
+      grp_left      <= best_vector == '0 && !snap_first;
       grp_first     <= snap_first;
       grp_line_end  <= snap_line_end;
       grp_frame_end <= snap_frame_end;
@@ -369,8 +376,8 @@ module enc_search
     end
   end
 
-  assign active = yc_valid || diff_valid || diff_start || diff_abort || cost_done || cost_start
-                  || cost_abort || final_done || final_start || final_abort || grp_valid
+  assign active = yc_valid || yc_start || yc_abort || pixel_valid || pixel_start || pixel_abort
+                  || cost_done || cost_start || cost_abort || final_done || final_start || final_abort || grp_valid
                   || grp_start || grp_abort;
 
   logic unused;

@@ -199,6 +199,7 @@ module odc_enc
   // search
   logic             grp_valid;
   logic [VBITS-1:0] grp_vector;
+  logic             grp_left;
   logic [25:0]      grp_pred [3];
   logic [25:0]      grp_orig [3];
   logic             grp_first;
@@ -222,6 +223,7 @@ module odc_enc
     .rd_pixel      (rd_pixel),
     .grp_valid     (grp_valid),
     .grp_vector    (grp_vector),
+    .grp_left      (grp_left),
     .grp_pred      (grp_pred),
     .grp_orig      (grp_orig),
     .grp_first     (grp_first),
@@ -255,6 +257,7 @@ module odc_enc
     .bist_hold     (bist_hold),
     .grp_valid     (grp_valid),
     .grp_vector    (grp_vector),
+    .grp_left      (grp_left),
     .grp_pred      (grp_pred),
     .grp_orig      (grp_orig),
     .grp_first     (grp_first),

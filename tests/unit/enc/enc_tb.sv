@@ -27,6 +27,7 @@ module enc_tb;
   logic [63:0] words [MAX_WORDS];
   logic [31:0] pointers [MAX_LINES];
   logic [23:0] totals [16];
+  logic [15:0] groups [MAX_PIXELS/3];
   int          word_count;
   int          line_count;
 
@@ -121,6 +122,8 @@ module enc_tb;
   int starts_seen = 0;
   int first_seen = 0;
   int region_words = 0;
+  int searched = 0;
+  int decided = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -172,6 +175,22 @@ module enc_tb;
         fail($sformatf("frame start %0d has tag %0d", starts_seen, frame_start_tag));
       end
       starts_seen++;
+    end
+
+    // the search's vector and the engine's mode, qp and length of every group
+    if (rst_n && dut.grp_valid) begin
+      if (dut.grp_vector !== groups[searched][15:12]) begin
+        fail($sformatf("group %0d takes vector %0d, model %0d", searched, dut.grp_vector,
+                       groups[searched][15:12]));
+      end
+      searched++;
+    end
+    if (rst_n && dut.upd_valid) begin
+      if ({dut.upd_mode, dut.u_group.q_qp, 1'b0, dut.upd_length} !== groups[decided][11:0]) begin
+        fail($sformatf("group %0d is mode %0d length %0d, model %03h", decided, dut.upd_mode,
+                       dut.upd_length, groups[decided][11:0]));
+      end
+      decided++;
     end
 
     if (rst_n && (ev_overflow || ev_framing)) begin
@@ -230,6 +249,7 @@ module enc_tb;
     $readmemh({case_dir, "/memwr.hex"}, words);
     $readmemh({case_dir, "/pointers.hex"}, pointers);
     $readmemh({case_dir, "/totals.hex"}, totals);
+    $readmemh({case_dir, "/groups.hex"}, groups);
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
@@ -275,6 +295,9 @@ module enc_tb;
     if (frames_seen != frames || starts_seen != frames || first_seen != frames) begin
       fail($sformatf("%0d starts, %0d headers, %0d ends of %0d frames", starts_seen, first_seen,
                      frames_seen, frames));
+    end
+    if (searched != frames * height * WIDTH / 3 || decided != searched) begin
+      fail($sformatf("%0d groups searched, %0d decided", searched, decided));
     end
     if (frame_count != 16'(frames)) begin
       fail($sformatf("frame count %0d", frame_count));

@@ -40,6 +40,7 @@ run() {
 
   height=$(awk '$1 == "height" { print $2 }' "$cases/frames.txt")
   frames=$(awk '$1 == "frames" { print $2 }' "$cases/frames.txt")
+  python3 tests/unit/enc/groups.py "$cases" "$height" "$frames" "$work/groups.hex"
   words=$(wc -l < "$cases/memwr.hex")
   lines=$(wc -l < "$work/pointers.hex")
   "$out/enc_tb" +case="$work" +height="$height" +frames="$frames" +words="$words" \
