@@ -1,0 +1,205 @@
+// Run state, random numbers, failure reporting and resets
+
+  string       test_name = "";
+  int unsigned seed = 1;
+  bit [31:0]   random_state = 32'h1234_5678;
+  int          errors = 0;
+  bit          finished = 1'b0;
+  longint      cycle = 0;
+  longint      watchdog_cycles = 600000;
+  bit          checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // random numbers (xorshift32), the same on every simulator
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endfunction
+
+  // watchdog
+  always @(negedge clk) begin
+    if (cycle >= watchdog_cycles && !finished) begin
+      fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // drive point in the high phase of aclk; the next aclk edge samples what is driven here
+  task automatic aclk_point();
+    do begin
+      @(negedge clk);
+    end while (!aclk);
+  endtask
+
+  // Core reset windows, in clk edges: low_edge is the first edge that samples rst_n low,
+  // high_edge the first that samples it high again.
+  typedef struct {
+    longint low_edge;
+    longint high_edge;
+  } reset_window_t;
+
+  reset_window_t core_resets[$];
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // A pixel presented in this cycle may be lost. The core leaves reset after edge
+  // high_edge + 1, so the pixel presented in the cycle after that edge must come out.
+  function automatic bit core_reset_covers(input longint cycle_number);
+    foreach (core_resets[i]) begin
+      if (cycle_number >= core_resets[i].low_edge - 8 && cycle_number <= core_resets[i].high_edge) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The synchronizer has two stages, so the core is held from the second edge after
+  // rst_n is sampled low until the second edge after it is sampled high.
+  function automatic bit core_held(input longint edge_number);
+    foreach (core_resets[i]) begin
+      if (edge_number >= core_resets[i].low_edge + 2 && edge_number <= core_resets[i].high_edge) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // edge at which the core leaves its last reset
+  function automatic longint core_release_edge();
+    if (core_resets.size() == 0) begin
+      return 0;
+    end
+    return core_resets[$].high_edge + 2;
+  endfunction
+
+  // asserts rst_n at a clk drive point, for the given number of clk edges
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    memory_reset();
+    core_resets.push_back('{cycle + 1, NEVER});
+    written_frame = -1;
+    written_region_free = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    core_resets[$].high_edge = cycle + 1;
+  endtask
+
+  task automatic pulse_core_reset(input int edges);
+    @(negedge clk);
+    assert_core_reset();
+    repeat (edges) @(negedge clk);
+    release_core_reset();
+  endtask
+
+  // aresetn at aclk drive points; the master's own valids and readies drop with it
+  task automatic assert_axi_reset();
+    aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    region_base[0] = 20'h00000;
+    region_base[1] = 20'h2A800;
+  endtask
+
+  task automatic pulse_axi_reset(input int edges);
+    aclk_point();
+    assert_axi_reset();
+    repeat (edges) aclk_point();
+    aresetn = 1'b1;
+  endtask
+
+  // trst_n is asynchronous: a short pulse at whatever time the caller has reached
+  task automatic pulse_tap_reset();
+    trst_n = 1'b0;
+    #50.0;
+    trst_n = 1'b1;
+    tap_state_reset();
+  endtask
+
+  // all three resets at their minimum lengths, from the current drive point
+  task automatic reset_all_minimum();
+    fork
+      begin
+        assert_core_reset();
+        repeat (4) @(negedge clk);
+        release_core_reset();
+        checks_armed = 1'b1;
+      end
+      begin
+        if (!aclk) begin
+          @(negedge clk);
+        end
+        assert_axi_reset();
+        repeat (2) aclk_point();
+        aresetn = 1'b1;
+      end
+      begin
+        #3.3;
+        pulse_tap_reset();
+      end
+    join
+  endtask
+
+  // first reset of a run
+  task automatic power_up();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    trst_n = 1'b0;
+    checks_armed = 1'b0;
+    wait_clk(2);
+    core_resets.push_back('{cycle - 1, NEVER});
+    wait_clk(6);
+    aclk_point();
+    aresetn = 1'b1;
+    trst_n = 1'b1;
+    tap_state_reset();
+    release_core_reset();
+    checks_armed = 1'b1;
+    wait_clk(4);
+  endtask
