@@ -8,6 +8,7 @@ module enc_tb;
   localparam int MAX_PIXELS = 65536;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_LINES = 256;
+  localparam int ABORT_X = 100;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -21,6 +22,11 @@ module enc_tb;
   int    gaps;
   int    stalls;
   int    seed;
+  int    hold_start;
+  int    hold_cycles;
+  int    abort_frame;
+  int    abort_line;
+  int    cycle = 0;
 
   // model files
   logic [23:0] pixels [MAX_PIXELS];
@@ -28,8 +34,6 @@ module enc_tb;
   logic [31:0] pointers [MAX_LINES];
   logic [23:0] totals [16];
   logic [15:0] groups [MAX_PIXELS/3];
-  int          word_count;
-  int          line_count;
 
   // encoder
   logic        pix_in_valid = 1'b0;
@@ -114,16 +118,24 @@ module enc_tb;
     .bist_fail          (bist_fail)
   );
 
-  // checks
+  // checks, per frame k: words against the model's frame k, line reports and totals
   int errors = 0;
-  int words_seen = 0;
-  int lines_seen = 0;
-  int frames_seen = 0;
-  int starts_seen = 0;
+  int frame_base [16];
+  int received [16];
+  int reported [16];
+  int lines_reported [16];
+  int invalid_from [16];
+  bit ended [16];
+  int exact_frames;
   int first_seen = 0;
-  int region_words = 0;
+  int starts_seen = 0;
+  int frames_seen = 0;
+  int lines_seen = 0;
   int searched = 0;
   int decided = 0;
+  int group_limit;
+  int overflows = 0;
+  int framing_errors = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -132,39 +144,91 @@ module enc_tb;
     end
   endtask
 
+  function automatic int model_total(input int k);
+    return int'(totals[k][19:0]);
+  endfunction
+
+  function automatic int frame_of_region(input logic region, input bit for_end);
+    for (int k = 0; k < frames; k++) begin
+      if (k % 2 == int'(region) && !ended[k] && (for_end || lines_reported[k] < height)) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit stream_drained();
+    for (int k = 0; k < frames; k++) begin
+      if (received[k] < reported[k]) begin
+        return 1'b0;
+      end
+    end
+    return !wr_valid;
+  endfunction
+
   always @(posedge clk) begin
     if (rst_n && wr_valid && wr_ready) begin
-      if (words_seen >= word_count) begin
-        fail($sformatf("extra word %016h", wr_data));
-      end else if (wr_data !== words[words_seen]) begin
-        fail($sformatf("word %0d is %016h, model %016h", words_seen, wr_data, words[words_seen]));
-      end
+      int k;
       if (wr_first) begin
         if (wr_region !== 1'(first_seen % 2)) begin
           fail($sformatf("header %0d in region %0d", first_seen, wr_region));
         end
         first_seen++;
-        region_words = 0;
       end
-      region_words++;
-      words_seen++;
+      k = first_seen - 1;
+      if (k < 0 || k >= frames) begin
+        fail($sformatf("word %016h outside a frame", wr_data));
+      end else begin
+        if (k < exact_frames) begin
+          if (received[k] >= model_total(k)) begin
+            fail($sformatf("extra word %016h in frame %0d", wr_data, k));
+          end else if (wr_data !== words[frame_base[k] + received[k]]) begin
+            fail($sformatf("frame %0d word %0d is %016h, model %016h", k, received[k], wr_data,
+                           words[frame_base[k] + received[k]]));
+          end
+        end
+        received[k]++;
+      end
     end
 
     if (rst_n && line_done) begin
-      logic [31:0] entry;
-      entry = {line_done_region, line_done_line, line_done_valid, line_done_start};
-      if (lines_seen >= line_count) begin
-        fail("extra line report");
-      end else if (entry !== pointers[lines_seen]) begin
-        fail($sformatf("line report %0d is %08h, model %08h", lines_seen, entry, pointers[lines_seen]));
-      end
+      int k;
+      int line;
+      k = frame_of_region(line_done_region, 1'b0);
       lines_seen++;
+      if (k < 0) begin
+        fail("line report outside a frame");
+      end else begin
+        line = lines_reported[k];
+        if (int'(line_done_line) != line) begin
+          fail($sformatf("frame %0d reports line %0d, expected %0d", k, line_done_line, line));
+        end else if (line_done_valid) begin
+          if (invalid_from[k] >= 0) begin
+            fail($sformatf("frame %0d line %0d valid after an invalid line", k, line));
+          end else if (k < exact_frames
+                       && {line_done_region, line_done_line, 1'b1, line_done_start}
+                          !== pointers[k * height + line]) begin
+            fail($sformatf("frame %0d line %0d starts at %0d, model %08h", k, line,
+                           line_done_start, pointers[k * height + line]));
+          end
+        end else if (invalid_from[k] < 0) begin
+          invalid_from[k] = line;
+        end
+        lines_reported[k]++;
+      end
     end
 
     if (rst_n && frame_end) begin
-      if ({frame_end_region, 3'b0, frame_end_total} !== totals[frames_seen]) begin
-        fail($sformatf("frame %0d ends with region %0d, %0d words, model %06h", frames_seen,
-                       frame_end_region, frame_end_total, totals[frames_seen]));
+      int k;
+      k = frame_of_region(frame_end_region, 1'b1);
+      if (k < 0) begin
+        fail("frame end outside a frame");
+      end else begin
+        if (lines_reported[k] != height) begin
+          fail($sformatf("frame %0d ends after %0d line reports", k, lines_reported[k]));
+        end
+        reported[k] = int'(frame_end_total);
+        ended[k] = 1'b1;
       end
       frames_seen++;
     end
@@ -179,28 +243,35 @@ module enc_tb;
 
     // the search's vector and the engine's mode, qp and length of every group
     if (rst_n && dut.grp_valid) begin
-      if (dut.grp_vector !== groups[searched][15:12]) begin
+      if (searched < group_limit && dut.grp_vector !== groups[searched][15:12]) begin
         fail($sformatf("group %0d takes vector %0d, model %0d", searched, dut.grp_vector,
                        groups[searched][15:12]));
       end
       searched++;
     end
     if (rst_n && dut.upd_valid) begin
-      if ({dut.upd_mode, dut.u_group.q_qp, 1'b0, dut.upd_length} !== groups[decided][11:0]) begin
+      if (decided < group_limit
+          && {dut.upd_mode, dut.u_group.q_qp, 1'b0, dut.upd_length} !== groups[decided][11:0]) begin
         fail($sformatf("group %0d is mode %0d length %0d, model %03h", decided, dut.upd_mode,
                        dut.upd_length, groups[decided][11:0]));
       end
       decided++;
     end
 
-    if (rst_n && (ev_overflow || ev_framing)) begin
-      fail("overflow or framing event");
+    if (rst_n && ev_overflow) begin
+      overflows++;
+    end
+    if (rst_n && ev_framing) begin
+      framing_errors++;
     end
   end
 
-  // back-pressure of the memory side
+  // back-pressure of the memory side, random or one long stall
   always @(posedge clk) begin
-    if (stalls != 0) begin
+    cycle <= cycle + 1;
+    if (hold_cycles != 0) begin
+      wr_ready <= !(cycle >= hold_start && cycle < hold_start + hold_cycles);
+    end else if (stalls != 0) begin
       wr_ready <= ($urandom_range(99) >= 30);
     end
   end
@@ -237,19 +308,41 @@ module enc_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("hold_start=%d", hold_start)) begin
+      hold_start = 0;
+    end
+    if (!$value$plusargs("hold_cycles=%d", hold_cycles)) begin
+      hold_cycles = 0;
+    end
+    if (!$value$plusargs("abort_frame=%d", abort_frame)) begin
+      abort_frame = -1;
+    end
+    if (!$value$plusargs("abort_line=%d", abort_line)) begin
+      abort_line = 0;
+    end
     void'($urandom(seed));
-    if (!$value$plusargs("words=%d", word_count)) begin
-      $fatal(1, "no +words");
-    end
-    if (!$value$plusargs("lines=%d", line_count)) begin
-      $fatal(1, "no +lines");
-    end
 
     $readmemh({case_dir, "/input.hex"}, pixels);
     $readmemh({case_dir, "/memwr.hex"}, words);
     $readmemh({case_dir, "/pointers.hex"}, pointers);
     $readmemh({case_dir, "/totals.hex"}, totals);
     $readmemh({case_dir, "/groups.hex"}, groups);
+
+    frame_base[0] = 0;
+    for (int k = 0; k < 16; k++) begin
+      if (k > 0) begin
+        frame_base[k] = frame_base[k-1] + model_total(k - 1);
+      end
+      received[k] = 0;
+      reported[k] = -1;
+      lines_reported[k] = 0;
+      invalid_from[k] = -1;
+      ended[k] = 1'b0;
+    end
+    // after a misplaced sol the model's later frames no longer apply, only their form
+    exact_frames = (abort_frame >= 0) ? abort_frame + 1 : frames;
+    group_limit = (abort_frame >= 0) ? (abort_frame * height + abort_line) * WIDTH / 3 + ABORT_X / 3
+                                     : frames * height * WIDTH / 3;
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
@@ -265,7 +358,7 @@ module enc_tb;
           @(posedge clk);
           pix_in_valid <= 1'b1;
           pix_in_sof <= (x == 0 && y == 0);
-          pix_in_sol <= (x == 0);
+          pix_in_sol <= (x == 0) || (f == abort_frame && y == abort_line && x == ABORT_X);
           pix_in_data <= pixels[index];
           index++;
         end
@@ -280,32 +373,54 @@ module enc_tb;
     idle(1);
 
     cycles = 0;
-    while ((words_seen < word_count || frames_seen < frames) && cycles < 20000) begin
+    while ((frames_seen < frames || !stream_drained()) && cycles < 20000) begin
       @(posedge clk);
       cycles++;
     end
     repeat (50) @(posedge clk);
 
-    if (words_seen != word_count) begin
-      fail($sformatf("%0d words of %0d", words_seen, word_count));
+    for (int k = 0; k < frames; k++) begin
+      if (!ended[k] || reported[k] != received[k]) begin
+        fail($sformatf("frame %0d reports %0d words, %0d arrived", k, reported[k], received[k]));
+      end
+      if (k < exact_frames && invalid_from[k] < 0 && received[k] != model_total(k)) begin
+        fail($sformatf("frame %0d has %0d words, model %0d", k, received[k], model_total(k)));
+      end
+      if (invalid_from[k] >= 0 && hold_cycles == 0 && k != abort_frame) begin
+        fail($sformatf("frame %0d invalid from line %0d", k, invalid_from[k]));
+      end
     end
-    if (lines_seen != line_count) begin
-      fail($sformatf("%0d line reports of %0d", lines_seen, line_count));
+    if (abort_frame >= 0 && (invalid_from[abort_frame] != abort_line || framing_errors != 1)) begin
+      fail($sformatf("abort gave invalid lines from %0d and %0d framing errors",
+                     invalid_from[abort_frame], framing_errors));
+    end
+    if (abort_frame < 0 && framing_errors != 0) begin
+      fail("framing error");
+    end
+    if ((hold_cycles != 0) != (overflows != 0)) begin
+      fail($sformatf("%0d overflows", overflows));
+    end
+    if (lines_seen != frames * height) begin
+      fail($sformatf("%0d line reports of %0d", lines_seen, frames * height));
     end
     if (frames_seen != frames || starts_seen != frames || first_seen != frames) begin
       fail($sformatf("%0d starts, %0d headers, %0d ends of %0d frames", starts_seen, first_seen,
                      frames_seen, frames));
     end
-    if (searched != frames * height * WIDTH / 3 || decided != searched) begin
+    if (searched != frames * height * WIDTH / 3 && abort_frame < 0 || decided != searched) begin
       fail($sformatf("%0d groups searched, %0d decided", searched, decided));
     end
     if (frame_count != 16'(frames)) begin
       fail($sformatf("frame count %0d", frame_count));
     end
 
+    for (int k = 0; k < frames; k++) begin
+      $display("frame %0d: %0d words (model %0d), invalid from line %0d", k, received[k],
+               model_total(k), invalid_from[k]);
+    end
     if (errors == 0) begin
-      $display("TEST PASS %s: %0d words, %0d lines, %0d frames", case_dir, words_seen, lines_seen,
-               frames_seen);
+      $display("TEST PASS %s: %0d line reports, %0d frames, %0d overflows", case_dir, lines_seen,
+               frames_seen, overflows);
     end else begin
       $display("TEST FAIL %s: %0d errors", case_dir, errors);
     end

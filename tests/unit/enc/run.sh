@@ -20,12 +20,13 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   $rtl tests/unit/enc/enc_tb.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 
-# case settings: gaps and blanking in the input, random back-pressure on the stream
+# one run of a case: gaps and blanking in the input, back-pressure on the stream, errors
 run() {
   name=$1
-  shift
+  run_name=$2
+  shift 2
   cases=$root/tests/cases/$name
-  work=$out/$name
+  work=$out/$run_name
   mkdir -p "$work"
   cp "$cases/input.hex" "$cases/memwr.hex" "$work/"
 
@@ -41,16 +42,19 @@ run() {
   height=$(awk '$1 == "height" { print $2 }' "$cases/frames.txt")
   frames=$(awk '$1 == "frames" { print $2 }' "$cases/frames.txt")
   python3 tests/unit/enc/groups.py "$cases" "$height" "$frames" "$work/groups.hex"
-  words=$(wc -l < "$cases/memwr.hex")
-  lines=$(wc -l < "$work/pointers.hex")
-  "$out/enc_tb" +case="$work" +height="$height" +frames="$frames" +words="$words" \
-    +lines="$lines" "$@" | tee "$work/run.log"
+  "$out/enc_tb" +case="$work" +height="$height" +frames="$frames" "$@" | tee "$work/run.log"
   grep -q '^TEST PASS' "$work/run.log"
 }
 
 status=0
-run workload || status=1
-run natural +gaps=1 +seed=3 || status=1
-run frames +stalls=1 +seed=5 || status=1
-run reload +gaps=1 +stalls=1 +seed=7 || status=1
+run workload workload || status=1
+run natural natural +gaps=1 +seed=3 || status=1
+run frames frames +stalls=1 +seed=5 || status=1
+run reload reload +gaps=1 +stalls=1 +seed=7 || status=1
+
+# a 4,000-cycle write stall in frame 1 overflows the rate buffer; frames 2 and 3 must be exact
+run frames overflow +hold_start=9000 +hold_cycles=4000 || status=1
+
+# a misplaced sol in frame 1, line 2 aborts that frame
+run natural abort +abort_frame=1 +abort_line=2 +gaps=1 +seed=11 || status=1
 exit $status
