@@ -27,6 +27,7 @@ module enc_tb;
   int    abort_frame;
   int    abort_line;
   int    cycle = 0;
+  int    enable_at_sof;
 
   // model files
   logic [23:0] pixels [MAX_PIXELS];
@@ -36,6 +37,7 @@ module enc_tb;
   logic [15:0] groups [MAX_PIXELS/3];
 
   // encoder
+  logic        ctrl_enable = 1'b1;
   logic        pix_in_valid = 1'b0;
   logic        pix_in_sof = 1'b0;
   logic        pix_in_sol = 1'b0;
@@ -101,7 +103,7 @@ module enc_tb;
     .line_done_line     (line_done_line),
     .line_done_valid    (line_done_valid),
     .line_done_start    (line_done_start),
-    .ctrl_enable        (1'b1),
+    .ctrl_enable        (ctrl_enable),
     .frame_width        (11'(WIDTH)),
     .frame_height       (10'(height)),
     .ev_overflow        (ev_overflow),
@@ -267,8 +269,14 @@ module enc_tb;
   end
 
   // back-pressure of the memory side, random or one long stall
+  int gated = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (!dut.clock_enable) begin
+      gated <= gated + 1;
+    end
+    #1;
     if (hold_cycles != 0) begin
       wr_ready <= !(cycle >= hold_start && cycle < hold_start + hold_cycles);
     end else if (stalls != 0) begin
@@ -280,6 +288,7 @@ module enc_tb;
   task automatic idle(input int cycles);
     repeat (cycles) begin
       @(posedge clk);
+      #1;
       pix_in_valid <= 1'b0;
       pix_in_sof <= 1'b0;
       pix_in_sol <= 1'b0;
@@ -313,6 +322,9 @@ module enc_tb;
     end
     if (!$value$plusargs("hold_cycles=%d", hold_cycles)) begin
       hold_cycles = 0;
+    end
+    if (!$value$plusargs("enable_at_sof=%d", enable_at_sof)) begin
+      enable_at_sof = 0;
     end
     if (!$value$plusargs("abort_frame=%d", abort_frame)) begin
       abort_frame = -1;
@@ -356,8 +368,13 @@ module enc_tb;
             idle($urandom_range(3, 1));
           end
           @(posedge clk);
+          #1;
           pix_in_valid <= 1'b1;
           pix_in_sof <= (x == 0 && y == 0);
+          // CTRL.enable counts only at sof; holding it low elsewhere lets the clock gate close
+          if (enable_at_sof != 0) begin
+            ctrl_enable <= (x < 2 && y == 0);
+          end
           pix_in_sol <= (x == 0) || (f == abort_frame && y == abort_line && x == ABORT_X);
           pix_in_data <= pixels[index];
           index++;
@@ -419,8 +436,8 @@ module enc_tb;
                model_total(k), invalid_from[k]);
     end
     if (errors == 0) begin
-      $display("TEST PASS %s: %0d line reports, %0d frames, %0d overflows", case_dir, lines_seen,
-               frames_seen, overflows);
+      $display("TEST PASS %s: %0d line reports, %0d frames, %0d overflows, clock gated in %0d cycles",
+               case_dir, lines_seen, frames_seen, overflows, gated);
     end else begin
       $display("TEST FAIL %s: %0d errors", case_dir, errors);
     end

@@ -48,9 +48,9 @@ run() {
 
 status=0
 run workload workload || status=1
-run natural natural +gaps=1 +seed=3 || status=1
+run natural natural +gaps=1 +enable_at_sof=1 +seed=3 || status=1
 run frames frames +stalls=1 +seed=5 || status=1
-run reload reload +gaps=1 +stalls=1 +seed=7 || status=1
+run reload reload +gaps=1 +stalls=1 +enable_at_sof=1 +seed=7 || status=1
 
 # a 4,000-cycle write stall in frame 1 overflows the rate buffer; frames 2 and 3 must be exact
 run frames overflow +hold_start=9000 +hold_cycles=4000 || status=1
