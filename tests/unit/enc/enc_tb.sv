@@ -28,6 +28,7 @@ module enc_tb;
   int    abort_line;
   int    cycle = 0;
   int    enable_at_sof;
+  int    hold_frame;
 
   // model files
   logic [23:0] pixels [MAX_PIXELS];
@@ -38,6 +39,7 @@ module enc_tb;
 
   // encoder
   logic        ctrl_enable = 1'b1;
+  logic        bist_hold = 1'b0;
   logic        pix_in_valid = 1'b0;
   logic        pix_in_sof = 1'b0;
   logic        pix_in_sol = 1'b0;
@@ -116,7 +118,7 @@ module enc_tb;
     .bist_addr          ('0),
     .bist_data          (1'b0),
     .bist_clear         (1'b0),
-    .bist_hold          (1'b0),
+    .bist_hold          (bist_hold),
     .bist_fail          (bist_fail)
   );
 
@@ -138,6 +140,26 @@ module enc_tb;
   int group_limit;
   int overflows = 0;
   int framing_errors = 0;
+
+  task automatic restart_checks();
+    frame_base[0] = 0;
+    for (int k = 0; k < 16; k++) begin
+      if (k > 0) begin
+        frame_base[k] = frame_base[k-1] + model_total(k - 1);
+      end
+      received[k] = 0;
+      reported[k] = -1;
+      lines_reported[k] = 0;
+      invalid_from[k] = -1;
+      ended[k] = 1'b0;
+    end
+    first_seen = 0;
+    starts_seen = 0;
+    frames_seen = 0;
+    lines_seen = 0;
+    searched = 0;
+    decided = 0;
+  endtask
 
   task automatic fail(input string message);
     errors++;
@@ -260,6 +282,17 @@ module enc_tb;
       decided++;
     end
 
+    if (bist_hold && (dut.u_ratebuf.a_en || dut.u_ratebuf.b_en
+                      || dut.u_linebuf.u_bank0.a_en || dut.u_linebuf.u_bank0.b_en
+                      || dut.u_linebuf.u_bank1.a_en || dut.u_linebuf.u_bank1.b_en
+                      || dut.u_linebuf.u_bank2.a_en || dut.u_linebuf.u_bank2.b_en
+                      || dut.u_linebuf.u_bank3.a_en || dut.u_linebuf.u_bank3.b_en)) begin
+      fail("macro enabled during bist_hold");
+    end
+    if (bist_hold && (frame_start || line_done || frame_end || wr_valid)) begin
+      fail("encoder output during bist_hold");
+    end
+
     if (rst_n && ev_overflow) begin
       overflows++;
     end
@@ -295,8 +328,42 @@ module enc_tb;
     end
   endtask
 
-  initial begin
+  // feeds the case's pixels from frame 0 until the given number of lines
+  task automatic feed(input int lines);
     int index;
+    index = 0;
+    for (int f = 0; f < frames; f++) begin
+      for (int y = 0; y < height; y++) begin
+        if (f * height + y == lines) begin
+          return;
+        end
+        for (int x = 0; x < WIDTH; x++) begin
+          if (gaps != 0 && $urandom_range(99) < 5) begin
+            idle($urandom_range(3, 1));
+          end
+          @(posedge clk);
+          #1;
+          pix_in_valid <= 1'b1;
+          pix_in_sof <= (x == 0 && y == 0);
+          // CTRL.enable counts only at sof; holding it low elsewhere lets the clock gate close
+          if (enable_at_sof != 0) begin
+            ctrl_enable <= (x < 2 && y == 0);
+          end
+          pix_in_sol <= (x == 0) || (f == abort_frame && y == abort_line && x == ABORT_X);
+          pix_in_data <= pixels[index];
+          index++;
+        end
+        if (gaps != 0) begin
+          idle($urandom_range(40));
+        end
+      end
+      if (gaps != 0) begin
+        idle($urandom_range(200));
+      end
+    end
+  endtask
+
+  initial begin
     int cycles;
 
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -326,6 +393,9 @@ module enc_tb;
     if (!$value$plusargs("enable_at_sof=%d", enable_at_sof)) begin
       enable_at_sof = 0;
     end
+    if (!$value$plusargs("hold_frame=%d", hold_frame)) begin
+      hold_frame = -1;
+    end
     if (!$value$plusargs("abort_frame=%d", abort_frame)) begin
       abort_frame = -1;
     end
@@ -340,17 +410,7 @@ module enc_tb;
     $readmemh({case_dir, "/totals.hex"}, totals);
     $readmemh({case_dir, "/groups.hex"}, groups);
 
-    frame_base[0] = 0;
-    for (int k = 0; k < 16; k++) begin
-      if (k > 0) begin
-        frame_base[k] = frame_base[k-1] + model_total(k - 1);
-      end
-      received[k] = 0;
-      reported[k] = -1;
-      lines_reported[k] = 0;
-      invalid_from[k] = -1;
-      ended[k] = 1'b0;
-    end
+    restart_checks();
     // after a misplaced sol the model's later frames no longer apply, only their form
     exact_frames = (abort_frame >= 0) ? abort_frame + 1 : frames;
     group_limit = (abort_frame >= 0) ? (abort_frame * height + abort_line) * WIDTH / 3 + ABORT_X / 3
@@ -360,33 +420,29 @@ module enc_tb;
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
 
-    index = 0;
-    for (int f = 0; f < frames; f++) begin
-      for (int y = 0; y < height; y++) begin
-        for (int x = 0; x < WIDTH; x++) begin
-          if (gaps != 0 && $urandom_range(99) < 5) begin
-            idle($urandom_range(3, 1));
-          end
-          @(posedge clk);
-          #1;
-          pix_in_valid <= 1'b1;
-          pix_in_sof <= (x == 0 && y == 0);
-          // CTRL.enable counts only at sof; holding it low elsewhere lets the clock gate close
-          if (enable_at_sof != 0) begin
-            ctrl_enable <= (x < 2 && y == 0);
-          end
-          pix_in_sol <= (x == 0) || (f == abort_frame && y == abort_line && x == ABORT_X);
-          pix_in_data <= pixels[index];
-          index++;
-        end
-        if (gaps != 0) begin
-          idle($urandom_range(40));
-        end
+    // BIST in mid-frame: the encoder must drop the frame, ignore pixels and a sof
+    // while held, and then encode the case again exactly as after a reset
+    if (hold_frame >= 0) begin
+      feed(hold_frame * height + 1);
+      @(posedge clk);
+      #1;
+      bist_hold <= 1'b1;
+      ctrl_enable <= 1'b1;
+      pix_in_sof <= 1'b1;
+      pix_in_sol <= 1'b1;
+      repeat (30) begin
+        @(posedge clk);
+        #1;
+        pix_in_sof <= 1'b0;
+        pix_in_sol <= 1'b0;
       end
-      if (gaps != 0) begin
-        idle($urandom_range(200));
-      end
+      pix_in_valid <= 1'b0;
+      bist_hold <= 1'b0;
+      ctrl_enable <= (enable_at_sof == 0);
+      idle(10);
+      restart_checks();
     end
+    feed(frames * height);
     idle(1);
 
     cycles = 0;
@@ -427,7 +483,7 @@ module enc_tb;
     if (searched != frames * height * WIDTH / 3 && abort_frame < 0 || decided != searched) begin
       fail($sformatf("%0d groups searched, %0d decided", searched, decided));
     end
-    if (frame_count != 16'(frames)) begin
+    if (frame_count != 16'(frames + ((hold_frame >= 0) ? hold_frame + 1 : 0))) begin
       fail($sformatf("frame count %0d", frame_count));
     end
 

@@ -55,6 +55,9 @@ run reload reload +gaps=1 +stalls=1 +enable_at_sof=1 +seed=7 || status=1
 # a 4,000-cycle write stall in frame 1 overflows the rate buffer; frames 2 and 3 must be exact
 run frames overflow +hold_start=9000 +hold_cycles=4000 || status=1
 
+# BIST holds the encoder in frame 1, line 1; the case then runs again from its start
+run workload bist +hold_frame=1 +enable_at_sof=1 || status=1
+
 # a misplaced sol in frame 1, line 2 aborts that frame
 run natural abort +abort_frame=1 +abort_line=2 +gaps=1 +seed=11 || status=1
 exit $status
