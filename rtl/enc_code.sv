@@ -65,12 +65,17 @@ module enc_code
   assign width     = upd_width[component];
   assign mask      = 11'((1 << width) - 1);
 
+  // the three values sit at w, 2w and 3w, each placed by its own shifter
   always_comb begin
-    chunk = {33'b0, upd_mode ? upd_size[component] : 4'd0};
-    for (int i = 0; i < 3; i++) begin
-      chunk = (chunk << width) | {26'b0, upd_code[i][component] & mask};
-    end
-    chunk_length = 6'd3 * {2'b0, width} + (upd_mode ? 6'd4 : 6'd0);
+    logic [5:0] double_width;
+    logic [5:0] triple_width;
+    double_width = {1'b0, width, 1'b0};
+    triple_width = double_width + {2'b0, width};
+    chunk = (37'(upd_mode ? upd_size[component] : 4'd0) << triple_width)
+            | (37'(upd_code[0][component] & mask) << double_width)
+            | (37'(upd_code[1][component] & mask) << width)
+            | 37'(upd_code[2][component] & mask);
+    chunk_length = triple_width + (upd_mode ? 6'd4 : 6'd0);
   end
 
   logic [36:0] chunk_reg;
