@@ -21,24 +21,27 @@ module sm_write_stream (
   output logic        busy
 );
 
-  // word index within the frame, restarted by the header word
+  // word index and address within the frame, restarted by the header word
   logic [19:0] next_index;
-  logic [19:0] index;
+  logic [19:0] next_addr;
+  logic [19:0] push_addr;
   logic        take;
   logic        push;
 
-  assign index = wr_first ? 20'd0 : next_index;
-  assign take  = wr_valid && wr_ready;
+  assign take      = wr_valid && wr_ready;
+  assign push_addr = wr_first ? base : next_addr;
 
   // A word past the end of its region is taken from the encoder but not
   // written, so an overflow never reaches the other frame.
-  assign push = take && (index < odc_pkg::REGION_WORDS);
+  assign push = take && (wr_first || (next_index < odc_pkg::REGION_WORDS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_index <= '0;
+      next_addr  <= '0;
     end else if (take) begin
-      next_index <= index + 20'd1;
+      next_index <= wr_first ? 20'd1 : next_index + 20'd1;
+      next_addr  <= push_addr + 20'd1;
     end
   end
 
@@ -51,11 +54,9 @@ module sm_write_stream (
   logic        skid_region;
   logic        skid_first;
   logic        out_free;
-  logic [19:0] push_addr;
 
   assign wr_ready  = !skid_valid;
   assign out_free  = !mem_wr_valid || mem_wr_ready;
-  assign push_addr = base + index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
