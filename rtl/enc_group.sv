@@ -1,10 +1,10 @@
-// Group engine. A group takes three stages: quantize (residuals against the
-// chosen prediction and the midpoint code, both at the current qp), measure and
-// decide (sizes, lengths, mode and the reconstruction), and update (fullness,
-// qp and the 64-bit phase). The next group may enter quantize in the cycle after
-// update, and it reads the left reference and qp straight from these registers,
-// so both loops close in three stages. The reconstruction goes to the line
-// buffer during update.
+// Group engine. A group takes three stages: quantize (qp from the fullness, then
+// the residuals against the chosen prediction and the midpoint code), measure and
+// decide (sizes, lengths, mode and the reconstruction), and update (fullness and
+// the 64-bit phase). The next group may enter quantize in the cycle after update
+// and reads the left reference and the fullness straight from these registers, so
+// both loops close in three stages. The reconstruction goes to the line buffer
+// during update.
 module enc_group
   import odc_pkg::*;
 (
