@@ -17,71 +17,50 @@ module dec_color (
   output logic [23:0]      push_data
 );
 
-  // pixel select
-  logic [1:0]  step;
-  logic [1:0]  pick;
-  logic        busy;
-  logic [25:0] pixel;
-
-  assign pick = rebuilt_valid ? 2'd0 : step;
-  assign busy = rebuilt_valid || (step != 2'd0);
-  assign pixel = rebuilt_pixel[pick];
+  // Pixel 0 is taken as the group arrives and pixels 1 and 2 from a copy, because the group
+  // engine starts to overwrite the rebuilt group in the cycle after.
+  logic [1:0]       step;
+  logic [1:0][25:0] held;
+  logic             held_ok;
+  logic [1:0]       held_tag;
+  logic [25:0]      pixel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 2'd0;
+      step     <= 2'd0;
+      held     <= '0;
+      held_ok  <= 1'b0;
+      held_tag <= '0;
     end else if (flush) begin
-      step <= 2'd0;
-    end else if (busy) begin
-      step <= (pick == 2'd2) ? 2'd0 : pick + 2'd1;
+      step     <= 2'd0;
+    end else if (rebuilt_valid) begin
+      step     <= 2'd1;
+      held     <= {rebuilt_pixel[2], rebuilt_pixel[1]};
+      held_ok  <= rebuilt_ok;
+      held_tag <= rebuilt_tag;
+    end else if (step != 2'd0) begin
+      step     <= (step == 2'd2) ? 2'd0 : 2'd2;
     end
   end
 
-  // first half: t, G and B
+  assign pixel = rebuilt_valid ? rebuilt_pixel[0] : held[step == 2'd2];
+
+  // transform
   logic signed [10:0] luma;
   logic signed [10:0] orange;
   logic signed [10:0] green;
   logic signed [10:0] base;
+  logic signed [10:0] green_out;
+  logic signed [10:0] blue_out;
+  logic signed [10:0] red_out;
 
-  assign luma   = $signed({3'b0, pixel[7:0]});
-  assign orange = $signed({{2{pixel[16]}}, pixel[16:8]});
-  assign green  = $signed({{2{pixel[25]}}, pixel[25:17]});
-  assign base   = luma - (green >>> 1);
-
-  logic               half_valid;
-  logic               half_first;
-  logic               half_ok;
-  logic [1:0]         half_tag;
-  logic signed [10:0] half_green;
-  logic signed [10:0] half_blue;
-  logic signed [10:0] half_orange;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      half_valid  <= 1'b0;
-      half_first  <= 1'b0;
-      half_ok     <= 1'b0;
-      half_tag    <= '0;
-      half_green  <= '0;
-      half_blue   <= '0;
-      half_orange <= '0;
-    end else begin
-      half_valid <= busy && !flush;
-      if (busy) begin
-        half_first  <= rebuilt_first && (pick == 2'd0);
-        half_ok     <= rebuilt_ok;
-        half_tag    <= rebuilt_tag;
-        half_green  <= green + base;
-        half_blue   <= base - (orange >>> 1);
-        half_orange <= orange;
-      end
-    end
-  end
-
-  // second half: R and the clamps
-  logic signed [10:0] red;
-
-  assign red = half_blue + half_orange;
+  assign luma      = $signed({3'b0, pixel[7:0]});
+  assign orange    = $signed({{2{pixel[16]}}, pixel[16:8]});
+  assign green     = $signed({{2{pixel[25]}}, pixel[25:17]});
+  assign base      = luma - (green >>> 1);
+  assign green_out = green + base;
+  assign blue_out  = base - (orange >>> 1);
+  assign red_out   = blue_out + orange;
 
   function automatic logic [7:0] level(input logic signed [10:0] value);
     if (value < 11'sd0) begin
@@ -100,13 +79,11 @@ module dec_color (
       push_tag   <= '0;
       push_data  <= '0;
     end else begin
-      push <= half_valid && !flush;
-      if (half_valid) begin
-        push_first <= half_first;
-        push_ok    <= half_ok;
-        push_tag   <= half_tag;
-        push_data  <= {level(red), level(half_green), level(half_blue)};
-      end
+      push <= (rebuilt_valid || step != 2'd0) && !flush;
+      push_first <= rebuilt_valid && rebuilt_first;
+      push_ok    <= rebuilt_valid ? rebuilt_ok : held_ok;
+      push_tag   <= rebuilt_valid ? rebuilt_tag : held_tag;
+      push_data  <= {level(red_out), level(green_out), level(blue_out)};
     end
   end
 

@@ -2,7 +2,7 @@
 // We walk the frame regions in order with our own frame counter, requesting every word below the
 // store manager's write count, and move on to the next frame as soon as its region is live. A
 // request is made only when the input buffer has room for its two halves, counting every request
-// that is still on its way, so the memory never has to wait for us on the response side.
+// that is still on its way, so mem_rd_ready stays high whenever the staging register is free.
 module dec_fetch (
   input  logic             clk,
   input  logic             rst_n,
@@ -46,20 +46,38 @@ module dec_fetch (
 
   assign region = frame[0];
   assign region_ours = region_live[region] && (region_tag[region] == frame);
-  assign frame_fetched = active && region_ours && region_done[region] && (index == region_total[region]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_fetched <= 1'b0;
+    end else begin
+      frame_fetched <= active && region_ours && region_done[region] && (index == region_total[region])
+                       && !frame_fetched && !clear && !restart;
+    end
+  end
 
-  // request register
-  logic [9:0] space;
-  logic [8:0] outstanding;
-  logic       discard;
-  logic       request_slot;
-  logic       request_next;
-  logic       request_taken;
-  logic       response;
+  // Requests go out at most every other cycle, which is the rate at which the staging register
+  // takes responses. So the request decision does not wait for mem_rd_req_ready, and the room and
+  // word checks can be registered: they are a cycle old, but no request is made in that cycle.
+  logic [9:0]  space;
+  logic [8:0]  outstanding;
+  logic        discard;
+  logic        request_slot;
+  logic        request_next;
+  logic        request_taken;
+  logic        response;
+  logic [19:0] address;
+  logic        available;
 
-  assign request_slot = !mem_rd_req_valid || mem_rd_req_ready;
-  assign request_next = active && region_ours && !discard && !clear && !restart
-                        && (index < region_words[region]) && (space >= 10'd2);
+  assign request_slot = !mem_rd_req_valid;
+  assign request_next = active && available && !discard && !clear && !restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      available <= 1'b0;
+    end else begin
+      available <= region_ours && (index < region_words[region]) && (space >= 10'd2);
+    end
+  end
   assign request_taken = mem_rd_req_valid && mem_rd_req_ready;
   assign response = mem_rd_valid && mem_rd_ready;
 
@@ -85,13 +103,23 @@ module dec_fetch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      address <= '0;
+    end else if (!active) begin
+      address <= region_base[region];
+    end else if (request_slot && request_next) begin
+      address <= address + 20'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       mem_rd_req_valid <= 1'b0;
       mem_rd_req_addr  <= '0;
     end else if (request_slot) begin
       mem_rd_req_valid <= request_next;
-      if (request_next) begin
-        mem_rd_req_addr <= region_base[region] + index;
-      end
+      mem_rd_req_addr  <= address;
+    end else if (mem_rd_req_ready) begin
+      mem_rd_req_valid <= 1'b0;
     end
   end
 
@@ -141,10 +169,12 @@ module dec_fetch (
     end
   end
 
+  // The staging register samples the read data whenever it is free, valid or not, so that
+  // mem_rd_valid drives only the full flag.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staging <= '0;
-    end else if (keep) begin
+    end else if (mem_rd_ready) begin
       staging <= mem_rd_data;
     end
   end

@@ -1,6 +1,6 @@
 // Group code parser and frame sequencing of the decoder.
-// One group takes three cycles: stage A decodes mode, vector and sizes from the aligned window and
-// gives the code length with the current quantizer, stage B commits the group (bit position and
+// One group takes three cycles: stage A decodes mode, vector and sizes from the aligned window,
+// stage B takes the code length with the current quantizer and commits the group (bit position and
 // fullness), and stage C aligns the window to the next group and handles line and frame ends.
 // Pointer entries are fetched one line ahead, so a line start costs no cycle. A line whose entry is
 // invalid, or starts at another word than ours, ends the frame: its groups go out marked invalid
@@ -40,7 +40,7 @@ module dec_parse
   output logic [4:0]             consumed_word,
   output logic [4:0]             select_word,
   output logic [4:0]             select_bit,
-  output logic [3:0]             header_slot,
+  output logic [2:0]             header_slot,
   input  logic [4:0]             filled,
   input  logic [79:0]            window,
   input  logic signed [9:0]      window_bits,
@@ -49,6 +49,7 @@ module dec_parse
   input  logic                   space_ok,
 
   // committed group
+  output logic                   group_load,
   output logic                   group_valid,
   output logic                   group_bp,
   output logic [VBITS-1:0]       group_vector,
@@ -119,7 +120,7 @@ module dec_parse
   assign reset_frame = clear || restart;
   assign reset_to = clear ? 2'd0 : restart_frame;
 
-  // stage A: sizes and length
+  // stage A: sizes
   logic             code_bp;
   logic [VBITS-1:0] code_vector;
   logic [3:0]       size_y;
@@ -128,9 +129,8 @@ module dec_parse
   logic [4:0]       size_pair;
   logic [5:0]       size_total;
   logic [111:0]     padded;
-  logic [7:0]       length_bp;
   logic [2:0]       qp_now;
-  logic [7:0]       length_mpp;
+  logic [6:0]       header_end;
 
   assign code_bp = window[79];
   assign code_vector = window[78 -: VBITS];
@@ -158,7 +158,7 @@ module dec_parse
   end
 
   assign size_total = {1'b0, size_pair} + {2'b0, size_cg};
-  assign length_bp = 8'(HEAD + 12) + {1'b0, size_total, 1'b0} + {2'b0, size_total};
+  assign header_end = code_bp ? 7'(HEAD + 12) + 7'd3 * {2'b0, size_pair} : 7'd1;
 
   always_comb begin
     qp_now = 3'd0;
@@ -169,15 +169,13 @@ module dec_parse
     end
   end
 
-  assign length_mpp = 8'd79 - 8'd9 * {5'b0, qp_now};
-
   logic             decoded_bp;
   logic [VBITS-1:0] decoded_vector;
   logic [3:0]       decoded_size_y;
   logic [3:0]       decoded_size_co;
   logic [3:0]       decoded_size_cg;
-  logic [7:0]       decoded_length;
-  logic signed [9:0] decoded_bits;
+  logic [5:0]       decoded_total;
+  logic             decoded_header;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,8 +184,8 @@ module dec_parse
       decoded_size_y  <= '0;
       decoded_size_co <= '0;
       decoded_size_cg <= '0;
-      decoded_length  <= '0;
-      decoded_bits    <= '0;
+      decoded_total   <= '0;
+      decoded_header  <= 1'b0;
       qp              <= '0;
     end else if (stage == STAGE_A) begin
       decoded_bp      <= code_bp;
@@ -195,46 +193,44 @@ module dec_parse
       decoded_size_y  <= size_y;
       decoded_size_co <= size_co;
       decoded_size_cg <= size_cg;
-      decoded_length  <= code_bp ? length_bp : length_mpp;
-      decoded_bits    <= window_bits;
+      decoded_total   <= size_total;
+      decoded_header  <= ($signed({3'b0, header_end}) <= window_bits);
       qp              <= qp_now;
     end
   end
 
-  // stage B: commit
+  // stage B: length and commit
+  logic               aligned;
+  logic [7:0]         length_mpp;
+  logic [7:0]         length;
   logic               enough;
   logic               commit;
   logic [9:0]         position_sum;
   logic [3:0]         word_step;
-  logic signed [15:0] fullness_sum;
-  logic [13:0]        fullness_group;
 
-  assign enough = $signed({2'b0, decoded_length}) <= decoded_bits;
-  assign commit = (stage == STAGE_B) && space_ok && (frame_bad || enough) && !reset_frame;
-  assign position_sum = position + {2'b0, decoded_length};
+  // The sizes were read from the window of stage A, and the group as a whole is checked against
+  // the window of this cycle, which is one cycle newer. That cycle lets an eight-word ring keep up
+  // with 79-bit groups. The fullness takes the length in stage C.
+  assign length_mpp = 8'd79 - 8'd9 * {5'b0, qp};
+  assign length = decoded_bp ? 8'(HEAD + 12) + {1'b0, decoded_total, 1'b0} + {2'b0, decoded_total} : length_mpp;
+  assign enough = decoded_header && ($signed({2'b0, length}) <= window_bits);
+  assign commit = (stage == STAGE_B) && space_ok && (frame_bad || enough);
+  assign position_sum = position + {2'b0, length};
   assign word_step = position_sum[9:6] - position[9:6];
-  assign fullness_sum = $signed({2'b0, fullness}) + $signed({8'b0, decoded_length}) - 16'sd24;
-
-  always_comb begin
-    if (fullness_sum < 16'sd0) begin
-      fullness_group = 14'd0;
-    end else if (fullness_sum > 16'(FULLNESS_MAX)) begin
-      fullness_group = 14'(FULLNESS_MAX);
-    end else begin
-      fullness_group = fullness_sum[13:0];
-    end
-  end
 
   // stage C: line and frame ends
   logic        stage_c;
-  logic        aligned;
   logic [9:0]  position_round;
   logic [9:0]  position_frame;
   logic [4:0]  round_ahead;
   logic        header_ready;
   logic [5:0]  pad;
-  logic [14:0] fullness_padded;
-  logic [13:0] fullness_line;
+  logic signed [8:0]  length_pending;
+  logic signed [15:0] fullness_sum;
+  logic signed [15:0] fullness_padded;
+  logic [13:0]        fullness_group;
+  logic [13:0]        fullness_line;
+  logic [3:0]  step_pending;
   logic [19:0] word_round;
   logic        at_frame;
   logic        at_line;
@@ -254,16 +250,28 @@ module dec_parse
   logic        line_check;
 
   assign stage_c = (stage == STAGE_C) && !reset_frame;
-  assign aligned = (position[5:0] == 6'd0);
   assign position_round = {position[9:6] + {3'b0, !aligned}, 6'b0};
   assign position_frame = position_round + 10'd64;
   assign round_ahead = filled - position_round[9:5];
   assign header_ready = $signed(round_ahead) >= 5'sd2;
-  assign header_slot = position_round[8:5] + 4'd1;
+  assign header_slot = position_round[7:5] + 3'd1;
   assign pad = 6'd0 - position[5:0];
-  assign fullness_padded = {1'b0, fullness} + {9'b0, pad};
-  assign fullness_line = (fullness_padded > 15'(FULLNESS_MAX)) ? 14'(FULLNESS_MAX) : fullness_padded[13:0];
-  assign word_round = word_index + {19'b0, !aligned};
+  // The group's update and the line padding are summed side by side rather than one after the
+  // other. A group that takes the fullness below zero leaves the padding alone, and the padding
+  // (at most 63 bits) can then never reach the cap.
+  assign fullness_sum = $signed({2'b0, fullness}) + 16'(length_pending);
+  assign fullness_padded = $signed({2'b0, fullness}) + 16'(length_pending) + $signed({10'b0, pad});
+
+  always_comb begin
+    if (fullness_sum < 16'sd0) begin
+      fullness_group = 14'd0;
+      fullness_line  = {8'b0, pad};
+    end else begin
+      fullness_group = (fullness_sum > 16'(FULLNESS_MAX)) ? 14'(FULLNESS_MAX) : fullness_sum[13:0];
+      fullness_line  = (fullness_padded > 16'(FULLNESS_MAX)) ? 14'(FULLNESS_MAX) : fullness_padded[13:0];
+    end
+  end
+  assign word_round = word_index + {16'b0, step_pending + {3'b0, !aligned}};
 
   assign at_frame = starting || (last_group && last_line);
   assign at_line = !starting && last_group && !last_line;
@@ -289,13 +297,54 @@ module dec_parse
   assign skip = frame_bad && !skip_done && frame_ours && region_done[frame_region]
                 && ($signed(skip_ahead) >= 5'sd2) && !reset_frame;
 
-  // window position for the next cycle
-  logic [9:0] select;
+  // stage sequence
+  stage_t stage_next;
 
   always_comb begin
-    if (stage_c && at_frame) begin
+    stage_next = stage;
+    if (reset_frame) begin
+      stage_next = STAGE_C;
+    end else begin
+      case (stage)
+        STAGE_A: stage_next = STAGE_B;
+        STAGE_B: stage_next = commit ? STAGE_C : STAGE_A;
+        default: begin
+          if (frame_start || line_start || group_step) begin
+            stage_next = STAGE_A;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= STAGE_C;
+    end else begin
+      stage <= stage_next;
+    end
+  end
+
+  // Window position for the next cycle. Which end of a line or frame stage C handles is known a
+  // cycle ahead and registered, to keep the select short.
+  logic       select_frame;
+  logic       select_line;
+  logic [9:0] select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_frame <= 1'b1;
+      select_line  <= 1'b0;
+    end else begin
+      select_frame <= reset_frame || ((stage_next == STAGE_C) && at_frame);
+      select_line  <= !reset_frame && (stage_next == STAGE_C) && at_line && !frame_bad;
+    end
+  end
+
+  always_comb begin
+    if (select_frame) begin
       select = position_frame;
-    end else if (stage_c && at_line && !frame_bad) begin
+    end else if (select_line) begin
       select = position_round;
     end else begin
       select = position;
@@ -306,22 +355,18 @@ module dec_parse
   assign select_bit = select[4:0];
   assign consumed_word = position[9:5];
 
-  // stage sequence
+  // The pointer check of a line start is registered and acts in the next cycle, stage A of the
+  // line's first group, which is still ahead of that group's commit.
+  logic check_pending;
+  logic check_passed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage <= STAGE_C;
-    end else if (reset_frame) begin
-      stage <= STAGE_C;
+      check_pending <= 1'b0;
+      check_passed  <= 1'b0;
     end else begin
-      case (stage)
-        STAGE_A: stage <= STAGE_B;
-        STAGE_B: stage <= commit ? STAGE_C : STAGE_A;
-        default: begin
-          if (frame_start || line_start || group_step) begin
-            stage <= STAGE_A;
-          end
-        end
-      endcase
+      check_pending <= (frame_start || (line_start && !frame_bad)) && !reset_frame;
+      check_passed  <= frame_start ? frame_check : line_check;
     end
   end
 
@@ -347,7 +392,7 @@ module dec_parse
       width       <= region_width[start_frame[0]];
       height      <= region_height[start_frame[0]];
       first_group <= 1'b1;
-      frame_bad   <= !frame_check;
+      frame_bad   <= 1'b0;
     end else begin
       if (frame_wait) begin
         starting   <= 1'b1;
@@ -356,8 +401,8 @@ module dec_parse
       if (commit) begin
         first_group <= 1'b0;
       end
-      if (line_start && !frame_bad) begin
-        frame_bad <= !line_check;
+      if (check_pending && !check_passed) begin
+        frame_bad <= 1'b1;
       end
     end
   end
@@ -390,31 +435,75 @@ module dec_parse
     end
   end
 
-  // bit position, word index and fullness
+  // bit position and fullness
+  logic rounding;
+
+  assign rounding = (line_start || frame_wait) && !frame_bad;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position   <= '0;
-      word_index <= '0;
-      fullness   <= 14'(FULLNESS_RESET);
+      position <= '0;
+      fullness <= 14'(FULLNESS_RESET);
     end else if (reset_frame) begin
-      position   <= '0;
-      word_index <= '0;
-      fullness   <= 14'(FULLNESS_RESET);
+      position <= '0;
+      fullness <= 14'(FULLNESS_RESET);
     end else if (commit && !frame_bad) begin
-      position   <= position_sum;
-      word_index <= word_index + {16'b0, word_step};
-      fullness   <= fullness_group;
+      position <= position_sum;
     end else if (frame_start) begin
-      position   <= position_frame;
-      word_index <= 20'd1;
-      fullness   <= header_fullness;
-    end else if ((line_start || frame_wait) && !frame_bad) begin
-      position   <= position_round;
-      word_index <= word_round;
-      fullness   <= fullness_line;
+      position <= position_frame;
+      fullness <= header_fullness;
+    end else if (rounding) begin
+      position <= position_round;
+      fullness <= fullness_line;
+    end else if (group_step && !frame_bad) begin
+      fullness <= fullness_group;
     end else if (skip) begin
-      position   <= position + 10'd64;
-      word_index <= word_index + 20'd1;
+      position <= position + 10'd64;
+    end
+  end
+
+  // Whether the position sits on a 64-bit word is kept in a register, so that the rounding at a
+  // line end does not lengthen the window select of stage C.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b1;
+    end else if (reset_frame) begin
+      aligned <= 1'b1;
+    end else if (commit && !frame_bad) begin
+      aligned <= (position[5:0] == 6'd0 - length[5:0]);
+    end else if (frame_start || rounding || skip) begin
+      aligned <= 1'b1;
+    end
+  end
+
+  // The word index and the fullness take a commit's step and length in the following stage C, to
+  // keep the wide sums out of the commit cycle. Both are applied once, also when stage C waits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index     <= '0;
+      step_pending   <= '0;
+      length_pending <= '0;
+    end else if (reset_frame) begin
+      word_index     <= '0;
+      step_pending   <= '0;
+      length_pending <= '0;
+    end else if (commit && !frame_bad) begin
+      step_pending   <= word_step;
+      length_pending <= $signed({1'b0, length}) - 9'sd24;
+    end else if (frame_start) begin
+      word_index     <= 20'd1;
+      step_pending   <= '0;
+      length_pending <= '0;
+    end else if (rounding) begin
+      word_index     <= word_round;
+      step_pending   <= '0;
+      length_pending <= '0;
+    end else if (group_step && !frame_bad) begin
+      word_index     <= word_index + {16'b0, step_pending};
+      step_pending   <= '0;
+      length_pending <= '0;
+    end else if (skip) begin
+      word_index   <= word_index + 20'd1;
     end
   end
 
@@ -427,7 +516,6 @@ module dec_parse
   logic       ptr_drop;
   logic       ptr_answer;
   logic       ptr_use;
-  logic       ptr_pass;
   logic       ptr_retarget;
   logic [1:0] retarget_frame;
 
@@ -436,18 +524,8 @@ module dec_parse
   assign ptr_want = !ptr_have && !ptr_req && target_ours && (region_lines[target_region] > target_line);
   assign ptr_answer = ptr_req && ptr_ack;
   assign ptr_use = frame_start || (line_start && !frame_bad);
-  assign ptr_pass = frame_start ? frame_check : line_check;
-  assign ptr_retarget = reset_frame || (ptr_use && !ptr_pass);
-
-  always_comb begin
-    if (reset_frame) begin
-      retarget_frame = reset_to;
-    end else if (frame_start) begin
-      retarget_frame = start_frame + 2'd1;
-    end else begin
-      retarget_frame = frame + 2'd1;
-    end
-  end
+  assign ptr_retarget = reset_frame || (check_pending && !check_passed);
+  assign retarget_frame = reset_frame ? reset_to : frame + 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -502,6 +580,7 @@ module dec_parse
   end
 
   // committed group
+  assign group_load    = (stage == STAGE_B);
   assign group_valid   = commit;
   assign group_bp      = decoded_bp;
   assign group_vector  = decoded_vector;

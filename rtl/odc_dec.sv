@@ -86,6 +86,18 @@ module odc_dec
     .gclk        (gclk)
   );
 
+  // The unit acts on bist_hold a cycle late, from its own register. The BIST sequencer leaves room
+  // for that around every change of bist_enable.
+  logic hold;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= bist_hold;
+    end
+  end
+
   // prefetch and input buffer
   logic        restart;
   logic [1:0]  restart_frame;
@@ -99,12 +111,12 @@ module odc_dec
   logic [31:0] buf_read_data;
   logic [31:0] buf_unused;
 
-  assign flush = restart || bist_hold;
+  assign flush = restart || hold;
 
   dec_fetch u_fetch (
     .clk              (gclk),
     .rst_n            (rst_n),
-    .clear            (bist_hold),
+    .clear            (hold),
     .restart          (restart),
     .restart_frame    (restart_frame),
     .mem_rd_req_valid (mem_rd_req_valid),
@@ -156,7 +168,7 @@ module odc_dec
   logic [4:0]        consumed_word;
   logic [4:0]        select_word;
   logic [4:0]        select_bit;
-  logic [3:0]        header_slot;
+  logic [2:0]        header_slot;
   logic [4:0]        filled;
   logic [79:0]       window;
   logic signed [9:0] window_bits;
@@ -181,6 +193,7 @@ module odc_dec
     .header_fullness (header_fullness)
   );
 
+  logic             group_load;
   logic             group_valid;
   logic             group_bp;
   logic [VBITS-1:0] group_vector;
@@ -199,7 +212,7 @@ module odc_dec
   dec_parse u_parse (
     .clk           (gclk),
     .rst_n         (rst_n),
-    .clear         (bist_hold),
+    .clear         (hold),
     .od_frame_sof  (od_frame_sof),
     .od_frame_tag  (od_frame_tag),
     .od_starved    (od_starved),
@@ -227,6 +240,7 @@ module odc_dec
     .window_bits   (window_bits),
     .header_fullness (header_fullness),
     .space_ok      (space_ok),
+    .group_load    (group_load),
     .group_valid   (group_valid),
     .group_bp      (group_bp),
     .group_vector  (group_vector),
@@ -262,6 +276,7 @@ module odc_dec
     .clk             (gclk),
     .rst_n           (rst_n),
     .flush           (flush),
+    .group_load      (group_load),
     .group_valid     (group_valid),
     .group_bp        (group_bp),
     .group_vector    (group_vector),
@@ -296,12 +311,12 @@ module odc_dec
   odc_linebuf u_linebuf (
     .clk         (gclk),
     .rst_n       (rst_n),
-    .wr_valid    (line_write && !bist_hold),
+    .wr_valid    (line_write && !hold),
     .wr_x        (line_write_x),
     .wr_pixel0   (line_pixel0),
     .wr_pixel1   (line_pixel1),
     .wr_pixel2   (line_pixel2),
-    .rd_valid    (line_read && !bist_hold),
+    .rd_valid    (line_read && !hold),
     .rd_x        (line_read_x),
     .rd_pixel    (line_read_pixel),
     .bist_enable (bist_enable),
