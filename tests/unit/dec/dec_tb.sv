@@ -118,6 +118,7 @@ module dec_tb;
   int    checked_frames;
   int    starved_frames;
   int    lowest_fill;
+  int    bit_waits;
 
   function automatic int frame_offset(int k);
     return int'(frame_info[1 + 4 * k]);
@@ -368,6 +369,10 @@ module dec_tb;
       if (starve) begin
         starved_frames++;
       end
+      if (dut.u_parse.stage == 2'd1 && dut.u_parse.space_ok && !dut.u_parse.frame_bad && !dut.u_parse.enough
+          && overdrive_active) begin
+        bit_waits++;
+      end
       if (od_pop && 32'(dut.u_fifo.write_count - dut.u_fifo.read_count) < 32'(lowest_fill)) begin
         lowest_fill <= int'(dut.u_fifo.write_count - dut.u_fifo.read_count);
       end
@@ -405,10 +410,10 @@ module dec_tb;
 
   always_ff @(posedge clk) begin
     if (trace_from >= 0 && cycle >= trace_from && cycle < trace_from + 200) begin
-      $display("%0d stage %0d starting %b frame %0d position %h word %0d x %0d line %0d bad %b commit %b bits %0d length %0d ring %0d buffer %0d/%0d outstanding %0d",
+      $display("%0d stage %0d starting %b frame %0d position %h word %0d x %0d line %0d bad %b commit %b bits %0d length %0d fullness %0d qp %0d ring %0d buffer %0d/%0d outstanding %0d",
                cycle, dut.u_parse.stage, dut.u_parse.starting, dut.u_parse.frame, dut.u_parse.position,
                dut.u_parse.word_index, dut.u_parse.x, dut.u_parse.line, dut.u_parse.frame_bad, dut.u_parse.commit,
-               dut.u_parse.decoded_bits, dut.u_parse.decoded_length, dut.u_window.filled,
+               dut.u_parse.window_bits, dut.u_parse.length, dut.u_parse.fullness, dut.u_parse.qp, dut.u_window.filled,
                dut.u_fetch.write_count, dut.u_window.read_count, dut.u_fetch.outstanding);
     end
   end
@@ -453,6 +458,7 @@ module dec_tb;
     checked_frames = 0;
     starved_frames = 0;
     lowest_fill    = 16;
+    bit_waits      = 0;
     bist_hold      = 1'b0;
     rst_n          = 1'b1;
     #1 rst_n       = 1'b0;
@@ -481,8 +487,8 @@ module dec_tb;
       "hold":   expected_frames = frames + 1;
       default:  expected_frames = frames;
     endcase
-    $display("%s: %0d frames checked, %0d starved, %0d errors, %0d cycles, FIFO at least %0d at a pop",
-             test, checked_frames, starved_frames, errors, cycle, lowest_fill);
+    $display("%s: %0d frames checked, %0d starved, %0d errors, %0d cycles, FIFO at least %0d at a pop, %0d waits for bits in overdriven frames",
+             test, checked_frames, starved_frames, errors, cycle, lowest_fill, bit_waits);
     if (checked_frames != expected_frames) begin
       $display("ERROR: " , "%0d frames checked, expected %0d", checked_frames, expected_frames);
       errors++;
