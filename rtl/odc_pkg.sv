@@ -2,7 +2,7 @@
 package odc_pkg;
 
   // block-prediction candidates per group (6 to 10)
-  localparam int BP_VECTORS = 8;
+  localparam int BP_VECTORS = 6;
   localparam int VBITS = (BP_VECTORS <= 8) ? 3 : 4;
   localparam int BP_RANGE = (BP_VECTORS - 2) / 2;
 
