@@ -10,8 +10,8 @@ RUN_SYNTH = gatesyn tools/synth.tcl
 # layout step: $(call run_layout,SCRIPT,LOG)
 run_layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
-# equivalence of a netlist with the RTL: $(call run_equiv,FOLDER)
-run_equiv = tools/equiv.sh $(1)
+# equivalence of a netlist with the RTL: $(call run_equiv,FOLDER,NETLIST,SYNTHESIS STAGES)
+run_equiv = tools/equiv.sh $(1) $(2) $(3)
 
 # a log line of the layout tool that means a constraint named nothing
 run_log_check = tools/check_log.sh $(1)
