@@ -10,10 +10,11 @@ SHELL := /bin/bash
   image equiv early check-floorplan check-floorplan-faults signoff-ci ci clean-flow
 
 BUILD := build/$(DESIGN)
+PLACED_DEF := $(BUILD)/3_3_detail_place.def
 LOGS := $(BUILD)/logs
 STAGES := flow/scripts
 
-export TOP THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS RC_FILE \
+export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS RC_FILE \
   DONT_USE_CELLS CLOCK_GATE_CELL KEEP_MODULES SDC_FUNC CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO \
   PIN_CHANNEL TABLE_ROW_Y POINTER_Y PIN_LAYER_SOUTH PIN_LAYER_WEST PIN_PITCH_SOUTH PIN_PITCH_WEST \
   PIN_END_OFFSET PIN_GROUP_GAP \
@@ -38,9 +39,15 @@ LIBRARY_VARS := TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS
 # synthesis
 $(eval $(call inputs,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,\
   TOP RTL_FILES DONT_USE_CELLS CLOCK_GATE_CELL KEEP_MODULES STDCELL_SLOW_LIB MACRO_SLOW_LIBS MACRO_LEFS SYNTH_VERSION,))
+# The netlist is built from a copy of the RTL, and the equivalence check reads
+# the same copy, so that an edit during a run cannot mismatch the two.
+SYNTH_RTL := $(addprefix $(BUILD)/synth/rtl/,$(RTL_FILES))
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(LOGS)
-	SYNTH_OUT=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" $(RUN_SYNTH) > $(LOGS)/synth.log 2>&1
+	rm -rf $(BUILD)/synth/rtl
+	mkdir -p $(BUILD)/synth/rtl
+	cp --parents $(RTL_FILES) $(BUILD)/synth/rtl
+	SYNTH_OUT=$(BUILD)/synth RTL_FILES="$(SYNTH_RTL)" $(RUN_SYNTH) > $(LOGS)/synth.log 2>&1
 	cp $(BUILD)/synth/synth.v $@
 	flow/scripts/count_cells.py $@ > $(BUILD)/synth/units.rpt
 synth: $(BUILD)/synth.v
@@ -109,28 +116,27 @@ place: detail_place
 image: doc/images/placed.png
 doc/images/placed.png: $(BUILD)/3_3_detail_place.odb $(STAGES)/image.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/3_3_detail_place.def OUT=$@ \
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) OUT=$@ IMAGE_WIDTH=600 \
 	  openroad -exit -no_splash $(STAGES)/image.tcl > $(LOGS)/image.log 2>&1
 
 # equivalence of the stitched netlist with the RTL
 equiv: $(BUILD)/3_2_scan_stitch.odb
-	$(call run_equiv,$(BUILD)/equiv)
+	RTL_FILES="$(SYNTH_RTL)" $(call run_equiv,$(BUILD)/equiv,$(BUILD)/3_2_scan_stitch.v,$(BUILD)/synth/stages)
 
-# the sign-off command's early checks on the stitched layout
-early: $(BUILD)/3_2_scan_stitch.odb
-	signoff run signoff/odc.toml --early $(BUILD)/3_2_scan_stitch.def --out build/signoff-early
+# the sign-off command's early checks on the placed layout
+early: $(BUILD)/3_3_detail_place.odb
+	signoff run signoff/odc.toml --early $(PLACED_DEF) --out build/signoff-early
 
 # floorplan and scan targets on a placed layout
-PLACED_DEF ?= $(BUILD)/3_2_scan_stitch.def
-check-floorplan: $(BUILD)/3_2_scan_stitch.odb
+check-floorplan: $(BUILD)/3_3_detail_place.odb
 	DEF=$(PLACED_DEF) openroad -exit -no_splash flow/check_floorplan.tcl
-check-floorplan-faults: $(BUILD)/3_2_scan_stitch.odb
-	tests/cases/floorplan/run.sh $(BUILD)/3_2_scan_stitch.def $(BUILD)/floorplan_faults
+check-floorplan-faults: $(BUILD)/3_3_detail_place.odb
+	tests/cases/floorplan/run.sh $(PLACED_DEF) $(BUILD)/floorplan_faults
 
 signoff-ci:
 	signoff run signoff/odc.toml --only lock,design,bench --out build/signoff-ci
 
-ci: signoff-ci scan_stitch equiv early check-floorplan
+ci: signoff-ci detail_place equiv early check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -4,20 +4,23 @@ DESIGN := odc
 TOP := odc
 THREADS := 8
 
-# kit
+# kit: the flow platform's views, which sign-off reads too, and the kit's own
+# macro views where the platform has no copy
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
-MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT)/sg13g2_sram/$(1)/$(2))
+MACRO_LEFS := $(foreach m,$(MACROS),$(call macro_view,lef,$(m).lef))
+MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_slow_1p08V_125C.lib))
+MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_fast_1p32V_m55C.lib))
 
 # synthesis
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -59,9 +59,9 @@ set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
-# AXI4-Lite (aresetn is sampled by aclk like the other AXI inputs)
+# AXI4-Lite
 set outside [at_mean_arrival aclk]
-set axi_in [get_ports {aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set_input_delay {*}$outside -max 6.8 $axi_in
 set_input_delay {*}$outside -min 0.0 $axi_in
@@ -85,10 +85,12 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks {clk aclk}] -t
 set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk aclk}]
 set_false_path -hold -from [get_clocks {clk aclk}] -to [get_clocks tck]
 
-# Asynchronous resets. rst_n only feeds the first stage of the core reset
-# synchronizer and trst_n clears the TAP, so each is held to one core period
-# from the edge of its clock, with no hold check.
+# Resets. rst_n only feeds the first stage of the core reset synchronizer,
+# aresetn is registered once in the AXI slave before it acts and trst_n clears
+# the TAP. The specification gives them no budget, so each is held to one core
+# period from the edge of its clock, with no hold check.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock aclk [get_ports aresetn]
 set_input_delay 0.0 -clock tck [get_ports trst_n]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n trst_n}]
-set_false_path -hold -from [get_ports {rst_n trst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n aresetn trst_n}]
+set_false_path -hold -from [get_ports {rst_n aresetn trst_n}]
