@@ -109,6 +109,7 @@ $(eval $(call inputs,3_3_detail_place,$(STAGES)/detail_place.tcl $(STAGES)/load.
 $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_3_detail_place.sum
 	IN=$(BUILD)/3_2_scan_stitch.odb OUT=$@ $(call run_layout,$(STAGES)/detail_place.tcl,$(LOGS)/3_3_detail_place.log)
 	$(call run_log_check,$(LOGS)/3_3_detail_place.log)
+	flow/scripts/unit_timing.py $(BUILD)/3_3_detail_place > $(BUILD)/3_3_detail_place/units.rpt
 detail_place: $(BUILD)/3_3_detail_place.odb
 place: detail_place
 
