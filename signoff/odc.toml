@@ -16,10 +16,6 @@ name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
 
 [[mode]]
-name = "capture"
-sdc = ["flow/sdc/capture.sdc"]
-
-[[mode]]
 name = "bist"
 sdc = ["flow/sdc/bist.sdc"]
 

@@ -1,4 +1,4 @@
-# ODC scan shift mode: every register on tck through the clock muxes, chains shifting
+# ODC scan test mode: every register on tck through the clock muxes, shift and capture
 
 # clock
 set tck_period 50.0
@@ -6,10 +6,12 @@ create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup 0.25 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks tck]
 
-# Test mode: the clock muxes in u_clkrst select tck for the clk and aclk roots,
-# the core resets are held inactive and scan_en selects the scan inputs of every flip-flop.
+# Test mode: the clock muxes in u_clkrst select tck for the clk and aclk roots
+# and the core resets are held inactive.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so this one mode times the shift paths and the
+# functional capture cycle on tck as well. Capture has no port budgets of its
+# own, so it cannot be a mode apart.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
