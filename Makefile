@@ -6,7 +6,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place \
+.PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts \
   image equiv early check-floorplan check-floorplan-faults signoff-ci ci clean-flow
 
 BUILD := build/$(DESIGN)
@@ -20,7 +20,9 @@ export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MA
   PIN_END_OFFSET PIN_GROUP_GAP \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_FROM SCAN_FLOP_TO LOCKUP_CELL \
   PLACE_DENSITY UTILIZATION_TARGET MACROS TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET \
-  MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET MACRO_STRAP_SETS TAP_LENGTH TAP_WIDTH
+  MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET MACRO_STRAP_SETS TAP_LENGTH TAP_WIDTH \
+  STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  SDC_SHIFT PORT_SKEW_LIMIT
 
 all: place image
 
@@ -112,6 +114,23 @@ $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_3_detail_place.sum
 	flow/scripts/unit_timing.py $(BUILD)/3_3_detail_place > $(BUILD)/3_3_detail_place/units.rpt
 detail_place: $(BUILD)/3_3_detail_place.odb
 place: detail_place
+
+# clock trees and repair against them
+$(eval $(call inputs,4_1_cts,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
+  $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN,\
+  $(BUILD)/3_3_detail_place.odb))
+$(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
+	IN=$(BUILD)/3_3_detail_place.odb OUT=$@ $(call run_layout,$(STAGES)/cts.tcl,$(LOGS)/4_1_cts.log)
+	$(call run_log_check,$(LOGS)/4_1_cts.log)
+cts: $(BUILD)/4_1_cts.odb
+
+# scan test mode: port register skew and hold
+$(eval $(call inputs,4_2_shift_repair,$(STAGES)/shift_repair.tcl $(STAGES)/load_corners.tcl $(SDC_SHIFT),\
+  $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS HOLD_SLACK_MARGIN PORT_SKEW_LIMIT,$(BUILD)/4_1_cts.odb))
+$(BUILD)/4_2_shift_repair.odb: $(BUILD)/4_2_shift_repair.sum
+	IN=$(BUILD)/4_1_cts.odb OUT=$@ $(call run_layout,$(STAGES)/shift_repair.tcl,$(LOGS)/4_2_shift_repair.log)
+	$(call run_log_check,$(LOGS)/4_2_shift_repair.log)
+shift_repair: $(BUILD)/4_2_shift_repair.odb
 
 # picture of the placed block
 image: doc/images/placed.png

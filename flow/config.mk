@@ -25,6 +25,7 @@ MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_fast_1p32V_m
 # synthesis
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := flow/sdc/func.sdc
+SDC_SHIFT := flow/sdc/shift.sdc
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 KEEP_MODULES := odc_clkrst odc_enc odc_dec odc_od odc_sm odc_regs odc_mbist odc_tap
 # Scan flops, lockup latches and delay-free latches are placed by the flow, the
@@ -78,3 +79,11 @@ LOCKUP_CELL := sg13g2_dllrq_1
 # placement
 PLACE_DENSITY := 0.60
 UTILIZATION_TARGET := 0.53
+
+# clock tree and repair (ns)
+CTS_CLUSTER_SIZE := 8
+CTS_MAX_SKEW := 0.2
+SETUP_SLACK_MARGIN := 0.2
+HOLD_SLACK_MARGIN := 0.1
+# 2% of the tck period, the sign-off limit for registers on port paths
+PORT_SKEW_LIMIT := 1.0
