@@ -1,0 +1,6 @@
+# Simulator of the project's own checks; flow/checks.mk names only the variables below
+
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+# four-state run of a file list: $(SIMULATE) FILE_LIST TOP [PLUSARGS]
+SIMULATE := tools/simulate.sh
