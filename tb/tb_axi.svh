@@ -334,7 +334,7 @@
 
     if (axi_low_edges >= 2) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
-        fail($sformatf("AXI slave active in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
+        fail_once("AXI quiet in reset", $sformatf("AXI slave active in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       end
     end
@@ -351,10 +351,10 @@
 
     // responses held until taken
     if (b_waiting && (!s_axi_bvalid || s_axi_bresp != b_waiting_resp)) begin
-      fail("bvalid or bresp changed before bready");
+      fail_once("B held", "bvalid or bresp changed before bready");
     end
     if (r_waiting && (!s_axi_rvalid || s_axi_rresp != r_waiting_resp || s_axi_rdata != r_waiting_data)) begin
-      fail("rvalid, rresp or rdata changed before rready");
+      fail_once("R held", "rvalid, rresp or rdata changed before rready");
     end
 
     // a response only for a request
@@ -370,6 +370,15 @@
     end
     if (s_axi_rvalid && s_axi_rresp != 2'b00 && s_axi_rresp != 2'b10) begin
       fail($sformatf("rresp %b", s_axi_rresp));
+    end
+
+    // one transaction at a time, with the write's two channels taken together
+    if (s_axi_awready != s_axi_wready) begin
+      fail_once("awready with wready", $sformatf("awready %b and wready %b differ", s_axi_awready, s_axi_wready));
+    end
+    if (((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))
+        && (axi_b_count < written || axi_r_count < axi_ar_count)) begin
+      fail_once("one transaction at a time", "a transaction taken while a response is pending");
     end
 
     // transfers at the coming edge

@@ -125,10 +125,10 @@
     // valid held until ready, with its payload
     if (armed && write_waiting
         && (!mem_wr_valid || mem_wr_addr != write_waiting_address || mem_wr_data != write_waiting_data)) begin
-      fail("mem_wr_valid, address or data changed before mem_wr_ready");
+      fail_once("write held", "mem_wr_valid, address or data changed before mem_wr_ready");
     end
     if (armed && request_waiting && (!mem_rd_req_valid || mem_rd_req_addr != request_waiting_address)) begin
-      fail("mem_rd_req_valid or address changed before mem_rd_req_ready");
+      fail_once("request held", "mem_rd_req_valid or address changed before mem_rd_req_ready");
     end
     write_waiting = mem_wr_valid && !mem_wr_ready;
     write_waiting_address = mem_wr_addr;
@@ -195,8 +195,9 @@
                          memwr_case_frame, written_word, address));
           memwr_skip = 1'b1;
         end else if (data != case_memwr[memwr_index][63:0]) begin
-          fail($sformatf("frame %0d word %0d at %05h: %016h, model %016h",
-                         memwr_case_frame, written_word, address, data, case_memwr[memwr_index][63:0]));
+          fail_once($sformatf("words of frame %0d as the model's", memwr_case_frame),
+                    $sformatf("frame %0d word %0d at %05h: %016h, model %016h",
+                              memwr_case_frame, written_word, address, data, case_memwr[memwr_index][63:0]));
         end
         memwr_index++;
       end

@@ -255,10 +255,28 @@
         end
         drive_idle(1);
       end
-      load_tables_now();
+      begin
+        load_tables_now();
+
+        // force_bypass acts from the next pixel, and clearing it brings overdrive back
+        wait_position(2, 2000);
+        frame_mode[2] = MODE_EITHER;
+        write_register(REG_CTRL, 32'h3);
+        wait_clk(4);
+        force_bypass_pixels = 1'b1;
+        wait_position(2, 4000);
+        force_bypass_pixels = 1'b0;
+        write_register(REG_CTRL, 32'h1);
+        wait_clk(4);
+        frame_mode[2] = MODE_EXACT;
+      end
     join
     wait_pixels_out();
     wait_memory_drained(3, 40000);
+    if (frame_as_input[2] < 1900 || frame_matches[2] < frame_pixels - 2100) begin
+      fail($sformatf("frame 2 with force_bypass for about 2000 pixels: %0d as input, %0d as the model",
+                     frame_as_input[2], frame_matches[2]));
+    end
 
     if (headers_matched != 4) begin
       fail($sformatf("%0d of 4 frame headers match the model", headers_matched));
@@ -591,6 +609,7 @@
     logic [31:0] data;
     logic [15:0] status;
     longint      start;
+    longint      bist_cycles;
 
     start_run("frames", 4, 4, 200000);
     read_latency = 8;
@@ -617,6 +636,7 @@
         load_tables_now();
         wait_position(1, 3000);
         memwr_check = 1'b0;
+        start = cycle;
         write_register(REG_BIST_CTRL, 32'h1);
         wait_clk(16);
         force_bypass_pixels = 1'b1;
@@ -628,7 +648,13 @@
         if (response != RESP_SLVERR) begin
           fail($sformatf("table read during BIST answered %0d, expected SLVERR", response));
         end
+        write_register(REG_TABLES, 32'h1);
+        check_register(REG_STATUS, 32'h0, 32'h1 << ST_TABLES, "TABLES written while BIST runs");
+        wait_clk(2000);
+        write_register(REG_BIST_CTRL, 32'h1);
         poll_register(REG_BIST_STATUS, 32'h1 << 16, 32'h1 << 16, 40000, "BIST done");
+        bist_cycles = cycle - start;
+        note($sformatf("BIST took %0d cycles", bist_cycles));
         check_register(REG_BIST_STATUS, 32'h1 << 16, 32'h3_3FFF, "BIST_STATUS: done, every macro passed");
         check_register(REG_STATUS, 32'h1 << ST_BIST_DONE, 32'h33F, "status after BIST");
         check_irq(1'b1, "irq on bist_done");
@@ -658,19 +684,33 @@
     wait_pixels_out();
     wait_memory_drained(2, 20000);
 
-    // from the TAP
-    tap_bist_start();
+    // from the TAP and from BIST_CTRL together: one run
     start = cycle;
+    fork
+      tap_bist_start();
+      begin
+        while (tap_updates == 0 || tap_busy) begin
+          @(negedge clk);
+        end
+        write_register(REG_BIST_CTRL, 32'h1);
+      end
+    join
     do begin
       tap_bist_status(status);
-    end while (!status[15] && cycle - start < 40000);
+    end while (!status[14] && cycle - start < 2000);
+    if (!status[14]) begin
+      fail($sformatf("BIST not busy after a TAP start (MBIST_STATUS %04h)", status));
+    end
+    do begin
+      tap_bist_status(status);
+    end while ((!status[15] || status[14]) && cycle - start < 40000);
     if (status != 16'h8000) begin
       fail($sformatf("TAP MBIST_STATUS after a TAP start %04h, expected 8000", status));
     end
     check_register(REG_BIST_STATUS, 32'h1 << 16, 32'h3_3FFF, "BIST_STATUS after a TAP start");
     check_register(REG_STATUS, 32'h1 << ST_BIST_DONE, 32'h33F, "status after a TAP start");
-    if (cycle - start < 10000) begin
-      fail($sformatf("BIST from the TAP took %0d cycles", cycle - start));
+    if (cycle - start > bist_cycles + 1500) begin
+      fail($sformatf("BIST from the TAP and BIST_CTRL took %0d cycles, one run takes %0d", cycle - start, bist_cycles));
     end
   endtask
 
@@ -797,6 +837,24 @@
     check_register(REG_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after a write");
     check_register(REG_BIST_STATUS, 0, 32'hFFFF_FFFF, "BIST_STATUS after a write");
 
+    // address bits 1:0 are ignored, write-only registers read 0
+    for (int offset = 1; offset < 4; offset++) begin
+      check_register(REG_ID + 12'(offset), ID_VALUE, 32'hFFFF_FFFF, "ID at an unaligned address");
+    end
+    write_register(REG_FRAME_HEIGHT + 12'h2, 32'h155);
+    check_register(REG_FRAME_HEIGHT, 32'h155, 32'hFFFF_FFFF, "FRAME_HEIGHT written at an unaligned address");
+    check_register(REG_TABLES, 0, 32'hFFFF_FFFF, "TABLES reads 0");
+    check_register(REG_BIST_CTRL, 0, 32'hFFFF_FFFF, "BIST_CTRL reads 0");
+
+    // byte strobes on registers
+    write_register(REG_FRAME_BASE1, 32'h0002_A800);
+    axi_write(REG_FRAME_BASE1, 32'h000F_5566, 4'b0100, response);
+    check_register(REG_FRAME_BASE1, 32'h000F_A800, 32'hFFFF_FFFF, "FRAME_BASE1 with byte 2 alone");
+    axi_write(REG_FRAME_BASE1, 32'h0001_5566, 4'b0011, response);
+    check_register(REG_FRAME_BASE1, 32'h000F_5566, 32'hFFFF_FFFF, "FRAME_BASE1 with bytes 1 and 0");
+    axi_write(REG_FRAME_WIDTH, 32'hFFFF_FFFF, 4'b0000, response);
+    check_register(REG_FRAME_WIDTH, 0, 32'hFFFF_FFFF, "FRAME_WIDTH with no strobe");
+
     // unmapped addresses read 0, writes change nothing
     write_register(REG_IRQ_ENABLE, 32'h2A);
     write_register(REG_FRAME_BASE1, 32'h5_4321);
@@ -873,6 +931,8 @@
     check_irq(1'b1, "irq with every event enabled");
     write_register(REG_STATUS, 32'h3B);
     check_register(REG_STATUS, 32'h1 << ST_FRAMING, 32'h33F, "W1C of the other bits");
+    axi_write(REG_STATUS, 32'hFF, 4'b1110, response);
+    check_register(REG_STATUS, 32'h1 << ST_FRAMING, 32'h33F, "W1C without the strobe of byte 0");
     check_irq(1'b1, "irq after clearing the other bits");
     write_register(REG_STATUS, 32'h1 << ST_FRAMING);
     check_register(REG_STATUS, 0, 32'h33F, "W1C of framing_error");

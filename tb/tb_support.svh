@@ -30,11 +30,27 @@
   endfunction
 
   // reporting
+  int messages = 0;
+
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40) begin
+    messages++;
+    if (messages <= 40) begin
       $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
     end
+  endfunction
+
+  // a protocol rule that can break every cycle is reported at its first break only
+  int rule_breaks [string];
+
+  function automatic void fail_once(input string rule, input string message);
+    if (!rule_breaks.exists(rule)) begin
+      rule_breaks[rule] = 0;
+      fail(message);
+    end else begin
+      errors++;
+    end
+    rule_breaks[rule]++;
   endfunction
 
   function automatic void note(string message);
@@ -46,6 +62,11 @@
       return;
     end
     finished = 1'b1;
+    foreach (rule_breaks[rule]) begin
+      if (rule_breaks[rule] > 1) begin
+        $display("BENCH FAIL %s: rule \"%s\" broken %0d times", test_name, rule, rule_breaks[rule]);
+      end
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -84,22 +105,22 @@
   reset_window_t core_resets[$];
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
-  // A pixel presented in this cycle may be lost. The core leaves reset after edge
-  // high_edge + 1, so the pixel presented in the cycle after that edge must come out.
+  // The synchronizer has two stages, so the core is in reset from just after edge
+  // low_edge + 1 to just after edge high_edge + 1. A pixel presented in cycle c
+  // comes out in cycle c + 7, so those presented from low_edge - 6 to high_edge may be lost.
   function automatic bit core_reset_covers(input longint cycle_number);
     foreach (core_resets[i]) begin
-      if (cycle_number >= core_resets[i].low_edge - 8 && cycle_number <= core_resets[i].high_edge) begin
+      if (cycle_number >= core_resets[i].low_edge - 6 && cycle_number <= core_resets[i].high_edge) begin
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
 
-  // The synchronizer has two stages, so the core is held from the second edge after
-  // rst_n is sampled low until the second edge after it is sampled high.
-  function automatic bit core_held(input longint edge_number);
+  // cycles in which the core's ports must be quiet
+  function automatic bit core_held(input longint cycle_number);
     foreach (core_resets[i]) begin
-      if (edge_number >= core_resets[i].low_edge + 2 && edge_number <= core_resets[i].high_edge) begin
+      if (cycle_number >= core_resets[i].low_edge + 1 && cycle_number <= core_resets[i].high_edge) begin
         return 1'b1;
       end
     end

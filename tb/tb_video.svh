@@ -239,7 +239,7 @@
 
     // held in reset
     if (core_held(cycle) && (pix_out_valid || mem_wr_valid || mem_rd_req_valid || mem_rd_ready)) begin
-      fail($sformatf("port active in core reset (pix_out_valid %b mem_wr_valid %b mem_rd_req_valid %b mem_rd_ready %b)",
+      fail_once("ports quiet in core reset", $sformatf("port active in core reset (pix_out_valid %b mem_wr_valid %b mem_rd_req_valid %b mem_rd_ready %b)",
                      pix_out_valid, mem_wr_valid, mem_rd_req_valid, mem_rd_ready));
     end
 
@@ -257,7 +257,8 @@
         report_lost(entry);
       end
     end else if (pix_out_valid) begin
-      fail($sformatf("pix_out_valid with no input pixel %0d cycles before (out %06h)", LATENCY, pix_out_data));
+      fail_once("no output without input",
+                $sformatf("pix_out_valid with no input pixel %0d cycles before (out %06h)", LATENCY, pix_out_data));
     end
   endfunction
 
@@ -265,10 +266,20 @@
     if (core_reset_covers(entry.in_cycle)) begin
       pixels_lost++;
     end else begin
-      fail($sformatf("frame %0d pixel %0d (line %0d x %0d), in at cycle %0d, did not come out %0d cycles later",
+      fail_once("every pixel out", $sformatf("frame %0d pixel %0d (line %0d x %0d), in at cycle %0d, did not come out %0d cycles later",
                      entry.frame, entry.position, entry.position / LINE_PIXELS,
                      entry.position % LINE_PIXELS, entry.in_cycle, LATENCY));
     end
+  endfunction
+
+  function automatic string mode_name(input int mode);
+    case (mode)
+      MODE_EXACT: return "model expected";
+      MODE_BYPASS: return "bypass expected";
+      MODE_EITHER: return "model or bypass expected";
+      MODE_MONOTONIC: return "model, then bypass to the frame end, expected";
+      default: return "any value";
+    endcase
   endfunction
 
   function automatic void check_output(input pixel_t entry);
@@ -320,13 +331,15 @@
     endcase
 
     if (!good) begin
-      fail($sformatf("frame %0d pixel %0d (line %0d x %0d): out %06h, model %06h, in %06h, check %0d",
-                     f, entry.position, entry.position / LINE_PIXELS, entry.position % LINE_PIXELS,
-                     out, expected, bypass, entry.mode));
+      fail_once($sformatf("pixels of frame %0d", f),
+                $sformatf("frame %0d pixel %0d (line %0d x %0d): out %06h, model %06h, in %06h, %s",
+                          f, entry.position, entry.position / LINE_PIXELS, entry.position % LINE_PIXELS,
+                          out, expected, bypass, mode_name(entry.mode)));
     end
     if (pix_out_sof != entry.sof || pix_out_sol != entry.sol) begin
-      fail($sformatf("frame %0d pixel %0d: sof/sol out %b%b, in %b%b",
-                     f, entry.position, pix_out_sof, pix_out_sol, entry.sof, entry.sol));
+      fail_once($sformatf("flags of frame %0d", f),
+                $sformatf("frame %0d pixel %0d: sof/sol out %b%b, in %b%b",
+                          f, entry.position, pix_out_sof, pix_out_sol, entry.sof, entry.sol));
     end
   endfunction
 

@@ -1,0 +1,281 @@
+============
+Verification
+============
+
+The top-level testbench (``tb/odc_tb.sv``) surrounds the block with the
+neighbours it has on the chip: a pixel source, the panel transmitter, the frame
+memory controller, a host on AXI4-Lite and a tester on the TAP. It was written
+from the interface specification and the specification, not from the RTL, and
+it checks every output pixel and every word written to memory against the
+bit-exact model's expected data in ``tests/cases``.
+
+The bench runs in Verilator with ``--binary --timing``, once per run, from the
+project root. A run is selected with ``+test=NAME``, and ``+period_ns`` sets the
+core clock. A run passes when its last line is ``BENCH PASS``. Every failed
+check prints ``BENCH FAIL`` with the run, the core cycle and what differs.
+
+
+Structure
+=========
+
+``clk`` toggles from ``+period_ns``, and ``aclk`` is made in the same process at
+half the rate, so its rising edges coincide with every second ``clk`` edge.
+``tck`` runs at 50 ns with a phase of 13.7 ns, so it drifts against the core
+clock. ``scan_mode``, ``scan_en`` and ``scan_in`` stay at 0.
+
+The bench drives every input just after a falling edge of ``clk`` and reads the
+outputs 1 ns later, so nothing it does races a rising edge. The parts are
+one file each:
+
+=====================  ==========================================================
+file                   contents
+=====================  ==========================================================
+``tb_support.svh``     run state, random numbers, failure reports, the watchdog
+                       and the reset tasks
+``tb_axi.svh``         AXI4-Lite master with random channel order and ready
+                       delays, register and table helpers, protocol monitor
+``tb_video.svh``       case files, pixel driver and the output checker
+``tb_memory.svh``      memory controller model and the checks on both streams
+``tb_tap.svh``         TAP driver
+``tb_runs.svh``        the runs
+=====================  ==========================================================
+
+Random choices come from the bench's own xorshift generator, seeded by
+``+seed``, so a run repeats exactly on any simulator. The watchdog ends a run
+that overstays its cycle budget, and a run that cannot read its case files
+fails.
+
+
+Checks in every run
+===================
+
+These hold all the time, and most failures of the block show up here first.
+
+- Every valid input pixel comes out exactly 7 cycles after the cycle in which
+  it was presented, with its own sof and sol. An output with no input 7 cycles
+  before fails, and so does a missing one, unless ``rst_n`` was low around it.
+  Each pixel is held to what its run expects: the model's value, the input
+  (bypass), either of the two, or the model's value up to a point in the frame
+  and the input from there to the frame end.
+- Every word that the memory model accepts is compared with ``memwr.hex``. A
+  frame must start at the base of region ``k mod 2`` and continue at
+  consecutive addresses, its first word must equal the model's header, and it
+  must end with the model's word count. The header positions in ``memwr.hex``
+  are the words with bits 63:14 clear and a fullness of 64 to 12,288.
+- The block holds ``mem_wr_valid`` and ``mem_rd_req_valid`` with their payload
+  until ready, and reads only words that were written and that lie inside a
+  region.
+- While the core is in reset (from the second edge after ``rst_n`` is sampled
+  low until it is sampled high again) ``pix_out_valid``, ``mem_wr_valid``,
+  ``mem_rd_req_valid`` and ``mem_rd_ready`` are 0.
+- On AXI, ``awready`` and ``wready`` rise together, no transaction is taken
+  while a response is pending, responses hold until taken, every response
+  answers a request, and the slave's ready and valid outputs are 0 from the
+  second edge of ``aresetn``.
+- ``tdo`` changes only while ``tck`` is low.
+
+The memory model follows the interface specification's rules for the
+controller. Read requests are answered in order after a latency that each run
+sets. While ``rst_n`` is low it holds its ready and valid outputs at 0 and
+forgets every outstanding read.
+
+
+Runs
+====
+
+Frames are 1920 pixels wide. The cycle counts were measured on the current RTL
+and move by a few percent with it. Together the runs take about 520,000 core
+cycles, about 8 seconds in Verilator on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - run
+     - what it does and checks
+     - cycles
+   * - workload
+     - Tables through AXI, then four 8-line noise frames with no blanking, no
+       gaps and a memory that is always ready with a read latency of 6
+       cycles. Every pixel and word matches the model. Prints
+       ``pixels_per_kcycle`` (pixels matching the model per 1000 cycles over
+       frames 1 to 3, which must be 1000), ``latency_cycles`` (at most 9) and
+       the power window from the sof of frame 1 to the last pixel of frame 3.
+       ``irq`` stays low with every enable set.
+     - 75,000
+   * - natural
+     - Three 6-line natural frames with 8% random input gaps, 64 idle cycles
+       after each line and 200 to 400 between frames. The write port is ready
+       60% of the time, and reads take 10 to 40 cycles with random response
+       gaps. The frame bases are moved to 0x55000 and 0x80000. The tables are
+       loaded during frame 0, which goes out in bypass, so no pixel may be
+       displaced.
+     - 40,000
+   * - reload
+     - Four 4-line natural frames. In frame 1, which has no gaps, five table
+       words are rewritten with their own value and one is read back. Each
+       access displaces exactly one pixel, so ``DISPLACED_COUNT`` must be 6 and
+       at most 6 pixels of frame 1 may differ from the model (and then equal
+       the input). The identity tables are loaded in blanking, which displaces
+       nothing, and frames 2 and 3 match the model. ``STATUS.displaced``, its
+       interrupt and W1C are checked.
+     - 51,000
+   * - frames
+     - Four 4-line noise frames with the write port ready for 4 cycles in 32,
+       one word per 8 cycles, so the rate buffer carries words across frame
+       boundaries. Every word and header matches the model. In frame 2
+       ``CTRL.force_bypass`` is set for about 2000 pixels and cleared again.
+     - 37,000
+   * - overflow
+     - The write port stalls for 4000 cycles from line 1 of frame 1, well past
+       the 496 cycles that the interface specification allows.
+       ``STATUS.overflow`` and ``irq`` must rise during the stall, and W1C
+       clears them. Frame 1 itself is still overdriven, frame 2 goes to bypass
+       from the overflowed line on, and frame 3 and the words of frames 2 and 3
+       match the model.
+     - 37,000
+   * - starve
+     - Read responses stop for 4500 cycles from pixel 1500 of frame 1.
+       ``STATUS.starved`` and ``irq`` must rise, frame 1 goes out as the model
+       up to the starvation point and as the input from there to its end,
+       frame 2 is wholly overdriven or wholly in bypass, and frame 3 matches
+       the model.
+     - 37,000
+   * - resets
+     - Each reset alone in mid-traffic. ``rst_n`` is pulsed for 4 cycles in
+       frame 1 while a table write waits for its slot. The write must end with
+       SLVERR, STATUS and the counters are cleared, the ``aclk`` registers
+       keep their values, pixels in flight may be lost, and the pixel in the
+       first cycle after the core leaves reset comes out in bypass. All 768
+       table words are then read back unchanged, ``TABLES`` is written, and
+       the case is replayed from frame 0 with frame 1 overdriven. In frame 2,
+       after a displacing access and non-default registers, ``aresetn`` is
+       pulsed for 2 ``aclk`` cycles and ID is read in the first cycle after.
+       The registers return to their reset values, ``irq`` falls, STATUS and
+       the counters stay, frame 2 completes as the model and frame 3 goes out
+       in bypass. In frame 3 ``trst_n`` is pulsed for 50 ns in the middle of a
+       data scan, and the first scan after it reads IDCODE.
+     - 65,000
+   * - reset_all (``+seed=1`` and ``+seed=2``)
+     - The block starts without reset under random pixel traffic and then
+       gets all three resets together at their minimum lengths. The same is
+       repeated at ten phases of a TAP BIST start crossing into the core and
+       at fourteen phases of a table write crossing from ``aclk`` into the
+       core. After each, ID is read in the first ``aclk`` cycle after
+       ``aresetn``, IDCODE in the first scan after ``trst_n``, and BIST must
+       not have started. Then frames 0 and 1 go out in bypass because
+       ``TABLES`` has not been written since ``rst_n``, and frame 2 matches
+       the model.
+     - 45,000
+   * - bist
+     - BIST is started from ``BIST_CTRL`` at pixel 3000 of an overdriven frame.
+       From then on every pixel is the input. Table accesses end with SLVERR,
+       ``TABLES`` has no effect and a second start is ignored. When done,
+       ``BIST_STATUS`` and the TAP's MBIST_STATUS show all 14 macros passing,
+       ``tables_loaded`` is 0 and the ``bist_done`` interrupt works. The case is
+       replayed: frame 1 goes out in bypass until the tables are reloaded and
+       ``TABLES`` written, and frame 2 matches the model. Last, BIST is started
+       from the TAP and from ``BIST_CTRL`` together and runs once.
+     - 78,000
+   * - tap
+     - IDCODE after reset and by instruction, the instruction register's
+       capture value, BYPASS and four unused codes acting as BYPASS,
+       MBIST_STATUS after reset, Test-Logic-Reset by five cycles of ``tms``,
+       and ``trst_n`` in the middle of an instruction scan.
+     - 2,000
+   * - regs
+     - Reset value of every register, write and read-back of every RW register
+       with its field mask, writes to read-only registers, unaligned addresses,
+       write-only registers reading 0, byte strobes, unmapped addresses, a
+       write and a read presented in the same cycle (the read returns the new
+       value, also on a table word), table read-back with every strobe
+       combination, ``framing_error`` from a misplaced sol with W1C and the
+       interrupt mask, ``FRAME_COUNT``, and SLVERR for table accesses while
+       ``rst_n`` is asserted.
+     - 4,400
+   * - total
+     -
+     - 520,000
+
+
+Review findings
+===============
+
+Each finding of the design review whose fix the bench can see has a check that
+fails without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - id
+     - run
+     - check that fails without the fix
+   * - DR-1
+     - frames, workload
+     - Every frame is written from its region's base at consecutive addresses
+       with the model's word count, and the word index never reaches 174,080.
+       Without padding charged to the fullness the words differ from the
+       model's.
+   * - DR-2
+     - reset_all, resets
+     - After a start without reset, and after ``rst_n`` in mid-frame, the first
+       frame must go out in bypass. Decoding from stale pointer entries gives
+       pixels that are neither the input nor the model.
+   * - DR-3
+     - resets, starve
+     - The memory model drops every outstanding read at ``rst_n``. A block
+       that still waits for those answers starves or shifts its read stream,
+       and frame 1 of the replay is not overdriven as the model.
+   * - DR-4
+     - frames, overflow, starve
+     - With one word accepted per 8 cycles the words still match the model,
+       so the quantizer does not follow the buffer. A 4000-cycle stall
+       overflows and a 4500-cycle read stall starves, both flagged.
+   * - DR-5
+     - reload, resets, regs
+     - Table accesses in a frame without gaps complete and displace exactly
+       one pixel each, and a pending access ends with SLVERR at ``rst_n``.
+   * - DR-6
+     - bist, tap
+     - After a BIST start in mid-frame every pixel is the input, BIST passes
+       on all 14 macros, and frames stay in bypass until the tables are
+       reloaded.
+   * - DR-7, DR-8, DR-9
+     -
+     - Power grid, floorplan and clock tree findings, not seen by the bench.
+   * - DR-10
+     - every run
+     - Frames of 4 to 8 lines keep all runs within the time limit.
+   * - DR-11
+     - workload
+     - ``pixels_per_kcycle`` is 1000 only if frame N+1, starting the cycle
+       after frame N ends, is overdriven from frame N.
+   * - DR-12
+     - frames
+     - The header word of each frame must equal the model's while the write
+       port carries words across frame boundaries.
+   * - DR-13
+     - resets
+     - After an ``rst_n`` pulse in mid-traffic all 768 table words read back
+       unchanged, and after ``TABLES`` the next frame is overdriven as the
+       model.
+   * - DR-14
+     -
+     - A scan capture cycle is not the bench's job. The scan simulation covers
+       it.
+   * - DR-15
+     - bist, reset_all
+     - After BIST, and after ``rst_n``, frames go out in bypass until
+       ``TABLES`` is written, and are overdriven as the model after it.
+
+
+Not covered
+===========
+
+The bench cannot make a macro fail, so the BIST fail bits and
+``STATUS.bist_fail`` are seen only at 0. ``DISPLACED_COUNT`` saturation and
+``FRAME_COUNT`` wrapping would take too many cycles. An event and a W1C clear of
+the same STATUS bit in one cycle, and the pointer table's write and read in one
+cycle, cannot be aimed at from the ports and are left to the unit benches.
+Frame widths other than 1920 are run only in bypass, in the regs run.
