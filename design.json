@@ -54,9 +54,10 @@
   "bench": {
     "top": "odc_tb",
     "files": ["tb/odc_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=natural",
@@ -66,6 +67,7 @@
       "+test=starve",
       "+test=resets",
       "+test=reset_all +seed=1",
+      "+test=reset_all +seed=2",
       "+test=bist",
       "+test=tap",
       "+test=regs"
