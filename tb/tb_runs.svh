@@ -777,10 +777,31 @@
   endtask
 
   // Registers: reset values, access, W1C, interrupt, unmapped addresses and table access
-  task automatic send_short_frame(input int lines, input int bad_line);
+  // 480-pixel lines in bypass. Framing faults: 1 sol moved in line 1, 2 sol missing in
+  // line 1, 3 sof without sol, 4 a second sof at the start of line 1.
+  localparam int FRAMING_GOOD = 0;
+  localparam int FRAMING_SOL_MOVED = 1;
+  localparam int FRAMING_SOL_MISSING = 2;
+  localparam int FRAMING_SOF_ALONE = 3;
+  localparam int FRAMING_SOF_EARLY = 4;
+
+  task automatic send_short_frame(input int lines, input int fault);
+    logic sof;
+    logic sol;
     for (int y = 0; y < lines; y++) begin
       for (int x = 0; x < 480; x++) begin
-        drive_pixel(24'(random_word()), (x == 0 && y == 0), (y == bad_line) ? (x == 5) : (x == 0), -1, 0, -1);
+        sof = (x == 0) && (y == 0 || (fault == FRAMING_SOF_EARLY && y == 1));
+        sol = (x == 0);
+        if (y == 1 && fault == FRAMING_SOL_MOVED) begin
+          sol = (x == 5);
+        end
+        if (y == 1 && fault == FRAMING_SOL_MISSING) begin
+          sol = 1'b0;
+        end
+        if (y == 0 && fault == FRAMING_SOF_ALONE) begin
+          sol = 1'b0;
+        end
+        drive_pixel(24'(random_word()), sof, sol, -1, 0, -1);
       end
     end
     drive_idle(1);
@@ -920,7 +941,7 @@
     write_register(REG_FRAME_HEIGHT, 2);
     write_register(REG_CTRL, 32'h1);
     drive_idle(4);
-    send_short_frame(2, 1);
+    send_short_frame(2, FRAMING_SOL_MOVED);
     poll_register(REG_STATUS, 32'h1 << ST_FRAMING, 32'h1 << ST_FRAMING, 200, "framing error on a misplaced sol");
     check_irq(1'b0, "irq with the framing error masked");
     write_register(REG_IRQ_ENABLE, 32'h1 << ST_FRAMING);
@@ -937,10 +958,19 @@
     write_register(REG_STATUS, 32'h1 << ST_FRAMING);
     check_register(REG_STATUS, 0, 32'h33F, "W1C of framing_error");
     check_irq(1'b0, "irq after W1C");
-    send_short_frame(2, -1);
+    for (int fault = FRAMING_SOL_MISSING; fault <= FRAMING_SOF_EARLY; fault++) begin
+      send_short_frame((fault == FRAMING_SOF_EARLY) ? 3 : 2, fault);
+      poll_register(REG_STATUS, 32'h1 << ST_FRAMING, 32'h1 << ST_FRAMING, 200,
+                    $sformatf("framing error on fault %0d", fault));
+      write_register(REG_STATUS, 32'h1 << ST_FRAMING);
+      check_register(REG_STATUS, 0, 32'h33F, $sformatf("W1C after framing fault %0d", fault));
+      check_register(REG_FRAME_COUNT, (fault == FRAMING_SOF_EARLY) ? 5 : fault, 32'hFFFF,
+                     $sformatf("frames accepted after framing fault %0d", fault));
+    end
+    send_short_frame(2, FRAMING_GOOD);
     wait_clk(20);
     check_register(REG_STATUS, 0, 32'h33F, "status after a good frame");
-    check_register(REG_FRAME_COUNT, 2, 32'hFFFF, "frames accepted");
+    check_register(REG_FRAME_COUNT, 6, 32'hFFFF, "frames accepted, two of them in the early-sof case");
     write_register(REG_TABLES, 32'h0);
     check_register(REG_STATUS, 0, 32'h33F, "TABLES written with 0");
     write_register(REG_TABLES, 32'h1);
