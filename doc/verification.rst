@@ -85,7 +85,7 @@ Runs
 
 Frames are 1920 pixels wide. The cycle counts were measured on the current RTL
 and move by a few percent with it. Together the runs take about 520,000 core
-cycles, about 8 seconds in Verilator on the RTL.
+cycles, about 6 seconds in Verilator on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -189,10 +189,13 @@ cycles, about 8 seconds in Verilator on the RTL.
        write-only registers reading 0, byte strobes, unmapped addresses, a
        write and a read presented in the same cycle (the read returns the new
        value, also on a table word), table read-back with every strobe
-       combination, ``framing_error`` from a misplaced sol with W1C and the
-       interrupt mask, ``FRAME_COUNT``, and SLVERR for table accesses while
-       ``rst_n`` is asserted.
-     - 4,400
+       combination, SLVERR for table accesses while ``rst_n`` is asserted,
+       and each framing fault of the interface specification (a moved or
+       missing sol, a sof without sol, a sof in mid-frame) on 480-pixel lines.
+       Each fault sets ``framing_error``, which is cleared by W1C and drives
+       ``irq`` through its enable, and ``FRAME_COUNT`` counts the frames that
+       each fault starts.
+     - 7,800
    * - total
      -
      - 520,000
