@@ -1,0 +1,536 @@
+#!/usr/bin/python3
+"""Electromigration, drop and tap currents of the supply grid at a scaled power."""
+
+import argparse
+import csv
+import json
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+BUCKET = 20.0
+TOLERANCE = 0.005
+VIA_REACH = 3.0
+PIN_REACH = 2.0
+TILE = 10.0
+
+
+class CheckError(Exception):
+    pass
+
+
+# technology
+
+def read_tech(path):
+    """Routing and cut layers from bottom to top, each with its DC current limit."""
+    layers = []
+    current = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2:
+                current = {"name": words[1], "type": None, "limit": None}
+            elif current and words[0] == "TYPE":
+                current["type"] = words[1]
+                if words[1] in ("ROUTING", "CUT"):
+                    layers.append(current)
+            elif current and words[0] == "DCCURRENTDENSITY":
+                if len(words) != 4 or words[1] != "AVERAGE" or words[3] != ";":
+                    raise CheckError(f"cannot read the current limit of {current['name']}: {line.strip()}")
+                current["limit"] = float(words[2])
+            elif current and words[0] == "END" and len(words) == 2 and words[1] == current["name"]:
+                current = None
+    if not layers:
+        raise CheckError(f"no routing layer in {path}")
+    return layers
+
+
+# geometry
+
+class Index:
+    """Rectangles in buckets of BUCKET um, by layer."""
+
+    def __init__(self):
+        self.buckets = defaultdict(list)
+        self.items = []
+
+    def add(self, layer, rect, item=None):
+        number = len(self.items)
+        self.items.append((rect, item))
+        x0, y0, x1, y1 = rect
+        for i in range(int(x0 // BUCKET), int(x1 // BUCKET) + 1):
+            for j in range(int(y0 // BUCKET), int(y1 // BUCKET) + 1):
+                self.buckets[(layer, i, j)].append(number)
+
+    def near(self, layer, x, y, reach=0.0):
+        numbers = set()
+        for i in range(int((x - reach) // BUCKET), int((x + reach) // BUCKET) + 1):
+            for j in range(int((y - reach) // BUCKET), int((y + reach) // BUCKET) + 1):
+                numbers.update(self.buckets.get((layer, i, j), ()))
+        return [self.items[number] for number in numbers]
+
+
+def inside(rect, x, y, margin=TOLERANCE):
+    return rect[0] - margin <= x <= rect[2] + margin and rect[1] - margin <= y <= rect[3] + margin
+
+
+def distance(rect, x, y):
+    dx = max(rect[0] - x, 0.0, x - rect[2])
+    dy = max(rect[1] - y, 0.0, y - rect[3])
+    return math.hypot(dx, dy)
+
+
+def read_geometry(path):
+    geometry = {"die": None, "metal": defaultdict(Index), "vias": defaultdict(Index), "taps": defaultdict(list),
+                "macros": []}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if fields[0] == "die":
+                    geometry["die"] = tuple(map(float, fields[1:5]))
+                elif fields[0] in ("wire", "pad"):
+                    net, layer = fields[1], fields[2]
+                    geometry["metal"][net].add(layer, tuple(map(float, fields[3:7])))
+                elif fields[0] == "via":
+                    net, layer, cuts = fields[1], fields[2], int(fields[3])
+                    rect = tuple(map(float, fields[4:8]))
+                    geometry["vias"][net].add(layer, rect, {"cuts": cuts, "rect": rect, "current": 0.0})
+                elif fields[0] == "tap":
+                    geometry["taps"][fields[1]].append((fields[2], tuple(map(float, fields[3:7]))))
+                elif fields[0] == "macro":
+                    geometry["macros"].append({"name": fields[1], "master": fields[2],
+                                               "rect": tuple(map(float, fields[3:7]))})
+                else:
+                    raise ValueError
+            except (ValueError, IndexError):
+                raise CheckError(f"{path} line {number} cannot be read: {line.strip()!r}")
+    if geometry["die"] is None:
+        raise CheckError(f"{path} has no die area")
+    return geometry
+
+
+# power for memory BIST
+
+def read_access_energy(path):
+    """Energy of one access per port per cycle (pJ), the larger of a plain read and
+    a plain write on each port, and the leakage (mW), from a macro's Liberty."""
+    text = open(path).read()
+    if not re.search(r'internal_power\s+unit\s*:\s*"1e-12 \* J/toggle', text):
+        raise CheckError(f"{path} gives internal power in an unexpected unit")
+    leakage = re.search(r"cell_leakage_power\s*:\s*([\d.eE+-]+)", text)
+    if not re.search(r'leakage_power_unit\s*:\s*"1nW"', text):
+        raise CheckError(f"{path} gives leakage in an unexpected unit")
+    ports = defaultdict(float)
+    for pin in re.finditer(r"pin\(\s*([A-Z])_(?:BIST_)?CLK\s*\)\s*\{", text):
+        port = pin.group(1)
+        end = text.find("\n   pin(", pin.end())
+        body = text[pin.end():end if end > 0 else len(text)]
+        for group in re.finditer(r'when\s*:\s*"([^"]+)"\s*;?\s*rise_power\("scalar"\)\s*\{\s*values\s*\(([\d.eE+-]+)\)', body):
+            terms = {term.strip() for term in group.group(1).replace("(", "").replace(")", "").split("&")}
+            enabled = any(term.endswith("MEN") and not term.startswith("!") for term in terms)
+            writes = any(term.endswith("WEN") and not term.startswith("!") for term in terms)
+            reads = any(term.endswith("REN") and not term.startswith("!") for term in terms)
+            if enabled and writes != reads:
+                ports[port] = max(ports[port], float(group.group(2)))
+    if not ports:
+        raise CheckError(f"{path} has no access energy on a clock pin")
+    return sum(ports.values()), (float(leakage.group(1)) * 1e-6 if leakage else 0.0), sorted(ports)
+
+
+def bist_factors(arguments, geometry):
+    """Global factor for the worst BIST group, and each macro's own factor."""
+    if not arguments.instances or not os.path.isfile(arguments.instances):
+        raise CheckError(f"the instance power file {arguments.instances} is missing")
+    power = {}
+    with open(arguments.instances) as stream:
+        reader = csv.DictReader(stream, delimiter="\t")
+        if not reader.fieldnames or "instance" not in reader.fieldnames or "total_w" not in reader.fieldnames:
+            raise CheckError(f"{arguments.instances} has no instance and total_w columns")
+        for row in reader:
+            power[row["instance"].replace("\\", "")] = float(row["total_w"]) * 1e3
+    total = sum(power.values())
+    if total <= 0:
+        raise CheckError(f"{arguments.instances} adds up to no power")
+
+    energies = {}
+    for entry in arguments.macro_lib:
+        master, _, path = entry.partition("=")
+        if not os.path.isfile(path):
+            raise CheckError(f"{path} is missing")
+        energies[master] = read_access_energy(path)
+    frequency_mhz = 1e3 / arguments.clock_period
+
+    macros = []
+    for macro in geometry["macros"]:
+        if macro["master"] not in energies:
+            raise CheckError(f"no Liberty for {macro['master']}")
+        if macro["name"] not in power:
+            raise CheckError(f"{arguments.instances} has no power for {macro['name']}")
+        energy, leakage, ports = energies[macro["master"]]
+        functional = power[macro["name"]]
+        bist = energy * frequency_mhz * 1e-3 + leakage
+        if functional <= 0:
+            raise CheckError(f"{macro['name']} draws no power in the workload, so its current cannot be scaled")
+        macros.append(macro | {"functional_mw": functional, "bist_mw": bist, "ports": "".join(ports)})
+
+    groups = []
+    for group in arguments.group:
+        prefixes = [prefix.strip() + "/" for prefix in group.split(",")]
+        members = [macro for macro in macros if any(macro["name"].startswith(prefix) for prefix in prefixes)]
+        if not members:
+            raise CheckError(f"the BIST group {group} has no macro")
+        groups.append((group, total + sum(macro["bist_mw"] - macro["functional_mw"] for macro in members)))
+    ungrouped = [macro["name"] for macro in macros
+                 if not any(macro["name"].startswith(prefix.strip() + "/") for group in arguments.group
+                            for prefix in group.split(","))]
+    if ungrouped:
+        raise CheckError(f"{ungrouped[0]} is in no BIST group")
+    worst_group, worst = max(groups, key=lambda entry: entry[1])
+    return {"total_mw": total, "groups": groups, "worst_group": worst_group, "worst_mw": worst,
+            "factor": worst / total, "macros": macros}
+
+
+# solution
+
+def cut_between(layers, lower, upper):
+    names = [layer["name"] for layer in layers]
+    if lower not in names or upper not in names:
+        return None
+    first, second = sorted((names.index(lower), names.index(upper)))
+    if second - first != 2 or layers[first + 1]["type"] != "CUT":
+        return None
+    return layers[first + 1]["name"], names[first], names[second]
+
+
+def read_segments(path):
+    expected = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
+                "Node1 Y location", "Current"]
+    with open(path) as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header != expected:
+            raise CheckError(f"{path} does not start with the expected columns: {header}")
+        for number, row in enumerate(reader, 2):
+            try:
+                yield row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5]), abs(float(row[6]))
+            except (ValueError, IndexError):
+                raise CheckError(f"{path} line {number} cannot be read: {row}")
+
+
+def analyse_net(net, arguments, layers, geometry, factor_at):
+    limits = {layer["name"]: layer["limit"] for layer in layers}
+    lowest = next(layer["name"] for layer in layers if layer["type"] == "ROUTING")
+    metal, vias = geometry["metal"][net], geometry["vias"][net]
+    taps = [(layer, rect) for layer, rect in geometry["taps"][net]]
+    tap_current = [0.0] * len(taps)
+    worst = {}
+    wires = []
+    unmatched = []
+    count = 0
+
+    for row in read_segments(os.path.join(arguments.ir, f"{net}.current.csv")):
+        layer0, x0, y0, layer1, x1, y1, current = row
+        count += 1
+        for number, (tap_layer, rect) in enumerate(taps):
+            first = layer0 == tap_layer and inside(rect, x0, y0)
+            second = layer1 == tap_layer and inside(rect, x1, y1)
+            if first != second:
+                tap_current[number] += current
+
+        if layer0 == layer1:
+            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+            across = abs(x1 - x0) >= abs(y1 - y0)
+            widths = [(rect[3] - rect[1]) if across else (rect[2] - rect[0])
+                      for rect, _ in metal.near(layer0, middle_x, middle_y)
+                      if inside(rect, x0, y0) and inside(rect, x1, y1)]
+            # The solver joins cells' supply pins to the rail beside them by short
+            # links off the rail. The rail's width stands for the pins'.
+            if not widths and layer0 == lowest:
+                widths = [min(rect[2] - rect[0], rect[3] - rect[1])
+                          for x, y in ((x0, y0), (x1, y1)) for rect, _ in metal.near(layer0, x, y, PIN_REACH)
+                          if distance(rect, x, y) <= PIN_REACH]
+            if not widths:
+                unmatched.append(f"{layer0} ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                continue
+            if limits.get(layer0) is None:
+                raise CheckError(f"{layer0} has no DC current limit in the technology LEF")
+            factor = factor_at(layer0, layer1, middle_x, middle_y)
+            density = current * 1e3 * factor / max(widths)
+            use = density / (arguments.em_fraction * limits[layer0])
+            wires.append((x0, y0, x1, y1, use))
+            if layer0 not in worst or use > worst[layer0][0]:
+                worst[layer0] = (use, density, f"({middle_x:.1f}, {middle_y:.1f})")
+        else:
+            found = cut_between(layers, layer0, layer1)
+            if found is None:
+                raise CheckError(f"{net}: a via joins {layer0} and {layer1}, which are not neighbours")
+            cut = found[0]
+            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+            candidates = [(distance(rect, middle_x, middle_y), via)
+                          for rect, via in vias.near(cut, middle_x, middle_y, VIA_REACH)]
+            if not candidates or min(candidates, key=lambda entry: entry[0])[0] > VIA_REACH:
+                unmatched.append(f"{cut} ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                continue
+            via = min(candidates, key=lambda entry: entry[0])[1]
+            via["current"] += current * factor_at(layer0, layer1, middle_x, middle_y)
+            via["cut"] = cut
+
+    if count == 0:
+        raise CheckError(f"{net}.current.csv holds no segment")
+    if unmatched:
+        raise CheckError(f"{net}: {len(unmatched)} segments lie on no supply shape, such as {unmatched[0]}")
+
+    points = []
+    for rect, via in vias.items:
+        if "cut" not in via:
+            continue
+        cut = via["cut"]
+        if limits.get(cut) is None:
+            raise CheckError(f"{cut} has no DC current limit in the technology LEF")
+        per_cut = via["current"] * 1e3 / via["cuts"]
+        use = per_cut / (arguments.em_fraction * limits[cut])
+        points.append(((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2, use))
+        if cut not in worst or use > worst[cut][0]:
+            worst[cut] = (use, per_cut, f"({(rect[0] + rect[2]) / 2:.1f}, {(rect[1] + rect[3]) / 2:.1f})")
+        via["current"] = 0.0
+        del via["cut"]
+
+    return {"segments": count, "worst": worst, "taps": list(zip(taps, tap_current)), "wires": wires, "vias": points}
+
+
+def read_drops(net, arguments, supply):
+    path = os.path.join(arguments.ir, f"{net}.voltage.csv")
+    drops = []
+    with open(path) as stream:
+        reader = csv.DictReader(stream)
+        needed = {"Instance", "X location", "Y location", "Voltage"}
+        if not reader.fieldnames or not needed <= set(reader.fieldnames):
+            raise CheckError(f"{path} lacks the columns {sorted(needed)}")
+        for number, row in enumerate(reader, 2):
+            try:
+                voltage = float(row["Voltage"])
+                drops.append((float(row["X location"]), float(row["Y location"]),
+                              abs(supply - voltage), row["Instance"].replace("\\", "")))
+            except (ValueError, TypeError):
+                raise CheckError(f"{path} line {number} cannot be read")
+    if not drops:
+        raise CheckError(f"{path} holds no voltage")
+    return drops
+
+
+# picture
+
+def draw(path, label, geometry, results, drops, limit_mv):
+    import matplotlib
+    matplotlib.use("Agg")
+    import matplotlib.pyplot as plt
+    import numpy
+    from matplotlib.patches import Rectangle
+
+    die = geometry["die"]
+    columns = int(math.ceil((die[2] - die[0]) / TILE))
+    rows = int(math.ceil((die[3] - die[1]) / TILE))
+
+    def tiles(points):
+        """Largest value in each TILE by TILE um square; empty squares stay blank."""
+        grid = numpy.full((rows, columns), numpy.nan)
+        for x, y, value in points:
+            column = min(columns - 1, max(0, int((x - die[0]) // TILE)))
+            row = min(rows - 1, max(0, int((y - die[1]) // TILE)))
+            if not value <= grid[row, column]:
+                grid[row, column] = value
+        return grid
+
+    nets = list(results)
+    extent = (die[0], die[2], die[1], die[3])
+    figure, axes = plt.subplots(2, len(nets), figsize=(7.5 * len(nets), 10), squeeze=False)
+    for column, net in enumerate(nets):
+        drop_axis, density_axis = axes[0][column], axes[1][column]
+
+        drop_grid = tiles([(x, y, drop * 1e3) for x, y, drop, _ in drops[net]])
+        image = drop_axis.imshow(drop_grid, origin="lower", extent=extent, cmap="viridis", vmin=0,
+                                 vmax=numpy.nanmax(drop_grid), interpolation="nearest")
+        figure.colorbar(image, ax=drop_axis, label="static drop (mV)", shrink=0.8)
+        drop_axis.set_title(f"{net} drop, {label} (limit {limit_mv:.1f} mV)")
+
+        uses = [((x0 + x1) / 2, (y0 + y1) / 2, use * 100) for x0, y0, x1, y1, use in results[net]["wires"]]
+        uses += [(x, y, use * 100) for x, y, use in results[net]["vias"]]
+        image = density_axis.imshow(tiles(uses), origin="lower", extent=extent, cmap="YlOrRd", vmin=0, vmax=100,
+                                    interpolation="nearest")
+        figure.colorbar(image, ax=density_axis, label="largest current density (% of 70% of the DC limit)",
+                        shrink=0.8)
+        density_axis.set_title(f"{net} current density, {label}")
+        for (layer, rect), current in results[net]["taps"]:
+            density_axis.add_patch(Rectangle((rect[0], rect[1]), rect[2] - rect[0], rect[3] - rect[1],
+                                             color="tab:blue"))
+            east = rect[2] >= die[2] - 0.01
+            density_axis.annotate(f"{current * 1e3:.1f} mA", (rect[0] if east else (rect[0] + rect[2]) / 2,
+                                                             rect[1] if not east else (rect[1] + rect[3]) / 2),
+                                  fontsize=8, color="tab:blue", ha="right" if east else "center",
+                                  va="center" if east else "top")
+
+        for axis in (drop_axis, density_axis):
+            axis.set_xlabel("x (um)")
+            axis.set_ylabel("y (um)")
+            for macro in geometry["macros"]:
+                x0, y0, x1, y1 = macro["rect"]
+                axis.add_patch(Rectangle((x0, y0), x1 - x0, y1 - y0, fill=False, edgecolor="0.4", linewidth=0.7))
+    figure.tight_layout()
+    figure.savefig(path, dpi=110)
+    plt.close(figure)
+
+
+# verdict
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--label", required=True)
+    parser.add_argument("--ir", required=True, help="folder of NET.current.csv and NET.voltage.csv")
+    parser.add_argument("--geometry", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--report", help="sign-off report.json, for the workload's power")
+    parser.add_argument("--power-mw", type=float, help="the workload's power, where no report is given")
+    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--supply", type=float, required=True)
+    parser.add_argument("--scale", type=float, default=1.25)
+    parser.add_argument("--em-fraction", type=float, default=0.7)
+    parser.add_argument("--drop-limit-pct", type=float, default=2.0)
+    parser.add_argument("--judge-drop", action="store_true")
+    parser.add_argument("--bist", action="store_true")
+    parser.add_argument("--instances")
+    parser.add_argument("--macro-lib", nargs="*", default=[])
+    parser.add_argument("--clock-period", type=float)
+    parser.add_argument("--group", action="append", default=[])
+    parser.add_argument("--map", required=True)
+    arguments = parser.parse_args()
+    name = f"power grid {arguments.label}"
+
+    try:
+        needed = [arguments.geometry, arguments.tech_lef]
+        needed += [os.path.join(arguments.ir, f"{net}.{kind}.csv") for net in arguments.nets
+                   for kind in ("current", "voltage")]
+        needed += [arguments.report] if arguments.report else []
+        for path in needed:
+            if not os.path.isfile(path):
+                raise CheckError(f"{path} is missing")
+        layers = read_tech(arguments.tech_lef)
+        geometry = read_geometry(arguments.geometry)
+
+        if arguments.report:
+            figures = json.load(open(arguments.report)).get("figures", {})
+            if "power_mw" not in figures:
+                raise CheckError(f"{arguments.report} has no power_mw figure")
+            workload_mw = float(figures["power_mw"])
+        elif arguments.power_mw:
+            workload_mw = arguments.power_mw
+        else:
+            raise CheckError("the workload's power is not given")
+
+        # Sign-off solves the grid once, at the workload's power, and a static
+        # solution scales with the load. BIST scales the whole grid by the worst
+        # group's power over the workload's, and the metal below TopMetal1 over
+        # each macro by at least that macro's own ratio.
+        factor = arguments.scale
+        macro_factors = []
+        if arguments.bist:
+            if not arguments.clock_period or not arguments.group:
+                raise CheckError("BIST needs the clock period and the macro groups")
+            bist = bist_factors(arguments, geometry)
+            factor = arguments.scale * bist["factor"]
+            for macro in bist["macros"]:
+                own = arguments.scale * macro["bist_mw"] / macro["functional_mw"]
+                macro_factors.append((macro["rect"], max(factor, own)))
+            print(f"BIST power: worst group {bist['worst_group']} at {bist['worst_mw']:.1f} mW against "
+                  f"{bist['total_mw']:.1f} mW for the workload (ratio {bist['factor']:.3f})")
+            print(f"{'macro':<34} {'ports':>5} {'workload mW':>11} {'BIST mW':>8} {'ratio':>7}")
+            for macro in bist["macros"]:
+                print(f"{macro['name']:<34} {macro['ports']:>5} {macro['functional_mw']:>11.2f} "
+                      f"{macro['bist_mw']:>8.2f} {macro['bist_mw'] / macro['functional_mw']:>7.2f}")
+
+        # The straps and vias over a macro below TopMetal1 feed that macro alone.
+        names = [layer["name"] for layer in layers]
+        below_top = set(names[:len(names) - 3])
+
+        def factor_at(layer0, layer1, x, y):
+            key = layer0 if layer0 == layer1 else cut_between(layers, layer0, layer1)[0]
+            if key in below_top:
+                for rect, own in macro_factors:
+                    if inside(rect, x, y, 0.0):
+                        return own
+            return factor
+
+        results, drops = {}, {}
+        for net in arguments.nets:
+            results[net] = analyse_net(net, arguments, layers, geometry, factor_at)
+            supply = arguments.supply if net.upper().startswith("VDD") else 0.0
+            drops[net] = [(x, y, drop * factor, instance)
+                          for x, y, drop, instance in read_drops(net, arguments, supply)]
+    except CheckError as error:
+        print(f"{name}: FAIL, {error}")
+        return 1
+
+    failures = []
+    limit_mv = arguments.drop_limit_pct / 100 * arguments.supply * 1e3
+    total_ma = workload_mw * factor / arguments.supply
+
+    print(f"\n{'net':<4} {'layer':<10} {'worst':>8} {'density':>12} {'limit':>12}  at")
+    for net in arguments.nets:
+        for layer in layers:
+            entry = results[net]["worst"].get(layer["name"])
+            if entry is None:
+                continue
+            use, value, where = entry
+            unit = "mA/cut" if layer["type"] == "CUT" else "mA/um"
+            print(f"{net:<4} {layer['name']:<10} {use * 100:7.1f}% {value:8.3f} {unit:<6} "
+                  f"{arguments.em_fraction * layer['limit']:6.2f} {unit:<6}  {where}")
+            if use > 1.0:
+                failures.append(f"{net} {layer['name']}: {use * 100:.0f}% of 70% of the DC limit at {where}")
+
+    print(f"\n{'net':<4} {'tap':<10} {'x um':>8} {'y um':>8} {'current mA':>11}")
+    for net in arguments.nets:
+        taps = results[net]["taps"]
+        for number, ((layer, rect), current) in enumerate(taps):
+            edge = "east" if rect[2] >= geometry["die"][2] - 0.01 else "north" if rect[3] >= geometry["die"][3] - 0.01 else "inside"
+            print(f"{net:<4} {edge + ' ' + str(number):<10} {(rect[0] + rect[2]) / 2:8.1f} "
+                  f"{(rect[1] + rect[3]) / 2:8.1f} {current * 1e3 * factor:11.2f}")
+        entering = sum(current for _, current in taps) * 1e3 * factor
+        print(f"{net:<4} {'all':<10} {'':>8} {'':>8} {entering:11.2f}  (power over supply {total_ma:.2f})")
+        if not taps:
+            failures.append(f"{net} has no tap")
+        elif abs(entering - total_ma) > 0.05 * total_ma:
+            failures.append(f"{net}: the taps carry {entering:.1f} mA, not the {total_ma:.1f} mA that the power draws")
+
+    print()
+    for net in arguments.nets:
+        x, y, drop, instance = max(drops[net], key=lambda entry: entry[2])
+        share = 100 * drop / arguments.supply
+        print(f"{net} drop: {drop * 1e3:.2f} mV ({share:.2f}% of {arguments.supply:g} V) at {instance} ({x:.1f}, {y:.1f})")
+        if arguments.judge_drop and share > arguments.drop_limit_pct:
+            failures.append(f"{net} drops {share:.2f}%, over {arguments.drop_limit_pct}%")
+
+    try:
+        for net in arguments.nets:
+            results[net]["taps"] = [(tap, current * factor) for tap, current in results[net]["taps"]]
+        draw(arguments.map, arguments.label, geometry, results, drops, limit_mv)
+    except ImportError as error:
+        failures.append(f"no map, since {error}")
+    print(f"map: {arguments.map}")
+
+    for failure in failures:
+        print(failure)
+    if failures:
+        print(f"{name}: FAIL")
+        return 1
+    worst = max(entry[0] for net in arguments.nets for entry in results[net]["worst"].values())
+    print(f"{name}: PASS, every supply wire and via at most {worst * 100:.0f}% of 70% of its DC limit "
+          f"at {factor:.3f} times the workload's power")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
