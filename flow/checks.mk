@@ -3,11 +3,11 @@
 include tools/checks.mk
 
 OWN_CHECKS := check-scan-shift check-reset-x check-utilization check-power-grid check-power-grid-bist
-.PHONY: $(OWN_CHECKS) check-scan-shift-faults check-reset-x-faults check-utilization-faults \
-  check-power-grid-faults power-grid-geometry
+OWN_CHECK_FAULTS := check-scan-shift-faults check-reset-x-faults check-utilization-faults check-power-grid-faults
+.PHONY: $(OWN_CHECKS) $(OWN_CHECK_FAULTS) power-grid-geometry
 CHECKS := build/checks
 CHECK_THREADS := 2
-CLK_PERIOD := 8.51
+BIST_CLOCK_PERIOD := 8.51
 
 # inputs: the stitched netlist until the routed one exists
 SCAN_NETLIST ?= build/$(DESIGN)/3_2_scan_stitch.v
@@ -81,7 +81,7 @@ check-power-grid: power-grid-geometry
 	set -o pipefail; $(power_grid) --label workload --map $(CHECKS)/power_grid/workload.png | tee $(CHECKS)/power_grid/workload.rpt
 check-power-grid-bist: power-grid-geometry
 	set -o pipefail; $(power_grid) --label bist --bist --judge-drop --instances $(POWER_INSTANCES) --macro-lib $(MACRO_TYP_LIBS) \
-	  --clock-period $(CLK_PERIOD) $(BIST_GROUPS) --map $(CHECKS)/power_grid/bist.png | tee $(CHECKS)/power_grid/bist.rpt
+	  --clock-period $(BIST_CLOCK_PERIOD) $(BIST_GROUPS) --map $(CHECKS)/power_grid/bist.png | tee $(CHECKS)/power_grid/bist.rpt
 check-power-grid-faults:
 	tests/cases/checks/power_grid/run.sh $(TECH_LEF) $(call macro_view,lib,RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib) \
 	  $(CHECKS)/power_grid_faults
