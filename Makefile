@@ -1,4 +1,4 @@
-# ODC block: synthesis, floorplan, power grid, scan and placement
+# ODC block: synthesis, floorplan, power grid, scan, placement, clock tree, routing, GDS, views and sign-off
 
 include flow/config.mk
 include tools/tools.mk
@@ -6,7 +6,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts \
+.PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts shift_repair global_route antenna detail_route fill eco route gds views signoff \
   image equiv early check-floorplan check-floorplan-faults signoff-ci ci clean-flow
 
 BUILD := build/$(DESIGN)
@@ -22,7 +22,8 @@ export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MA
   PLACE_DENSITY UTILIZATION_TARGET MACROS TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET \
   MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET MACRO_STRAP_SETS TAP_LENGTH TAP_WIDTH \
   STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-  SDC_SHIFT PORT_SKEW_LIMIT
+  SDC_SHIFT PORT_SKEW_LIMIT ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER \
+  ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS RCX_RULES ECO_HOLD_TRIGGER ECO_HOLD_MARGIN SPEF
 
 all: place image
 
@@ -132,6 +133,98 @@ $(BUILD)/4_2_shift_repair.odb: $(BUILD)/4_2_shift_repair.sum
 	$(call run_log_check,$(LOGS)/4_2_shift_repair.log)
 shift_repair: $(BUILD)/4_2_shift_repair.odb
 
+# global routing and repair on its estimates
+$(eval $(call inputs,5_1_global_route,$(STAGES)/global_route.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
+  $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER,$(BUILD)/4_2_shift_repair.odb))
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sum
+	IN=$(BUILD)/4_2_shift_repair.odb OUT=$@ $(call run_layout,$(STAGES)/global_route.tcl,$(LOGS)/5_1_global_route.log)
+	$(call run_log_check,$(LOGS)/5_1_global_route.log)
+global_route: $(BUILD)/5_1_global_route.odb
+
+ROUTE_VARS := $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER
+
+# antenna diodes on the global routes
+$(eval $(call inputs,5_2_antenna,$(STAGES)/antenna.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
+  $(ROUTE_VARS) ANTENNA_DIODE ANTENNA_MARGIN,$(BUILD)/5_1_global_route.odb))
+$(BUILD)/5_2_antenna.odb: $(BUILD)/5_2_antenna.sum
+	IN=$(BUILD)/5_1_global_route.odb OUT=$@ $(call run_layout,$(STAGES)/antenna.tcl,$(LOGS)/5_2_antenna.log)
+	$(call run_log_check,$(LOGS)/5_2_antenna.log)
+antenna: $(BUILD)/5_2_antenna.odb
+
+# detailed routing
+$(eval $(call inputs,5_3_detail_route,$(STAGES)/detail_route.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
+  $(ROUTE_VARS),$(BUILD)/5_2_antenna.odb))
+$(BUILD)/5_3_detail_route.odb: $(BUILD)/5_3_detail_route.sum
+	IN=$(BUILD)/5_2_antenna.odb OUT=$@ $(call run_layout,$(STAGES)/detail_route.tcl,$(LOGS)/5_3_detail_route.log)
+	$(call run_log_check,$(LOGS)/5_3_detail_route.log)
+detail_route: $(BUILD)/5_3_detail_route.odb
+
+# filler cells
+$(eval $(call inputs,5_4_fill,$(STAGES)/fill.tcl $(STAGES)/load_corners.tcl,\
+  $(LIBRARY_VARS) FILL_CELLS,$(BUILD)/5_3_detail_route.odb))
+$(BUILD)/5_4_fill.odb: $(BUILD)/5_4_fill.sum
+	IN=$(BUILD)/5_3_detail_route.odb OUT=$@ $(call run_layout,$(STAGES)/fill.tcl,$(LOGS)/5_4_fill.log)
+fill: $(BUILD)/5_4_fill.odb
+
+# parasitics of the routed layout, then repair of what they show
+$(BUILD)/5_5_extract.spef: $(BUILD)/5_4_fill.odb $(STAGES)/extract.tcl
+	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(LOGS)/5_5_extract.log)
+$(eval $(call inputs,6_1_eco,$(STAGES)/eco.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
+  $(ROUTE_VARS) RCX_RULES FILL_CELLS ECO_HOLD_TRIGGER ECO_HOLD_MARGIN,$(BUILD)/5_4_fill.odb $(BUILD)/5_5_extract.spef))
+$(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.sum
+	IN=$(BUILD)/5_4_fill.odb SPEF=$(BUILD)/5_5_extract.spef OUT=$@ \
+	  $(call run_layout,$(STAGES)/eco.tcl,$(LOGS)/6_1_eco.log)
+	$(call run_log_check,$(LOGS)/6_1_eco.log)
+eco: $(BUILD)/6_1_eco.odb
+
+# the final database, DEF and netlist, with the parasitics of the same layout
+$(BUILD)/6_2_extract.spef: $(BUILD)/6_1_eco.odb $(STAGES)/extract.tcl
+	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(LOGS)/6_2_extract.log)
+$(BUILD)/final.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_2_extract.spef $(STAGES)/final.tcl $(STAGES)/load_corners.tcl
+	IN=$(BUILD)/6_1_eco.odb SPEF=$(BUILD)/6_2_extract.spef OUT=$@ \
+	  $(call run_layout,$(STAGES)/final.tcl,$(LOGS)/6_3_final.log)
+	$(call run_log_check,$(LOGS)/6_3_final.log)
+route: $(BUILD)/final.odb
+
+# GDS: the final DEF with the drawn cells of the kit and the SRAMs
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(call macro_view,gds,$(m).gds))
+$(BUILD)/final.gds: $(BUILD)/final.odb $(STAGES)/gds.py
+	DEF=$(BUILD)/final.def OUT=$@ LYT=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	  klayout -zz -r $(STAGES)/gds.py > $(LOGS)/gds.log 2>&1
+gds: $(BUILD)/final.gds
+
+# hand-off views: GDS, netlist, abstract LEF, Liberty per corner, SPEF, SDC and the south pin order
+VIEWS := $(BUILD)/views
+CORNERS := slow typ fast
+STDCELL_TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP_LIBS := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_typ_1p20V_25C.lib))
+corner_libs = $(STDCELL_$(1)_LIB) $(MACRO_$(1)_LIBS)
+$(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).lef &: $(BUILD)/final.odb $(STAGES)/abstract.tcl
+	@mkdir -p $(VIEWS)
+	IN=$(BUILD)/final.odb VIEWS=$(VIEWS) $(call run_layout,$(STAGES)/abstract.tcl,$(LOGS)/views_abstract.log)
+$(VIEWS)/model.sdc: $(SDC_FUNC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/6_2_extract.spef $(VIEWS)/model.sdc $(STAGES)/liberty.tcl
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef VIEWS=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc CORNER=$* \
+	  CORNER_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
+	  $(call run_layout,$(STAGES)/liberty.tcl,$(LOGS)/views_liberty_$*.log)
+# The kit's extraction rules hold one model, so one SPEF serves every corner.
+$(VIEWS)/$(TOP).spef: $(BUILD)/6_2_extract.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).def: $(VIEWS)/$(TOP).%: $(BUILD)/final.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/pin_order_south.txt: $(BUILD)/final.odb $(STAGES)/pin_order.py
+	@mkdir -p $(VIEWS)
+	$(STAGES)/pin_order.py $(BUILD)/final.def > $@
+views: $(foreach c,$(CORNERS),$(VIEWS)/$(TOP)_$(c).lib) \
+  $(addprefix $(VIEWS)/$(TOP).,gds v def lef sdc spef) $(VIEWS)/pin_order_south.txt
+	cmp $(VIEWS)/pin_order_south.txt flow/pin_order_south.txt
+
 # picture of the placed block
 image: doc/images/placed.png
 doc/images/placed.png: $(BUILD)/3_3_detail_place.odb $(STAGES)/image.tcl
@@ -153,6 +246,15 @@ check-floorplan: $(BUILD)/3_3_detail_place.odb
 check-floorplan-faults: $(BUILD)/3_3_detail_place.odb
 	tests/cases/floorplan/run.sh $(PLACED_DEF) $(BUILD)/floorplan_faults
 
+# The whole sign-off run, then the project's own checks of the targets that it
+# does not measure. Both run to the end, and either failing fails the target.
+OWN_CHECKS ?=
+signoff: $(BUILD)/final.gds views
+	status=0; \
+	signoff run signoff/odc.toml --out build/signoff/odc || status=$$?; \
+	$(if $(strip $(OWN_CHECKS)),make -k $(OWN_CHECKS) || status=1;) \
+	exit $$status
+
 signoff-ci:
 	signoff run signoff/odc.toml --only lock,design,bench --out build/signoff-ci
 
@@ -160,3 +262,6 @@ ci: signoff-ci detail_place equiv early check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# the project's own checks and their make targets
+-include flow/checks.mk

@@ -87,3 +87,16 @@ SETUP_SLACK_MARGIN := 0.2
 HOLD_SLACK_MARGIN := 0.1
 # 2% of the tck period, the sign-off limit for registers on port paths
 PORT_SKEW_LIMIT := 1.0
+
+# routing: share of each layer's tracks kept free in global routing
+ROUTE_ADJUST_METAL2 := 0.5
+ROUTE_ADJUST_METAL3 := 0.4
+ROUTE_ADJUST_UPPER := 0.15
+ANTENNA_DIODE := sg13g2_antennanp
+ANTENNA_MARGIN := 20
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# routed repair (ns): it runs when setup misses or hold is under the trigger
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ECO_HOLD_TRIGGER := 0.05
+ECO_HOLD_MARGIN := 0.08

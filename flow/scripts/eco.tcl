@@ -1,0 +1,65 @@
+# Timing repair on the routed layout, with extracted parasitics, for what the
+# estimates of the earlier stages did not show
+
+source flow/scripts/load_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set reports [file rootname $::env(OUT)]
+file mkdir $reports
+
+proc worst {side} {
+  with_output_to_variable text [list report_worst_slack -$side -digits 4]
+  if {![regexp {worst slack \S+ ([-0-9.]+)} $text -> slack]} { fail "no worst slack in '$text'" }
+  return $slack
+}
+
+# The rules file holds one model, so both corners read the same parasitics.
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+set setup [worst max]
+set hold [worst min]
+puts "routed: worst setup $setup ns, worst hold $hold ns"
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TRIGGER)} {
+  puts "eco: nothing to repair"
+  file copy -force $::env(IN) $::env(OUT)
+  exit 0
+}
+report_stage $reports/before
+
+# repair
+remove_fillers
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
+global_route -start_incremental
+set places {}
+foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation]] }
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# New, resized and moved cells lose the wires of their nets, which are then routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(OUT)

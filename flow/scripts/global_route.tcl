@@ -1,0 +1,36 @@
+# Global routing, repair on the routed estimates and a second routing of what changed
+
+source flow/scripts/load_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set reports [file rootname $::env(OUT)]
+file mkdir $reports
+
+# Metal2 and Metal3 are kept well below their track count, which shortens
+# detailed routing. Metal2 at 0.65 overflowed by about 1,200 tracks at the
+# pin rows of the macros, so it keeps half of its tracks.
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
+
+global_route -congestion_report_file $reports/congestion_first.rpt -allow_congestion
+estimate_parasitics -global_routing
+puts "before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+report_stage $reports
+
+write_db $::env(OUT)
+write_def $reports.def
