@@ -2,6 +2,10 @@ include = "signoff/odc.limits.toml"
 design = "design.json"
 patience = 3
 
+# clk and aclk come from one source with rising edges aligned, and the SDC
+# times them together
+related_clocks = [["clk", "aclk"]]
+
 [files]
 synth = "build/odc/synth.v"
 def = "build/odc/final.def"
@@ -25,7 +29,61 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the shifted bit where a scan chain passes from one clock root to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "the registers are 32-bit words, so the byte address bits are unused, and the protection bits are ignored by the interface specification"
+
+# The core reset has a two-stage synchroniser with no asynchronous clear, so
+# both edges of rst_n are taken on clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkrst.u_rst_sync.stage0"]
+modes = ["func", "bist"]
+reason = "rst_n is synchronised by u_clkrst.u_rst_sync before it reaches any register"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan mode u_clkrst forces the core reset inactive after the synchroniser, and the tester holds rst_n"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request"]
+to = ["u_mbist.u_request_sync.stage"]
+stages = 2
+reason = "the TAP's BIST request is a level on tck, taken into clk by a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.bist_done", "u_mbist.bist_busy", "u_mbist.bist_fail"]
+to = ["u_tap.u_status_sync.stage"]
+stages = 2
+reason = "BIST status is quasi-static: the 16 bits settle at the end of a run, thousands of tck cycles before the TAP captures them"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n is the asynchronous TAP reset of IEEE 1149.1 and clears only TAP registers; the SDC bounds it to one core period"
+
+[[crossing]]
+scheme = "other"
+from = ["aresetn"]
+reason = "aresetn is synchronous to aclk as AXI defines it; the SDC bounds it to one core period and u_regs registers it before use"
+
 [power]
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+# the taps where the chip's core ring enters, three per rail on the north and east edges
+sources.VDD = [["TopMetal2", 356.72, 1834.64], ["TopMetal2", 1256.72, 1834.64], ["TopMetal2", 2156.72, 1834.64],
+  ["TopMetal2", 2749.04, 237.56], ["TopMetal2", 2749.04, 877.56], ["TopMetal2", 2749.04, 1437.56]]
+sources.VSS = [["TopMetal2", 566.72, 1834.64], ["TopMetal2", 1466.72, 1834.64], ["TopMetal2", 2426.72, 1834.64],
+  ["TopMetal2", 2749.04, 357.56], ["TopMetal2", 2749.04, 997.56], ["TopMetal2", 2749.04, 1637.56]]
