@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts shift_repair global_route antenna detail_route fill eco route gds views signoff \
-  image equiv early check-floorplan check-floorplan-faults signoff-ci ci clean-flow
+  image routed-image equiv early check-floorplan check-floorplan-faults signoff-ci ci clean-flow
 
 BUILD := build/$(DESIGN)
 PLACED_DEF := $(BUILD)/3_3_detail_place.def
@@ -231,6 +231,13 @@ doc/images/placed.png: $(BUILD)/3_3_detail_place.odb $(STAGES)/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) OUT=$@ IMAGE_WIDTH=600 \
 	  openroad -exit -no_splash $(STAGES)/image.tcl > $(LOGS)/image.log 2>&1
+
+# picture of the routed block
+routed-image: doc/images/routed.png
+doc/images/routed.png: $(BUILD)/final.odb $(STAGES)/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def OUT=$@ IMAGE_WIDTH=600 \
+	  openroad -exit -no_splash $(STAGES)/image.tcl > $(LOGS)/routed_image.log 2>&1
 
 # equivalence of the stitched netlist with the RTL
 equiv: $(BUILD)/3_2_scan_stitch.odb
