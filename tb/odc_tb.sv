@@ -8,9 +8,9 @@ module odc_tb;
   logic        clk = 1'b0;
   logic        aclk = 1'b0;
   logic        tck = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        aresetn = 1'b0;
-  logic        trst_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        aresetn = 1'b1;
+  logic        trst_n = 1'b1;
 
   // pixel ports
   logic        pix_in_valid = 1'b0;

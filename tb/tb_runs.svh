@@ -590,6 +590,8 @@
                        tables_typical[word][31:0]));
       end
     end
+    // A frame in bypass takes nothing from the decoder, which restarts at the next sof,
+    // so the frame after TABLES may still go out in bypass and the one after it may not.
     configure_video(4, 32'h0);
     memwr_check = 1'b1;
     send_frame(0, MODE_EXACT, 0, 0);
@@ -597,10 +599,12 @@
     drive_idle(1);
     set_tables();
     drive_idle(16);
-    send_frame(2, MODE_EXACT, 0, 0);
+    send_frame(2, MODE_EITHER, 0, 0);
+    send_frame(3, MODE_EXACT, 0, 0);
     drive_idle(1);
     wait_pixels_out();
-    wait_memory_drained(2, 20000);
+    wait_memory_drained(3, 20000);
+    check_frame_whole(2);
   endtask
 
   // Memory BIST started from AXI in mid-frame, then from the TAP
@@ -629,7 +633,8 @@
         send_frame(1, MODE_BYPASS, 0, 0);
         drive_idle(1);
         blank_until(tables_ready_again);
-        send_frame(2, MODE_EXACT, 0, 0);
+        send_frame(2, MODE_EITHER, 0, 0);
+        send_frame(3, MODE_EXACT, 0, 0);
         drive_idle(1);
       end
       begin
@@ -682,7 +687,8 @@
       end
     join
     wait_pixels_out();
-    wait_memory_drained(2, 20000);
+    wait_memory_drained(3, 20000);
+    check_frame_whole(5);
 
     // from the TAP and from BIST_CTRL together: one run
     start = cycle;

@@ -207,15 +207,17 @@
     join
   endtask
 
-  // first reset of a run
+  // First reset of a run. The resets start inactive and fall once the clocks run,
+  // because an asynchronous clear acts on its falling edge in simulation and a reset
+  // that is low from time 0 would leave gated flip-flops at their start values.
   task automatic power_up();
-    rst_n = 1'b0;
-    aresetn = 1'b0;
-    trst_n = 1'b0;
     checks_armed = 1'b0;
-    wait_clk(2);
-    core_resets.push_back('{cycle - 1, NEVER});
-    wait_clk(6);
+    wait_clk(4);
+    aclk_point();
+    assert_core_reset();
+    assert_axi_reset();
+    trst_n = 1'b0;
+    wait_clk(8);
     aclk_point();
     aresetn = 1'b1;
     trst_n = 1'b1;
