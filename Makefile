@@ -23,7 +23,8 @@ export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MA
   MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET MACRO_STRAP_SETS TAP_LENGTH TAP_WIDTH \
   STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   SDC_SHIFT PORT_SKEW_LIMIT ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER \
-  ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS RCX_RULES ECO_HOLD_TRIGGER ECO_HOLD_MARGIN SPEF
+  ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS RCX_RULES ECO_HOLD_TRIGGER ECO_HOLD_MARGIN SPEF \
+  LIMIT_MARGIN ECO_LIMIT_MARGIN
 
 all: place image
 
@@ -135,7 +136,7 @@ shift_repair: $(BUILD)/4_2_shift_repair.odb
 
 # global routing and repair on its estimates
 $(eval $(call inputs,5_1_global_route,$(STAGES)/global_route.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
-  $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN LIMIT_MARGIN \
   ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER,$(BUILD)/4_2_shift_repair.odb))
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sum
 	IN=$(BUILD)/4_2_shift_repair.odb OUT=$@ $(call run_layout,$(STAGES)/global_route.tcl,$(LOGS)/5_1_global_route.log)
@@ -171,7 +172,7 @@ fill: $(BUILD)/5_4_fill.odb
 $(BUILD)/5_5_extract.spef: $(BUILD)/5_4_fill.odb $(STAGES)/extract.tcl
 	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(LOGS)/5_5_extract.log)
 $(eval $(call inputs,6_1_eco,$(STAGES)/eco.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
-  $(ROUTE_VARS) RCX_RULES FILL_CELLS ECO_HOLD_TRIGGER ECO_HOLD_MARGIN,$(BUILD)/5_4_fill.odb $(BUILD)/5_5_extract.spef))
+  $(ROUTE_VARS) RCX_RULES FILL_CELLS ECO_HOLD_TRIGGER ECO_HOLD_MARGIN ECO_LIMIT_MARGIN,$(BUILD)/5_4_fill.odb $(BUILD)/5_5_extract.spef))
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.sum
 	IN=$(BUILD)/5_4_fill.odb SPEF=$(BUILD)/5_5_extract.spef OUT=$@ \
 	  $(call run_layout,$(STAGES)/eco.tcl,$(LOGS)/6_1_eco.log)

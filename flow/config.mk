@@ -94,9 +94,12 @@ ROUTE_ADJUST_METAL3 := 0.4
 ROUTE_ADJUST_UPPER := 0.15
 ANTENNA_DIODE := sg13g2_antennanp
 ANTENNA_MARGIN := 20
+# share of the slew and load limits kept in hand, in percent
+LIMIT_MARGIN := 15
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # routed repair (ns): it runs when setup misses or hold is under the trigger
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 ECO_HOLD_TRIGGER := 0.05
 ECO_HOLD_MARGIN := 0.08
+ECO_LIMIT_MARGIN := 10

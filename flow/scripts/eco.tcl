@@ -14,13 +14,20 @@ proc worst {side} {
   return $slack
 }
 
+proc limit_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  regexp -all {VIOLATED} $text
+}
+
 # The rules file holds one model, so both corners read the same parasitics.
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 set setup [worst max]
 set hold [worst min]
-puts "routed: worst setup $setup ns, worst hold $hold ns"
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TRIGGER)} {
+set limits [limit_violations]
+puts "routed: worst setup $setup ns, worst hold $hold ns, $limits slew, load or fanout violations"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_before.rpt
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TRIGGER) && $limits == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(IN) $::env(OUT)
   exit 0
@@ -35,6 +42,7 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUT
 global_route -start_incremental
 set places {}
 foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation]] }
+repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
@@ -61,5 +69,8 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+estimate_parasitics -global_routing
+puts "after repair, on estimates for the new wires: [limit_violations] slew, load or fanout violations"
 
 write_db $::env(OUT)

@@ -21,8 +21,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair
+# Extracted wires load the drivers more than these estimates, so the limits
+# keep a margin here.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
