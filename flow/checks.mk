@@ -9,10 +9,10 @@ CHECKS := build/checks
 CHECK_THREADS := 2
 BIST_CLOCK_PERIOD := 8.51
 
-# inputs: the stitched netlist until the routed one exists
-SCAN_NETLIST ?= build/$(DESIGN)/3_2_scan_stitch.v
+# inputs: the routed layout where it exists, else the stitched and placed one
+SCAN_NETLIST ?= $(firstword $(wildcard build/$(DESIGN)/final.v) build/$(DESIGN)/3_2_scan_stitch.v)
 RESET_NETLIST ?= $(SCAN_NETLIST)
-UTILIZATION_DEF ?= build/$(DESIGN)/3_3_detail_place.def
+UTILIZATION_DEF ?= $(firstword $(wildcard build/$(DESIGN)/final.def) build/$(DESIGN)/3_3_detail_place.def)
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 POWER_GRID_DEF ?= build/$(DESIGN)/final.def
 IR_DIR ?= $(SIGNOFF_OUT)/ir
@@ -57,9 +57,10 @@ check-utilization-faults:
 	  echo "$$case: failed as it should: $$(tail -1 $(CHECKS)/utilization_faults/$$case.log)"; \
 	done
 
-# Supply grid at 1.25 times the workload's power, and at memory BIST's power.
-# The solution is sign-off's, at the typical corner; matplotlib comes from the
-# system's Python.
+# Supply grid at 1.25 times the workload's power, from sign-off's solution at
+# the typical corner, and at each memory BIST group's power, solved here with
+# the macros of that group at one access per port per cycle. matplotlib comes
+# from the system's Python.
 PLOT_PYTHON ?= /usr/bin/python3
 SUPPLY_VOLTS := 1.20
 POWER_SCALE := 1.25
@@ -68,20 +69,22 @@ DROP_LIMIT_PCT := 2.0
 BIST_GROUPS := --group u_enc --group u_dec --group u_od,u_sm
 MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(macro)=$(call macro_view,lib,$(macro)_typ_1p20V_25C.lib))
 export PLOT_PYTHON
-power_grid = $(PLOT_PYTHON) flow/checks/power_grid/power_grid.py --ir $(IR_DIR) \
-  --geometry $(CHECKS)/power_grid/geometry.tsv --tech-lef $(TECH_LEF) --report $(POWER_REPORT) \
-  --supply $(SUPPLY_VOLTS) --scale $(POWER_SCALE) --em-fraction $(EM_FRACTION) --drop-limit-pct $(DROP_LIMIT_PCT)
+layout_views = DEF=$(POWER_GRID_DEF) TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)"
+grid_limits = --geometry $(CHECKS)/power_grid/geometry.tsv --tech-lef $(TECH_LEF) --supply $(SUPPLY_VOLTS) \
+  --scale $(POWER_SCALE) --em-fraction $(EM_FRACTION) --drop-limit-pct $(DROP_LIMIT_PCT)
 
 power-grid-geometry:
 	@mkdir -p $(CHECKS)/power_grid
-	DEF=$(POWER_GRID_DEF) TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
-	  OUT=$(CHECKS)/power_grid/geometry.tsv openroad -exit -no_splash flow/checks/power_grid/geometry.tcl \
+	$(layout_views) OUT=$(CHECKS)/power_grid/geometry.tsv openroad -exit -no_splash flow/checks/power_grid/geometry.tcl \
 	  > $(CHECKS)/power_grid/geometry.log 2>&1 || { tail -1 $(CHECKS)/power_grid/geometry.log; exit 1; }
 check-power-grid: power-grid-geometry
-	set -o pipefail; $(power_grid) --label workload --map $(CHECKS)/power_grid/workload.png | tee $(CHECKS)/power_grid/workload.rpt
+	set -o pipefail; $(PLOT_PYTHON) flow/checks/power_grid/power_grid.py --label workload --ir $(IR_DIR) \
+	  --report $(POWER_REPORT) $(grid_limits) --map $(CHECKS)/power_grid/workload.png | tee $(CHECKS)/power_grid/workload.rpt
 check-power-grid-bist: power-grid-geometry
-	set -o pipefail; $(power_grid) --label bist --bist --judge-drop --instances $(POWER_INSTANCES) --macro-lib $(MACRO_TYP_LIBS) \
-	  --clock-period $(BIST_CLOCK_PERIOD) $(BIST_GROUPS) --map $(CHECKS)/power_grid/bist.png | tee $(CHECKS)/power_grid/bist.rpt
+	rm -rf $(CHECKS)/power_grid/bist
+	flow/checks/power_grid/bist_power.py --instances $(POWER_INSTANCES) --macro-lib $(MACRO_TYP_LIBS) \
+	  --clock-period $(BIST_CLOCK_PERIOD) $(BIST_GROUPS) --out $(CHECKS)/power_grid/bist
+	$(layout_views) SUPPLY=$(SUPPLY_VOLTS) flow/checks/power_grid/bist.sh $(CHECKS)/power_grid/bist $(grid_limits)
 check-power-grid-faults:
 	tests/cases/checks/power_grid/run.sh $(TECH_LEF) $(call macro_view,lib,RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib) \
 	  $(CHECKS)/power_grid_faults

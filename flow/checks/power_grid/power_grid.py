@@ -114,87 +114,6 @@ def read_geometry(path):
     return geometry
 
 
-# power for memory BIST
-
-def read_access_energy(path):
-    """Energy of one access per port per cycle (pJ), the larger of a plain read and
-    a plain write on each port, and the leakage (mW), from a macro's Liberty."""
-    text = open(path).read()
-    if not re.search(r'internal_power\s+unit\s*:\s*"1e-12 \* J/toggle', text):
-        raise CheckError(f"{path} gives internal power in an unexpected unit")
-    leakage = re.search(r"cell_leakage_power\s*:\s*([\d.eE+-]+)", text)
-    if not re.search(r'leakage_power_unit\s*:\s*"1nW"', text):
-        raise CheckError(f"{path} gives leakage in an unexpected unit")
-    ports = defaultdict(float)
-    for pin in re.finditer(r"pin\(\s*([A-Z])_(?:BIST_)?CLK\s*\)\s*\{", text):
-        port = pin.group(1)
-        end = text.find("\n   pin(", pin.end())
-        body = text[pin.end():end if end > 0 else len(text)]
-        for group in re.finditer(r'when\s*:\s*"([^"]+)"\s*;?\s*rise_power\("scalar"\)\s*\{\s*values\s*\(([\d.eE+-]+)\)', body):
-            terms = {term.strip() for term in group.group(1).replace("(", "").replace(")", "").split("&")}
-            enabled = any(term.endswith("MEN") and not term.startswith("!") for term in terms)
-            writes = any(term.endswith("WEN") and not term.startswith("!") for term in terms)
-            reads = any(term.endswith("REN") and not term.startswith("!") for term in terms)
-            if enabled and writes != reads:
-                ports[port] = max(ports[port], float(group.group(2)))
-    if not ports:
-        raise CheckError(f"{path} has no access energy on a clock pin")
-    return sum(ports.values()), (float(leakage.group(1)) * 1e-6 if leakage else 0.0), sorted(ports)
-
-
-def bist_factors(arguments, geometry):
-    """Global factor for the worst BIST group, and each macro's own factor."""
-    if not arguments.instances or not os.path.isfile(arguments.instances):
-        raise CheckError(f"the instance power file {arguments.instances} is missing")
-    power = {}
-    with open(arguments.instances) as stream:
-        reader = csv.DictReader(stream, delimiter="\t")
-        if not reader.fieldnames or "instance" not in reader.fieldnames or "total_w" not in reader.fieldnames:
-            raise CheckError(f"{arguments.instances} has no instance and total_w columns")
-        for row in reader:
-            power[row["instance"].replace("\\", "")] = float(row["total_w"]) * 1e3
-    total = sum(power.values())
-    if total <= 0:
-        raise CheckError(f"{arguments.instances} adds up to no power")
-
-    energies = {}
-    for entry in arguments.macro_lib:
-        master, _, path = entry.partition("=")
-        if not os.path.isfile(path):
-            raise CheckError(f"{path} is missing")
-        energies[master] = read_access_energy(path)
-    frequency_mhz = 1e3 / arguments.clock_period
-
-    macros = []
-    for macro in geometry["macros"]:
-        if macro["master"] not in energies:
-            raise CheckError(f"no Liberty for {macro['master']}")
-        if macro["name"] not in power:
-            raise CheckError(f"{arguments.instances} has no power for {macro['name']}")
-        energy, leakage, ports = energies[macro["master"]]
-        functional = power[macro["name"]]
-        bist = energy * frequency_mhz * 1e-3 + leakage
-        if functional <= 0:
-            raise CheckError(f"{macro['name']} draws no power in the workload, so its current cannot be scaled")
-        macros.append(macro | {"functional_mw": functional, "bist_mw": bist, "ports": "".join(ports)})
-
-    groups = []
-    for group in arguments.group:
-        prefixes = [prefix.strip() + "/" for prefix in group.split(",")]
-        members = [macro for macro in macros if any(macro["name"].startswith(prefix) for prefix in prefixes)]
-        if not members:
-            raise CheckError(f"the BIST group {group} has no macro")
-        groups.append((group, total + sum(macro["bist_mw"] - macro["functional_mw"] for macro in members)))
-    ungrouped = [macro["name"] for macro in macros
-                 if not any(macro["name"].startswith(prefix.strip() + "/") for group in arguments.group
-                            for prefix in group.split(","))]
-    if ungrouped:
-        raise CheckError(f"{ungrouped[0]} is in no BIST group")
-    worst_group, worst = max(groups, key=lambda entry: entry[1])
-    return {"total_mw": total, "groups": groups, "worst_group": worst_group, "worst_mw": worst,
-            "factor": worst / total, "macros": macros}
-
-
 # solution
 
 def cut_between(layers, lower, upper):
@@ -222,7 +141,7 @@ def read_segments(path):
                 raise CheckError(f"{path} line {number} cannot be read: {row}")
 
 
-def analyse_net(net, arguments, layers, geometry, factor_at):
+def analyse_net(net, arguments, layers, geometry, factor):
     limits = {layer["name"]: layer["limit"] for layer in layers}
     lowest = next(layer["name"] for layer in layers if layer["type"] == "ROUTING")
     metal, vias = geometry["metal"][net], geometry["vias"][net]
@@ -259,8 +178,7 @@ def analyse_net(net, arguments, layers, geometry, factor_at):
                 continue
             if limits.get(layer0) is None:
                 raise CheckError(f"{layer0} has no DC current limit in the technology LEF")
-            factor = factor_at(layer0, layer1, middle_x, middle_y)
-            density = current * 1e3 * factor / max(widths)
+            density = current * factor * 1e3 / max(widths)
             use = density / (arguments.em_fraction * limits[layer0])
             wires.append((x0, y0, x1, y1, use))
             if layer0 not in worst or use > worst[layer0][0]:
@@ -277,7 +195,7 @@ def analyse_net(net, arguments, layers, geometry, factor_at):
                 unmatched.append(f"{cut} ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
                 continue
             via = min(candidates, key=lambda entry: entry[0])[1]
-            via["current"] += current * factor_at(layer0, layer1, middle_x, middle_y)
+            via["current"] += current * factor
             via["cut"] = cut
 
     if count == 0:
@@ -394,18 +312,13 @@ def main():
     parser.add_argument("--geometry", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--report", help="sign-off report.json, for the workload's power")
-    parser.add_argument("--power-mw", type=float, help="the workload's power, where no report is given")
+    parser.add_argument("--power-mw", type=float, help="the power that the solution was made for")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--em-fraction", type=float, default=0.7)
     parser.add_argument("--drop-limit-pct", type=float, default=2.0)
     parser.add_argument("--judge-drop", action="store_true")
-    parser.add_argument("--bist", action="store_true")
-    parser.add_argument("--instances")
-    parser.add_argument("--macro-lib", nargs="*", default=[])
-    parser.add_argument("--clock-period", type=float)
-    parser.add_argument("--group", action="append", default=[])
     parser.add_argument("--map", required=True)
     arguments = parser.parse_args()
     name = f"power grid {arguments.label}"
@@ -431,42 +344,11 @@ def main():
         else:
             raise CheckError("the workload's power is not given")
 
-        # Sign-off solves the grid once, at the workload's power, and a static
-        # solution scales with the load. BIST scales the whole grid by the worst
-        # group's power over the workload's, and the metal below TopMetal1 over
-        # each macro by at least that macro's own ratio.
+        # A static solution scales with the load.
         factor = arguments.scale
-        macro_factors = []
-        if arguments.bist:
-            if not arguments.clock_period or not arguments.group:
-                raise CheckError("BIST needs the clock period and the macro groups")
-            bist = bist_factors(arguments, geometry)
-            factor = arguments.scale * bist["factor"]
-            for macro in bist["macros"]:
-                own = arguments.scale * macro["bist_mw"] / macro["functional_mw"]
-                macro_factors.append((macro["rect"], max(factor, own)))
-            print(f"BIST power: worst group {bist['worst_group']} at {bist['worst_mw']:.1f} mW against "
-                  f"{bist['total_mw']:.1f} mW for the workload (ratio {bist['factor']:.3f})")
-            print(f"{'macro':<34} {'ports':>5} {'workload mW':>11} {'BIST mW':>8} {'ratio':>7}")
-            for macro in bist["macros"]:
-                print(f"{macro['name']:<34} {macro['ports']:>5} {macro['functional_mw']:>11.2f} "
-                      f"{macro['bist_mw']:>8.2f} {macro['bist_mw'] / macro['functional_mw']:>7.2f}")
-
-        # The straps and vias over a macro below TopMetal1 feed that macro alone.
-        names = [layer["name"] for layer in layers]
-        below_top = set(names[:len(names) - 3])
-
-        def factor_at(layer0, layer1, x, y):
-            key = layer0 if layer0 == layer1 else cut_between(layers, layer0, layer1)[0]
-            if key in below_top:
-                for rect, own in macro_factors:
-                    if inside(rect, x, y, 0.0):
-                        return own
-            return factor
-
         results, drops = {}, {}
         for net in arguments.nets:
-            results[net] = analyse_net(net, arguments, layers, geometry, factor_at)
+            results[net] = analyse_net(net, arguments, layers, geometry, factor)
             supply = arguments.supply if net.upper().startswith("VDD") else 0.0
             drops[net] = [(x, y, drop * factor, instance)
                           for x, y, drop, instance in read_drops(net, arguments, supply)]
@@ -528,7 +410,7 @@ def main():
         return 1
     worst = max(entry[0] for net in arguments.nets for entry in results[net]["worst"].values())
     print(f"{name}: PASS, every supply wire and via at most {worst * 100:.0f}% of 70% of its DC limit "
-          f"at {factor:.3f} times the workload's power")
+          f"at {factor:g} times {workload_mw:.1f} mW")
     return 0
 
 

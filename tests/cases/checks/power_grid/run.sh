@@ -13,13 +13,18 @@ rm -rf "$folder"
 mkdir -p "$folder"
 
 common=(--geometry "$here/geometry.tsv" --tech-lef "$tech_lef" --power-mw 12 --supply 1.2 --nets VDD)
-bist=(--bist --judge-drop --macro-lib "RM_IHPSG13_1P_256x32_c2_bm_bist=$macro_lib" --clock-period 8.51 --group u_od)
 wrong=0
 
 expect() {
   local case=$1 outcome=$2 reason=$3
   shift 3
-  $check --label "$case" --map "$folder/$case.png" "${common[@]}" "$@" > "$folder/$case.log" 2>&1
+  if [ "$1" = bist_power ]; then
+    shift
+    flow/checks/power_grid/bist_power.py --macro-lib "RM_IHPSG13_1P_256x32_c2_bm_bist=$macro_lib" \
+      --clock-period 8.51 --out "$folder/$case" "$@" > "$folder/$case.log" 2>&1
+  else
+    $check --label "$case" --map "$folder/$case.png" "${common[@]}" "$@" > "$folder/$case.log" 2>&1
+  fi
   local status=$?
   if { [ "$outcome" = pass ] && [ $status -eq 0 ]; } || { [ "$outcome" = fail ] && [ $status -ne 0 ]; }; then
     if grep -q -- "$reason" "$folder/$case.log"; then
@@ -36,9 +41,10 @@ expect em_over fail "Metal5: .* of 70% of the DC limit" --ir "$here/em_over"
 expect off_grid fail "lie on no supply shape" --ir "$here/off_grid"
 expect missing fail "VDD.voltage.csv is missing" --ir "$here/missing"
 expect taps_short fail "the taps carry" --ir "$here/good" --power-mw 20
-expect bist_busy_macro pass "PASS" --ir "$here/good" "${bist[@]}" --instances "$here/instances_busy_macro.tsv"
-expect bist_idle_macro fail "Metal5: .* of 70% of the DC limit" --ir "$here/good" "${bist[@]}" \
-  --instances "$here/instances_idle_macro.tsv"
+expect drop_over fail "VDD drops" --ir "$here/good" --judge-drop --drop-limit-pct 0.5
+expect bist_power pass "u_od .* 1.24x" bist_power --instances "$here/instances.tsv" --group u_od
+expect bist_group_empty fail "the BIST group u_enc has no macro" bist_power --instances "$here/instances.tsv" \
+  --group u_od --group u_enc
 
 if [ $wrong -ne 0 ]; then
   echo "power grid cases: FAIL, $wrong cases went the wrong way"

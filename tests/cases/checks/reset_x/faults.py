@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Faulty copies of the design for the reset check: the RTL without the reset
-of the write response's valid flag, and a netlist whose s_axi_bvalid port has
-lost its driver."""
+"""Faulty copies of the design for the reset check."""
 
 import re
 import shutil
