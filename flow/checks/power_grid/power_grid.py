@@ -6,7 +6,6 @@ import csv
 import json
 import math
 import os
-import re
 import sys
 from collections import defaultdict
 
