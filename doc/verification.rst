@@ -24,8 +24,11 @@ half the rate, so its rising edges coincide with every second ``clk`` edge.
 clock. ``scan_mode``, ``scan_en`` and ``scan_in`` stay at 0.
 
 The bench drives every input just after a falling edge of ``clk`` and reads the
-outputs 1 ns later, so nothing it does races a rising edge. The parts are
-one file each:
+outputs 1 ns later, so nothing it does races a rising edge. Each run starts
+with the three resets inactive and asserts them once the clocks run. An
+asynchronous clear acts on its falling edge in simulation, and a reset held low
+from time 0 would leave the flip-flops behind a stopped clock gate at their
+start values. The parts are one file each:
 
 =====================  ==========================================================
 file                   contents
@@ -84,8 +87,8 @@ Runs
 ====
 
 Frames are 1920 pixels wide. The cycle counts were measured on the current RTL
-and move by a few percent with it. Together the runs take about 520,000 core
-cycles, about 6 seconds in Verilator on the RTL.
+and move by a few percent with it. Together the runs take about 543,000 core
+cycles, about 7 seconds in Verilator on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -164,19 +167,22 @@ cycles, about 6 seconds in Verilator on the RTL.
        core. After each, ID is read in the first ``aclk`` cycle after
        ``aresetn``, IDCODE in the first scan after ``trst_n``, and BIST must
        not have started. Then frames 0 and 1 go out in bypass because
-       ``TABLES`` has not been written since ``rst_n``, and frame 2 matches
-       the model.
-     - 45,000
+       ``TABLES`` has not been written since ``rst_n``. A frame in bypass takes
+       nothing from the decoder, which restarts at the next sof, so frame 2
+       must be wholly overdriven or wholly in bypass, and frame 3 matches the
+       model.
+     - 52,000 each
    * - bist
      - BIST is started from ``BIST_CTRL`` at pixel 3000 of an overdriven frame.
        From then on every pixel is the input. Table accesses end with SLVERR,
        ``TABLES`` has no effect and a second start is ignored. When done,
        ``BIST_STATUS`` and the TAP's MBIST_STATUS show all 14 macros passing,
        ``tables_loaded`` is 0 and the ``bist_done`` interrupt works. The case is
-       replayed: frame 1 goes out in bypass until the tables are reloaded and
-       ``TABLES`` written, and frame 2 matches the model. Last, BIST is started
-       from the TAP and from ``BIST_CTRL`` together and runs once.
-     - 78,000
+       replayed: frame 1 goes out in bypass while the tables are reloaded,
+       frame 2 as in reset_all, and frame 3 matches the model. Last, BIST is
+       started from the TAP and from ``BIST_CTRL`` together and runs once
+       (15,403 cycles).
+     - 85,000
    * - tap
      - IDCODE after reset and by instruction, the instruction register's
        capture value, BYPASS and four unused codes acting as BYPASS,
@@ -198,7 +204,7 @@ cycles, about 6 seconds in Verilator on the RTL.
      - 7,800
    * - total
      -
-     - 520,000
+     - 543,000
 
 
 Review findings
@@ -270,7 +276,8 @@ fails without the fix.
    * - DR-15
      - bist, reset_all
      - After BIST, and after ``rst_n``, frames go out in bypass until
-       ``TABLES`` is written, and are overdriven as the model after it.
+       ``TABLES`` is written, and the second frame after it is overdriven as
+       the model.
 
 
 Not covered
