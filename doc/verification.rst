@@ -280,6 +280,60 @@ fails without the fix.
        the model.
 
 
+Checks seen failing
+===================
+
+Each check was seen to fail on a copy of the RTL with one deliberate fault, or
+on the RTL as it first arrived. The copies are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 12 46
+
+   * - fault
+     - run
+     - first failure
+   * - IDCODE constant changed
+     - tap
+     - IDCODE read after power-up, by instruction and after Test-Logic-Reset
+   * - a table access pending at ``rst_n`` answered OKAY
+     - resets
+     - the pending write's response is not SLVERR
+   * - core reset entered one cycle early
+     - resets
+     - a pixel presented 7 cycles before the reset does not come out
+   * - IRQ_ENABLE resets to 0x08
+     - regs
+     - reset value of IRQ_ENABLE
+   * - overflow or starvation event never raised
+     - overflow, starve
+     - the STATUS bit stays 0 during the stall, and ``irq`` stays low
+   * - ``DISPLACED_COUNT`` never counts
+     - reload
+     - count after the six accesses in frame 1
+   * - ``CTRL.force_bypass`` ignored
+     - frames
+     - pixels of frame 2 are overdriven where bypass is expected
+   * - BIST collar compare inverted
+     - bist
+     - ``BIST_STATUS`` shows all 14 macros failing
+   * - BIST start leaves ``tables_loaded`` set
+     - bist
+     - STATUS while BIST runs, then frames overdriven from test patterns
+   * - MBIST_STATUS with busy and done swapped
+     - bist
+     - the TAP status after BIST reads 0x4000
+   * - case files missing
+     - every run
+     - the file checks at time 0, then the header and word checks
+   * - encoder fullness at 0 in frame 0, with the resets held low from time 0
+     - every run with video
+     - header of frame 0 and frame 0 from word 34 on differ from the model
+   * - a sof without sol not taken as a frame start (first RTL)
+     - regs
+     - ``FRAME_COUNT`` after the third framing fault
+
+
 Not covered
 ===========
 
