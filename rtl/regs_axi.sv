@@ -107,9 +107,14 @@ module regs_axi (
   logic        w_take;
   logic        ar_take;
 
-  assign s_axi_awready = bus_up && !aw_full;
-  assign s_axi_wready  = bus_up && !w_full;
-  assign s_axi_arready = bus_up && !ar_full;
+  // A write takes its address and data in one cycle, and nothing new is taken
+  // while a response waits, so the slave serves one transaction at a time.
+  logic write_ready;
+
+  assign write_ready   = bus_up && !aw_full && !w_full && !bvalid && s_axi_awvalid && s_axi_wvalid;
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready  = write_ready;
+  assign s_axi_arready = bus_up && !ar_full && !rvalid;
   assign s_axi_bvalid  = bus_up && bvalid;
   assign s_axi_rvalid  = bus_up && rvalid;
 
