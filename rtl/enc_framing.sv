@@ -100,7 +100,8 @@ module enc_framing
   logic abort;
 
   assign sof_seen   = s1_valid && s1_sof;
-  assign accept     = sof_seen && s1_sol && ctrl_enable && !bist_hold;
+  // a sof without sol still starts the frame, and is reported as a framing error
+  assign accept     = sof_seen && ctrl_enable && !bist_hold;
   assign continuing = s1_valid && !s1_sof && in_frame && !bist_hold;
   assign sol_bad    = continuing && (s1_sol != (next_x == 11'd0));
   assign encode     = accept || (continuing && !sol_bad);
