@@ -24,7 +24,7 @@ export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MA
   STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   SDC_SHIFT PORT_SKEW_LIMIT ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS RCX_RULES ECO_HOLD_TRIGGER ECO_HOLD_MARGIN SPEF \
-  LIMIT_MARGIN ECO_LIMIT_MARGIN
+  LIMIT_MARGIN ECO_LIMIT_MARGIN PORT_BUFFER
 
 all: place image
 
@@ -119,7 +119,7 @@ place: detail_place
 
 # clock trees and repair against them
 $(eval $(call inputs,4_1_cts,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
-  $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN,\
+  $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_BUFFER,\
   $(BUILD)/3_3_detail_place.odb))
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
 	IN=$(BUILD)/3_3_detail_place.odb OUT=$@ $(call run_layout,$(STAGES)/cts.tcl,$(LOGS)/4_1_cts.log)
@@ -169,7 +169,7 @@ $(BUILD)/5_4_fill.odb: $(BUILD)/5_4_fill.sum
 fill: $(BUILD)/5_4_fill.odb
 
 # parasitics of the routed layout, then repair of what they show
-$(BUILD)/5_5_extract.spef: $(BUILD)/5_4_fill.odb $(STAGES)/extract.tcl
+$(BUILD)/5_5_extract.spef: $(BUILD)/5_4_fill.odb $(STAGES)/extract.tcl $(TECH_LEF)
 	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(LOGS)/5_5_extract.log)
 $(eval $(call inputs,6_1_eco,$(STAGES)/eco.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
   $(ROUTE_VARS) RCX_RULES FILL_CELLS ECO_HOLD_TRIGGER ECO_HOLD_MARGIN ECO_LIMIT_MARGIN,$(BUILD)/5_4_fill.odb $(BUILD)/5_5_extract.spef))
@@ -180,7 +180,7 @@ $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.sum
 eco: $(BUILD)/6_1_eco.odb
 
 # the final database, DEF and netlist, with the parasitics of the same layout
-$(BUILD)/6_2_extract.spef: $(BUILD)/6_1_eco.odb $(STAGES)/extract.tcl
+$(BUILD)/6_2_extract.spef: $(BUILD)/6_1_eco.odb $(STAGES)/extract.tcl $(TECH_LEF)
 	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(LOGS)/6_2_extract.log)
 $(BUILD)/final.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_2_extract.spef $(STAGES)/final.tcl $(STAGES)/load_corners.tcl
 	IN=$(BUILD)/6_1_eco.odb SPEF=$(BUILD)/6_2_extract.spef OUT=$@ \

@@ -81,6 +81,7 @@ PLACE_DENSITY := 0.60
 UTILIZATION_TARGET := 0.53
 
 # clock tree and repair (ns)
+PORT_BUFFER := sg13g2_buf_2
 CTS_CLUSTER_SIZE := 8
 CTS_MAX_SKEW := 0.2
 SETUP_SLACK_MARGIN := 0.2
@@ -100,6 +101,6 @@ FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # routed repair (ns): it runs when setup misses or hold is under the trigger
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-ECO_HOLD_TRIGGER := 0.05
-ECO_HOLD_MARGIN := 0.08
+ECO_HOLD_TRIGGER := 0.08
+ECO_HOLD_MARGIN := 0.12
 ECO_LIMIT_MARGIN := 10

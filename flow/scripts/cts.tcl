@@ -3,6 +3,27 @@
 source flow/scripts/load_corners.tcl
 read_sdc $::env(SDC_FUNC)
 
+# A buffer at every port that switches, so that the outside sees one known
+# load and driver. Clock ports get the root of their tree instead.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
+# buffer_ports leaves out inputs under case analysis (scan_mode, scan_en) and
+# some reset inputs, so those get their buffer one by one.
+foreach name {scan_mode scan_en trst_n aresetn rst_n} {
+  set loads [[$block findNet $name] getITerms]
+  if {[llength $loads] == 1 && [string match $::env(PORT_BUFFER) [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_buffer -net $name -buffer_cell $::env(PORT_BUFFER) -buffer_name ${name}_port -net_name ${name}_buffered
+}
+
+# Repair once moved a reset load of trst_n ahead of its buffer, so the port
+# nets keep their one buffer from here on.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk aclk tck}} continue
+  if {[llength [$net getITerms]] == 1} { set_dont_touch [get_nets [$net getName]] }
+}
+detailed_placement
+
 # Trees start at the clock ports and pass the clock muxes in u_clkrst, so the
 # clk and aclk trees hang below the mux outputs and every unit clock gate, and
 # the SRAM clock pins are leaves of the same trees as the registers. The

@@ -2,6 +2,18 @@
 
 source flow/scripts/load_corners.tcl
 
+# Wires and vias take the technology LEF's resistance, as at sign-off. The RC
+# file of the estimates sets the vias about ten thousand times lower, which
+# made clock trees with many vias look early.
+set lef [read [set channel [open $::env(TECH_LEF)]]]
+close $channel
+foreach {- name body} [regexp -all -inline -line {^\s*LAYER\s+(\w+)\s*\n((?:.*\n)*?)^\s*END\s+\1\M} $lef] {
+  if {[regexp -line {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $body -> ohms]} {
+    set layer [$tech findLayer $name]
+    if {$layer ne "NULL"} { $layer setResistance $ohms }
+  }
+}
+
 # The extraction drops the router's patches from the database in memory, so
 # this session writes no database.
 define_process_corner -ext_model_index 0 X
