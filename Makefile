@@ -199,9 +199,10 @@ gds: $(BUILD)/final.gds
 # hand-off views: GDS, netlist, abstract LEF, Liberty per corner, SPEF, SDC and the south pin order
 VIEWS := $(BUILD)/views
 CORNERS := slow typ fast
-STDCELL_TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-MACRO_TYP_LIBS := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_typ_1p20V_25C.lib))
-corner_libs = $(STDCELL_$(1)_LIB) $(MACRO_$(1)_LIBS)
+VIEW_LIBS_slow := $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+VIEW_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_typ_1p20V_25C.lib))
+VIEW_LIBS_fast := $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS)
 $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).lef &: $(BUILD)/final.odb $(STAGES)/abstract.tcl
 	@mkdir -p $(VIEWS)
 	IN=$(BUILD)/final.odb VIEWS=$(VIEWS) $(call run_layout,$(STAGES)/abstract.tcl,$(LOGS)/views_abstract.log)
@@ -210,7 +211,7 @@ $(VIEWS)/model.sdc: $(SDC_FUNC)
 	grep -v '^set_driving_cell' $< > $@
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/6_2_extract.spef $(VIEWS)/model.sdc $(STAGES)/liberty.tcl
 	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef VIEWS=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc CORNER=$* \
-	  CORNER_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
+	  CORNER_LIBS="$(VIEW_LIBS_$*)" \
 	  $(call run_layout,$(STAGES)/liberty.tcl,$(LOGS)/views_liberty_$*.log)
 # The kit's extraction rules hold one model, so one SPEF serves every corner.
 $(VIEWS)/$(TOP).spef: $(BUILD)/6_2_extract.spef
@@ -257,9 +258,10 @@ check-floorplan-faults: $(BUILD)/3_3_detail_place.odb
 # The whole sign-off run, then the project's own checks of the targets that it
 # does not measure. Both run to the end, and either failing fails the target.
 OWN_CHECKS ?=
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds views
 	status=0; \
-	signoff run signoff/odc.toml --out build/signoff/odc || status=$$?; \
+	signoff run signoff/odc.toml --out build/signoff/odc $(SIGNOFF_ARGS) || status=$$?; \
 	$(if $(strip $(OWN_CHECKS)),make -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
