@@ -90,9 +90,9 @@ HOLD_SLACK_MARGIN := 0.1
 PORT_SKEW_LIMIT := 1.0
 
 # routing: share of each layer's tracks kept free in global routing
-ROUTE_ADJUST_METAL2 := 0.5
-ROUTE_ADJUST_METAL3 := 0.4
-ROUTE_ADJUST_UPPER := 0.15
+ROUTE_ADJUST_METAL2 := 0.4
+ROUTE_ADJUST_METAL3 := 0.3
+ROUTE_ADJUST_UPPER := 0.1
 ANTENNA_DIODE := sg13g2_antennanp
 ANTENNA_MARGIN := 20
 # share of the slew and load limits kept in hand, in percent

@@ -7,9 +7,9 @@ set_propagated_clock [all_clocks]
 set reports [file rootname $::env(OUT)]
 file mkdir $reports
 
-# Metal2 and Metal3 are kept well below their track count, which shortens
-# detailed routing. Metal2 at 0.65 overflowed by about 1,200 tracks at the
-# pin rows of the macros, so it keeps half of its tracks.
+# Metal2 and Metal3 are kept below their track count, which shortens detailed
+# routing. More reserve (0.65 and 0.5) overflowed at the macros' pin rows and
+# channel mouths, and once the ports had buffers 0.5 and 0.4 did too.
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
