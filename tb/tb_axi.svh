@@ -38,6 +38,7 @@
   bit axi_read_busy = 1'b0;
   bit axi_write_taken = 1'b0;
   bit axi_read_taken = 1'b0;
+  longint axi_taken_cycle = -1;
 
   // Address and data are taken in either order; order 0 presents both together,
   // 1 the address first and 2 the data first.
@@ -99,6 +100,7 @@
       aclk_point();
     end
     axi_write_taken = 1'b1;
+    axi_taken_cycle = cycle;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_awaddr = 12'(random_word());
@@ -180,6 +182,7 @@
     end
     aclk_point();
     axi_read_taken = 1'b1;
+    axi_taken_cycle = cycle;
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 12'(random_word());
 

@@ -155,9 +155,14 @@
     end
   endtask
 
+  // core cycles from a table request taken on AXI to the pixel that it displaces
+  localparam int DISPLACE_DELAY = 17;
+
   // Table rewrites during an overdriven frame, then new tables in vertical blanking
   task automatic run_reload();
     int          accesses;
+    int          displaced;
+    longint      requests[$];
     int          word;
     int          response;
     logic [31:0] data;
@@ -186,6 +191,7 @@
         load_tables_now();
 
         // same values in mid-frame, each displacing one pixel
+        displaced_frame = 1;
         wait_position(1, 600);
         for (int n = 0; n < 6; n++) begin
           word = random_range(0, 767);
@@ -198,30 +204,66 @@
           end else begin
             write_table_word(word, tables_typical[word][31:0], RESP_OKAY);
           end
+          requests.push_back(axi_taken_cycle);
           accesses++;
+
+          // a write cut by aresetn while it waits for its slot, then the registers again
+          if (n == 1) begin
+            axi_write_taken = 1'b0;
+            fork
+              axi_write(table_address(word), tables_typical[word][31:0], 4'hF, response);
+              begin
+                while (!axi_write_taken) begin
+                  @(negedge clk);
+                end
+                pulse_axi_reset(2);
+              end
+            join
+            requests.push_back(axi_taken_cycle);
+            configure_video(4, 32'h1 << ST_DISPLACED);
+          end
         end
         if (current_frame != 1 || current_position > frame_pixels - 64) begin
           fail("the table accesses ran past frame 1");
         end
         wait_position(1, frame_pixels);
         wait_clk(LATENCY + 4);
-        check_register(REG_DISPLACED, accesses, 32'hFFFF, "pixels displaced in frame 1");
+        read_register(REG_DISPLACED, data);
+        if (data != accesses && data != accesses + 1) begin
+          fail($sformatf("DISPLACED_COUNT %0d after %0d accesses and one cut by aresetn", data, accesses));
+        end
+        displaced = data;
         check_register(REG_STATUS, (32'h1 << ST_DISPLACED) | (32'h1 << ST_TABLES), 32'h33F,
                        "status after displacing accesses");
         check_irq(1'b1, "irq with displaced enabled");
 
+        // Every slot of frame 1 holds an overdriven pixel, so each access takes the
+        // 17th core cycle after its request reaches the table.
+        foreach (displaced_cycles[i]) begin
+          bit placed = 1'b0;
+          foreach (requests[j]) begin
+            if (displaced_cycles[i] - requests[j] == DISPLACE_DELAY) begin
+              placed = 1'b1;
+            end
+          end
+          if (!placed) begin
+            fail($sformatf("frame 1: a pixel in at cycle %0d went out in bypass, not %0d cycles after a table request",
+                           displaced_cycles[i], DISPLACE_DELAY));
+          end
+        end
+
         // identity tables in blanking
         load_tables(1'b1);
         set_tables();
-        check_register(REG_DISPLACED, accesses, 32'hFFFF, "pixels displaced by a load in blanking");
+        check_register(REG_DISPLACED, displaced, 32'hFFFF, "pixels displaced by a load in blanking");
         tables_ready_again = 1'b1;
       end
     join
     wait_pixels_out();
     wait_memory_drained(3, 20000);
 
-    if (frame_bypassed[1] > accesses) begin
-      fail($sformatf("frame 1: %0d pixels went out in bypass, %0d were displaced", frame_bypassed[1], accesses));
+    if (frame_bypassed[1] > displaced) begin
+      fail($sformatf("frame 1: %0d pixels went out in bypass, %0d were displaced", frame_bypassed[1], displaced));
     end
     note($sformatf("frame 1: %0d accesses, %0d pixels seen in bypass", accesses, frame_bypassed[1]));
 
@@ -229,7 +271,7 @@
     write_register(REG_STATUS, 32'h1 << ST_DISPLACED);
     check_register(REG_STATUS, 32'h1 << ST_TABLES, 32'h33F, "status after clearing displaced");
     check_irq(1'b0, "irq after clearing displaced");
-    check_register(REG_DISPLACED, accesses, 32'hFFFF, "DISPLACED_COUNT after W1C");
+    check_register(REG_DISPLACED, displaced, 32'hFFFF, "DISPLACED_COUNT after W1C");
     if (headers_matched != 4) begin
       fail($sformatf("%0d of 4 frame headers match the model", headers_matched));
     end
@@ -363,6 +405,13 @@
         write_register(REG_STATUS, 32'h1 << ST_STARVED);
         check_register(REG_STATUS, 32'h1 << ST_TABLES, 32'h33F, "status after clearing starved");
         check_irq(1'b0, "irq after clearing starved");
+
+        // the last frame's words wait in the rate buffer while enable falls
+        wait_position(3, frame_pixels - 600);
+        write_stall_from = cycle;
+        write_stall_until = cycle + 2000;
+        wait_position(3, frame_pixels);
+        write_register(REG_CTRL, 32'h0);
       end
     join
     wait_pixels_out();

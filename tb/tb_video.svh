@@ -102,6 +102,8 @@
   int          current_position = 0;
   int          pixels_checked = 0;
   int          pixels_lost = 0;
+  int          displaced_frame = -1;
+  longint      displaced_cycles[$];
 
   // per frame sent in this run
   int          frame_mode [MAX_FRAMES];
@@ -301,6 +303,9 @@
         frame_matches[f]++;
       end else if (out == bypass) begin
         frame_bypassed[f]++;
+        if (f == displaced_frame) begin
+          displaced_cycles.push_back(entry.in_cycle);
+        end
       end
       if (out == bypass) begin
         frame_as_input[f]++;
