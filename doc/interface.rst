@@ -547,7 +547,7 @@ Each group code starts with its mode bit.
 
 Vector v runs from 0 to ``BP_VECTORS`` - 1. Vector 0 predicts from the
 previous group in the same line, and vector v from 1 up from the line above
-shifted by ``v - 1 - ((BP_VECTORS - 2) >> 1)`` pixels (-3 to +3 with 8 vectors).
+shifted by ``v - 1 - ((BP_VECTORS - 2) >> 1)`` pixels (-2 to +2 with the block's 6 vectors).
 A size of 0 means the component's three values are 0 and are not sent. A block
 prediction code is ``1 + VBITS + 12 + 3 x (s_Y + s_Co + s_Cg)`` bits, and a
 midpoint code ``79 - 9 x qp`` bits, with qp from 0 to 7.

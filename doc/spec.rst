@@ -52,7 +52,8 @@ Units
 The sizing parameter is ``BP_VECTORS``, the number of block-prediction
 candidates per group (8 planned, 6 to 10 allowed). It is set once, after the
 first synthesis, to the value whose cell count (logic cells, buffers and ties
-aside) comes nearest 31,000. The bitstream's vector field follows it, so the
+aside) comes nearest 31,000. That value is 6 (39,496 cells, against 41,243 with
+8, as runs/sizing.rst records), so the offsets above run from -2 to +2. The bitstream's vector field follows it, so the
 reference model takes it as a parameter too.
 
 .. list-table::
@@ -339,7 +340,8 @@ or the midpoint for g = 0.
 
 Candidates v = 1 to ``BP_VECTORS``-1 predict from the line above with the
 offset ``d_v = v - 1 - ((BP_VECTORS - 2) >> 1)``, so ``P_i = R(y-1,
-clamp(3g+i+d_v, 0, W-1))``. With 8 candidates the offsets run from -3 to +3.
+clamp(3g+i+d_v, 0, W-1))``. With 6 candidates the offsets run from -2 to +2
+(and with 8 from -3 to +3).
 
 The search runs one group ahead and does not wait for reconstruction. For each
 candidate it sums ``|O - S|`` over the three pixels and three components, where
@@ -477,7 +479,7 @@ Worked example
 --------------
 
 Take group 10 (x = 30 to 32) of a line with F = 2,000, so qp = 1 and h = 1.
-The search has chosen v = 4, which with 8 candidates is the offset 0, straight
+The search has chosen v = 3, which with 6 candidates is the offset 0, straight
 above.
 
 =========  ==============  ===============  ===============  =============
@@ -492,7 +494,7 @@ Each component needs 2 bits (Y has q of 1, 1, 0, Co 1, 0, 1 and Cg -1, 0, 1),
 so ``len_BP = 1 + 3 + 12 + 3 * 6 = 34`` against ``len_MPP = 79 - 9 = 70``, and
 block prediction is chosen. The code is::
 
-   1 100  0010 01 01 00  0010 01 00 01  0010 11 00 01
+   1 011  0010 01 01 00  0010 01 00 01  0010 11 00 01
 
 The reconstruction is Y = 101, 102, 103, Co = 40, 40, 42 and Cg = -1, -1, 0,
 and F becomes 2,000 + 34 - 24 = 2,010. If this is the first group of a line,

@@ -71,7 +71,7 @@ class HandDerivedStreams(unittest.TestCase):
 
     def test_flat_grey_line(self):
         # Every group predicts exactly from the midpoint: '1', v = 0, three zero sizes.
-        params = model.Params(8)
+        params = model.Params(6)
         encoded = model.encode_frame([[0x808080] * 1920], model.FULLNESS_RESET, params)
         self.assertEqual(encoded.words[0], 64)
         self.assertEqual(encoded.words[1:], [0x8000800080008000] * 160)
@@ -80,7 +80,7 @@ class HandDerivedStreams(unittest.TestCase):
 
     def test_primaries_group_is_midpoint(self):
         # BP would need 16 + 3 * (8 + 9 + 9) = 94 bits, so MPP at qp 0 (79 bits) is chosen.
-        params = model.Params(8)
+        params = model.Params(6)
         row = [0xFF0000, 0x00FF00, 0x0000FF] + [0x808080] * 477
         encoded = model.encode_frame([row], model.FULLNESS_RESET, params)
         expected = "0"
@@ -95,12 +95,12 @@ class HandDerivedStreams(unittest.TestCase):
 
     def test_specification_example(self):
         # group 10 at F = 2000 with the straight-above vector, from the specification
-        params = model.Params(8)
+        params = model.Params(6)
         qp = model.quantizer(2000)
         original = [model.rgb_to_ycocg(p) for p in (0x786450, 0x7A6552, 0x7D6753)]
         predicted = ((99, 38, 1), (100, 40, -1), (103, 40, -2))
         self.assertEqual(original, [(100, 40, 0), (101, 40, -1), (103, 42, -1)])
-        self.assertEqual(model.candidate_offsets(8)[4 - 1], 0)
+        self.assertEqual(model.candidate_offsets(6)[3 - 1], 0)
 
         q, sizes = model.quantize_bp(original, predicted, qp)
         self.assertEqual(q, [[1, 1, 0], [1, 0, 1], [-1, 0, 1]])
@@ -108,9 +108,9 @@ class HandDerivedStreams(unittest.TestCase):
         self.assertEqual(model.mpp_length(qp), 70)
 
         writer = model.BitWriter()
-        model.write_bp(writer, 4, q, sizes, params)
+        model.write_bp(writer, 3, q, sizes, params)
         writer.pad()
-        code = "1100" + "0010010100" + "0010010001" + "0010110001"
+        code = "1011" + "0010010100" + "0010010001" + "0010110001"
         self.assertEqual(writer.words, [int(code, 2) << 30])
 
         recon = model.reconstruct_bp(predicted, q, qp)
