@@ -387,7 +387,7 @@
         blank_until(tables_ready);
         send_frame(1, MODE_MONOTONIC, 0, 0);
         send_frame(2, MODE_EITHER, 0, 0);
-        send_frame(3, MODE_EXACT, 0, 0);
+        send_frame(3, MODE_EXACT, 10, 0);
         drive_idle(1);
       end
       begin
@@ -406,12 +406,13 @@
         check_register(REG_STATUS, 32'h1 << ST_TABLES, 32'h33F, "status after clearing starved");
         check_irq(1'b0, "irq after clearing starved");
 
-        // the last frame's words wait in the rate buffer while enable falls
+        // Enable falls in the last frame, which has input gaps, and its last words wait in
+        // the rate buffer. The encoder must finish the frame on its own activity.
+        wait_position(3, frame_pixels / 2);
+        write_register(REG_CTRL, 32'h0);
         wait_position(3, frame_pixels - 600);
         write_stall_from = cycle;
         write_stall_until = cycle + 2000;
-        wait_position(3, frame_pixels);
-        write_register(REG_CTRL, 32'h0);
       end
     join
     wait_pixels_out();
