@@ -171,9 +171,14 @@
     end
   endfunction
 
+  // a read may fall in a region as the registers set it, or as the last frame written there had it
+  logic [19:0] frame_base [2] = '{20'h00000, 20'h2A800};
+
   function automatic bit in_region(input logic [19:0] address);
-    for (int r = 0; r < 2; r++) begin
-      if (address >= region_base[r] && 21'(address) < 21'(region_base[r]) + 21'(REGION_WORDS)) begin
+    for (int r = 0; r < 4; r++) begin
+      logic [19:0] base;
+      base = (r < 2) ? region_base[r] : frame_base[r - 2];
+      if (address >= base && 21'(address) < 21'(base) + 21'(REGION_WORDS)) begin
         return 1'b1;
       end
     end
@@ -219,6 +224,7 @@
     written_frame++;
     written_region = region;
     written_base = address;
+    frame_base[region] = address;
     written_word = 0;
     written_region_free = 1'b0;
     memwr_case_frame = (written_frame == 0) ? memwr_first_case_frame : memwr_case_frame + 1;

@@ -285,45 +285,68 @@
     read_latency = 24;
     read_jitter = 16;
     irq_must_stay_low = 1'b1;
-    configure_video(4, 32'h0F);
+    configure_video(4, 32'h0B);
     memwr_check = 1'b1;
 
     fork
       begin
         send_frame(0, MODE_EXACT, 0, 0);
         blank_until(tables_ready);
-        for (int f = 1; f < 4; f++) begin
-          send_frame(f, MODE_EXACT, 0, 0);
-        end
+        send_frame(1, MODE_EXACT, 0, 0);
+        sol_fault_line = 2;
+        send_frame(2, MODE_MONOTONIC, 0, 0);
+        sol_fault_line = -1;
+        send_frame(3, MODE_MONOTONIC, 0, 0);
         drive_idle(1);
       end
       begin
         load_tables_now();
 
         // force_bypass acts from the next pixel, and clearing it brings overdrive back
-        wait_position(2, 2000);
-        frame_mode[2] = MODE_EITHER;
+        wait_position(1, 2000);
+        frame_mode[1] = MODE_EITHER;
         write_register(REG_CTRL, 32'h3);
         wait_clk(4);
         force_bypass_pixels = 1'b1;
-        wait_position(2, 4000);
+        wait_position(1, 4000);
         force_bypass_pixels = 1'b0;
         write_register(REG_CTRL, 32'h1);
         wait_clk(4);
-        frame_mode[2] = MODE_EXACT;
+        frame_mode[1] = MODE_EXACT;
+
+        // a new base for region 1 acts from the next frame in it
+        set_region_bases(20'h00000, 20'hC0000);
+
+        // The missing sol aborts frame 2 in line 2. Its words stop, and frame 3
+        // starts from a fullness that the model never had. The rest of frame 2 takes
+        // nothing from the decoder, so frame 3 may go out in bypass as the decoder restarts.
+        wait_position(2, 2 * LINE_PIXELS);
+        memwr_check = 1'b0;
       end
     join
     wait_pixels_out();
-    wait_memory_drained(3, 40000);
-    if (frame_as_input[2] < 1900 || frame_matches[2] < frame_pixels - 2100) begin
-      fail($sformatf("frame 2 with force_bypass for about 2000 pixels: %0d as input, %0d as the model",
-                     frame_as_input[2], frame_matches[2]));
+    while (written_frame < 3 && cycle < watchdog_cycles - 5000) begin
+      @(negedge clk);
     end
+    wait_clk(3000);
 
-    if (headers_matched != 4) begin
-      fail($sformatf("%0d of 4 frame headers match the model", headers_matched));
+    if (frame_as_input[1] < 1900 || frame_matches[1] < frame_pixels - 2100) begin
+      fail($sformatf("frame 1 with force_bypass for about 2000 pixels: %0d as input, %0d as the model",
+                     frame_as_input[1], frame_matches[1]));
     end
-    check_register(REG_STATUS, 32'h1 << ST_TABLES, 32'h33F, "status after bursty writes");
+    if (!frame_deviated[2] || frame_deviation[2] > 2 * LINE_PIXELS + 8) begin
+      fail($sformatf("frame 2 should go to bypass at its missing sol, pixel %0d (went at %0d)",
+                     2 * LINE_PIXELS, frame_deviation[2]));
+    end
+    if (headers_matched != 3) begin
+      fail($sformatf("%0d of 3 frame headers before the abort match the model", headers_matched));
+    end
+    if (written_frame != 3 || written_base != 20'hC0000) begin
+      fail($sformatf("%0d frames written, the last at %05h, expected 4 frames and the last at C0000",
+                     written_frame + 1, written_base));
+    end
+    check_register(REG_STATUS, (32'h1 << ST_TABLES) | (32'h1 << ST_FRAMING), 32'h33F,
+                   "status after bursty writes and a framing abort");
     check_register(REG_FRAME_COUNT, 4, 32'hFFFF, "frames accepted");
   endtask
 
@@ -502,12 +525,21 @@
         write_register(REG_FRAME_WIDTH, 960);
         write_register(REG_FRAME_HEIGHT, 10);
         write_register(REG_CTRL, 32'h1);
+        // with a table write waiting for its slot, which the core may do or drop
         wait_position(4, 4000);
-        pulse_axi_reset(2);
-        axi_read(REG_ID, data, response);
-        if (response != RESP_OKAY || data != ID_VALUE) begin
-          fail($sformatf("ID read in the first cycle after aresetn: %08h, response %0d", data, response));
-        end
+        fork
+          axi_write(table_address(11), tables_typical[11][31:0], 4'hF, response);
+          begin
+            while (!axi_write_taken) begin
+              @(negedge clk);
+            end
+            pulse_axi_reset(2);
+            axi_read(REG_ID, data, response);
+            if (response != RESP_OKAY || data != ID_VALUE) begin
+              fail($sformatf("ID read in the first cycle after aresetn: %08h, response %0d", data, response));
+            end
+          end
+        join
         check_irq(1'b0, "irq after aresetn");
         check_register(REG_CTRL, 0, 32'h3, "CTRL after aresetn");
         check_register(REG_IRQ_ENABLE, 0, 32'h3F, "IRQ_ENABLE after aresetn");
@@ -517,7 +549,10 @@
         check_register(REG_FRAME_BASE1, 32'h2A800, 32'hF_FFFF, "FRAME_BASE1 after aresetn");
         check_register(REG_STATUS, (32'h1 << ST_DISPLACED) | (32'h1 << ST_TABLES), 32'h33F,
                        "status kept through aresetn");
-        check_register(REG_DISPLACED, 1, 32'hFFFF, "DISPLACED_COUNT kept through aresetn");
+        read_register(REG_DISPLACED, data);
+        if (data != 1 && data != 2) begin
+          fail($sformatf("DISPLACED_COUNT after aresetn cut a table write: %0d, expected 1 or 2", data));
+        end
         check_register(REG_FRAME_COUNT, 3, 32'hFFFF, "FRAME_COUNT kept through aresetn");
 
         // trst_n in the middle of a data scan
@@ -536,6 +571,15 @@
         check_register(REG_FRAME_COUNT, 3, 32'hFFFF, "FRAME_COUNT after trst_n, frame 3 not accepted");
         check_register(REG_STATUS, (32'h1 << ST_DISPLACED) | (32'h1 << ST_TABLES), 32'h33F,
                        "status kept through trst_n");
+
+        // the table port works again after the cut write, in a frame in bypass
+        for (int word = 10; word < 13; word++) begin
+          axi_read(table_address(word), data, response);
+          if (response != RESP_OKAY || data != tables_typical[word][31:0]) begin
+            fail($sformatf("table word %0d after aresetn: %08h, response %0d", word, data, response));
+          end
+        end
+        write_table_word(11, tables_typical[11][31:0], RESP_OKAY);
       end
     join
     wait_pixels_out();

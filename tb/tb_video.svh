@@ -97,6 +97,7 @@
 
   pixel_t      pixel_queue[$];
   bit          force_bypass_pixels = 1'b0;
+  int          sol_fault_line = -1;
   int          frames_sent = 0;
   int          current_frame = -1;
   int          current_position = 0;
@@ -198,7 +199,8 @@
         position = y * LINE_PIXELS + x;
         index = case_frame * frame_pixels + position;
         current_position = position;
-        drive_pixel(case_input[index][23:0], (x == 0 && y == 0), (x == 0), index, position, frame);
+        drive_pixel(case_input[index][23:0], (x == 0 && y == 0), (x == 0 && y != sol_fault_line),
+                    index, position, frame);
       end
       if (line_blank > 0 && y < case_lines - 1) begin
         drive_idle(line_blank);
