@@ -117,18 +117,26 @@ cycles, about 7 seconds in Verilator on the RTL.
    * - reload
      - Four 4-line natural frames. In frame 1, which has no gaps, five table
        words are rewritten with their own value and one is read back. Each
-       access displaces exactly one pixel, so ``DISPLACED_COUNT`` must be 6 and
-       at most 6 pixels of frame 1 may differ from the model (and then equal
-       the input). The identity tables are loaded in blanking, which displaces
-       nothing, and frames 2 and 3 match the model. ``STATUS.displaced``, its
-       interrupt and W1C are checked.
+       access displaces exactly one pixel, the one whose table slot comes 17
+       core cycles after the request was taken on AXI, and a pixel of frame 1
+       that differs from the model must equal the input and sit at such a
+       slot. One more write is cut by ``aresetn`` while it waits, so
+       ``DISPLACED_COUNT`` is 6 or 7, and the registers are set again. The
+       identity tables are loaded in blanking, which displaces nothing, and
+       frames 2 and 3 match the model. ``STATUS.displaced``, its interrupt and
+       W1C are checked.
      - 51,000
    * - frames
      - Four 4-line noise frames with the write port ready for 4 cycles in 32,
        one word per 8 cycles, so the rate buffer carries words across frame
-       boundaries. Every word and header matches the model. In frame 2
-       ``CTRL.force_bypass`` is set for about 2000 pixels and cleared again.
-     - 37,000
+       boundaries. The words and headers of frames 0 to 2 match the model. In
+       frame 1 ``CTRL.force_bypass`` is set for about 2000 pixels and cleared
+       again, and ``FRAME_BASE1`` is moved to 0xC0000, which frame 1 must
+       ignore and frame 3 must use. Frame 2 lacks the sol of line 2. It goes
+       to bypass there, its words stop, ``framing_error`` is set, and frame 3
+       is either overdriven in lines 0 and 1 and in bypass after them, or
+       wholly in bypass while the decoder restarts.
+     - 40,000
    * - overflow
      - The write port stalls for 4000 cycles from line 1 of frame 1, well past
        the 496 cycles that the interface specification allows.
@@ -142,7 +150,9 @@ cycles, about 7 seconds in Verilator on the RTL.
        ``STATUS.starved`` and ``irq`` must rise, frame 1 goes out as the model
        up to the starvation point and as the input from there to its end,
        frame 2 is wholly overdriven or wholly in bypass, and frame 3 matches
-       the model.
+       the model. At the end of frame 3 the write port stalls for 2000 cycles
+       and ``CTRL.enable`` is cleared, and the words still in the rate buffer
+       must all be written.
      - 37,000
    * - resets
      - Each reset alone in mid-traffic. ``rst_n`` is pulsed for 4 cycles in
@@ -156,8 +166,11 @@ cycles, about 7 seconds in Verilator on the RTL.
        pulsed for 2 ``aclk`` cycles and ID is read in the first cycle after.
        The registers return to their reset values, ``irq`` falls, STATUS and
        the counters stay, frame 2 completes as the model and frame 3 goes out
-       in bypass. In frame 3 ``trst_n`` is pulsed for 50 ns in the middle of a
-       data scan, and the first scan after it reads IDCODE.
+       in bypass. A table write waits for its slot when ``aresetn`` falls, and
+       the core may do it or drop it, so ``DISPLACED_COUNT`` is 1 or 2. In
+       frame 3 ``trst_n`` is pulsed for 50 ns in the middle of a data scan,
+       and the first scan after it reads IDCODE. The table port then works
+       again.
      - 65,000
    * - reset_all (``+seed=1`` and ``+seed=2``)
      - The block starts without reset under random pixel traffic and then
@@ -332,6 +345,9 @@ on the RTL as it first arrived. The copies are not kept in the repository.
    * - a sof without sol not taken as a frame start (first RTL)
      - regs
      - ``FRAME_COUNT`` after the third framing fault
+   * - AXI address and data taken apart (first RTL)
+     - every run
+     - ``awready`` and ``wready`` differ at the first register write
 
 
 Not covered
