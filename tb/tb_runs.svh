@@ -878,12 +878,14 @@
 
   // Registers: reset values, access, W1C, interrupt, unmapped addresses and table access
   // 480-pixel lines in bypass. Framing faults: 1 sol moved in line 1, 2 sol missing in
-  // line 1, 3 sof without sol, 4 a second sof at the start of line 1.
+  // line 1, 3 sof without sol, 4 a second sof at the start of line 1, 5 a second sol in
+  // the middle of line 1.
   localparam int FRAMING_GOOD = 0;
   localparam int FRAMING_SOL_MOVED = 1;
   localparam int FRAMING_SOL_MISSING = 2;
   localparam int FRAMING_SOF_ALONE = 3;
   localparam int FRAMING_SOF_EARLY = 4;
+  localparam int FRAMING_SOL_EXTRA = 5;
 
   task automatic send_short_frame(input int lines, input int fault);
     logic sof;
@@ -900,6 +902,9 @@
         end
         if (y == 0 && fault == FRAMING_SOF_ALONE) begin
           sol = 1'b0;
+        end
+        if (y == 1 && x == 240 && fault == FRAMING_SOL_EXTRA) begin
+          sol = 1'b1;
         end
         drive_pixel(24'(random_word()), sof, sol, -1, 0, -1);
       end
@@ -1067,10 +1072,19 @@
       check_register(REG_FRAME_COUNT, (fault == FRAMING_SOF_EARLY) ? 5 : fault, 32'hFFFF,
                      $sformatf("frames accepted after framing fault %0d", fault));
     end
+
+    // An abort in mid-line leaves part of a line in the encoder, which must drop it
+    // and still write the header of every later frame.
+    send_short_frame(2, FRAMING_SOL_EXTRA);
+    poll_register(REG_STATUS, 32'h1 << ST_FRAMING, 32'h1 << ST_FRAMING, 200, "framing error on a sol in mid-line");
+    write_register(REG_STATUS, 32'h1 << ST_FRAMING);
     send_short_frame(2, FRAMING_GOOD);
     wait_clk(20);
     check_register(REG_STATUS, 0, 32'h33F, "status after a good frame");
-    check_register(REG_FRAME_COUNT, 6, 32'hFFFF, "frames accepted, two of them in the early-sof case");
+    check_register(REG_FRAME_COUNT, 7, 32'hFFFF, "frames accepted, two of them in the early-sof case");
+    if (written_frame != 6) begin
+      fail($sformatf("%0d frame headers written for 7 frames accepted", written_frame + 1));
+    end
     write_register(REG_TABLES, 32'h0);
     check_register(REG_STATUS, 0, 32'h33F, "TABLES written with 0");
     write_register(REG_TABLES, 32'h1);
