@@ -87,7 +87,7 @@ Runs
 ====
 
 Frames are 1920 pixels wide. The cycle counts were measured on the current RTL
-and move by a few percent with it. Together the runs take about 543,000 core
+and move by a few percent with it. Together the runs take about 549,000 core
 cycles, about 7 seconds in Verilator on the RTL.
 
 .. list-table::
@@ -150,10 +150,11 @@ cycles, about 7 seconds in Verilator on the RTL.
        ``STATUS.starved`` and ``irq`` must rise, frame 1 goes out as the model
        up to the starvation point and as the input from there to its end,
        frame 2 is wholly overdriven or wholly in bypass, and frame 3 matches
-       the model. At the end of frame 3 the write port stalls for 2000 cycles
-       and ``CTRL.enable`` is cleared, and the words still in the rate buffer
-       must all be written.
-     - 37,000
+       the model. Frame 3 has 10% random input gaps, ``CTRL.enable`` is
+       cleared halfway through it, and the write port stalls for 2000 cycles
+       from 600 pixels before its end. The encoder must finish the frame on
+       its own activity, and every word of it must be written.
+     - 39,000
    * - resets
      - Each reset alone in mid-traffic. ``rst_n`` is pulsed for 4 cycles in
        frame 1 while a table write waits for its slot. The write must end with
@@ -210,14 +211,15 @@ cycles, about 7 seconds in Verilator on the RTL.
        value, also on a table word), table read-back with every strobe
        combination, SLVERR for table accesses while ``rst_n`` is asserted,
        and each framing fault of the interface specification (a moved or
-       missing sol, a sof without sol, a sof in mid-frame) on 480-pixel lines.
-       Each fault sets ``framing_error``, which is cleared by W1C and drives
-       ``irq`` through its enable, and ``FRAME_COUNT`` counts the frames that
-       each fault starts.
-     - 7,800
+       missing sol, a sof without sol, a sof in mid-frame, a second sol in
+       mid-line) on 480-pixel lines. Each fault sets ``framing_error``, which
+       is cleared by W1C and drives ``irq`` through its enable, and
+       ``FRAME_COUNT`` counts the frames that each fault starts. Every
+       accepted frame, aborted ones included, must write its header.
+     - 8,800
    * - total
      -
-     - 543,000
+     - 549,000
 
 
 Review findings
@@ -348,6 +350,87 @@ on the RTL as it first arrived. The copies are not kept in the repository.
    * - AXI address and data taken apart (first RTL)
      - every run
      - ``awready`` and ``wready`` differ at the first register write
+   * - a table request withdrawn by ``aresetn`` left waiting in the core
+     - reload
+     - a pixel of frame 1 in bypass that is not at the 17th cycle of a request
+   * - the rate buffer's words left out of the encoder's clock enable
+     - starve
+     - frame 3 ends with 887 of the model's 960 words written
+   * - a framing abort dropped by the colour transform
+     - regs
+     - 6 frame headers written for 7 frames accepted
+
+
+Mutants
+=======
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic. With the draw of the default seed the bench catches 23 of the
+30 (at least 26 are needed) and 17 of the 20 (at least 14), with one more of
+each group proved equivalent. Before the checks on table slot timing, the
+enable falling in mid-frame, the mid-line abort and the moved base, it caught
+20 and 16.
+
+The survivors below were studied one by one. None of them is caught by a
+legal input sequence with the cases in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why it survives
+   * - 4
+     - ``u_dec.wake_held`` inverted
+     - The decoder loses the extra clock edge after its wake falls. Once a
+       frame has started a region stays live, so the wake falls only after
+       BIST, where the one register left behind is ``hold``. It clears the
+       decoder once more in the first cycle of the next wake, which is the
+       start of frame 0 with nothing to flush. After a reset the clock runs
+       on instead, but the idle decoder's registers then keep their values.
+   * - 10
+     - search cost of candidate 3, bit 9 stuck at 0 in its compare with
+       candidate 2
+     - The choice changes only when candidate 2 wins and candidate 3 costs
+       512 or more, but less than 512 above it. The model finds 3,027 such
+       groups in the two noise cases, all coded as midpoint groups, where the
+       vector is not sent, and none in the natural cases. A case with
+       textured content coded by block prediction at costs above 512 would
+       catch it. That is a new case for the model's generator.
+   * - 11
+     - ``u_od.u_table_b.read`` stuck at 1, so the capture register follows
+       the macro output every cycle
+     - The macro output changes only on a read, and the capture register is
+       used only in the cycle two after a read, so every value that reaches
+       an output is the same.
+   * - 13
+     - ``bist_fail`` never raises ``STATUS.bist_fail``
+     - Needs a macro that fails BIST, which no input can cause.
+   * - 15
+     - ``line_complete`` without ``emit``
+     - The packer keeps at least 32 bits in its accumulator for every word
+       still pending, so ``pending == 1`` always comes with ``emit``. The
+       change is equivalent, but the proof from reset does not finish in time.
+   * - 24
+     - ``skid_valid`` dropped from the write stream's ``busy``
+     - The skid register fills only while ``mem_wr_valid`` waits for ready,
+       and empties into it, so ``skid_valid`` never comes without
+       ``mem_wr_valid``. Equivalent for the same reason as 15.
+   * - 28
+     - pointer table capture with ``!test_enable`` stuck at 1
+     - Differs only during BIST, when the functional users are held and the
+       macro output changes only on BIST reads, which capture anyway.
+
+In the control draw, 101 (the sweep of an aborted frame's invalid lines never
+moves), 106 (the colour transform's middle stage left out of its activity) and
+107 (the encoder's line buffer reading during ``bist_hold``) survive as well.
+An aborted frame is never the previous frame of an overdriven one. The frame
+after it finds the decoder still on the frame before, goes out in bypass, and
+the decoder restarts, so the invalid lines and the frame end are never read.
+The middle stage is always covered by the packer's activity, which holds bits
+of the line in progress. The reads during ``bist_hold`` feed a search that is
+held too, and BIST clears the encoder before its next frame.
 
 
 Not covered
