@@ -127,7 +127,7 @@ cycles, about 7 seconds in Verilator on the RTL.
        W1C are checked.
      - 51,000
    * - frames
-     - Four 4-line noise frames with the write port ready for 4 cycles in 32,
+     - Four 4-line texture frames with the write port ready for 4 cycles in 32,
        one word per 8 cycles, so the rate buffer carries words across frame
        boundaries. The words and headers of frames 0 to 2 match the model. In
        frame 1 ``CTRL.force_bypass`` is set for about 2000 pixels and cleared

@@ -31,6 +31,30 @@ def noise_frames(seed, count, width, height):
             for k in range(count)]
 
 
+def texture_frames(seed, count, width, height):
+    """A random texture that moves one pixel right on each line and seven on each frame,
+    with +/-4 of noise per colour, so that the above-left candidate wins by a wide margin."""
+    source = xorshift32(seed)
+    texture = [next(source) & 0xFFFFFF for _ in range(4096)]
+    frames = []
+    for k in range(count):
+        frame = []
+        for y in range(height):
+            row = []
+            for x in range(width):
+                base = texture[(x - y + 7 * k) % 4096]
+                noise = next(source)
+                pixel = 0
+                for lane, shift in enumerate((16, 8, 0)):
+                    level = (base >> shift) & 255
+                    level += ((noise >> (8 * lane)) % 9) - 4
+                    pixel = (pixel << 8) | min(255, max(0, level))
+                row.append(pixel)
+            frame.append(row)
+        frames.append(frame)
+    return frames
+
+
 def triangle(value):
     value %= 512
     return value if value < 256 else 511 - value
@@ -81,19 +105,23 @@ CASES = [
     ("workload", 4, 8, "noise", 1, ["typical"] * 4),
     ("natural", 3, 6, "natural", None, ["typical"] * 3),
     ("reload", 4, 4, "natural", None, ["typical", "typical", "identity", "identity"]),
-    ("frames", 4, 4, "noise", 2, ["typical"] * 4),
+    ("frames", 4, 4, "texture", 2, ["typical"] * 4),
 ]
 
 
 def case_frames(content, seed, count, height):
     if content == "noise":
         return noise_frames(seed, count, WIDTH, height)
+    if content == "texture":
+        return texture_frames(seed, count, WIDTH, height)
     return natural_frames(count, WIDTH, height)
 
 
 def content_text(content, seed):
     if content == "noise":
         return f"full-motion noise, xorshift32 seed {seed}, low 24 bits of successive outputs"
+    if content == "texture":
+        return f"diagonal texture with noise, xorshift32 seed {seed}"
     return "natural: gradients, a moving bar, stripes and a flat panel"
 
 
