@@ -365,11 +365,18 @@ Mutants
 =======
 
 The sign-off mutants check draws 30 mutants over all modules and 20 more in
-control logic. With the draw of the default seed the bench catches 23 of the
+control logic. With the draw of the default seed the bench catches 24 of the
 30 (at least 26 are needed) and 17 of the 20 (at least 14), with one more of
 each group proved equivalent. Before the checks on table slot timing, the
-enable falling in mid-frame, the mid-line abort and the moved base, it caught
-20 and 16.
+enable falling in mid-frame, the mid-line abort, the moved base and the
+texture content of the frames case, it caught 20 and 16. The mutants check
+therefore still fails, and stands in ``signoff/pending``.
+
+Mutant 10 (the search's compare of candidate 3 with candidate 2 with bit 9
+of candidate 3's cost stuck at 0) survived the noise cases, where every group
+that it changes is coded in midpoint mode. The frames case now holds a moving
+diagonal texture, whose block-prediction groups choose among costs above 512,
+and the frames run catches it.
 
 The survivors below were studied one by one. None of them is caught by a
 legal input sequence with the cases in ``tests/cases``.
@@ -389,15 +396,6 @@ legal input sequence with the cases in ``tests/cases``.
        decoder once more in the first cycle of the next wake, which is the
        start of frame 0 with nothing to flush. After a reset the clock runs
        on instead, but the idle decoder's registers then keep their values.
-   * - 10
-     - search cost of candidate 3, bit 9 stuck at 0 in its compare with
-       candidate 2
-     - The choice changes only when candidate 2 wins and candidate 3 costs
-       512 or more, but less than 512 above it. The model finds 3,027 such
-       groups in the two noise cases, all coded as midpoint groups, where the
-       vector is not sent, and none in the natural cases. A case with
-       textured content coded by block prediction at costs above 512 would
-       catch it. That is a new case for the model's generator.
    * - 11
      - ``u_od.u_table_b.read`` stuck at 1, so the capture register follows
        the macro output every cycle
