@@ -348,6 +348,38 @@
     check_register(REG_STATUS, (32'h1 << ST_TABLES) | (32'h1 << ST_FRAMING), 32'h33F,
                    "status after bursty writes and a framing abort");
     check_register(REG_FRAME_COUNT, 4, 32'hFFFF, "frames accepted");
+
+    // After a core reset, frame 0 is aborted in line 2 and frame 1 is decoded from it.
+    // The invalid lines must come out in bypass without starving the decoder.
+    pulse_core_reset(4);
+    wait_clk(4);
+    set_region_bases(20'h00000, 20'h2A800);
+    set_tables();
+    memwr_first_case_frame = 0;
+    memwr_check = 1'b1;
+    fork
+      begin
+        sol_fault_line = 2;
+        send_frame(0, MODE_EXACT, 0, 0);
+        sol_fault_line = -1;
+        send_frame(1, MODE_MONOTONIC, 0, 0);
+        drive_idle(1);
+      end
+      begin
+        wait_position(4, 2 * LINE_PIXELS);
+        memwr_check = 1'b0;
+      end
+    join
+    wait_pixels_out();
+    if (!frame_deviated[5] || frame_deviation[5] < 2 * LINE_PIXELS - 8 || frame_deviation[5] > 2 * LINE_PIXELS + 8) begin
+      fail($sformatf("frame 1 after the reset should go to bypass at line 2 of the aborted frame 0 (went at %0d)",
+                     frame_deviation[5]));
+    end
+    if (headers_matched != 4) begin
+      fail("the header of frame 0 after the reset does not match the model");
+    end
+    check_register(REG_STATUS, (32'h1 << ST_TABLES) | (32'h1 << ST_FRAMING), 32'h33F,
+                   "status after a frame decoded from an aborted one");
   endtask
 
   // A long mem_wr stall in frame 1 overflows the rate buffer
