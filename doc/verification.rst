@@ -87,7 +87,7 @@ Runs
 ====
 
 Frames are 1920 pixels wide. The cycle counts were measured on the current RTL
-and move by a few percent with it. Together the runs take about 549,000 core
+and move by a few percent with it. Together the runs take about 565,000 core
 cycles, about 7 seconds in Verilator on the RTL.
 
 .. list-table::
@@ -135,8 +135,11 @@ cycles, about 7 seconds in Verilator on the RTL.
        ignore and frame 3 must use. Frame 2 lacks the sol of line 2. It goes
        to bypass there, its words stop, ``framing_error`` is set, and frame 3
        is either overdriven in lines 0 and 1 and in bypass after them, or
-       wholly in bypass while the decoder restarts.
-     - 40,000
+       wholly in bypass while the decoder restarts. Then ``rst_n`` is pulsed,
+       frame 0 is sent again without the sol of line 2, and frame 1, decoded
+       from it, must match the model in lines 0 and 1 and go to bypass at line
+       2 without starving.
+     - 55,000
    * - overflow
      - The write port stalls for 4000 cycles from line 1 of frame 1, well past
        the 496 cycles that the interface specification allows.
@@ -219,7 +222,7 @@ cycles, about 7 seconds in Verilator on the RTL.
      - 8,800
    * - total
      -
-     - 549,000
+     - 565,000
 
 
 Review findings
