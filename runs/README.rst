@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is a layout of the block at the stage it reached. Slack is in ns at the sign-off
+command's figures where a sign-off run judged the layout, else the flow's own at the slow
+corner (setup) and the worst corner (hold). Overflow is the global route ahead of detailed
+routing, in tracks over the reserved capacity. Cell area leaves out the 1,805,069 um2 of macros.
+The record says what the run decided.
+
+===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================
+run  layout                   stage reached             setup    TNS    hold    overflow  DRC    cell area  record
+===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================
+1    placed                   detailed placement        -0.16    -0.18  -0.60   n/a       n/a    818,262
+2    tree without skew bound  clock tree, no repair     -0.36           -1.95   n/a       n/a               clock_tree.rst
+3    tree bounded to 0.2 ns   clock tree and repair     +0.71    0      +0.10   n/a       n/a    848,205    clock_tree.rst
+4    Metal2 reserve 0.65      global route              +0.72    0      +0.10   1,363     n/a               global_route.rst
+5    first routed             sign-off, whole           +0.700   0      +0.059  56        0      856,337    signoff_1.rst
+6    limit margins            sign-off, four checks              0      -0.043  not kept  0                 signoff_2.rst
+7    port buffers, LEF vias   sign-off, four checks     +0.404   0      +0.032  1,231     0      869,345    signoff_2.rst
+8    Metal2 reserve 0.4       sign-off, whole           +0.385   0      +0.032  67        0      869,336    signoff_3.rst
+===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================
