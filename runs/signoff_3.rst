@@ -40,8 +40,8 @@ The gatesim miss does not come from the layout, as far as we could check. The te
 run was rewritten while the run was under way, and sign-off compiled the synthesized netlist's bench
 before the change and the final netlist's during it. With that bench the final netlist failed from
 every seed we tried (1 to 7). We rebuilt both netlists with the bench as committed afterwards, and
-both passed the frames run from seed 1. The next whole run will tell. The mutant score belongs to
-the testbench. Both are listed in signoff/pending.
+both passed the frames run from seed 1. A gatesim run alone on the same layout then passed all 24
+items. The mutant score belongs to the testbench, and it stands in signoff/pending.
 
 Setup fell by 0.3 ns against the first run because of the output buffers, whose port paths have
 only what the 3.4 ns pixel-out and 3.8 ns memory budgets leave of the period. The worst hold is on
