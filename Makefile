@@ -186,6 +186,7 @@ $(BUILD)/final.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_2_extract.spef $(STAGES)/fin
 	IN=$(BUILD)/6_1_eco.odb SPEF=$(BUILD)/6_2_extract.spef OUT=$@ \
 	  $(call run_layout,$(STAGES)/final.tcl,$(LOGS)/6_3_final.log)
 	$(call run_log_check,$(LOGS)/6_3_final.log)
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
 route: $(BUILD)/final.odb
 
 # GDS: the final DEF with the drawn cells of the kit and the SRAMs
