@@ -87,3 +87,8 @@ sources.VDD = [["TopMetal2", 356.72, 1834.64], ["TopMetal2", 1256.72, 1834.64], 
   ["TopMetal2", 2749.04, 237.56], ["TopMetal2", 2749.04, 877.56], ["TopMetal2", 2749.04, 1437.56]]
 sources.VSS = [["TopMetal2", 566.72, 1834.64], ["TopMetal2", 1466.72, 1834.64], ["TopMetal2", 2426.72, 1834.64],
   ["TopMetal2", 2749.04, 357.56], ["TopMetal2", 2749.04, 997.56], ["TopMetal2", 2749.04, 1637.56]]
+
+# the south-edge pin order, fixed at RTL freeze for the chip's spine route
+[[rebuilt]]
+committed = "flow/pin_order_south.txt"
+built = "build/odc/views/pin_order_south.txt"
