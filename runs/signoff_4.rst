@@ -1,9 +1,9 @@
 Fourth sign-off run
 ===================
 
-The fourth whole run read the same layout as the third, rebuilt from a clean clone of the
-repository (its final DEF was identical, byte for byte, to the one of the working build), through
-``make signoff``. The testbench had settled in the meantime.
+The fourth whole run, through ``make signoff``, read the same layout as the third. Just before it,
+a clean clone of the repository had rebuilt that layout to GDS and views, with a final DEF
+identical byte for byte. The testbench had settled in the meantime.
 
 The verdict was SIGNOFF OPEN: 29 checks passed, and the only open item is the testbench's mutant
 score, which stands in signoff/pending. The figures matched the recorded ones of the third run
