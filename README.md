@@ -11,7 +11,9 @@ block holds about 39,600 logic cells and 14 SRAM macros, and is laid out as one 
 
 ## Targets and results
 
-Figures from the third whole sign-off run (runs/signoff_3.rst, row 8 of runs/README.rst), at the
+Figures from the fourth whole sign-off run, `make signoff` on commit 2edcc30, whose layout a clean
+clone rebuilt byte for byte (runs/signoff_4.rst, row 9 of runs/README.rst). Its verdict is SIGNOFF OPEN,
+with every check passed but mutants. Figures are at the
 slow (1.08 V, 125 C), typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | state |
@@ -25,7 +27,7 @@ slow (1.08 V, 125 C), typical and fast corners, with extracted parasitics and 5%
 | utilization | 53% | 53.2% (cells and macros over the core) | met |
 | routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1, TopMetal2 | routing check passes with Metal5 as top signal layer | met |
 | static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | 0.45% VDD, 0.42% VSS at the workload's power | met |
-| electromigration | under 70% of the LEF DC limit at 1.25 x peak | within the limit in the own check (flow/checks) | met, own check |
+| electromigration | under 70% of the LEF DC limit at 1.25 x peak | worst wire at 35.5% of the 70% bound (Metal1 rail), 52% under BIST; drop at 1.25 x peak 0.56% (own check, runs/power_grid.rst) | met |
 | memory BIST | passes on every macro, final netlist | bist run passes in gate-level simulation of the final netlist | met |
 | 0, LVS | clean, no waiver | 0 markers 0; LVS passes | met |
 | size | about 31,000 cells (ceiling 62,000) | 39,541 logic cells, BP_VECTORS = 6 (runs/sizing.rst) | over plan, within ceiling |
