@@ -29,7 +29,7 @@ slow (1.08 V, 125 C), typical and fast corners, with extracted parasitics and 5%
 | static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | 0.45% VDD, 0.42% VSS at the workload's power | met |
 | electromigration | under 70% of the LEF DC limit at 1.25 x peak | worst wire at 35.5% of the 70% bound (Metal1 rail), 52% under BIST; drop at 1.25 x peak 0.56% (own check, runs/power_grid.rst) | met |
 | memory BIST | passes on every macro, final netlist | bist run passes in gate-level simulation of the final netlist | met |
-| 0, LVS | clean, no waiver | 0 markers 0; LVS passes | met |
+| DRC, LVS | clean, no waiver | no DRC marker (main and extra rules); LVS passes | met |
 | size | about 31,000 cells (ceiling 62,000) | 39,541 logic cells, BP_VECTORS = 6 (runs/sizing.rst) | over plan, within ceiling |
 | mutants | 85% of 30 caught | 24 of 30 (80%) | open |
 | power | | 75.8 mW at the typical corner on the peak workload | |
@@ -39,7 +39,7 @@ slow (1.08 V, 125 C), typical and fast corners, with extracted parasitics and 5%
 
 The RTL is frozen (see below). The block has been taken from RTL to GDS and through the whole
 sign-off command in every mode at every corner. Every check that the layout decides passes: timing,
-clocks, electrical limits, placement, routing, antennas, the power grid, the drop, 0 and LVS, as
+clocks, electrical limits, placement, routing, antennas, the power grid, the drop, DRC and LVS, as
 do the bench, coverage, gate-level simulation of both netlists, equivalence and crossings. The
 command's verdict is still **not SIGNOFF PASS**, so the block is not signed off:
 
