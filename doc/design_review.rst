@@ -147,10 +147,11 @@ doc/verification.rst.
    * - DR-14
      - medium
      - The scan capture cycle was never timed.
-     - A capture mode (``scan_mode`` = 1, ``scan_en`` = 0) is in setup and
-       hold sign-off at every corner, and the scan simulation includes a
-       capture cycle.
-     - capture mode at sign-off, scan shift simulation
+     - The shift mode's constraints leave ``scan_en`` free, so setup and
+       hold sign-off at every corner times the capture cycle through the
+       functional logic on ``tck`` as well as the shift, and the scan
+       simulation includes a capture cycle.
+     - shift mode at sign-off, scan shift simulation
    * - DR-15
      - medium
      - After BIST, or after ``rst_n``, frames could be overdriven from tables

@@ -23,7 +23,7 @@ abstract LEF         outline, pins and routing blockages on every layer
 Liberty              one per corner (slow 1.08 V 125 C, typical, fast), with the
                      block's port timing in each mode
 SPEF                 the block's extracted parasitics, per corner
-SDC                  the constraints for func, shift, capture and bist
+SDC                  the constraints for func, shift (shift and capture cycles) and bist
 pin-order file       the order and position of every pin on the south and west
                      edges
 ===================  ==============================================================

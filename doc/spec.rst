@@ -282,12 +282,16 @@ pixel in                      4.3 ns          ``clk``    3.96 ns to the input re
 pixel out                     3.4 ns          ``clk``    4.86 ns from the output registers
 memory write and read         3.8 ns          ``clk``    4.46 ns
 AXI4-Lite and ``irq``         6.8 ns          ``aclk``   9.72 ns
-test pins (func, bist)        20 ns           ``tck``    29.75 ns
-every port (shift, capture)   20 ns           ``tck``    29.75 ns
+TAP pins (func, bist)         20 ns           ``tck``    29.75 ns
+scan pins (func, bist)        3.4 ns          ``clk``    4.86 ns
+every port (shift)            20 ns           ``tck``    29.75 ns
 ============================  ==============  =========  ==============================
 
 Setup uncertainty is 0.25 ns on ``clk`` and 0.5 ns on ``aclk``, and hold
-uncertainty is 50 ps. The test-pin delay is 40% of the 50 ns ``tck`` period.
+uncertainty is 50 ps. The test-pin delay is 40% of the period of the clock it
+is timed against. In the functional modes the scan pins are timed against
+``clk``, because the last flip-flop of a chain still drives ``scan_out`` and most
+chains end on ``clk`` registers.
 Every port is registered directly at its pins.
 
 
@@ -751,15 +755,15 @@ Modes
 mode     settings                              clocks
 =======  ====================================  ==========================================
 func     ``scan_mode`` = 0                     clk, aclk, and tck for the TAP
-shift    ``scan_mode`` = 1, ``scan_en`` = 1    every flip-flop on tck
-capture  ``scan_mode`` = 1, ``scan_en`` = 0    every flip-flop on tck, one capture cycle
+shift    ``scan_mode`` = 1, ``scan_en`` free   every flip-flop on tck, shift and capture
 bist     func with BIST running                as func
 =======  ====================================  ==========================================
 
 In scan mode the core and AXI resets are held inactive and the muxes put
-``tck`` on both roots. Capture mode is timed like the others, at setup and hold
-at every corner, because the capture cycle launches and captures on the muxed
-``tck`` through the functional logic.
+``tck`` on both roots. The shift mode leaves ``scan_en`` free, so that its
+setup and hold checks at every corner cover the capture cycle, which launches
+and captures on the muxed ``tck`` through the functional logic, as well as the
+shift paths.
 
 
 Test
@@ -936,7 +940,7 @@ figure                 meaning                                                  
 
 It also prints the start and end of the power window.
 
-Sign-off runs the block in the modes func, shift, capture and bist at the kit's
+Sign-off runs the block in the modes func, shift and bist at the kit's
 slow, typical and fast corners, with setup at slow (1.08 V, 125 C) and 5% OCV,
 and hold at slow and fast. The project's own scripts add a scan shift through
 every chain, a four-state check that no control output is unknown after reset,
