@@ -108,3 +108,10 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# the outline fixed at RTL freeze: a 2,759.04 x 1,844.64 um die (core
+# 2,745.6 x 1,829.52 um, 1.50:1), 53% utilization with the routed cells
+[[goal]]
+figure = "die_area_um2"
+min = 5089000
+max = 5090000
