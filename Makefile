@@ -22,7 +22,7 @@ export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MA
   PLACE_DENSITY UTILIZATION_TARGET MACROS TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET \
   MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET MACRO_STRAP_SETS TAP_LENGTH TAP_WIDTH \
   STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-  SDC_SHIFT PORT_SKEW_LIMIT ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER \
+  SDC_SHIFT SDC_BIST PORT_SKEW_LIMIT ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS RCX_RULES ECO_HOLD_TRIGGER ECO_HOLD_MARGIN SPEF \
   LIMIT_MARGIN ECO_LIMIT_MARGIN PORT_BUFFER
 
@@ -171,7 +171,7 @@ fill: $(BUILD)/5_4_fill.odb
 # parasitics of the routed layout, then repair of what they show
 $(BUILD)/5_5_extract.spef: $(BUILD)/5_4_fill.odb $(STAGES)/extract.tcl $(TECH_LEF)
 	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(LOGS)/5_5_extract.log)
-$(eval $(call inputs,6_1_eco,$(STAGES)/eco.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
+$(eval $(call inputs,6_1_eco,$(STAGES)/eco.tcl $(STAGES)/load_modes.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST),\
   $(ROUTE_VARS) RCX_RULES FILL_CELLS ECO_HOLD_TRIGGER ECO_HOLD_MARGIN ECO_LIMIT_MARGIN,$(BUILD)/5_4_fill.odb $(BUILD)/5_5_extract.spef))
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.sum
 	IN=$(BUILD)/5_4_fill.odb SPEF=$(BUILD)/5_5_extract.spef OUT=$@ \
@@ -182,7 +182,8 @@ eco: $(BUILD)/6_1_eco.odb
 # the final database, DEF and netlist, with the parasitics of the same layout
 $(BUILD)/6_2_extract.spef: $(BUILD)/6_1_eco.odb $(STAGES)/extract.tcl $(TECH_LEF)
 	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(LOGS)/6_2_extract.log)
-$(BUILD)/final.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_2_extract.spef $(STAGES)/final.tcl $(STAGES)/load_corners.tcl
+$(BUILD)/final.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_2_extract.spef $(STAGES)/final.tcl $(STAGES)/load_modes.tcl \
+  $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST)
 	IN=$(BUILD)/6_1_eco.odb SPEF=$(BUILD)/6_2_extract.spef OUT=$@ \
 	  $(call run_layout,$(STAGES)/final.tcl,$(LOGS)/6_3_final.log)
 	$(call run_log_check,$(LOGS)/6_3_final.log)
@@ -197,36 +198,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(STAGES)/gds.py
 	  klayout -zz -r $(STAGES)/gds.py > $(LOGS)/gds.log 2>&1
 gds: $(BUILD)/final.gds
 
-# hand-off views: GDS, netlist, abstract LEF, Liberty per corner, SPEF, SDC and the south pin order
-VIEWS := $(BUILD)/views
-CORNERS := slow typ fast
-VIEW_LIBS_slow := $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
-VIEW_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_typ_1p20V_25C.lib))
-VIEW_LIBS_fast := $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS)
-$(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).lef &: $(BUILD)/final.odb $(STAGES)/abstract.tcl
-	@mkdir -p $(VIEWS)
-	IN=$(BUILD)/final.odb VIEWS=$(VIEWS) $(call run_layout,$(STAGES)/abstract.tcl,$(LOGS)/views_abstract.log)
-$(VIEWS)/model.sdc: $(SDC_FUNC)
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/6_2_extract.spef $(VIEWS)/model.sdc $(STAGES)/liberty.tcl
-	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef VIEWS=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc CORNER=$* \
-	  CORNER_LIBS="$(VIEW_LIBS_$*)" \
-	  $(call run_layout,$(STAGES)/liberty.tcl,$(LOGS)/views_liberty_$*.log)
-# The kit's extraction rules hold one model, so one SPEF serves every corner.
-$(VIEWS)/$(TOP).spef: $(BUILD)/6_2_extract.spef
-	@mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).def: $(VIEWS)/$(TOP).%: $(BUILD)/final.%
-	@mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/pin_order_south.txt: $(BUILD)/final.odb $(STAGES)/pin_order.py
-	@mkdir -p $(VIEWS)
-	$(STAGES)/pin_order.py $(BUILD)/final.def > $@
-views: $(foreach c,$(CORNERS),$(VIEWS)/$(TOP)_$(c).lib) \
-  $(addprefix $(VIEWS)/$(TOP).,gds v def lef sdc spef) $(VIEWS)/pin_order_south.txt
-	cmp $(VIEWS)/pin_order_south.txt flow/pin_order_south.txt
+# hand-off views
+include flow/views.mk
 
 # picture of the placed block
 image: doc/images/placed.png

@@ -26,6 +26,7 @@ MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_fast_1p32V_m
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := flow/sdc/func.sdc
 SDC_SHIFT := flow/sdc/shift.sdc
+SDC_BIST := flow/sdc/bist.sdc
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 KEEP_MODULES := odc_clkrst odc_enc odc_dec odc_od odc_sm odc_regs odc_mbist odc_tap
 # Scan flops, lockup latches and delay-free latches are placed by the flow, the

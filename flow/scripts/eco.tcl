@@ -1,29 +1,18 @@
 # Timing repair on the routed layout, with extracted parasitics, for what the
-# estimates of the earlier stages did not show
+# estimates of the earlier stages did not show. Every mode is timed at both
+# corners, so that the shift and capture paths get the same hold margin as the
+# functional ones.
 
-source flow/scripts/load_corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+source flow/scripts/load_modes.tcl
 set reports [file rootname $::env(OUT)]
 file mkdir $reports
-
-proc worst {side} {
-  with_output_to_variable text [list report_worst_slack -$side -digits 4]
-  if {![regexp {worst slack \S+ ([-0-9.]+)} $text -> slack]} { fail "no worst slack in '$text'" }
-  return $slack
-}
 
 proc limit_violations {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   regexp -all {VIOLATED} $text
 }
 
-# The rules file holds one model, so both corners read the same parasitics.
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
-set setup [worst max]
-set hold [worst min]
+lassign [report_scenes "routed"] setup hold
 set limits [limit_violations]
 puts "routed: worst setup $setup ns, worst hold $hold ns, $limits slew, load or fanout violations"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_before.rpt
@@ -32,7 +21,7 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TRIGGER) && $limits == 0} {
   file copy -force $::env(IN) $::env(OUT)
   exit 0
 }
-report_stage $reports/before
+report_scene_paths $reports/before
 
 # repair
 remove_fillers
@@ -72,5 +61,13 @@ check_placement
 
 estimate_parasitics -global_routing
 puts "after repair, on estimates for the new wires: [limit_violations] slew, load or fanout violations"
+set added {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $places [$inst getName]] || [string match sg13g2_fill_* $master]} continue
+  dict incr added $master
+}
+puts "eco: [tcl::mathop::+ 0 {*}[dict values $added]] cells added: $added"
+report_scenes "after repair, on estimates for the new wires"
 
 write_db $::env(OUT)

@@ -1,9 +1,6 @@
-# The final database, DEF and netlist, and the timing of the extracted layout
+# The final database, DEF and netlist, and the timing of the extracted layout in every mode
 
-source flow/scripts/load_corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+source flow/scripts/load_modes.tcl
 set final [file rootname $::env(OUT)]
 
 check_placement
@@ -12,9 +9,7 @@ write_db $::env(OUT)
 write_def $final.def
 write_verilog $final.v
 
-# The rules file holds one model, so both corners read the same parasitics.
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
-report_stage $final
-report_checks -path_delay max -scenes slow -group_path_count 5000 -format end -digits 3 > $final/setup_ends.rpt
-report_clock_min_period -scenes slow
+report_scenes "final"
+report_scene_paths $final
+report_checks -path_delay max -scenes func_slow -group_path_count 5000 -format end -digits 3 > $final/setup_ends.rpt
+report_clock_min_period -scenes func_slow
