@@ -92,3 +92,20 @@ sources.VSS = [["TopMetal2", 566.72, 1834.64], ["TopMetal2", 1466.72, 1834.64], 
 [[rebuilt]]
 committed = "flow/pin_order_south.txt"
 built = "build/odc/views/pin_order_south.txt"
+
+# the abstract and the timing views that the chip team receives
+[[rebuilt]]
+committed = "views/odc.lef"
+built = "build/odc/views/odc.lef"
+
+[[rebuilt]]
+committed = "views/odc_slow.lib"
+built = "build/odc/views/odc_slow.lib"
+
+[[rebuilt]]
+committed = "views/odc_typ.lib"
+built = "build/odc/views/odc_typ.lib"
+
+[[rebuilt]]
+committed = "views/odc_fast.lib"
+built = "build/odc/views/odc_fast.lib"
