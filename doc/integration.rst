@@ -12,21 +12,74 @@ doc/interface.rst, and the design in doc/spec.rst.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make views`` builds every view from the final database of the routed layout
+and writes it to ``build/odc/views``. The abstract LEF and the three Liberty
+files are also kept in ``views/`` at the top of the repository. Sign-off holds
+those copies equal to the ones just built, so a changed layout fails sign-off
+until ``make views-commit`` has copied the new views there and they are
+committed.
 
-===================  ==============================================================
-view                 content
-===================  ==============================================================
-GDS                  the routed block, with the SRAM macros merged in
-netlist              the final Verilog netlist, scan chains stitched
-abstract LEF         outline, pins and routing blockages on every layer
-Liberty              one per corner (slow 1.08 V 125 C, typical, fast), with the
-                     block's port timing in each mode
-SPEF                 the block's extracted parasitics, per corner
-SDC                  the constraints for func, shift (shift and capture cycles) and bist
-pin-order file       the order and position of every pin on the south and west
-                     edges
-===================  ==============================================================
+==============  ====================================  =======================================================
+view            file                                  how it is made
+==============  ====================================  =======================================================
+GDS             ``odc.gds``                           copy of the final GDS, SRAM macros merged in
+netlist         ``odc.v``                             copy of the final Verilog netlist, scan chains stitched
+abstract LEF    ``odc.lef``                           the router's abstract, with the grid's obstructions
+                                                      redrawn from the straps
+Liberty         ``odc_slow.lib``, ``odc_typ.lib``,    one session a corner, from the routed netlist and its
+                ``odc_fast.lib``                      parasitics in the functional mode
+SPEF            ``odc.spef``                          copy of the final extraction
+SDC             ``odc_func.sdc``, ``odc_shift.sdc``,  one session a mode, written after the clock tree
+                ``odc_bist.sdc``
+pin-order file  ``pin_order_south.txt``               from the final DEF, south edge only
+==============  ====================================  =======================================================
+
+The abstract has every signal pin with the shape and layer that the layout
+gives it, Metal2 on the south edge and Metal3 on the west edge. Its only supply
+pins are the twelve TopMetal2 taps, three per rail on the north edge and three
+on the east edge. Metal1 to Metal5 are obstructed over the whole block. On
+TopMetal1 and TopMetal2 only the grid's straps are obstructed, with the taps
+cut out of them, so the core ring can reach each tap. After writing it, the
+flow reads the LEF back and compares it with the layout: the same signal pin
+shapes, twelve supply pins that are each a tap, and no obstruction over a tap.
+
+Each Liberty file is written with only its own corner's libraries loaded,
+because a session with several corners loaded can give the fast view the slow
+corner's clock-to-output times. The constraints are those of the functional mode
+without ``set_driving_cell``, which the model would otherwise count into every
+arc from the clock port.
+
+======  ================  ================  ================
+corner  file              standard cells    SRAM macros
+======  ================  ================  ================
+slow    ``odc_slow.lib``  1.08 V, 125 C     1.08 V, 125 C
+typ     ``odc_typ.lib``   1.20 V, 25 C      1.20 V, 25 C
+fast    ``odc_fast.lib``  1.32 V, -40 C     1.32 V, -55 C
+======  ================  ================  ================
+
+Each Liberty file opens with a comment that lists the port budgets which the
+model assumes, for example pixel inputs at 4.3 ns after the mean ``clk``
+arrival at the block's registers. The model leaves out the exceptions on the
+crossings between ``tck`` and the core clocks, so it can only be tighter than
+the block there.
+
+The kit's extraction rules hold a single model, so the layout has one set of
+parasitics, and the one SPEF serves every corner.
+
+Each SDC is written in a session of its own, which reads that mode's
+constraints after the clock tree (``clock_tree_built`` set, clocks propagated)
+on the slow corner with the extracted parasitics. Our sources compute the port
+delays with a helper of the sign-off command, which ties each delay to the
+register whose clock arrival is nearest the mean. The written copies keep the
+numbers and those reference pins, source no other file and name no path
+outside the block, and the flow checks this and reads each one back on the
+layout. Sign-off chooses its reference registers afresh at each corner and may
+pick another one. On the layout that the committed views come from, the
+registers that it and the written SDC chose for ``clk`` are clocked within
+5 ps of each other at the slow corner.
+
+The pin-order file must equal ``flow/pin_order_south.txt``, the order fixed at
+RTL freeze, or ``make views`` fails.
 
 
 Placement
