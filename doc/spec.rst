@@ -18,8 +18,9 @@ previous and the current level up in a 17x17 table per colour. The core clock
 is 117.5 MHz (8.51 ns), against the panel's 99 MHz pixel clock, so blanking is
 not needed for throughput.
 
-The process is IHP SG13G2. The block holds about 31,000 standard cells and 14
-SRAM macros.
+The process is IHP SG13G2. The block holds about 39,500 logic cells (buffers
+and ties aside) and 14 SRAM macros. The first plan of 31,000 cells was
+corrected after trial synthesis, as section Units explains.
 
 
 Data flow
@@ -52,18 +53,29 @@ Units
 The sizing parameter is ``BP_VECTORS``, the number of block-prediction
 candidates per group (8 planned, 6 to 10 allowed). It is set once, after the
 first synthesis, to the value whose cell count (logic cells, buffers and ties
-aside) comes nearest 31,000. That value is 6 (39,496 cells, against 41,243 with
-8, as runs/sizing.rst records), so the offsets above run from -2 to +2. The bitstream's vector field follows it, so the
-reference model takes it as a parameter too.
+aside) comes nearest the first plan of 31,000. That value is 6 (39,496 cells,
+against 41,243 with 8, in the run record "Sizing the block-prediction
+search"), so the offsets above run from -2 to +2. The bitstream's vector field
+follows it, so the reference model takes it as a parameter too.
+
+No value of ``BP_VECTORS`` comes near 31,000, so the table below is the
+corrected plan. Its counts are those of the flow's synthesis at
+``BP_VECTORS`` = 6 (logic cells, registers included, buffers and ties aside),
+and the first budget stands beside each for comparison. The excess is in the
+two codecs, whose search, group engines and packer are larger than first
+estimated. The BIST collars sit in the SRAM wrappers, so their cells count in
+the unit that holds each macro, and the first budget of the memory BIST unit
+included them. The limits allow at most 62,000 cells, twice the first plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 50 18 10
+   :widths: 10 10 44 16 10 10
 
    * - unit
      - instance
      - job
      - macros
+     - first budget
      - cells
    * - encoder
      - ``u_enc``
@@ -72,41 +84,60 @@ reference model takes it as a parameter too.
        reconstruction, group coder and 64-bit packer
      - 4 line-buffer banks, rate buffer
      - 12,500
+     - 18,826
    * - decoder
      - ``u_dec``
      - read prefetch, parser, mirrored rate control and prediction,
        reconstruction, inverse transform, 16-pixel output FIFO
      - 4 line-buffer banks, input buffer
      - 8,000
+     - 12,661
    * - overdrive
      - ``u_od``
      - transit register, bilinear interpolation per colour, bypass, output
        registers, software table slot
      - 3 tables
      - 2,000
+     - 3,394
    * - store manager
      - ``u_sm``
      - write stream, frame regions, line start pointers
      - pointer table
      - 2,500
+     - 2,688
    * - registers
      - ``u_regs``
      - AXI4-Lite slave, control and status, table access handshake, interrupt
      -
      - 2,000
+     - 1,287
    * - memory BIST
      - ``u_mbist``
      - March C- sequencer (one collar per macro sits in the SRAM wrappers)
      -
      - 3,300
+     - 257
    * - test and clocks
      - ``u_tap``, ``u_clkrst``
      - IEEE 1149.1 TAP, clock muxes, reset synchronizers, scan-mode forcing
      -
      - 700
+     - 248
+   * - top level
+     - ``odc``
+     - glue logic between the units
+     -
+     - 0
+     - 180
+   * - total
+     -
+     -
+     - 14
+     - 31,000
+     - 39,541
 
-The budget adds up to 31,000 cells. On top of it we reserve room for up to
-2,800 delay cells on the macro inputs (section Hold into the macros).
+On top of these counts we reserve room for up to 2,800 delay cells on the macro
+inputs (section Hold into the macros).
 
 Units talk over the signals below, all in the core clock domain. The register
 values are ``aclk`` flip-flops that the core logic reads directly, which is
