@@ -205,6 +205,9 @@ and outside frames, and while BIST runs. Pixels presented while the core is in
 reset are dropped, and so are pixels still in the pipeline when ``rst_n`` is
 asserted.
 
+In a cycle in which ``pix_out_valid`` is 0, ``pix_out_sof`` and ``pix_out_sol``
+are 0 and ``pix_out_data`` may take any value.
+
 Framing
 -------
 

@@ -247,6 +247,12 @@
                      pix_out_valid, mem_wr_valid, mem_rd_req_valid, mem_rd_ready));
     end
 
+    // the flags mark pixels only
+    if (!pix_out_valid && (pix_out_sof || pix_out_sol)) begin
+      fail_once("flags only with a pixel", $sformatf("pix_out_sof %b, pix_out_sol %b while pix_out_valid is 0",
+                                                     pix_out_sof, pix_out_sol));
+    end
+
     // pixels whose output time has passed
     while (pixel_queue.size() > 0 && pixel_queue[0].in_cycle + LATENCY < cycle) begin
       entry = pixel_queue.pop_front();
