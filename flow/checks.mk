@@ -88,3 +88,55 @@ check-power-grid-bist: power-grid-geometry
 check-power-grid-faults:
 	tests/cases/checks/power_grid/run.sh $(TECH_LEF) $(call macro_view,lib,RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib) \
 	  $(CHECKS)/power_grid_faults
+
+# Hand-off figures of the routed layout in $(BUILD), for the integration notes:
+# the supply grid at 1.25 times the workload's power and at each BIST group's,
+# and the clock arrivals at the port registers. The instance powers must come
+# from a sign-off run on the same layout, or the grid step stops. The grid is
+# solved in OpenROAD, as for the BIST check, since the router cannot set an
+# instance's power.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := flow/checks.mk flow/checks/power_grid flow/scripts/port_clocks.tcl flow/scripts/port_clocks_table.py flow/sdc
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- $(HANDOFF_FILES) || echo ' (modified)')
+HANDOFF_LAYOUT = final.def $(shell sha256sum $(BUILD)/final.def 2>/dev/null | cut -c1-12)
+.PHONY: power-handoff port-clocks
+
+power-handoff:
+	rm -rf $(HANDOFF)/grid
+	@mkdir -p $(HANDOFF)/grid doc/images doc/tables
+	DEF=$(BUILD)/final.def TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	  OUT=$(HANDOFF)/grid/geometry.tsv openroad -exit -no_splash flow/checks/power_grid/geometry.tcl \
+	  > $(HANDOFF)/grid/geometry.log 2>&1 || { tail -1 $(HANDOFF)/grid/geometry.log; exit 1; }
+	flow/checks/power_grid/bist_power.py --instances $(POWER_INSTANCES) --report $(POWER_REPORT) \
+	  --def $(BUILD)/final.def --workload --macro-lib $(MACRO_TYP_LIBS) --clock-period $(BIST_CLOCK_PERIOD) \
+	  $(BIST_GROUPS) --out $(HANDOFF)/grid
+	DEF=$(BUILD)/final.def TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	  SUPPLY=$(SUPPLY_VOLTS) RAIL_MAPS=1 flow/checks/power_grid/bist.sh $(HANDOFF)/grid \
+	  --geometry $(HANDOFF)/grid/geometry.tsv --tech-lef $(TECH_LEF) --supply $(SUPPLY_VOLTS) --scale $(POWER_SCALE) \
+	  --em-fraction $(EM_FRACTION) --drop-limit-pct $(DROP_LIMIT_PCT) \
+	  --caption "make power-handoff (flow/checks/power_grid/power_grid.py), commit $(HANDOFF_COMMIT), $(HANDOFF_LAYOUT)"
+	cp $(foreach kind,ir em,$(foreach net,vdd vss,$(HANDOFF)/grid/workload/$(kind)_$(net).png)) doc/images/
+	$(PLOT_PYTHON) flow/checks/power_grid/handoff_table.py --loads $(HANDOFF)/grid \
+	  --source "commit $(HANDOFF_COMMIT), $(HANDOFF_LAYOUT)" --out doc/tables/power_taps.rst
+
+# one session for each corner and mode, since the constraints of two modes
+# cannot be unloaded from one
+PORT_CLOCK_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift bist,$(corner)_$(mode)))
+PORT_CLOCK_LIBS_slow := $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+PORT_CLOCK_LIBS_fast := $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS)
+PORT_CLOCKS_func := clk aclk tck
+PORT_CLOCKS_shift := tck
+PORT_CLOCKS_bist := clk aclk tck
+port_clock_corner = $(word 1,$(subst _, ,$(1)))
+port_clock_mode = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF)/clocks/%.tsv: FORCE
+	@mkdir -p $(@D)
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef CORNER=$(call port_clock_corner,$*) \
+	  CORNER_LIBS="$(PORT_CLOCK_LIBS_$(call port_clock_corner,$*))" MODE=$(call port_clock_mode,$*) \
+	  MODE_SDC=flow/sdc/$(call port_clock_mode,$*).sdc CLOCKS="$(PORT_CLOCKS_$(call port_clock_mode,$*))" OUT=$@ \
+	  $(call run_layout,flow/scripts/port_clocks.tcl,$(HANDOFF)/clocks/$*.log)
+port-clocks: $(foreach run,$(PORT_CLOCK_RUNS),$(HANDOFF)/clocks/$(run).tsv)
+	@mkdir -p doc/tables
+	flow/scripts/port_clocks_table.py --source "commit $(HANDOFF_COMMIT), $(HANDOFF_LAYOUT)" \
+	  --out doc/tables/port_clocks.rst $^

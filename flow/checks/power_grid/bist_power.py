@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import os
 import re
 import sys
@@ -39,16 +41,39 @@ def read_access_energy(path):
     return sum(ports.values()), (float(leakage.group(1)) * 1e-6 if leakage else 0.0), "".join(sorted(ports))
 
 
+def check_layout(report, layout):
+    """The instance powers hold only for the layout that the sign-off run read."""
+    for path in (report, layout):
+        if not path or not os.path.isfile(path):
+            raise CheckError(f"{path} is missing")
+    digest = hashlib.sha256()
+    with open(layout, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    inputs = json.load(open(report)).get("inputs", {})
+    read = {name: value for name, value in inputs.items() if name.endswith(".def")}
+    if not read:
+        raise CheckError(f"{report} names no DEF among its inputs")
+    if digest.hexdigest() not in read.values():
+        raise CheckError(f"the sign-off run of {report} read another layout than {layout} "
+                         f"({', '.join(read)}), so its power does not fit this one")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--instances", required=True, help="the workload's power of each instance (total_w)")
     parser.add_argument("--macro-lib", nargs="+", required=True, help="MASTER=LIBERTY")
     parser.add_argument("--clock-period", type=float, required=True, help="ns")
     parser.add_argument("--group", action="append", required=True, help="instance prefixes, comma separated")
+    parser.add_argument("--workload", action="store_true", help="also solve the workload itself")
+    parser.add_argument("--report", help="report.json of the sign-off run that wrote the instances")
+    parser.add_argument("--def", dest="layout", help="the layout that the grid is solved on")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     try:
+        if arguments.report or arguments.layout:
+            check_layout(arguments.report, arguments.layout)
         if not os.path.isfile(arguments.instances):
             raise CheckError(f"{arguments.instances} is missing")
         power, cells = {}, {}
@@ -104,6 +129,11 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, "groups.txt"), "w") as manifest:
         print(f"\n{'group':<12} {'macros':>6} {'power mW':>9} {'of workload':>12}")
+        if arguments.workload:
+            with open(os.path.join(arguments.out, "workload.tsv"), "w") as stream:
+                for name, watts in power.items():
+                    stream.write(f"{name}\t{watts:.6e}\n")
+            manifest.write(f"workload\t{workload * 1e3:.3f}\n")
         for label, members in groups:
             group_power = dict(power)
             group_power.update({name: bist[name] for name in members})

@@ -242,6 +242,85 @@ def read_drops(net, arguments, supply):
 
 # picture
 
+def tiles(die, points):
+    """Largest value in each TILE by TILE um square; empty squares stay blank."""
+    import numpy
+    columns = int(math.ceil((die[2] - die[0]) / TILE))
+    rows = int(math.ceil((die[3] - die[1]) / TILE))
+    grid = numpy.full((rows, columns), numpy.nan)
+    for x, y, value in points:
+        column = min(columns - 1, max(0, int((x - die[0]) // TILE)))
+        row = min(rows - 1, max(0, int((y - die[1]) // TILE)))
+        if not value <= grid[row, column]:
+            grid[row, column] = value
+    return grid
+
+
+def density_points(result):
+    points = [((x0 + x1) / 2, (y0 + y1) / 2, use * 100) for x0, y0, x1, y1, use in result["wires"]]
+    return points + [(x, y, use * 100) for x, y, use in result["vias"]]
+
+
+def draw_taps(axis, die, taps, currents=True):
+    from matplotlib.patches import Rectangle
+    for tap in taps:
+        x0, y0, x1, y1 = tap["rect"]
+        axis.add_patch(Rectangle((x0, y0), x1 - x0, y1 - y0, color="tab:blue"))
+        if not currents:
+            continue
+        east = x1 >= die[2] - 0.01
+        axis.annotate(f"{tap['name']} {tap['current_ma']:.1f} mA", (x0 if east else (x0 + x1) / 2,
+                                                                    (y0 + y1) / 2 if east else y0),
+                      fontsize=8, color="tab:blue", ha="right" if east else "center", va="center" if east else "top")
+
+
+def draw_macros(axis, geometry):
+    from matplotlib.patches import Rectangle
+    axis.set_xlabel("x (um)")
+    axis.set_ylabel("y (um)")
+    for macro in geometry["macros"]:
+        x0, y0, x1, y1 = macro["rect"]
+        axis.add_patch(Rectangle((x0, y0), x1 - x0, y1 - y0, fill=False, edgecolor="0.4", linewidth=0.7))
+
+
+def draw_rails(folder, title, caption, geometry, results, drops, taps, limit_mv):
+    """One picture of the drop and one of the current density for each net."""
+    import matplotlib
+    matplotlib.use("Agg")
+    import matplotlib.pyplot as plt
+    import numpy
+
+    die = geometry["die"]
+    extent = (die[0], die[2], die[1], die[3])
+    os.makedirs(folder, exist_ok=True)
+    for net in results:
+        for kind in ("ir", "em"):
+            figure, axis = plt.subplots(figsize=(9, 6.4))
+            if kind == "ir":
+                grid = tiles(die, [(x, y, drop * 1e3) for x, y, drop, _ in drops[net]])
+                image = axis.imshow(grid, origin="lower", extent=extent, cmap="viridis", vmin=0,
+                                    vmax=numpy.nanmax(grid), interpolation="nearest")
+                figure.colorbar(image, ax=axis, label=f"static drop (mV), limit {limit_mv:.1f} mV", shrink=0.85)
+                x, y, drop, _ = max(drops[net], key=lambda entry: entry[2])
+                axis.plot([x], [y], marker="x", color="red")
+                axis.annotate(f"{drop * 1e3:.2f} mV", (x, y), xytext=(6, 6), textcoords="offset points",
+                              color="red", fontsize=8)
+                draw_taps(axis, die, taps[net], currents=False)
+                axis.set_title(f"{net} static drop, {title}", fontsize=10)
+            else:
+                image = axis.imshow(tiles(die, density_points(results[net])), origin="lower", extent=extent,
+                                    cmap="YlOrRd", vmin=0, vmax=100, interpolation="nearest")
+                figure.colorbar(image, ax=axis, label="largest current density (% of 70% of the DC limit)",
+                                shrink=0.85)
+                draw_taps(axis, die, taps[net])
+                axis.set_title(f"{net} current density and tap currents, {title}", fontsize=10)
+            draw_macros(axis, geometry)
+            figure.text(0.01, 0.01, caption, fontsize=7, color="0.3")
+            figure.tight_layout(rect=(0, 0.03, 1, 1))
+            figure.savefig(os.path.join(folder, f"{kind}_{net.lower()}.png"), dpi=80)
+            plt.close(figure)
+
+
 def draw(path, label, geometry, results, drops, limit_mv):
     import matplotlib
     matplotlib.use("Agg")
@@ -250,34 +329,19 @@ def draw(path, label, geometry, results, drops, limit_mv):
     from matplotlib.patches import Rectangle
 
     die = geometry["die"]
-    columns = int(math.ceil((die[2] - die[0]) / TILE))
-    rows = int(math.ceil((die[3] - die[1]) / TILE))
-
-    def tiles(points):
-        """Largest value in each TILE by TILE um square; empty squares stay blank."""
-        grid = numpy.full((rows, columns), numpy.nan)
-        for x, y, value in points:
-            column = min(columns - 1, max(0, int((x - die[0]) // TILE)))
-            row = min(rows - 1, max(0, int((y - die[1]) // TILE)))
-            if not value <= grid[row, column]:
-                grid[row, column] = value
-        return grid
-
     nets = list(results)
     extent = (die[0], die[2], die[1], die[3])
     figure, axes = plt.subplots(2, len(nets), figsize=(7.5 * len(nets), 10), squeeze=False)
     for column, net in enumerate(nets):
         drop_axis, density_axis = axes[0][column], axes[1][column]
 
-        drop_grid = tiles([(x, y, drop * 1e3) for x, y, drop, _ in drops[net]])
+        drop_grid = tiles(die, [(x, y, drop * 1e3) for x, y, drop, _ in drops[net]])
         image = drop_axis.imshow(drop_grid, origin="lower", extent=extent, cmap="viridis", vmin=0,
                                  vmax=numpy.nanmax(drop_grid), interpolation="nearest")
         figure.colorbar(image, ax=drop_axis, label="static drop (mV)", shrink=0.8)
         drop_axis.set_title(f"{net} drop, {label} (limit {limit_mv:.1f} mV)")
 
-        uses = [((x0 + x1) / 2, (y0 + y1) / 2, use * 100) for x0, y0, x1, y1, use in results[net]["wires"]]
-        uses += [(x, y, use * 100) for x, y, use in results[net]["vias"]]
-        image = density_axis.imshow(tiles(uses), origin="lower", extent=extent, cmap="YlOrRd", vmin=0, vmax=100,
+        image = density_axis.imshow(tiles(die, density_points(results[net])), origin="lower", extent=extent, cmap="YlOrRd", vmin=0, vmax=100,
                                     interpolation="nearest")
         figure.colorbar(image, ax=density_axis, label="largest current density (% of 70% of the DC limit)",
                         shrink=0.8)
@@ -302,6 +366,24 @@ def draw(path, label, geometry, results, drops, limit_mv):
     plt.close(figure)
 
 
+def name_taps(die, taps, factor):
+    """Taps by edge, N1 from the west and E1 from the south, with their width across the current."""
+    named = []
+    for (layer, rect), current in taps:
+        east = rect[2] >= die[2] - 0.01
+        north = rect[3] >= die[3] - 0.01
+        edge = "E" if east else "N" if north else "I"
+        named.append({"edge": edge, "x": (rect[0] + rect[2]) / 2, "y": (rect[1] + rect[3]) / 2, "layer": layer,
+                      "width": (rect[3] - rect[1]) if east else (rect[2] - rect[0]),
+                      "current_ma": current * 1e3 * factor, "rect": rect})
+    named.sort(key=lambda tap: (tap["edge"] != "N", tap["edge"], tap["y"] if tap["edge"] == "E" else tap["x"]))
+    count = defaultdict(int)
+    for tap in named:
+        count[tap["edge"]] += 1
+        tap["name"] = f"{tap['edge']}{count[tap['edge']]}"
+    return named
+
+
 # verdict
 
 def main():
@@ -319,6 +401,10 @@ def main():
     parser.add_argument("--drop-limit-pct", type=float, default=2.0)
     parser.add_argument("--judge-drop", action="store_true")
     parser.add_argument("--map", required=True)
+    parser.add_argument("--rail-maps", help="folder for a drop and a current density picture of each net")
+    parser.add_argument("--title", help="what the rail pictures show, after the net's name")
+    parser.add_argument("--caption", default="", help="the line under each rail picture")
+    parser.add_argument("--summary", help="JSON file of the drops, worst densities and tap currents")
     arguments = parser.parse_args()
     name = f"power grid {arguments.label}"
 
@@ -373,12 +459,12 @@ def main():
                 failures.append(f"{net} {layer['name']}: {use * 100:.0f}% of 70% of the DC limit at {where}")
 
     print(f"\n{'net':<4} {'tap':<10} {'x um':>8} {'y um':>8} {'current mA':>11}")
+    named = {}
     for net in arguments.nets:
         taps = results[net]["taps"]
-        for number, ((layer, rect), current) in enumerate(taps):
-            edge = "east" if rect[2] >= geometry["die"][2] - 0.01 else "north" if rect[3] >= geometry["die"][3] - 0.01 else "inside"
-            print(f"{net:<4} {edge + ' ' + str(number):<10} {(rect[0] + rect[2]) / 2:8.1f} "
-                  f"{(rect[1] + rect[3]) / 2:8.1f} {current * 1e3 * factor:11.2f}")
+        named[net] = name_taps(geometry["die"], taps, factor)
+        for tap in named[net]:
+            print(f"{net:<4} {tap['name']:<10} {tap['x']:8.1f} {tap['y']:8.1f} {tap['current_ma']:11.2f}")
         entering = sum(current for _, current in taps) * 1e3 * factor
         print(f"{net:<4} {'all':<10} {'':>8} {'':>8} {entering:11.2f}  (power over supply {total_ma:.2f})")
         if not taps:
@@ -387,17 +473,33 @@ def main():
             failures.append(f"{net}: the taps carry {entering:.1f} mA, not the {total_ma:.1f} mA that the power draws")
 
     print()
+    kinds = {layer["name"]: layer["type"] for layer in layers}
+    summary = {"label": arguments.label, "power_mw": workload_mw, "scale": factor, "supply_v": arguments.supply,
+               "drop_limit_pct": arguments.drop_limit_pct, "em_fraction": arguments.em_fraction, "nets": {}}
     for net in arguments.nets:
         x, y, drop, instance = max(drops[net], key=lambda entry: entry[2])
         share = 100 * drop / arguments.supply
         print(f"{net} drop: {drop * 1e3:.2f} mV ({share:.2f}% of {arguments.supply:g} V) at {instance} ({x:.1f}, {y:.1f})")
         if arguments.judge_drop and share > arguments.drop_limit_pct:
             failures.append(f"{net} drops {share:.2f}%, over {arguments.drop_limit_pct}%")
+        layer, (use, value, where) = max(results[net]["worst"].items(), key=lambda item: item[1][0])
+        summary["nets"][net] = {"drop_mv": drop * 1e3, "drop_pct": share, "drop_at": instance, "drop_xy": [x, y],
+                                "worst_use_pct": use * 100, "worst_layer": layer, "worst_density": value,
+                                "worst_unit": "mA/cut" if kinds[layer] == "CUT" else "mA/um",
+                                "worst_at": where,
+                                "taps": [{key: value for key, value in tap.items() if key != "rect"}
+                                         for tap in named[net]]}
+    if arguments.summary:
+        with open(arguments.summary, "w") as stream:
+            json.dump(summary, stream, indent=1)
 
     try:
         for net in arguments.nets:
             results[net]["taps"] = [(tap, current * factor) for tap, current in results[net]["taps"]]
         draw(arguments.map, arguments.label, geometry, results, drops, limit_mv)
+        if arguments.rail_maps:
+            title = arguments.title or f"{factor:g} x {workload_mw:.1f} mW = {factor * workload_mw:.1f} mW ({arguments.label})"
+            draw_rails(arguments.rail_maps, title, arguments.caption, geometry, results, drops, named, limit_mv)
     except ImportError as error:
         failures.append(f"no map, since {error}")
     print(f"map: {arguments.map}")
