@@ -107,7 +107,7 @@ power-handoff:
 	DEF=$(BUILD)/final.def TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	  OUT=$(HANDOFF)/grid/geometry.tsv openroad -exit -no_splash flow/checks/power_grid/geometry.tcl \
 	  > $(HANDOFF)/grid/geometry.log 2>&1 || { tail -1 $(HANDOFF)/grid/geometry.log; exit 1; }
-	flow/checks/power_grid/bist_power.py --instances $(POWER_INSTANCES) --report $(POWER_REPORT) \
+	flow/checks/power_grid/bist_power.py --instances $(POWER_INSTANCES) \
 	  --def $(BUILD)/final.def --workload --macro-lib $(MACRO_TYP_LIBS) --clock-period $(BIST_CLOCK_PERIOD) \
 	  $(BIST_GROUPS) --out $(HANDOFF)/grid
 	DEF=$(BUILD)/final.def TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \

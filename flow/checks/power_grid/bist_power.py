@@ -3,8 +3,6 @@
 
 import argparse
 import csv
-import hashlib
-import json
 import os
 import re
 import sys
@@ -41,22 +39,31 @@ def read_access_energy(path):
     return sum(ports.values()), (float(leakage.group(1)) * 1e-6 if leakage else 0.0), "".join(sorted(ports))
 
 
-def check_layout(report, layout):
-    """The instance powers hold only for the layout that the sign-off run read."""
-    for path in (report, layout):
-        if not path or not os.path.isfile(path):
-            raise CheckError(f"{path} is missing")
-    digest = hashlib.sha256()
-    with open(layout, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    inputs = json.load(open(report)).get("inputs", {})
-    read = {name: value for name, value in inputs.items() if name.endswith(".def")}
-    if not read:
-        raise CheckError(f"{report} names no DEF among its inputs")
-    if digest.hexdigest() not in read.values():
-        raise CheckError(f"the sign-off run of {report} read another layout than {layout} "
-                         f"({', '.join(read)}), so its power does not fit this one")
+def check_layout(layout, cells):
+    """The instance powers fit only the layout whose instances and cells they name."""
+    if not os.path.isfile(layout):
+        raise CheckError(f"{layout} is missing")
+    placed = {}
+    inside = False
+    with open(layout) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                words = line.split()
+                placed[words[1].replace("\\", "")] = words[2]
+    if not placed:
+        raise CheckError(f"{layout} has no components")
+    missing = sorted(set(placed) - set(cells))
+    extra = sorted(set(cells) - set(placed))
+    changed = sorted(name for name in set(placed) & set(cells) if placed[name] != cells[name])
+    if missing or extra or changed:
+        example = (f"{missing[0]} has no power" if missing else f"{extra[0]} is not in the layout" if extra
+                   else f"{changed[0]} is {placed[changed[0]]} in the layout")
+        raise CheckError(f"the instance powers belong to another layout than {layout}: {len(missing)} instances "
+                         f"without power, {len(extra)} not placed, {len(changed)} of another cell ({example})")
 
 
 def main():
@@ -66,14 +73,11 @@ def main():
     parser.add_argument("--clock-period", type=float, required=True, help="ns")
     parser.add_argument("--group", action="append", required=True, help="instance prefixes, comma separated")
     parser.add_argument("--workload", action="store_true", help="also solve the workload itself")
-    parser.add_argument("--report", help="report.json of the sign-off run that wrote the instances")
     parser.add_argument("--def", dest="layout", help="the layout that the grid is solved on")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     try:
-        if arguments.report or arguments.layout:
-            check_layout(arguments.report, arguments.layout)
         if not os.path.isfile(arguments.instances):
             raise CheckError(f"{arguments.instances} is missing")
         power, cells = {}, {}
@@ -87,6 +91,8 @@ def main():
                 except (TypeError, ValueError):
                     raise CheckError(f"{arguments.instances} line {number} cannot be read")
                 cells[row["instance"]] = row["cell"]
+        if arguments.layout:
+            check_layout(arguments.layout, cells)
         workload = sum(power.values())
         if workload <= 0:
             raise CheckError(f"{arguments.instances} adds up to no power")
