@@ -240,7 +240,7 @@ signoff: $(BUILD)/final.gds views
 	exit $$status
 
 signoff-ci:
-	signoff run signoff/odc.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/odc.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 ci: signoff-ci detail_place equiv early check-floorplan
 
