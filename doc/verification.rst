@@ -71,6 +71,8 @@ These hold all the time, and most failures of the block show up here first.
 - While the core is in reset (from the second edge after ``rst_n`` is sampled
   low until it is sampled high again) ``pix_out_valid``, ``mem_wr_valid``,
   ``mem_rd_req_valid`` and ``mem_rd_ready`` are 0.
+- ``pix_out_sof`` and ``pix_out_sol`` are 0 in every cycle in which
+  ``pix_out_valid`` is 0.
 - On AXI, ``awready`` and ``wready`` rise together, no transaction is taken
   while a response is pending, responses hold until taken, every response
   answers a request, and the slave's ready and valid outputs are 0 from the
@@ -362,6 +364,9 @@ on the RTL as it first arrived. The copies are not kept in the repository.
    * - a framing abort dropped by the colour transform
      - regs
      - 6 frame headers written for 7 frames accepted
+   * - the transit register takes ``sof`` without ``valid``
+     - frames, regs
+     - ``pix_out_sof`` is 1 while ``pix_out_valid`` is 0
 
 
 Mutants
@@ -369,11 +374,13 @@ Mutants
 
 The sign-off mutants check draws 30 mutants over all modules and 20 more in
 control logic. With the draw of the default seed the bench catches 24 of the
-30 (at least 26 are needed) and 17 of the 20 (at least 14), with one more of
-each group proved equivalent. Before the checks on table slot timing, the
-enable falling in mid-frame, the mid-line abort, the moved base and the
-texture content of the frames case, it caught 20 and 16. The mutants check
-therefore still fails, and stands in ``signoff/pending``.
+30 (26 are needed) and 18 of the 20 (14 are needed), with one more of each
+group proved equivalent. These figures come from the run of ``--only
+lock,design,bench,mutants,coverage`` that closed the third attempt below.
+The first bench caught 20 and 16. The checks on table slot timing, the enable
+falling in mid-frame, the mid-line abort, the moved base and the texture
+content of the frames case brought it to 24. The mutants check therefore
+still fails, and stands in ``signoff/pending``.
 
 Mutant 10 (the search's compare of candidate 3 with candidate 2 with bit 9
 of candidate 3's cost stuck at 0) survived the noise cases, where every group
@@ -381,64 +388,128 @@ that it changes is coded in midpoint mode. The frames case now holds a moving
 diagonal texture, whose block-prediction groups choose among costs above 512,
 and the frames run catches it.
 
-The survivors below were studied one by one. None of them is caught by a
-legal input sequence with the cases in ``tests/cases``.
+Third attempt
+-------------
+
+For the third attempt we took each survivor from ``mutants.csv`` and its run
+log, worked out what it can change at the ports and in which legal sequence,
+and ran every run on each mutant in a scratch copy of the bench with probes on
+the ports and, on the RTL alone, inside the design. We also worked through
+the edges that the interface specification defines, namely ``rst_n`` and a
+BIST start around a fall of the decoder's wake, table reads around a change of
+``BIST_EN``, and frames that end while the write stream's skid register is
+full. No survivor was caught.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 62
+   :widths: 8 24 68
 
    * - mutant
      - change
-     - why it survives
+     - what it changes at the ports, and the outcome
    * - 4
      - ``u_dec.wake_held`` inverted
-     - The decoder loses the extra clock edge after its wake falls. Once a
-       frame has started a region stays live, so the wake falls only after
-       BIST, where the one register left behind is ``hold``. It clears the
-       decoder once more in the first cycle of the next wake, which is the
-       start of frame 0 with nothing to flush. After a reset the clock runs
-       on instead, but the idle decoder's registers then keep their values.
+     - The decoder's clock stops from a core reset until its first wake, the
+       first accepted sof or a BIST start, so ``mem_rd_ready`` stays 0 there.
+       The mutant keeps that clock running, and ``mem_rd_ready`` rises as soon
+       as the core leaves reset, in all twelve runs. Elsewhere it
+       only drops the one edge after each fall of the wake, which delays the
+       decoder by a cycle where no timing is specified. ``rst_n`` clears the
+       held state in both, and a BIST start holds the decoder in both. The
+       interface specification says that ``mem_rd_ready`` is 1 whenever the
+       block is out of reset and its staging register is free. That is what
+       the mutant does, and the RTL does not, so a check of the stated rule
+       fails on the RTL. The bench checks ``mem_rd_ready`` only in reset until
+       the specification and the RTL agree. Not caught.
    * - 11
-     - ``u_od.u_table_b.read`` stuck at 1, so the capture register follows
-       the macro output every cycle
-     - The macro output changes only on a read, and the capture register is
-       used only in the cycle two after a read, so every value that reaches
-       an output is the same.
+     - ``u_od.u_table_b.read`` stuck at 1, so the capture register follows the
+       macro output every cycle
+     - The macro output changes only on a read, and the capture register takes
+       it in the next cycle in both. They differ only after ``rst_n``, which
+       clears the register but not the macro output, until the next read of
+       table B. In that time the register feeds only the interpolation of
+       pixels that are not overdriven and the access unit's read-data
+       register after a table write, which ``s_axi_rdata`` never shows. No port can show it.
    * - 13
      - ``bist_fail`` never raises ``STATUS.bist_fail``
-     - Needs a macro that fails BIST, which no input can cause.
+     - Needs a macro that fails BIST, which no input can cause. See below.
    * - 15
      - ``line_complete`` without ``emit``
-     - The packer keeps at least 32 bits in its accumulator for every word
-       still pending, so ``pending == 1`` always comes with ``emit``. The
-       change is equivalent, but the proof from reset does not finish in time.
+     - Equivalent. At the end of a line the packer sets ``pending`` to the
+       number of whole 32-bit halves in its accumulator, and each emit takes
+       32 bits and one of them, so ``pending == 1`` always comes with
+       ``emit``. The check's proof stops at its 20 s limit undecided.
    * - 24
      - ``skid_valid`` dropped from the write stream's ``busy``
-     - The skid register fills only while ``mem_wr_valid`` waits for ready,
-       and empties into it, so ``skid_valid`` never comes without
-       ``mem_wr_valid``. Equivalent for the same reason as 15.
+     - Equivalent. The skid register fills only while ``mem_wr_valid`` waits
+       for ready and empties into it, so ``skid_valid`` never comes without
+       ``mem_wr_valid``. The frames run ends two frames, and the starve run
+       one, with the skid register full, and the mutant passes both. The
+       proof stops undecided.
    * - 28
      - pointer table capture with ``!test_enable`` stuck at 1
-     - Differs only during BIST, when the functional users are held and the
-       macro output changes only on BIST reads, which capture anyway.
+     - Equivalent. The collar's ``test_enable`` is 1 only inside
+       ``bist_hold``, which rises three cycles before the first enable and
+       falls three cycles after the last, and the pointer table takes a
+       functional read only while ``bist_hold`` is 0. A probe counted no
+       functional read with ``test_enable`` in any run. The proof stops
+       undecided.
 
-In the control draw, 101 (the sweep of an aborted frame's invalid lines never
-moves), 106 (the colour transform's middle stage left out of its activity) and
-107 (the encoder's line buffer reading during ``bist_hold``) survive as well.
-An aborted frame is never the previous frame of an overdriven one. The frame
-after it finds the decoder still on the frame before, goes out in bypass, and
-the decoder restarts, so the invalid lines and the frame end are never read.
-The middle stage is always covered by the packer's activity, which holds bits
-of the line in progress. The reads during ``bist_hold`` feed a search that is
-held too, and BIST clears the encoder before its next frame.
+``patience`` multiplies the time-outs of the sign-off tools. We ran the mutants
+check with ``patience = 10`` in a copy of the configuration. The proofs kept
+their limit of 20 s of CPU (22 s for the spread analysis), 15, 24 and 28
+stayed undecided, and the check took 317 s against 283 s at 3 in the run
+above. The setting therefore stays at 3.
 
+The MBIST unit bench (``tests/unit/mbist``) forces a stuck read bit at the
+output of a decoder bank (macro 5, port B bit 5) and of the pointer table
+(macro 13, bit 40). It shows the collars' compares setting their sticky fail
+flags, the sequencer taking them into its fail bits 5 and 13 at the end of the
+run with the run's length and access counts unchanged, and a start from the
+TAP clearing them again. The top-level bench shows none of this, because its
+BIST runs pass on all 14 macros. It sees the fail bits only at 0, in
+``BIST_STATUS`` and in the TAP's MBIST_STATUS, and ``STATUS.bist_fail`` and
+its interrupt never rise. The step from the fail bits to ``STATUS.bist_fail``,
+where mutant 13 sits, is shown only by the register unit bench, which drives
+fail bits of 0x2001 and reads ``bist_fail`` in STATUS with ``bist_done``. The
+mutants check runs the top-level bench alone.
+
+In the control draw 106 (the colour transform's middle stage left out of its
+activity) and 107 (the encoder's line buffer reading during ``bist_hold``)
+survive. The middle stage is always covered by the packer's activity, which
+holds bits of the line in progress. The reads during ``bist_hold`` feed a search
+that is held too, and BIST clears the encoder before its next frame. 101 (the
+sweep of an aborted frame's invalid lines never moves) survived the earlier
+bench and is caught by the frames run, which now decodes a frame from one
+aborted in line 2.
+
+
+Coverage
+========
+
+CI runs the sign-off coverage check together with the bench and the mutants
+(``make signoff-ci``). All twelve runs together cover these parts of the RTL,
+in the run ``--only coverage``:
+
+==========  =======  =====  ========  =====
+measure     covered  of     percent   bar
+==========  =======  =====  ========  =====
+lines       2,227    2,257  98.7 %    90 %
+branches    921      953    96.6 %    90 %
+==========  =======  =====  ========  =====
+
+Six points in constant functions or in code that parameters switch off are
+not counted, and no exclusion is needed. Half of the 32 points left out are
+the TAP's pause states. The rest are the saturation arms of the fullness
+arithmetic, the collar's fail branch, table requests that meet ``bist_hold``
+inside the core, and default arms of case statements. The whole ``--only
+lock,design,bench,mutants,coverage`` run takes 4 min 45 s on this machine, with
+the mutants check taking 283 s of it.
 
 Not covered
 ===========
 
-The bench cannot make a macro fail, so the BIST fail bits and
-``STATUS.bist_fail`` are seen only at 0. ``DISPLACED_COUNT`` saturation and
+The bench cannot make a macro fail (see Mutants). ``DISPLACED_COUNT`` saturation and
 ``FRAME_COUNT`` wrapping would take too many cycles. An event and a W1C clear of
 the same STATUS bit in one cycle, and the pointer table's write and read in one
 cycle, cannot be aimed at from the ports and are left to the unit benches.
