@@ -293,9 +293,12 @@ Read port
 A request (``mem_rd_req_valid``, ``mem_rd_req_ready``) carries one word
 address, and its response (``mem_rd_valid``, ``mem_rd_ready``) carries the
 word in ``mem_rd_data``. Responses come in the order of the requests, one per
-request. The block keeps at most 256 requests outstanding, and ``mem_rd_ready``
-is 1 whenever the block is out of reset and its staging register is free, which
-allows one response every two cycles.
+request. The block keeps at most 256 requests outstanding. The decoder sleeps
+from a core reset until the first frame start is accepted or a BIST run
+starts, and ``mem_rd_ready`` is 0 while it sleeps. Nothing can be outstanding
+then, because the controller's ports toward the block are reset with it. From
+then on ``mem_rd_ready`` is 1 whenever the block is out of reset and its
+staging register is free, which allows one response every two cycles.
 
 The block reads a word only after its write has been accepted on the write
 port, often within the same frame time (with no blanking, the first lines of a

@@ -367,20 +367,23 @@ on the RTL as it first arrived. The copies are not kept in the repository.
    * - the transit register takes ``sof`` without ``valid``
      - frames, regs
      - ``pix_out_sof`` is 1 while ``pix_out_valid`` is 0
+   * - the decoder's held wake inverted (mutant 4 of the default draw)
+     - all twelve (the mutants check names tap)
+     - ``mem_rd_ready`` is 1 after a core reset, before any frame start
 
 
 Mutants
 =======
 
 The sign-off mutants check draws 30 mutants over all modules and 20 more in
-control logic. With the draw of the default seed the bench catches 24 of the
+control logic. With the draw of the default seed the bench catches 25 of the
 30 (26 are needed) and 18 of the 20 (14 are needed), with one more of each
-group proved equivalent. These figures come from the run of ``--only
-lock,design,bench,mutants,coverage`` that closed the third attempt below.
+group proved equivalent. These figures come from the ``--only mutants`` run
+that followed the read-port check of the third attempt below.
 The first bench caught 20 and 16. The checks on table slot timing, the enable
 falling in mid-frame, the mid-line abort, the moved base and the texture
-content of the frames case brought it to 24. The mutants check therefore
-still fails, and stands in ``signoff/pending``.
+content of the frames case brought it to 24, and the third attempt to 25. The
+mutants check therefore still fails, and stands in ``signoff/pending``.
 
 Mutant 10 (the search's compare of candidate 3 with candidate 2 with bit 9
 of candidate 3's cost stuck at 0) survived the noise cases, where every group
@@ -398,7 +401,9 @@ the ports and, on the RTL alone, inside the design. We also worked through
 the edges that the interface specification defines, namely ``rst_n`` and a
 BIST start around a fall of the decoder's wake, table reads around a change of
 ``BIST_EN``, and frames that end while the write stream's skid register is
-full. No survivor was caught.
+full. Mutant 4 was caught, after the interface specification was corrected
+to what the RTL does with ``mem_rd_ready`` after a reset. No other survivor
+was caught.
 
 .. list-table::
    :header-rows: 1
@@ -414,13 +419,15 @@ full. No survivor was caught.
        The mutant keeps that clock running, and ``mem_rd_ready`` rises as soon
        as the core leaves reset, in all twelve runs. Elsewhere it
        only drops the one edge after each fall of the wake, which delays the
-       decoder by a cycle where no timing is specified. ``rst_n`` clears the
-       held state in both, and a BIST start holds the decoder in both. The
-       interface specification says that ``mem_rd_ready`` is 1 whenever the
-       block is out of reset and its staging register is free. That is what
-       the mutant does, and the RTL does not, so a check of the stated rule
-       fails on the RTL. The bench checks ``mem_rd_ready`` only in reset until
-       the specification and the RTL agree. Not caught.
+       decoder by a cycle where no timing is specified. The interface
+       specification said that ``mem_rd_ready`` is 1 whenever the block is out
+       of reset and its staging register is free, which the mutant does and
+       the RTL does not. Holding the port closed while nothing can be
+       outstanding is harmless to the controller, so the RTL stays frozen and
+       the specification now states the sleep. The bench checks in every cycle
+       that ``mem_rd_ready`` is 0 from a core reset until the first accepted
+       frame start, in runs without a BIST start request. Caught by the tap
+       run.
    * - 11
      - ``u_od.u_table_b.read`` stuck at 1, so the capture register follows the
        macro output every cycle

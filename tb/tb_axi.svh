@@ -51,6 +51,10 @@
     bit address_done;
     bit data_done;
 
+    if (address == REG_BIST_CTRL && strobe[0] && data[0]) begin
+      bist_requested = 1'b1;
+    end
+
     order = (axi_fixed_order >= 0) ? axi_fixed_order : random_range(0, 2);
     lag = random_range(1, 2);
     ready_delay = random_percent(70) ? 0 : random_range(1, 3);

@@ -8,6 +8,8 @@
   longint      cycle = 0;
   longint      watchdog_cycles = 600000;
   bit          checks_armed = 1'b0;
+  bit          bist_requested = 1'b0;
+  bit          decoder_asleep = 1'b1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;

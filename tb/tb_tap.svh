@@ -71,6 +71,9 @@
 
   task automatic tap_instruction(input logic [3:0] code);
     logic [63:0] captured;
+    if (code == IR_MBIST_START) begin
+      bist_requested = 1'b1;
+    end
     tap_shift(1'b1, IR_LENGTH, {60'h0, code}, captured);
     if (captured[3:0] != IR_CAPTURE) begin
       fail($sformatf("TAP instruction register captured %b, expected %b", captured[3:0], IR_CAPTURE));

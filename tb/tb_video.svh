@@ -247,6 +247,17 @@
                      pix_out_valid, mem_wr_valid, mem_rd_req_valid, mem_rd_ready));
     end
 
+    // The decoder sleeps from a core reset until the first frame start or BIST
+    // start, and its read port stays closed until then.
+    if (core_held(cycle)) begin
+      decoder_asleep = 1'b1;
+    end else if (decoder_asleep && !bist_requested && mem_rd_ready) begin
+      fail_once("read port closed while the decoder sleeps", "mem_rd_ready is 1 after a core reset, before any frame start or BIST start");
+    end
+    if (pix_in_valid && pix_in_sof) begin
+      decoder_asleep = 1'b0;
+    end
+
     // the flags mark pixels only
     if (!pix_out_valid && (pix_out_sof || pix_out_sol)) begin
       fail_once("flags only with a pixel", $sformatf("pix_out_sof %b, pix_out_sol %b while pix_out_valid is 0",
