@@ -368,7 +368,7 @@ on the RTL as it first arrived. The copies are not kept in the repository.
      - frames, regs
      - ``pix_out_sof`` is 1 while ``pix_out_valid`` is 0
    * - the decoder's held wake inverted (mutant 4 of the default draw)
-     - all twelve (the mutants check names tap)
+     - tap (the run that the mutants check reports)
      - ``mem_rd_ready`` is 1 after a core reset, before any frame start
 
 
