@@ -7,7 +7,7 @@ by working concrete cases through it and recomputing its budgets. Each fault
 below comes with the case that shows it. A second review of the changed plan
 found five more (DR-11 to DR-15). The plan and the specification were changed
 as the table says. Run names are the testbench runs listed in
-doc/verification.rst.
+the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ doc/verification.rst.
        came to over 16 million cycles against the testbench's 40 seconds,
        before the netlist simulations repeat them.
      - Frame width and height are registers. The testbench runs 1920-pixel
-       lines in frames of 4 to 16 lines, and doc/verification.rst lists each
+       lines in frames of 4 to 16 lines, and the verification plan lists each
        run's length.
      - every run, within the testbench's time limit
    * - DR-11
@@ -151,7 +151,9 @@ doc/verification.rst.
        hold sign-off at every corner times the capture cycle through the
        functional logic on ``tck`` as well as the shift, and the scan
        simulation includes a capture cycle.
-     - shift mode at sign-off, scan shift simulation
+     - shift mode at sign-off, whose hold the routed repair now holds to the
+       functional margin (run record "Routed repair in every mode"), and the
+       scan shift simulation
    * - DR-15
      - medium
      - After BIST, or after ``rst_n``, frames could be overdriven from tables
