@@ -2,11 +2,12 @@
 Integration notes
 =================
 
-The ODC block is a hard macro of about 2,745 x 1,830 um that sits between the
-pixel receiver, the panel transmitter and the frame memory controller of the
-timing controller chip. These notes cover what chip integration needs to place
-it, power it, clock it and bring it up. The port behaviour is specified in
-doc/interface.rst, and the design in doc/spec.rst.
+The ODC block is a hard macro with a die of 2,759.04 x 1,844.64 um. It sits
+between the pixel receiver, the panel transmitter and the frame memory
+controller of the timing controller chip, in a die corner with the pad ring to
+its north and east. Its port behaviour is specified in the interface
+specification (ODC interface behaviour), and its design in the specification
+(ODC overdrive frame compressor).
 
 
 Hand-off views
@@ -82,69 +83,297 @@ The pin-order file must equal ``flow/pin_order_south.txt``, the order fixed at
 RTL freeze, or ``make views`` fails.
 
 
-Placement
-=========
+Placement and pins
+==================
 
-The block is placed in a die corner with the pad ring to its north and east.
-Its north and east edges carry only the supply taps, and its south and west
-edges the signal pins. The block uses every metal layer up to TopMetal2 (signals
-on Metal1 to Metal5, the grid on Metal5, TopMetal1 and TopMetal2), so the chip
-routes nothing over it. The block has no supply ring of its own. The chip's
-core ring runs outside it, and the die outline is the core plus a margin of a
-few microns for the pins.
+The north and east edges carry only the supply taps, and the south and west
+edges the signal pins. The block uses every metal layer up to TopMetal2
+(signals on Metal1 to Metal5, the grid on Metal5, TopMetal1 and TopMetal2), so
+the chip routes nothing over it. The block has no supply ring of its own. The
+chip's core ring runs outside it, and the die is the core plus 6.72 um on the
+west and east sides and 7.56 um on the south and north.
 
-==========  ========================================================================
-edge        pins
-==========  ========================================================================
-south       pixel in at the west end, then memory write, ``clk`` and ``rst_n`` in
-            the middle, memory read, and pixel out at the east end (230 pins)
-west        AXI4-Lite with ``aclk``, ``aresetn`` and ``irq``, then the test pins
-north       three supply taps per rail
-east        three supply taps per rail
-==========  ========================================================================
+The south-edge pins are on Metal2 at a pitch of 4.8 um, in this order from the
+west end:
 
-The south-edge order follows the bit order of the receiver, the panel
-transmitter and the memory controller, so that the spine route to them has no
-crossings. It is fixed at RTL freeze and written in the pin-order file, which
-is the reference for the chip's routing.
+====================  ===========================================================  ==========================
+group                 pins, in order                                               x from the west edge (um)
+====================  ===========================================================  ==========================
+pixel in              ``pix_in_valid``, ``pix_in_sof``, ``pix_in_sol``,             66.72 to 191.52
+                      ``pix_in_data[0]`` to ``[23]``
+memory write          ``mem_wr_valid``, ``mem_wr_ready``, ``mem_wr_addr[0]`` to     959.52 to 1,367.52
+                      ``[19]``, ``mem_wr_data[0]`` to ``[63]``
+core clock and reset  ``clk``, ``rst_n``                                            1,372.32 and 1,377.12
+memory read           ``mem_rd_req_valid``, ``mem_rd_req_ready``,                   1,381.92 to 1,799.52
+                      ``mem_rd_req_addr[0]`` to ``[19]``, ``mem_rd_valid``,
+                      ``mem_rd_ready``, ``mem_rd_data[0]`` to ``[63]``
+pixel out             ``pix_out_valid``, ``pix_out_sof``, ``pix_out_sol``,          2,567.52 to 2,692.32
+                      ``pix_out_data[0]`` to ``[23]``
+====================  ===========================================================  ==========================
+
+Within each group the bits follow the order of the partner's port (the
+receiver, the memory controller or the panel transmitter), so a bus leaves the
+south edge as a straight bundle and reaches its partner along the chip's spine
+with no two wires crossing. The groups do not interleave, so the bundles also
+leave the edge side by side without crossing one another. The order was fixed
+at RTL freeze and is written in the pin-order file, which is the reference for
+the chip's routing. Sign-off checks that the file rebuilt from every new
+layout is unchanged.
+
+The west-edge pins are on Metal3 at a pitch of 3.36 um. From the south-west
+corner upwards come the test pins (``tck``, ``trst_n``, ``tms``, ``tdi``,
+``tdo``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) from
+y = 67.62 um, then ``aclk``, ``aresetn``, the five AXI4-Lite channels in the
+order AW, W, B, AR, R, and ``irq`` at y = 547.68 um.
+
+
+Clocks
+======
+
+========  ===================  ====================================================
+clock     frequency            what the chip must provide
+========  ===================  ====================================================
+``clk``   117.5 MHz (8.51 ns)  the core clock
+``aclk``  58.75 MHz            from the same source as ``clk``, with every rising
+                               edge aligned to a rising edge of ``clk`` at the
+                               block's pins
+``tck``   20 MHz               the test clock, asynchronous to both
+========  ===================  ====================================================
+
+The block times every path between ``clk`` and ``aclk`` as synchronous, with
+one ``clk`` period, from rising edges that meet at its pins. Skew between the
+two pins comes straight off the slack of those paths, so the chip's tree must
+balance ``clk`` and ``aclk`` to the block's pins, not to its registers. Inside,
+the two trees have different insertion delays, and that difference is already
+in the block's timing. ``tck`` needs no relation to the other two. In the
+functional modes it clocks only the TAP, and in scan mode it clocks every
+flip-flop through the clock muxes.
+
+Every port budget is timed against the clock as it arrives inside the block,
+at the register nearest the mean arrival of all the clock's registers, not at
+the clock pin. The table gives the insertion delay at the registers behind the
+ports themselves (the first register after each input and the last before
+each output), with the spread among them. A chip register on the far
+side of an interface must be clocked with that delay on top of the block's
+clock pin, for example about 2.1 ns later for ``clk`` at the slow corner. A
+chip clock tree that treats each clock pin of the block as a sink with this
+insertion delay gets it right. The Liberty views carry the same delays in
+their port arcs.
+
+.. include:: tables/port_clocks.rst
+
+The figures come from the routed layout with its extracted parasitics, at each
+corner in a session of its own, and each register counts midway between its
+early and late arrival. The BIST mode uses the functional constraints, so its
+rows repeat the functional ones. The shift rows cover every scan flip-flop,
+since ``scan_en`` reaches them all. ``tdo`` is launched on the falling edge of
+``tck``, and its register counts from that edge.
+
+
+Resets
+======
+
+===========  ============  =================  ==========================================================
+reset        clock         minimum low time   source
+===========  ============  =================  ==========================================================
+``rst_n``    ``clk``       4 ``clk`` cycles   any source, switching at any time, since both edges pass
+                                              the block's own two-stage synchronizer. It must also reset
+                                              the memory controller's ports toward the block.
+``aresetn``  ``aclk``      2 ``aclk`` cycles  the AXI interconnect's reset, synchronous to ``aclk``
+``trst_n``   none          50 ns              the chip's test controller (asynchronous, IEEE 1149.1)
+===========  ============  =================  ==========================================================
+
+The three resets may be asserted and released in any combination and in any
+order, each held for at least its own minimum. ``rst_n`` takes two ``clk``
+cycles to reach the core on each edge. Four ``clk`` cycles cover two full
+``aclk`` cycles, which lets the AXI slave see every core reset and end a
+pending table access. What each reset does alone is given in the interface
+specification, section Resets. In scan mode the block holds the core and AXI
+resets inactive, and the tester holds ``rst_n`` steady.
+
+``aresetn`` is sampled by one register on ``aclk`` before it acts. The block
+holds its own path from the pin to that register within one ``clk`` period,
+so the chip's path from its ``aclk`` register to the pin has the other half of
+the ``aclk`` period, less the skew between them.
+
+
+Port budgets
+============
+
+Each budget is the part of the period that lies outside the block, against
+the rising edge of the named clock as it arrives at the block's registers (see
+Clocks). For an input, the chip's path from its launching register to the pin
+may take up to the external delay after that edge. For an output, the chip's
+path from the pin to its capturing register, setup included, may take up to
+the external delay before the next edge. Every minimum delay is 0 ns, so an
+input must not change before the edge, and a capturing register on the chip
+must need no more hold than its own path from the pin provides.
+
+=================================  ========================================  ========  ==========================
+interface                          ports                                     clock     external delay
+=================================  ========================================  ========  ==========================
+pixel in                           ``pix_in_*``                              ``clk``   4.3 ns
+pixel out                          ``pix_out_*``                             ``clk``   3.4 ns
+memory write and read              ``mem_wr_*``, ``mem_rd_*``                ``clk``   3.8 ns, both directions
+AXI4-Lite                          ``s_axi_*``, ``irq``                      ``aclk``  6.8 ns, both directions
+TAP (func, bist)                   ``tms``, ``tdi``, ``tdo``                 ``tck``   20 ns (40% of the period)
+scan pins (func, bist)             ``scan_mode``, ``scan_en``, ``scan_in``,  ``clk``   3.4 ns (40% of the period)
+                                   ``scan_out``
+every port but the clocks (shift)  all                                       ``tck``   20 ns (40% of the period)
+=================================  ========================================  ========  ==========================
+
+The block's side is timed with 5% on-chip variation and these uncertainties,
+which the chip should use on its side too so that the two add up to a period:
+
+=========  =============  ===========
+clock      setup          hold
+=========  =============  ===========
+``clk``    0.25 ns        0.05 ns
+``aclk``   0.5 ns         0.05 ns
+``tck``    0.25 ns        0.05 ns
+=========  =============  ===========
+
+``tdo`` changes after the falling edge of ``tck`` and is captured by the chip
+on the next rising edge. In the functional modes the scan pins carry no data,
+but the last flip-flop of a chain still drives ``scan_out``, so they are timed
+against ``clk``, the root of most chains.
+
+
+Modes
+=====
+
+=======  =======================================================  ==========================================
+mode     how to enter it                                          clocks
+=======  =======================================================  ==========================================
+func     ``scan_mode`` = 0 and ``scan_en`` = 0, resets released   ``clk``, ``aclk``, and ``tck`` for the TAP
+shift    ``scan_mode`` = 1, set before ``tck`` starts and held    ``tck`` on every flip-flop
+         for the whole test. ``scan_en`` = 1 shifts, and
+         ``scan_en`` = 0 for one cycle captures.
+bist     func, then a BIST start (see Memory BIST)                as func
+=======  =======================================================  ==========================================
+
+In scan mode the clock muxes put ``tck`` on both functional clock roots and
+the core and AXI resets are held inactive. The eight chains run from
+``scan_in[i]`` to ``scan_out[i]``, balanced in length within 5%, with lockup
+latches where a chain changes clock root, and shift at 20 MHz. The capture
+cycle runs on ``tck`` through the functional logic and is timed at 20 MHz
+together with the shift paths. The macros are not on the chains and hold
+unknown data after power-up, so a flip-flop whose input comes from a macro may
+capture an unknown value. The tester must mask those bits.
+
+The TAP follows IEEE 1149.1, with IDCODE (``0x1000_0001``), BYPASS,
+MBIST_START and MBIST_STATUS, and has no boundary scan. It has its own
+``trst_n``, selects IDCODE after reset and works in every mode. It can be
+placed in the chip's scan path or reached through the chip's test controller.
+
+
+Memory BIST
+===========
+
+BIST runs March C- on all 14 macros at the core clock, in three groups one
+after the other. Group A is the encoder's line buffer and rate buffer, group B
+the decoder's line buffer and input buffer, and group C the three tables and
+the pointer table. A run takes about 15,400 ``clk`` cycles (131 us). Pixels
+keep flowing in bypass with the usual latency while it runs.
+
+A run from software goes as follows:
+
+1. Write 1 to ``BIST_CTRL[0]`` with its byte strobe set. Table accesses end
+   with SLVERR from then until BIST has finished, and a second start is
+   ignored.
+2. Wait for ``STATUS.bist_done`` (or its interrupt, with
+   ``IRQ_ENABLE[4]`` set), or poll ``BIST_STATUS.done``.
+3. Read ``BIST_STATUS[13:0]``. A set bit names a failing macro, and
+   ``STATUS.bist_fail`` is set if any is.
+4. Clear ``STATUS.bist_done`` and ``STATUS.bist_fail`` by writing 1 to them.
+5. Reload all three tables and write 1 to ``TABLES``. BIST leaves test
+   patterns in every macro and clears ``tables_loaded``, so the output stays
+   in bypass until then, and the first frame after that goes out in bypass as
+   well.
+
+A tester without AXI access can run BIST through the TAP instead. It loads
+MBIST_START (``0011``) and updates the data register with bit 0 = 1, then
+loads MBIST_STATUS (``0010``) and shifts out 16 bits until ``done`` is 1. The
+start request crosses into the core through a two-stage synchronizer, and a
+request still high when ``rst_n`` is released starts no run.
+
+=========================  ==========================================  ==================================================
+register                   bits                                        meaning
+=========================  ==========================================  ==================================================
+``BIST_STATUS`` (0x030)    [13:0] fail, [16] done, [17] busy           fail bits per macro, final when done is 1
+``STATUS`` (0x008)         [4] ``bist_done``, [5] ``bist_fail``        sticky until written with 1, cleared by ``rst_n``
+``STATUS`` (0x008)         [8] ``bist_busy``, [9] ``tables_loaded``    read only
+TAP data register          ``{done, busy, fail[13:0]}``                MBIST_STATUS, captured in Capture-DR
+=========================  ==========================================  ==================================================
+
+The fail bits are numbered 0 to 3 for the encoder's line-buffer banks, 4 for
+the rate buffer, 5 to 8 for the decoder's banks, 9 for the input buffer, 10 to
+12 for the tables R, G and B, and 13 for the pointer table. ``done`` rises a
+cycle after the fail bits settle, so a reader that sees ``done`` also sees the
+final fail bits.
 
 
 Supply
 ======
 
-Each rail (VDD and VSS) enters through six TopMetal2 taps, three on the north
-edge and three on the east edge, where the straps of the chip's core ring must
-connect. Every tap is at least 10 um wide with a full TopVia2 array. At 1.25
-times the peak workload's power (about 100 mW at peak) a tap carries about 17
-to 25 mA, well under the 112 mA that a 10 um TopMetal2 strap takes at 70% of
-the LEF's DC limit. The hand-off includes the current at each tap.
+Each rail (VDD and VSS) enters through six TopMetal2 taps at the die edge,
+three on the north edge and three on the east edge, where the straps of the
+chip's core ring must connect. Each tap must be met by a strap at least as
+wide as the tap that covers its whole shape. A TopMetal2 strap 10 um wide
+carries 112 mA at 70% of the LEF's DC limit, far more than any tap needs here.
 
-The block's static drop of 2% per rail at 1.25 times peak is measured from
-these taps. The chip's drop up to the taps adds to it and must come out of the
-chip's own share of the supply budget.
+The peak workload is the testbench's workload run, full-motion random-noise
+frames of 1920-pixel lines with no blanking, taken over the frames in which
+both the encoder and the decoder run. The sign-off command turns its activity
+on the final netlist, with extracted parasitics, into the power of every
+instance at the typical corner, with the macros' power from their Liberty
+models. We then solve the grid with that power, fed at the twelve taps, and
+scale currents and drops by 1.25.
+
+The requirement is a static drop of at most 2% of the supply per rail at 1.25
+times that power. The chip's drop up to the taps adds to the block's own, so
+the chip's grid may take only what the block leaves. The generated table gives,
+for each tap, its place, shape and current, and that remaining share.
+
+.. include:: tables/power_taps.rst
+
+.. figure:: images/ir_vdd.png
+   :width: 100%
+
+   VDD static drop at 1.25 times the peak workload's power, generated by make
+   power-handoff. The power, commit and layout are in the picture.
+
+.. figure:: images/ir_vss.png
+   :width: 100%
+
+   VSS static drop, as above.
+
+.. figure:: images/em_vdd.png
+   :width: 100%
+
+   VDD current density as a share of 70% of the LEF's DC limit, the largest in
+   each 10 um square, with the current at each tap. Generated by make
+   power-handoff.
+
+.. figure:: images/em_vss.png
+   :width: 100%
+
+   VSS current density and tap currents, as above.
+
+Most of the current enters at the east taps, because the densest logic lies in
+the south and those taps are the nearest to it. The worst drop of each rail
+lies in the south-west, farthest from every tap.
+
+Memory BIST draws more than the workload, because a macro under test is
+accessed on every port in every cycle while the workload run reaches each
+line-buffer bank only every fourth cycle. The BIST rows are estimates, in
+which each macro of the group draws its Liberty access energy every cycle and
+every other instance keeps its workload power. The chip should plan the taps
+for the larger of the two loads.
 
 
-Clocks and resets
+Memory controller
 =================
-
-``clk`` (117.5 MHz) and ``aclk`` (58.75 MHz) must come from the same source,
-with every rising edge of ``aclk`` aligned to a rising edge of ``clk``. The
-block times all paths between them as synchronous with one ``clk`` period, so
-the chip's clock tree must balance the two to the block's pins. Any skew between
-them there is taken from the margin of those paths, which the Liberty view
-shows. ``tck`` (20 MHz) is asynchronous to both.
-
-=========  ==========================================================================
-reset      connection
-=========  ==========================================================================
-rst_n      may be asserted at any time, because the block synchronizes both edges,
-           and must also reset the memory controller's ports toward the block
-aresetn    the AXI interconnect's reset, synchronous to ``aclk``
-trst_n     the test reset, from the chip's test controller
-=========  ==========================================================================
-
-The minimum low times and what each reset does alone are in the interface
-specification, section Resets.
 
 The memory controller has four obligations toward the block, each given
 exactly in the interface specification, section Memory interfaces:
@@ -167,18 +396,6 @@ The block delays every pixel by exactly 7 ``clk`` cycles and never stalls, so
 the timing generator next to it delays its sync signals by a fixed 7 cycles.
 ``pix_out_sof`` and ``pix_out_sol`` come out with each pixel and can be used to
 check the alignment.
-
-
-Test
-====
-
-``scan_mode`` is static and selects ``tck`` on every clock root. The eight
-chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` and shift at 20 MHz with
-``scan_en`` = 1. All test pins are timed at 40% of the ``tck`` period.
-
-The block's TAP has its own ``trst_n`` and selects IDCODE after reset. It can
-be placed in the chip's scan path or reached through the chip's test
-controller. ``tdo`` changes on the falling edge of ``tck``.
 
 
 Software
@@ -211,27 +428,62 @@ within one blanking interval. ``tables_loaded`` stays 1 throughout, so a reload
 that runs into a frame gives that frame a mix of old and new cells, and any
 access that has to displace a pixel shows in ``DISPLACED_COUNT``.
 
-Memory BIST
------------
-
-1. Write 1 to ``BIST_CTRL`` (or load MBIST_START through the TAP). Pixels keep
-   flowing in bypass, and table accesses end with SLVERR until BIST has
-   finished.
-2. Wait for ``STATUS.bist_done`` (or its interrupt), or poll
-   ``BIST_STATUS.done``. A run takes about 15,400 core cycles.
-3. Read ``BIST_STATUS[13:0]``. A set bit names a failing macro, and
-   ``STATUS.bist_fail`` is set if any is.
-4. Clear the status bits by writing them back.
-5. Reload all three tables and write 1 to ``TABLES``. BIST leaves test patterns
-   in every macro and clears ``tables_loaded``, so the output stays in bypass
-   until then. The first frame after BIST also goes out in bypass.
-
 Status and interrupts
 ---------------------
 
 ``STATUS.overflow`` means the memory controller fell behind the write
 bandwidth. The lines of that frame from the overflow on are missing in memory,
-so the matching lines of the next frame go out in bypass. ``STATUS.starved`` means a read came back too late and the rest
-of a frame went out in bypass. ``STATUS.framing_error`` points at the input
-stream, and ``STATUS.displaced`` at a table access outside blanking. Each is
-sticky until software writes 1 to it.
+so the matching lines of the next frame go out in bypass. ``STATUS.starved``
+means a read came back too late and the rest of a frame went out in bypass.
+``STATUS.framing_error`` points at the input stream, and ``STATUS.displaced``
+at a table access outside blanking. Each is sticky until software writes 1 to
+it.
+
+
+What is not signed off
+======================
+
+The block is not signed off yet. The sign-off command's verdict is SIGNOFF
+OPEN, with one open item in the pending list:
+
+==================  ==============================================================
+item                state
+==================  ==============================================================
+mutants             Open. The testbench must catch 85% of the mutants and caught
+                    24 of 30 (80%) in the fourth sign-off run. The final figure
+                    will be given here once it is settled.
+==================  ==============================================================
+
+Some figures in these notes are not judged by the sign-off command at all:
+
+- The BIST rows of the supply tables are estimates from the SRAM Liberty
+  models, since the bench's BIST run gives no activity to the power analysis.
+  The command judges the drop at the workload's power only.
+- The electromigration figures and the tap currents come from our own solution
+  of the grid. On the fourth sign-off run's layout its VDD drop at the
+  workload's power was the command's 5.35 mV.
+- The port clock table uses the flow's extraction, one SPEF for both corners.
+  The command extracts each corner itself, so its port-skew figures differ by
+  a few tens of picoseconds. On the fourth run's layout it put the mean
+  ``clk`` arrival at the slow corner at 2.103 ns, against 2.076 ns from the
+  flow's extraction.
+- Dynamic drop was not analysed.
+
+
+Refreshing the figures
+======================
+
+The generated tables and pictures come from the routed layout after the
+every-mode repair, with the instance powers of the sign-off run on that
+layout. The commit and the DEF's checksum are in each caption. The final
+layout will differ slightly, so every one of them is rebuilt from it, once a
+sign-off run on that layout has written its instance powers, with one call::
+
+    make power-handoff port-clocks
+
+``power-handoff`` writes ``images/ir_vdd.png``, ``ir_vss.png``, ``em_vdd.png``,
+``em_vss.png`` and ``tables/power_taps.rst``, and ``port-clocks`` writes
+``tables/port_clocks.rst``. Both read the layout from ``$(BUILD)`` (the
+routed database, DEF and SPEF). The grid step stops unless the instance powers
+name exactly the layout's instances and cells. The four grid solves take about
+a quarter of an hour.
