@@ -6,7 +6,8 @@ The project's own grid check read the fourth sign-off run's solution of the grid
 and drops by 1.25. It then solved the grid again for each BIST group at one access per port per cycle
 on every macro of the group, with the SRAM Liberty's internal power (an estimate, since the bench's
 BIST run gives no activity to the sign-off command's power analysis). The map of drop and current
-density at 1.25 times the workload is doc/images/ir_workload.png.
+density that this run drew was replaced by the power hand-off's maps per rail, which the
+integration notes show for the released layout.
 
 ===========================  ==========  ===============  =====================================
 load                         power (mW)  drop at 1.25 x   worst wire or via, share of 70% of
