@@ -449,9 +449,11 @@ OPEN, with one open item in the pending list:
 ==================  ==============================================================
 item                state
 ==================  ==============================================================
-mutants             Open. The testbench must catch 85% of the mutants and caught
-                    24 of 30 (80%) in the fourth sign-off run. The final figure
-                    will be given here once it is settled.
+mutants             Open. The testbench must catch 85% of the mutants (26 of 30)
+                    and catches 25 (83%) after three attempts at better tests.
+                    Three survivors are equivalent, but the command's proofs
+                    stop undecided, and two change nothing that a port can show
+                    (verification plan, section Mutants).
 ==================  ==============================================================
 
 Some figures in these notes are not judged by the sign-off command at all:
