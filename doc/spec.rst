@@ -65,7 +65,10 @@ and the first budget stands beside each for comparison. The excess is in the
 two codecs, whose search, group engines and packer are larger than first
 estimated. The BIST collars sit in the SRAM wrappers, so their cells count in
 the unit that holds each macro, and the first budget of the memory BIST unit
-included them. The limits allow at most 62,000 cells, twice the first plan.
+included them. The specification's limits give 62,000 cells, twice the first
+plan, as the ceiling. The sign-off size check reads that figure as the plan
+and allows 1.5 times it, so its own bar is 93,000 cells. The block is also
+within 1.5 times the first plan (46,500 cells).
 
 .. list-table::
    :header-rows: 1
