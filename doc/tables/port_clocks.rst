@@ -1,6 +1,6 @@
 .. Written by make port-clocks (flow/scripts/port_clocks.tcl and port_clocks_table.py).
 
-Clock insertion delay from the clock port to the port registers, from commit 13cecfa, final.def 9cf8131fa691.
+Clock insertion delay from the clock port to the port registers, from commit 6454414, final.def 9cf8131fa691.
 
 =====  =====  ===================  ==============  ========  =========  ========  =========
 clock  mode   corner               port registers  min (ns)  mean (ns)  max (ns)  skew (ns)

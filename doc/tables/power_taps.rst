@@ -1,6 +1,6 @@
 .. Written by make power-handoff (flow/checks/power_grid/power_grid.py and handoff_table.py).
 
-Supply taps at 1.25 times the peak workload's power (1.25 x 75.8 mW = 94.7 mW), from commit 3ed2440, final.def 9cf8131fa691. The share left to the chip is 2% of 1.2 V (24.0 mV) less the block's own worst drop on that rail at the same power.
+Supply taps at 1.25 times the peak workload's power (1.25 x 75.8 mW = 94.7 mW), from commit 6454414, final.def 9cf8131fa691. The share left to the chip is 2% of 1.2 V (24.0 mV) less the block's own worst drop on that rail at the same power.
 
 ====  ===  =======  =======  =========  ==========  ============  =================  ================
 rail  tap  x (um)   y (um)   layer      width (um)  current (mA)  left to chip (mV)  left to chip (%)
