@@ -462,24 +462,24 @@ Some figures in these notes are not judged by the sign-off command at all:
   models, since the bench's BIST run gives no activity to the power analysis.
   The command judges the drop at the workload's power only.
 - The electromigration figures and the tap currents come from our own solution
-  of the grid. On the fourth sign-off run's layout its VDD drop at the
-  workload's power was the command's 5.35 mV.
+  of the grid. On the release layout its VDD drop at the workload's power
+  is the command's 5.35 mV.
 - The port clock table uses the flow's extraction, one SPEF for both corners.
   The command extracts each corner itself, so its port-skew figures differ by
-  a few tens of picoseconds. On the fourth run's layout it put the mean
-  ``clk`` arrival at the slow corner at 2.103 ns, against 2.076 ns from the
-  flow's extraction.
+  a few tens of picoseconds. On the release layout it puts the mean
+  ``clk`` arrival at the port registers at the slow corner at 2.099 ns,
+  against 2.076 ns from the flow's extraction.
 - Dynamic drop was not analysed.
 
 
 Refreshing the figures
 ======================
 
-The generated tables and pictures come from the routed layout after the
-every-mode repair, with the instance powers of the sign-off run on that
-layout. The commit and the DEF's checksum are in each caption. The final
-layout will differ slightly, so every one of them is rebuilt from it, once a
-sign-off run on that layout has written its instance powers, with one call::
+The generated tables and pictures come from the release 1.0 layout (commit
+6454414) and the instance powers of the closing sign-off run on it. The commit
+and the DEF's checksum are in each caption. After a change of the layout, and
+a sign-off run on it that writes the instance powers, one call rebuilds every
+one of them::
 
     make power-handoff port-clocks
 
