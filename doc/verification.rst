@@ -379,7 +379,8 @@ The sign-off mutants check draws 30 mutants over all modules and 20 more in
 control logic. With the draw of the default seed the bench catches 25 of the
 30 (26 are needed) and 18 of the 20 (14 are needed), with one more of each
 group proved equivalent. These figures come from the ``--only mutants`` run
-that followed the read-port check of the third attempt below.
+that followed the read-port check of the third attempt below, and the closing
+sign-off run on the release 1.0 commit gave the same.
 The first bench caught 20 and 16. The checks on table slot timing, the enable
 falling in mid-frame, the mid-line abort, the moved base and the texture
 content of the frames case brought it to 24, and the third attempt to 25. The
