@@ -19,5 +19,8 @@ run  layout                   stage reached             setup    TNS    hold    
 7    port buffers, LEF vias   sign-off, four checks     +0.404   0      +0.032  1,231     0      869,345    signoff_2.rst
 8    Metal2 reserve 0.4       sign-off, whole           +0.385   0      +0.032  67        0      869,336    signoff_3.rst
 9    the same, clean clone    sign-off, whole (OPEN)    +0.385   0      +0.032  67        0      869,336    signoff_4.rst
-10   routed repair by mode    sign-off, whole (OPEN)    +0.384   0      +0.133  67        0      870,030    signoff_5.rst
+10   routed repair by mode    sign-off, four checks     +0.384   0      +0.133  67        n/a               hold_modes.rst
+11   the same                 sign-off, whole (OPEN)    +0.384   0      +0.133  67        0      870,030    signoff_5.rst
+12   release 1.0, clean       sign-off, whole (OPEN),   +0.384   0      +0.133  67        0      870,028    signoff_6.rst
+     clone                    release bars (FAIL)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================
