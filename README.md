@@ -5,66 +5,103 @@ at 117.5 MHz. It takes one RGB888 pixel of the current frame per clock, compress
 8 bits per pixel into an external frame store, decodes the co-located pixel of the previous frame,
 and emits one overdriven pixel per clock, 7 clocks after its input. Overdrive looks each colour up
 in a 17x17 table indexed by the previous and the current level, with bilinear interpolation. The
-block holds about 39,600 logic cells and 14 SRAM macros, and is laid out as one flat level, `odc`.
+block holds about 39,500 logic cells and 14 SRAM macros, and is laid out as one flat level, `odc`.
 
 <img src="doc/images/routed.png" width="420" alt="routed layout of the odc block">
 
+**Release 1.0 is commit 6454414, and it is not signed off.** The sign-off command gives
+SIGNOFF OPEN on it, with every check passed but one: the testbench catches 25 of 30 mutants where
+26 are needed. The row `odc:mutants:all` in `signoff/pending` holds the release back, and the
+release bars fail on it (see Status).
+
 ## Targets and results
 
-Figures from the fourth whole sign-off run, `make signoff` on commit 2edcc30, whose layout a clean
-clone rebuilt byte for byte (runs/signoff_4.rst, row 9 of runs/README.rst). Its verdict is SIGNOFF OPEN,
-with every check passed but mutants. Figures are at the
-slow (1.08 V, 125 C), typical and fast corners, with extracted parasitics and 5% OCV.
+Figures from the closing run: `make signoff` on a clean checkout of the release commit 6454414,
+which rebuilt the layout from synthesis to GDS and views, then the whole sign-off command and the
+project's own checks (run record "Sixth sign-off run: release 1.0", row 12 of the runs table).
+Timing is at the slow (1.08 V, 125 C), typical and fast corners, with extracted parasitics and 5%
+OCV, in the func, shift and bist modes.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns), setup at slow with OCV | setup slack +0.385 ns (func, slow) | met |
-| hold | slow and fast corners, 50 ps uncertainty | worst hold slack +0.032 ns (shift, fast) | met |
-| modes | func, shift (with the capture cycle), bist | all three timed at all three corners | met |
-| port budgets | pixel in 4.3 ns, pixel out 3.4, memory 3.8, AXI 6.8, test pins 40% | as constraints; sign-off's sdc check passes | met |
+| core clock | 117.5 MHz (8.51 ns), setup at slow with OCV | setup slack +0.384 ns (func, slow) | met |
+| hold | slow and fast corners, 50 ps uncertainty | worst hold slack +0.133 ns (func, shift and bist, fast) | met |
+| modes | func, shift (with the capture cycle), bist | every mode timed at every corner, and repaired together on the routed layout | met |
+| port budgets | pixel in 4.3 ns, pixel out 3.4, memory 3.8, AXI 6.8, test pins 40% | as constraints; sign-off's sdc and clocks checks pass (port skew at most 0.15 ns) | met |
 | latency | at most 9 core cycles | 7 cycles (bench, workload run) | met |
 | throughput | 1 pixel per cycle sustained | 1000 pixels per 1000 cycles, peak workload | met |
-| utilization | 53% | 53.2% (cells and macros over the core) | met |
-| routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1, TopMetal2 | routing check passes with Metal5 as top signal layer | met |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | 0.45% VDD, 0.42% VSS at the workload's power | met |
-| electromigration | under 70% of the LEF DC limit at 1.25 x peak | worst wire at 35.5% of the 70% bound (Metal1 rail), 52% under BIST; drop at 1.25 x peak 0.56% (own check, runs/power_grid.rst) | met |
-| memory BIST | passes on every macro, final netlist | bist run passes in gate-level simulation of the final netlist | met |
+| outline | fixed at RTL freeze, about 1.5:1 | die 2,759.04 x 1,844.64 um (5,089,436 um2), core 1.50:1; the locked goal holds it | met |
+| utilization | 53% | 53.26% (cells and macros over the core, own check) | met |
+| routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1, TopMetal2 | routing check passes, no signal above Metal5 | met |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | 0.45% VDD, 0.42% VSS at the workload's 75.8 mW; 0.56% and 0.53% at 1.25 times (own check) | met |
+| electromigration | under 70% of the LEF DC limit at 1.25 x peak | worst supply wire at 35% of the 70% bound; 52% under BIST, an estimate from the SRAM Liberty (own check) | met |
+| memory BIST | passes on every macro, final netlist | bist run passes in gate-level simulation of both netlists | met |
 | DRC, LVS | clean, no waiver | no DRC marker (main and extra rules); LVS passes | met |
-| size | about 31,000 cells (ceiling 62,000) | 39,541 logic cells, BP_VECTORS = 6 (runs/sizing.rst) | over plan, within ceiling |
-| mutants | 85% of 30 caught | 24 of 30 (80%) | open |
+| size | about 31,000 cells first planned; 39,500 after trial synthesis | 39,541 logic cells, BP_VECTORS = 6 | over the first plan, corrected in the specification |
+| coverage | 90% of lines and branches | 98.7% of lines, 96.6% of branches | met |
+| mutants | 26 of 30 caught, 14 of 20 in control | 25 of 30 (83%), 18 of 20 | open |
 | power | | 75.8 mW at the typical corner on the peak workload | |
-
 
 ## Status
 
-The RTL is frozen (see below). The block has been taken from RTL to GDS and through the whole
-sign-off command in every mode at every corner. Every check that the layout decides passes: timing,
-clocks, electrical limits, placement, routing, antennas, the power grid, the drop, DRC and LVS, as
-do the bench, coverage, gate-level simulation of both netlists, equivalence and crossings. The
-command's verdict is still **not SIGNOFF PASS**, so the block is not signed off:
+Closed: every check of the sign-off command but mutants, on a layout rebuilt from a clean
+checkout, and the project's own checks (scan shift and capture through all eight chains,
+four-state reset of the RTL and both netlists, utilization, and the supply grid at 1.25 times the
+workload's and each BIST group's power). The routed repair now holds every mode to the functional
+hold margin. The hand-off views are built from the released layout, and the committed LEF and
+Liberty are held to it by the sign-off command's rebuilt check.
 
-- The mutants check catches 24 of 30 mutants where 26 are needed. The six survivors were studied
-  one by one and none is reached by a legal input sequence (doc/verification.rst, section Mutants).
-  The miss stands in `signoff/pending`.
-- The block has about 39,500 logic cells against the plan's 31,000, with the fewest candidates
-  that the plan allows (runs/sizing.rst). This is within the specification's ceiling of 62,000.
-- The electromigration and BIST-power grid figures come from the project's own supply-grid check
-  (flow/checks/README.rst). Its BIST power is an estimate from the SRAM Liberty models, not a
-  simulated BIST activity.
+Open:
 
-The project's own checks (`make signoff` runs them after the command) cover the scan shift and
-capture through all eight chains, a four-state reset check of the RTL and both netlists,
-utilization and the supply grid. The level is flat, so no flat timing across a hierarchy applies.
+- Mutants: 25 of 30 caught, 26 needed, after three attempts at better tests (verification plan,
+  section Mutants). Mutants 15, 24 and 28 are equivalent by invariants that the command's proofs do
+  not decide within their time limit, which the `patience` setting does not extend. Mutants 11 and
+  13 change nothing that a port can show: 13 needs a macro that fails BIST, which the MBIST unit
+  bench shows and the top-level bench cannot. The miss stands in `signoff/pending`.
+- The release bars: `signoff run signoff/odc.toml --release` on the same build fails on the same
+  mutant score, since the pending list does not apply at a release. Every other check passed there.
+- The BIST groups' supply figures are estimates from the SRAM Liberty models, since the bench's
+  BIST run gives the power analysis no activity. Dynamic drop was not analysed.
+- The size limit of the specification gives 62,000 cells as a ceiling, which the command's size
+  check reads as the plan and allows 1.5 times (93,000). The block is within 1.5 times the first
+  plan of 31,000 as well.
+
+Verdict lines of the closing run:
+
+    make signoff:                SIGNOFF OPEN odc (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+    signoff run ... --release:   SIGNOFF FAIL odc (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
 
 ### RTL freeze
 
-The RTL is frozen from the commit that adds this section. The outline is fixed at a core of 2,745.6 x 1,829.52 um
-(1.50:1) and a die of 2,759.04 x 1,844.64 um (5.089 mm2), which gives 53% utilization with the
-routed cells. The south edge's pin order, in the receiver's, panel transmitter's and memory
-controller's bit order, is in `flow/pin_order_south.txt`, which the sign-off command holds to the
-one rebuilt from the layout. A later change of the RTL needs a reason from a report, a review or a
-failing test.
+The RTL is frozen. The outline is fixed at a core of 2,745.6 x 1,829.52 um (1.50:1) and a die of
+2,759.04 x 1,844.64 um (5.089 mm2), which gives 53% utilization with the routed cells. The south
+edge's pin order, in the receiver's, panel transmitter's and memory controller's bit order, is in
+`flow/pin_order_south.txt`, which the sign-off command holds to the one rebuilt from the layout. A
+later change of the RTL needs a reason from a report, a review or a failing test.
 
+## Hand-off
+
+`make views` builds these from the final database of the layout in `build/odc/views/`. The sizes
+are those of the release build. The abstract LEF and the Liberty files are also committed in
+`views/`, and the integration notes describe every view, the taps and the clocks.
+
+| view | file | size |
+|---|---|---|
+| GDS | `odc.gds` | 77.8 MB |
+| final netlist | `odc.v` | 15.1 MB |
+| abstract LEF (committed) | `odc.lef` | 158 kB |
+| Liberty, slow 1.08 V 125 C (committed) | `odc_slow.lib` | 1.1 MB |
+| Liberty, typical 1.2 V 25 C (committed) | `odc_typ.lib` | 1.1 MB |
+| Liberty, fast 1.32 V -40 C (committed) | `odc_fast.lib` | 1.1 MB |
+| SPEF, the one RC model of the kit's rules | `odc.spef` | 87.5 MB |
+| SDC, func | `odc_func.sdc` | 168 kB |
+| SDC, shift | `odc_shift.sdc` | 168 kB |
+| SDC, bist | `odc_bist.sdc` | 168 kB |
+| south-edge pin order | `pin_order_south.txt` | 10 kB |
+
+The supply maps at 1.25 times the peak workload's power and the current at each tap are in the
+integration notes (`doc/images/ir_*.png`, `em_*.png` and `doc/tables/power_taps.rst`, written by
+`make power-handoff` from the released layout).
 
 ## Building and testing
 
@@ -72,13 +109,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, synthesis and the layout flow
-through detailed placement, the equivalence check of the placed netlist against the RTL, the
-sign-off command's early checks on the placed layout and the floorplan check. `make signoff`
-rebuilds the level from a clean checkout to GDS and hand-off views, then runs the whole sign-off
-command and the project's own checks (scan shift, four-state reset, utilization, supply grid).
-`make views` writes the hand-off views (GDS, netlist, abstract LEF, Liberty per corner, SPEF, SDC
-and the south-edge pin order).
+It runs the sign-off command's lock, design, bench, mutants and coverage checks, synthesis and the
+layout flow through detailed placement, the equivalence check of the placed netlist against the
+RTL, the sign-off command's early checks on the placed layout and the floorplan check. It took
+6 min 25 s on a clean clone. `make signoff` rebuilds the level from a clean checkout to GDS and
+hand-off views, then runs the whole sign-off command and the project's own checks.
+`make power-handoff port-clocks` redraws the supply maps and the port clock table from the
+layout and the sign-off run's power.
 
 The project needs the sign-off command `signoff`, the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD,
 KLayout and Verilator, and the synthesis, layout, simulation and equivalence tools named in
@@ -94,6 +131,7 @@ KLayout and Verilator, and the synthesis, layout, simulation and equivalence too
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | test cases, the model's self-test, unit testbenches and bad inputs for the own checks |
 | `flow/` | constraints by mode (`flow/sdc/`), layout scripts by stage, own checks (`flow/checks/`) |
+| `views/` | the committed abstract LEF and Liberty of the released layout |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, verification plan |
