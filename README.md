@@ -112,8 +112,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, mutants and coverage checks, synthesis and the
 layout flow through detailed placement, the equivalence check of the placed netlist against the
 RTL, the sign-off command's early checks on the placed layout and the floorplan check. It took
-6 min 25 s on a clean clone. `make signoff` rebuilds the level from a clean checkout to GDS and
-hand-off views, then runs the whole sign-off command and the project's own checks.
+5 min 38 s on a clean clone of commit efdaa9b. `make signoff` rebuilds the level from a clean
+checkout to GDS and hand-off views, then runs the whole sign-off command and the project's own
+checks.
 `make power-handoff port-clocks` redraws the supply maps and the port clock table from the
 layout and the sign-off run's power.
 
