@@ -66,9 +66,9 @@ two codecs, whose search, group engines and packer are larger than first
 estimated. The BIST collars sit in the SRAM wrappers, so their cells count in
 the unit that holds each macro, and the first budget of the memory BIST unit
 included them. The specification's limits give 62,000 cells, twice the first
-plan, as the ceiling. The sign-off size check reads that figure as the plan
-and allows 1.5 times it, so its own bar is 93,000 cells. The block is also
-within 1.5 times the first plan (46,500 cells).
+plan, as the ceiling, with a size ratio of 1 so that the sign-off size check
+holds the netlist to that figure itself. The block is also within 1.5 times
+the first plan (46,500 cells).
 
 .. list-table::
    :header-rows: 1

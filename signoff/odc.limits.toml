@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the planned 31,000 cells
+# ceiling on synthesized cells: twice the first plan of 31,000, with a size
+# ratio of 1 so that the figure itself is the bar
 cells = 62000
 
 [[macro]]
@@ -15,6 +16,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # 2% per rail at 1.25 times the peak workload's power is 1.6% at that power
 [limits]
 ir_drop_pct = 1.6
+size_ratio = 1.0
 
 [routing]
 top_layer = "Metal5"
