@@ -249,3 +249,4 @@ clean-flow:
 
 # the project's own checks and their make targets
 -include flow/checks.mk
+include eco/eco.mk
