@@ -1,5 +1,8 @@
 # Tool commands of the flow; the Makefile names only the variables below
 
+# commands of the flow's tools, which make signoff checks for before it starts
+TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
+
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
