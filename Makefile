@@ -7,7 +7,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts shift_repair global_route antenna detail_route fill eco route gds views signoff \
-  image routed-image equiv early check-floorplan check-floorplan-faults signoff-ci ci clean-flow
+  image routed-image equiv early check-floorplan check-floorplan-faults signoff-ci signoff-ci-eco ci clean-flow \
+  check-packages check-packages-faults
 
 BUILD := build/$(DESIGN)
 PLACED_DEF := $(BUILD)/3_3_detail_place.def
@@ -229,20 +230,46 @@ check-floorplan: $(BUILD)/3_3_detail_place.odb
 check-floorplan-faults: $(BUILD)/3_3_detail_place.odb
 	tests/cases/floorplan/run.sh $(PLACED_DEF) $(BUILD)/floorplan_faults
 
-# The whole sign-off run, then the project's own checks of the targets that it
-# does not measure. Both run to the end, and either failing fails the target.
+# Everything that make signoff runs, checked before its first stage so that a
+# missing package stops the run at once (the README lists them)
+REQUIRED_COMMANDS := make patch sha256sum python3 yosys openroad klayout signoff $(TOOL_COMMANDS)
+REQUIRED_MODULES := numpy matplotlib
+check-packages:
+	@missing=; \
+	for command in $(REQUIRED_COMMANDS); do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
+	for module in $(REQUIRED_MODULES); do \
+	  $(PLOT_PYTHON) -c "import $$module" 2> /dev/null || missing="$$missing $(PLOT_PYTHON):$$module"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "missing:$$missing"; exit 1; fi; \
+	echo "packages: $(REQUIRED_COMMANDS), and $(REQUIRED_MODULES) in $(PLOT_PYTHON)"
+check-packages-faults:
+	@if $(MAKE) --no-print-directory check-packages REQUIRED_MODULES=odc_absent_module; then \
+	  echo "absent module: not caught"; exit 1; fi; echo "absent module: failed as it should"
+
+# Release 1.0 and its ECO, release 1.1, from the RTL to GDS and views; the
+# sign-off command on both; then the project's own checks, on the ECO's layout,
+# of the targets that the command does not measure. Every part runs to the
+# end, and any failing fails the target.
 OWN_CHECKS ?=
+ECO_CHECKS ?=
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/final.gds views
+signoff: check-packages
+	$(MAKE) --no-print-directory $(BUILD)/final.gds views eco-layout eco-views
 	status=0; \
 	signoff run signoff/odc.toml --out build/signoff/odc $(SIGNOFF_ARGS) || status=$$?; \
-	$(if $(strip $(OWN_CHECKS)),make -k $(OWN_CHECKS) || status=1;) \
+	signoff run signoff/odc_eco.toml --out build/signoff/odc_eco $(SIGNOFF_ARGS) || status=$$?; \
+	$(if $(strip $(OWN_CHECKS)),$(ECO_MAKE) -k $(OWN_CHECKS) || status=1;) \
+	$(if $(strip $(ECO_CHECKS)),$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1;) \
 	exit $$status
 
 signoff-ci:
 	signoff run signoff/odc.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-ci: signoff-ci detail_place equiv early check-floorplan
+# the patched copy's bench and coverage
+signoff-ci-eco: eco-src
+	signoff run signoff/odc_eco.toml --only lock,design,bench,coverage --out build/signoff-ci-eco
+
+ci: signoff-ci signoff-ci-eco detail_place equiv early check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -5,6 +5,7 @@
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift bist
+VIEW_SDC_DIR ?= flow/sdc
 VIEW_LIBS_slow := $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 VIEW_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_typ_1p20V_25C.lib))
@@ -38,10 +39,10 @@ $(VIEWS)/$(TOP).spef: $(BUILD)/6_2_extract.spef
 	cp $< $@
 
 # SDC of each mode, written after the tree and read back
-$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final.odb $(BUILD)/6_2_extract.spef $(wildcard flow/sdc/*.sdc) \
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final.odb $(BUILD)/6_2_extract.spef $(wildcard $(VIEW_SDC_DIR)/*.sdc) \
   $(STAGES)/views_sdc.tcl $(STAGES)/views_check_sdc.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
-	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef MODE_SDC=flow/sdc/$*.sdc OUT=$@.new \
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef MODE_SDC=$(VIEW_SDC_DIR)/$*.sdc OUT=$@.new \
 	  $(call run_layout,$(STAGES)/views_sdc.tcl,$(LOGS)/views_sdc_$*.log)
 	IN=$(BUILD)/final.odb SDC=$@.new $(call run_layout,$(STAGES)/views_check_sdc.tcl,$(LOGS)/views_check_sdc_$*.log)
 	$(call run_log_check,$(LOGS)/views_check_sdc_$*.log)
