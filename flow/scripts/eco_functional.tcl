@@ -38,7 +38,7 @@ proc is_buffer {inst} {
 
 proc is_kept {inst} {
   set master [[$inst getMaster] getName]
-  expr {[regexp {^sg13g2_(s?df|dl|slgcp|lgcp)} $master] || [string match RM_* $master]}
+  expr {[regexp {^sg13g2_(s?df|dl[hl]|slgcp|lgcp)} $master] || [string match RM_* $master]}
 }
 
 proc output_iterms {inst} {

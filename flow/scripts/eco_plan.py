@@ -24,7 +24,7 @@ TOP = "odc"
 
 
 def kind_of(cell_type):
-    if cell_type.startswith("RM_") or re.match(r"sg13g2_(s?df|dl)", cell_type):
+    if cell_type.startswith("RM_") or re.match(r"sg13g2_(s?df|dl[hl])", cell_type):
         return "seq"
     if cell_type.startswith("sg13g2_tie"):
         return "tie"
@@ -186,6 +186,7 @@ class Planner:
         self.new = new
         self.layout = layout
         self.places = places
+        self.functions = functions
         self.old_sigs = Simulation(old, functions)
         self.new_sigs = Simulation(new, functions)
         self.lines = []
@@ -214,37 +215,21 @@ class Planner:
         removed = sorted(set(self.old.by_register) - set(self.new.by_register))
         return changed, added, removed
 
-    # where a net of the released netlist can be found in the layout
-    def layout_source(self, old_bit):
-        source = self.old.driver.get(old_bit)
-        if source is None:
-            return None
-        what, name, pin = source
-        if what == "port":
-            return ("port", name)
-        if self.old.kind(name) == "seq":
-            layout_name = self.layout.by_register.get(register_name(name))
-            if layout_name is None:
-                return None
-            return ("pin", layout_name, pin[0])
-        if self.old.kind(name) == "tie":
-            return None
-        if name not in self.layout.cells:
-            return None
-        if base_type(self.layout.cells[name][0]) != base_type(self.old.cells[name][0]):
-            return None
-        return ("pin", name, pin[0])
-
     def build_reuse(self):
-        """Canonical structure key of every released net that the layout still drives."""
+        """Every net of the released layout by its values. Repair there has
+        resized, buffered and split gates into inverter pairs, so a gate's name
+        doesn't tell its function: the layout netlist is simulated itself."""
+        layout_sim = Simulation(self.layout, self.functions)
         self.reuse = {}
-        for bit, source in self.old.driver.items():
-            if source[0] == "cell" and self.old.kind(source[1]) == "tie":
+        for bit, source in self.layout.driver.items():
+            what, name, pin = source
+            if what == "port":
+                found = ("port", name)
+            elif self.layout.kind(name) in ("buf", "tie", "phys"):
                 continue
-            found = self.layout_source(bit)
-            if found is None:
-                continue
-            self.reuse.setdefault(self.old_sigs.of(bit), found)
+            else:
+                found = ("pin", name, pin[0])
+            self.reuse.setdefault(layout_sim.of(bit), found)
 
     # edits
     def emit(self, line):
