@@ -8,7 +8,7 @@ ECO_TEST_PATCHES := eco/bench_cases.patch eco/mbist_bench.patch
 ECO_PATCHES := $(ECO_RTL_PATCHES) $(ECO_TEST_PATCHES)
 ECO_COPIED := rtl tb tests/unit
 
-.PHONY: eco-src eco-src-frozen-rtl eco-synth eco-layout eco-views eco-equiv eco-frozen-list
+.PHONY: eco-src eco-src-frozen-rtl eco-synth eco-layout eco-views eco-equiv eco-frozen-list eco-views-commit
 eco-src: $(ECO_SRC)/.patched
 
 $(ECO_SRC)/.patched: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f)
@@ -124,6 +124,10 @@ $(ECO_BUILD)/views/.made: $(ECO_BUILD)/final.gds $(ECO_BUILD)/6_2_extract.spef $
 	$(ECO_MAKE) views $(foreach f,final.odb final.def final.v final.gds 6_2_extract.spef,-o $(ECO_BUILD)/$(f))
 	touch $@
 eco-views: $(ECO_BUILD)/views/.made
+
+# the current release's LEF and Liberty, which sign-off holds to the ECO's layout
+eco-views-commit: eco-views
+	cp $(ECO_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(TOP)_$(c).lib) views/
 
 # equivalence of the ECO's routed netlist with the patched RTL, beside the
 # sign-off command's own comparison

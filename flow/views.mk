@@ -59,6 +59,7 @@ views: $(addprefix $(VIEWS)/$(TOP).,gds v lef spef) \
 	cmp $(VIEWS)/pin_order_south.txt flow/pin_order_south.txt
 
 # The committed LEF and Liberty are copies of the built ones, which sign-off
-# holds them to; commit views/ after this.
+# holds them to; commit views/ after this. Release 1.0's stay in views/release_1.0,
+# and views/ holds the current release's, from the ECO (make eco-views-commit).
 views-commit: views
-	cp $(VIEWS)/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib) views/
+	cp $(VIEWS)/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib) views/release_1.0/
