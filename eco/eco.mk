@@ -8,7 +8,7 @@ ECO_TEST_PATCHES := eco/bench_cases.patch eco/mbist_bench.patch
 ECO_PATCHES := $(ECO_RTL_PATCHES) $(ECO_TEST_PATCHES)
 ECO_COPIED := rtl tb tests/unit
 
-.PHONY: eco-src eco-src-frozen-rtl eco-synth eco-layout eco-views eco-equiv eco-frozen-list eco-views-commit
+.PHONY: eco-src eco-src-frozen-rtl eco-synth eco-layout eco-views eco-equiv eco-frozen-list eco-views-commit eco-handoff
 eco-src: $(ECO_SRC)/.patched
 
 $(ECO_SRC)/.patched: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f)
@@ -148,3 +148,8 @@ eco-frozen-list: $(ECO_BUILD)/7_1_functional.odb
 	  sed -n '/^registers added:/,/^cells added:/p' $(ECO_BUILD)/plan/plan.rpt | awk '$$2 == "at" { print $$1 }'; \
 	} | awk 'NR <= 3 { print; next } { gsub("/", "."); printf "  \"%s\",\n", $$0 }' > signoff/odc_eco.frozen.toml
 	echo "]" >> signoff/odc_eco.frozen.toml
+
+# the power hand-off and port clock tables of release 1.1, from the ECO's
+# layout and its sign-off run
+eco-handoff:
+	$(ECO_MAKE) power-handoff port-clocks

@@ -134,7 +134,7 @@ $(HANDOFF)/clocks/%.tsv: FORCE
 	@mkdir -p $(@D)
 	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef CORNER=$(call port_clock_corner,$*) \
 	  CORNER_LIBS="$(PORT_CLOCK_LIBS_$(call port_clock_corner,$*))" MODE=$(call port_clock_mode,$*) \
-	  MODE_SDC=flow/sdc/$(call port_clock_mode,$*).sdc CLOCKS="$(PORT_CLOCKS_$(call port_clock_mode,$*))" OUT=$@ \
+	  MODE_SDC=$(VIEW_SDC_DIR)/$(call port_clock_mode,$*).sdc CLOCKS="$(PORT_CLOCKS_$(call port_clock_mode,$*))" OUT=$@ \
 	  $(call run_layout,flow/scripts/port_clocks.tcl,$(HANDOFF)/clocks/$*.log)
 port-clocks: $(foreach run,$(PORT_CLOCK_RUNS),$(HANDOFF)/clocks/$(run).tsv)
 	@mkdir -p doc/tables
