@@ -1,0 +1,80 @@
+#!/bin/bash
+# Equivalence proofs of the surviving mutants 15, 24 and 28, each also run on a mutant that differs.
+# Usage: run.sh [FOLDER]
+set -uo pipefail
+
+here=$(dirname "$(readlink -f "$0")")
+root=$(readlink -f "$here/../../..")
+out=$(readlink -m "${1:-$root/build/checks/mutant_proofs}")
+limit=${PROOF_SECONDS:-1800}
+
+for tool in sby yosys yosys-abc z3 patch; do
+  if ! command -v $tool > /dev/null; then
+    echo "mutant proofs: FAIL, $tool is not installed"
+    exit 1
+  fi
+done
+
+# run name, proof, patch, expected status
+runs=(
+  "mutant15          mutant15       mutant15.patch               PASS"
+  "mutant15_differs  mutant15       mutant15_differs.patch       FAIL"
+  "mutant24          mutant24       mutant24.patch               PASS"
+  "mutant24_differs  mutant24       mutant24_differs.patch       FAIL"
+  "bist_hold         bist_hold      -                            PASS"
+  "bist_hold_differs bist_hold      bist_hold_differs.patch      FAIL"
+  "pointer_collar    pointer_collar -                            PASS"
+  "pointer_collar_differs pointer_collar pointer_collar_differs.patch FAIL"
+  "mutant28          mutant28       mutant28.patch               PASS"
+  "mutant28_differs  mutant28       mutant28_differs.patch       FAIL"
+)
+
+rm -rf "$out"
+mkdir -p "$out"
+missed=0
+TIMEFORMAT='%3U %3S'
+
+for entry in "${runs[@]}"; do
+  read -r name proof patch expected <<< "$entry"
+  folder=$out/$name
+  sources=$folder/sources
+
+  # frozen RTL, and a patched copy of the files that the patch names
+  mkdir -p "$sources/rtl" "$sources/mutant" "$sources/models"
+  cp "$root"/rtl/*.sv "$sources/rtl/"
+  cp "$here"/clock_gate_cell.sv "$here"/pointer_macro.sv "$sources/models/"
+  if [ "$patch" != - ]; then
+    for path in $(sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' "$here/$patch"); do
+      if [ "${path%%/*}" = mutant ]; then
+        cp "$sources/rtl/${path#mutant/}" "$sources/$path"
+      fi
+    done
+    if ! patch -s -p0 -d "$sources" < "$here/$patch"; then
+      echo "$name: patch $patch does not apply to rtl/"
+      missed=$((missed + 1))
+      continue
+    fi
+  fi
+
+  { time SOURCES=$sources timeout "$limit" sby -f -d "$folder/sby" "$here/$proof.sby" \
+      > "$folder/sby.log" 2>&1; } 2> "$folder/cpu.txt"
+  cpu=$(awk '{ printf "%.1f", $1 + $2 }' "$folder/cpu.txt")
+  status=$(awk '{ print $1; exit }' "$folder/sby/status" 2> /dev/null)
+  status=${status:-UNDECIDED}
+
+  if [ "$expected" = PASS ] && [ "$status" = PASS ]; then
+    echo "$name: proved, $cpu s CPU"
+  elif [ "$expected" = FAIL ] && [ "$status" = FAIL ] && [ -s "$folder/sby/engine_0/trace.vcd" ]; then
+    assertion=$(grep -m1 -o "Assert failed in .*" "$folder/sby.log")
+    echo "$name: failed as it should, $cpu s CPU, ${assertion:-no assertion named}"
+  else
+    echo "$name: $status where $expected was expected, $cpu s CPU, see $folder/sby.log"
+    missed=$((missed + 1))
+  fi
+done
+
+if [ $missed -ne 0 ]; then
+  echo "mutant proofs: FAIL, $missed of ${#runs[@]} runs not as expected"
+  exit 1
+fi
+echo "mutant proofs: PASS, every proof passed and every run on a differing mutant failed with a trace"
