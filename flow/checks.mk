@@ -140,3 +140,8 @@ port-clocks: $(foreach run,$(PORT_CLOCK_RUNS),$(HANDOFF)/clocks/$(run).tsv)
 	@mkdir -p doc/tables
 	flow/scripts/port_clocks_table.py --source "commit $(HANDOFF_COMMIT), $(HANDOFF_LAYOUT)" \
 	  --out doc/tables/port_clocks.rst $^
+
+# equivalence proofs of the surviving mutants, each seen to fail on a mutant that differs
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/cases/mutant_proofs/run.sh $(CHECKS)/mutant_proofs
