@@ -446,28 +446,100 @@ was caught.
      - Equivalent. At the end of a line the packer sets ``pending`` to the
        number of whole 32-bit halves in its accumulator, and each emit takes
        32 bits and one of them, so ``pending == 1`` always comes with
-       ``emit``. The check's proof stops at its 20 s limit undecided.
+       ``emit``. The check's proof stops at its 20 s limit undecided, and our
+       own proves it (see Equivalence proofs).
    * - 24
      - ``skid_valid`` dropped from the write stream's ``busy``
      - Equivalent. The skid register fills only while ``mem_wr_valid`` waits
        for ready and empties into it, so ``skid_valid`` never comes without
        ``mem_wr_valid``. The frames run ends two frames, and the starve run
        one, with the skid register full, and the mutant passes both. The
-       proof stops undecided.
+       check's proof stops undecided, and our own proves it.
    * - 28
      - pointer table capture with ``!test_enable`` stuck at 1
      - Equivalent. The collar's ``test_enable`` is 1 only inside
        ``bist_hold``, which rises three cycles before the first enable and
        falls three cycles after the last, and the pointer table takes a
        functional read only while ``bist_hold`` is 0. A probe counted no
-       functional read with ``test_enable`` in any run. The proof stops
-       undecided.
+       functional read with ``test_enable`` in any run. The check's proof
+       stops undecided, and our own proves it.
 
 ``patience`` multiplies the time-outs of the sign-off tools. We ran the mutants
 check with ``patience = 10`` in a copy of the configuration. The proofs kept
 their limit of 20 s of CPU (22 s for the spread analysis), 15, 24 and 28
 stayed undecided, and the check took 317 s against 283 s at 3 in the run
 above. The setting therefore stays at 3.
+
+Equivalence proofs
+------------------
+
+``make mutant-proofs`` proves mutants 15, 24 and 28 equivalent on the frozen
+RTL with SBY (``tests/cases/mutant_proofs``). Each proof is a miter of the
+frozen module and a copy with the mutation, applied in the source by a patch.
+Both copies get the same inputs, the reset is asserted in the first cycle,
+every flip-flop starts at 0 (the reset value of each one in these modules),
+and every output is asserted equal in every cycle. The engine is ABC's pdr
+after signal correspondence, so a pass holds for any number of cycles, and the
+run counts a time-out or a missing tool as a failure. Each proof also runs
+once on a second mutation of the same expression that does change an output,
+and must fail there with a trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 20 10 40
+
+   * - mutant
+     - unit in the miter
+     - assumption
+     - CPU
+     - differing mutation and its trace
+   * - 15
+     - ``enc_pack``
+     - none
+     - 151 s
+     - ``emit`` stuck at 0. In 6 cycles a line-end group of 32 bits sets
+       ``pending`` to 1, and only the frozen copy raises ``line_done``.
+   * - 24
+     - ``sm_write_stream``
+     - none
+     - 2.0 s
+     - ``mem_wr_valid`` stuck at 0 in ``busy``, different after 2 cycles.
+   * - 28
+     - ``sm_pointers``, macro cut out
+     - the collar's ``test_enable`` is 1 only while ``hold`` is 1
+     - 2.5 s
+     - ``!test_enable`` stuck at 0. In 5 cycles a functional read is not
+       captured, and ``ptr_start`` differs.
+
+CPU times include building the model, measured on one core. Mutant 15 takes
+well over the check's 20 s, which explains its verdict. Mutants 24 and 28
+prove in seconds at the size of their module, so the check's time goes into
+its miter of the whole flattened block.
+
+Mutant 28 cannot be proved in ``sram_1p_512x64`` or ``sm_pointers`` alone,
+because their ``en`` and ``bist_enable`` inputs are free there. The miter of
+``sm_pointers`` therefore assumes that the collar's registered enable is 1
+only while ``hold`` is 1, and two more proofs show that the block keeps to
+that. The first, on ``odc_mbist``, shows that ``bist_hold`` is 1 whenever an
+enable is 1 and on the clock edge after one falls. The second, on ``odc_sm``
+with both of these as assumptions about its inputs, shows the property that
+the miter assumes, through the store manager's clock gate. Both run with
+``multiclock on`` and a model of the clock gate cell (a latch open while the
+clock is low, and an AND). Their differing runs are a sequencer that never
+sets ``bist_hold`` (fails after 9 steps) and a store manager clock enable
+without ``bist_hold`` and ``bist_enable_q`` (fails after 7 steps). The two take
+1.3 s and 1.0 s. In the ``sm_pointers`` miter both copies drive their macro
+alike, which is asserted, so one free 64-bit read bus stands in for both
+macros with any contents.
+
+These proofs have limits that the reader should know. They read the RTL as
+Yosys does, while the check mutates Yosys's netlist of the same expression.
+The connection of ``odc_mbist`` to ``odc_sm`` (``bist_enable[2]``,
+``bist_hold``, the core clock and reset) is taken from ``odc.sv`` by reading
+and is not proved. The clock gate model is ours and not the kit's. The
+sequencer proof also asserts its state sequence to close quickly, and names
+the state codes by number, so it must follow any change of ``odc_mbist``'s
+state encoding. The sign-off check still counts 15, 24 and 28 as survivors.
 
 The MBIST unit bench (``tests/unit/mbist``) forces a stuck read bit at the
 output of a decoder bank (macro 5, port B bit 5) and of the pointer table
