@@ -88,7 +88,7 @@ $(ECO_BUILD)/plan/edits.tcl: $(ECO_BUILD)/plan/released.json $(ECO_BUILD)/plan/p
 $(ECO_BUILD)/7_1_functional.sum: FORCE | $(ECO_BUILD)/plan/edits.tcl $(ECO_SDCS)
 	@{ sha256sum $(ECO_BUILD)/plan/edits.tcl $(ECO_SDCS) $(RELEASED)/final.odb $(RELEASED)/6_2_extract.spef \
 	  $(STAGES)/eco_functional.tcl $(STAGES)/load_modes.tcl; \
-	  $(foreach v,$(ROUTE_VARS) RCX_RULES FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN,echo '$(v)=$($(v))';) } > $@.new
+	  $(foreach v,$(ROUTE_VARS) RCX_RULES FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN ECO_HOLD_MARGIN ECO_LIMIT_MARGIN,echo '$(v)=$($(v))';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_BUILD)/7_1_functional.odb: $(ECO_BUILD)/7_1_functional.sum
 	@mkdir -p $(ECO_BUILD)/logs

@@ -32,8 +32,9 @@ proc touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} { dict set ::eco_touched [$net getName] 1 }
 }
 
+# Delay cells are left out, so that new logic never starts behind a hold fix.
 proc is_buffer {inst} {
-  regexp {^sg13g2_(buf|clkbuf|dlygate)} [[$inst getMaster] getName]
+  regexp {^sg13g2_(buf|clkbuf)} [[$inst getMaster] getName]
 }
 
 proc is_kept {inst} {
@@ -200,18 +201,40 @@ puts "eco: [dict size $removed] cells removed"
 global_connect
 
 # New cells are legalised around the unchanged ones, which are locked.
-foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]]} { $inst setPlacementStatus LOCKED }
+proc place_new_cells {places} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $places [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name]} { $inst setPlacementStatus [lindex [dict get $places $name] 2] }
+  }
+  check_placement
 }
-detailed_placement
+place_new_cells $places
+
+# The new cones are sized and buffered for timing. Unchanged cells are
+# dont_touch meanwhile, so repair resizes none of them and adds buffers only.
+set unchanged {}
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]]} { lappend unchanged [$inst getName] }
+}
+set_dont_touch [get_cells $unchanged]
+estimate_parasitics -placement
+report_scenes "after the edits, placement estimates"
+repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+unset_dont_touch [get_cells $unchanged]
+report_scenes "after repair of the new logic, placement estimates"
+place_new_cells $places
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name]} { $inst setPlacementStatus [lindex [dict get $places $name] 2] }
-}
-check_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name]} continue
+  if {![dict exists $places $name]} {
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+    continue
+  }
   lassign [dict get $places $name] master location
   if {[$inst getLocation] ne $location} { fail "eco: unchanged cell $name moved" }
 }

@@ -220,6 +220,7 @@ class Planner:
         resized, buffered and split gates into inverter pairs, so a gate's name
         doesn't tell its function: the layout netlist is simulated itself."""
         layout_sim = Simulation(self.layout, self.functions)
+        self.layout_sim = layout_sim
         self.reuse = {}
         for bit, source in self.layout.driver.items():
             what, name, pin = source
@@ -310,11 +311,17 @@ class Planner:
         new_name = self.new.by_register[reg]
         layout_name = self.layout.by_register[reg]
         near = self.places[layout_name]
+        layout_bits = dict(self.layout.inputs(layout_name))
         for pin in pins:
             bits = dict(self.new.inputs(new_name))[pin]
-            net = self.resolve(bits[0], near, layout_name)
-            self.emit(f"eco_rewire {tcl_name(layout_name)} {pin} {net}")
-            self.rewired.append((layout_name, pin))
+            for index, bit in enumerate(bits):
+                # only the bits of a macro's bus that changed
+                if len(bits) > 1 and self.new_sigs.of(bit) == self.layout_sim.of(layout_bits[pin][index]):
+                    continue
+                net = self.resolve(bit, near, layout_name)
+                pin_name = pin if len(bits) == 1 else f"{pin}[{index}]"
+                self.emit(f"eco_rewire {tcl_name(layout_name)} {tcl_name(pin_name)} {net}")
+                self.rewired.append((layout_name, pin_name))
 
     def add_register(self, reg, near):
         name = self.new.by_register[reg]
@@ -352,6 +359,24 @@ class Planner:
                         for out_pin, (direction2, out_bits) in self.new.cells[load][1].items():
                             if direction2 == "output" and not isinstance(out_bits[0], str):
                                 frontier.append(out_bits[0])
+        if not points:
+            # registers that feed it, through its input cones
+            frontier = [bits[0] for _, bits in self.new.inputs(name) if not isinstance(bits[0], str)]
+            seen = set()
+            while frontier and len(points) < 16:
+                bit = frontier.pop()
+                if bit in seen:
+                    continue
+                seen.add(bit)
+                source = self.new.driver.get(bit)
+                if source is None or source[0] != "cell":
+                    continue
+                if self.new.kind(source[1]) == "seq":
+                    layout_name = self.layout.by_register.get(register_name(source[1]))
+                    if layout_name in self.places:
+                        points.append(self.places[layout_name])
+                elif self.new.kind(source[1]) != "tie":
+                    frontier.extend(b[0] for _, b in self.new.inputs(source[1]) if not isinstance(b[0], str))
         if not points:
             raise SystemExit(f"ECO PLAN ERROR: no place found for new register {reg}")
         return (round(sum(p[0] for p in points) / len(points)), round(sum(p[1] for p in points) / len(points)))
