@@ -131,7 +131,7 @@ eco-views-commit: eco-views
 
 # equivalence of the ECO's routed netlist with the patched RTL, beside the
 # sign-off command's own comparison
-ECO_CHECKS := eco-equiv
+ECO_CHECKS := eco-equiv mutant-proofs
 eco-equiv: $(ECO_BUILD)/final.odb
 	RTL_FILES="$(addprefix $(ECO_BUILD)/synth/rtl/,$(ECO_RTL_FILES))" \
 	  $(call run_equiv,$(ECO_BUILD)/equiv,$(ECO_BUILD)/final.v,$(ECO_BUILD)/synth/stages)
