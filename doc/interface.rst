@@ -280,6 +280,16 @@ index of 174,080 or more. When its stream would reach that index, or when the
 rate buffer overflows, the frame's remaining words are not written and
 ``STATUS.overflow`` is set.
 
+A region belongs to its latest frame from that frame's accepted sof on. Frame
+k can still be in the encoder when frame k+2 starts in its region, either
+because the rate buffer holds more than a frame (small frames with the write
+port at its minimum bandwidth) or because frame k+1 was cut short after a few
+pixels. Frame k is then stale. Its words already in the rate buffer are still
+written, but the words that it has not yet packed are not, and it may end
+without its header if that was not yet packed either. No status bit is set
+for a stale frame, because its region already holds a newer frame and nothing
+of frame k is read after frame k+2 has started.
+
 The controller must give the write port this bandwidth. Over any interval of n
 cycles during which ``mem_wr_valid`` is 1 throughout, it must accept at least
 ``(n - 496) / 8`` words. So a stall lasts at most 496 cycles, and in the long
@@ -301,7 +311,10 @@ then on ``mem_rd_ready`` is 1 whenever the block is out of reset and its
 staging register is free, which allows one response every two cycles.
 
 The block reads a word only after its write has been accepted on the write
-port, often within the same frame time (with no blanking, the first lines of a
+port, and only the write of that word by the frame that it decodes counts.
+Words of an older frame of the region that are accepted after a newer frame
+has started there are never read as the newer frame's. Reads often come within
+the same frame time (with no blanking, the first lines of a
 region are read while the encoder is still writing its last lines). The
 controller must return the written data for a read requested after the write
 of that address was accepted.
@@ -608,6 +621,10 @@ Contention and ordering
      - Ignored.
    * - memory read of a word and its write
      - The block reads a word only after its write has been accepted, and the controller returns the written data.
+   * - sof of frame k+2 while frame k of the same region is still in the encoder or on the write port
+     - The region belongs to frame k+2 from its sof. Frame k writes no more words than it has packed and sends no more line or frame reports, and its words still on the write port are not counted or read as frame k+2's (section Write port).
+   * - BIST start and a read of the BIST status
+     - The fail bits clear one cycle after ``done`` falls (section Reading the BIST status).
 
 Starting BIST affects the function as follows. The output goes to bypass, the
 encoder and decoder stop, and the frame state is cleared (fullness back to 64,
@@ -681,11 +698,73 @@ BYPASS        1111  1 bit           also every unused code
 The start request stays up until the TAP sees ``busy``, and Test-Logic-Reset
 drops it. BIST starts on the request's rising edge as seen in the core. A
 request that is high when ``rst_n`` is released does not start a run. The
-status reaches ``tck`` through a two-stage synchronizer, and ``done`` rises a
-cycle after the fail bits settle, so once ``done`` reads 1 the fail bits are
-final.
+status reaches ``tck`` through a two-stage synchronizer (section Reading the
+BIST status).
 
 In scan mode (``scan_mode`` = 1) every flip-flop but the TAP's runs on
 ``tck``. ``scan_en`` = 1 shifts the eight chains from ``scan_in`` to
 ``scan_out``, and ``scan_en`` = 0 gives a capture cycle. The TAP keeps working
 in every mode.
+
+Reading the BIST status
+-----------------------
+
+The BIST status is ``done``, ``busy`` and one fail bit per macro. Software sees
+it in ``BIST_STATUS`` and the TAP in MBIST_STATUS. The bits change on these
+core clock edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - event
+     - edge e
+     - edge e + 1
+   * - BIST start
+     - ``done`` falls and ``busy`` rises
+     - the fail bits clear
+   * - end of a run
+     - the fail bits take the run's result
+     - ``busy`` falls and ``done`` rises
+   * - ``rst_n`` asserted
+     - ``done``, ``busy`` and the fail bits clear together
+     -
+
+So the fail bits change only while ``done`` is 0, except at a core reset. A run
+lasts 15,391 core cycles (131 us) from its start to the fall of ``busy``.
+``STATUS.bist_done``, and ``STATUS.bist_fail`` when a macro failed, is set one
+cycle after ``done`` rises.
+
+``BIST_STATUS`` is read on ``aclk``, which is synchronous to the core clock, so
+every read returns the bits of one core cycle. A read with ``done`` = 1 holds
+the final fail bits of the last run. In the first cycle of a run a read returns
+``busy`` = 1 and ``done`` = 0 with the previous run's fail bits, which mean
+nothing while ``done`` is 0.
+
+The TAP samples each bit through its own two-stage synchronizer, and the
+constraints keep the skew of these paths below one core cycle. Bits that change
+on the same core edge can therefore be captured on either side of it, in one
+capture at most, while bits one edge apart are always captured in order. Around
+a start or the end of a run a capture can show ``done`` and ``busy`` both 1 or
+both 0, but a capture with ``done`` = 1 always holds the final fail bits of a
+run. A core reset clears ``done`` and the fail bits on one edge, so a capture
+taken just as the reset acts can show ``done`` = 1 with some fail bits already
+cleared, which looks like a pass.
+
+A poller of MBIST_STATUS must:
+
+1. after raising the start request, wait for a capture with ``done`` = 0,
+   because ``busy`` = 1 can still come with the previous run's ``done``,
+2. then wait for a capture with ``done`` = 1 and ``busy`` = 0, and take the
+   fail bits of that capture,
+3. where a core reset can come while it polls, capture once more and take the
+   result only if both captures agree.
+
+A poller that captures more often than once per run time sees ``done`` = 0 in
+step 1. Software follows steps 1 and 2 with ``BIST_STATUS``, where one read is
+enough, or clears ``STATUS.bist_done`` before the start and waits for it.
+
+No legal input makes a macro fail at the top level, so the ordering of the fail
+bits against ``done``, across a start after a failed run and around a core
+reset, is tested in the memory BIST unit bench, which forces stuck read bits
+into the macros.
