@@ -159,7 +159,8 @@ safe because the two clocks are synchronous.
      - word stream (``wr_valid``, ``wr_ready``, ``wr_data[63:0]``,
        ``wr_first`` for the header word, ``wr_region``), and pulses
        ``frame_start`` (region, tag, width, height), ``frame_end`` (region,
-       total words) and ``line_done`` (region, line, valid, start word)
+       total words), ``line_done`` (region, line, valid, start word) and
+       ``header_queued`` (a header word entered the rate buffer)
    * - ``u_sm`` to ``u_dec``
      - per region: tag, live, lines written, words accepted by memory, done,
        total words, width, height and base, and a pointer read port
@@ -601,6 +602,31 @@ At an accepted sof the encoder sends ``frame_start`` to the store manager,
 writes the header word, then the lines. After each line it reports the line's
 start word and valid bit, and after the last line the frame's total words.
 
+The sof reaches the store manager at once, but the frame's codes reach the
+packer eleven cycles later and its words reach memory only after the rate
+buffer, which can hold more than a whole small frame. So frame k can still be
+in the packer, or its words on the way to memory, when frame k+2 starts in the
+same region. Two things cause this: a short frame k+1 (a sof a few pixels after
+the previous one, even after a frame that completed normally), and small frames
+with the write port at its minimum bandwidth. From the sof of frame k+2 on, the
+region belongs to frame k+2, and frame k is stale. The packer counts, per
+region, the frame starts that have passed the input registers but not yet
+reached it. A frame whose region has such a start waiting is stale, so the
+packer sends none of its line or frame reports and ends its sweep of invalid
+lines, and it drops the words that it has not yet written to the rate buffer,
+the header included. This covers a start that arrives before the abort marker
+of the frame in between, and one in the same cycle as a report. A report
+already on its way to the store manager when the start arrives is dropped
+there.
+
+The item queue of the packer overflows only in a storm of sofs a few pixels
+apart. A start that it loses leaves the count, so a frame queued before the
+lost start is not marked stale, and its reports reach the lost frame's region.
+Such a frame is a few groups long, so it normally ends invalid in line 0. When
+the queue also loses the abort marker that ends it, the packer appends the
+codes of the following frame to it and reports them as valid lines. Release
+1.0 does the same, and this is still open.
+
 Store manager
 -------------
 
@@ -609,6 +635,18 @@ region and keeps, per region, the state that tells the decoder what it may read:
 tag, live (a frame has started there since rst_n or BIST), lines whose pointer
 entry is written, words accepted by ``mem_wr``, done (frame end seen), total
 words, width, height and base. rst_n and BIST clear it.
+
+A region counts only its own frame's words, from that frame's header on.
+Headers of older frames can still be in the rate buffer or the write stream at
+a frame start, so the store manager counts the headers between the rate
+buffer and memory (``header_queued`` from the packer, less the headers that
+``mem_wr`` accepts). At a start the region takes that count and skips as many
+headers before it counts its own, and until then it counts no word. Because
+the packer queues no header for a stale frame, the first header queued after
+the start is the frame's own. A frame that loses its header to an overflow or
+an abort leaves its region's count at 0, which matches its total of 0 words.
+At most four headers wait in the rate buffer, one per frame start mark, and six
+more fit in the stream registers, so the counts are four bits wide.
 
 The pointer table has one port, shared by the encoder's writes and the
 decoder's reads. When both come in the same cycle the write goes first and the
@@ -832,7 +870,10 @@ edge of the synchronized request. After ``rst_n`` it first learns the
 request's level, so a request left high across a core reset does not start a
 run, and a TAP reset can only drop the request. The status goes the other way
 through a synchronizer too. ``done`` rises a cycle after the fail bits settle,
-so a reader that sees ``done`` also sees the final fail bits.
+and at the next start the fail bits clear a cycle after ``done`` falls, so a
+reader that sees ``done`` also sees the final fail bits of a run. A core reset
+clears both on one edge. The interface specification, section Reading the BIST
+status, gives what a poller must do.
 
 Memory BIST
 -----------
