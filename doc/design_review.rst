@@ -172,3 +172,76 @@ the south and west edges, the tap current (17 to 25 mA against 112 mA for a
 10 um TopMetal2 tap at 70%) and the TopMetal drop (a few millivolts against
 19.2 mV). Hold into the macros is thin rather than broken, since the worst
 pins need two delay cells, which the cell budget now includes.
+
+Review of release 1.0
+=====================
+
+After release 1.0, its RTL, specification and functional constraints were
+read again for the same kind of fault. Each case was first run as a directed
+test on the frozen RTL, and each failed there, so all four are defects of
+release 1.0. They are fixed by release 1.1, a functional ECO on the released
+layout (run record "Release 1.1: functional ECO"). The tests of cases 1 and 2
+are in the bench patch of the ECO and the test of case 3 in its MBIST unit
+bench patch, since the frozen benches stay as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-16
+     - high
+     - Frames of 480 x 1 pixels back to back, with the write port taking one
+       word in eight cycles. The rate buffer then holds tail words of frame k
+       when frame k+2 starts in the same region, the store manager clears the
+       region's word count at that start and counts those tail words as
+       k+2's. The decoder reads base+0 onward before k+2's words are
+       accepted, which breaks the interface rule that a word is read only
+       after its write was accepted (562 early reads in the run on the
+       frozen RTL; the pixels stayed correct, since a one-line frame is
+       never complete before the next start).
+     - A region counts words only from its own frame's header. The store
+       manager counts the headers still between the rate buffer and memory
+       and skips those pending at a frame start, and the packer queues no
+       header for a frame that a later start in its region has made stale.
+     - frames (the read-after-accepted-write check of the memory model, in
+       every run)
+   * - DR-17
+     - high
+     - Starts at t0, t0+100 and t0+200 with 720-line frames. The packer's
+       sweep of the aborted frame k keeps reporting lines to region r after
+       the third start has cleared it, and at k+1's abort the end of frame
+       with k's total reaches r as if it were k+2's. On the frozen RTL frame
+       k+3 went out wholly in bypass with no status flag.
+     - A frame is stale once the input side has started a later frame in its
+       region. A stale frame sends no line or frame report, its sweep
+       included, and the store manager drops a line report that meets such a
+       start in the same cycle.
+     - regs (frame k+3 overdriven from k+2 in every pixel, STATUS)
+   * - DR-18
+     - medium
+     - A BIST start after a failed run cleared done and the fail flags on one
+       clk edge. Through the TAP's two-stage synchronizers a capture could
+       take done = 1 with the flags already cleared, which reads as a pass
+       (7 such captures in the MBIST unit bench on the frozen RTL). A core
+       reset clears both on one edge too, which no RTL order can avoid.
+     - The fail flags clear one cycle after done falls, as they already
+       settle one cycle before it rises. The interface specification now
+       says how MBIST_STATUS and BIST_STATUS read around a start and a core
+       reset, and what a poller must do.
+     - MBIST unit bench (a failing macro is needed, which only the unit
+       benches can inject)
+   * - DR-19
+     - medium
+     - The order of the fail flags before done rested on the 16 status paths
+       differing by less than a clock-to-output delay, since the constraints
+       held each crossing only to one clk period, clock latency ignored.
+     - Each path from the status registers to the TAP's synchronizer is held
+       to half a clk period (4.255 ns), which leaves half a period, less the
+       launch skew, as a designed margin for the order of DR-18.
+     - the ECO's timing sign-off (the bound is a max delay exception of the
+       func and bist modes)

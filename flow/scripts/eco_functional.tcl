@@ -25,6 +25,8 @@ global_route -start_incremental
 
 # edit helpers, used by the planned edits
 set ::eco_touched {}
+# the kit's Liberty fanout limit, which binds the clock tree too
+set ::eco_clock_fanout 8
 set ::eco_added {}
 set ::eco_lost_loads {}
 
@@ -59,15 +61,18 @@ proc load_iterms {net} {
 }
 
 # The net of a buffer tree that reaches nearest to a point: the new load then
-# hangs on a leaf of a clock, reset or repaired net, not on its root.
-proc nearest_in_tree {root x y} {
+# hangs on a leaf of a clock, reset or repaired net, not on its root. A clock
+# pin takes a leaf that already clocks registers and has room under the
+# fanout limit, so that its latency is the registers' own.
+proc nearest_in_tree {root x y {clock 0}} {
   set best $root
   set best_distance ""
   set queue [list $root]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    foreach iterm [load_iterms $net] {
+    set loads [load_iterms $net]
+    foreach iterm $loads {
       set inst [$iterm getInst]
       if {[is_buffer $inst]} {
         foreach output [output_iterms $inst] {
@@ -75,7 +80,9 @@ proc nearest_in_tree {root x y} {
         }
         continue
       }
-      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+      set master [[$inst getMaster] getName]
+      if {$master eq $::env(ANTENNA_DIODE)} continue
+      if {$clock && (![regexp {^sg13g2_s?df} $master] || [llength $loads] >= $::eco_clock_fanout)} continue
       lassign [$inst getLocation] load_x load_y
       set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
       if {$best_distance eq "" || $distance < $best_distance} {
@@ -84,6 +91,7 @@ proc nearest_in_tree {root x y} {
       }
     }
   }
+  if {$clock && $best_distance eq ""} { fail "eco: no clock leaf with room below [[$root getName]]" }
   return $best
 }
 
@@ -94,18 +102,18 @@ proc eco_net {name} {
   return $net
 }
 
-proc eco_pin_net {inst_name pin x y} {
+proc eco_pin_net {inst_name pin x y {clock 0}} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} { fail "eco: no instance $inst_name" }
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} { fail "eco: $inst_name/$pin has no net" }
-  nearest_in_tree $net $x $y
+  nearest_in_tree $net $x $y $clock
 }
 
-proc eco_port_net {port x y} {
+proc eco_port_net {port x y {clock 0}} {
   set bterm [$::block findBTerm $port]
   if {$bterm eq "NULL"} { fail "eco: no port $port" }
-  nearest_in_tree [$bterm getNet] $x $y
+  nearest_in_tree [$bterm getNet] $x $y $clock
 }
 
 proc eco_cell {name master_name x y connections} {

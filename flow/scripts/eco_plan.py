@@ -86,8 +86,18 @@ class Netlist:
         return [(pin, bits) for pin, (direction, bits) in sorted(pins.items()) if direction == "input"]
 
 
-PATTERNS = 2048
+PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
+BIASES = (0.5, 0.5, 0.5, 0.5, 0.25, 0.75, 0.125, 0.875, 1 / 32, 31 / 32, 1 / 128, 127 / 128, 0.5, 0.5, 0.5, 0.5)
+# A net whose values are this close to a constant is too rare to be told
+# from another by simulation: it is never taken from the layout, and a
+# register that it feeds is treated as changed.
+RARE = 256
+
+
+def is_rare(value):
+    ones = bin(value).count("1")
+    return ones < RARE or PATTERNS - ones < RARE
 
 
 def read_functions(liberty_paths):
@@ -125,7 +135,17 @@ class Simulation:
 
     @staticmethod
     def leaf(key):
-        return random.Random(repr(key)).getrandbits(PATTERNS)
+        """Random values in groups of different bias, so that wide ANDs, ORs
+        and equal compares also take both values."""
+        generator = random.Random(repr(key))
+        value = 0
+        group = PATTERNS // len(BIASES)
+        for index, ones in enumerate(BIASES):
+            bits = 0
+            for _ in range(group):
+                bits = (bits << 1) | (generator.random() < ones)
+            value |= bits << (index * group)
+        return value
 
     def of(self, bit):
         if isinstance(bit, str):
@@ -176,6 +196,82 @@ class Simulation:
         return tuple(self.of(b) for b in pins[pin][1])
 
 
+class Structure:
+    """Structural signature of every net, numbered in a table that both
+    netlists share: gates by function with interchangeable inputs in a fixed
+    order, buffers left out, down to registers, macros, ports and constants.
+    It decides the registers whose inputs are too rare for simulation."""
+
+    def __init__(self, netlist, ids):
+        self.netlist = netlist
+        self.ids = ids
+        self.memo = {}
+
+    def of(self, bit):
+        if isinstance(bit, str):
+            return self.ids.setdefault(("const", bit), len(self.ids))
+        stack = [bit]
+        while stack:
+            top = stack[-1]
+            if top in self.memo:
+                stack.pop()
+                continue
+            key, pending = self.expand(top)
+            if pending:
+                stack.extend(pending)
+                continue
+            self.memo[top] = key[1] if key[0] == "via" else self.ids.setdefault(key, len(self.ids))
+            stack.pop()
+        return self.memo[bit]
+
+    def expand(self, bit):
+        netlist = self.netlist
+        source = netlist.driver.get(bit)
+        if source is None:
+            return ("undriven", id(netlist), bit), []
+        what, name, pin = source
+        if what == "port":
+            return ("port", name), []
+        kind = netlist.kind(name)
+        cell_type = netlist.cells[name][0]
+        if kind == "seq":
+            return ("seq", register_name(name), pin), []
+        if kind == "tie":
+            return ("const", "1" if "tiehi" in cell_type else "0"), []
+        children = [(p, bits[0]) for p, bits in netlist.inputs(name)]
+        pending = [b for _, b in children if not isinstance(b, str) and b not in self.memo]
+        if pending:
+            return None, pending
+        values = [(p, self.of(b) if isinstance(b, str) else self.memo[b]) for p, b in children]
+        if kind == "buf":
+            return ("via", values[0][1]), []
+        return (base_type(cell_type), pin[0], symmetric_form(cell_type, values)), []
+
+    def of_pin(self, name, pin):
+        _, pins = self.netlist.cells[name]
+        return tuple(self.of(b) for b in pins[pin][1])
+
+
+def symmetric_form(cell_type, values):
+    """Inputs in an order that does not depend on which of a gate's
+    interchangeable pins synthesis chose."""
+    if "mux" in cell_type:
+        return tuple(values)
+    plain = []
+    groups = defaultdict(list)
+    fixed = []
+    for pin, value in values:
+        numbered = re.match(r"^([A-Z]+)(\d+)$", pin)
+        if re.match(r"^[A-Z]$", pin):
+            plain.append(value)
+        elif numbered:
+            groups[numbered.group(1)].append(value)
+        else:
+            fixed.append((pin, value))
+    ordered_groups = sorted(tuple(sorted(group)) for group in groups.values())
+    return (tuple(sorted(plain)), tuple(ordered_groups), tuple(fixed))
+
+
 def tcl_name(name):
     return "{" + name + "}"
 
@@ -189,6 +285,9 @@ class Planner:
         self.functions = functions
         self.old_sigs = Simulation(old, functions)
         self.new_sigs = Simulation(new, functions)
+        shared = {}
+        self.old_structure = Structure(old, shared)
+        self.new_structure = Structure(new, shared)
         self.lines = []
         self.created_cells = {}
         self.created_nets = {}
@@ -208,8 +307,14 @@ class Planner:
                 continue
             old_name = self.old.by_register[reg]
             pins = [p for p, _ in self.new.inputs(name)]
-            differs = [p for p in pins
-                       if self.new_sigs.of_pin(name, p) != self.old_sigs.of_pin(old_name, p)]
+            differs = []
+            for p in pins:
+                new_values = self.new_sigs.of_pin(name, p)
+                if new_values != self.old_sigs.of_pin(old_name, p):
+                    differs.append(p)
+                elif any(is_rare(v) for v in new_values) and \
+                        self.new_structure.of_pin(name, p) != self.old_structure.of_pin(old_name, p):
+                    differs.append(p)
             if differs:
                 changed.append((reg, differs))
         removed = sorted(set(self.old.by_register) - set(self.new.by_register))
@@ -230,7 +335,9 @@ class Planner:
                 continue
             else:
                 found = ("pin", name, pin[0])
-            self.reuse.setdefault(layout_sim.of(bit), found)
+            value = layout_sim.of(bit)
+            if not is_rare(value):
+                self.reuse.setdefault(value, found)
 
     # edits
     def emit(self, line):
@@ -243,32 +350,33 @@ class Planner:
         self.emit(f"set net_{self.counter} [eco_net {tcl_name(name)}]")
         return f"$net_{self.counter}"
 
-    def layout_net(self, source, near):
+    def layout_net(self, source, near, clock=False):
         """A Tcl expression for the layout net of a source, the member of its
         buffer tree nearest to where the new load will be placed."""
+        flag = " 1" if clock else ""
         if source[0] == "port":
-            return f"[eco_port_net {tcl_name(source[1])} {near[0]} {near[1]}]"
-        return f"[eco_pin_net {tcl_name(source[1])} {source[2]} {near[0]} {near[1]}]"
+            return f"[eco_port_net {tcl_name(source[1])} {near[0]} {near[1]}{flag}]"
+        return f"[eco_pin_net {tcl_name(source[1])} {source[2]} {near[0]} {near[1]}{flag}]"
 
-    def resolve(self, bit, near, owner):
+    def resolve(self, bit, near, owner, clock=False):
         """The Tcl expression of a net that carries the patched netlist's bit."""
         if isinstance(bit, str):
             return self.tie(bit, near, owner)
         key = self.new_sigs.of(bit)
         if key in self.reuse:
             self.report["reused"].append(self.reuse[key])
-            return self.layout_net(self.reuse[key], near)
+            return self.layout_net(self.reuse[key], near, clock)
         source = self.new.driver.get(bit)
         if source is None:
             raise SystemExit(f"ECO PLAN ERROR: net {bit} of the patched netlist has no driver")
         what, name, pin = source
         if what == "port":
-            return self.layout_net(("port", name), near)
+            return self.layout_net(("port", name), near, clock)
         kind = self.new.kind(name)
         if kind == "seq":
             reg = register_name(name)
             if reg in self.layout.by_register:
-                return self.layout_net(("pin", self.layout.by_register[reg], pin[0]), near)
+                return self.layout_net(("pin", self.layout.by_register[reg], pin[0]), near, clock)
             return self.create_cell(name, near)[pin[0]]
         if kind == "tie":
             return self.tie("1" if "tiehi" in self.new.cells[name][0] else "0", near, owner)
@@ -301,7 +409,7 @@ class Planner:
         self.created_cells[name] = outputs
         connections = [f"{pin} {net}" for pin, net in outputs.items()]
         for pin, bits in self.new.inputs(name):
-            net = self.resolve(bits[0], near, layout_name)
+            net = self.resolve(bits[0], near, layout_name, clock=(pin == "CLK"))
             connections.append(f"{pin} {net}")
         self.emit(f"eco_cell {tcl_name(layout_name)} {cell_type} {near[0]} {near[1]} [list {' '.join(connections)}]")
         self.report["added"].append((layout_name, cell_type))
@@ -318,7 +426,7 @@ class Planner:
                 # only the bits of a macro's bus that changed
                 if len(bits) > 1 and self.new_sigs.of(bit) == self.layout_sim.of(layout_bits[pin][index]):
                     continue
-                net = self.resolve(bit, near, layout_name)
+                net = self.resolve(bit, near, layout_name, clock=(pin == "CLK"))
                 pin_name = pin if len(bits) == 1 else f"{pin}[{index}]"
                 self.emit(f"eco_rewire {tcl_name(layout_name)} {tcl_name(pin_name)} {net}")
                 self.rewired.append((layout_name, pin_name))
@@ -442,7 +550,7 @@ def main():
             handle.write(f"  {reg}: {' '.join(pins)}\n")
         handle.write(f"registers added: {len(added)}\n")
         for reg in added:
-            handle.write(f"  {reg} at {new_places[reg]}\n")
+            handle.write(f"  {new.by_register[reg]} at {new_places[reg]}\n")
         handle.write(f"cells added: {len(planner.report['added'])}\n")
         for name, cell_type in planner.report["added"]:
             handle.write(f"  {name} {cell_type}\n")
