@@ -245,3 +245,15 @@ bench patch, since the frozen benches stay as they were.
        launch skew, as a designed margin for the order of DR-18.
      - the ECO's timing sign-off (the bound is a max delay exception of the
        func and bist modes)
+   * - DR-20
+     - medium
+     - Found while the fixes of DR-16 and DR-17 were written, and present in
+       both releases. In a storm of sofs a few pixels apart the packer's item
+       queue can lose a start marker and the abort marker that ends the frame
+       before it, because the lost flag clears at the first start after a
+       loss. The packer then appends the next frame's codes to the earlier
+       frame and reports them as valid lines (98 mixed groups in one seeded
+       storm in a scratch bench).
+     - Open. Release 1.1 does not change it, and the specification, section
+       Encoder, states it.
+     - none yet in the bench

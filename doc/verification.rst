@@ -594,3 +594,71 @@ The bench cannot make a macro fail (see Mutants). ``DISPLACED_COUNT`` saturation
 the same STATUS bit in one cycle, and the pointer table's write and read in one
 cycle, cannot be aimed at from the ports and are left to the unit benches.
 Frame widths other than 1920 are run only in bypass, in the regs run.
+
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO of release 1.0 for DR-16 to DR-19 of the
+design review. The frozen bench stays as it was, and the ECO's bench is the
+frozen one with ``eco/bench_cases.patch`` applied, run on the patched RTL by
+the ECO's sign-off configuration. Each new test was first run on the release
+1.0 RTL, where it failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - finding
+     - test
+     - what it checks, and what it showed on release 1.0
+   * - all
+     - memory model, every run
+     - Every accepted word is tagged with the frame that wrote it, and the
+       bench follows frame starts at the pixel port. A read fails unless the
+       frame being read has had its own write of that word accepted, so a
+       word that an older frame left in a reused region does not count. The
+       ten runs without the new scenarios pass with it on release 1.0.
+   * - DR-16
+     - frames
+     - 16 noise frames of one 480-pixel line, no blanking, with the write
+       port ready one cycle in eight. Every pixel must equal the input, and
+       the run fails unless some frame started two frames ahead of the write
+       stream. Release 1.0: 562 reads before their write was accepted, the
+       first at cycle 56,503 (frame 2's header read while frame 0's was
+       still in memory).
+   * - DR-17
+     - regs
+     - 720-line frames started at t0, t0+100 and t0+200, then two whole
+       frames of flat 30-pixel patches, which code losslessly, so the bench
+       computes the overdriven output itself. Frame k+3 must be overdriven
+       from k+2 in every pixel, with only ``framing_error`` and
+       ``tables_loaded`` in STATUS. Release 1.0: all 345,600 pixels of k+3
+       went out in bypass with no flag.
+   * - DR-18
+     - MBIST unit bench
+     - A run fails on two macros, then a start from the TAP and one from the
+       registers follow. Every clk cycle the fail flags may change only at an
+       edge with done low on both sides. A model of the crossing samples the
+       status with per-bit delays of up to 8.26 ns into two-stage
+       synchronizers on 48 phases and skews of a 20 MHz clock, and no capture
+       may read done with flags other than those its run ended with.
+       Release 1.0: 7 such captures, 9 errors. Core resets after, during and
+       at the end of a failed run are counted, not failed, because no RTL
+       order can avoid them (the interface specification, section Reading
+       the BIST status, gives the poller's rule).
+   * - DR-19
+     - timing sign-off
+     - The status bundle's max delay exception, checked by the ECO's
+       sign-off timing in the func and bist modes.
+
+These tests have limits. The read check takes a frame's start from the
+pixel port and ``CTRL.enable`` as the bench drives them. DR-17's content
+codes at quantizer step 0 only, and it makes the regs run about 714,000
+cycles, 10 s on the RTL and about 55 s on the final netlist. DR-18 needs a
+failing macro, which only the unit bench can inject, and the crossing model
+finds windows narrower than 3.1 ns only by its random delays. A fifth
+defect, found while the fixes were written and present in both releases, is
+open: in starts a few pixels apart the packer's item queue can lose a start
+and an abort marker, and the next frame's codes are then appended to an
+earlier frame (specification, section Encoder, and finding DR-20 of the
+design review).
