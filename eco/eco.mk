@@ -18,6 +18,9 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f)
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
+	# the unit benches read the test cases and the model from their copy's root
+	ln -s $(CURDIR)/tests/cases $(ECO_SRC)/tests/cases
+	ln -s $(CURDIR)/model $(ECO_SRC)/model
 	touch $@
 
 # The new tests on the frozen RTL: the patched bench and unit benches with the

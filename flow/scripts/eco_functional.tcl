@@ -208,19 +208,12 @@ foreach name [dict keys $::eco_touched] {
 puts "eco: [dict size $removed] cells removed"
 global_connect
 
-# New cells are legalised around the unchanged ones, which are locked.
-proc place_new_cells {places} {
-  foreach inst [$::block getInsts] {
-    if {[dict exists $places [$inst getName]]} { $inst setPlacementStatus LOCKED }
-  }
-  detailed_placement
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name]} { $inst setPlacementStatus [lindex [dict get $places $name] 2] }
-  }
-  check_placement
+# New cells are legalised around the unchanged ones, which stay locked
+# through the repair below too, since repair may move a cell that it keeps.
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
-place_new_cells $places
+detailed_placement
 
 # The new cones are sized and buffered for timing. Unchanged cells are
 # dont_touch meanwhile, so repair resizes none of them and adds buffers only.
@@ -236,7 +229,12 @@ repair_timing -setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 unset_dont_touch [get_cells $unchanged]
 report_scenes "after repair of the new logic, placement estimates"
-place_new_cells $places
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name]} { $inst setPlacementStatus [lindex [dict get $places $name] 2] }
+}
+check_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name]} {
