@@ -142,6 +142,10 @@ port-clocks: $(foreach run,$(PORT_CLOCK_RUNS),$(HANDOFF)/clocks/$(run).tsv)
 	  --out doc/tables/port_clocks.rst $^
 
 # equivalence proofs of the surviving mutants, each seen to fail on a mutant that differs
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-eco
 mutant-proofs:
 	tests/cases/mutant_proofs/run.sh $(CHECKS)/mutant_proofs
+
+# the same on release 1.1's patched copy of the RTL
+mutant-proofs-eco: eco-src
+	tests/cases/mutant_proofs/run.sh $(CHECKS)/mutant_proofs_eco $(ECO_SRC)/rtl

@@ -1,11 +1,12 @@
 #!/bin/bash
 # Equivalence proofs of the surviving mutants 15, 24 and 28, each also run on a mutant that differs.
-# Usage: run.sh [FOLDER]
+# Usage: run.sh [FOLDER [RTL_FOLDER]], RTL_FOLDER being rtl/ unless given
 set -uo pipefail
 
 here=$(dirname "$(readlink -f "$0")")
 root=$(readlink -f "$here/../../..")
 out=$(readlink -m "${1:-$root/build/checks/mutant_proofs}")
+rtl=$(readlink -m "${2:-$root/rtl}")
 limit=${PROOF_SECONDS:-1800}
 
 for tool in sby yosys yosys-abc z3 patch; do
@@ -14,6 +15,12 @@ for tool in sby yosys yosys-abc z3 patch; do
     exit 1
   fi
 done
+
+if ! ls "$rtl"/*.sv > /dev/null 2>&1; then
+  echo "mutant proofs: FAIL, no RTL in $rtl"
+  exit 1
+fi
+echo "mutant proofs on $rtl"
 
 # run name, proof, patch, expected status
 runs=(
@@ -39,9 +46,9 @@ for entry in "${runs[@]}"; do
   folder=$out/$name
   sources=$folder/sources
 
-  # frozen RTL, and a patched copy of the files that the patch names
+  # the RTL, and a mutated copy of the files that the patch names
   mkdir -p "$sources/rtl" "$sources/mutant" "$sources/models"
-  cp "$root"/rtl/*.sv "$sources/rtl/"
+  cp "$rtl"/*.sv "$sources/rtl/"
   cp "$here"/clock_gate_cell.sv "$here"/pointer_macro.sv "$sources/models/"
   if [ "$patch" != - ]; then
     for path in $(sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' "$here/$patch"); do
@@ -49,8 +56,8 @@ for entry in "${runs[@]}"; do
         cp "$sources/rtl/${path#mutant/}" "$sources/$path"
       fi
     done
-    if ! patch -s -p0 -d "$sources" < "$here/$patch"; then
-      echo "$name: patch $patch does not apply to rtl/"
+    if ! patch -s -p0 --fuzz=0 -d "$sources" < "$here/$patch" > "$folder/patch.log" 2>&1; then
+      echo "$name: patch $patch does not apply to $rtl, see $folder/patch.log"
       missed=$((missed + 1))
       continue
     fi
