@@ -541,6 +541,45 @@ sequencer proof also asserts its state sequence to close quickly, and names
 the state codes by number, so it must follow any change of ``odc_mbist``'s
 state encoding. The sign-off check still counts 15, 24 and 28 as survivors.
 
+The sign-off check of release 1.1 (the ECO's configuration, on the patched copy
+of the RTL) draws the same five survivors. The ECO changes ``enc_pack``,
+``odc_sm`` and ``odc_mbist``, which the proofs of 15 and 28 read, so ``make
+mutant-proofs-eco`` runs every proof and differing run again on the patched
+copy that ``make eco-src`` makes. The mutation patches carry no context lines,
+so one set applies to both releases. Each line that they change occurs once in
+its file, and they are applied without fuzz. The miters connect their inputs
+by name, so the packer's new frame start inputs and the store manager's
+``header_queued`` are free inputs on release 1.1, which covers any sequence
+that the encoder drives on them. On release 1.1 every proof passes and every
+differing run fails, at the same step as on release 1.0. Both sets ran at the
+same time, each on one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - proof
+     - release 1.0 CPU
+     - release 1.1 CPU
+   * - mutant 15, ``enc_pack``
+     - 104 s
+     - 148 s
+   * - mutant 24, ``sm_write_stream``
+     - 1.5 s
+     - 2.0 s
+   * - mutant 28, ``sm_pointers``
+     - 2.7 s
+     - 2.6 s
+   * - ``bist_hold`` on ``odc_mbist``
+     - 1.0 s
+     - 1.4 s
+   * - pointer table collar on ``odc_sm``
+     - 0.9 s
+     - 1.1 s
+
+The time of mutant 15 depends on the load of the machine. On release 1.0 it
+took between 104 s and 151 s in four runs of the same proof.
+
 The MBIST unit bench (``tests/unit/mbist``) forces a stuck read bit at the
 output of a decoder bank (macro 5, port B bit 5) and of the pointer table
 (macro 13, bit 40). It shows the collars' compares setting their sticky fail
