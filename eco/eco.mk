@@ -75,15 +75,22 @@ $(ECO_BUILD)/plan/patched.json: eco-synth
 	@mkdir -p $(@D)
 	if ! cmp -s $(ECO_BUILD)/synth.v $(ECO_BUILD)/plan/patched.v; then \
 	  cp $(ECO_BUILD)/synth.v $(ECO_BUILD)/plan/patched.v; $(call flatten,$(ECO_BUILD)/plan/patched.v,$@); fi
+$(ECO_BUILD)/plan/patched_hierarchy.json: $(ECO_BUILD)/plan/patched.json
+	yosys -q -p "$(foreach lib,$(ECO_JSON_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO_BUILD)/plan/patched.v; \
+	  hierarchy -top $(TOP); write_json $@"
 $(ECO_BUILD)/plan/layout.json: $(RELEASED)/final.v
 	@mkdir -p $(@D)
 	$(call flatten,$<,$@)
 
-# the edits: changed registers' cones from the patched netlist
+# The edits: changed registers' cones from the patched netlist. The patches
+# change the logic of these modules; odc_enc and odc gain wiring only.
+ECO_LOGIC_MODULES := enc_pack odc_sm odc_mbist
 $(ECO_BUILD)/plan/edits.tcl: $(ECO_BUILD)/plan/released.json $(ECO_BUILD)/plan/patched.json \
-  $(ECO_BUILD)/plan/layout.json $(RELEASED)/final.def $(STAGES)/eco_plan.py
+  $(ECO_BUILD)/plan/patched_hierarchy.json $(ECO_BUILD)/plan/layout.json $(RELEASED)/final.def $(STAGES)/eco_plan.py \
+  eco/eco.mk
 	$(STAGES)/eco_plan.py --released $(ECO_BUILD)/plan/released.json --patched $(ECO_BUILD)/plan/patched.json \
 	  --layout $(ECO_BUILD)/plan/layout.json --def $(RELEASED)/final.def --liberty $(STDCELL_SLOW_LIB) \
+	  --hierarchy $(ECO_BUILD)/plan/patched_hierarchy.json --modules $(ECO_LOGIC_MODULES) \
 	  --edits $@.new --report $(ECO_BUILD)/plan/plan.rpt
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -134,7 +141,7 @@ eco-views-commit: eco-views
 
 # equivalence of the ECO's routed netlist with the patched RTL, beside the
 # sign-off command's own comparison
-ECO_CHECKS := eco-equiv mutant-proofs
+ECO_CHECKS := eco-equiv mutant-proofs mutant-proofs-eco
 eco-equiv: $(ECO_BUILD)/final.odb
 	RTL_FILES="$(addprefix $(ECO_BUILD)/synth/rtl/,$(ECO_RTL_FILES))" \
 	  $(call run_equiv,$(ECO_BUILD)/equiv,$(ECO_BUILD)/final.v,$(ECO_BUILD)/synth/stages)

@@ -24,7 +24,9 @@ TOP = "odc"
 
 
 def kind_of(cell_type):
-    if cell_type.startswith("RM_") or re.match(r"sg13g2_(s?df|dl[hl])", cell_type):
+    # Clock gates count as registers: a changed enable is rewired at the gate,
+    # and the registers behind it keep their clock.
+    if cell_type.startswith("RM_") or re.match(r"sg13g2_(s?df|dl[hl]|s?lgcp)", cell_type):
         return "seq"
     if cell_type.startswith("sg13g2_tie"):
         return "tie"
@@ -183,9 +185,6 @@ class Simulation:
         if pending:
             return None, pending
         values = {p: self.of(b) for p, b in inputs.items()}
-        if cell_type.startswith("sg13g2_slgcp") or cell_type.startswith("sg13g2_lgcp"):
-            enable = values["GATE"] | values.get("SCE", 0)
-            return values["CLK"] & enable, []
         function = self.functions.get((cell_type, pin[0]))
         if function is None:
             raise SystemExit(f"ECO PLAN ERROR: no function for {cell_type} pin {pin[0]}")
@@ -277,7 +276,9 @@ def tcl_name(name):
 
 
 class Planner:
-    def __init__(self, old, new, layout, places, functions):
+    def __init__(self, old, new, layout, places, functions, touched):
+        self.touched = touched
+        self.touch_memo = {}
         self.old = old
         self.new = new
         self.layout = layout
@@ -297,6 +298,30 @@ class Planner:
         self.rewired = []
         self.location = {}
 
+    def touches(self, bit):
+        """Whether a net of the patched netlist is computed, through gates,
+        by logic of a module that the patches change."""
+        memo = self.touch_memo
+        stack = [bit]
+        while stack:
+            top = stack[-1]
+            if top in memo or isinstance(top, str):
+                stack.pop()
+                continue
+            source = self.new.driver.get(top)
+            if source is None or source[0] != "cell" or self.new.kind(source[1]) in ("seq", "tie"):
+                memo[top] = False
+                stack.pop()
+                continue
+            inputs = [b[0] for _, b in self.new.inputs(source[1]) if not isinstance(b[0], str)]
+            pending = [b for b in inputs if b not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[top] = prefix_of(source[1]) in self.touched or any(memo[b] for b in inputs)
+            stack.pop()
+        return memo.get(bit, False)
+
     # registers whose inputs changed, registers added and removed
     def compare(self):
         changed = []
@@ -310,10 +335,15 @@ class Planner:
             differs = []
             for p in pins:
                 new_values = self.new_sigs.of_pin(name, p)
+                # A difference in rare cases only can hide from simulation, so
+                # where the patched logic or rare values feed a pin, equal
+                # values count only with equal structure.
+                bits = dict(self.new.inputs(name))[p]
+                doubtful = any(is_rare(v) for v in new_values) or \
+                    prefix_of(name) in self.touched or any(self.touches(b) for b in bits)
                 if new_values != self.old_sigs.of_pin(old_name, p):
                     differs.append(p)
-                elif any(is_rare(v) for v in new_values) and \
-                        self.new_structure.of_pin(name, p) != self.old_structure.of_pin(old_name, p):
+                elif doubtful and self.new_structure.of_pin(name, p) != self.old_structure.of_pin(old_name, p):
                     differs.append(p)
             if differs:
                 changed.append((reg, differs))
@@ -332,6 +362,8 @@ class Planner:
             if what == "port":
                 found = ("port", name)
             elif self.layout.kind(name) in ("buf", "tie", "phys"):
+                continue
+            elif self.layout.kind(name) != "seq" and prefix_of(name) in self.touched:
                 continue
             else:
                 found = ("pin", name, pin[0])
@@ -490,6 +522,26 @@ class Planner:
         return (round(sum(p[0] for p in points) / len(points)), round(sum(p[1] for p in points) / len(points)))
 
 
+def touched_paths(hierarchy_path, modules):
+    """Instance paths of the modules that the patches change; the top is ''."""
+    design = json.load(open(hierarchy_path))["modules"]
+    base = lambda name: re.sub(r"(\$\d+|__[0-9a-f]{8})$", "", name)
+    paths = set()
+    stack = [("", TOP)]
+    while stack:
+        path, module = stack.pop()
+        if base(module) in modules:
+            paths.add(path)
+        for name, cell in design[module]["cells"].items():
+            if cell["type"] in design:
+                stack.append((f"{path}/{name}" if path else name, cell["type"]))
+    return paths
+
+
+def prefix_of(name):
+    return name.rsplit("/", 1)[0] if "/" in name else ""
+
+
 def read_places(def_path):
     places = {}
     pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -517,13 +569,16 @@ def main():
     parser.add_argument("--edits", required=True, help="Tcl edits to write")
     parser.add_argument("--report", required=True, help="plan report to write")
     parser.add_argument("--liberty", nargs="+", required=True, help="standard cell Liberty files")
+    parser.add_argument("--hierarchy", required=True, help="patched synthesis netlist with its hierarchy, as JSON")
+    parser.add_argument("--modules", nargs="+", required=True, help="modules that the patches change")
     args = parser.parse_args()
 
     old = Netlist(args.released)
     new = Netlist(args.patched)
     layout = Netlist(args.layout)
     places = read_places(args.def_path)
-    planner = Planner(old, new, layout, places, read_functions(args.liberty))
+    touched = touched_paths(args.hierarchy, set(args.modules))
+    planner = Planner(old, new, layout, places, read_functions(args.liberty), touched)
 
     changed, added, removed = planner.compare()
     if removed:
