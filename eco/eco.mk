@@ -107,17 +107,31 @@ $(ECO_BUILD)/7_1_functional.odb: $(ECO_BUILD)/7_1_functional.sum
 	  $(call run_layout,$(STAGES)/eco_functional.tcl,$(ECO_BUILD)/logs/7_1_functional.log)
 	$(call run_log_check,$(ECO_BUILD)/logs/7_1_functional.log)
 
-# parasitics, final database and GDS, as for the release
+# parasitics, then timing repair of the new logic on them
 $(ECO_BUILD)/7_2_extract.spef: $(ECO_BUILD)/7_1_functional.odb $(STAGES)/extract.tcl $(TECH_LEF)
 	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(ECO_BUILD)/logs/7_2_extract.log)
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/7_1_functional.odb $(ECO_BUILD)/7_2_extract.spef $(STAGES)/final.tcl \
-  $(STAGES)/load_modes.tcl $(ECO_SDCS)
-	IN=$(ECO_BUILD)/7_1_functional.odb SPEF=$(ECO_BUILD)/7_2_extract.spef OUT=$@ \
+$(ECO_BUILD)/7_3_repair.sum: FORCE | $(ECO_BUILD)/7_1_functional.odb $(ECO_BUILD)/7_2_extract.spef
+	@{ sha256sum $(ECO_BUILD)/7_1_functional.odb $(ECO_BUILD)/7_2_extract.spef $(ECO_SDCS) \
+	  $(STAGES)/eco_repair.tcl $(STAGES)/load_modes.tcl; \
+	  $(foreach v,$(ROUTE_VARS) FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN ECO_HOLD_TRIGGER ECO_HOLD_MARGIN ECO_LIMIT_MARGIN,echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_BUILD)/7_3_repair.odb: $(ECO_BUILD)/7_3_repair.sum
+	IN=$(ECO_BUILD)/7_1_functional.odb SPEF=$(ECO_BUILD)/7_2_extract.spef ADDED=$(ECO_BUILD)/7_1_functional/added.txt OUT=$@ \
 	  SDC_FUNC=$(ECO_BUILD)/sdc/func.sdc SDC_SHIFT=$(ECO_BUILD)/sdc/shift.sdc SDC_BIST=$(ECO_BUILD)/sdc/bist.sdc \
-	  $(call run_layout,$(STAGES)/final.tcl,$(ECO_BUILD)/logs/7_3_final.log)
-	$(call run_log_check,$(ECO_BUILD)/logs/7_3_final.log)
+	  $(call run_layout,$(STAGES)/eco_repair.tcl,$(ECO_BUILD)/logs/7_3_repair.log)
+	$(call run_log_check,$(ECO_BUILD)/logs/7_3_repair.log)
+
+# parasitics, final database and GDS, as for the release
+$(ECO_BUILD)/7_4_extract.spef: $(ECO_BUILD)/7_3_repair.odb $(STAGES)/extract.tcl $(TECH_LEF)
+	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(ECO_BUILD)/logs/7_4_extract.log)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/7_3_repair.odb $(ECO_BUILD)/7_4_extract.spef $(STAGES)/final.tcl \
+  $(STAGES)/load_modes.tcl $(ECO_SDCS)
+	IN=$(ECO_BUILD)/7_3_repair.odb SPEF=$(ECO_BUILD)/7_4_extract.spef OUT=$@ \
+	  SDC_FUNC=$(ECO_BUILD)/sdc/func.sdc SDC_SHIFT=$(ECO_BUILD)/sdc/shift.sdc SDC_BIST=$(ECO_BUILD)/sdc/bist.sdc \
+	  $(call run_layout,$(STAGES)/final.tcl,$(ECO_BUILD)/logs/7_5_final.log)
+	$(call run_log_check,$(ECO_BUILD)/logs/7_5_final.log)
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
-$(ECO_BUILD)/6_2_extract.spef: $(ECO_BUILD)/7_2_extract.spef
+$(ECO_BUILD)/6_2_extract.spef: $(ECO_BUILD)/7_4_extract.spef
 	cp $< $@
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(STAGES)/gds.py
 	DEF=$(ECO_BUILD)/final.def OUT=$@ LYT=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \

@@ -261,8 +261,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas]
   puts "eco: antenna round $round, $violations violations"
   if {$violations == 0} break
+  # the repair places its diodes itself; a placement here would move routed cells
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_placement
+  check_placement
   detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
 }
@@ -285,6 +286,12 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
+set channel [open $reports/added.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} { puts $channel $name }
+}
+close $channel
 set summary [open $reports/changes.rpt w]
 puts $summary "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] $added"
 puts $summary "cells removed: [dict size $removed]"

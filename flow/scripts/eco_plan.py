@@ -279,6 +279,7 @@ class Planner:
     def __init__(self, old, new, layout, places, functions, touched):
         self.touched = touched
         self.touch_memo = {}
+        self.layout_touch_memo = {}
         self.old = old
         self.new = new
         self.layout = layout
@@ -296,7 +297,7 @@ class Planner:
         self.report = defaultdict(list)
         self.counter = 0
         self.rewired = []
-        self.location = {}
+        self.net_place = {}
 
     def touches(self, bit):
         """Whether a net of the patched netlist is computed, through gates,
@@ -314,6 +315,31 @@ class Planner:
                 stack.pop()
                 continue
             inputs = [b[0] for _, b in self.new.inputs(source[1]) if not isinstance(b[0], str)]
+            pending = [b for b in inputs if b not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[top] = prefix_of(source[1]) in self.touched or any(memo[b] for b in inputs)
+            stack.pop()
+        return memo.get(bit, False)
+
+    def layout_touches(self, bit):
+        """Whether a net of the released layout is computed, through gates,
+        by logic of a module that the patches change: its function in terms
+        of registers may have changed, however its values look."""
+        memo = self.layout_touch_memo
+        stack = [bit]
+        while stack:
+            top = stack[-1]
+            if top in memo or isinstance(top, str):
+                stack.pop()
+                continue
+            source = self.layout.driver.get(top)
+            if source is None or source[0] != "cell" or self.layout.kind(source[1]) in ("seq", "tie"):
+                memo[top] = False
+                stack.pop()
+                continue
+            inputs = [b[0] for _, b in self.layout.inputs(source[1]) if not isinstance(b[0], str)]
             pending = [b for b in inputs if b not in memo]
             if pending:
                 stack.extend(pending)
@@ -363,7 +389,7 @@ class Planner:
                 found = ("port", name)
             elif self.layout.kind(name) in ("buf", "tie", "phys"):
                 continue
-            elif self.layout.kind(name) != "seq" and prefix_of(name) in self.touched:
+            elif self.layout.kind(name) != "seq" and self.layout_touches(bit):
                 continue
             else:
                 found = ("pin", name, pin[0])
@@ -387,8 +413,12 @@ class Planner:
         buffer tree nearest to where the new load will be placed."""
         flag = " 1" if clock else ""
         if source[0] == "port":
-            return f"[eco_port_net {tcl_name(source[1])} {near[0]} {near[1]}{flag}]"
-        return f"[eco_pin_net {tcl_name(source[1])} {source[2]} {near[0]} {near[1]}{flag}]"
+            expression = f"[eco_port_net {tcl_name(source[1])} {near[0]} {near[1]}{flag}]"
+            self.net_place[expression] = near
+            return expression
+        expression = f"[eco_pin_net {tcl_name(source[1])} {source[2]} {near[0]} {near[1]}{flag}]"
+        self.net_place[expression] = self.places.get(source[1], near)
+        return expression
 
     def resolve(self, bit, near, owner, clock=False):
         """The Tcl expression of a net that carries the patched netlist's bit."""
@@ -440,10 +470,18 @@ class Planner:
                     outputs[pin] = self.new_net(layout_name)
         self.created_cells[name] = outputs
         connections = [f"{pin} {net}" for pin, net in outputs.items()]
+        # A gate goes between the register that it serves and its inputs,
+        # so that a copied cone spreads along its wires.
+        points = [near]
         for pin, bits in self.new.inputs(name):
             net = self.resolve(bits[0], near, layout_name, clock=(pin == "CLK"))
             connections.append(f"{pin} {net}")
-        self.emit(f"eco_cell {tcl_name(layout_name)} {cell_type} {near[0]} {near[1]} [list {' '.join(connections)}]")
+            if pin not in ("CLK", "RESET_B") and net in self.net_place:
+                points.append(self.net_place[net])
+        place = (round(sum(p[0] for p in points) / len(points)), round(sum(p[1] for p in points) / len(points)))
+        for net in outputs.values():
+            self.net_place[net] = place
+        self.emit(f"eco_cell {tcl_name(layout_name)} {cell_type} {place[0]} {place[1]} [list {' '.join(connections)}]")
         self.report["added"].append((layout_name, cell_type))
         return outputs
 
