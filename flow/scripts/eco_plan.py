@@ -470,17 +470,13 @@ class Planner:
                     outputs[pin] = self.new_net(layout_name)
         self.created_cells[name] = outputs
         connections = [f"{pin} {net}" for pin, net in outputs.items()]
-        # A gate goes between the register that it serves and its inputs,
-        # so that a copied cone spreads along its wires.
-        points = [near]
+        # A copied gate starts at the register that it serves. Placing it
+        # between that register and its inputs made the packer's paths 1.25 ns
+        # slower after routing.
         for pin, bits in self.new.inputs(name):
             net = self.resolve(bits[0], near, layout_name, clock=(pin == "CLK"))
             connections.append(f"{pin} {net}")
-            if pin not in ("CLK", "RESET_B") and net in self.net_place:
-                points.append(self.net_place[net])
-        place = (round(sum(p[0] for p in points) / len(points)), round(sum(p[1] for p in points) / len(points)))
-        for net in outputs.values():
-            self.net_place[net] = place
+        place = near
         self.emit(f"eco_cell {tcl_name(layout_name)} {cell_type} {place[0]} {place[1]} [list {' '.join(connections)}]")
         self.report["added"].append((layout_name, cell_type))
         return outputs
