@@ -10,9 +10,16 @@ block holds about 39,500 logic cells and 14 SRAM macros, and is laid out as one 
 <img src="doc/images/routed.png" width="420" alt="routed layout of the odc block">
 
 **Release 1.0 is commit 6454414, and it is not signed off.** The sign-off command gives
-SIGNOFF OPEN on it, with every check passed but one: the testbench catches 25 of 30 mutants where
-26 are needed. The row `odc:mutants:all` in `signoff/pending` holds the release back, and the
-release bars fail on it (see Status).
+SIGNOFF OPEN on it: every check passes but the mutant score, 25 of 30 where 26 are needed, and that
+row in `signoff/pending` is now a fault of the command, with the project's own proofs of the three
+equivalent survivors standing in (see Status).
+
+**Release 1.1 is not made yet.** A review of release 1.0 found four defects (design review,
+DR-16 to DR-19), and each was shown by a new directed test on the release 1.0 RTL. The fixes are
+patches in `eco/`, and the ECO that brings them into release 1.0's routed layout is a scripted
+stage (`eco/eco.mk`). The patched RTL passes the new tests and every bench run, but no ECO layout
+has yet both routed clean, met timing and passed equivalence, so there is no release 1.1 layout,
+views or closing run (run record "Release 1.1: functional ECO").
 
 ## Targets and results
 
@@ -44,29 +51,57 @@ OCV, in the func, shift and bist modes.
 
 ## Status
 
-Closed: every check of the sign-off command but mutants, on a layout rebuilt from a clean
-checkout, and the project's own checks (scan shift and capture through all eight chains,
+Closed for release 1.0: every check of the sign-off command but mutants, on a layout rebuilt from a
+clean checkout, and the project's own checks (scan shift and capture through all eight chains,
 four-state reset of the RTL and both netlists, utilization, and the supply grid at 1.25 times the
-workload's and each BIST group's power). The routed repair now holds every mode to the functional
-hold margin. The hand-off views are built from the released layout, and the committed LEF and
-Liberty are held to it by the sign-off command's rebuilt check.
+workload's and each BIST group's power). The hand-off views are built from the released layout,
+and the committed LEF and Liberty in `views/release_1.0/` are held to it by the sign-off command's
+rebuilt check. `make mutant-proofs` proves mutants 15, 24 and 28 equivalent by unbounded SBY
+proofs, where the command's own proof stops undecided at its fixed 20 s of CPU.
+
+Release 1.1, the functional ECO:
+
+| item | state |
+|---|---|
+| DR-16, words read before their write was accepted | defect on release 1.0 (bench, frames: 562 early reads); fixed in the patched RTL, which passes |
+| DR-17, the sweep of an aborted frame landing on the next frame of its region | defect on release 1.0 (bench, regs: frame k+3 in bypass with no flag); fixed in the patched RTL, which passes |
+| DR-18, BIST start clearing done and the fail flags on one edge | defect on release 1.0 (MBIST unit bench: 9 errors); fixed, passes |
+| DR-19, the order of the BIST status crossing resting on path delays | bound of half a clk period in `eco/sdc/status_bundle.sdc`, met on every ECO layout built |
+| DR-20, the packer's item queue losing a start and an abort in a sof storm | found while fixing DR-16, present in both releases, open |
+| the ECO's bench, coverage and mutants on the patched copy | bench and coverage pass; mutants 25 of 30 with the same survivors, whose proofs pass on the patched RTL too (`make mutant-proofs-eco`) |
+| ECO layout | open: see below |
+
+The ECO stage synthesizes the patched RTL with the release's script, plans the edits by comparing
+the two netlists register by register, applies them to release 1.0's routed database with every
+released cell locked, reroutes incrementally, repairs antennas and fills. The plans built so far:
+a plan of 246 changed registers and 814 cells routed clean and met timing (setup +0.386 ns, hold
++0.063 ns after extraction), but the sign-off equivalence check found 229 registers that differ,
+because random simulation missed differences that occur only in rare cases (the packer's write
+pointer carry). A stricter plan of 1,023 registers and 4,517 cells, which replaces the packer's
+cones, routed clean but missed setup by 1.9 ns after extraction, and its repair did not route
+clean. The next step is a formal list of the changed registers from an equivalence run between
+the two synthesis netlists, in place of the simulation, so that the ECO stays small.
 
 Open:
 
+- Release 1.1's layout (above). `make signoff` builds both releases and runs the sign-off command
+  on both, and the ECO's run fails until its layout is equivalent and meets timing. `views/`
+  therefore still holds release 1.0's LEF and Liberty.
 - Mutants: 25 of 30 caught, 26 needed, after three attempts at better tests (verification plan,
-  section Mutants). Mutants 15, 24 and 28 are equivalent by invariants that the command's proofs do
-  not decide within their time limit, which the `patience` setting does not extend. Mutants 11 and
-  13 change nothing that a port can show: 13 needs a macro that fails BIST, which the MBIST unit
-  bench shows and the top-level bench cannot. The miss stands in `signoff/pending`.
-- The release bars: `signoff run signoff/odc.toml --release` on the same build fails on the same
-  mutant score, since the pending list does not apply at a release. Every other check passed there.
+  section Mutants). Mutants 15, 24 and 28 are proved equivalent by `make mutant-proofs`, which
+  would make 28 of 30. The command's proofs stop undecided at a fixed 20 s of CPU, which the
+  `patience` setting does not raise although the command's overview says that it multiplies every
+  tool's time-out, so the row in `signoff/pending` starts with `tool:`. Mutants 11 and 13 change
+  nothing that a port can show.
+- The release bars: `signoff run signoff/odc.toml --release` fails on the same mutant score, since
+  the pending list does not apply at a release.
 - The BIST groups' supply figures are estimates from the SRAM Liberty models, since the bench's
   BIST run gives the power analysis no activity. Dynamic drop was not analysed.
-- The size limit of the specification gives 62,000 cells as a ceiling, which the command's size
-  check reads as the plan and allows 1.5 times (93,000). The block is within 1.5 times the first
-  plan of 31,000 as well.
+- The locked limits now set the size ratio to 1, so the size check holds the netlist to the
+  62,000-cell ceiling itself. The figures in the table above are from the closing run of release
+  1.0, made before that change.
 
-Verdict lines of the closing run:
+Verdict lines of release 1.0's closing run (commit 6454414):
 
     make signoff:                SIGNOFF OPEN odc (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
     signoff run ... --release:   SIGNOFF FAIL odc (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
@@ -132,7 +167,7 @@ KLayout and Verilator, and the synthesis, layout, simulation and equivalence too
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | test cases, the model's self-test, unit testbenches and bad inputs for the own checks |
 | `flow/` | constraints by mode (`flow/sdc/`), layout scripts by stage, own checks (`flow/checks/`) |
-| `views/` | the committed abstract LEF and Liberty of the released layout |
+| `views/` | the committed abstract LEF and Liberty of the current release (1.0), and a copy for release 1.0 in `views/release_1.0/` |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, verification plan |
