@@ -5,7 +5,9 @@ Each row is a layout of the block at the stage it reached. Slack is in ns at the
 command's figures where a sign-off run judged the layout, else the flow's own at the slow
 corner (setup) and the worst corner (hold). Overflow is the global route ahead of detailed
 routing, in tracks over the reserved capacity. Cell area leaves out the 1,805,069 um2 of macros.
-The record says what the run decided.
+The record says what the run decided. Rows 13 to 15 are ECO layouts of release 1.1 on row 12's
+layout; their slack is the flow's final report after extraction (row 15's is before its repair),
+and their DRC column is the router's count, since no GDS was checked.
 
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================
 run  layout                   stage reached             setup    TNS    hold    overflow  DRC    cell area  record
@@ -23,4 +25,10 @@ run  layout                   stage reached             setup    TNS    hold    
 11   the same                 sign-off, whole (OPEN)    +0.384   0      +0.133  67        0      870,030    signoff_5.rst
 12   release 1.0, clean       sign-off, whole (OPEN),   +0.384   0      +0.133  67        0      870,028    signoff_6.rst
      clone                    release bars (FAIL)
+13   ECO plan 1, 185          sign-off, whole, stopped  +0.387   0      +0.137  n/a       n/a               eco_1_1.rst
+     registers                (equiv fails)
+14   ECO plan 2, 246          sign-off, eleven checks   +0.386   0      +0.063  n/a       n/a               eco_1_1.rst
+     registers                (equiv fails)
+15   ECO plan 3, 1,023        ECO repair, not routed    -1.925   n/a    +0.095  n/a       56                eco_1_1.rst
+     registers                clean
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================
