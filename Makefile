@@ -232,7 +232,7 @@ check-floorplan-faults: $(BUILD)/3_3_detail_place.odb
 
 # Everything that make signoff runs, checked before its first stage so that a
 # missing package stops the run at once (the README lists them)
-REQUIRED_COMMANDS := make patch sha256sum python3 yosys openroad klayout signoff $(TOOL_COMMANDS)
+REQUIRED_COMMANDS := make patch sha256sum python3 yosys sby verilator openroad klayout signoff $(TOOL_COMMANDS)
 REQUIRED_MODULES := numpy matplotlib
 check-packages:
 	@missing=; \

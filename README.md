@@ -144,18 +144,23 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage checks, synthesis and the
+It runs the sign-off command's lock, design, bench, mutants and coverage checks on release 1.0,
+its lock, design, bench and coverage checks on the patched copy of release 1.1, synthesis and the
 layout flow through detailed placement, the equivalence check of the placed netlist against the
 RTL, the sign-off command's early checks on the placed layout and the floorplan check. It took
-5 min 38 s on a clean clone of commit efdaa9b. `make signoff` rebuilds the level from a clean
-checkout to GDS and hand-off views, then runs the whole sign-off command and the project's own
-checks.
+8 min 26 s on a clean clone of commit f894131. `make signoff` rebuilds release 1.0 from a clean
+checkout to GDS and hand-off views, then the ECO of release 1.1 on it, runs the whole sign-off
+command on both, and then the project's own checks on the ECO's layout, the equivalence of the
+ECO's netlist with the patched RTL and the mutant proofs of both releases.
 `make power-handoff port-clocks` redraws the supply maps and the port clock table from the
-layout and the sign-off run's power.
+layout and the sign-off run's power (`make eco-handoff` does it for the ECO).
 
-The project needs the sign-off command `signoff`, the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD,
-KLayout and Verilator, and the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), which also gives their versions and the step that each runs.
+The project needs the sign-off command `signoff`, the IHP SG13G2 kit under `$PDK_ROOT`, GNU make,
+patch, Python 3 with NumPy and matplotlib in `/usr/bin/python3` (Debian's python3-numpy and
+python3-matplotlib), Yosys, SBY, Verilator, OpenROAD and KLayout, and the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives
+their versions and the step that each runs. `make signoff` checks for all of them before its first
+stage (`make check-packages`), so that a missing one stops it at once.
 `build/` is a link to a folder under /var/cache, made by hand and never committed.
 
 ## Where things are
