@@ -59,8 +59,9 @@ plan   rule                                                registers   new cells
 =====  ==================================================  ==========  ==========  ===============================
 1      2,048 values, layout nets by name                   185         620         303 registers differ
 2      16,384 biased values, rare nets never reused        246         814         229 registers differ
-3      as 2, and registers of changed modules or fed by    1,023       4,517       see below
+3      as 2, and registers of changed modules or fed by    1,023       4,517       33 points differ
        them count as unchanged only with equal structure
+4      as 3, and no net taken from the layout by value     1,023       see below   see below
 =====  ==================================================  ==========  ==========  ===============================
 
 Plan 1 reused gates of the layout by their names, but repair in the release
@@ -71,7 +72,20 @@ to 9 change only when a carry out of the six lower bits meets a stale frame.
 Plan 3 treats the clock gates as registers too, so that the changed enable of
 the encoder's unit clock gate is rewired at the gate and no clock pin moves.
 It replaces nearly every register of the packer, whose resynthesis changed
-the structure of every cone.
+the structure of every cone. It still failed on 33 points, because a layout
+net can equal a new net on every simulated value and still differ: the new
+D input of ``u_enc/u_stream/mark_queue_addr[3][0]`` holds its Q unless a rare
+enable is set, so the plan wired D to Q. Plan 4 therefore takes nothing from
+the layout by value and copies each changed register's cone down to
+registers, macros and ports, which keep their names.
+
+Timing follows the size. Plan 2 met setup (+0.386 ns) and hold (+0.063 ns)
+after extraction. Plan 3 routed clean in the edit stage but missed setup by
+1.925 ns on the packer's accumulator paths after extraction, and the repair
+stage on its parasitics reached +0.26 ns on estimates with 505 buffers, whose
+routing did not close (56 violations after 39 rounds). Placing the copied
+gates between their register and their inputs, rather than at the register,
+made the same paths 1.25 ns slower.
 
 What failed or was not finished
 -------------------------------

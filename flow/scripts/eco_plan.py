@@ -424,10 +424,11 @@ class Planner:
         """The Tcl expression of a net that carries the patched netlist's bit."""
         if isinstance(bit, str):
             return self.tie(bit, near, owner)
-        key = self.new_sigs.of(bit)
-        if key in self.reuse:
-            self.report["reused"].append(self.reuse[key])
-            return self.layout_net(self.reuse[key], near, clock)
+        # Nets are never taken from the layout by their values: a net of the
+        # patched netlist that differs from a layout net only in rare cases
+        # (a register's D that equals its Q unless a rare enable is set) looks
+        # equal in simulation. Cones are copied down to registers, macros and
+        # ports, which keep their names.
         source = self.new.driver.get(bit)
         if source is None:
             raise SystemExit(f"ECO PLAN ERROR: net {bit} of the patched netlist has no driver")
@@ -489,9 +490,6 @@ class Planner:
         for pin in pins:
             bits = dict(self.new.inputs(new_name))[pin]
             for index, bit in enumerate(bits):
-                # only the bits of a macro's bus that changed
-                if len(bits) > 1 and self.new_sigs.of(bit) == self.layout_sim.of(layout_bits[pin][index]):
-                    continue
                 net = self.resolve(bit, near, layout_name, clock=(pin == "CLK"))
                 pin_name = pin if len(bits) == 1 else f"{pin}[{index}]"
                 self.emit(f"eco_rewire {tcl_name(layout_name)} {tcl_name(pin_name)} {net}")
