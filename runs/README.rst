@@ -31,4 +31,6 @@ run  layout                   stage reached             setup    TNS    hold    
      registers                (equiv fails)
 15   ECO plan 3, 1,023        ECO repair, not routed    -1.925   n/a    +0.095  n/a       56                eco_1_1.rst
      registers                clean
+16   ECO plan 4, whole cones  ECO edit, routed;         -4.801   n/a    +0.040  n/a       0                 eco_1_1.rst
+     copied                   repair stopped
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================

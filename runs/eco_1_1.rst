@@ -61,7 +61,7 @@ plan   rule                                                registers   new cells
 2      16,384 biased values, rare nets never reused        246         814         229 registers differ
 3      as 2, and registers of changed modules or fed by    1,023       4,517       33 points differ
        them count as unchanged only with equal structure
-4      as 3, and no net taken from the layout by value     1,023       see below   see below
+4      as 3, and no net taken from the layout by value     1,023       7,167       3 points differ, inconclusive
 =====  ==================================================  ==========  ==========  ===============================
 
 Plan 1 reused gates of the layout by their names, but repair in the release
@@ -87,7 +87,30 @@ routing did not close (56 violations after 39 rounds). Placing the copied
 gates between their register and their inputs, rather than at the register,
 made the same paths 1.25 ns slower.
 
+Plan 4 added 8,231 cells (7,167 planned, the rest from the repair of the new
+logic) and removed 6,023, and its edit stage routed clean. The equivalence
+check of its netlist against the patched RTL found 3 points that differ and
+ended inconclusive (exit 2), and its setup before the repair stage was
+-4.80 ns. The repair stage was stopped before its routing ended.
+
 What failed or was not finished
 -------------------------------
 
-This section is completed by the closing run.
+No ECO layout is both equivalent to the patched RTL and timing-clean, so
+release 1.1 has no layout, views, power hand-off or closing run, and
+``signoff/odc_eco.toml`` has not been run whole on a finished ECO. The
+partial sign-off runs of plans 1 and 2 passed lock, rebuilt, design, size,
+structure, placement, antenna, bench, grid, slack, corners, crossings,
+macros, exceptions, constrained, sdc, coverage and routing, and failed
+equivalence, gate-level simulation (from the same wrong logic), frozen (plan 1:
+the added registers were listed without their cell suffix), clocks (plan 1:
+new registers on a leaf 0.76 ns early) and parasitics (47 and 63 nets with
+partial parasitics, not diagnosed). The ECO's mutants on the patched copy are
+25 of 30 with the same survivors, and ``make mutant-proofs-eco`` proves 15, 24
+and 28 equivalent there.
+
+The plan's register-by-register decision still rests on simulation for
+registers outside the changed modules and their fan-out. The next step is to
+take the list of changed registers from an equivalence run between the two
+synthesis netlists instead, which also keeps the ECO near plan 2's size, and
+to copy only those registers' cones.

@@ -78,8 +78,10 @@ a plan of 246 changed registers and 814 cells routed clean and met timing (setup
 +0.063 ns after extraction), but the sign-off equivalence check found 229 registers that differ,
 because random simulation missed differences that occur only in rare cases (the packer's write
 pointer carry). A stricter plan of 1,023 registers and 4,517 cells, which replaces the packer's
-cones, routed clean but missed setup by 1.9 ns after extraction, and its repair did not route
-clean. The next step is a formal list of the changed registers from an equivalence run between
+cones, routed clean but missed setup by 1.9 ns after extraction, its repair did not route clean,
+and it still differed on 33 points. A fourth plan, which copies every changed cone down to the
+registers (7,167 cells), left 3 points that differ and missed setup by 4.8 ns before repair. The
+next step is a formal list of the changed registers from an equivalence run between
 the two synthesis netlists, in place of the simulation, so that the ECO stays small.
 
 Open:
