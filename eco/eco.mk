@@ -75,22 +75,26 @@ $(ECO_BUILD)/plan/patched.json: eco-synth
 	@mkdir -p $(@D)
 	if ! cmp -s $(ECO_BUILD)/synth.v $(ECO_BUILD)/plan/patched.v; then \
 	  cp $(ECO_BUILD)/synth.v $(ECO_BUILD)/plan/patched.v; $(call flatten,$(ECO_BUILD)/plan/patched.v,$@); fi
-$(ECO_BUILD)/plan/patched_hierarchy.json: $(ECO_BUILD)/plan/patched.json
-	yosys -q -p "$(foreach lib,$(ECO_JSON_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO_BUILD)/plan/patched.v; \
-	  hierarchy -top $(TOP); write_json $@"
 $(ECO_BUILD)/plan/layout.json: $(RELEASED)/final.v
 	@mkdir -p $(@D)
 	$(call flatten,$<,$@)
 
-# The edits: changed registers' cones from the patched netlist. The patches
-# change the logic of these modules; odc_enc and odc gain wiring only.
-ECO_LOGIC_MODULES := enc_pack odc_sm odc_mbist
-$(ECO_BUILD)/plan/edits.tcl: $(ECO_BUILD)/plan/released.json $(ECO_BUILD)/plan/patched.json \
-  $(ECO_BUILD)/plan/patched_hierarchy.json $(ECO_BUILD)/plan/layout.json $(RELEASED)/final.def $(STAGES)/eco_plan.py \
-  eco/eco.mk
+# The changed register pins, proved: each register, macro and output port
+# input of the two netlists as a function of the registers, macro outputs and
+# ports, compared by Yosys's equivalence prover in ECO_COMPARE_JOBS parts
+ECO_COMPARE_JOBS := 12
+$(ECO_BUILD)/plan/changed.txt: $(ECO_BUILD)/plan/released.json $(ECO_BUILD)/plan/patched.json \
+  $(STAGES)/eco_compare.py $(STAGES)/eco_plan.py
+	rm -rf $(ECO_BUILD)/plan/compare
+	$(STAGES)/eco_compare.py --released $(ECO_BUILD)/plan/released.json --patched $(ECO_BUILD)/plan/patched.json \
+	  --liberty $(STDCELL_SLOW_LIB) --work $(ECO_BUILD)/plan/compare --jobs $(ECO_COMPARE_JOBS) --out $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The edits: the changed pins' cones from the patched netlist
+$(ECO_BUILD)/plan/edits.tcl: $(ECO_BUILD)/plan/changed.txt $(ECO_BUILD)/plan/released.json \
+  $(ECO_BUILD)/plan/patched.json $(ECO_BUILD)/plan/layout.json $(RELEASED)/final.def $(STAGES)/eco_plan.py
 	$(STAGES)/eco_plan.py --released $(ECO_BUILD)/plan/released.json --patched $(ECO_BUILD)/plan/patched.json \
-	  --layout $(ECO_BUILD)/plan/layout.json --def $(RELEASED)/final.def --liberty $(STDCELL_SLOW_LIB) \
-	  --hierarchy $(ECO_BUILD)/plan/patched_hierarchy.json --modules $(ECO_LOGIC_MODULES) \
+	  --layout $(ECO_BUILD)/plan/layout.json --def $(RELEASED)/final.def --changed $(ECO_BUILD)/plan/changed.txt \
 	  --edits $@.new --report $(ECO_BUILD)/plan/plan.rpt
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
