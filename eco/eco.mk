@@ -111,16 +111,19 @@ $(ECO_BUILD)/7_1_functional.odb: $(ECO_BUILD)/7_1_functional.sum
 	  $(call run_layout,$(STAGES)/eco_functional.tcl,$(ECO_BUILD)/logs/7_1_functional.log)
 	$(call run_log_check,$(ECO_BUILD)/logs/7_1_functional.log)
 
-# parasitics, then timing repair of the new logic on them
+# parasitics, then design-rule and timing repair of the new logic on them;
+# sign-off's maximum RC is the rules' capacitance times 1.12
+ECO_CAP_MARGIN := 15
 $(ECO_BUILD)/7_2_extract.spef: $(ECO_BUILD)/7_1_functional.odb $(STAGES)/extract.tcl $(TECH_LEF)
 	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(ECO_BUILD)/logs/7_2_extract.log)
 $(ECO_BUILD)/7_3_repair.sum: FORCE | $(ECO_BUILD)/7_1_functional.odb $(ECO_BUILD)/7_2_extract.spef
 	@{ sha256sum $(ECO_BUILD)/7_1_functional.odb $(ECO_BUILD)/7_2_extract.spef $(ECO_SDCS) \
 	  $(STAGES)/eco_repair.tcl $(STAGES)/load_modes.tcl; \
-	  $(foreach v,$(ROUTE_VARS) FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN ECO_HOLD_TRIGGER ECO_HOLD_MARGIN ECO_LIMIT_MARGIN,echo '$(v)=$($(v))';) } > $@.new
+	  $(foreach v,$(ROUTE_VARS) FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN ECO_HOLD_TRIGGER ECO_HOLD_MARGIN ECO_LIMIT_MARGIN ECO_CAP_MARGIN,echo '$(v)=$($(v))';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_BUILD)/7_3_repair.odb: $(ECO_BUILD)/7_3_repair.sum
 	IN=$(ECO_BUILD)/7_1_functional.odb SPEF=$(ECO_BUILD)/7_2_extract.spef ADDED=$(ECO_BUILD)/7_1_functional/added.txt OUT=$@ \
+	  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  SDC_FUNC=$(ECO_BUILD)/sdc/func.sdc SDC_SHIFT=$(ECO_BUILD)/sdc/shift.sdc SDC_BIST=$(ECO_BUILD)/sdc/bist.sdc \
 	  $(call run_layout,$(STAGES)/eco_repair.tcl,$(ECO_BUILD)/logs/7_3_repair.log)
 	$(call run_log_check,$(ECO_BUILD)/logs/7_3_repair.log)
@@ -174,6 +177,7 @@ eco-frozen-list: $(ECO_BUILD)/7_1_functional.odb
 	  echo "[frozen]"; echo "except = ["; \
 	  sed -n '/^cells removed:/,/^cells resized:/p' $(ECO_BUILD)/7_1_functional/changes.rpt | awk 'NF == 2 { print $$1 }'; \
 	  sed -n '/^registers added:/,/^cells added:/p' $(ECO_BUILD)/plan/plan.rpt | awk '$$2 == "at" { print $$1 }'; \
+	  cat $(ECO_BUILD)/7_1_functional/clock_cells.txt; \
 	} | awk 'NR <= 3 { print; next } { gsub("/", "."); printf "  \"%s\",\n", $$0 }' > signoff/odc_eco.frozen.toml
 	echo "]" >> signoff/odc_eco.frozen.toml
 

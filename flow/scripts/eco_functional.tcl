@@ -61,18 +61,32 @@ proc load_iterms {net} {
 }
 
 # The net of a buffer tree that reaches nearest to a point: the new load then
-# hangs on a leaf of a clock, reset or repaired net, not on its root. A clock
-# pin takes a leaf that already clocks registers and has room under the
-# fanout limit, so that its latency is the registers' own.
+# hangs on a leaf of a clock, reset or repaired net, not on its root.
 proc nearest_in_tree {root x y {clock 0}} {
+  if {$clock} { return [clock_leaf $root $x $y] }
   set best $root
   set best_distance ""
+  foreach {net inst} [tree_loads $root] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $::env(ANTENNA_DIODE)} continue
+    lassign [$inst getLocation] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Each net of a buffer tree with each of its loads that is no buffer.
+proc tree_loads {root} {
+  set result {}
   set queue [list $root]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set loads [load_iterms $net]
-    foreach iterm $loads {
+    foreach iterm [load_iterms $net] {
       set inst [$iterm getInst]
       if {[is_buffer $inst]} {
         foreach output [output_iterms $inst] {
@@ -80,19 +94,72 @@ proc nearest_in_tree {root x y {clock 0}} {
         }
         continue
       }
-      set master [[$inst getMaster] getName]
-      if {$master eq $::env(ANTENNA_DIODE)} continue
-      if {$clock && (![regexp {^sg13g2_s?df} $master] || [llength $loads] >= $::eco_clock_fanout)} continue
-      lassign [$inst getLocation] load_x load_y
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+      lappend result $net $inst
     }
   }
-  if {$clock && $best_distance eq ""} { fail "eco: no clock leaf with room below [[$root getName]]" }
-  return $best
+  return $result
+}
+
+# A clock pin takes a leaf that already clocks registers and has room under
+# the fanout limit, so that its latency is the registers' own. Where every
+# leaf near the point is full, a new leaf buffer, of the nearest leaf's cell,
+# goes beside the point on that leaf's parent net, if the parent has room: a
+# far leaf would bring a long clock wire and its slew.
+set ::eco_clock_reach 40000
+set ::eco_clock_cells {}
+proc clock_leaf {root x y} {
+  set nearest ""
+  set nearest_distance ""
+  set free ""
+  set free_distance ""
+  foreach {net inst} [tree_loads $root] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {[llength [load_iterms $net]] < $::eco_clock_fanout && ($free_distance eq "" || $distance < $free_distance)} {
+      set free $net
+      set free_distance $distance
+    }
+  }
+  if {$nearest eq ""} { fail "eco: no clock leaf below [$root getName]" }
+  if {$free ne "" && $free_distance <= $nearest_distance + $::eco_clock_reach} { return $free }
+  set leaf_buffer ""
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+  }
+  if {$leaf_buffer eq "" || ![is_buffer $leaf_buffer]} {
+    if {$free eq ""} { fail "eco: no clock leaf with room below [$root getName]" }
+    return $free
+  }
+  set parent ""
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+  }
+  if {$parent eq "NULL" || $parent eq "" || [llength [load_iterms $parent]] >= $::eco_clock_fanout} {
+    if {$free eq ""} { fail "eco: no clock leaf with room below [$root getName]" }
+    return $free
+  }
+  set index [llength $::eco_clock_cells]
+  set name "clkbuf_eco_leaf_$index"
+  set net [odb::dbNet_create $::block "clknet_eco_leaf_$index"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $::block [$leaf_buffer getMaster] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $parent }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  touch $parent
+  touch $net
+  lappend ::eco_added $name
+  lappend ::eco_clock_cells $name
+  puts "eco: clock leaf $name on [$parent getName] at $x $y"
+  return $net
 }
 
 proc eco_net {name} {
@@ -291,6 +358,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} { puts $channel $name }
 }
+close $channel
+set channel [open $reports/clock_cells.txt w]
+foreach name $::eco_clock_cells { puts $channel $name }
 close $channel
 set summary [open $reports/changes.rpt w]
 puts $summary "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] $added"

@@ -195,7 +195,10 @@ class Planner:
             return self.created_cells[name]
         cell_type, pins = self.new.cells[name]
         if self.new.kind(name) == "seq":
-            layout_name = name
+            # The database keeps a bus index inside an instance name escaped,
+            # as the released registers have it; unescaped, timing reads the
+            # brackets as a bus and finds no parasitics for the pins.
+            layout_name = name.replace("[", "\\[").replace("]", "\\]")
         else:
             prefix, base = name.rsplit("/", 1) if "/" in name else ("", name)
             layout_name = (prefix + "/" if prefix else "") + "eco" + base

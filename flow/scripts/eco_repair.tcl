@@ -1,6 +1,8 @@
-# Timing repair of the ECO's new logic on its routed layout, with the extracted
-# parasitics. The released cells stay locked and dont_touch, so only the ECO's
-# own cells are sized and moved and only buffers are added.
+# Design-rule and timing repair of the ECO's new logic on its routed layout,
+# with the extracted parasitics. The released cells stay locked and
+# dont_touch, so only the ECO's own cells are sized and moved and only
+# buffers are added. Where nothing changes, the edit stage's database passes
+# through.
 
 source flow/scripts/load_modes.tcl
 set reports [file rootname $::env(OUT)]
@@ -8,11 +10,6 @@ file mkdir $reports
 
 lassign [report_scenes "ECO layout, extracted"] setup hold
 puts "eco repair: worst setup $setup ns, worst hold $hold ns"
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TRIGGER)} {
-  puts "eco repair: nothing to repair"
-  file copy -force $::env(IN) $::env(OUT)
-  exit 0
-}
 report_scene_paths $reports/before
 
 # the ECO's cells, from the edit stage
@@ -38,10 +35,26 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $released]
-repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# Design rules on the extracted wires: the incremental router may reroute
+# released nets beside the new ones too. Sign-off's maximum RC is the rules'
+# capacitance times 1.12, so the capacitance margin is above that.
+repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+if {$setup < 0} { repair_timing -setup }
+if {$hold < $::env(ECO_HOLD_TRIGGER)} { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) }
 unset_dont_touch [get_cells $released]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+if {$changed == 0} {
+  puts "eco repair: nothing to repair"
+  file copy -force $::env(IN) $::env(OUT)
+  exit 0
+}
+puts "eco repair: $changed cells added or resized"
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
