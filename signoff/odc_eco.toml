@@ -16,12 +16,13 @@ gds = "build/odc_eco/final.gds"
 # Every cell of release 1.0 keeps its place but the gates of the changed
 # registers' old cones, which the ECO removes, and the grid above the signal
 # layers is untouched. The clock tree keeps its cells and places, with the
-# registers that the patch adds as new sinks.
+# registers that the patch adds as new sinks and three new leaf buffers on
+# parents with room, where the leaves near those registers were full.
 [frozen]
 start = "build/odc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the old fan-in cones of the changed registers are removed by the ECO, and its added registers join the clock tree"
+reason = "the old fan-in cones of the changed registers are removed by the ECO, and its added registers and three leaf buffers join the clock tree"
 
 [[mode]]
 name = "func"
