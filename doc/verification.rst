@@ -602,6 +602,23 @@ sweep of an aborted frame's invalid lines never moves) survived the earlier
 bench and is caught by the frames run, which now decodes a frame from one
 aborted in line 2.
 
+On release 1.1 the control draw also takes 93 from the new logic: bit 0 of a
+region's ``headers_ahead`` stuck at 1 where it counts down, so that from 2 it
+never reaches 0 and the region never counts the words of its own frame. It
+survives, and is argued unobservable at the ports, not proved. Two or more
+headers are pending at a region's start only when the header of the frame two
+before it is not yet written, so the decoder cannot be past that frame and
+aborts at this start (specification, section Overflow and starvation). After
+that abort the decoder does not read the started frame, and the region's count
+is loaded again at its next start. Two trial versions of the frames run looked
+for a test: the last one or two single-line frames flat, the queue drained,
+then one more flat frame expected overdriven from the last. On the patched
+RTL that frame went out in bypass both times, as the abort gives, so neither
+trial could catch the mutant and neither was kept. Sign-off 1.6d, run again,
+still proves mutants with a fixed 20 s of CPU (``prlimit --cpu=20`` in its
+proof command, at ``patience = 3``), scores the general draw 25 of 30 as
+before, and leaves 15, 24 and 28 undecided.
+
 
 Coverage
 ========

@@ -8,7 +8,7 @@ ECO_TEST_PATCHES := eco/bench_cases.patch eco/mbist_bench.patch
 ECO_PATCHES := $(ECO_RTL_PATCHES) $(ECO_TEST_PATCHES)
 ECO_COPIED := rtl tb tests/unit
 
-.PHONY: eco-src eco-src-frozen-rtl eco-synth eco-layout eco-views eco-equiv eco-frozen-list eco-views-commit eco-handoff
+.PHONY: eco-image eco-src eco-src-frozen-rtl eco-synth eco-layout eco-views eco-equiv eco-frozen-list eco-views-commit eco-handoff
 eco-src: $(ECO_SRC)/.patched
 
 $(ECO_SRC)/.patched: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f)
@@ -155,6 +155,13 @@ $(ECO_BUILD)/views/.made: $(ECO_BUILD)/final.gds $(ECO_BUILD)/6_2_extract.spef $
 	$(ECO_MAKE) views $(foreach f,final.odb final.def final.v final.gds 6_2_extract.spef,-o $(ECO_BUILD)/$(f))
 	touch $@
 eco-views: $(ECO_BUILD)/views/.made
+
+# picture of the ECO's routed layout, for the README
+eco-image: doc/images/routed_1_1.png
+doc/images/routed_1_1.png: $(ECO_BUILD)/final.odb $(STAGES)/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_BUILD)/final.def OUT=$@ IMAGE_WIDTH=600 \
+	  openroad -exit -no_splash $(STAGES)/image.tcl > $(ECO_BUILD)/logs/routed_image.log 2>&1
 
 # the current release's LEF and Liberty, which sign-off holds to the ECO's layout
 eco-views-commit: eco-views
