@@ -180,8 +180,9 @@ After release 1.0, its RTL, specification and functional constraints were
 read again for the same kind of fault. Each case was first run as a directed
 test on the frozen RTL, and each failed there, so all four are defects of
 release 1.0. They are fixed in the patched RTL of release 1.1, which passes
-every test, and the functional ECO that brings the fixes into the released
-layout is not finished (run record "Release 1.1: functional ECO"). The tests of cases 1 and 2
+every test, and a functional ECO brings the fixes into the released layout:
+1,555 cells added and 911 removed, its routed netlist equivalent to the
+patched RTL (run record "Release 1.1: functional ECO"). The tests of cases 1 and 2
 are in the bench patch of the ECO and the test of case 3 in its MBIST unit
 bench patch, since the frozen benches stay as they were.
 

@@ -443,8 +443,9 @@ it.
 What is not signed off
 ======================
 
-The block is not signed off yet. The sign-off command's verdict is SIGNOFF
-OPEN, with one open item in the pending list:
+The block is not signed off yet, in release 1.0 or 1.1. The sign-off
+command's verdict is SIGNOFF OPEN on both, with one open item in the pending
+list:
 
 ==================  ==============================================================
 item                state
@@ -462,11 +463,11 @@ Some figures in these notes are not judged by the sign-off command at all:
   models, since the bench's BIST run gives no activity to the power analysis.
   The command judges the drop at the workload's power only.
 - The electromigration figures and the tap currents come from our own solution
-  of the grid. On the release layout its VDD drop at the workload's power
+  of the grid. On the release 1.0 layout its VDD drop at the workload's power
   is the command's 5.35 mV.
 - The port clock table uses the flow's extraction, one SPEF for both corners.
   The command extracts each corner itself, so its port-skew figures differ by
-  a few tens of picoseconds. On the release layout it puts the mean
+  a few tens of picoseconds. On the release 1.0 layout it puts the mean
   ``clk`` arrival at the port registers at the slow corner at 2.099 ns,
   against 2.076 ns from the flow's extraction.
 - Dynamic drop was not analysed.
@@ -475,13 +476,16 @@ Some figures in these notes are not judged by the sign-off command at all:
 Refreshing the figures
 ======================
 
-The generated tables and pictures come from the release 1.0 layout (commit
-6454414) and the instance powers of the closing sign-off run on it. The commit
-and the DEF's checksum are in each caption. After a change of the layout, and
-a sign-off run on it that writes the instance powers, one call rebuilds every
-one of them::
+The generated tables and pictures come from the release 1.1 layout, the ECO
+of commit 7ea6d81, and the instance powers of the closing sign-off run on it.
+The commit and the DEF's checksum are in each caption. After a change of the
+layout, and a sign-off run on it that writes the instance powers, one call
+rebuilds every one of them::
 
-    make power-handoff port-clocks
+    make eco-handoff
+
+which runs ``make power-handoff port-clocks`` on the ECO's build; the same
+call without ``eco-`` does it for release 1.0's layout.
 
 ``power-handoff`` writes ``images/ir_vdd.png``, ``ir_vss.png``, ``em_vdd.png``,
 ``em_vss.png`` and ``tables/power_taps.rst``, and ``port-clocks`` writes

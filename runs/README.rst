@@ -5,9 +5,10 @@ Each row is a layout of the block at the stage it reached. Slack is in ns at the
 command's figures where a sign-off run judged the layout, else the flow's own at the slow
 corner (setup) and the worst corner (hold). Overflow is the global route ahead of detailed
 routing, in tracks over the reserved capacity. Cell area leaves out the 1,805,069 um2 of macros.
-The record says what the run decided. Rows 13 to 15 are ECO layouts of release 1.1 on row 12's
-layout; their slack is the flow's final report after extraction (row 15's is before its repair),
-and their DRC column is the router's count, since no GDS was checked.
+The record says what the run decided. Rows 13 to 18 are ECO layouts of release 1.1 on row 12's
+layout. The slack of rows 13 to 17 is the flow's final report after extraction (rows 15 and 16:
+before their repair), and their DRC column is the router's count where no GDS was checked; row 18
+has the sign-off command's figures.
 
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================
 run  layout                   stage reached             setup    TNS    hold    overflow  DRC    cell area  record
@@ -33,4 +34,8 @@ run  layout                   stage reached             setup    TNS    hold    
      registers                clean
 16   ECO plan 4, whole cones  ECO edit, routed;         -4.801   n/a    +0.040  n/a       0                 eco_1_1.rst
      copied                   repair stopped
+17   ECO plan 5, changed      sign-off, whole but DRC   +0.387   0      +0.124  n/a       0                 eco_1_1.rst
+     pins proved              (3 checks fail)
+18   release 1.1, clean       sign-off, whole (OPEN),   +0.376   0      +0.111  n/a       0      876,684    eco_1_1.rst
+     clone                    release bars (running)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================

@@ -17,3 +17,21 @@ odc,setup_slack_ns,0.384067
 odc,synth_cells,43095
 odc,timed_endpoints,68106
 odc,wire_length_um,3.48671e+06
+odc_eco,bench_cycles,75491
+odc_eco,bench_latency_cycles,7
+odc_eco,bench_pixels_per_kcycle,1000
+odc_eco,bench_power_end_ns,641757
+odc_eco,bench_power_start_ns,249569
+odc_eco,cell_area_um2,876684
+odc_eco,core_area_um2,5.02313e+06
+odc_eco,die_area_um2,5.08944e+06
+odc_eco,excepted_endpoints,688
+odc_eco,exceptions,10
+odc_eco,hold_slack_ns,0.111347
+odc_eco,max_delays_ns,12.765
+odc_eco,period_ns,8.51
+odc_eco,power_mw,76.0899
+odc_eco,setup_slack_ns,0.375657
+odc_eco,synth_cells,43373
+odc_eco,timed_endpoints,68206
+odc_eco,wire_length_um,3.64798e+06
