@@ -718,3 +718,10 @@ open: in starts a few pixels apart the packer's item queue can lose a start
 and an abort marker, and the next frame's codes are then appended to an
 earlier frame (specification, section Encoder, and finding DR-20 of the
 design review).
+
+The ECO's routed netlist is checked against the patched RTL twice: by the
+sign-off command's equivalence and RTL checks on ``signoff/odc_eco.toml``, and
+by ``make eco-equiv``. Both passed on the closing build of commit 7ea6d81. The
+pins that the ECO rewires are themselves decided by a formal comparison of the
+two synthesis netlists, which was seen to flag a gate changed on purpose (run
+record "Release 1.1: functional ECO").

@@ -70,8 +70,10 @@ shift and bist modes.
 Closed for release 1.1: every check of the sign-off command on `signoff/odc_eco.toml` but mutants,
 on a layout rebuilt from a clean checkout, among them the frozen check of what the ECO keeps and
 the equivalence of its netlist with the patched RTL, and the project's own checks on the ECO's
-layout (scan shift and capture through all eight chains, four-state reset of the RTL and both netlists, utilization, and the supply grid at 1.25 times the workload's and each BIST group's power). The bench, coverage and mutants of release 1.1 are those of the patched
-copy, and each new test was seen to fail on the release 1.0 RTL. The committed LEF and Liberty in
+layout (scan shift and capture through all eight chains, four-state reset of the RTL and both
+netlists, utilization, and the supply grid at 1.25 times the workload's and each BIST group's
+power). The bench, coverage and mutants of release 1.1 are those of the patched copy, and each new
+test was seen to fail on the release 1.0 RTL. The committed LEF and Liberty in
 `views/` come from the ECO's layout and are held to it by the rebuilt check; release 1.0's are in
 `views/release_1.0/`. Release 1.0 rebuilds as it was and passes every check but mutants too.
 
