@@ -37,5 +37,5 @@ run  layout                   stage reached             setup    TNS    hold    
 17   ECO plan 5, changed      sign-off, whole but DRC   +0.387   0      +0.124  n/a       0                 eco_1_1.rst
      pins proved              (3 checks fail)
 18   release 1.1, clean       sign-off, whole (OPEN),   +0.376   0      +0.111  n/a       0      876,684    eco_1_1.rst
-     clone                    release bars (running)
+     clone                    release bars (FAIL)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================

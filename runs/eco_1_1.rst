@@ -227,6 +227,15 @@ Release 1.0's run in the same target ended::
 
     SIGNOFF OPEN odc (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
 
+Then ``signoff run signoff/odc_eco.toml --release`` ran on the same build in
+20 minutes and printed::
+
+    FAIL  mutants      1 of 2 items passed, 570 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 1182 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL odc_eco (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
 What is open
 ------------
 
@@ -237,4 +246,5 @@ What is open
   is argued unobservable and not proved.
 - DR-20, the packer's item queue in sof storms, is in both releases.
 - The release bars: ``signoff run signoff/odc_eco.toml --release`` on the
-  closing build had not finished when this record was written.
+  closing build fails on the mutant score alone, since the pending list does
+  not apply at a release.

@@ -88,9 +88,9 @@ Open:
   with `tool:`. Mutants 11 and 13 change nothing that a port can show. In the control draw of
   release 1.1, survivor 93 (in the new header count of DR-16) is argued unobservable and not
   proved; two trial tests could not reach it.
-- The release bars: `signoff run signoff/odc_eco.toml --release` had not finished on the closing
-  build when these figures were written. At release 1.0 the same mutant score failed it, since the
-  pending list does not apply at a release.
+- The release bars: `signoff run signoff/odc_eco.toml --release` on the closing build fails on the
+  same mutant score, since the pending list does not apply at a release; every other check passes,
+  and the record check finds all 20 figures within 2% of `runs/signoff.csv`.
 - DR-20: in storms of sofs a few pixels apart the packer's item queue can lose a start and an abort
   marker and mix two frames' codes. It was found while the fixes were written, is present in both
   releases and is not fixed or tested by the bench.
@@ -101,6 +101,8 @@ Verdict lines of the closing run (commit 7ea6d81):
 
     make signoff, release 1.1:   SIGNOFF OPEN odc_eco (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
     make signoff, release 1.0:   SIGNOFF OPEN odc (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+    signoff run signoff/odc_eco.toml --release:
+                                 SIGNOFF FAIL odc_eco (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
 
 ### RTL freeze
 
