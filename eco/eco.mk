@@ -163,9 +163,9 @@ doc/images/routed_1_1.png: $(ECO_BUILD)/final.odb $(STAGES)/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_BUILD)/final.def OUT=$@ IMAGE_WIDTH=600 \
 	  openroad -exit -no_splash $(STAGES)/image.tcl > $(ECO_BUILD)/logs/routed_image.log 2>&1
 
-# the current release's LEF and Liberty, which sign-off holds to the ECO's layout
+# release 1.1's LEF and Liberty, which sign-off holds to the ECO's layout
 eco-views-commit: eco-views
-	cp $(ECO_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(TOP)_$(c).lib) views/
+	cp $(ECO_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(TOP)_$(c).lib) views/release_1.1/
 
 # equivalence of the ECO's routed netlist with the patched RTL, beside the
 # sign-off command's own comparison

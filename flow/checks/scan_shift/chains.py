@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -16,6 +17,9 @@ PASS_CELLS = {"sg13g2_buf_": ("A", False), "sg13g2_dlygate": ("A", False), "sg13
 CLOCK_GATES = ("sg13g2_slgcp_", "sg13g2_lgcp_")
 STATE_CELLS = ("sg13g2_sdf", "sg13g2_df", "sg13g2_dl", "sg13g2_slgcp_", "sg13g2_lgcp_")
 MACRO = "RM_IHPSG13_"
+FLOPS = ("sg13g2_df", "sg13g2_sdf")
+LATCHES = "sg13g2_dl"
+DELAY_GATES = "sg13g2_dlygate"
 
 
 def passing(cell):
@@ -23,6 +27,21 @@ def passing(cell):
         if cell.startswith(prefix):
             return pin, inverting
     return None
+
+
+def state_kind(cell):
+    if cell.startswith(FLOPS):
+        return "flop"
+    if cell.startswith(LATCHES) and not cell.startswith(DELAY_GATES):
+        return "latch"
+    if cell.startswith(CLOCK_GATES):
+        return "clock gate"
+    return None
+
+
+def some(names, count=3):
+    listed = ", ".join(names[:count])
+    return listed + (f" and {len(names) - count} more" if len(names) > count else "")
 
 
 def clock_root(netlist, net, root_pattern):
@@ -160,6 +179,8 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--root-pattern", default="u_clkrst/u_")
+    parser.add_argument("--tap-prefix", default="u_tap/")
+    parser.add_argument("--spare-pattern", default=r"^spare_[0-9]+_")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -177,11 +198,27 @@ def main():
     except NetlistError as error:
         fail(f"scan chains: FAIL, {error}")
 
-    scan_flops = {name for name, (cell, _) in netlist.instances.items() if cell.startswith(SCAN_FLOP)}
-    on_chains = {element["name"] for chain in chains for element in chain["elements"] if element["kind"] == "flop"}
+    # state elements off the chains
+    on_chains = {element["name"] for chain in chains for element in chain["elements"]}
+    spare = re.compile(arguments.spare_pattern)
+    off_chain, clock_gates, tap, spares = [], [], [], []
+    for name, (cell, _) in sorted(netlist.instances.items()):
+        kind = state_kind(cell)
+        if kind is None or name in on_chains:
+            continue
+        # Clock gates are listed but never fail the check, because their latch
+        # holds only the next cycle's enable, not data that a chain could load.
+        if kind == "clock gate":
+            clock_gates.append(name)
+        elif name.startswith(arguments.tap_prefix):
+            tap.append(name)
+        elif spare.search(name):
+            spares.append(name)
+        else:
+            off_chain.append({"name": name, "cell": cell, "kind": kind})
     with open(arguments.out, "w") as stream:
-        json.dump({"netlist": arguments.netlist, "chains": chains,
-                   "off_chain": sorted(scan_flops - on_chains)}, stream, indent=1)
+        json.dump({"netlist": arguments.netlist, "chains": chains, "off_chain": off_chain,
+                   "tap": tap, "spares": spares, "clock_gates": clock_gates}, stream, indent=1)
 
     problems = []
     for chain in chains:
@@ -190,15 +227,24 @@ def main():
         if chain["missing_lockups"]:
             problems.append(f"chain {chain['chain']} changes clock root without a lockup latch at "
                             + ", ".join(chain["missing_lockups"][:3]))
-    if scan_flops - on_chains:
-        problems.append(f"{len(scan_flops - on_chains)} scan flip-flops are on no chain, "
-                        f"such as {sorted(scan_flops - on_chains)[0]}")
+    print(f"off the chains: {len(tap)} TAP registers, {len(spares)} spare registers, "
+          f"{len(clock_gates)} clock gates ({some(clock_gates)})")
+    if off_chain:
+        flops = sum(element["kind"] == "flop" for element in off_chain)
+        # one example from each register, not three bits of the first
+        examples = {}
+        for element in off_chain:
+            examples.setdefault(re.sub(r"\[\d+\]", "", element["name"]), element["name"])
+        problems.append(f"{len(off_chain)} state elements outside the TAP are on no chain "
+                        f"({flops} flip-flops, {len(off_chain) - flops} latches), "
+                        f"such as {', '.join(list(examples.values())[:3])}")
     for problem in problems:
-        print(problem)
+        print(f"scan chains: FAIL, {problem}", file=sys.stderr)
     if problems:
-        fail("scan chains: FAIL")
+        sys.exit(1)
     after_macro = sum(element.get("after_macro", False) for chain in chains for element in chain["elements"])
-    print(f"scan chains: {len(on_chains)} flip-flops on {len(chains)} chains, "
+    on_chain_flops = sum(element["kind"] == "flop" for chain in chains for element in chain["elements"])
+    print(f"scan chains: PASS, {on_chain_flops} flip-flops on {len(chains)} chains, "
           f"{after_macro} of them capture from a macro output")
 
 

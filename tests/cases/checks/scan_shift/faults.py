@@ -33,6 +33,11 @@ def connection(text, name, pin):
     return match.group(1)
 
 
+def add(text, instance):
+    end = text.rindex("endmodule")
+    return text[:end] + instance + text[end:]
+
+
 def main():
     netlist, chains_file, folder = sys.argv[1:]
     text = open(netlist).read()
@@ -61,7 +66,23 @@ def main():
                   if element["kind"] == "flop" and not element["gated"] and not element["after_macro"])
     with open(f"{folder}/capture_floating.v", "w") as stream:
         stream.write(reconnect(text, victim, "D", "scan_fault_floating"))
-    print(f"faults: {middle} without scan enable, {latch} left out, {victim} capturing from a floating net")
+
+    # A plain flip-flop outside the TAP, clocked and reset like its neighbour
+    # but on no chain.
+    flops = [element for element in chains[5]["elements"] if element["kind"] == "flop"]
+    neighbour = flops[len(flops) // 2]["name"]
+    unchained = neighbour.rsplit("/", 1)[0] + "/unchained_flop"
+    pins = ", ".join(f".{pin}({connection(text, neighbour, source)})"
+                     for pin, source in (("D", "Q"), ("CLK", "CLK"), ("RESET_B", "RESET_B")))
+    with open(f"{folder}/flop_unchained.v", "w") as stream:
+        stream.write(add(text, f" sg13g2_dfrbpq_1 \\{unchained}  ({pins}, .Q());\n"))
+
+    # A spare flip-flop, inputs tied and no clock, must not fail the trace.
+    spare = "spare_07_flop"
+    with open(f"{folder}/spare_flop.v", "w") as stream:
+        stream.write(add(text, f" sg13g2_dfrbpq_1 {spare} (.D(1'b0), .CLK(1'b0), .RESET_B(1'b1), .Q());\n"))
+    print(f"faults: {middle} without scan enable, {latch} left out, {victim} capturing from a floating net, "
+          f"{unchained} on no chain, {spare} as a spare")
 
 
 if __name__ == "__main__":
