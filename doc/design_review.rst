@@ -259,3 +259,26 @@ bench patch, since the frozen benches stay as they were.
      - Open. Release 1.1 does not change it, and the specification, section
        Encoder, states it.
      - none yet in the bench
+   * - DR-21
+     - low
+     - The core reset has no designed tree. In release 1.1's func timing at
+       the slow corner it leaves the synchronizer's output gate
+       (``stage1 || scan_mode``) and reaches ``b_rdata`` of the decoder's
+       line buffer bank 0 through 38 buffers in series, 17 of them with other
+       loads tapped off, 5.35 ns after the gate. Recovery is met there by
+       1.85 ns, the worst recovery slack. Removal is met by 0.24 ns at the
+       fast corner, on a branch into ``u_od`` one buffer from the gate. In
+       the routed netlist the net is a tree of 1,561 buffers (1,385 from
+       rebuffering, 176 from fanout and slew repair) over 6,717 flip-flop
+       clears, up to 39 buffers deep, which placement and repair built as
+       they went. The layout holds 8,686 buffers, 16% of its 54,438 placed
+       cells, 4,899 of them from rebuffering.
+     - Open for the next full layout, since the ECO kept release 1.0's net
+       (1,549 buffers) and added 12 repair buffers to it. A tree from the
+       synchronizer built ahead of placement, by the clock tree tools or a
+       high-fanout net step, would reach every clear in a few balanced
+       levels. Recovery and removal would then have margins set by design
+       rather than by where repair put its buffers, and the tree would save
+       most of those 1,561 cells, with their area and leakage.
+     - the sign-off timing's recovery and removal checks, func and bist
+       modes

@@ -440,7 +440,10 @@ was caught.
        register after a table write, which ``s_axi_rdata`` never shows. No port can show it.
    * - 13
      - ``bist_fail`` never raises ``STATUS.bist_fail``
-     - Needs a macro that fails BIST, which no input can cause. See below.
+     - It shows at the ports, in ``STATUS.bist_fail`` and its interrupt, but
+       only after a macro fails BIST. The top-level bench cannot make a macro
+       fail, because it reaches the design only through the ports, so the
+       unit benches cover that step. See below.
    * - 15
      - ``line_complete`` without ``emit``
      - Equivalent. At the end of a line the packer sets ``pending`` to the
@@ -589,9 +592,15 @@ TAP clearing them again. The top-level bench shows none of this, because its
 BIST runs pass on all 14 macros. It sees the fail bits only at 0, in
 ``BIST_STATUS`` and in the TAP's MBIST_STATUS, and ``STATUS.bist_fail`` and
 its interrupt never rise. The step from the fail bits to ``STATUS.bist_fail``,
-where mutant 13 sits, is shown only by the register unit bench, which drives
-fail bits of 0x2001 and reads ``bist_fail`` in STATUS with ``bist_done``. The
-mutants check runs the top-level bench alone.
+where mutant 13 sits, is shown only by the register unit bench
+(``tests/unit/regs``), which drives fail bits of 0x2001 and reads
+``bist_fail`` in STATUS with ``bist_done``. With mutant 13 applied to its copy
+of ``regs_status.sv`` that read gives 0x10 instead of 0x30 and the bench
+fails. The interrupt of ``bist_fail`` is not checked on its own. It is the
+same masked OR of the six STATUS bits that the register unit bench checks with
+the other events. No bench carries a nonzero fail bit from the sequencer to
+the registers through ``odc.sv``. The mutants check runs the top-level bench
+alone.
 
 In the control draw 106 (the colour transform's middle stage left out of its
 activity) and 107 (the encoder's line buffer reading during ``bist_hold``)
@@ -642,10 +651,87 @@ inside the core, and default arms of case statements. The whole ``--only
 lock,design,bench,mutants,coverage`` run takes 4 min 45 s on this machine, with
 the mutants check taking 283 s of it.
 
+Netlist equivalence
+===================
+
+Each release's netlists are compared with its RTL in two ways, and the two
+prove different things.
+
+The sign-off command's equivalence check proves the final netlist equal to the
+synthesized one, point by point: every output, each register's next state,
+clock, edge, reset and set, and every macro input pin. Its RTL check compares
+the final netlist with the RTL in the same way, but its solver gives up on some
+points, and those are only simulated against the RTL, in 64 random runs of
+20,000 cycles. On both releases these are registers of the overdrive blend
+(``od_interp``) in all three colours (``u_od.u_interp_r``, ``_g`` and ``_b``):
+bits 4 to 11 of ``top`` and ``bottom``, the two multiply-add results, and the
+eight bits of ``level``. Both checks hold ``scan_en`` at 0 and leave the eight
+``scan_out`` bits out.
+
+Our own check (``make equiv`` on the full layout, ``make eco-equiv`` on an ECO)
+proves that the netlist and the RTL give the same values at every output and
+every macro input pin, for any input sequence and any number of cycles, and the
+certificate of the proof is checked by a second program. It pairs no
+registers, so the ``od_interp`` registers are not compare points of their own.
+Each of them reaches ``pix_out_data`` through ``level``, where a difference
+would show. The proof assumes:
+
+* ``scan_en`` held at 0, with ``scan_out`` taken off both designs, so the shift
+  paths are not compared;
+* the 14 macros as boxes, compared at their pins;
+* the RTL starting in whichever state matches the netlist;
+* any value in the netlist where the RTL gives x (three places, which synthesis
+  reports);
+* ``clk``, ``aclk`` and ``tck`` as the clocks, with no check for glitches on
+  clocks and resets, nor of the crossings, which the sign-off command's
+  crossings check covers.
+
+These are the figures of the closing build of release 1.1 (commit 7ea6d81),
+which rebuilt release 1.0 too. Release 1.0's own check was run again on that
+build's stitched netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - release 1.0
+     - release 1.1
+   * - sign-off, final against synthesized netlist
+     - every point proved
+     - every point proved
+   * - sign-off, final netlist against RTL
+     - 6,957 of 7,027 next states proved. 70 of 25,084 points on random
+       cycles: ``top``, ``bottom`` and ``level`` in all three colours, except
+       ``u_interp_b.bottom[4]`` and ``[11]``. No difference.
+     - 6,978 of 7,047 next states proved. 69 of 25,144 points on random
+       cycles: those of release 1.0 less ``u_interp_g.bottom[11]``. No
+       difference.
+   * - own check, netlist
+     - stitched netlist after global placement (``3_2_scan_stitch.v``)
+     - routed final netlist, with the filler cells and one cell that only
+       loads a net left out
+   * - own check, result
+     - equivalent, 4,064 of 4,064 points (177 outputs, 3,866 macro pins, 21
+       sequential cell inputs)
+     - equivalent, 4,064 of 4,064 points, the same kinds
+
+On release 1.1 the 69 points are therefore proved in the routed netlist,
+through the outputs that they drive. On release 1.0 no own check reads the
+routed netlist. Its 70 points are proved in the stitched netlist, and the
+sign-off command holds the routed netlist to the synthesized one, but nothing
+proves the stitched netlist equal to either of them. In release 1.0's routed
+netlist those points rest on the random cycles and on the bench's gate-level
+runs. On each release the shift paths and ``scan_out`` rest on the scan shift
+simulation through every chain, and what the macros do behind their pins on
+the gate-level runs, the BIST run among them.
+
 Not covered
 ===========
 
-The bench cannot make a macro fail (see Mutants). ``DISPLACED_COUNT`` saturation and
+The bench cannot make a macro fail (see Mutants). In release 1.0's routed
+netlist 70 points of the overdrive blend are simulated, not proved (see Netlist
+equivalence). ``DISPLACED_COUNT`` saturation and
 ``FRAME_COUNT`` wrapping would take too many cycles. An event and a W1C clear of
 the same STATUS bit in one cycle, and the pointer table's write and read in one
 cycle, cannot be aimed at from the ports and are left to the unit benches.
@@ -721,7 +807,8 @@ design review).
 
 The ECO's routed netlist is checked against the patched RTL twice: by the
 sign-off command's equivalence and RTL checks on ``signoff/odc_eco.toml``, and
-by ``make eco-equiv``. Both passed on the closing build of commit 7ea6d81. The
-pins that the ECO rewires are themselves decided by a formal comparison of the
-two synthesis netlists, which was seen to flag a gate changed on purpose (run
+by ``make eco-equiv``. Both passed on the closing build of commit 7ea6d81, and
+section Netlist equivalence says what each of them proves. The pins that the
+ECO rewires are themselves decided by a formal comparison of the two synthesis
+netlists, which was seen to flag a gate changed on purpose (run
 record "Release 1.1: functional ECO").

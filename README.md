@@ -58,7 +58,7 @@ shift and bist modes.
 | electromigration | under 70% of the LEF DC limit at 1.25 x peak | worst supply wire at 36% of the 70% bound; 52% under BIST, an estimate from the SRAM Liberty (own check) | 35%, 52% | met |
 | memory BIST | passes on every macro, final netlist | bist run passes in gate-level simulation of both netlists | the same | met |
 | DRC, LVS | clean, no waiver | no DRC marker (main and extra rules); LVS passes | the same | met |
-| equivalence | final netlist equal to the RTL | equal to the patched RTL (sign-off's check and the project's) | equal to the frozen RTL | met |
+| equivalence | final netlist equal to the RTL | equal to the patched RTL with scan_en at 0, proved by the project's check. Sign-off's check leaves 69 of 25,144 points to random cycles (verification plan, section Netlist equivalence) | equal with scan_en at 0, but 70 of 25,084 points rest on random cycles in the routed netlist and are proved only in the placed one | met |
 | ECO kept | what the ECO keeps, frozen check | 0 changes to ports, pins, pin order, outline, placement of kept cells, clock tree and top layers; 1,555 cells added, 911 removed, 0 resized or moved, 3,232 nets rerouted | n/a | met |
 | size | at most 62,000 cells | 39,673 logic cells, BP_VECTORS = 6 | 39,541 | met |
 | coverage | 90% of lines and branches | 98.8% of lines, 96.8% of branches (patched copy) | 98.7%, 96.6% | met |
@@ -69,7 +69,8 @@ shift and bist modes.
 
 Closed for release 1.1: every check of the sign-off command on `signoff/odc_eco.toml` but mutants,
 on a layout rebuilt from a clean checkout, among them the frozen check of what the ECO keeps and
-the equivalence of its netlist with the patched RTL, and the project's own checks on the ECO's
+the equivalence of its netlist with the patched RTL (with scan_en at 0, verification plan,
+section Netlist equivalence), and the project's own checks on the ECO's
 layout (scan shift and capture through all eight chains, four-state reset of the RTL and both
 netlists, utilization, and the supply grid at 1.25 times the workload's and each BIST group's
 power). The bench, coverage and mutants of release 1.1 are those of the patched copy, and each new
@@ -85,7 +86,9 @@ Open:
   28 of 30. The command's proofs stop undecided at a fixed 20 s of CPU, which the `patience`
   setting does not raise although the command's overview says that it multiplies every tool's
   time-out (tried again with version 1.6d of the command), so both rows in `signoff/pending` start
-  with `tool:`. Mutants 11 and 13 change nothing that a port can show. In the control draw of
+  with `tool:`. Mutant 11 changes nothing that a port can show. Mutant 13 shows at a port, in
+  STATUS.bist_fail and its interrupt, only when a macro fails BIST, which the top-level bench
+  cannot cause from the ports. The register unit bench catches it. In the control draw of
   release 1.1, survivor 93 (in the new header count of DR-16) is argued unobservable and not
   proved; two trial tests could not reach it.
 - The release bars: `signoff run signoff/odc_eco.toml --release` on the closing build fails on the
