@@ -290,6 +290,12 @@ without its header if that was not yet packed either. No status bit is set
 for a stale frame, because its region already holds a newer frame and nothing
 of frame k is read after frame k+2 has started.
 
+From release 1.2 on, a storm of sofs a few pixels apart that overflows the
+encoder's internal queue sets ``STATUS.overflow``. The frame being written then
+ends as if aborted, and a few frames after it write no word, not even a header,
+until a frame starts normally again. A frame never writes another frame's codes.
+The specification's section Encoder gives the exact rule.
+
 The controller must give the write port this bandwidth. Over any interval of n
 cycles during which ``mem_wr_valid`` is 1 throughout, it must accept at least
 ``(n - 496) / 8`` words. So a stall lasts at most 496 cycles, and in the long

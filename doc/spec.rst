@@ -619,13 +619,32 @@ of the frame in between, and one in the same cycle as a report. A report
 already on its way to the store manager when the start arrives is dropped
 there.
 
-The item queue of the packer overflows only in a storm of sofs a few pixels
-apart. A start that it loses leaves the count, so a frame queued before the
-lost start is not marked stale, and its reports reach the lost frame's region.
-Such a frame is a few groups long, so it normally ends invalid in line 0. When
-the queue also loses the abort marker that ends it, the packer appends the
-codes of the following frame to it and reports them as valid lines. Release
-1.0 does the same, and this is still open.
+The packer's item queue holds four items and overflows only in a storm of sofs
+a few pixels apart. From release 1.2 on, a lost item sets ``STATUS.overflow``
+and the packer treats the loss as follows:
+
+- The frame that it is on is cut as at an abort. Lines already complete stay
+  valid, and the rest are reported invalid unless the region already holds a
+  later frame.
+- It drops every item up to the first frame start that reached the queue after
+  the lost item, the four items queued ahead of the loss included. A frame
+  whose start is dropped or lost gets no header, no words and no reports.
+- A lost start keeps older frames' reports out of its region, just as a start on
+  its way does, until the packer resumes.
+- The frame of the first start after the loss is packed normally.
+
+So every frame's words hold its own codes only. For example, take a storm in
+which frames 5 and 6 are queued and the start of frame 7 is lost. Frame 4 is
+cut, frames 5 to 7 write nothing, and frame 8 is packed whole. The decoder
+waits on a frame without a header until the second sof after it, so the two
+frames after a dropped frame go out in bypass, and the third can be overdriven
+again.
+
+Releases 1.0 and 1.1 behave as before. A start queued ahead of a lost one
+clears the loss, so the packer can append a later frame's codes to an earlier
+frame and report them as valid lines. When a lost start follows a complete
+frame, its groups leave the accumulator short of a word boundary, and the
+packer stalls at the next start until rst_n or BIST.
 
 Store manager
 -------------
@@ -849,6 +868,9 @@ on one of eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``), balanced in
 length within 5%. The chains are stitched by location after the first global
 placement and grouped by clock root, with a lockup latch where a chain changes
 root. Until then ``scan_out`` is tied to 0 in the RTL. Shift runs at 20 MHz.
+Spare flip-flops (named ``spare_NN_*``, pattern ``^spare_[0-9]+_``) are the
+only other registers off the chains, with their inputs tied and no clock, kept
+for metal-only fixes.
 
 In shift mode the TAP's registers and the port registers behind the clock muxes
 share ``tck``, and port registers must arrive within 1 ns of their mean. The
