@@ -7,7 +7,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts shift_repair global_route antenna detail_route fill eco route gds views signoff \
-  image routed-image equiv early check-floorplan check-floorplan-faults signoff-ci signoff-ci-eco ci clean-flow \
+  image routed-image equiv equiv-routed early check-floorplan check-floorplan-faults signoff-ci signoff-ci-eco signoff-ci-eco2 \
+  signoff-1.0 signoff-1.1 ci clean-flow \
   check-packages check-packages-faults
 
 BUILD := build/$(DESIGN)
@@ -220,6 +221,10 @@ doc/images/routed.png: $(BUILD)/final.odb $(STAGES)/image.tcl
 equiv: $(BUILD)/3_2_scan_stitch.odb
 	RTL_FILES="$(SYNTH_RTL)" $(call run_equiv,$(BUILD)/equiv,$(BUILD)/3_2_scan_stitch.v,$(BUILD)/synth/stages)
 
+# equivalence of the routed netlist with the RTL
+equiv-routed: $(BUILD)/final.odb
+	RTL_FILES="$(SYNTH_RTL)" $(call run_equiv,$(BUILD)/equiv_routed,$(BUILD)/final.v,$(BUILD)/synth/stages)
+
 # the sign-off command's early checks on the placed layout
 early: $(BUILD)/3_3_detail_place.odb
 	signoff run signoff/odc.toml --early $(PLACED_DEF) --out build/signoff-early
@@ -246,17 +251,33 @@ check-packages-faults:
 	@if $(MAKE) --no-print-directory check-packages REQUIRED_MODULES=odc_absent_module; then \
 	  echo "absent module: not caught"; exit 1; fi; echo "absent module: failed as it should"
 
-# Release 1.0 and its ECO, release 1.1, from the RTL to GDS and views; the
-# sign-off command on both; then the project's own checks, on the ECO's layout,
-# of the targets that the command does not measure. Every part runs to the
-# end, and any failing fails the target.
+# Releases 1.0 and 1.1 are rebuilt from the RTL as the stages that release
+# 1.2 starts from; the sign-off command and the project's own checks then run
+# on release 1.2's layout. Every part runs to the end, and any failing fails
+# the target. signoff-1.0 and signoff-1.1 sign off the earlier releases.
 OWN_CHECKS ?=
 ECO_CHECKS ?=
+ECO2_CHECKS ?=
 SIGNOFF_ARGS ?=
 signoff: check-packages
-	$(MAKE) --no-print-directory $(BUILD)/final.gds views eco-layout eco-views
+	$(MAKE) --no-print-directory $(BUILD)/final.gds views eco-layout eco-views eco2-layout eco2-views
+	status=0; \
+	signoff run signoff/odc_eco2.toml --out build/signoff/odc_eco2 $(SIGNOFF_ARGS) || status=$$?; \
+	$(if $(strip $(OWN_CHECKS)),$(ECO2_MAKE) -k $(OWN_CHECKS) || status=1;) \
+	$(if $(strip $(ECO2_CHECKS)),$(MAKE) --no-print-directory -k $(ECO2_CHECKS) || status=1;) \
+	exit $$status
+
+signoff-1.0: check-packages
+	$(MAKE) --no-print-directory $(BUILD)/final.gds views
 	status=0; \
 	signoff run signoff/odc.toml --out build/signoff/odc $(SIGNOFF_ARGS) || status=$$?; \
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \
+	$(MAKE) --no-print-directory -k equiv equiv-routed mutant-proofs || status=1; \
+	exit $$status
+
+signoff-1.1: check-packages
+	$(MAKE) --no-print-directory $(BUILD)/final.gds views eco-layout eco-views
+	status=0; \
 	signoff run signoff/odc_eco.toml --out build/signoff/odc_eco $(SIGNOFF_ARGS) || status=$$?; \
 	$(if $(strip $(OWN_CHECKS)),$(ECO_MAKE) -k $(OWN_CHECKS) || status=1;) \
 	$(if $(strip $(ECO_CHECKS)),$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1;) \
@@ -269,7 +290,11 @@ signoff-ci:
 signoff-ci-eco: eco-src
 	signoff run signoff/odc_eco.toml --only lock,design,bench,coverage --out build/signoff-ci-eco
 
-ci: signoff-ci signoff-ci-eco detail_place equiv early check-floorplan
+# the bench and coverage of release 1.2's copy
+signoff-ci-eco2: eco2-src
+	signoff run signoff/odc_eco2.toml --only lock,design,bench,coverage --out build/signoff-ci-eco2
+
+ci: signoff-ci signoff-ci-eco signoff-ci-eco2 detail_place equiv early check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -277,3 +302,4 @@ clean-flow:
 # the project's own checks and their make targets
 -include flow/checks.mk
 include eco/eco.mk
+include eco/release_1.2/eco.mk

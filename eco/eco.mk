@@ -88,7 +88,7 @@ $(ECO_BUILD)/plan/changed.txt: $(ECO_BUILD)/plan/released.json $(ECO_BUILD)/plan
 	rm -rf $(ECO_BUILD)/plan/compare
 	$(STAGES)/eco_compare.py --released $(ECO_BUILD)/plan/released.json --patched $(ECO_BUILD)/plan/patched.json \
 	  --liberty $(STDCELL_SLOW_LIB) --work $(ECO_BUILD)/plan/compare --jobs $(ECO_COMPARE_JOBS) --out $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	mv $@.new $@
 
 # The edits: the changed pins' cones from the patched netlist
 $(ECO_BUILD)/plan/edits.tcl: $(ECO_BUILD)/plan/changed.txt $(ECO_BUILD)/plan/released.json \
@@ -96,7 +96,7 @@ $(ECO_BUILD)/plan/edits.tcl: $(ECO_BUILD)/plan/changed.txt $(ECO_BUILD)/plan/rel
 	$(STAGES)/eco_plan.py --released $(ECO_BUILD)/plan/released.json --patched $(ECO_BUILD)/plan/patched.json \
 	  --layout $(ECO_BUILD)/plan/layout.json --def $(RELEASED)/final.def --changed $(ECO_BUILD)/plan/changed.txt \
 	  --edits $@.new --report $(ECO_BUILD)/plan/plan.rpt
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	mv $@.new $@
 
 # the edits on the released routed database, incremental routing, antennas and fill
 $(ECO_BUILD)/7_1_functional.sum: FORCE | $(ECO_BUILD)/plan/edits.tcl $(ECO_SDCS)

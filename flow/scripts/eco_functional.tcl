@@ -143,7 +143,11 @@ proc clock_leaf {root x y} {
     if {$free eq ""} { fail "eco: no clock leaf with room below [$root getName]" }
     return $free
   }
+  # an earlier ECO's leaf buffers keep their names
   set index [llength $::eco_clock_cells]
+  while {[$::block findInst "clkbuf_eco_leaf_$index"] ne "NULL" || [$::block findNet "clknet_eco_leaf_$index"] ne "NULL"} {
+    incr index
+  }
   set name "clkbuf_eco_leaf_$index"
   set net [odb::dbNet_create $::block "clknet_eco_leaf_$index"]
   $net setSigType CLOCK
@@ -279,6 +283,13 @@ global_connect
 # through the repair below too, since repair may move a cell that it keeps.
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+
+# A large ECO places its new cells by their connections first: put beside
+# the registers that they serve, the shared gates of a wide cone drove long
+# wires across the unit and crowded its routing.
+if {[info exists ::env(ECO_PLACE_DENSITY)] && $::env(ECO_PLACE_DENSITY) ne ""} {
+  global_placement -incremental -density $::env(ECO_PLACE_DENSITY)
 }
 detailed_placement
 

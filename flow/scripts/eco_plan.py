@@ -139,7 +139,7 @@ class Planner:
     def new_net(self, hint):
         self.counter += 1
         prefix = hint.rsplit("/", 1)[0] + "/" if "/" in hint else ""
-        name = f"{prefix}eco_net_{self.counter}"
+        name = f"{prefix}{self.tag}_net_{self.counter}"
         self.emit(f"set net_{self.counter} [eco_net {tcl_name(name)}]")
         return f"$net_{self.counter}"
 
@@ -181,7 +181,7 @@ class Planner:
         return self.create_cell(name, near)[pin[0]]
 
     def tie(self, value, near, owner):
-        name = f"{owner.rsplit('/', 1)[0]}/eco_tie{'hi' if value == '1' else 'lo'}_{self.counter + 1}"
+        name = f"{owner.rsplit('/', 1)[0]}/{self.tag}_tie{'hi' if value == '1' else 'lo'}_{self.counter + 1}"
         cell_type = "sg13g2_tiehi" if value == "1" else "sg13g2_tielo"
         pin = "L_HI" if value == "1" else "L_LO"
         net = self.new_net(name)
@@ -201,7 +201,7 @@ class Planner:
             layout_name = name.replace("[", "\\[").replace("]", "\\]")
         else:
             prefix, base = name.rsplit("/", 1) if "/" in name else ("", name)
-            layout_name = (prefix + "/" if prefix else "") + "eco" + base
+            layout_name = (prefix + "/" if prefix else "") + self.tag + base
         outputs = {}
         for pin, (direction, bits) in sorted(pins.items()):
             if direction == "output" and bits and not isinstance(bits[0], str):
@@ -323,6 +323,7 @@ def main():
     parser.add_argument("--edits", required=True, help="Tcl edits to write")
     parser.add_argument("--report", required=True, help="plan report to write")
     parser.add_argument("--changed", required=True, help="changed register pins, from the formal comparison")
+    parser.add_argument("--tag", default="eco", help="name stem of new cells and nets, one for each ECO")
     args = parser.parse_args()
 
     old = Netlist(args.released)
@@ -330,6 +331,7 @@ def main():
     layout = Netlist(args.layout)
     places = read_places(args.def_path)
     planner = Planner(old, new, layout, places)
+    planner.tag = args.tag
 
     changed, added, removed = planner.compare(args.changed)
     if removed:

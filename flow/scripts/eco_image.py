@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Picture of an ECO: the nets that it routed again, its added cells and the
+spare groups, over the block's outline and macros."""
+import argparse
+import re
+
+import matplotlib
+
+matplotlib.use("Agg")
+import matplotlib.pyplot as plt  # noqa: E402
+from matplotlib.collections import LineCollection, PatchCollection  # noqa: E402
+from matplotlib.patches import Rectangle  # noqa: E402
+
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def macro_sizes(lefs):
+    sizes = {}
+    for path in lefs:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif name and words[:1] == ["SIZE"]:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path, wanted):
+    units, die, components, segments = 1000, None, {}, []
+    section = None
+    net = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
+                die = [number / units for number in numbers[:4]]
+            elif words[0] in ("COMPONENTS", "NETS") and section is None:
+                section = words[0]
+            elif words[0] == "END" and words[1:2] == [section]:
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-":
+                match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if match:
+                    components[words[1]] = (words[2], int(match.group(1)) / units, int(match.group(2)) / units,
+                                            match.group(3))
+            elif section == "NETS":
+                if words[0] == "-":
+                    net = words[1]
+                if net not in wanted:
+                    continue
+                if "ROUTED" in words or "NEW" in words:
+                    previous = None
+                    for x, y in POINT.findall(line):
+                        x = previous[0] if x == "*" else int(x) / units
+                        y = previous[1] if y == "*" else int(y) / units
+                        if previous is not None and (x, y) != previous:
+                            segments.append([previous, (x, y)])
+                        previous = (x, y)
+    if die is None:
+        raise SystemExit(f"eco image: no DIEAREA in {path}")
+    return die, components, segments
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--added", required=True)
+    parser.add_argument("--nets", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--title", default="")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    wanted = set(open(arguments.nets).read().split())
+    added = open(arguments.added).read().split()
+    sizes = macro_sizes(arguments.lef)
+    die, components, segments = read_def(arguments.def_path, wanted)
+    missing = [name for name in added if name not in components]
+    if missing:
+        raise SystemExit(f"eco image: {len(missing)} added cells are not in the DEF, such as {missing[0]}")
+
+    figure, axes = plt.subplots(figsize=(12, 12 * (die[3] - die[1]) / (die[2] - die[0]) + 0.6), dpi=100)
+    axes.add_patch(Rectangle((die[0], die[1]), die[2] - die[0], die[3] - die[1], fill=False, color="black"))
+    macros = []
+    for master, x, y, orient in components.values():
+        if master in sizes:
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros.append(Rectangle((x, y), width, height))
+    axes.add_collection(PatchCollection(macros, facecolor="#d8d8d8", edgecolor="#909090"))
+    axes.add_collection(LineCollection(segments, colors="#f08c00", linewidths=0.4, label="nets routed again"))
+
+    cells = [components[name] for name in added if not name.startswith("spare_")]
+    spares = [components[name] for name in added if name.startswith("spare_")]
+    axes.scatter([c[1] for c in cells], [c[2] for c in cells], s=3, color="#d62728", label="added cells", zorder=3)
+    axes.scatter([c[1] for c in spares], [c[2] for c in spares], s=6, marker="s", color="#1f5fd6",
+                 label="spare cell groups", zorder=4)
+    axes.set_xlim(die[0], die[2])
+    axes.set_ylim(die[1], die[3])
+    axes.set_aspect("equal")
+    axes.set_xlabel("um")
+    axes.legend(loc="upper right", markerscale=3)
+    axes.set_title(f"{arguments.title}: {len(cells)} added cells, {len(spares)} spare cells, "
+                   f"{len(wanted)} nets routed again")
+    figure.tight_layout()
+    figure.savefig(arguments.out)
+    print(f"eco image: {len(cells)} added cells, {len(spares)} spare cells, {len(segments)} wire segments")
+
+
+if __name__ == "__main__":
+    main()
