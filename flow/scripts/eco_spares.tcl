@@ -22,15 +22,12 @@ set grid_columns 6
 set grid_rows 4
 set unit_groups {u_enc/u_pack/ 3 u_sm/ 3 u_mbist/ 2}
 
-# standard cells as they stand, for the group sites, and the logic cells
-# (registers included, buffers and ties aside) that the spares are counted against
+# standard cells as they stand, for the group sites
 set logic {}
-set logic_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} continue
   if {[regexp {^sg13g2_(fill|decap|antenna|tie)} [$master getName]]} continue
-  if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} { incr logic_count }
   lassign [$inst getLocation] x y
   lappend logic [list [$inst getName] $x $y]
 }
@@ -126,7 +123,6 @@ foreach site $sites {
   puts $spare_report [format "%-8s %-12s %10.1f %10.1f" $prefix $area [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   incr group
 }
-puts $spare_report "groups: $group, spare cells: $spare_count ([format %.2f [expr {100.0 * $spare_count / $logic_count}]]%\
-  of $logic_count logic cells), tie cells: $tie_count"
+puts $spare_report "groups: $group, spare cells: $spare_count, tie cells: $tie_count"
 close $spare_report
 puts "eco spares: $group groups, $spare_count spare cells and $tie_count tie cells"
