@@ -256,9 +256,38 @@ bench patch, since the frozen benches stay as they were.
        loss. The packer then appends the next frame's codes to the earlier
        frame and reports them as valid lines (98 mixed groups in one seeded
        storm in a scratch bench).
-     - Open. Release 1.1 does not change it, and the specification, section
-       Encoder, states it.
-     - none yet in the bench
+     - Closed in release 1.2. Only a start that reached the queue after the
+       loss ends it: the packer counts out the four items queued ahead, cuts
+       the frame on hand as at an abort, drops items up to that start, holds
+       a lost start's region against older reports and sets
+       ``STATUS.overflow``. The same test found a second fault on release
+       1.1: a lost start after a complete frame left the accumulator short of
+       a word boundary, and the packer stalled at the next start until
+       ``rst_n`` or BIST.
+     - overflow (a seeded storm of 64 bursts of sofs 1 to 12 pixels apart):
+       484 errors on release 1.1's RTL, among them a frame writing more words
+       than its pixels can code and STATUS without ``overflow``; passes on
+       release 1.2's
+
+Review of release 1.1
+=====================
+
+A review of release 1.1 read its ECO scripts and records, its timing reports
+and the netlists of a clean rebuild. Its findings, with DR-20, make release
+1.2, a second functional ECO on release 1.1's routed database (run record
+"Release 1.2: second functional ECO"). Each case below was first shown on
+release 1.1, by a test, a check or a report, and then run again on release
+1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
    * - DR-21
      - low
      - The core reset has no designed tree. In release 1.1's func timing at
@@ -282,3 +311,58 @@ bench patch, since the frozen benches stay as they were.
        most of those 1,561 cells, with their area and leakage.
      - the sign-off timing's recovery and removal checks, func and bist
        modes
+   * - DR-22
+     - medium
+     - The ECO's registers were not scanned. The ECO plan made each added
+       register with the synthesis netlist's cell, and no stage swapped or
+       stitched it, so release 1.1's 20 added registers (``starts_ahead``,
+       ``headers_ahead`` and ``headers_pending``) were plain flip-flops on no
+       chain. In scan mode they take functional data on every ``tck`` edge,
+       their fan-in is not observed and their fan-out not controlled.
+     - Every register that an ECO adds is made the scan cell and stitched
+       into the chain of its nearest chained flip-flop of the same clock
+       root, so no lockup latch is needed and no chain changes its ends.
+       Release 1.2 does this for release 1.1's 20 and its own 5. Its chains
+       hold 871 to 885 flip-flops, within the 5% balance.
+     - the chain trace and the scan shift check on release 1.2's routed
+       netlist (own checks of ``make signoff``)
+   * - DR-23
+     - medium-low
+     - The chain trace counted only scan flip-flops that were on no chain, so
+       release 1.1's 20 plain flip-flops passed it.
+     - The trace fails on any flip-flop or latch outside the TAP that is on
+       no chain, with spare cells excepted only by the name pattern that the
+       specification gives (section Scan). On release 1.1's netlist it now
+       fails and names the 20 registers.
+     - ``make check-scan-shift-faults`` (an unchained flip-flop fails, a
+       spare passes) and the record of the run on release 1.1
+   * - DR-24
+     - medium
+     - The block had no spare cells, so every fix had to be an all-layer ECO.
+     - Release 1.2, which opens the base layers again, adds 32 groups of 12
+       spare cells (384, about 0.9% of the logic cells) on a 6 x 4 grid and
+       over the packer, the store manager and the BIST sequencer, inputs
+       tied low and outputs open (specification, section Spare cells).
+     - the frozen check, which lists them as added, and the integration
+       notes' map
+   * - DR-25
+     - low
+     - The pending rows and the README said that mutants 11 and 13 show at no
+       port. Mutant 13 shows in ``STATUS.bist_fail`` and its interrupt when a
+       macro fails BIST, which the top-level bench cannot cause.
+     - The wording says so. With mutant 13 applied, the register unit bench
+       fails (STATUS reads 0x10 instead of 0x30). The interrupt alone and the
+       wiring of a nonzero fail bit through ``odc.sv`` are not tested.
+     - register unit bench
+   * - DR-26
+     - medium-low
+     - The sign-off command's RTL check left 70 of 25,084 compare points of
+       the overdrive blend (release 1.0) and 69 of 25,144 (release 1.1) to
+       random cycles, and the records called the netlists equal to the RTL
+       without saying so. No own check read release 1.0's routed netlist.
+     - The verification plan, section Netlist equivalence, says what each
+       check proves and under which assumptions. The own check, which
+       proves every output and macro pin with ``scan_en`` held at 0, now
+       also runs on release 1.0's routed netlist (``make equiv-routed``,
+       equivalent), and on each ECO's routed netlist as before.
+     - ``make equiv-routed``, ``make eco-equiv``, ``make eco2-equiv``

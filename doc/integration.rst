@@ -255,7 +255,10 @@ bist     func, then a BIST start (see Memory BIST)                as func
 In scan mode the clock muxes put ``tck`` on both functional clock roots and
 the core and AXI resets are held inactive. The eight chains run from
 ``scan_in[i]`` to ``scan_out[i]``, balanced in length within 5%, with lockup
-latches where a chain changes clock root, and shift at 20 MHz. The capture
+latches where a chain changes clock root, and shift at 20 MHz. In release 1.2
+the chains hold 871, 872, 872, 884, 885, 872, 872 and 872 flip-flops (7,000 in
+all), so a shift of 885 cycles fills every chain; releases 1.0 and 1.1 had 871
+and 872 on each, with 20 of release 1.1's registers on no chain. The capture
 cycle runs on ``tck`` through the functional logic and is timed at 20 MHz
 together with the shift paths. The macros are not on the chains and hold
 unknown data after power-up, so a flip-flop whose input comes from a macro may
@@ -266,6 +269,22 @@ MBIST_START and MBIST_STATUS, and has no boundary scan. It has its own
 ``trst_n``, selects IDCODE after reset and works in every mode. It can be
 placed in the chip's scan path or reached through the chip's test controller.
 
+
+Spare cells
+===========
+
+Release 1.2 carries 32 groups of spare cells for metal-only fixes: two
+inverters, two buffers, two NAND2, two NOR2, an AND-OR (``a21o``), an XOR2, a
+MUX2 and a scan flip-flop with reset each, 384 cells in all, with their inputs
+tied low and their outputs open (specification, section Spare cells). They
+are named ``spare_NN_TYPE``, and the spare flip-flops are the only registers
+outside the TAP that are on no scan chain. 24 groups lie on a 6 x 4 grid over
+the core and 8 over the packer, the store manager and the BIST sequencer,
+where the ECOs landed. The picture of release 1.2's ECO
+(``doc/images/eco_1_2.png``) shows them in blue, with the ECO's added cells
+and the nets that it routed again.
+
+.. include:: tables/spare_groups.rst
 
 Memory BIST
 ===========

@@ -872,6 +872,14 @@ Spare flip-flops (named ``spare_NN_*``, pattern ``^spare_[0-9]+_``) are the
 only other registers off the chains, with their inputs tied and no clock, kept
 for metal-only fixes.
 
+A functional ECO makes every register that it adds a scan flip-flop and
+stitches it into the chain of its nearest chained flip-flop, between that
+flip-flop and its successor, both of the same clock root. No chain then
+changes root or ends at a new place, so no lockup latch is added. Release 1.2
+does this for the 20 registers that release 1.1 added as plain flip-flops and
+for its own 5, and its chains hold 871, 872, 872, 884, 885, 872, 872 and 872
+flip-flops (7,000 in all, 1.6% apart).
+
 In shift mode the TAP's registers and the port registers behind the clock muxes
 share ``tck``, and port registers must arrive within 1 ns of their mean. The
 ``tck`` branch to the TAP is therefore balanced to the insertion delay of the
@@ -980,6 +988,42 @@ west          AXI4-Lite with ``aclk``, ``aresetn`` and ``irq`` (115 pins), test
 north, east   supply taps only
 ============  ======================================================================
 
+
+Spare cells
+===========
+
+From release 1.2 on, the block carries spare cells so that a later fix can
+be made in the metal layers alone. They are placed in 32 groups of 12 cells,
+384 in all, 0.9% of the 43,181 logic cells of the layout (buffers and ties
+aside):
+
+==========================  =====  ===============================
+cell                        count  name in the group
+==========================  =====  ===============================
+``sg13g2_inv_1``            2      ``inv_0``, ``inv_1``
+``sg13g2_buf_1``            2      ``buf_0``, ``buf_1``
+``sg13g2_nand2_1``          2      ``nand2_0``, ``nand2_1``
+``sg13g2_nor2_1``           2      ``nor2_0``, ``nor2_1``
+``sg13g2_a21o_1`` (AND-OR)  1      ``ao21_0``
+``sg13g2_xor2_1``           1      ``xor2_0``
+``sg13g2_mux2_1``           1      ``mux2_0``
+``sg13g2_sdfrbpq_1``        1      ``flop_0``
+==========================  =====  ===============================
+
+A cell is named ``spare_NN_TYPE``, where NN is the group (``spare_07_nand2_1``).
+Every input is tied low by the group's four ``sg13g2_tielo`` cells
+(``spare_NN_tie_0`` to ``_3``, at most eight loads each), and every output is
+open. So a spare flip-flop is held in reset with its clock at 0. Every spare but
+the flip-flop is dont_touch, and the flip-flop is left free so that a later
+clock tree build can take it. A fix disconnects the pins that it needs from
+their tie net and connects them to its own nets, and a flip-flop used so also
+needs a clock leaf, the reset and a place on a scan chain.
+
+24 groups stand on a grid of 6 columns by 4 rows over the core, each moved to
+the nearest standard cell so that none lands on a macro, and 8 more stand where
+the ECOs of releases 1.1 and 1.2 landed: three over the packer, three over the
+store manager and two over the BIST sequencer, each at the centre of a third
+(or half) of the unit's cells. The integration notes give the map.
 
 Power grid
 ==========
