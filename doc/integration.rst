@@ -14,11 +14,15 @@ Hand-off views
 ==============
 
 ``make views`` builds every view from the final database of the routed layout
-and writes it to ``build/odc/views``. The abstract LEF and the three Liberty
-files are also kept in ``views/`` at the top of the repository. Sign-off holds
-those copies equal to the ones just built, so a changed layout fails sign-off
-until ``make views-commit`` has copied the new views there and they are
-committed.
+and writes it to ``build/odc/views``, and ``make eco2-views`` does so for
+release 1.2 in ``build/odc_eco2/views``. The abstract LEF and the three
+Liberty files of the current release, 1.2, are also kept in ``views/`` at the
+top of the repository, and those of releases 1.0 and 1.1 in
+``views/release_1.0/`` and ``views/release_1.1/``. Sign-off holds each copy
+equal to the one just built from its release's layout, so a changed layout
+fails sign-off until ``make eco2-views-commit`` (``views-commit``,
+``eco-views-commit`` for the earlier releases) has copied the new views there
+and they are committed.
 
 ==============  ====================================  =======================================================
 view            file                                  how it is made
@@ -462,8 +466,8 @@ it.
 What is not signed off
 ======================
 
-The block is not signed off yet, in release 1.0 or 1.1. The sign-off
-command's verdict is SIGNOFF OPEN on both, with one open item in the pending
+The block is not signed off yet, in release 1.0, 1.1 or 1.2. The sign-off
+command's verdict is SIGNOFF OPEN on each, with one open item in the pending
 list:
 
 ==================  ==============================================================
@@ -472,8 +476,10 @@ item                state
 mutants             Open. The testbench must catch 85% of the mutants (26 of 30)
                     and catches 25 (83%) after three attempts at better tests.
                     Three survivors are equivalent, but the command's proofs
-                    stop undecided, and two change nothing that a port can show
-                    (verification plan, section Mutants).
+                    stop undecided. One changes nothing that a port can show,
+                    and one shows only when a macro fails BIST, which the
+                    top-level bench cannot cause (verification plan, section
+                    Mutants).
 ==================  ==============================================================
 
 Some figures in these notes are not judged by the sign-off command at all:
@@ -495,16 +501,18 @@ Some figures in these notes are not judged by the sign-off command at all:
 Refreshing the figures
 ======================
 
-The generated tables and pictures come from the release 1.1 layout, the ECO
-of commit 7ea6d81, and the instance powers of the closing sign-off run on it.
+The generated tables and pictures come from the release 1.2 layout, the ECO
+of commit 22fc730, and the instance powers of the closing sign-off run on it.
 The commit and the DEF's checksum are in each caption. After a change of the
 layout, and a sign-off run on it that writes the instance powers, one call
 rebuilds every one of them::
 
-    make eco-handoff
+    make eco2-handoff
 
-which runs ``make power-handoff port-clocks`` on the ECO's build; the same
-call without ``eco-`` does it for release 1.0's layout.
+which runs ``make power-handoff port-clocks`` on release 1.2's build;
+``make eco-handoff`` does it for release 1.1's layout and ``make
+power-handoff port-clocks`` for release 1.0's. ``make spare-table`` writes the
+spare groups' map from release 1.2's layout.
 
 ``power-handoff`` writes ``images/ir_vdd.png``, ``ir_vss.png``, ``em_vdd.png``,
 ``em_vss.png`` and ``tables/power_taps.rst``, and ``port-clocks`` writes

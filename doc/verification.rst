@@ -686,18 +686,21 @@ would show. The proof assumes:
   clocks and resets, nor of the crossings, which the sign-off command's
   crossings check covers.
 
-These are the figures of the closing build of release 1.1 (commit 7ea6d81),
-which rebuilt release 1.0 too. Release 1.0's own check was run again on that
-build's stitched netlist.
+The figures of releases 1.0 and 1.1 are those of the closing build of
+release 1.1 (commit 7ea6d81), which rebuilt release 1.0 too; release 1.0's own
+checks were run again on the same layouts rebuilt. Release 1.2's are those of
+its own sign-off runs (run record "Release 1.2: second functional ECO").
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 26 26 26
 
    * - check
      - release 1.0
      - release 1.1
+     - release 1.2
    * - sign-off, final against synthesized netlist
+     - every point proved
      - every point proved
      - every point proved
    * - sign-off, final netlist against RTL
@@ -707,31 +710,36 @@ build's stitched netlist.
      - 6,978 of 7,047 next states proved. 69 of 25,144 points on random
        cycles: those of release 1.0 less ``u_interp_g.bottom[11]``. No
        difference.
+     - 6,982 of 7,051 next states proved. 69 of 25,156 points on random
+       cycles: those of release 1.0 less ``u_interp_r.bottom[4]``. No
+       difference.
    * - own check, netlist
-     - stitched netlist after global placement (``3_2_scan_stitch.v``)
+     - stitched netlist after global placement (``make equiv``) and routed
+       final netlist (``make equiv-routed``)
      - routed final netlist, with the filler cells and one cell that only
        loads a net left out
+     - routed final netlist, the same way; the spare cells stay in it and
+       drive no compare point
    * - own check, result
-     - equivalent, 4,064 of 4,064 points (177 outputs, 3,866 macro pins, 21
-       sequential cell inputs)
+     - equivalent on both, 4,064 of 4,064 points (177 outputs, 3,866 macro
+       pins, 21 sequential cell inputs)
+     - equivalent, 4,064 of 4,064 points, the same kinds
      - equivalent, 4,064 of 4,064 points, the same kinds
 
-On release 1.1 the 69 points are therefore proved in the routed netlist,
-through the outputs that they drive. On release 1.0 no own check reads the
-routed netlist. Its 70 points are proved in the stitched netlist, and the
-sign-off command holds the routed netlist to the synthesized one, but nothing
-proves the stitched netlist equal to either of them. In release 1.0's routed
-netlist those points rest on the random cycles and on the bench's gate-level
-runs. On each release the shift paths and ``scan_out`` rest on the scan shift
+So on each release the points that the sign-off command leaves to random
+cycles are proved in the routed netlist by the own check, through the outputs
+that they drive. Release 1.0's routed netlist had no own check until
+``make equiv-routed`` was added for this; it proved equivalent in 34 s. On
+each release the shift paths and ``scan_out`` rest on the scan shift
 simulation through every chain, and what the macros do behind their pins on
 the gate-level runs, the BIST run among them.
 
 Not covered
 ===========
 
-The bench cannot make a macro fail (see Mutants). In release 1.0's routed
-netlist 70 points of the overdrive blend are simulated, not proved (see Netlist
-equivalence). ``DISPLACED_COUNT`` saturation and
+The bench cannot make a macro fail (see Mutants). With ``scan_en`` at 1 no
+netlist is compared with its RTL, and the shift paths rest on the scan shift
+simulation (see Netlist equivalence). ``DISPLACED_COUNT`` saturation and
 ``FRAME_COUNT`` wrapping would take too many cycles. An event and a W1C clear of
 the same STATUS bit in one cycle, and the pointer table's write and read in one
 cycle, cannot be aimed at from the ports and are left to the unit benches.
@@ -799,11 +807,8 @@ codes at quantizer step 0 only, and it makes the regs run about 714,000
 cycles, 10 s on the RTL and about 55 s on the final netlist. DR-18 needs a
 failing macro, which only the unit bench can inject, and the crossing model
 finds windows narrower than 3.1 ns only by its random delays. A fifth
-defect, found while the fixes were written and present in both releases, is
-open: in starts a few pixels apart the packer's item queue can lose a start
-and an abort marker, and the next frame's codes are then appended to an
-earlier frame (specification, section Encoder, and finding DR-20 of the
-design review).
+defect, found while the fixes were written and present in both releases, was
+left open in release 1.1 and is fixed in release 1.2 (DR-20, below).
 
 The ECO's routed netlist is checked against the patched RTL twice: by the
 sign-off command's equivalence and RTL checks on ``signoff/odc_eco.toml``, and
@@ -812,3 +817,55 @@ section Netlist equivalence says what each of them proves. The pins that the
 ECO rewires are themselves decided by a formal comparison of the two synthesis
 netlists, which was seen to flag a gate changed on purpose (run
 record "Release 1.1: functional ECO").
+
+Release 1.2
+===========
+
+Release 1.2 is a second functional ECO, on release 1.1's layout. Its bench is
+release 1.1's with ``eco/release_1.2/bench_storm.patch`` applied, run on
+release 1.2's RTL by ``signoff/odc_eco2.toml``, and it keeps the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - finding
+     - test
+     - what it checks, and what it showed on release 1.1
+   * - DR-20
+     - overflow
+     - After the run's own checks, 64 seeded bursts of sofs 1 to 12 pixels
+       apart; the first 32 end in a long frame that the next burst cuts, the
+       last 32 in a whole one-line frame. The frame sizes are drawn before
+       the storm, so it is the same on both RTLs. A scoreboard on the write
+       port gives each header to its frame and fails a frame that writes more
+       words than its own pixels can code. After the storm STATUS must show
+       ``overflow`` and ``FRAME_COUNT`` the accepted frames, and the third
+       frame after the storm must be overdriven exactly. Release 1.1: 484
+       errors, among them a frame of 2 pixels writing a fifth word, the packer
+       stalled (66 headers written for 453 frames, 125 on release 1.2) and
+       STATUS without ``overflow``.
+   * - DR-22, DR-23
+     - chain trace and scan shift, own checks
+     - The chain trace fails on any flip-flop or latch outside the TAP on no
+       chain (spares excepted by name), and the shift check loads, captures
+       and unloads every chain of the routed netlist. Release 1.1's netlist
+       fails the trace with 20 registers named.
+
+The storm test has limits. The word bound of its scoreboard assumes the
+largest group code, so it catches a long frame mixed into a short one but
+would miss two short frames mixed together; the tracking of queued items by
+frame that showed none on release 1.2 in 40 seeds was a scratch probe, not
+part of the bench. It gives a header to a frame by the write port's timing
+(``STORM_HEADER_CYCLES``), and it lets the decoder read a header written as
+later sofs arrive for four cycles (``STORM_START_CYCLES``). No storm case is
+in the encoder's unit bench.
+
+Release 1.2's routed netlist is held to its RTL as release 1.1's is: by the
+sign-off command's equivalence and RTL checks on ``signoff/odc_eco2.toml`` and
+by ``make eco2-equiv``, which proved all 4,064 compare points. It leaves out
+only the 172,334 fill cells, and the spare cells stay in the netlist that it
+reads, where they drive no compare point. Mutants 15, 24 and
+28 are proved equivalent again on its RTL by ``make mutant-proofs-eco2``, and
+the general draw of its copy catches 25 of 30, with the same survivors as
+release 1.1.
