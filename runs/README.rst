@@ -6,7 +6,8 @@ command's figures where a sign-off run judged the layout, else the flow's own at
 corner (setup) and the worst corner (hold). Overflow is the global route ahead of detailed
 routing, in tracks over the reserved capacity. Cell area leaves out the 1,805,069 um2 of macros.
 The record says what the run decided. Rows 13 to 18 are ECO layouts of release 1.1 on row 12's
-layout, and rows 19 to 21 ECO layouts of release 1.2 on row 18's. The slack of rows 13 to 17 is the flow's final report after extraction (rows 15 and 16:
+layout, and rows 19 to 21 ECO layouts of release 1.2 on row 18's; row 21 has the sign-off
+command's figures. The slack of rows 13 to 17 is the flow's final report after extraction (rows 15 and 16:
 before their repair), and their DRC column is the router's count where no GDS was checked; row 18
 has the sign-off command's figures. Row 19's slack is the repair stage's report after extraction,
 before its repair, and its DRC column the router's count after that repair.
@@ -43,4 +44,6 @@ run  layout                   stage reached             setup    TNS    hold    
      their registers          closed, stopped
 20   ECO 1.2, new cells       sign-off, 24 checks       +0.180   0      +0.120  n/a       0      892,090    eco_1_2.rst
      placed globally          (frozen list fails)
+21   release 1.2, clean       sign-off, whole (OPEN),   +0.180   0      +0.120  n/a       0      892,090    eco_1_2.rst
+     clone                    release bars (FAIL)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================

@@ -35,3 +35,21 @@ odc_eco,setup_slack_ns,0.375657
 odc_eco,synth_cells,43373
 odc_eco,timed_endpoints,68206
 odc_eco,wire_length_um,3.64798e+06
+odc_eco2,bench_cycles,75491
+odc_eco2,bench_latency_cycles,7
+odc_eco2,bench_pixels_per_kcycle,1000
+odc_eco2,bench_power_end_ns,641757
+odc_eco2,bench_power_start_ns,249569
+odc_eco2,cell_area_um2,892090
+odc_eco2,core_area_um2,5.02313e+06
+odc_eco2,die_area_um2,5.08944e+06
+odc_eco2,excepted_endpoints,688
+odc_eco2,exceptions,10
+odc_eco2,hold_slack_ns,0.119618
+odc_eco2,max_delays_ns,12.765
+odc_eco2,period_ns,8.51
+odc_eco2,power_mw,76.5831
+odc_eco2,setup_slack_ns,0.180005
+odc_eco2,synth_cells,43383
+odc_eco2,timed_endpoints,68331
+odc_eco2,wire_length_um,3.62818e+06
