@@ -172,7 +172,9 @@ floorplan check. It took 9 min 52 s on a clean clone of commit b46cc63 with an e
 ECOs of releases 1.1 and 1.2 on it, runs the whole sign-off command on release 1.2, and then the
 project's own checks on its layout, the equivalence of its netlist with its RTL and the mutant
 proofs on its RTL. `make signoff-1.0` and `make signoff-1.1` do the same for the earlier releases
-(release 1.0's with the equivalence checks of its placed and routed netlists).
+(release 1.0's with the equivalence checks of its placed and routed netlists). `make signoff-1.1`
+now fails in the own scan check by design, since the chain trace finds release 1.1's 20 added
+registers on no chain (DR-22); that release stays as it was built.
 `make eco2-handoff` redraws the supply maps and the port clock table from release 1.2's layout
 and its sign-off run's power.
 
