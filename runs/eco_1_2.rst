@@ -219,6 +219,13 @@ in 26 minutes and printed::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF FAIL odc_eco2 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
 
+Afterwards the sign-off command ran on the same build's release 1.0, the
+first step of ``make signoff-1.0``, whose own checks were not run there. Its
+record check passed, so the rebuilt release 1.0 gives the figures recorded for
+it, and it printed::
+
+    SIGNOFF OPEN odc (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+
 What is open
 ------------
 

@@ -118,7 +118,11 @@ Verdict lines of the closing run (commit 22fc730):
                                  SIGNOFF FAIL odc_eco2 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
 
 The closing runs of the earlier releases gave SIGNOFF OPEN on mutants alone for release 1.0
-(commit 6454414) and release 1.1 (commit 7ea6d81).
+(commit 6454414) and release 1.1 (commit 7ea6d81). On release 1.2's closing build the sign-off
+command was also run on the rebuilt release 1.0 (the first step of `make signoff-1.0`; its own
+checks were not run there), and its record check found release 1.0's recorded figures again:
+
+    signoff run signoff/odc.toml:  SIGNOFF OPEN odc (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
 
 ### RTL freeze
 
