@@ -181,8 +181,8 @@ read again for the same kind of fault. Each case was first run as a directed
 test on the frozen RTL, and each failed there, so all four are defects of
 release 1.0. They are fixed in the patched RTL of release 1.1, which passes
 every test, and a functional ECO brings the fixes into the released layout:
-1,555 cells added and 911 removed, its routed netlist equivalent to the
-patched RTL (run record "Release 1.1: functional ECO"). The tests of cases 1 and 2
+1,555 cells added and 911 removed as the frozen check counts them, its routed
+netlist equivalent to the patched RTL (run record "Release 1.1: functional ECO"). The tests of cases 1 and 2
 are in the bench patch of the ECO and the test of case 3 in its MBIST unit
 bench patch, since the frozen benches stay as they were.
 
@@ -300,8 +300,10 @@ release 1.1, by a test, a check or a report, and then run again on release
        the routed netlist the net is a tree of 1,561 buffers (1,385 from
        rebuffering, 176 from fanout and slew repair) over 6,717 flip-flop
        clears, up to 39 buffers deep, which placement and repair built as
-       they went. The layout holds 8,686 buffers, 16% of its 54,438 placed
-       cells, 4,899 of them from rebuffering.
+       they went. Release 1.1's layout holds 8,686 buffers (clock buffers
+       included, its 1,089 delay cells aside), 16% of its 54,438 placed cells
+       (every standard cell with a signal pin, fill aside, as the sign-off
+       placement check counts them), 4,899 of them from rebuffering.
      - Open for the next full layout, since the ECO kept release 1.0's net
        (1,549 buffers) and added 12 repair buffers to it. A tree from the
        synchronizer built ahead of placement, by the clock tree tools or a
@@ -340,7 +342,8 @@ release 1.1, by a test, a check or a report, and then run again on release
      - medium
      - The block had no spare cells, so every fix had to be an all-layer ECO.
      - Release 1.2, which opens the base layers again, adds 32 groups of 12
-       spare cells (384, about 0.9% of the logic cells) on a 6 x 4 grid and
+       spare cells (384, about 0.9% of the layout's other logic cells,
+       buffers and ties aside) on a 6 x 4 grid and
        over the packer, the store manager and the BIST sequencer, inputs
        tied low and outputs open (specification, section Spare cells).
      - the frozen check, which lists them as added, and the integration

@@ -994,8 +994,8 @@ Spare cells
 
 From release 1.2 on, the block carries spare cells so that a later fix can
 be made in the metal layers alone. They are placed in 32 groups of 12 cells,
-384 in all, 0.9% of the 43,181 logic cells of the layout (buffers and ties
-aside):
+384 in all, 0.9% of the 43,245 other logic cells of release 1.2's layout
+(buffers, ties and fill aside):
 
 ==========================  =====  ===============================
 cell                        count  name in the group

@@ -175,8 +175,8 @@ static IR drop, VDD (% at workload)      0.446         0.448
 static IR drop, VSS (% at workload)      0.42          0.426
 grid at 1.25 x workload, own (VDD/VSS)   0.56%/0.53%   0.56%/0.53%
 EM, worst supply wire (of 70% bound)     35%           36%
-logic cells                              39,541        39,673
-registers                                7,053         7,073
+logic cells, synthesis netlist           39,541        39,673
+registers, synthesis netlist             7,053         7,073
 cell area (um2)                          870,028       876,684
 utilization, own check                   53.26%        53.39%
 wire length (um)                         3,486,707     3,647,979
@@ -189,8 +189,8 @@ closing run (run record "Sixth sign-off run: release 1.0"); the rest come
 from the sign-off of release 1.0 in the same ``make signoff``, whose recorded
 figures equal that run's. The frozen check counted 1,555 cells added, 911
 removed, none resized or moved and 3,232 nets rerouted. Hold lost 22 ps,
-at the fast corner in every mode; setup lost 8 ps. The rerouted nets add 4.6%
-of wire.
+at the fast corner in every mode; setup lost 8 ps. The whole layout's wire
+length grew by 4.6%.
 
 The whole ``make signoff`` took 169 minutes, most of it in the two DRC runs
 (72 and 68 minutes). Its report lines for release 1.1::

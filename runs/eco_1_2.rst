@@ -17,16 +17,16 @@ Cases before and after
 
 Each test or check was run on release 1.1 first, then on release 1.2.
 
-========  ===========================================  ====================================  ==========================
+========  ===========================================  ====================================  ==================================
 finding   test or check                                release 1.1                           release 1.2
-========  ===========================================  ====================================  ==========================
+========  ===========================================  ====================================  ==================================
 DR-20     bench, overflow (storm of 64 sof bursts)     484 errors: a frame writes beyond     pass
                                                        its pixels, the packer stalls,
                                                        STATUS without ``overflow``
 DR-22     chain trace and scan shift, routed netlist   20 plain flip-flops on no chain       7,000 on chains, pass
 DR-23     chain trace on release 1.1's netlist         passed                                fails, names the 20
-DR-24     spare cells                                  none                                  32 groups, 384 cells
-========  ===========================================  ====================================  ==========================
+DR-24     spare cells                                  none                                  32 groups, 384 cells and 128 ties
+========  ===========================================  ====================================  ==================================
 
 On release 1.1's RTL with release 1.2's bench, the overflow run printed::
 
@@ -81,9 +81,10 @@ comparison proved 24,500 of 25,291 shared outputs equal and found 791
 changed pins of 790 registers, 786 of them in the packer (the item queue's
 codes, lengths and pads, the accumulator, the word and line counts, the sweep
 and the write pointer), the stream's mark queue and the encoder's clock gate
-enable; 5 registers are new. The plan copies 4,934 cells, against 1,373 in
-release 1.1. The first layout placed each
-copied gate at the register that it serves, as release 1.1 did. It routed
+enable; 5 registers are new. The plan copies 4,934 cells, its 5 new
+registers included, against 1,373 with its 20 in release 1.1. The first
+layout placed each copied gate at the register that it serves, as release 1.1
+did. It routed
 clean in the edit stage, but after extraction setup missed by 2.204 ns on the
 packer's accumulator: the shared gates of the wide cones sat at one register
 and drove loads across the unit (a queue length register with 0.139 pF at
@@ -97,21 +98,30 @@ The edit stage therefore now places the new cells by their connections
 first, with the unchanged cells locked, by an incremental global placement at
 a target density of 0.70 (``ECO2_PLACE_DENSITY``), and legalizes them after.
 Release 1.1 builds without it and is unchanged. With it, the new logic missed
-by 3.98 ns on placement estimates before its repair (8.74 ns before), the
-repair met it with 219 buffers and 909 resized gates, the stage routed with no
-violation, and after extraction setup and hold were those of release 1.1's
-worst paths, so the repair stage had nothing to do.
+by 3.98 ns on placement estimates before its repair (8.74 ns before). The
+design-rule repair inserted 255 buffers and resized 100 gates. The timing
+repair had inserted 219 buffers and resized 909 gates by its second pass, and
+by its end it had inserted 342 buffers, removed 475 and resized 1,143 gates.
+One hold buffer followed (edit stage log). This record gave only the timing
+repair's figures at that second pass. The stage routed with no violation,
+and after extraction setup and hold were those of release 1.1's worst paths,
+so the repair stage had nothing to do.
 
 The ECO
 -------
 
-Release 1.2 is the ECO layout of commit 22fc730. Its edit stage added 5,603
-cells and removed 4,068: the plan's 4,934, a clock leaf buffer
-(``clkbuf_eco_leaf_3``, where the leaves near the new packer registers were
-full), 25 scan flip-flops (release 1.1's 20 remade under their names and the
-ECO's 5), 384 spare cells and their 128 tie cells, and 131 buffers from the
-repair of the new logic. The repair stage on extracted parasitics had nothing
-to repair. Both stages routed with no violation and no antenna violation.
+Release 1.2 is the ECO layout of commit 22fc730. Its edit stage removed 4,068
+cells and lists 5,603 as added, that is every cell but fill that release 1.1
+did not place under that name or that the stage placed again: the plan's
+4,934 (its 5 new registers included) less 386 of them that the repair of the
+new logic took out again, 522 cells of that repair (268 buffers, 193
+inverters and 61 remapped gates), a clock leaf buffer (``clkbuf_eco_leaf_3``,
+where the leaves near the new packer registers were full), release 1.1's 20
+plain flip-flops remade as scan cells under their names, and 384 spare cells
+with their 128 tie cells. This record gave 131 repair buffers here, which was
+the repair's net count with the 5 new registers counted a second time among
+the scan flip-flops. The repair stage on extracted parasitics had nothing to
+repair. Both stages routed with no violation and no antenna violation.
 
 The frozen check of the sign-off command passed: every cell of release 1.1
 keeps its master and place but the 4,068 removed and release 1.1's 20 plain
@@ -119,7 +129,14 @@ flip-flops, which were remade as scan cells (20 resized and moved); the clock
 tree keeps its cells but the 5 new registers, the leaf buffer and the 32 spare
 flip-flops, whose clock pins are tied low; ports, pins, pin order, outline and
 the grid on TopVia1 to TopMetal2 are unchanged. It counted 5,583 cells added,
-4,068 removed, 20 resized, 20 moved and 11,330 nets rerouted. The
+4,068 removed, 20 resized, 20 moved and 11,330 nets rerouted. Its added cells
+are the routed netlist's cells with a name that release 1.1 lacks, fill aside,
+so the 384 spares and 128 ties are among them. They are the edit stage's 5,603
+less release 1.1's 20 remade flip-flops, which the check counts as resized and
+moved. Its rerouted nets are those whose wiring differs on any layer: 5,199 new
+nets and 2,063 kept nets with new wiring, which are the 7,262 nets of release
+1.2 that the ECO picture draws, and the 4,068 nets of release 1.1 that went
+with the removed cells, which are not in release 1.2's DEF. The
 equivalence checks of the routed netlist against release 1.2's RTL, the
 sign-off command's and the project's, both pass.
 
@@ -134,8 +151,12 @@ lockup latches              2                                    2
 
 Spares by type: 64 each of ``sg13g2_inv_1``, ``buf_1``, ``nand2_1`` and
 ``nor2_1``, 32 each of ``a21o_1``, ``xor2_1``, ``mux2_1`` and ``sdfrbpq_1``,
-and 128 ``sg13g2_tielo``: 384 spare cells, 0.9% of the layout's 43,181 logic
-cells (buffers and ties aside).
+and 128 ``sg13g2_tielo``: 384 spare cells, 0.9% of the layout's 43,245 other
+logic cells (buffers, ties and fill aside). This record gave 43,181, which took
+all 384 spares off a count that never held the 64 spare buffers. The sign-off
+command's size check counts 40,023 logic cells on release 1.2's synthesis
+netlist instead, which has no spares and none of the inverters and gates that
+the layout's repairs added.
 
 Figures of the closing runs, each from ``make signoff`` on a clean clone
 (release 1.1 at commit 7ea6d81, release 1.2 at commit 22fc730):
@@ -154,8 +175,8 @@ static IR drop, VSS (% at workload)      0.426         0.434
 grid at 1.25 x workload, own (VDD/VSS)   0.56%/0.53%   0.56%/0.54%
 EM, worst supply wire (of 70% bound)     36%           36%
 EM under BIST, estimate (of 70% bound)   52%           52%
-logic cells                              39,673        40,023
-registers                                7,073         7,078
+logic cells, synthesis (size check)      39,673        40,023
+registers, synthesis (size check)        7,073         7,078
 cell area (um2)                          876,684       892,090
 utilization, own check                   53.39%        53.69%
 wire length (um)                         3,647,979     3,628,185
@@ -168,7 +189,9 @@ Setup lost 196 ps, on a new path of the packer (``count[0]`` to
 above release 1.1's worst (+0.387 ns), because it times the nominal RC, where
 the sign-off command times the slow corner at 1.12 times the capacitance; the
 new cones have more wire than the paths they replaced, and so lose more to
-that factor. Hold gained 9 ps and the rerouted nets take 0.5% less wire.
+that factor. Hold gained 9 ps, and the layout's wire length fell by 0.5%.
+This record said that the rerouted nets took 0.5% less wire, but the figure
+is the whole layout's.
 
 The whole ``make signoff`` took 105 minutes on a clean clone whose build
 folder started empty: 17 to build the three releases to GDS and views

@@ -96,23 +96,28 @@ def main():
                 width, height = height, width
             macros.append(Rectangle((x, y), width, height))
     axes.add_collection(PatchCollection(macros, facecolor="#d8d8d8", edgecolor="#909090"))
-    axes.add_collection(LineCollection(segments, colors="#f08c00", linewidths=0.4, label="nets routed again"))
+    axes.add_collection(LineCollection(segments, colors="#f08c00", linewidths=0.4, label="nets new or rewired"))
 
+    # The added list also holds registers that the edit stage made anew under their old names, so
+    # these are counted as added or remade. Nets that the ECO removed are not in the DEF.
     cells = [components[name] for name in added if not name.startswith("spare_")]
     spares = [components[name] for name in added if name.startswith("spare_")]
-    axes.scatter([c[1] for c in cells], [c[2] for c in cells], s=3, color="#d62728", label="added cells", zorder=3)
+    ties = sum("_tie_" in name for name in added if name.startswith("spare_"))
+    axes.scatter([c[1] for c in cells], [c[2] for c in cells], s=3, color="#d62728", label="cells added or remade",
+                 zorder=3)
     axes.scatter([c[1] for c in spares], [c[2] for c in spares], s=6, marker="s", color="#1f5fd6",
-                 label="spare cell groups", zorder=4)
+                 label="spare cells and their ties", zorder=4)
     axes.set_xlim(die[0], die[2])
     axes.set_ylim(die[1], die[3])
     axes.set_aspect("equal")
     axes.set_xlabel("um")
     axes.legend(loc="upper right", markerscale=3)
-    axes.set_title(f"{arguments.title}: {len(cells)} added cells, {len(spares)} spare cells, "
-                   f"{len(wanted)} nets routed again")
+    axes.set_title(f"{arguments.title}: {len(cells):,} cells added or remade, {len(spares) - ties:,} spare cells "
+                   f"and {ties:,} ties, {len(wanted):,} nets new or rewired")
     figure.tight_layout()
     figure.savefig(arguments.out)
-    print(f"eco image: {len(cells)} added cells, {len(spares)} spare cells, {len(segments)} wire segments")
+    print(f"eco image: {len(cells)} cells added or remade, {len(spares) - ties} spare cells, {ties} ties, "
+          f"{len(wanted)} nets new or rewired, {len(segments)} wire segments")
 
 
 if __name__ == "__main__":

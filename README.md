@@ -5,12 +5,14 @@ at 117.5 MHz. It takes one RGB888 pixel of the current frame per clock, compress
 8 bits per pixel into an external frame store, decodes the co-located pixel of the previous frame,
 and emits one overdriven pixel per clock, 7 clocks after its input. Overdrive looks each colour up
 in a 17x17 table indexed by the previous and the current level, with bilinear interpolation. The
-block holds about 39,500 logic cells and 14 SRAM macros, and is laid out as one flat level, `odc`.
+block has 14 SRAM macros and, after synthesis, 39,541 logic cells in release 1.0 and 40,023 in
+release 1.2 (buffers and ties aside), and is laid out as one flat level, `odc`.
 
 <img src="doc/images/routed_1_2.png" width="420" alt="routed layout of the odc block, release 1.2">
 
 The picture is release 1.2's routed layout (`make eco2-image`, which also draws
-`doc/images/eco_1_2.png`, the ECO's added cells, rerouted nets and spare groups).
+`doc/images/eco_1_2.png`, the cells that the ECO added or remade, its new or rewired nets and the
+spare groups).
 
 **Release 1.2 is commit 22fc730, and it is not signed off.** It is a second functional ECO, on
 release 1.1's routed layout (release 1.1 is commit 7ea6d81, release 1.0 commit 6454414), for the
@@ -30,16 +32,18 @@ were:
 - DR-22: release 1.1's 20 added registers and release 1.2's 5 are scan flip-flops on the chains,
   which now hold 871 to 885 flip-flops. DR-23: the chain trace fails on any register outside the
   TAP that is on no chain, and fails on release 1.1's netlist.
-- DR-24: 32 groups of 12 spare cells (384, 0.9% of the logic cells) on a grid and over the units
-  that the ECOs changed, inputs tied low, for later metal-only fixes (specification, section
-  Spare cells, and the map in the integration notes).
+- DR-24: 32 groups of 12 spare cells (384, 0.9% of the layout's 43,245 other logic cells, buffers
+  and ties aside) on a grid and over the units that the ECOs changed, inputs tied low, for later
+  metal-only fixes (specification, section Spare cells, and the map in the integration notes).
 - DR-21, DR-25 and DR-26 change records only: the reset distribution is open for the next full
   layout, mutant 13's wording is corrected, and the verification plan says what each
   equivalence check proves (section Netlist equivalence).
-- The ECO: 5,583 cells added (512 of them spares and their ties), 4,068 removed, 20 remade as scan
-  cells and 11,330 nets rerouted on release 1.1's routed database, with every other cell, the
-  clock tree, the pins and the grid kept (run record "Release 1.2: second functional ECO"). It is
-  again an all-layer ECO. The hand-off LEF is unchanged and the Liberty is new.
+- The ECO, as the sign-off command's frozen check counts it: 5,583 cells added (the 384 spares and
+  128 ties among them), 4,068 removed, 20 remade as scan cells, and 11,330 nets rerouted (7,262 of
+  release 1.2 new or rewired and 4,068 of release 1.1 gone with the removed cells) on release
+  1.1's routed database, with every other cell, the clock tree, the pins and the grid kept (run
+  record "Release 1.2: second functional ECO"). It is again an all-layer ECO. The hand-off LEF is
+  unchanged and the Liberty is new.
 
 ## Targets and results
 
@@ -70,8 +74,8 @@ the func, shift and bist modes.
 | DRC, LVS | clean, no waiver | no DRC marker (main and extra rules); LVS passes | the same | met |
 | scan | every flip-flop but the TAP's on 8 chains within 5% | 7,000 scan flip-flops on chains of 871 to 885, shift and capture pass, no register off the chains but the TAP's and the 32 spares (own checks) | 20 registers on no chain | met |
 | equivalence | final netlist equal to the RTL | equal to release 1.2's RTL with scan_en at 0, proved by the project's check. Sign-off's check leaves 69 of 25,156 points to random cycles (verification plan, section Netlist equivalence) | the same kind, 69 of 25,144 points | met |
-| ECO kept | what the ECO keeps, frozen check | 0 changes to ports, pins, pin order, outline, placement of kept cells, clock tree and top layers; 5,583 cells added, 4,068 removed, 20 remade as scan cells and moved, 11,330 nets rerouted | 1,555 added, 911 removed | met |
-| size | at most 62,000 cells | 40,023 logic cells, BP_VECTORS = 6 | 39,673 | met |
+| ECO kept | what the ECO keeps, frozen check | 0 changes to ports, pins, pin order, outline, placement of kept cells, clock tree and top layers; 5,583 cells added (384 spares and 128 ties among them), 4,068 removed, 20 remade as scan cells and moved, 11,330 nets rerouted (7,262 new or rewired, 4,068 removed) | 1,555 added, 911 removed | met |
+| size | at most 62,000 cells | 40,023 logic cells in release 1.2's synthesis netlist (size check, buffers and ties aside, 43,383 with them), BP_VECTORS = 6 | 39,673 | met |
 | coverage | 90% of lines and branches | 98.9% of lines, 96.9% of branches (release 1.2's copy) | 98.8%, 96.8% | met |
 | mutants | 26 of 30 caught, 14 of 20 in control | 25 of 30 (83%), 17 of 20 (release 1.2's copy) | 25 of 30, 17 of 20 | open |
 | power | | 76.6 mW at the typical corner on the peak workload | 76.1 mW | |
