@@ -33,7 +33,10 @@ set_dont_touch [get_cells -hierarchical {*u_icg *u_mux}]
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
-synthesize -stages $out/stages
+# effort of the mapping, where the design's settings raise it
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} { set effort $::env(SYNTH_EFFORT) }
+synthesize -effort $effort -stages $out/stages
 write_hints $out/stages
 write_netlist $out/synth.v
 
