@@ -26,7 +26,8 @@ export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MA
   STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   SDC_SHIFT SDC_BIST PORT_SKEW_LIMIT ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS RCX_RULES ECO_HOLD_TRIGGER ECO_HOLD_MARGIN SPEF \
-  LIMIT_MARGIN ECO_LIMIT_MARGIN PORT_BUFFER
+  LIMIT_MARGIN ECO_LIMIT_MARGIN PORT_BUFFER STDCELL_TYP_LIB MACRO_TYP_LIBS RC_CORNERS RESET_TREE_FANOUT \
+  SPARE_GRID_COLUMNS SPARE_GRID_ROWS SPARE_UNIT_SITES SYNTH_EFFORT
 
 all: place image
 
@@ -40,11 +41,12 @@ $(BUILD)/$(1).sum: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-LIBRARY_VARS := TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS RC_FILE PNR_VERSION
+LIBRARY_VARS := TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS RC_FILE PNR_VERSION RC_CORNERS
 
 # synthesis
 $(eval $(call inputs,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,\
-  TOP RTL_FILES DONT_USE_CELLS CLOCK_GATE_CELL KEEP_MODULES STDCELL_SLOW_LIB MACRO_SLOW_LIBS MACRO_LEFS SYNTH_VERSION,))
+  TOP RTL_FILES DONT_USE_CELLS CLOCK_GATE_CELL KEEP_MODULES STDCELL_SLOW_LIB MACRO_SLOW_LIBS MACRO_LEFS SYNTH_VERSION \
+  SYNTH_EFFORT,))
 # The netlist is built from a copy of the RTL, and the equivalence check reads
 # the same copy, so that an edit during a run cannot mismatch the two.
 SYNTH_RTL := $(addprefix $(BUILD)/synth/rtl/,$(RTL_FILES))
@@ -59,58 +61,70 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 synth: $(BUILD)/synth.v
 
 # floorplan: outline, rows and tracks
-$(eval $(call inputs,2_1_floorplan,$(STAGES)/floorplan.tcl $(STAGES)/load.tcl,\
+$(eval $(call inputs,2_1_floorplan,$(STAGES)/floorplan.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl,\
   $(LIBRARY_VARS) CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(BUILD)/synth.v))
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.sum
 	IN=$(BUILD)/synth.v OUT=$@ $(call run_layout,$(STAGES)/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
 floorplan: $(BUILD)/2_1_floorplan.odb
 
 # macros by data flow
-$(eval $(call inputs,2_2_macros,$(STAGES)/macros.tcl $(STAGES)/load.tcl,\
+$(eval $(call inputs,2_2_macros,$(STAGES)/macros.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl,\
   $(LIBRARY_VARS) MACRO_HALO PIN_CHANNEL TABLE_ROW_Y POINTER_Y,$(BUILD)/2_1_floorplan.odb))
 $(BUILD)/2_2_macros.odb: $(BUILD)/2_2_macros.sum
 	IN=$(BUILD)/2_1_floorplan.odb OUT=$@ $(call run_layout,$(STAGES)/macros.tcl,$(LOGS)/2_2_macros.log)
 macros: $(BUILD)/2_2_macros.odb
 
 # pins by interface
-$(eval $(call inputs,2_3_pins,$(STAGES)/pins.tcl $(STAGES)/load.tcl,\
+$(eval $(call inputs,2_3_pins,$(STAGES)/pins.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl,\
   $(LIBRARY_VARS) PIN_LAYER_SOUTH PIN_LAYER_WEST PIN_PITCH_SOUTH PIN_PITCH_WEST PIN_END_OFFSET PIN_GROUP_GAP,$(BUILD)/2_2_macros.odb))
 $(BUILD)/2_3_pins.odb: $(BUILD)/2_3_pins.sum
 	IN=$(BUILD)/2_2_macros.odb OUT=$@ $(call run_layout,$(STAGES)/pins.tcl,$(LOGS)/2_3_pins.log)
 pins: $(BUILD)/2_3_pins.odb
 
 # scan flip-flops, ahead of the grid
-$(eval $(call inputs,2_4_scan_swap,$(STAGES)/scan_swap.tcl $(STAGES)/load.tcl,\
+$(eval $(call inputs,2_4_scan_swap,$(STAGES)/scan_swap.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl,\
   $(LIBRARY_VARS) SCAN_FLOP_FROM SCAN_FLOP_TO,$(BUILD)/2_3_pins.odb))
 $(BUILD)/2_4_scan_swap.odb: $(BUILD)/2_4_scan_swap.sum
 	IN=$(BUILD)/2_3_pins.odb OUT=$@ $(call run_layout,$(STAGES)/scan_swap.tcl,$(LOGS)/2_4_scan_swap.log)
 scan_swap: $(BUILD)/2_4_scan_swap.odb
 
 # power grid
-$(eval $(call inputs,2_5_pdn,$(STAGES)/pdn.tcl $(STAGES)/load.tcl,\
+$(eval $(call inputs,2_5_pdn,$(STAGES)/pdn.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl,\
   $(LIBRARY_VARS) MACROS TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET \
   MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET MACRO_STRAP_SETS TAP_LENGTH TAP_WIDTH,$(BUILD)/2_4_scan_swap.odb))
 $(BUILD)/2_5_pdn.odb: $(BUILD)/2_5_pdn.sum
 	IN=$(BUILD)/2_4_scan_swap.odb OUT=$@ $(call run_layout,$(STAGES)/pdn.tcl,$(LOGS)/2_5_pdn.log)
 pdn: $(BUILD)/2_5_pdn.odb
 
-# global placement
-$(eval $(call inputs,3_1_global_place,$(STAGES)/global_place.tcl $(STAGES)/load.tcl $(SDC_FUNC),\
-  $(LIBRARY_VARS) PLACE_DENSITY,$(BUILD)/2_5_pdn.odb))
+# spare cell groups, where the design has them
+ifneq ($(SPARE_GRID_ROWS),)
+PLACE_FROM := $(BUILD)/2_6_spares.odb
+$(eval $(call inputs,2_6_spares,$(STAGES)/spares.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl,\
+  $(LIBRARY_VARS) SPARE_GRID_COLUMNS SPARE_GRID_ROWS SPARE_UNIT_SITES,$(BUILD)/2_5_pdn.odb))
+$(BUILD)/2_6_spares.odb: $(BUILD)/2_6_spares.sum
+	IN=$(BUILD)/2_5_pdn.odb OUT=$@ $(call run_layout,$(STAGES)/spares.tcl,$(LOGS)/2_6_spares.log)
+spares: $(BUILD)/2_6_spares.odb
+else
+PLACE_FROM := $(BUILD)/2_5_pdn.odb
+endif
+
+# global placement, and the reset trees where the design plans them
+$(eval $(call inputs,3_1_global_place,$(STAGES)/global_place.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC) \
+  $(if $(RESET_TREE_FANOUT),$(STAGES)/reset_tree.tcl),$(LIBRARY_VARS) PLACE_DENSITY RESET_TREE_FANOUT,$(PLACE_FROM)))
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.sum
-	IN=$(BUILD)/2_5_pdn.odb OUT=$@ $(call run_layout,$(STAGES)/global_place.tcl,$(LOGS)/3_1_global_place.log)
+	IN=$(PLACE_FROM) OUT=$@ $(call run_layout,$(STAGES)/global_place.tcl,$(LOGS)/3_1_global_place.log)
 	$(call run_log_check,$(LOGS)/3_1_global_place.log)
 global_place: $(BUILD)/3_1_global_place.odb
 
 # scan chains by location
-$(eval $(call inputs,3_2_scan_stitch,$(STAGES)/scan_stitch.tcl $(STAGES)/load.tcl,\
+$(eval $(call inputs,3_2_scan_stitch,$(STAGES)/scan_stitch.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl,\
   $(LIBRARY_VARS) SCAN_CHAINS LOCKUP_CELL,$(BUILD)/3_1_global_place.odb))
 $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_2_scan_stitch.sum
 	IN=$(BUILD)/3_1_global_place.odb OUT=$@ $(call run_layout,$(STAGES)/scan_stitch.tcl,$(LOGS)/3_2_scan_stitch.log)
 scan_stitch: $(BUILD)/3_2_scan_stitch.odb
 
 # detailed placement and the placed timing report
-$(eval $(call inputs,3_3_detail_place,$(STAGES)/detail_place.tcl $(STAGES)/load.tcl $(SDC_FUNC),\
+$(eval $(call inputs,3_3_detail_place,$(STAGES)/detail_place.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC),\
   $(LIBRARY_VARS),$(BUILD)/3_2_scan_stitch.odb))
 $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_3_detail_place.sum
 	IN=$(BUILD)/3_2_scan_stitch.odb OUT=$@ $(call run_layout,$(STAGES)/detail_place.tcl,$(LOGS)/3_3_detail_place.log)
@@ -120,7 +134,7 @@ detail_place: $(BUILD)/3_3_detail_place.odb
 place: detail_place
 
 # clock trees and repair against them
-$(eval $(call inputs,4_1_cts,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
+$(eval $(call inputs,4_1_cts,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC),\
   $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_BUFFER,\
   $(BUILD)/3_3_detail_place.odb))
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
@@ -129,7 +143,7 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
 cts: $(BUILD)/4_1_cts.odb
 
 # scan test mode: port register skew and hold
-$(eval $(call inputs,4_2_shift_repair,$(STAGES)/shift_repair.tcl $(STAGES)/load_corners.tcl $(SDC_SHIFT),\
+$(eval $(call inputs,4_2_shift_repair,$(STAGES)/shift_repair.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_SHIFT),\
   $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS HOLD_SLACK_MARGIN PORT_SKEW_LIMIT,$(BUILD)/4_1_cts.odb))
 $(BUILD)/4_2_shift_repair.odb: $(BUILD)/4_2_shift_repair.sum
 	IN=$(BUILD)/4_1_cts.odb OUT=$@ $(call run_layout,$(STAGES)/shift_repair.tcl,$(LOGS)/4_2_shift_repair.log)
@@ -137,7 +151,7 @@ $(BUILD)/4_2_shift_repair.odb: $(BUILD)/4_2_shift_repair.sum
 shift_repair: $(BUILD)/4_2_shift_repair.odb
 
 # global routing and repair on its estimates
-$(eval $(call inputs,5_1_global_route,$(STAGES)/global_route.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
+$(eval $(call inputs,5_1_global_route,$(STAGES)/global_route.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC),\
   $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN LIMIT_MARGIN \
   ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER,$(BUILD)/4_2_shift_repair.odb))
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sum
@@ -148,7 +162,7 @@ global_route: $(BUILD)/5_1_global_route.odb
 ROUTE_VARS := $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER
 
 # antenna diodes on the global routes
-$(eval $(call inputs,5_2_antenna,$(STAGES)/antenna.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
+$(eval $(call inputs,5_2_antenna,$(STAGES)/antenna.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC),\
   $(ROUTE_VARS) ANTENNA_DIODE ANTENNA_MARGIN,$(BUILD)/5_1_global_route.odb))
 $(BUILD)/5_2_antenna.odb: $(BUILD)/5_2_antenna.sum
 	IN=$(BUILD)/5_1_global_route.odb OUT=$@ $(call run_layout,$(STAGES)/antenna.tcl,$(LOGS)/5_2_antenna.log)
@@ -156,7 +170,7 @@ $(BUILD)/5_2_antenna.odb: $(BUILD)/5_2_antenna.sum
 antenna: $(BUILD)/5_2_antenna.odb
 
 # detailed routing
-$(eval $(call inputs,5_3_detail_route,$(STAGES)/detail_route.tcl $(STAGES)/load_corners.tcl $(SDC_FUNC),\
+$(eval $(call inputs,5_3_detail_route,$(STAGES)/detail_route.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC),\
   $(ROUTE_VARS),$(BUILD)/5_2_antenna.odb))
 $(BUILD)/5_3_detail_route.odb: $(BUILD)/5_3_detail_route.sum
 	IN=$(BUILD)/5_2_antenna.odb OUT=$@ $(call run_layout,$(STAGES)/detail_route.tcl,$(LOGS)/5_3_detail_route.log)
@@ -164,16 +178,16 @@ $(BUILD)/5_3_detail_route.odb: $(BUILD)/5_3_detail_route.sum
 detail_route: $(BUILD)/5_3_detail_route.odb
 
 # filler cells
-$(eval $(call inputs,5_4_fill,$(STAGES)/fill.tcl $(STAGES)/load_corners.tcl,\
+$(eval $(call inputs,5_4_fill,$(STAGES)/fill.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl,\
   $(LIBRARY_VARS) FILL_CELLS,$(BUILD)/5_3_detail_route.odb))
 $(BUILD)/5_4_fill.odb: $(BUILD)/5_4_fill.sum
 	IN=$(BUILD)/5_3_detail_route.odb OUT=$@ $(call run_layout,$(STAGES)/fill.tcl,$(LOGS)/5_4_fill.log)
 fill: $(BUILD)/5_4_fill.odb
 
 # parasitics of the routed layout, then repair of what they show
-$(BUILD)/5_5_extract.spef: $(BUILD)/5_4_fill.odb $(STAGES)/extract.tcl $(TECH_LEF)
+$(BUILD)/5_5_extract.spef: $(BUILD)/5_4_fill.odb $(STAGES)/extract.tcl $(STAGES)/rc_corners.tcl $(TECH_LEF)
 	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(LOGS)/5_5_extract.log)
-$(eval $(call inputs,6_1_eco,$(STAGES)/eco.tcl $(STAGES)/load_modes.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST),\
+$(eval $(call inputs,6_1_eco,$(STAGES)/eco.tcl $(STAGES)/load_modes.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST),\
   $(ROUTE_VARS) RCX_RULES FILL_CELLS ECO_HOLD_TRIGGER ECO_HOLD_MARGIN ECO_LIMIT_MARGIN,$(BUILD)/5_4_fill.odb $(BUILD)/5_5_extract.spef))
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.sum
 	IN=$(BUILD)/5_4_fill.odb SPEF=$(BUILD)/5_5_extract.spef OUT=$@ \
@@ -182,9 +196,9 @@ $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.sum
 eco: $(BUILD)/6_1_eco.odb
 
 # the final database, DEF and netlist, with the parasitics of the same layout
-$(BUILD)/6_2_extract.spef: $(BUILD)/6_1_eco.odb $(STAGES)/extract.tcl $(TECH_LEF)
+$(BUILD)/6_2_extract.spef: $(BUILD)/6_1_eco.odb $(STAGES)/extract.tcl $(STAGES)/rc_corners.tcl $(TECH_LEF)
 	IN=$< OUT=$@ $(call run_layout,$(STAGES)/extract.tcl,$(LOGS)/6_2_extract.log)
-$(BUILD)/final.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_2_extract.spef $(STAGES)/final.tcl $(STAGES)/load_modes.tcl \
+$(BUILD)/final.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_2_extract.spef $(STAGES)/final.tcl $(STAGES)/load_modes.tcl $(STAGES)/rc_corners.tcl \
   $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST)
 	IN=$(BUILD)/6_1_eco.odb SPEF=$(BUILD)/6_2_extract.spef OUT=$@ \
 	  $(call run_layout,$(STAGES)/final.tcl,$(LOGS)/6_3_final.log)
@@ -303,3 +317,4 @@ clean-flow:
 -include flow/checks.mk
 include eco/eco.mk
 include eco/release_1.2/eco.mk
+include flow/release_2_0.mk

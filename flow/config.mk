@@ -14,6 +14,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -21,6 +22,7 @@ macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT)/sg13g2_sra
 MACRO_LEFS := $(foreach m,$(MACROS),$(call macro_view,lef,$(m).lef))
 MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_slow_1p08V_125C.lib))
 MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_fast_1p32V_m55C.lib))
+MACRO_TYP_LIBS := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_typ_1p20V_25C.lib))
 
 # synthesis
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -27,13 +27,15 @@ $(VIEWS)/$(TOP).lef: $(BUILD)/final.odb $(STAGES)/abstract.tcl $(STAGES)/views_c
 $(VIEWS)/model.sdc: $(SDC_FUNC)
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
+# With parasitic corners each view reads its corner's copy of the parasitics.
+view_spef = $(BUILD)/6_2_extract$(if $(RC_CORNERS),_$(1)).spef
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/6_2_extract.spef $(VIEWS)/model.sdc $(STAGES)/liberty.tcl
 	@mkdir -p $(LOGS)
-	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef VIEW_SDC=$(VIEWS)/model.sdc CORNER=$* \
+	IN=$(BUILD)/final.odb SPEF=$(call view_spef,$*) VIEW_SDC=$(VIEWS)/model.sdc CORNER=$* \
 	  CORNER_LIBS="$(VIEW_LIBS_$*)" OUT=$@ \
 	  $(call run_layout,$(STAGES)/liberty.tcl,$(LOGS)/views_liberty_$*.log)
 
-# The kit's extraction rules hold one model, so one SPEF serves every corner.
+# The kit's extraction rules hold one model, so the parasitics go as extracted.
 $(VIEWS)/$(TOP).spef: $(BUILD)/6_2_extract.spef
 	@mkdir -p $(VIEWS)
 	cp $< $@

@@ -19,3 +19,19 @@ foreach {- name body} [regexp -all -inline -line {^\s*LAYER\s+(\w+)\s*\n((?:.*\n
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUT)
+
+# Copies at the corners of sign-off, each with its capacitance scale in the
+# header, which every reader applies to the values
+source flow/scripts/rc_corners.tcl
+if {[rc_corner_scale slow] ne ""} {
+  set channel [open $::env(OUT)]
+  set text [read $channel]
+  close $channel
+  dict for {corner scale} $::env(RC_CORNERS) {
+    set copy [file rootname $::env(OUT)]_$corner.spef
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} { fail "no *C_UNIT 1 PF line in $::env(OUT)" }
+    set channel [open $copy w]
+    puts -nonewline $channel $scaled
+    close $channel
+  }
+}

@@ -5,13 +5,25 @@ read_sdc $::env(SDC_FUNC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {[info exists ::env(RESET_TREE_FANOUT)] && $::env(RESET_TREE_FANOUT) ne ""} {
+  source flow/scripts/reset_tree.tcl
+}
 estimate_parasitics -placement
 repair_design
 
-# every endpoint constrained
+# Every endpoint is constrained, but for the spare flip-flops, whose clock
+# pins are tied.
 check_setup -verbose > $::env(OUT).check_setup
-if {[file size $::env(OUT).check_setup]} {
-  puts [exec head -20 $::env(OUT).check_setup]
+set channel [open $::env(OUT).check_setup]
+set findings [read $channel]
+close $channel
+set spares [regexp -all -line {^[ \t]+spare_[0-9]+_\w+/CLK$} $findings]
+regsub -all -line {^[ \t]+spare_[0-9]+_\w+/CLK\n} $findings {} findings
+if {$spares} {
+  regsub -line "^Warning: There are $spares unclocked register/latch pins.\n" $findings {} findings
+}
+if {[string trim $findings] ne ""} {
+  puts [join [lrange [split $findings \n] 0 19] \n]
   fail "check_setup is not clean"
 }
 

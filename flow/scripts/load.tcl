@@ -30,3 +30,8 @@ proc fail {message} {
   puts "FLOW ERROR: $message"
   exit 1
 }
+
+# estimates at the slow corner of sign-off, where one is given
+source flow/scripts/rc_corners.tcl
+set rc_scale [rc_corner_scale slow]
+if {$rc_scale ne ""} { scale_rc "" $rc_scale }

@@ -22,6 +22,13 @@ proc fail {message} {
   exit 1
 }
 
+# estimates at the corners of sign-off, where they are given
+source flow/scripts/rc_corners.tcl
+foreach corner {slow fast} {
+  set rc_scale [rc_corner_scale $corner]
+  if {$rc_scale ne ""} { scale_rc $corner $rc_scale }
+}
+
 # worst setup and hold slack at each corner, and the reports of a stage
 proc report_stage {reports} {
   file mkdir $reports

@@ -1,6 +1,12 @@
 # Kit views, the routed design and every mode's constraints at the slow and fast corners
 
-foreach lib [concat $::env(STDCELL_SLOW_LIB) $::env(MACRO_SLOW_LIBS) $::env(STDCELL_FAST_LIB) $::env(MACRO_FAST_LIBS)] {
+set ::corner_libs [dict create \
+  slow [concat $::env(STDCELL_SLOW_LIB) $::env(MACRO_SLOW_LIBS)] \
+  fast [concat $::env(STDCELL_FAST_LIB) $::env(MACRO_FAST_LIBS)]]
+if {[info exists ::env(RC_CORNERS)] && [dict exists $::env(RC_CORNERS) typ]} {
+  dict set ::corner_libs typ [concat $::env(STDCELL_TYP_LIB) $::env(MACRO_TYP_LIBS)]
+}
+foreach lib [concat {*}[dict values $::corner_libs]] {
   read_liberty $lib
 }
 read_db $::env(IN)
@@ -18,8 +24,21 @@ proc fail {message} {
   exit 1
 }
 
-# The rules file holds one model, so every scene reads the same parasitics.
-read_spef -name routed $::env(SPEF)
+# The rules file holds one model. Without corners every scene reads its
+# parasitics as extracted, and with them each corner reads its own scaled copy.
+source flow/scripts/rc_corners.tcl
+set corner_spef [dict create]
+if {[rc_corner_scale slow] eq ""} {
+  read_spef -name routed $::env(SPEF)
+  dict set corner_spef slow routed
+  dict set corner_spef fast routed
+} else {
+  foreach corner [dict keys $::corner_libs] {
+    rc_corner_scale $corner
+    read_spef -name ${corner}_rc [file rootname $::env(SPEF)]_$corner.spef
+    dict set corner_spef $corner ${corner}_rc
+  }
+}
 
 # modes and scenes
 set ::clock_tree_built 1
@@ -31,11 +50,10 @@ foreach mode $::modes {
 foreach mode $::modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
-  define_scene ${mode}_slow -mode $mode -spef routed \
-    -liberty [concat $::env(STDCELL_SLOW_LIB) $::env(MACRO_SLOW_LIBS)]
-  define_scene ${mode}_fast -mode $mode -spef routed \
-    -liberty [concat $::env(STDCELL_FAST_LIB) $::env(MACRO_FAST_LIBS)]
-  lappend ::scenes ${mode}_slow ${mode}_fast
+  dict for {corner libs} $::corner_libs {
+    define_scene ${mode}_$corner -mode $mode -spef [dict get $corner_spef $corner] -liberty $libs
+    lappend ::scenes ${mode}_$corner
+  }
 }
 set_mode func
 

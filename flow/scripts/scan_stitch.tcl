@@ -47,6 +47,8 @@ set flops {}
 set roots {}
 foreach inst [$block getInsts] {
   if {![string match $::env(SCAN_FLOP_TO)* [[$inst getMaster] getName]]} continue
+  # spare flip-flops stay off the chains, with their inputs tied
+  if {[regexp {^spare_[0-9]+_} [$inst getName]]} continue
   set root [clock_root $inst]
   if {$root ni $roots} { lappend roots $root }
   lassign [center $inst] x y
