@@ -18,8 +18,8 @@ previous and the current level up in a 17x17 table per colour. The core clock
 is 117.5 MHz (8.51 ns), against the panel's 99 MHz pixel clock, so blanking is
 not needed for throughput.
 
-The process is IHP SG13G2. The block holds about 39,500 logic cells (buffers
-and ties aside) and 14 SRAM macros. The first plan of 31,000 cells was
+The process is IHP SG13G2. The block holds 14 SRAM macros and, in release
+2.0, 38,685 logic cells after synthesis (buffers and ties aside). The first plan of 31,000 cells was
 corrected after trial synthesis, as section Units explains.
 
 
@@ -839,6 +839,33 @@ What each reset does alone:
 - ``trst_n`` puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and
   drops a pending start request. It never starts or stops a BIST run.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronized core reset leaves ``u_clkrst`` at one gate
+(``stage1 || scan_mode``) and clears about 6,700 flip-flops. From release 2.0
+on it reaches them through a planned buffer tree, built right after global
+placement and before any repair. The clears are split by location into groups
+of at most eight, the kit's fanout limit, each group gets a buffer at its
+centre, and the buffers are grouped the same way until at most eight remain
+on the gate's net. Every clear is then the same number of levels from the
+gate: four for the 6,742 clears of release 2.0. The tree's cells and nets are
+dont_touch, so no later repair rebuffers them, and the buffer size follows the
+span of each group's loads. ``trst_n`` gets the same tree below its port
+buffer (two levels for 78 TAP registers). ``aresetn`` is synchronous and
+drives one register and some logic, so it needs none.
+
+A register's reset pin may be at most 6 buffers or inverters from its root,
+the gate or the port. That bound is the core tree's four levels and two more
+for the port buffer and for slew repair on the root net, which is not dont_touch.
+``make check-reset-depth`` checks it on the routed netlist. Release 1.2, whose
+reset was built by repair as placement went, reached its registers through up
+to 39 buffers.
+
+Recovery and removal of the clears are timed in every mode at every corner.
+Each must keep at least the margin of release 1.1, 1.85 ns of recovery and
+0.24 ns of removal slack (release 1.2 had 1.815 and 0.238 ns).
+
 Modes
 -----
 
@@ -994,8 +1021,8 @@ Spare cells
 
 From release 1.2 on, the block carries spare cells so that a later fix can
 be made in the metal layers alone. They are placed in 32 groups of 12 cells,
-384 in all, 0.9% of the 43,245 other logic cells of release 1.2's layout
-(buffers, ties and fill aside):
+384 in all, with 128 tie cells (0.9% of the 43,245 other logic cells of
+release 1.2's layout, buffers, ties and fill aside):
 
 ==========================  =====  ===============================
 cell                        count  name in the group
@@ -1013,17 +1040,24 @@ cell                        count  name in the group
 A cell is named ``spare_NN_TYPE``, where NN is the group (``spare_07_nand2_1``).
 Every input is tied low by the group's four ``sg13g2_tielo`` cells
 (``spare_NN_tie_0`` to ``_3``, at most eight loads each), and every output is
-open. So a spare flip-flop is held in reset with its clock at 0. Every spare but
-the flip-flop is dont_touch, and the flip-flop is left free so that a later
-clock tree build can take it. A fix disconnects the pins that it needs from
-their tie net and connects them to its own nets, and a flip-flop used so also
-needs a clock leaf, the reset and a place on a scan chain.
+open. So a spare flip-flop is held in reset with its clock at 0. A fix
+disconnects the pins that it needs from their tie net and connects them to its
+own nets, and a flip-flop used so also needs a clock leaf, the reset and a
+place on a scan chain.
 
-24 groups stand on a grid of 6 columns by 4 rows over the core, each moved to
-the nearest standard cell so that none lands on a macro, and 8 more stand where
-the ECOs of releases 1.1 and 1.2 landed: three over the packer, three over the
-store manager and two over the BIST sequencer, each at the centre of a third
-(or half) of the unit's cells. The integration notes give the map.
+From release 2.0 on the groups are placed by the floorplan, after the power
+grid and before global placement. Each group is one line of its 16 cells
+(spares, then ties) on the nearest stretch of row with room for it, and every
+cell is fixed and dont_touch, the flip-flop too, so placement and repair work
+round them and the clock tree builder leaves the tied clock pin alone. 24
+groups stand on a grid of 6 columns by 4 rows over the core. The rows are cut
+round the macros and their halos, so no group lands on one. 8 more stand where
+the packer, the store manager and the BIST sequencer lie in the floorplan,
+which is where the ECOs of releases 1.1 and 1.2 landed: three at (730, 470),
+(955, 446) and (1084, 621) um, three at (1050, 376), (1296, 376) and
+(1592, 671) um and two at (1230, 627) and (1325, 792) um. In release 1.2 an
+ECO dropped them in after routing, and the flip-flop was left free of
+dont_touch. The integration notes give the map.
 
 Power grid
 ==========
@@ -1060,6 +1094,45 @@ cycle, about 109 mW for all fourteen. The straps and vias over each macro are
 therefore sized for one access per port per cycle, and the drop and
 electromigration scripts also run on the BIST workload's power.
 
+
+Cells and power
+===============
+
+Release 2.0 is a new layout of release 1.2's function, and it has to be
+smaller and use less power than release 1.2. Its sign-off configuration holds
+it to the two targets below as goals.
+
+=============  ====================================================  ===========  ==========
+target         figure                                                release 1.2  bound
+=============  ====================================================  ===========  ==========
+cells          logic cells of the synthesis netlist by the sign-off  40,407       39,000
+               size check (buffers and ties aside), plus the 384
+               spare cells that the layout adds
+power          typical corner, peak workload, sign-off power check   76.6 mW      73.5 mW
+=============  ====================================================  ===========  ==========
+
+The targets come from release 1.2's breakdown (run record "Release 2.0"):
+
+- Macros take 15.4 mW, set by the accesses that the function makes.
+- Registers take 35.5 mW, mostly in their clock pins. Only the seven clock
+  gates of the RTL hold any of the 7,078 registers still, and synthesis takes
+  no enable of a register for a gate under the register policy that keeps
+  every register of the RTL, so this group stays.
+- The clock network takes 14.3 mW. Its 1,279 tree cells include 438 x8 and
+  75 x16 buffers, and their edges at the registers are 65 ps at the typical
+  corner where 150 ps are allowed. A tree of x2 to x8 buffers with edges of up
+  to 150 ps at the slow corner drew about a quarter less in a placed trial,
+  which is about 3 mW here.
+- Logic takes 11.3 mW. 2,307 hold buffers and 7,673 rebuffering cells sit in
+  it, and synthesis at medium effort left 7,169 inverters, one on most enable
+  multiplexers. Fewer of each gives a few tenths of a milliwatt.
+
+So the power target is 76.6 mW less about 3 mW, 73.5 mW. The cell target is
+the 39,000 that the release plan asks for, 3.5% under release 1.2. Synthesis
+at high effort maps the enable multiplexers without most of those inverters,
+which accounts for nearly all of that. Neither target is reached by a looser
+limit or margin: timing, hold, electrical limits and the bench stay as for
+release 1.2.
 
 Verification and sign-off
 =========================

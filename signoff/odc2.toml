@@ -14,14 +14,16 @@ def = "build/odc2/final.def"
 gds = "build/odc2/final.gds"
 
 # Recovery targets of release 2.0 (specification, section Cells and power):
-# synthesized logic cells and power at the typical corner on the peak workload
+# the synthesized logic cells with the 384 spare cells that the floorplan
+# adds, and power at the typical corner on the peak workload
 [[goal]]
-figure = "logic_cells"
+figure = "cells_with_spares"
+value = "logic_cells + 384"
 max = 39000
 
 [[goal]]
 figure = "power_mw"
-max = 75.0
+max = 73.5
 
 [[mode]]
 name = "func"
