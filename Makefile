@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts shift_repair global_route antenna detail_route fill eco route gds views signoff \
   image routed-image equiv equiv-routed early check-floorplan check-floorplan-faults signoff-ci signoff-ci-eco signoff-ci-eco2 \
-  signoff-1.0 signoff-1.1 ci clean-flow \
+  signoff-1.0 signoff-1.1 signoff-1.2 ci clean-flow \
   check-packages check-packages-faults
 
 BUILD := build/$(DESIGN)
@@ -27,7 +27,7 @@ export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MA
   SDC_SHIFT SDC_BIST PORT_SKEW_LIMIT ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS RCX_RULES ECO_HOLD_TRIGGER ECO_HOLD_MARGIN SPEF \
   LIMIT_MARGIN ECO_LIMIT_MARGIN PORT_BUFFER STDCELL_TYP_LIB MACRO_TYP_LIBS RC_CORNERS RESET_TREE_FANOUT \
-  SPARE_GRID_COLUMNS SPARE_GRID_ROWS SPARE_UNIT_SITES SYNTH_EFFORT
+  SPARE_GRID_COLUMNS SPARE_GRID_ROWS SPARE_UNIT_SITES SYNTH_EFFORT CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW
 
 all: place image
 
@@ -135,7 +135,8 @@ place: detail_place
 
 # clock trees and repair against them
 $(eval $(call inputs,4_1_cts,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC),\
-  $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_BUFFER,\
+  $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_BUFFER \
+  CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW,\
   $(BUILD)/3_3_detail_place.odb))
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
 	IN=$(BUILD)/3_3_detail_place.odb OUT=$@ $(call run_layout,$(STAGES)/cts.tcl,$(LOGS)/4_1_cts.log)
@@ -265,15 +266,25 @@ check-packages-faults:
 	@if $(MAKE) --no-print-directory check-packages REQUIRED_MODULES=odc_absent_module; then \
 	  echo "absent module: not caught"; exit 1; fi; echo "absent module: failed as it should"
 
-# Releases 1.0 and 1.1 are rebuilt from the RTL as the stages that release
-# 1.2 starts from; the sign-off command and the project's own checks then run
-# on release 1.2's layout. Every part runs to the end, and any failing fails
-# the target. signoff-1.0 and signoff-1.1 sign off the earlier releases.
+# Release 2.0 is built from the RTL to its views; the sign-off command and the
+# project's own checks then run on its layout. Every part runs to the end, and
+# any failing fails the target. signoff-1.0, signoff-1.1 and signoff-1.2 sign
+# off the earlier releases, each rebuilt from the stages it starts from.
 OWN_CHECKS ?=
 ECO_CHECKS ?=
 ECO2_CHECKS ?=
 SIGNOFF_ARGS ?=
+R2_OWN_CHECKS := check-reset-depth
+R2_CHECKS := r2-equiv mutant-proofs-eco2
 signoff: check-packages
+	$(MAKE) --no-print-directory r2-layout r2-views
+	status=0; \
+	signoff run signoff/odc2.toml --out build/signoff/odc2 $(SIGNOFF_ARGS) || status=$$?; \
+	$(R2_MAKE) -k $(OWN_CHECKS) $(R2_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(R2_CHECKS) check-reset-depth-faults || status=1; \
+	exit $$status
+
+signoff-1.2: check-packages
 	$(MAKE) --no-print-directory $(BUILD)/final.gds views eco-layout eco-views eco2-layout eco2-views
 	status=0; \
 	signoff run signoff/odc_eco2.toml --out build/signoff/odc_eco2 $(SIGNOFF_ARGS) || status=$$?; \
@@ -308,7 +319,7 @@ signoff-ci-eco: eco-src
 signoff-ci-eco2: eco2-src
 	signoff run signoff/odc_eco2.toml --only lock,design,bench,coverage --out build/signoff-ci-eco2
 
-ci: signoff-ci signoff-ci-eco signoff-ci-eco2 detail_place equiv early check-floorplan
+ci: signoff-ci signoff-ci-eco signoff-ci-eco2 detail_place equiv early check-floorplan r2-early check-reset-depth-faults
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -67,7 +67,7 @@ POWER_SCALE := 1.25
 EM_FRACTION := 0.7
 DROP_LIMIT_PCT := 2.0
 BIST_GROUPS := --group u_enc --group u_dec --group u_od,u_sm
-MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(macro)=$(call macro_view,lib,$(macro)_typ_1p20V_25C.lib))
+MACRO_TYP_LIB_MAP := $(foreach macro,$(MACROS),$(macro)=$(call macro_view,lib,$(macro)_typ_1p20V_25C.lib))
 export PLOT_PYTHON
 layout_views = DEF=$(POWER_GRID_DEF) TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)"
 grid_limits = --geometry $(CHECKS)/power_grid/geometry.tsv --tech-lef $(TECH_LEF) --supply $(SUPPLY_VOLTS) \
@@ -82,7 +82,7 @@ check-power-grid: power-grid-geometry
 	  --report $(POWER_REPORT) $(grid_limits) --map $(CHECKS)/power_grid/workload.png | tee $(CHECKS)/power_grid/workload.rpt
 check-power-grid-bist: power-grid-geometry
 	rm -rf $(CHECKS)/power_grid/bist
-	flow/checks/power_grid/bist_power.py --instances $(POWER_INSTANCES) --macro-lib $(MACRO_TYP_LIBS) \
+	flow/checks/power_grid/bist_power.py --instances $(POWER_INSTANCES) --macro-lib $(MACRO_TYP_LIB_MAP) \
 	  --clock-period $(BIST_CLOCK_PERIOD) $(BIST_GROUPS) --out $(CHECKS)/power_grid/bist
 	$(layout_views) SUPPLY=$(SUPPLY_VOLTS) flow/checks/power_grid/bist.sh $(CHECKS)/power_grid/bist $(grid_limits)
 check-power-grid-faults:
@@ -108,7 +108,7 @@ power-handoff:
 	  OUT=$(HANDOFF)/grid/geometry.tsv openroad -exit -no_splash flow/checks/power_grid/geometry.tcl \
 	  > $(HANDOFF)/grid/geometry.log 2>&1 || { tail -1 $(HANDOFF)/grid/geometry.log; exit 1; }
 	flow/checks/power_grid/bist_power.py --instances $(POWER_INSTANCES) \
-	  --def $(BUILD)/final.def --workload --macro-lib $(MACRO_TYP_LIBS) --clock-period $(BIST_CLOCK_PERIOD) \
+	  --def $(BUILD)/final.def --workload --macro-lib $(MACRO_TYP_LIB_MAP) --clock-period $(BIST_CLOCK_PERIOD) \
 	  $(BIST_GROUPS) --out $(HANDOFF)/grid
 	DEF=$(BUILD)/final.def TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	  SUPPLY=$(SUPPLY_VOLTS) RAIL_MAPS=1 flow/checks/power_grid/bist.sh $(HANDOFF)/grid \

@@ -152,9 +152,9 @@ doc/images/eco_1_2.png: $(ECO2_BUILD)/final.odb $(ECO2_BUILD)/rerouted.txt $(STA
 	$(PLOT_PYTHON) $(STAGES)/eco_image.py --def $(ECO2_BUILD)/final.def --added $(ECO2_BUILD)/7_1_functional/added.txt \
 	  --nets $(ECO2_BUILD)/rerouted.txt --lef $(MACRO_LEFS) --title "Release 1.2 ECO" --out $@
 
-# the current release's LEF and Liberty, which sign-off holds to release 1.2's layout
+# release 1.2's LEF and Liberty, which sign-off holds to its layout
 eco2-views-commit: eco2-views
-	cp $(ECO2_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(ECO2_BUILD)/views/$(TOP)_$(c).lib) views/
+	cp $(ECO2_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(ECO2_BUILD)/views/$(TOP)_$(c).lib) views/release_1.2/
 
 # equivalence of release 1.2's routed netlist with its RTL
 ECO2_CHECKS := eco2-equiv mutant-proofs-eco2
@@ -192,4 +192,4 @@ eco2-handoff:
 spare-table: $(ECO2_BUILD)/final.odb
 	@mkdir -p doc/tables
 	$(STAGES)/spare_table.py --def $(ECO2_BUILD)/final.def --report $(ECO2_BUILD)/7_1_functional/spares.rpt \
-	  --source "commit $(HANDOFF_COMMIT), $(ECO2_BUILD)/final.def" --out doc/tables/spare_groups.rst
+	  --source "commit $(HANDOFF_COMMIT), $(ECO2_BUILD)/final.def" --out doc/tables/spare_groups_1_2.rst

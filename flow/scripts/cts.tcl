@@ -30,8 +30,14 @@ detailed_placement
 # kit's fanout limit of 8 holds on clock nets too, so leaf clusters are 8 sinks
 # at most. The skew bound keeps the tree builder from spending skew on data
 # paths, because port budgets count from the mean arrival at the registers.
+set cts_options {}
+if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} { lappend cts_options -buf_list $::env(CTS_BUFFERS) }
+if {[info exists ::env(CTS_MAX_DIAMETER)] && $::env(CTS_MAX_DIAMETER) ne ""} {
+  lappend cts_options -sink_clustering_max_diameter $::env(CTS_MAX_DIAMETER)
+}
+if {[info exists ::env(CTS_MAX_SLEW)] && $::env(CTS_MAX_SLEW) ne ""} { lappend cts_options -max_slew $::env(CTS_MAX_SLEW) }
 set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) {*}$cts_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -scenes slow

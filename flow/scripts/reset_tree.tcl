@@ -61,6 +61,58 @@ proc constant_net {net} {
   return 0
 }
 
+# The head of a constant net: the tie cell's net, whether the chain inverts,
+# and the buffers and inverters on the way
+proc constant_head {net} {
+  set inverted 0
+  set chain {}
+  for {set step 0} {$step < 100} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return [list $net $inverted $chain] }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} { return "" }
+    if {[string match sg13g2_inv_* $master]} { set inverted [expr {!$inverted}] }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# Reset pins tied through buffers and inverters, which timing-driven
+# placement can put on a tie net, go straight to the tie, and the cells left
+# with no load go. Repair then splits the tie nets by load.
+set constant_pins 0
+set constant_cells [dict create]
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set head [constant_head [$pin getNet]]
+  if {$head eq ""} continue
+  lassign $head tie inverted chain
+  if {$inverted || ![llength $chain]} continue
+  $pin disconnect
+  $pin connect $tie
+  foreach cell $chain { dict set constant_cells [$cell getName] $cell }
+  incr constant_pins
+}
+set removed 1
+set constant_removed 0
+while {$removed} {
+  set removed 0
+  dict for {name cell} $constant_cells {
+    set output [[$cell findITerm [expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
+    if {$output ne "NULL" && ([llength [net_loads $output]] || [llength [$output getBTerms]])} continue
+    odb::dbInst_destroy $cell
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    dict unset constant_cells $name
+    incr constant_removed
+    set removed 1
+  }
+}
+
 # register reset pins by the net at the root of their tree
 set roots [dict create]
 set old_buffers [dict create]
@@ -119,6 +171,7 @@ dict for {root_name pins} $roots {
     }
   }
 }
+puts $tree_report "reset pins tied through buffers or inverters, now on their tie: $constant_pins, cells removed: $constant_removed"
 puts $tree_report "earlier tree buffers removed: [dict size $old_buffers]"
 puts $tree_report [format "%-24s %-28s %7s %7s %7s" root driver sinks levels buffers]
 
@@ -127,6 +180,15 @@ proc root_driver {net} {
   set driver [net_driver $net]
   if {$driver eq ""} { return none }
   return "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+}
+
+# where the root drives: its port's pin or its driving cell
+proc root_place {net} {
+  if {[llength [$net getBTerms]]} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  [[net_driver $net] getInst] getLocation
 }
 
 set tree 0
@@ -174,6 +236,28 @@ dict for {root_name pins} $roots {
       incr buffers
     }
     set nodes $next
+  }
+  # One strong buffer at the root drives the top of the tree, so that the
+  # root's own net stays short and needs no repair.
+  if {[llength $nodes] > 1} {
+    lassign [root_place $root] x y
+    incr level
+    set name reset_tree_${tree}_${level}_0
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
+    if {$buffer eq "NULL"} { fail "reset tree: $name exists" }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend tree_buffers $buffer
+    set net [odb::dbNet_create $block ${name}_n]
+    [$buffer findITerm X] connect $net
+    foreach node $nodes {
+      set pin [lindex $node 2]
+      $pin disconnect
+      $pin connect $net
+    }
+    $net setDoNotTouch 1
+    set nodes [list [list $x $y [$buffer findITerm A]]]
+    incr buffers
   }
   foreach node $nodes { [lindex $node 2] connect $root }
   puts $tree_report [format "%-24s %-28s %7d %7d %7d" $root_name [root_driver $root] [llength $pins] $level $buffers]

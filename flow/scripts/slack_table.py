@@ -6,7 +6,7 @@ import re
 import sys
 
 MODES = ["func", "shift", "bist"]
-CORNERS = [("slow_1p08V_125C", "slow"), ("fast_1p32V_m40C", "fast"), ("typ_1p20V_25C", None)]
+CORNERS = [("slow_1p08V_125C", "slow"), ("fast_1p32V_m40C", "fast"), ("typ_1p20V_25C", "typ")]
 
 
 def fail(message):
@@ -23,7 +23,7 @@ def flow_slacks(log):
         fail(f"{log} has no final slack table")
     slacks = {}
     for line in lines[lines.index("final:") + 1:]:
-        match = re.fullmatch(r"\s+(\w+)_(slow|fast)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)", line)
+        match = re.fullmatch(r"\s+(\w+)_(slow|fast|typ)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)", line)
         if match:
             slacks[match.group(1), match.group(2)] = (float(match.group(3)), float(match.group(4)))
         elif not re.fullmatch(r"\s+scene\s+setup\s+hold", line):
@@ -47,6 +47,9 @@ def main():
     for mode in MODES:
         for corner, scene in CORNERS:
             row = [mode, corner]
+            # a flow that times no typical corner leaves that row's cells blank
+            if scene == "typ" and not any(key[1] == "typ" for key in flow):
+                scene = None
             if scene and (mode, scene) not in flow:
                 fail(f"scene {mode}_{scene} is missing from {args.final_log}")
             for index, check in enumerate(["setup", "hold"]):
@@ -72,7 +75,7 @@ def main():
         print("  ".join(f"{text:{width}s}" if i < 2 else f"{text:>{width}s}"
                         for i, (text, width) in enumerate(zip(row, widths))))
     print(rule)
-    print("Slacks in ns. The flow times no typical corner, so its cells there are blank, and a\n"
+    print("Slacks in ns. Where the flow times no typical corner its cells are blank. A\n"
           "difference is the sign-off command's slack less the flow's.")
 
 
