@@ -82,7 +82,7 @@ doc/images/reset_spares_2_0.png: $(R2_BUILD)/final.def $(STAGES)/reset_tree_imag
 r2-spare-table: $(R2_BUILD)/final.def
 	@mkdir -p doc/tables
 	$(STAGES)/spare_table.py --def $(R2_BUILD)/final.def --report $(R2_BUILD)/2_6_spares/spares.rpt \
-	  --source "commit $(HANDOFF_COMMIT), $(R2_BUILD)/final.def" --out doc/tables/spare_groups.rst
+	  --source "commit $(HANDOFF_COMMIT), $(R2_BUILD)/final.def" --target r2-spare-table --out doc/tables/spare_groups.rst
 
 endif
 

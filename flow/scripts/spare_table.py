@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--source", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--target", default="spare-table", help="the make target that writes the table")
     arguments = parser.parse_args()
 
     areas = {}
@@ -49,7 +50,7 @@ def main():
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     with open(arguments.out, "w") as stream:
-        stream.write(".. Written by make spare-table (flow/scripts/spare_table.py).\n\n")
+        stream.write(f".. Written by make {arguments.target} (flow/scripts/spare_table.py).\n\n")
         stream.write(f"Spare cell groups as placed, from {arguments.source}. Cells are the lower-left corners.\n\n")
         stream.write(rule + "\n" + "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip() + "\n" + rule + "\n")
         for row in rows:
