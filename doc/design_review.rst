@@ -304,15 +304,20 @@ release 1.1, by a test, a check or a report, and then run again on release
        included, its 1,089 delay cells aside), 16% of its 54,438 placed cells
        (every standard cell with a signal pin, fill aside, as the sign-off
        placement check counts them), 4,899 of them from rebuffering.
-     - Open for the next full layout, since the ECO kept release 1.0's net
-       (1,549 buffers) and added 12 repair buffers to it. A tree from the
-       synchronizer built ahead of placement, by the clock tree tools or a
-       high-fanout net step, would reach every clear in a few balanced
-       levels. Recovery and removal would then have margins set by design
-       rather than by where repair put its buffers, and the tree would save
-       most of those 1,561 cells, with their area and leakage.
-     - the sign-off timing's recovery and removal checks, func and bist
-       modes
+     - Closed in release 2.0. Right after global placement and before any
+       repair, a high-fanout step builds a balanced tree of fanout 8 from the
+       synchronizer's gate: 966 buffers in 5 levels (one x16 buffer at the
+       gate), every one of the 6,742 clears at depth 5, and the tree is
+       dont_touch. ``trst_n`` gets a tree of 4 levels below its port. The
+       specification (section Reset distribution) bounds a reset at 6
+       buffers or inverters. Recovery is met by 5.10 ns and removal by
+       0.33 ns in the sign-off command's worst corners, against 1.85 and
+       0.24 ns in release 1.1 and 1.815 and 0.238 ns in release 1.2.
+       (Release 1.2 itself kept release 1.0's net, 1,549 buffers, and added
+       12 repair buffers to it.)
+     - the sign-off timing's recovery and removal checks in every mode, and
+       ``make check-reset-depth`` (release 1.2's netlist fails it at 39
+       levels, release 2.0's passes at 5)
    * - DR-22
      - medium
      - The ECO's registers were not scanned. The ECO plan made each added
@@ -346,8 +351,12 @@ release 1.1, by a test, a check or a report, and then run again on release
        buffers and ties aside) on a 6 x 4 grid and
        over the packer, the store manager and the BIST sequencer, inputs
        tied low and outputs open (specification, section Spare cells).
-     - the frozen check, which lists them as added, and the integration
-       notes' map
+       Release 2.0 places the same groups with the floorplan, fixed and
+       dont_touch before global placement, each within 33 um of a cell of its
+       unit.
+     - the frozen check of release 1.2, which lists them as added, the
+       chain trace, which finds every spare flip-flop off the chains, and
+       the integration notes' map of release 2.0
    * - DR-25
      - low
      - The pending rows and the README said that mutants 11 and 13 show at no
@@ -369,3 +378,59 @@ release 1.1, by a test, a check or a report, and then run again on release
        also runs on release 1.0's routed netlist (``make equiv-routed``,
        equivalent), and on each ECO's routed netlist as before.
      - ``make equiv-routed``, ``make eco-equiv``, ``make eco2-equiv``
+
+Review of release 1.2
+=====================
+
+A review of release 1.2's records and flow found two more faults, RV-8 and
+RV-9. Each was first shown on release 1.2's closing build. RV-8, with DR-21
+and DR-24, makes release 2.0, a new full layout of release 1.2's RTL (run
+record "Release 2.0").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV-8
+     - medium
+     - Every stage of the flow timed nominal parasitics (the platform's RC
+       values for estimates, the nominal rules for extraction), while the
+       sign-off command times the slow corner with 12% more capacitance and
+       the fast corner with 12% less. On release 1.2 the flow's final setup
+       slack at the slow corner was +0.387 ns and sign-off's +0.180 ns
+       (packer ``count[0]`` to ``acc[102]``), 206 ps apart, so the repairs
+       aimed at a margin that sign-off did not see.
+     - The estimates of placement, clock tree and global routing take the RC
+       values with each corner's capacitance scale, and extraction writes a
+       copy of the parasitics for each corner with its scale in the header,
+       which the routed repair and the final timing read (release 2.0 only;
+       the earlier releases keep nominal parasitics and rebuild to the same
+       layouts). On release 2.0 the flow's final slack agrees with
+       sign-off's within 5 ps for setup and 2 ps for hold in func and bist.
+       In shift the gaps are up to 156 ps (setup) and 52 ps (hold), all on
+       paths from ports, whose budgets count from the mean clock arrival,
+       which the flow's session of nine scenes takes differently from
+       sign-off's session of one.
+     - ``flow/scripts/slack_table.py`` on release 1.2 and on release 2.0
+       (run record "Release 2.0")
+   * - RV-9
+     - low
+     - Release 1.2's records gave cell and net counts that counted different
+       things without saying so: the ECO picture 5,091 added cells and 7,262
+       nets routed again, the run record 5,603 added cells and 43,181 logic
+       cells, the frozen check 5,583 added cells and 11,330 nets rerouted,
+       the README 40,023 logic cells and this review 54,438 placed cells.
+       Three of the run record's figures were wrong (131 repair buffers, 219
+       buffers and 909 resized gates, 43,181 logic cells).
+     - Each figure now names what it counts, and where the sign-off command
+       counts the same thing its count is quoted. The wrong figures are
+       corrected in place with a sentence, and the ECO picture is redrawn
+       with a title that says what it counts. Release 2.0's figures are the
+       sign-off command's counts where one exists.
+     - a recount of release 1.2's closing build against the sign-off
+       report's figures and its frozen-check dumps

@@ -13,16 +13,22 @@ specification (ODC interface behaviour), and its design in the specification
 Hand-off views
 ==============
 
-``make views`` builds every view from the final database of the routed layout
-and writes it to ``build/odc/views``, and ``make eco2-views`` does so for
-release 1.2 in ``build/odc_eco2/views``. The abstract LEF and the three
-Liberty files of the current release, 1.2, are also kept in ``views/`` at the
-top of the repository, and those of releases 1.0 and 1.1 in
-``views/release_1.0/`` and ``views/release_1.1/``. Sign-off holds each copy
-equal to the one just built from its release's layout, so a changed layout
-fails sign-off until ``make eco2-views-commit`` (``views-commit``,
-``eco-views-commit`` for the earlier releases) has copied the new views there
+``make r2-views`` builds every view of the current release, 2.0, from the
+final database of its routed layout and writes it to ``build/odc2/views``;
+``make views``, ``eco-views`` and ``eco2-views`` do so for releases 1.0, 1.1
+and 1.2. The abstract LEF and the three Liberty files of release 2.0 are also
+kept in ``views/`` at the top of the repository, and those of the earlier
+releases in ``views/release_1.0/``, ``views/release_1.1/`` and
+``views/release_1.2/``. Sign-off holds each copy equal to the one just built
+from its release's layout, so a changed layout fails sign-off until ``make
+r2-views-commit`` (``views-commit``, ``eco-views-commit`` and
+``eco2-views-commit`` for the earlier releases) has copied the new views there
 and they are committed.
+
+Release 2.0's LEF has release 1.2's outline, pins, pin shapes and
+obstructions. Only the pins' antenna figures differ, since the wires behind
+the pins are routed anew. Each Liberty view of release 2.0 is written from
+the parasitics of its own corner.
 
 ==============  ====================================  =======================================================
 view            file                                  how it is made
@@ -259,10 +265,11 @@ bist     func, then a BIST start (see Memory BIST)                as func
 In scan mode the clock muxes put ``tck`` on both functional clock roots and
 the core and AXI resets are held inactive. The eight chains run from
 ``scan_in[i]`` to ``scan_out[i]``, balanced in length within 5%, with lockup
-latches where a chain changes clock root, and shift at 20 MHz. In release 1.2
-the chains hold 871, 872, 872, 884, 885, 872, 872 and 872 flip-flops (7,000 in
-all), so a shift of 885 cycles fills every chain; releases 1.0 and 1.1 had 871
-and 872 on each, with 20 of release 1.1's registers on no chain. The capture
+latches where a chain changes clock root, and shift at 20 MHz. In release 2.0
+each chain holds 875 flip-flops (7,000 in all), with two lockup latches, so a
+shift of 875 cycles fills every chain. Release 1.2 had 871, 872, 872, 884,
+885, 872, 872 and 872, releases 1.0 and 1.1 871 and 872 on each, with 20 of
+release 1.1's registers on no chain. The capture
 cycle runs on ``tck`` through the functional logic and is timed at 20 MHz
 together with the shift paths. The macros are not on the chains and hold
 unknown data after power-up, so a flip-flop whose input comes from a macro may
@@ -277,16 +284,19 @@ placed in the chip's scan path or reached through the chip's test controller.
 Spare cells
 ===========
 
-Release 1.2 carries 32 groups of spare cells for metal-only fixes: two
+The block carries 32 groups of spare cells for metal-only fixes: two
 inverters, two buffers, two NAND2, two NOR2, an AND-OR (``a21o``), an XOR2, a
 MUX2 and a scan flip-flop with reset each, 384 cells in all, with their inputs
 tied low and their outputs open (specification, section Spare cells). They
 are named ``spare_NN_TYPE``, and the spare flip-flops are the only registers
 outside the TAP that are on no scan chain. 24 groups lie on a 6 x 4 grid over
-the core and 8 over the packer, the store manager and the BIST sequencer,
-where the ECOs landed. The picture of release 1.2's ECO
-(``doc/images/eco_1_2.png``) shows them in blue, with the ECO's added cells
-and the nets that it routed again.
+the core and 8 over the packer, the store manager and the BIST sequencer. In
+release 2.0 the floorplan places them, fixed and dont_touch, before global
+placement, and each of the 8 lies within 33 um of a cell of its unit, with 68
+to 1,152 of that unit's cells within 100 um. The picture
+``doc/images/reset_spares_2_0.png`` shows them with the reset trees. The map
+below is release 2.0's; release 1.2's, where an ECO dropped the groups in, is
+in ``doc/tables/spare_groups_1_2.rst``.
 
 .. include:: tables/spare_groups.rst
 
@@ -466,9 +476,9 @@ it.
 What is not signed off
 ======================
 
-The block is not signed off yet, in release 1.0, 1.1 or 1.2. The sign-off
-command's verdict is SIGNOFF OPEN on each, with one open item in the pending
-list:
+The block is not signed off yet, in release 1.0, 1.1, 1.2 or 2.0. The
+sign-off command's verdict is SIGNOFF OPEN on each, with the open items of the
+pending list:
 
 ==================  ==============================================================
 item                state
@@ -480,6 +490,9 @@ mutants             Open. The testbench must catch 85% of the mutants (26 of 30)
                     and one shows only when a macro fails BIST, which the
                     top-level bench cannot cause (verification plan, section
                     Mutants).
+cell target         Open, release 2.0 only. Its 38,685 synthesized logic cells
+                    and 384 spare cells make 39,069 against the specification's
+                    39,000 (section Cells and power).
 ==================  ==============================================================
 
 Some figures in these notes are not judged by the sign-off command at all:
@@ -490,29 +503,31 @@ Some figures in these notes are not judged by the sign-off command at all:
 - The electromigration figures and the tap currents come from our own solution
   of the grid. On the release 1.0 layout its VDD drop at the workload's power
   is the command's 5.35 mV.
-- The port clock table uses the flow's extraction, one SPEF for both corners.
-  The command extracts each corner itself, so its port-skew figures differ by
-  a few tens of picoseconds. On the release 1.0 layout it puts the mean
-  ``clk`` arrival at the port registers at the slow corner at 2.099 ns,
-  against 2.076 ns from the flow's extraction.
+- The port clock table uses the flow's extraction. In release 2.0 that is one
+  copy of the parasitics for each corner, scaled as the command scales them;
+  up to release 1.2 it was one SPEF for both corners, and the command's
+  port-skew figures differed by a few tens of picoseconds. On the release 1.0
+  layout the command puts the mean ``clk`` arrival at the port registers at
+  the slow corner at 2.099 ns, against 2.076 ns from the flow's extraction.
 - Dynamic drop was not analysed.
 
 
 Refreshing the figures
 ======================
 
-The generated tables and pictures come from the release 1.2 layout, the ECO
-of commit 22fc730, and the instance powers of the closing sign-off run on it.
-The commit and the DEF's checksum are in each caption. After a change of the
-layout, and a sign-off run on it that writes the instance powers, one call
-rebuilds every one of them::
+The generated tables and pictures come from the release 2.0 layout of commit
+e408f4e and the instance powers of the closing sign-off run on it. The commit
+and the DEF's checksum are in each caption. After a change of the layout, and
+a sign-off run on it that writes the instance powers, one call rebuilds every
+one of them::
 
-    make eco2-handoff
+    make r2-handoff
 
-which runs ``make power-handoff port-clocks`` on release 1.2's build;
-``make eco-handoff`` does it for release 1.1's layout and ``make
-power-handoff port-clocks`` for release 1.0's. ``make spare-table`` writes the
-spare groups' map from release 1.2's layout.
+which runs ``make power-handoff port-clocks`` on release 2.0's build; ``make
+eco2-handoff``, ``eco-handoff`` and ``power-handoff port-clocks`` do it for
+releases 1.2, 1.1 and 1.0. ``make r2-spare-table`` writes the spare groups'
+map from release 2.0's layout, and ``make r2-image`` the pictures of the
+routed block and of its reset trees and spare groups.
 
 ``power-handoff`` writes ``images/ir_vdd.png``, ``ir_vss.png``, ``em_vdd.png``,
 ``em_vss.png`` and ``tables/power_taps.rst``, and ``port-clocks`` writes

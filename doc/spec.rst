@@ -905,7 +905,9 @@ flip-flop and its successor, both of the same clock root. No chain then
 changes root or ends at a new place, so no lockup latch is added. Release 1.2
 does this for the 20 registers that release 1.1 added as plain flip-flops and
 for its own 5, and its chains hold 871, 872, 872, 884, 885, 872, 872 and 872
-flip-flops (7,000 in all, 1.6% apart).
+flip-flops (7,000 in all, 1.6% apart). Release 2.0, a full layout, swaps and
+stitches all 7,000 as release 1.0 did, on eight chains of 875 with two lockup
+latches.
 
 In shift mode the TAP's registers and the port registers behind the clock muxes
 share ``tck``, and port registers must arrive within 1 ns of their mean. The

@@ -869,3 +869,48 @@ reads, where they drive no compare point. Mutants 15, 24 and
 28 are proved equivalent again on its RTL by ``make mutant-proofs-eco2``, and
 the general draw of its copy catches 25 of 30, with the same survivors as
 release 1.1.
+
+Release 2.0
+===========
+
+Release 2.0 is a new full layout of release 1.2's RTL, so its bench, runs,
+plusargs and cases are release 1.2's, run by ``signoff/odc2.toml`` on the same
+patched copy of the sources. What is new is in the layout, and the own checks
+below cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - finding
+     - test
+     - what it checks, and what it showed on release 1.2
+   * - DR-21
+     - reset depth, own check (``make check-reset-depth``)
+     - Every register's reset pin is traced back through buffers and
+       inverters to its root (a gate, a port or a tie cell) on the routed
+       netlist, and the check fails when one is more than 6 deep, or on any
+       line it cannot read, an undriven net or a loop. Release 1.2's netlist
+       fails it with 5,798 registers deeper than 12 and the deepest at 39;
+       release 2.0's core reset is 5 deep at every register and ``trst_n``
+       4. Its cases (``make check-reset-depth-faults``) show a shallow tree
+       passing and a deep and an undriven one failing.
+   * - RV-8
+     - slack table (``flow/scripts/slack_table.py``)
+     - The flow's final setup and hold slack in every mode and corner beside
+       the sign-off command's. On release 1.2 setup at the slow corner was
+       206 ps worse at sign-off than in the flow.
+   * - scan
+     - chain trace and scan shift, own checks
+     - Every register of release 1.2's RTL, the 25 that the ECOs added among
+       them, is a scan flip-flop on one of the eight chains (875 each), with
+       two lockup latches, and the spare flip-flops are on none.
+
+Release 2.0's routed netlist is held to its RTL by the sign-off command's
+equivalence and RTL checks and by ``make r2-equiv``, which proves every
+output and macro pin with ``scan_en`` at 0. Mutants 15, 24 and 28 are proved
+equivalent on the RTL by ``make mutant-proofs-eco2``, which ``make signoff``
+runs again for release 2.0. The spare flip-flops are fixed with their clock
+tied, so no bench drives them. The shift mode's port paths are the one place
+where the flow's timing and sign-off's differ by more than a few
+picoseconds; sign-off's figure is the one that counts.

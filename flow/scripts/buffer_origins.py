@@ -15,11 +15,12 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s*(PLACED|FIXED|COVER|UNPL
 # Origins by the names that synthesis, the ECO plan and the layout stages give their cells
 ORIGINS = [
     ("clock tree", r"(clkbuf|clone)_.*"),
+    ("planned reset tree", r"reset_tree_\d+_\d+_\d+"),
     ("hold repair", r"hold\d+"),
     ("timing rebuffering", r"rebuffer\d+"),
     ("logic rebuilt by timing repair", r"remap\d+"),
     ("fanout repair", r"fanout\d+"),
-    ("slew and capacitance repair", r"(load_slew|max_cap)\d+"),
+    ("slew, capacitance and length repair", r"(load_slew|max_cap|wire)\d+"),
     ("ports", r"(input|output)\d+|\w+_port\d+|scan_out_buffer_\d+"),
     ("spares", r"spare_\d+_.*"),
     ("ECO, release 1.1", r"eco_\d+_"),
@@ -174,15 +175,15 @@ def main():
     # units
     by_unit = Counter((unit_of[name], origin(name)) for name in buffers)
     units = UNITS + ["top", "several units", "no load"]
-    short = ["clock tree", "hold repair", "timing rebuffering", "fanout repair", "slew and capacitance repair",
-             "ports", "synthesis"]
+    short = ["clock tree", "planned reset tree", "hold repair", "timing rebuffering", "fanout repair",
+             "slew, capacitance and length repair", "ports", "synthesis"]
     rows = []
     for unit in units:
         row = [by_unit[unit, label] for label in short]
         total = sum(by_unit[unit, label] for label in labels)
         rows.append([unit] + [str(value) for value in row] + [str(total - sum(row)), str(total)])
     print()
-    table(["unit"] + short + ["ECO and spares", "all"], rows)
+    table(["unit"] + short + ["other origins", "all"], rows)
 
     # placed cells of the DEF
     kind = Counter()
