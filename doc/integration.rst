@@ -165,7 +165,7 @@ the clock pin. The table gives the insertion delay at the registers behind the
 ports themselves (the first register after each input and the last before
 each output), with the spread among them. A chip register on the far
 side of an interface must be clocked with that delay on top of the block's
-clock pin, for example about 2.1 ns later for ``clk`` at the slow corner. A
+clock pin, for example about 2.2 ns later for ``clk`` at the slow corner. A
 chip clock tree that treats each clock pin of the block as a sink with this
 insertion delay gets it right. The Liberty views carry the same delays in
 their port arcs.
@@ -200,6 +200,11 @@ cycles to reach the core on each edge. Four ``clk`` cycles cover two full
 pending table access. What each reset does alone is given in the interface
 specification, section Resets. In scan mode the block holds the core and AXI
 resets inactive, and the tester holds ``rst_n`` steady.
+
+Inside the block the synchronized core reset and ``trst_n`` reach their
+registers through planned buffer trees (release 2.0): every core register's
+clear is 5 buffers from the synchronizer's gate and every TAP register's 4
+from the ``trst_n`` port, with 5.1 ns of recovery slack at the slow corner.
 
 ``aresetn`` is sampled by one register on ``aclk`` before it acts. The block
 holds its own path from the pin to that register within one ``clk`` period,

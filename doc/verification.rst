@@ -891,7 +891,7 @@ below cover it.
        inverters to its root (a gate, a port or a tie cell) on the routed
        netlist, and the check fails when one is more than 6 deep, or on any
        line it cannot read, an undriven net or a loop. Release 1.2's netlist
-       fails it with 5,798 registers deeper than 12 and the deepest at 39;
+       fails it with 6,824 registers deeper than 6 and the deepest at 39;
        release 2.0's core reset is 5 deep at every register and ``trst_n``
        4. Its cases (``make check-reset-depth-faults``) show a shallow tree
        passing and a deep and an undriven one failing.

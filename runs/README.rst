@@ -7,7 +7,9 @@ corner (setup) and the worst corner (hold). Overflow is the global route ahead o
 routing, in tracks over the reserved capacity. Cell area leaves out the 1,805,069 um2 of macros.
 The record says what the run decided. Rows 13 to 18 are ECO layouts of release 1.1 on row 12's
 layout, and rows 19 to 21 ECO layouts of release 1.2 on row 18's; row 21 has the sign-off
-command's figures. The slack of rows 13 to 17 is the flow's final report after extraction (rows 15 and 16:
+command's figures. Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
+at global route with the slow corner's capacitance, and rows 23 to 25 were judged by six
+checks of the sign-off command (size, placement, electrical, slack, clocks and power). The slack of rows 13 to 17 is the flow's final report after extraction (rows 15 and 16:
 before their repair), and their DRC column is the router's count where no GDS was checked; row 18
 has the sign-off command's figures. Row 19's slack is the repair stage's report after extraction,
 before its repair, and its DRC column the router's count after that repair.
@@ -45,5 +47,15 @@ run  layout                   stage reached             setup    TNS    hold    
 20   ECO 1.2, new cells       sign-off, 24 checks       +0.180   0      +0.120  n/a       0      892,090    eco_1_2.rst
      placed globally          (frozen list fails)
 21   release 1.2, clean       sign-off, whole (OPEN),   +0.180   0      +0.120  n/a       0      892,090    eco_1_2.rst
+     clone                    release bars (FAIL)
+22   release 2.0, medium      global route              +0.56    0      +0.10   not kept  n/a               release_2_0.rst
+     synthesis, no tree sizes
+23   high-effort synthesis,   sign-off, six checks      +0.645   0      +0.102  17        n/a    877,487    release_2_0.rst
+     x2 to x8 clock trees
+24   hold margins 0.05 and    sign-off, six checks      +0.640   0      +0.048  17        n/a    867,826    release_2_0.rst
+     0.06
+25   reset root buffers,      sign-off, six checks      +0.642   0      +0.058  20        n/a    866,394    release_2_0.rst
+     ties
+26   release 2.0, clean       sign-off, whole (OPEN),   +0.642   0      +0.058  20        0      866,394    release_2_0.rst
      clone                    release bars (FAIL)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================

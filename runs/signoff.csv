@@ -17,6 +17,25 @@ odc,setup_slack_ns,0.384067
 odc,synth_cells,43095
 odc,timed_endpoints,68106
 odc,wire_length_um,3.48671e+06
+odc2,bench_cycles,75491
+odc2,bench_latency_cycles,7
+odc2,bench_pixels_per_kcycle,1000
+odc2,bench_power_end_ns,641757
+odc2,bench_power_start_ns,249569
+odc2,cell_area_um2,866394
+odc2,cells_with_spares,39069
+odc2,core_area_um2,5.02313e+06
+odc2,die_area_um2,5.08944e+06
+odc2,excepted_endpoints,688
+odc2,exceptions,10
+odc2,hold_slack_ns,0.057993
+odc2,max_delays_ns,12.765
+odc2,period_ns,8.51
+odc2,power_mw,72.3441
+odc2,setup_slack_ns,0.642146
+odc2,synth_cells,42172
+odc2,timed_endpoints,68331
+odc2,wire_length_um,3.64609e+06
 odc_eco,bench_cycles,75491
 odc_eco,bench_latency_cycles,7
 odc_eco,bench_pixels_per_kcycle,1000
