@@ -411,8 +411,8 @@ record "Release 2.0").
        which the routed repair and the final timing read (release 2.0 only;
        the earlier releases keep nominal parasitics and rebuild to the same
        layouts). On release 2.0 the flow's final slack agrees with
-       sign-off's within 5 ps for setup and 2 ps for hold in func and bist.
-       In shift the gaps are up to 156 ps (setup) and 52 ps (hold), all on
+       sign-off's within 5 ps for setup and 1 ps for hold in func and bist.
+       In shift the gaps are up to 142 ps (setup) and 21 ps (hold), all on
        paths from ports, whose budgets count from the mean clock arrival,
        which the flow's session of nine scenes takes differently from
        sign-off's session of one.

@@ -244,6 +244,19 @@ attempts went at the cause, the enable multiplexers:
   each kept the medium-effort netlist (40,034), which the mapper's estimate
   rates better.
 
+Verdicts
+--------
+
+``make signoff`` on the clean clone of e408f4e took 84 minutes (65 of them in
+the DRC deck), and every own check passed. Its verdict, then that of
+``signoff run signoff/odc2.toml --release`` on the same build::
+
+    SIGNOFF OPEN odc2 (not signed off): 28 passed; open: mutants, goals; not applicable: frozen, levels, faults, record
+    SIGNOFF FAIL odc2 (not signed off): 29 passed; failed: mutants, goals; not applicable: frozen, levels, faults
+
+The release run's record check found all 21 figures within 2% of
+``runs/signoff.csv``, which the first run wrote.
+
 Not checked
 -----------
 
