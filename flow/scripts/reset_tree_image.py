@@ -66,17 +66,18 @@ def read_def(path):
 
 
 def root_name(buffer, inputs, nets, components):
-    # back from the top buffer's input through plain buffers to a port or a logic cell
-    for _ in range(20):
+    # back from the top buffer's input through plain buffers to a port or a logic cell,
+    # counting the buffers passed on the way (a port buffer)
+    for passed in range(20):
         pins = nets.get(inputs.get(buffer), [])
         ports = [pin for instance, pin in pins if instance == "PIN"]
         drivers = [instance for instance, pin in pins if pin in ("X", "Y") and instance in components]
         if ports or not drivers:
-            return ports[0] if ports else None
+            return (ports[0], "port", passed) if ports else (None, None, passed)
         if not components[drivers[0]][0].startswith("sg13g2_buf_"):
-            return "core reset"
+            return "core reset", "synchronizer gate", passed
         buffer = drivers[0]
-    return None
+    return None, None, 0
 
 
 def main():
@@ -112,10 +113,16 @@ def main():
         buffers = [name for name, (number, _) in levels.items() if number == tree]
         depth = max(levels[name][1] for name in buffers)
         root = min(name for name in buffers if levels[name][1] == depth)
-        labels[tree] = label = root_name(root, inputs, nets, components)
+        label, source, passed = root_name(root, inputs, nets, components)
         if label is None:
             raise SystemExit(f"reset tree image: no port or logic cell drives {root}")
-        trees.append(f"{label} tree, {depth} levels, {len(buffers):,} buffers, {len(registers[tree]):,} registers")
+        labels[tree] = label
+        # the tree's levels include its root buffer, and a port buffer comes on top
+        count = f"{len(buffers):,} buffers in {depth} levels (root buffer included)"
+        if passed:
+            count = f"{len(buffers) + passed:,} buffers ({passed} port buffer, then {len(buffers):,} in {depth} levels " \
+                    f"with the root buffer)"
+        trees.append(f"{label}: {count}, depth {depth + passed} from the {source}, {len(registers[tree]):,} registers")
 
     # spare groups: cells and ties by group
     groups = defaultdict(list)
@@ -129,7 +136,7 @@ def main():
 
     # the die takes three quarters of the width, and the legend stands right of it
     figure, axes = plt.subplots(figsize=(10, 7.5 * (die[3] - die[1]) / (die[2] - die[0]) / 0.8), dpi=100)
-    figure.subplots_adjust(left=0.06, right=0.81, bottom=0.09, top=0.89)
+    figure.subplots_adjust(left=0.06, right=0.81, bottom=0.09, top=0.86)
     axes.add_patch(Rectangle((die[0], die[1]), die[2] - die[0], die[3] - die[1], fill=False, color="black"))
     macros = [Rectangle((x, y), *(sizes[master][::-1] if orient in ("E", "W", "FE", "FW") else sizes[master]))
               for master, x, y, orient in components.values() if master in sizes]
@@ -170,7 +177,7 @@ def main():
 
     axes.set(xlim=(die[0], die[2]), ylim=(die[1], die[3]), aspect="equal", xlabel="um")
     axes.legend(handles=handles, loc="upper left", bbox_to_anchor=(1.01, 1), fontsize=8, frameon=False, markerscale=0.7)
-    axes.set_title(f"{arguments.title}: {'; '.join(trees)};\n{spares}", fontsize=9)
+    axes.set_title(f"{arguments.title}\n" + "\n".join(trees) + f"\n{spares}", fontsize=9)
     figure.text(0.01, 0.005, f"From {arguments.def_path}", fontsize=7, color="#606060")
     figure.savefig(arguments.out)
     print(f"reset tree image: {'; '.join(trees)}; {spares}; {len(macros)} macros")
