@@ -770,7 +770,16 @@ A poller that captures more often than once per run time sees ``done`` = 0 in
 step 1. Software follows steps 1 and 2 with ``BIST_STATUS``, where one read is
 enough, or clears ``STATUS.bist_done`` before the start and waits for it.
 
-No legal input makes a macro fail at the top level, so the ordering of the fail
-bits against ``done``, across a start after a failed run and around a core
-reset, is tested in the memory BIST unit bench, which forces stuck read bits
-into the macros.
+A run in which macros fail ends as a passing run does, with ``done`` = 1 and
+``busy`` = 0, and sets the fail bits of exactly those macros, in
+``BIST_STATUS`` and in MBIST_STATUS alike. ``STATUS.bist_fail`` is set with
+``STATUS.bist_done`` and raises ``irq`` while IRQ_ENABLE[5] is 1. After a
+failing run the block is in the same state as after a passing one:
+``tables_loaded`` is 0, the frame state is cleared and the tables answer
+software again. The fail bits hold until the next start, so a later run in
+which every macro passes ends with all fourteen at 0.
+
+The top-level testbench makes a macro fail by holding one of its read bits
+stuck at the macro's pins through a run. The ordering of the fail bits against
+``done``, across a start after a failed run and around a core reset, is tested
+in the memory BIST unit bench.

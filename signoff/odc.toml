@@ -1,4 +1,4 @@
-include = "signoff/odc.limits.toml"
+include = ["signoff/odc.limits.toml", "signoff/macro_models.toml"]
 design = "design.json"
 patience = 3
 

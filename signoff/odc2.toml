@@ -1,6 +1,6 @@
 # Release 2.0: a new full layout of release 1.2's RTL, judged with the same
 # limits and held to the cell and power targets of the specification
-include = ["signoff/odc.limits.toml"]
+include = ["signoff/odc.limits.toml", "signoff/macro_models.toml"]
 design = "eco/release_1.2/design.json"
 patience = 3
 

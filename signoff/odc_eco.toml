@@ -1,6 +1,6 @@
 # Release 1.1: the functional ECO on release 1.0's routed layout, judged with
 # the same limits, against the patched RTL, and held to what the ECO keeps
-include = ["signoff/odc.limits.toml", "signoff/odc_eco.frozen.toml"]
+include = ["signoff/odc.limits.toml", "signoff/macro_models.toml", "signoff/odc_eco.frozen.toml"]
 design = "eco/design.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 # Release 1.2: the second functional ECO, on release 1.1's routed layout,
 # judged with the same limits, against its patched RTL, and held to what the
 # ECO keeps
-include = ["signoff/odc.limits.toml", "signoff/odc_eco2.frozen.toml"]
+include = ["signoff/odc.limits.toml", "signoff/macro_models.toml", "signoff/odc_eco2.frozen.toml"]
 design = "eco/release_1.2/design.json"
 patience = 3
 

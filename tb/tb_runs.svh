@@ -844,6 +844,136 @@
     if (cycle - start > bist_cycles + 1500) begin
       fail($sformatf("BIST from the TAP and BIST_CTRL took %0d cycles, one run takes %0d", cycle - start, bist_cycles));
     end
+
+    run_bist_faults();
+  endtask
+
+  // Memory faults: one read bit held stuck at one macro's pins through a BIST
+  // run, on a two-port bank, a table and the pointer table in turn, then a run
+  // with no fault. Everything is judged from the ports and the TAP.
+  typedef struct {
+    string       name;
+    string       path;
+    int          index;
+    bit          value;
+    bit          from_tap;
+    logic [31:0] irq_enable;
+  } bist_fault_t;
+
+  localparam logic [31:0] BIST_STATUS_MASK = 32'h3_3FFF;
+  localparam logic [31:0] STATUS_MASK = 32'h33F;
+
+  // start a run and wait for its end as a poller must
+  task automatic bist_run(input bit from_tap, input string what);
+    logic [15:0] status;
+    longint      start;
+    start = cycle;
+    if (from_tap) begin
+      tap_bist_start();
+      do begin
+        tap_bist_status(status);
+      end while (status[15] && cycle - start < 2000);
+      do begin
+        tap_bist_status(status);
+      end while ((!status[15] || status[14]) && cycle - start < 40000);
+      if (!status[15] || status[14]) begin
+        fail($sformatf("%s: no end of BIST seen at the TAP (MBIST_STATUS %04h)", what, status));
+      end
+    end else begin
+      write_register(REG_BIST_CTRL, 32'h1);
+      wait_clk(4);
+      check_register(REG_BIST_STATUS, 32'h1 << 17, BIST_STATUS_MASK, $sformatf("%s: fail bits once BIST runs", what));
+      poll_register(REG_BIST_STATUS, 32'h3 << 16, 32'h1 << 16, 40000, what);
+    end
+  endtask
+
+  task automatic check_bist_result(input logic [13:0] failed, input string what);
+    logic [15:0] status;
+    check_register(REG_BIST_STATUS, {14'h0, 2'b01, 2'b00, failed}, BIST_STATUS_MASK, $sformatf("%s: BIST_STATUS", what));
+    tap_bist_status(status);
+    if (status != {2'b10, failed}) begin
+      fail($sformatf("%s: MBIST_STATUS %04h, expected %04h", what, status, {2'b10, failed}));
+    end
+    check_register(REG_STATUS, (32'h1 << ST_BIST_DONE) | (32'((failed != 0)) << ST_BIST_FAIL), STATUS_MASK,
+                   $sformatf("%s: STATUS", what));
+  endtask
+
+  task automatic run_bist_faults();
+    bist_fault_t faults [3];
+    logic [31:0] data;
+    logic [31:0] pattern;
+    int          response;
+    int          word;
+
+    faults[0] = '{"decoder line buffer bank 2", "u_dec.u_linebuf.u_bank2.u_ram", 7, 1'b1, 1'b0,
+                  32'h1 << ST_BIST_FAIL};
+    faults[1] = '{"green table", "u_od.u_table_g.u_ram", 11, 1'b0, 1'b1, 32'h0F};
+    faults[2] = '{"pointer table", "u_sm.u_pointers.u_ptr.u_ram", 13, 1'b1, 1'b0, 32'h3F};
+    watchdog_cycles = cycle + 5 * 20000;
+
+    foreach (faults[f]) begin
+      write_register(REG_STATUS, 32'h3F);
+      write_register(REG_IRQ_ENABLE, faults[f].irq_enable);
+      check_irq(1'b0, $sformatf("%s: irq before BIST", faults[f].name));
+
+      tb_fault_pkg::target = faults[f].path;
+      tb_fault_pkg::stuck_value = faults[f].value;
+      tb_fault_pkg::active = 1'b1;
+      wait_clk(1);
+      if (tb_fault_pkg::holding != 1) begin
+        fail($sformatf("%s: %0d macros hold the stuck bit, expected one", faults[f].name, tb_fault_pkg::holding));
+      end else begin
+        note($sformatf("read bit stuck at %0b in %s (%s), macro %0d", faults[f].value, tb_fault_pkg::held_by,
+                       faults[f].name, faults[f].index));
+      end
+
+      // a stuck table bit shows in reads of that table alone
+      if (faults[f].index >= 10 && faults[f].index <= 12) begin
+        word = (faults[f].index - 10) * 256 + 17;
+        pattern = faults[f].value ? 32'h0 : 32'hFFFF_FFFF;
+        write_table_word(word, pattern, RESP_OKAY);
+        write_table_word((word + 256) % 768, pattern, RESP_OKAY);
+        axi_read(table_address(word), data, response);
+        if (data != (pattern ^ (32'h1 << tb_fault_pkg::TABLE_BIT))) begin
+          fail($sformatf("%s: word %0d reads %08h with bit %0d stuck, written %08h", faults[f].name, word, data,
+                         tb_fault_pkg::TABLE_BIT, pattern));
+        end
+        axi_read(table_address((word + 256) % 768), data, response);
+        if (data != pattern) begin
+          fail($sformatf("%s: word %0d of another table reads %08h, written %08h", faults[f].name,
+                         (word + 256) % 768, data, pattern));
+        end
+      end
+
+      bist_run(faults[f].from_tap, faults[f].name);
+      tb_fault_pkg::active = 1'b0;
+      check_bist_result(14'h1 << faults[f].index, faults[f].name);
+      check_irq(|(faults[f].irq_enable[5:0] & 6'h30), $sformatf("%s: irq after BIST", faults[f].name));
+
+      // the interrupt follows bist_fail alone once bist_done is masked
+      write_register(REG_IRQ_ENABLE, 32'h1 << ST_BIST_FAIL);
+      check_irq(1'b1, $sformatf("%s: irq on bist_fail", faults[f].name));
+      write_register(REG_STATUS, 32'h1 << ST_BIST_FAIL);
+      check_irq(1'b0, $sformatf("%s: irq after clearing bist_fail", faults[f].name));
+      check_register(REG_STATUS, 32'h1 << ST_BIST_DONE, STATUS_MASK, $sformatf("%s: STATUS after clearing bist_fail",
+                     faults[f].name));
+
+      // the tables answer again, and hold what is written once the fault is gone
+      pattern = random_word();
+      write_table_word(300, pattern, RESP_OKAY);
+      axi_read(table_address(300), data, response);
+      if (response != RESP_OKAY || data != pattern) begin
+        fail($sformatf("%s: table word 300 after BIST reads %08h (response %0d), written %08h", faults[f].name, data,
+                       response, pattern));
+      end
+    end
+
+    // no fault: the next start clears the fail bits, and every macro passes
+    write_register(REG_STATUS, 32'h3F);
+    write_register(REG_IRQ_ENABLE, 32'h1 << ST_BIST_FAIL);
+    bist_run(1'b0, "run after the faults");
+    check_bist_result(14'h0, "run after the faults");
+    check_irq(1'b0, "irq after a run with no fault");
   endtask
 
   // The TAP alone
