@@ -255,7 +255,7 @@ diff -ruN a/tb/tb_runs.svh b/tb/tb_runs.svh
          bist_cycles = cycle - start;
          note($sformatf("BIST took %0d cycles", bist_cycles));
          check_register(REG_BIST_STATUS, 32'h1 << 16, 32'h3_3FFF, "BIST_STATUS: done, every macro passed");
-@@ -1142,4 +1208,47 @@
+@@ -1272,4 +1338,47 @@
      check_register(REG_STATUS, 0, 32'h33F, "status after rst_n");
      check_register(REG_FRAME_COUNT, 0, 32'hFFFF, "FRAME_COUNT after rst_n");
      check_irq(1'b0, "irq after rst_n");
