@@ -434,3 +434,75 @@ record "Release 2.0").
        sign-off command's counts where one exists.
      - a recount of release 1.2's closing build against the sign-off
        report's figures and its frozen-check dumps
+
+Review of release 2.0
+=====================
+
+A review of release 2.0's records found three more faults, RV-10 to RV-12.
+RV-10 and RV-12 are fixed by release 2.1, which is release 2.0's layout and
+views unchanged with a stronger bench and these records (run record
+"Release 2.1"). RV-11 needs a new layout and stays open for the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV-10
+     - medium
+     - No top-level run saw a memory fail BIST. Every BIST run passed on all
+       14 macros, so the path of a fail bit from the collars through the
+       sequencer and ``odc.sv`` to ``BIST_STATUS``, ``STATUS.bist_fail``, its
+       interrupt and the TAP's MBIST_STATUS was shown only by unit benches
+       without ``odc.sv``. A miswired fail bit in ``odc.sv`` passed every
+       top-level run and the gate-level simulation of both netlists, and
+       mutant 13 survived for this reason. The verification plan and the
+       pending rows said that the top-level bench could not make a macro
+       fail, which is not so.
+     - The bist run holds one read bit stuck at the pins of a decoder
+       line-buffer bank, the green table and the pointer table in turn,
+       through the macro models, and checks that macro's fail bit alone in
+       both status registers, ``STATUS.bist_done`` and ``bist_fail``, the
+       interrupt enabled and masked, the tables answering after the run and
+       a clean run after the fault. Three copies of ``odc.sv`` with one fail
+       path miswired each fail it. The runs pass on the RTL and in
+       gate-level simulation of both netlists, and mutant 13 is caught in
+       every release (26 of 30).
+     - bist run; sign-off bench, gatesim and mutants checks of every
+       release (run record "Release 2.1")
+   * - RV-11
+     - medium (next layout)
+     - The RTL has one clock gate per unit, open whenever the unit has any
+       work, so on the peak workload every one of the 7,000 functional
+       registers is clocked every cycle. Registers that load rarely hold
+       their value through a recirculating multiplexer, and these
+       multiplexers (with the inverters that synthesis puts on most of them)
+       are why release 2.0 misses its cell target by 69. Registers draw
+       35.1 mW of release 2.0's 72.3 mW, mostly in their clock pins.
+     - Open. In the next full layout, registers that share a load enable
+       are gated in banks by the clock-gate wrapper in the RTL (or by
+       synthesis, if it can be made to insert the gates), with the test
+       enable on ``scan_en``. The specification will state the gating plan,
+       the power and cell targets from it, and the enable timing at the
+       gates.
+     - none yet
+   * - RV-12
+     - low
+     - The reset picture's title gave the ``trst_n`` tree as 3 levels and 13
+       buffers, the run record and README as 14 buffers at depth 4, and
+       neither said what it counted.
+     - The picture now counts from the port as the records do and names the
+       parts: 14 buffers, a port buffer and 13 in 3 levels with the root
+       buffer, depth 4 from the port; the core reset 966 buffers in 5 levels
+       with the root buffer, depth 5 from the synchronizer gate. The records
+       name the same parts.
+     - ``flow/scripts/reset_tree_image.py`` on release 2.0's DEF, and the
+       reset-depth check's log (14 buffers, depth 4)
+
+Still listed: the scan-enable nets keep repair-built trees (1,260 buffers);
+dynamic drop is not analysed; mutant 93 of release 1.1's control draw is
+argued, not proved.

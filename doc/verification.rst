@@ -41,6 +41,7 @@ file                   contents
 ``tb_memory.svh``      memory controller model and the checks on both streams
 ``tb_tap.svh``         TAP driver
 ``tb_runs.svh``        the runs
+``macros/``            the SRAM macro models, which can hold a read bit stuck
 =====================  ==========================================================
 
 Random choices come from the bench's own xorshift generator, seeded by
@@ -89,8 +90,8 @@ Runs
 ====
 
 Frames are 1920 pixels wide. The cycle counts were measured on the current RTL
-and move by a few percent with it. Together the runs take about 565,000 core
-cycles, about 7 seconds in Verilator on the RTL.
+and move by a few percent with it. Together the runs take about 629,000 core
+cycles, about 8 seconds in Verilator on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +201,21 @@ cycles, about 7 seconds in Verilator on the RTL.
        replayed: frame 1 goes out in bypass while the tables are reloaded,
        frame 2 as in reset_all, and frame 3 matches the model. Last, BIST is
        started from the TAP and from ``BIST_CTRL`` together and runs once
-       (15,403 cycles).
-     - 85,000
+       (15,403 cycles). Then three runs each hold one read bit stuck at one
+       macro's pins: bit 17 of port B of the decoder's line-buffer bank 2
+       (macro 7) at 1, bit 5 of the green table (11) at 0 and bit 40 of the
+       pointer table (13) at 1. The table's run is started from the TAP and
+       the others from ``BIST_CTRL``. Each must end with exactly that macro's
+       fail bit in ``BIST_STATUS`` and MBIST_STATUS, ``STATUS.bist_done`` and
+       ``bist_fail`` with ``tables_loaded`` at 0, ``irq`` high where
+       IRQ_ENABLE lets ``bist_done`` or ``bist_fail`` through and low where it
+       masks both, ``irq`` following ``bist_fail`` alone once only its enable
+       is set, and the tables answering software again. While the table's bit
+       is stuck, a word written to the green table reads back with that bit
+       changed and a word of another table does not. A last run with no fault
+       must clear the fail bits a cycle after its start and end with every
+       macro passing.
+     - 149,000
    * - tap
      - IDCODE after reset and by instruction, the instruction register's
        capture value, BYPASS and four unused codes acting as BYPASS,
@@ -224,7 +238,7 @@ cycles, about 7 seconds in Verilator on the RTL.
      - 8,800
    * - total
      -
-     - 565,000
+     - 629,000
 
 
 Review findings
@@ -370,6 +384,18 @@ on the RTL as it first arrived. The copies are not kept in the repository.
    * - the decoder's held wake inverted (mutant 4 of the default draw)
      - tap (the run that the mutants check reports)
      - ``mem_rd_ready`` is 1 after a core reset, before any frame start
+   * - the green and blue tables' fail bits swapped in ``odc.sv``
+     - bist
+     - the green table's fault shows as macro 12 (``BIST_STATUS`` 0x11000,
+       MBIST_STATUS 0x9000)
+   * - the pointer table's fail bit tied to 0 in ``odc.sv``
+     - bist
+     - the pointer table's fault leaves ``BIST_STATUS`` at 0x10000, then
+       MBIST_STATUS, ``STATUS.bist_fail`` and ``irq`` stay at 0
+   * - the fail bits tied to 0 at the register slave in ``odc.sv``
+     - bist
+     - the line-buffer bank's fault leaves ``BIST_STATUS`` at 0x10000 and
+       ``STATUS.bist_fail`` and ``irq`` at 0, while MBIST_STATUS is right
 
 
 Mutants
@@ -441,9 +467,11 @@ was caught.
    * - 13
      - ``bist_fail`` never raises ``STATUS.bist_fail``
      - It shows at the ports, in ``STATUS.bist_fail`` and its interrupt, but
-       only after a macro fails BIST. The top-level bench cannot make a macro
-       fail, because it reaches the design only through the ports, so the
-       unit benches cover that step. See below.
+       only after a macro fails BIST. Until release 2.1 no top-level run made
+       a macro fail, and this sentence said wrongly that the bench could not,
+       since it reaches the design only through the ports. Since release 2.1
+       the bist run holds a read bit stuck at a macro's pins through the
+       macro's model and catches it (see below).
    * - 15
      - ``line_complete`` without ``emit``
      - Equivalent. At the end of a line the packer sets ``pending`` to the
@@ -588,19 +616,25 @@ output of a decoder bank (macro 5, port B bit 5) and of the pointer table
 (macro 13, bit 40). It shows the collars' compares setting their sticky fail
 flags, the sequencer taking them into its fail bits 5 and 13 at the end of the
 run with the run's length and access counts unchanged, and a start from the
-TAP clearing them again. The top-level bench shows none of this, because its
-BIST runs pass on all 14 macros. It sees the fail bits only at 0, in
-``BIST_STATUS`` and in the TAP's MBIST_STATUS, and ``STATUS.bist_fail`` and
-its interrupt never rise. The step from the fail bits to ``STATUS.bist_fail``,
-where mutant 13 sits, is shown only by the register unit bench
-(``tests/unit/regs``), which drives fail bits of 0x2001 and reads
-``bist_fail`` in STATUS with ``bist_done``. With mutant 13 applied to its copy
-of ``regs_status.sv`` that read gives 0x10 instead of 0x30 and the bench
-fails. The interrupt of ``bist_fail`` is not checked on its own. It is the
-same masked OR of the six STATUS bits that the register unit bench checks with
-the other events. No bench carries a nonzero fail bit from the sequencer to
-the registers through ``odc.sv``. The mutants check runs the top-level bench
-alone.
+TAP clearing them again. Up to release 2.0 the top-level bench showed none of
+this, because its BIST runs passed on all 14 macros, and a miswired fail bit
+in ``odc.sv`` passed every top-level run.
+
+Since release 2.1 the bist run makes three macros fail in turn (section Runs)
+and follows each fail bit from the collar through the sequencer and
+``odc.sv`` to ``BIST_STATUS``, ``STATUS.bist_fail``, its interrupt and the
+TAP's MBIST_STATUS. The bench reaches no signal inside the design for this.
+The three macro cells simulate as the kit's behavioural cores under pin
+wrappers of our own (``tb/macros``, named in ``signoff/macro_models.toml``),
+which pass the core's read data through unchanged unless the bench names
+their instance. The bench names a macro by the end of its instance path
+(``u_sm.u_pointers.u_ptr.u_ram``), which the RTL and both netlists keep with
+``.`` or ``/`` between levels. A run fails if not exactly one macro takes the
+fault, so a view that renamed its macros would fail rather than pass. The
+runs pass on the RTL and, in the sign-off command's gate-level simulation,
+on both netlists of release 2.0 from three random starts and all ones, and
+mutant 13 is caught by the bist run. Three copies of ``odc.sv`` with one fail
+path miswired each fail the run (section Checks seen failing).
 
 In the control draw 106 (the colour transform's middle stage left out of its
 activity) and 107 (the encoder's line buffer reading during ``bist_hold``)
@@ -836,15 +870,23 @@ release 1.2's RTL by ``signoff/odc_eco2.toml``, and it keeps the twelve runs.
      - overflow
      - After the run's own checks, 64 seeded bursts of sofs 1 to 12 pixels
        apart; the first 32 end in a long frame that the next burst cuts, the
-       last 32 in a whole one-line frame. The frame sizes are drawn before
-       the storm, so it is the same on both RTLs. A scoreboard on the write
-       port gives each header to its frame and fails a frame that writes more
-       words than its own pixels can code. After the storm STATUS must show
-       ``overflow`` and ``FRAME_COUNT`` the accepted frames, and the third
-       frame after the storm must be overdriven exactly. Release 1.1: 484
-       errors, among them a frame of 2 pixels writing a fifth word, the packer
-       stalled (66 headers written for 453 frames, 125 on release 1.2) and
-       STATUS without ``overflow``.
+       last 32 in a whole one-line frame. The frame sizes are drawn before the
+       storm, so it is the same on both RTLs. Since release 2.1 the bench codes
+       every frame from its own pixels by the specification's algorithm, with F
+       carried from frame to frame as the rate control carries it. A scoreboard
+       on the write port gives each header to its frame, and the header must
+       hold that F and the words after it must be the frame's own stream from
+       its start. A frame cut short may write fewer words, never another
+       frame's. The three frames after the storm must be written whole. After
+       the storm STATUS must show ``overflow`` and ``FRAME_COUNT`` the accepted
+       frames, and the third frame after the storm must be overdriven exactly.
+       Up to release 2.0 the scoreboard bounded a frame's words only by the
+       largest group code, which would miss two short frames mixed together.
+       Release 1.1 with release 2.1's bench: 495 errors, among them five frames
+       of 1 or 2 pixels writing a data word, four frames with a header or word
+       that is not their own, the packer stalled (66 headers written for 453
+       frames, 125 on release 1.2, and none for the three frames after the
+       storm) and STATUS without ``overflow``.
    * - DR-22, DR-23
      - chain trace and scan shift, own checks
      - The chain trace fails on any flip-flop or latch outside the TAP on no
@@ -852,14 +894,14 @@ release 1.2's RTL by ``signoff/odc_eco2.toml``, and it keeps the twelve runs.
        and unloads every chain of the routed netlist. Release 1.1's netlist
        fails the trace with 20 registers named.
 
-The storm test has limits. The word bound of its scoreboard assumes the
-largest group code, so it catches a long frame mixed into a short one but
-would miss two short frames mixed together; the tracking of queued items by
-frame that showed none on release 1.2 in 40 seeds was a scratch probe, not
-part of the bench. It gives a header to a frame by the write port's timing
-(``STORM_HEADER_CYCLES``), and it lets the decoder read a header written as
-later sofs arrive for four cycles (``STORM_START_CYCLES``). No storm case is
-in the encoder's unit bench.
+The storm test has limits. It gives a header to a frame by the write port's
+timing (``STORM_HEADER_CYCLES``), and it lets the decoder read a header
+written as later sofs arrive for four cycles (``STORM_START_CYCLES``). It
+accepts, as the last word of a cut frame, the frame's stream up to the end of
+a group padded with zeros, because the packer pads the word that an abort
+cuts. Its coder covers one-line frames only. Whether a frame is cut, and
+where, is not predicted, so a frame of the storm that writes fewer words than
+its stream passes. No storm case is in the encoder's unit bench.
 
 Release 1.2's routed netlist is held to its RTL as release 1.1's is: by the
 sign-off command's equivalence and RTL checks on ``signoff/odc_eco2.toml`` and
@@ -914,3 +956,44 @@ runs again for release 2.0. The spare flip-flops are fixed with their clock
 tied, so no bench drives them. The shift mode's port paths are the one place
 where the flow's timing and sign-off's differ by more than a few
 picoseconds; sign-off's figure is the one that counts.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's layout and views with a stronger bench. The
+RTL, constraints and layout scripts are unchanged. The bench changes apply to
+every release: the base bench (``tb/``) gains the fault runs, release 1.1's
+patch applies to it with one hunk moved, and release 1.2's patch carries the
+new storm scoreboard, so each release's ``design.json`` runs the new runs in
+its twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - finding
+     - test
+     - what it checks, and what it showed
+   * - RV-10
+     - bist
+     - Three BIST runs with one read bit stuck at a macro's pins (section
+       Runs). On three copies of ``odc.sv`` with one fail path miswired
+       (two tables' bits swapped, the pointer table's tied to 0, the
+       register slave's bits tied to 0) the run fails at the first status
+       read that the fault reaches. The runs pass on the RTL of every
+       release and in the sign-off command's gate-level simulation of
+       release 2.0's two netlists from all four starts.
+   * - DR-20 (listed weakness)
+     - overflow
+     - The storm scoreboard compares each frame's header and words with the
+       frame's own codes. A scratch packer that runs a cut frame's last bits
+       into the next frame passes release 2.0's bench and fails the new one
+       in 29 frames.
+
+The mutants check catches 26 of the 30 general mutants on every
+configuration (``odc``, ``odc_eco``, ``odc_eco2`` and ``odc2``), mutant 13 by
+the bist run, so it now passes everywhere; the control draws stay at 18 of 20
+(release 1.0) and 17 of 20 (the later releases). Mutants 15, 24 and 28 still
+end undecided in the command's proof and are proved equivalent by our own
+(section Equivalence proofs). Mutant 11 shows at no port, and 93 of the later
+control draws stays argued, not proved (section Mutants).
