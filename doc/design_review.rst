@@ -364,7 +364,9 @@ release 1.1, by a test, a check or a report, and then run again on release
        macro fails BIST, which the top-level bench cannot cause.
      - The wording says so. With mutant 13 applied, the register unit bench
        fails (STATUS reads 0x10 instead of 0x30). The interrupt alone and the
-       wiring of a nonzero fail bit through ``odc.sv`` are not tested.
+       wiring of a nonzero fail bit through ``odc.sv`` were not tested, and
+       the top-level bench could cause a failing macro after all (RV-10,
+       fixed in release 2.1).
      - register unit bench
    * - DR-26
      - medium-low
@@ -503,6 +505,9 @@ views unchanged with a stronger bench and these records (run record
      - ``flow/scripts/reset_tree_image.py`` on release 2.0's DEF, and the
        reset-depth check's log (14 buffers, depth 4)
 
-Still listed: the scan-enable nets keep repair-built trees (1,260 buffers);
-dynamic drop is not analysed; mutant 93 of release 1.1's control draw is
-argued, not proved.
+The storm test's loose bound on a frame's words, listed since DR-20, is
+closed by release 2.1 as well: the scoreboard now compares each frame's words
+with that frame's own codes (verification plan, section Release 2.1). Still
+listed: the scan-enable nets keep repair-built trees (1,260 buffers); dynamic
+drop is not analysed; mutant 93 of release 1.1's control draw is argued, not
+proved.

@@ -478,26 +478,25 @@ at a table access outside blanking. Each is sticky until software writes 1 to
 it.
 
 
-What is not signed off
-======================
+Sign-off state
+==============
 
-The block is not signed off yet, in release 1.0, 1.1, 1.2 or 2.0. The
-sign-off command's verdict is SIGNOFF OPEN on each, with the open items of the
-pending list:
+Releases 1.0 and 1.2 are signed off: their whole runs of the sign-off command
+give SIGNOFF PASS, at the release bars too. Release 2.1, whose views these notes describe, gives SIGNOFF OPEN with
+one open item of the pending list, and the other releases are as follows
+(README, section Status):
 
 ==================  ==============================================================
-item                state
+release             state
 ==================  ==============================================================
-mutants             Open. The testbench must catch 85% of the mutants (26 of 30)
-                    and catches 25 (83%) after three attempts at better tests.
-                    Three survivors are equivalent, but the command's proofs
-                    stop undecided. One changes nothing that a port can show,
-                    and one shows only when a macro fails BIST, which the
-                    top-level bench cannot cause (verification plan, section
-                    Mutants).
-cell target         Open, release 2.0 only. Its 38,685 synthesized logic cells
+2.1 (``odc2``)      Open on the cell target. Its 38,685 synthesized logic cells
                     and 384 spare cells make 39,069 against the specification's
-                    39,000 (section Cells and power).
+                    39,000 (section Cells and power). Every other check passes,
+                    the mutant score among them (26 of 30).
+1.2 (``odc_eco2``)  SIGNOFF PASS.
+1.1 (``odc_eco``)   Judged by the function checks only in release 2.1, which
+                    pass.
+1.0 (``odc``)       SIGNOFF PASS.
 ==================  ==============================================================
 
 Some figures in these notes are not judged by the sign-off command at all:

@@ -771,7 +771,10 @@ the gate-level runs, the BIST run among them.
 Not covered
 ===========
 
-The bench cannot make a macro fail (see Mutants). With ``scan_en`` at 1 no
+The bench makes a macro fail only through the macro models' stuck read bit,
+at one bit of three macros (see Mutants); other fault kinds (a stuck write
+bit, an address fault, a fault in a macro's BIST port) are left to the memory
+BIST unit bench. With ``scan_en`` at 1 no
 netlist is compared with its RTL, and the shift paths rest on the scan shift
 simulation (see Netlist equivalence). ``DISPLACED_COUNT`` saturation and
 ``FRAME_COUNT`` wrapping would take too many cycles. An event and a W1C clear of

@@ -7,7 +7,9 @@ corner (setup) and the worst corner (hold). Overflow is the global route ahead o
 routing, in tracks over the reserved capacity. Cell area leaves out the 1,805,069 um2 of macros.
 The record says what the run decided. Rows 13 to 18 are ECO layouts of release 1.1 on row 12's
 layout, and rows 19 to 21 ECO layouts of release 1.2 on row 18's; row 21 has the sign-off
-command's figures. Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
+command's figures. Rows 27 to 29 judge the layouts of rows 26, 21 and 11 again with release 2.1's bench, each
+rebuilt from RTL to the same DEF, and row 30 runs the function checks on release 1.1's netlists
+from release 1.2's closing build (row 18's layout). Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
 at global route with the slow corner's capacitance, and rows 23 to 25 were judged by six
 checks of the sign-off command (size, placement, electrical, slack, clocks and power). The slack of rows 13 to 17 is the flow's final report after extraction (rows 15 and 16:
 before their repair), and their DRC column is the router's count where no GDS was checked; row 18
@@ -58,4 +60,13 @@ run  layout                   stage reached             setup    TNS    hold    
      ties
 26   release 2.0, clean       sign-off, whole (OPEN),   +0.642   0      +0.058  20        0      866,394    release_2_0.rst
      clone                    release bars (FAIL)
+27   release 2.1: row 26's    sign-off, whole (OPEN),   +0.642   0      +0.058  20        0      866,394    release_2_1.rst
+     layout rebuilt, new      release bars (FAIL)
+     bench
+28   release 1.2 rebuilt,     sign-off, whole (PASS),   +0.180   0      +0.120  n/a       0      892,090    release_2_1.rst
+     new bench                release bars (PASS)
+29   release 1.0 rebuilt,     sign-off, whole (PASS),   +0.384   0      +0.133  67        0      870,030    release_2_1.rst
+     new bench                release bars (PASS)
+30   release 1.1, new bench   sign-off, six function    n/a      n/a    n/a     n/a       n/a               release_2_1.rst
+                              checks (pass)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================
