@@ -511,3 +511,72 @@ with that frame's own codes (verification plan, section Release 2.1). Still
 listed: the scan-enable nets keep repair-built trees (1,260 buffers); dynamic
 drop is not analysed; mutant 93 of release 1.1's control draw is argued, not
 proved.
+
+Review of the release 3.0 plan
+==============================
+
+The plan for release 3.0 (register banks behind their own clock gates) was
+reviewed against the specification's clock, reset, test and power sections,
+the interface's read port, release 2.0's run record and the RTL of the gates,
+the register slave, the decoder's fetch and the units' tops. Four faults were
+found, and the plan was fixed for each before the RTL (specification, section
+Clock gating).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-27
+     - high
+     - The plan moved handshake registers that load every cycle to the free
+       clock. The decoder's ``running`` loads 1 every cycle and
+       ``mem_rd_ready`` is ``running`` AND room in the staging register. On
+       the free clock it rises one edge after reset, so ``mem_rd_ready`` is
+       high while the decoder sleeps, which the interface specification
+       (Read port) forbids and every bench run sees.
+     - A register leaves its unit gate only where the unit's enable covers
+       every change it makes. None does in release 3.0, and ``running``
+       stays behind the decoder's gate.
+     - The gating proof's failing case ``running_on_free_clock``, rejected
+       at ``mem_rd_ready``; the bench runs on the RTL and both netlists
+   * - DR-28
+     - medium
+     - The plan read each new gate as the bank's multiplexer enable alone. In
+       release 1.2 a register loads on its unit's enable AND that enable.
+       After a BIST run the decoder sleeps with ``mem_rd_ready`` high, which
+       holds ``staging`` in release 1.2 and would reload it every cycle
+       behind a gate on ``mem_rd_ready`` alone.
+     - Every gate's enable is the unit enable AND the bank's whole load
+       condition, synchronous clears included. The macros keep their unit's
+       gated clock.
+     - The register-by-register proof of release 3.0's RTL against release
+       1.2's (EQUIVALENT), and its failing case
+       ``staging_without_unit_enable``, which differs at the 64 ``staging``
+       points
+   * - DR-29
+     - medium
+     - The plan asked for enables from registers only. The AXI slave's write
+       channel loads in the handshake cycle, whose condition holds
+       ``s_axi_awvalid`` and ``s_axi_wvalid``, so an enable from registers
+       acts an ``aclk`` cycle late and stores whatever the master drives by
+       then.
+     - Enables may come from ports where the load condition holds them. The
+       budget is the gating check to the next rising edge less uncertainty,
+       OCV and the gate's lead over its bank, with ``pix_in_valid``,
+       ``mem_wr_ready`` and the AXI handshake named.
+     - The gating checks of sign-off and of the flow's gate report in every
+       mode and corner; the regs run and the proof
+   * - DR-30
+     - low
+     - The project's utilization band is 53% within 2 points, and the
+       outline is locked. Removing about 7,000 multiplexers and adding a few
+       hundred gates could take the block under 51%.
+     - The specification derives cell area and utilization from the bank
+       list (about 51.5%). A utilization under the band is listed, never
+       filled with logic.
+     - The utilization check on the routed layout

@@ -797,7 +797,8 @@ edges aligned, so the paths between them are timed with one ``clk`` period.
 ``tck`` is asynchronous. In scan mode the clock muxes ``u_clkrst.u_clk_mux``
 and ``u_clkrst.u_aclk_mux`` put ``tck`` on both functional roots. Each unit
 has one clock gate (``u_clock_gate``, an ``sg13g2_slgcp_1`` in a wrapper) at
-its top, whose test enable is ``scan_en``. Synthesis may infer more.
+its top, whose test enable is ``scan_en``. From release 3.0 on, register banks
+have gates of their own as well (section Clock gating).
 
 The only crossings are between ``tck`` and the core clock (the BIST start
 request and status, through ``odc_sync`` with two stages) and the reset
@@ -1135,6 +1136,178 @@ at high effort maps the enable multiplexers without most of those inverters,
 which accounts for nearly all of that. Neither target is reached by a looser
 limit or margin: timing, hold, electrical limits and the bench stay as for
 release 1.2.
+
+Clock gating
+============
+
+Release 3.0 has release 1.2's function, and its registers are clocked only in
+the cycles in which they load. Up to release 2.x each unit has one gate that
+is open whenever the unit has any work, so on the peak workload every one of
+the 7,078 functional registers is clocked every cycle, and a register that
+loads once a group, a line or a frame holds its value through a recirculating
+multiplexer. Registers drew 35.1 mW of release 2.0's 72.3 mW, mostly in their
+clock pins, and the multiplexers cost release 2.0 its cell target.
+
+Banks and gates
+---------------
+
+Registers of one module that share a load condition form a bank. Every bank of
+8 bits or more has its own ``odc_clock_gate`` (``u_gate_<bank>``), clocked from
+the unit's root clock, so no register is more than one gate from its root
+clock mux. The gate's enable is the unit gate's enable AND the bank's whole
+load condition, including any synchronous reset or clear that writes the
+bank, and its test enable is ``scan_en``. The bank's registers then load
+unconditionally on the gated clock, so they need no multiplexer, and each
+register loads in exactly the cycles in which it loads in release 1.2. Each
+bank keeps its asynchronous reset.
+
+Note that the unit enable must stay in every bank's enable. After a BIST run
+the decoder sleeps with ``mem_rd_ready`` high, and release 1.2 holds
+``staging`` because the decoder's clock is stopped. A gate on
+``mem_rd_ready`` alone would reload it every cycle.
+
+=====================  =====  ======  =============================================
+registers              bits   share   where
+=====================  =====  ======  =============================================
+behind a bank gate     5,671  80.1%   136 gates, listed below
+on a unit gate         1,324  18.7%   banks under 8 bits, and registers that load
+                                      in every cycle in which the unit is awake
+ungated                86     1.2%    the TAP (78), the core reset synchronizer and
+                                      the BIST request synchronizer (8)
+=====================  =====  ======  =============================================
+
+Registers that load whenever their unit is awake (the pipeline stages of the
+overdrive path, the decoder's bit window, the valid and start tokens) stay on
+the unit gate, since a bank gate would open in the same cycles. No register
+moves from its unit gate to the free clock. A register may only do so where
+the unit's enable covers every change that it makes, and none of the
+candidates gains anything by it. The decoder's ``running`` is the case that
+must stay (DR-27): it loads 1 every cycle, and on the free clock it would rise
+one edge after reset, so ``mem_rd_ready`` would be high while the decoder
+sleeps. The synchronizers, the reset synchronizer and the TAP stay ungated.
+The AXI slave's banks have gates on ``aclk``, and the SRAM macros keep their
+unit's gated clock.
+
+The table below lists each gate with its bank and the share of clock cycles in
+which it is open on the peak workload, counted in simulation of release 3.0's
+RTL over the power window of the workload run. Since every gate's enable is
+the unit enable AND the bank's load condition of release 1.2, the shares are
+release 1.2's (and release 2.0's) load activity. Registers of one bank are
+named once where a bank holds an array.
+
+.. include:: tables/clock_gates.rst
+
+Enable timing
+-------------
+
+``sg13g2_slgcp_1`` is a latch that is open while its clock is low, and its
+output is the clock AND the latched enable. Its enable is timed by the gating
+check, a setup to the next rising edge at the gate's clock pin, less the clock
+uncertainty and OCV. The gate's clock leads its bank by the gate and the tree
+below it, about 0.45 to 0.7 ns, and the port budgets count from the mean clock
+arrival at the registers, so that lead comes off an enable that starts at a
+port. Most enables come from registers and have the period less that lead.
+Where a load condition contains input ports, the enable comes from those ports
+in the same cycle, since a registered copy would act a cycle late (DR-29).
+The worst such enables and their budgets at the slow corner are:
+
+==========================  =============================  ===========  =======================
+enable from                 gates                          port delay   budget for its logic
+==========================  =============================  ===========  =======================
+``pix_in_valid``            every encoder gate, through    4.3 ns       8.51 - 4.3 - 0.25 -
+                            the encoder's unit enable                   0.7 = 3.26 ns
+``mem_wr_ready``            the store manager's write      3.8 ns       8.51 - 3.8 - 0.25 -
+                            port bank (87 bits)                         0.7 = 3.76 ns
+AXI handshake               the AXI slave's write channel  6.8 ns       17.02 - 6.8 - 0.5 -
+(``s_axi_awvalid``,         and read address banks                      0.7 = 9.02 ns
+``s_axi_wvalid``,
+``s_axi_arvalid``)
+==========================  =============================  ===========  =======================
+
+The flow reports the gating slack of every gate in each mode and corner, and
+sign-off holds it with setup and hold.
+
+Test
+----
+
+Every gate's test enable is ``scan_en``, so every gate is open in shift, and
+in the capture cycle each follows its functional enable. A register behind a
+closed gate then holds its shifted value, and the scan check requires exactly
+that. ``scan_en`` now drives about 7,150 scan inputs and gate test pins. It
+gets a planned tree of fanout 8 like the reset trees, built after global
+placement and before any repair, in place of release 2.0's 1,260
+repair-built buffers.
+
+Cells, area and power
+---------------------
+
+Release 3.0's sign-off configuration holds it to the two goals below.
+
+=============  ====================================================  ===========  ==========
+target         figure                                                release 2.0  bound
+=============  ====================================================  ===========  ==========
+cells          logic cells of the synthesis netlist by the sign-off  39,069       35,000
+               size check (buffers and ties aside), plus the 384
+               spare cells that the layout adds
+power          typical corner, peak workload, sign-off power check   72.3 mW      57.6 mW
+=============  ====================================================  ===========  ==========
+
+The power bound is the estimate below plus 1 mW, since that is lower than
+the 70.0 mW that the release plan allows.
+
+Cells. Each of the 5,671 bits behind a bank gate loses its recirculating
+multiplexer, one cell each, and 136 gates come in. From release 2.0's 38,685
+logic cells that gives about 33,150, or 33,534 with the spares.
+
+The first synthesis of release 3.0 gave 29,994 logic cells, 3,156 fewer than
+that estimate. By kind, against release 2.0's synthesis:
+
+=========================  ===========  ===========  ==========
+kind                       release 2.0  release 3.0  change
+=========================  ===========  ===========  ==========
+registers                  7,078        7,078        0
+clock gates                7            143          +136
+and-or compound gates      14,669       9,610        -5,059
+inverters                  4,603        2,816        -1,787
+multiplexer cells          4            5            +1
+other logic                12,324       10,342       -1,982
+logic cells                38,685       29,994       -8,691
+buffers (not counted)      3,485        2,220        -1,265
+=========================  ===========  ===========  ==========
+
+The estimate took one cell off for each gated bit, and synthesis took off
+about one and a half. It had built most enable multiplexers as and-or gates
+with an inverter on the select, so the inverters went with them, and where a
+bank's next value was already a choice (a clear against a load, a shift
+against a write), the hold arm had made that choice wider. The corrected
+figure is the synthesized one, 29,994 logic cells, or 30,378 with the spares.
+
+Area and utilization. The core (5,023,130 um2) and the macros
+(1,805,069 um2) are release 2.0's. Synthesis gives 584,883 um2 of standard
+cells, 84,802 um2 less than release 2.0's 669,685 um2. With the layout adding
+what it added to release 2.0 (scan flops, trees, repair, spares, taps), the
+placed cells come to about 781,600 um2 and the utilization to about 51.5%,
+inside the project's band of 53% within 2 points but near its floor. The die
+area is locked, so a utilization under the band would be listed, never filled
+with logic.
+
+Power. The estimate starts from release 2.0's figures by unit and group and
+changes only what the gates change, with these values from release 2.0's
+closing run at the typical corner:
+
+- A register clocked every cycle with its data held draws about 3.8 uW, the
+  least that any register of the encoder or decoder drew.
+- The clock network drew 10.66 mW for 7,124 sinks (registers and macros), or
+  1.5 uW a sink that is clocked every cycle.
+- A gate draws about 1.7 uW while closed (the BIST gate, closed through the
+  workload) and 5.1 uW while open (the encoder's gate).
+
+Each bank bit that its gate closes for a share of the cycles saves that share
+of its clock pin and of its place in the clock network, and each gate adds its
+own draw and one sink. The logic group is kept at release 2.0's figure, since
+the saving of the multiplexers that go is not estimated. The estimate by unit
+and group is the second table above, 56.6 mW against release 2.0's 72.3 mW:
+registers 23.4 mW, clock network 6.6 mW, logic 11.2 mW and macros 15.4 mW.
 
 Verification and sign-off
 =========================
