@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts shift_repair global_route antenna detail_route fill eco route gds views signoff \
   image routed-image equiv equiv-routed early check-floorplan check-floorplan-faults signoff-ci signoff-ci-eco signoff-ci-eco2 \
-  signoff-1.0 signoff-1.1 signoff-1.2 ci clean-flow \
+  signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.1 ci clean-flow \
   check-packages check-packages-faults
 
 BUILD := build/$(DESIGN)
@@ -27,7 +27,8 @@ export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MA
   SDC_SHIFT SDC_BIST PORT_SKEW_LIMIT ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS RCX_RULES ECO_HOLD_TRIGGER ECO_HOLD_MARGIN SPEF \
   LIMIT_MARGIN ECO_LIMIT_MARGIN PORT_BUFFER STDCELL_TYP_LIB MACRO_TYP_LIBS RC_CORNERS RESET_TREE_FANOUT \
-  SPARE_GRID_COLUMNS SPARE_GRID_ROWS SPARE_UNIT_SITES SYNTH_EFFORT CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW
+  SPARE_GRID_COLUMNS SPARE_GRID_ROWS SPARE_UNIT_SITES SYNTH_EFFORT CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW \
+  SCAN_ENABLE_TREE_FANOUT CLOCK_GATE_PLACE CTS_GATED_NET_BUFFER
 
 all: place image
 
@@ -108,9 +109,11 @@ else
 PLACE_FROM := $(BUILD)/2_5_pdn.odb
 endif
 
-# global placement, and the reset trees where the design plans them
+# global placement, and the reset and scan-enable trees and gate places where the design plans them
 $(eval $(call inputs,3_1_global_place,$(STAGES)/global_place.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC) \
-  $(if $(RESET_TREE_FANOUT),$(STAGES)/reset_tree.tcl),$(LIBRARY_VARS) PLACE_DENSITY RESET_TREE_FANOUT,$(PLACE_FROM)))
+  $(if $(RESET_TREE_FANOUT),$(STAGES)/reset_tree.tcl) $(if $(SCAN_ENABLE_TREE_FANOUT),$(STAGES)/scan_enable_tree.tcl) \
+  $(if $(CLOCK_GATE_PLACE),$(STAGES)/gate_place.tcl),$(LIBRARY_VARS) PLACE_DENSITY RESET_TREE_FANOUT \
+  $(if $(SCAN_ENABLE_TREE_FANOUT),SCAN_ENABLE_TREE_FANOUT) $(if $(CLOCK_GATE_PLACE),CLOCK_GATE_PLACE),$(PLACE_FROM)))
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.sum
 	IN=$(PLACE_FROM) OUT=$@ $(call run_layout,$(STAGES)/global_place.tcl,$(LOGS)/3_1_global_place.log)
 	$(call run_log_check,$(LOGS)/3_1_global_place.log)
@@ -136,7 +139,7 @@ place: detail_place
 # clock trees and repair against them
 $(eval $(call inputs,4_1_cts,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC),\
   $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_BUFFER \
-  CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW,\
+  CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW $(if $(CTS_GATED_NET_BUFFER),CTS_GATED_NET_BUFFER),\
   $(BUILD)/3_3_detail_place.odb))
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
 	IN=$(BUILD)/3_3_detail_place.odb OUT=$@ $(call run_layout,$(STAGES)/cts.tcl,$(LOGS)/4_1_cts.log)
@@ -266,17 +269,28 @@ check-packages-faults:
 	@if $(MAKE) --no-print-directory check-packages REQUIRED_MODULES=odc_absent_module; then \
 	  echo "absent module: not caught"; exit 1; fi; echo "absent module: failed as it should"
 
-# Release 2.0 is built from the RTL to its views; the sign-off command and the
+# Release 3.0 is built from the RTL to its views; the sign-off command and the
 # project's own checks then run on its layout. Every part runs to the end, and
-# any failing fails the target. signoff-1.0, signoff-1.1 and signoff-1.2 sign
-# off the earlier releases, each rebuilt from the stages it starts from.
+# any failing fails the target. signoff-1.0, signoff-1.1, signoff-1.2 and
+# signoff-2.1 sign off the earlier releases, each rebuilt from the stages it
+# starts from.
 OWN_CHECKS ?=
 ECO_CHECKS ?=
 ECO2_CHECKS ?=
 SIGNOFF_ARGS ?=
 R2_OWN_CHECKS := check-reset-depth
 R2_CHECKS := r2-equiv mutant-proofs-eco2
+R3_OWN_CHECKS := check-reset-depth
+R3_CHECKS := r3-equiv r3-gate-equiv r3-gate-equiv-faults
 signoff: check-packages
+	$(MAKE) --no-print-directory r3-layout r3-views
+	status=0; \
+	signoff run signoff/odc3.toml --out build/signoff/odc3 $(SIGNOFF_ARGS) || status=$$?; \
+	$(R3_MAKE) -k $(OWN_CHECKS) $(R3_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(R3_CHECKS) check-reset-depth-faults || status=1; \
+	exit $$status
+
+signoff-2.1: check-packages
 	$(MAKE) --no-print-directory r2-layout r2-views
 	status=0; \
 	signoff run signoff/odc2.toml --out build/signoff/odc2 $(SIGNOFF_ARGS) || status=$$?; \
@@ -319,7 +333,8 @@ signoff-ci-eco: eco-src
 signoff-ci-eco2: eco2-src
 	signoff run signoff/odc_eco2.toml --only lock,design,bench,coverage --out build/signoff-ci-eco2
 
-ci: signoff-ci signoff-ci-eco signoff-ci-eco2 detail_place equiv early check-floorplan r2-early check-reset-depth-faults
+ci: signoff-ci signoff-ci-eco signoff-ci-eco2 detail_place equiv early check-floorplan r3-early check-reset-depth-faults \
+  r3-gate-equiv r3-gate-equiv-faults
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -329,3 +344,4 @@ clean-flow:
 include eco/eco.mk
 include eco/release_1.2/eco.mk
 include flow/release_2_0.mk
+include flow/release_3_0.mk

@@ -52,7 +52,7 @@ r2-views: r2-layout
 
 # the hand-off LEF and Liberty, which sign-off holds to release 2.0's layout
 r2-views-commit: r2-views
-	cp $(R2_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(R2_BUILD)/views/$(TOP)_$(c).lib) views/
+	cp $(R2_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(R2_BUILD)/views/$(TOP)_$(c).lib) views/release_2.0/
 
 # the power hand-off and port clock tables, from release 2.0's sign-off run
 r2-handoff:

@@ -109,17 +109,17 @@ built = "build/odc2/views/pin_order_south.txt"
 
 # the abstract and the timing views that the chip team receives
 [[rebuilt]]
-committed = "views/odc.lef"
+committed = "views/release_2.0/odc.lef"
 built = "build/odc2/views/odc.lef"
 
 [[rebuilt]]
-committed = "views/odc_slow.lib"
+committed = "views/release_2.0/odc_slow.lib"
 built = "build/odc2/views/odc_slow.lib"
 
 [[rebuilt]]
-committed = "views/odc_typ.lib"
+committed = "views/release_2.0/odc_typ.lib"
 built = "build/odc2/views/odc_typ.lib"
 
 [[rebuilt]]
-committed = "views/odc_fast.lib"
+committed = "views/release_2.0/odc_fast.lib"
 built = "build/odc2/views/odc_fast.lib"

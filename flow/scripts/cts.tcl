@@ -38,6 +38,26 @@ if {[info exists ::env(CTS_MAX_DIAMETER)] && $::env(CTS_MAX_DIAMETER) ne ""} {
 if {[info exists ::env(CTS_MAX_SLEW)] && $::env(CTS_MAX_SLEW) ne ""} { lappend cts_options -max_slew $::env(CTS_MAX_SLEW) }
 set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) {*}$cts_options
+
+# The tree builder can leave a gate's net of a few registers with no tree
+# buffer, which sign-off counts as no tree, so each such net gets one.
+if {[info exists ::env(CTS_GATED_NET_BUFFER)] && $::env(CTS_GATED_NET_BUFFER) ne ""} {
+  set gated_buffers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {$buffered} continue
+    insert_buffer -net [$net getName] -buffer_cell $::env(CTS_GATED_NET_BUFFER) \
+      -buffer_name [$inst getName]_tree -net_name [$net getName]_tree
+    incr gated_buffers
+  }
+  puts "gate nets without a tree buffer, now buffered: $gated_buffers"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -scenes slow

@@ -8,6 +8,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 if {[info exists ::env(RESET_TREE_FANOUT)] && $::env(RESET_TREE_FANOUT) ne ""} {
   source flow/scripts/reset_tree.tcl
 }
+if {[info exists ::env(SCAN_ENABLE_TREE_FANOUT)] && $::env(SCAN_ENABLE_TREE_FANOUT) ne ""} {
+  source flow/scripts/scan_enable_tree.tcl
+}
+if {[info exists ::env(CLOCK_GATE_PLACE)] && $::env(CLOCK_GATE_PLACE)} {
+  source flow/scripts/gate_place.tcl
+}
 estimate_parasitics -placement
 repair_design
 
