@@ -14,8 +14,7 @@ SCAN_FLOP = "sg13g2_sdfrbpq_"
 LOCKUP = "sg13g2_dllrq_"
 # single-input cells that a shift path or a clock path may pass
 PASS_CELLS = {"sg13g2_buf_": ("A", False), "sg13g2_dlygate": ("A", False), "sg13g2_inv_": ("A", True)}
-CLOCK_GATES = ("sg13g2_slgcp_", "sg13g2_lgcp_")
-STATE_CELLS = ("sg13g2_sdf", "sg13g2_df", "sg13g2_dl", "sg13g2_slgcp_", "sg13g2_lgcp_")
+STATE_CELLS = ("sg13g2_sdf", "sg13g2_df", "sg13g2_dl")
 MACRO = "RM_IHPSG13_"
 FLOPS = ("sg13g2_df", "sg13g2_sdf")
 LATCHES = "sg13g2_dl"
@@ -29,12 +28,17 @@ def passing(cell):
     return None
 
 
-def state_kind(cell):
+def clock_gate(netlist, cell):
+    """Clock gates are known by their gated clock output."""
+    return "GCLK" in netlist.outputs[cell]
+
+
+def state_kind(netlist, cell):
     if cell.startswith(FLOPS):
         return "flop"
     if cell.startswith(LATCHES) and not cell.startswith(DELAY_GATES):
         return "latch"
-    if cell.startswith(CLOCK_GATES):
+    if clock_gate(netlist, cell):
         return "clock gate"
     return None
 
@@ -45,20 +49,21 @@ def some(names, count=3):
 
 
 def clock_root(netlist, net, root_pattern):
-    """The clock mux or port behind a clock net, whether it arrives inverted and whether it is gated."""
+    """The clock mux or port behind a clock net, whether it arrives inverted, and the clock gates
+    passed on the way, nearest first."""
     inverted = False
-    gated = False
+    gates = []
     for _ in range(64):
         driver = netlist.drivers.get(net)
         if driver is None:
-            return net, inverted, gated
+            return net, inverted, gates
         name, _ = driver
         cell = netlist.cell(name)
         if root_pattern in name:
-            return name, inverted, gated
-        if cell.startswith(CLOCK_GATES):
+            return name, inverted, gates
+        if clock_gate(netlist, cell):
             net = netlist.pin(name, "CLK")
-            gated = True
+            gates.append(name)
             continue
         step = passing(cell)
         if step is None:
@@ -105,7 +110,7 @@ def macro_cone(netlist):
                 known[net] = True
                 stack.pop()
                 continue
-            if cell.startswith(STATE_CELLS):
+            if cell.startswith(STATE_CELLS) or clock_gate(netlist, cell):
                 known[net] = False
                 stack.pop()
                 continue
@@ -144,11 +149,11 @@ def trace(netlist, chain, root_pattern):
         seen.add(name)
         cell = netlist.cell(name)
         if cell.startswith(SCAN_FLOP):
-            root, clock_inverted, gated = clock_root(netlist, netlist.pin(name, "CLK"), root_pattern)
+            root, clock_inverted, gates = clock_root(netlist, netlist.pin(name, "CLK"), root_pattern)
             if previous_root is not None and root != previous_root and elements[-1]["kind"] != "lockup":
                 missing_lockups.append(name)
             elements.append({"kind": "flop", "name": name, "root": root, "clock_inverted": clock_inverted,
-                             "gated": gated, "inverted": inverted})
+                             "gated": bool(gates), "gates": gates, "inverted": inverted})
             previous_root = root
             net = netlist.pin(name, "Q")
         elif cell.startswith(LOCKUP):
@@ -203,7 +208,7 @@ def main():
     spare = re.compile(arguments.spare_pattern)
     off_chain, clock_gates, tap, spares = [], [], [], []
     for name, (cell, _) in sorted(netlist.instances.items()):
-        kind = state_kind(cell)
+        kind = state_kind(netlist, cell)
         if kind is None or name in on_chains:
             continue
         # Clock gates are listed but never fail the check, because their latch

@@ -25,18 +25,28 @@ cp "$netlist" "$folder/netlist.v"
 # chains as stitched
 "$here/chains.py" --netlist "$folder/netlist.v" --models $CELL_MODELS $MACRO_MODELS \
   --chains "${SCAN_CHAINS:-8}" --out "$folder/chains.json" || stop "the chains cannot be traced"
-cycles=$("$here/scan_shift.py" stimulus --chains "$folder/chains.json" --out "$folder/stimulus.hex") \
-  || stop "no stimulus"
+"$here/scan_shift.py" probes --chains "$folder/chains.json" --out "$folder/probes.svh" || stop "no probes"
 
-# load, capture, unload
 {
   echo "+define+FUNCTIONAL"
+  echo "+incdir+$folder"
   printf '%s\n' $CELL_MODELS $MACRO_MODELS "$folder/netlist.v" "$here/scan_shift_tb.sv"
 } > "$folder/files.f"
-$SIMULATE "$folder/files.f" scan_shift_tb +stimulus="$folder/stimulus.hex" +record="$folder/record.txt" \
-  +cycles="$cycles" > "$folder/simulation.log" 2>&1 || stop "the simulation stopped, see $folder/simulation.log"
-grep -q "scan shift bench: $cycles cycles recorded" "$folder/simulation.log" \
-  || stop "the bench did not finish, see $folder/simulation.log"
 
-"$here/scan_shift.py" judge --chains "$folder/chains.json" --stimulus "$folder/stimulus.hex" \
-  --record "$folder/record.txt"
+# Each round loads and captures several times from its own seed, and also
+# from the states that the round before captured. Rounds go on until the
+# gates have been seen holding and loading, a round shows nothing new, or
+# six have run.
+rounds=6
+for round in $(seq 1 $rounds); do
+  cycles=$("$here/scan_shift.py" stimulus --chains "$folder/chains.json" --folder "$folder" --round "$round") \
+    || stop "no stimulus"
+  log="$folder/simulation_$round.log"
+  $SIMULATE "$folder/files.f" scan_shift_tb +stimulus="$folder/stimulus_$round.hex" \
+    +record="$folder/record_$round.txt" +probe="$folder/probe_$round.txt" +cycles="$cycles" > "$log" 2>&1 \
+    || stop "the simulation stopped, see $log"
+  grep -q "scan shift bench: $cycles cycles recorded" "$log" || stop "the bench did not finish, see $log"
+  "$here/scan_shift.py" settled --chains "$folder/chains.json" --folder "$folder" --rounds "$round" && break
+done
+
+"$here/scan_shift.py" judge --chains "$folder/chains.json" --folder "$folder" --rounds "$round"

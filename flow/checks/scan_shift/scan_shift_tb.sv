@@ -48,25 +48,32 @@ module scan_shift_tb;
     .scan_mode(scan_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 
+  // probe_capture, written for each netlist: every clock gate's enable and
+  // every chained flip-flop's D
+  `include "probes.svh"
+
   // One line of the stimulus file per tck cycle: the scan_in byte and scan_en.
   // scan_in and scan_en change after the falling edge, and scan_out is
-  // recorded just ahead of the rising edge.
+  // recorded just ahead of the rising edge. In each capture cycle the probes
+  // are recorded at the same time.
   int cycles;
-  string stimulus_file, record_file;
+  string stimulus_file, record_file, probe_file;
   logic [8:0] stimulus [];
   int record;
+  int probe;
 
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("record=%s", record_file)
-        || !$value$plusargs("cycles=%d", cycles)) begin
-      $display("scan shift bench: FAIL, +stimulus, +record and +cycles are needed");
+        || !$value$plusargs("probe=%s", probe_file) || !$value$plusargs("cycles=%d", cycles)) begin
+      $display("scan shift bench: FAIL, +stimulus, +record, +probe and +cycles are needed");
       $fatal(1);
     end
     stimulus = new[cycles];
     $readmemh(stimulus_file, stimulus);
     record = $fopen(record_file, "w");
-    if (record == 0) begin
-      $display("scan shift bench: FAIL, cannot write %s", record_file);
+    probe = $fopen(probe_file, "w");
+    if (record == 0 || probe == 0) begin
+      $display("scan shift bench: FAIL, cannot write %s or %s", record_file, probe_file);
       $fatal(1);
     end
 
@@ -80,12 +87,16 @@ module scan_shift_tb;
       scan_in = stimulus[cycle][7:0];
       #(HALF_PERIOD * 4 / 5 - 1.0);
       $fwrite(record, "%b %b\n", scan_en, scan_out);
+      if (!scan_en) begin
+        probe_capture(probe, cycle);
+      end
       #1.0;
       tck = 1'b1;
       #HALF_PERIOD;
       tck = 1'b0;
     end
     $fclose(record);
+    $fclose(probe);
     $display("scan shift bench: %0d cycles recorded", cycles);
     $finish;
   end
