@@ -16,19 +16,27 @@ proc enable_driver {net} {
   return ""
 }
 
-# sinks behind buffers that synthesis or an earlier tree put on the net
+# Sinks behind the buffers and inverter pairs that synthesis, timing-driven
+# placement or an earlier tree put on the net. Every sink must see scan_en
+# itself, through an even number of inverters.
 set sinks {}
-set old_buffers {}
-set nets [list $root]
+set old_cells {}
+set nets [list [list $root 0]]
 while {[llength $nets]} {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net inverted
   set nets [lrange $nets 1 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend old_buffers $inst
-      lappend nets [[$inst findITerm X] getNet]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend old_cells $inst
+      lappend nets [list [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend old_cells $inst
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } elseif {$inverted} {
+      fail "scan enable tree: [$inst getName]/[[$iterm getMTerm] getName] sees scan_en inverted"
     } else {
       lappend sinks $iterm
     }
@@ -40,10 +48,12 @@ foreach pin $sinks {
     $pin connect $root
   }
 }
-foreach buffer $old_buffers {
-  set output [[$buffer findITerm X] getNet]
-  odb::dbInst_destroy $buffer
-  if {$output ne "NULL" && [llength [$output getITerms]] == 0} { odb::dbNet_destroy $output }
+foreach cell $old_cells {
+  set output [[$cell findITerm [expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
+  odb::dbInst_destroy $cell
+  if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
 }
 
 # sinks split along the wider side of their spread, in shares of whole groups
@@ -131,7 +141,7 @@ if {[llength $nodes] > 1} {
 foreach node $nodes { [lindex $node 2] connect $root }
 foreach buffer $buffers { $buffer setDoNotTouch 1 }
 
-puts $tree_report "earlier buffers removed: [llength $old_buffers]"
+puts $tree_report "earlier buffers and inverters removed: [llength $old_cells]"
 puts $tree_report "sinks: [llength $sinks], levels: $level, buffers: [llength $buffers]"
 dict for {kind count} $kinds { puts $tree_report [format "  %-32s %6d" $kind $count] }
 close $tree_report
