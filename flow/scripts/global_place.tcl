@@ -11,7 +11,7 @@ if {[info exists ::env(RESET_TREE_FANOUT)] && $::env(RESET_TREE_FANOUT) ne ""} {
 if {[info exists ::env(SCAN_ENABLE_TREE_FANOUT)] && $::env(SCAN_ENABLE_TREE_FANOUT) ne ""} {
   source flow/scripts/scan_enable_tree.tcl
 }
-if {[info exists ::env(CLOCK_GATE_PLACE)] && $::env(CLOCK_GATE_PLACE)} {
+if {[info exists ::env(CLOCK_GATE_PLACE)] && $::env(CLOCK_GATE_PLACE) ne ""} {
   source flow/scripts/gate_place.tcl
 }
 estimate_parasitics -placement
