@@ -281,7 +281,7 @@ SIGNOFF_ARGS ?=
 R2_OWN_CHECKS := check-reset-depth
 R2_CHECKS := r2-equiv mutant-proofs-eco2
 R3_OWN_CHECKS := check-reset-depth
-R3_CHECKS := r3-equiv r3-gate-equiv r3-gate-equiv-faults r3-lef-pins r3-lef-pins-faults
+R3_CHECKS := r3-equiv r3-gate-equiv r3-gate-equiv-faults r3-lef-pins r3-lef-pins-faults mutant-proofs-r3
 signoff: check-packages
 	$(MAKE) --no-print-directory r3-layout r3-views
 	status=0; \

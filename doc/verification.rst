@@ -1000,3 +1000,100 @@ the bist run, so it now passes everywhere; the control draws stay at 18 of 20
 end undecided in the command's proof and are proved equivalent by our own
 (section Equivalence proofs). Mutant 11 shows at no port, and 93 of the later
 control draws stays argued, not proved (section Mutants).
+
+Release 3.0
+===========
+
+Release 3.0 has release 1.2's function and ports, so it runs release 1.2's
+bench (release 2.1's, held in the lock) unchanged on its own RTL
+(``signoff/odc3.toml``). What is new is the gating, and the checks below
+cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - finding
+     - test
+     - what it checks, and what it showed
+   * - DR-27, DR-28
+     - gating proof (``make r3-gate-equiv``)
+     - Release 3.0's RTL equals release 1.2's register by register, with
+       ``scan_en`` at 0, each clock gate read as the enable of its registers
+       and each gated SRAM clock pin compared by its gate's enables. Its
+       failing cases (``make r3-gate-equiv-faults``) are a copy with the
+       staging bank's gate lacking the decoder's unit enable, which differs
+       at exactly the 64 staging points, and a copy with the decoder's
+       ``running`` on the free clock, which differs at ``mem_rd_ready``.
+   * - DR-29
+     - gating checks of the sign-off command and of ``make r3-gate-timing``
+     - Setup and hold at every gate in every mode and corner. The worst
+       setup is +0.796 ns, from ``pix_in_valid`` through the encoder's unit
+       enable; none is negative.
+   * - DR-30
+     - utilization, own check
+     - 51.88% against 53% within 2 points.
+   * - test plan
+     - scan capture, own check (``make check-scan-shift``)
+     - A register behind a gate with its enable low at the capture edge
+       holds its shifted value, and one behind open gates loads its D, over
+       rounds of loads of several densities and the states captured in the
+       round before. On release 3.0: all 143 gates seen closed and 104
+       open over 110 captures, every register as its gate says. Its failing
+       case makes one gate pass its clock whatever its enable, and the bank
+       is caught loading with its enable low.
+   * - outline
+     - ``make r3-lef-pins``
+     - The abstract's outline and every pin's direction, use, layers and
+       shapes equal release 2.0's; a copy with one pin shape moved fails.
+
+The locked bench passes in all its runs on the RTL and in the sign-off
+command's gate-level simulation of both netlists; coverage is as the closing
+run gives it (run record "Release 3.0"). The mutants check passes: 29 of the
+30 general mutants are caught and the 30th is proved equivalent by the
+command; in the control draw 14 of 20 are caught, two proved equivalent and
+one set aside by rule. The survivors are below, with a verdict for each.
+Since the check passes, a row in ``signoff/pending`` would itself fail the
+sign-off command, so they are listed here.
+
+========  ===================================  ===============================================
+mutant    verdict                              evidence, and the test it needs
+========  ===================================  ===============================================
+16        equivalent, as 15 of release 1.2     ``make mutant-proofs-r3``: the packer's outputs
+                                               and gates equal from reset; fails on a differing
+                                               mutant
+93        observable (control draw)            A run that stalls the write port for 400 cycles
+                                               after a whole frame, then sends three frames cut
+                                               after 64 pixels and a whole frame, leaves region
+                                               0's header count stuck at 2, so the checked frame
+                                               goes out in bypass. A scratch run of this kind
+                                               passes on releases 1.2 and 3.0 and fails on the
+                                               mutant of both. It belongs in the overflow run's
+                                               storm, whose write port is always ready. The
+                                               bench is locked, so it stays listed.
+95        equivalent; new place, same          ``make mutant-proofs-r3``. Slot 6 of the decoder's
+          weakness in release 1.2              window written at a flush is rewritten before the
+                                               parser reads it. The proof assumes the parser
+                                               reads at most 3 words past ``filled`` within 8
+                                               words of a flush, from reading the parser.
+99        equivalent                           ``make mutant-proofs-r3``: ``next_rem`` is read
+                                               only under ``px_wrap``, which is 0 for the first
+                                               pixel after a reset.
+104       observable (control draw)            With ``CTRL.enable`` at 0, a pixel alone in the
+                                               colour stage waits for the next input pixel, so
+                                               a group's word is written late. A scratch run
+                                               that clears enable and sends two pixels, then a
+                                               third 300 cycles later, catches it on releases
+                                               1.2 and 3.0. It belongs in the starve run; the
+                                               specification states no bound on that delay.
+105       argued equivalent                    An extra line-buffer read in the first hold cycle
+                                               of a BIST start, which the BIST rewrites over.
+111       argued equivalent                    Extra bank-0 writes repeat the last write with
+                                               its data; a shadow check over the twelve runs
+                                               saw no read of a changed word.
+========  ===================================  ===============================================
+
+All seven sit at places where release 1.2 has the same code, so none is new
+with the gating but 95, whose gate enable is new and whose release 1.2
+counterpart (the window's write condition) is equally redundant. The runs for
+93 and 104 were scratch copies of the locked bench and are not committed.

@@ -22,7 +22,7 @@ R3_MAKE = $(MAKE) --no-print-directory DESIGN=$(R3_DESIGN) RTL_FILES="$(R3_RTL_F
   CTS_GATED_NET_BUFFER=$(R3_CTS_GATED_NET_BUFFER)
 
 .PHONY: r3-synth r3-place r3-global-route r3-layout r3-views r3-views-commit r3-handoff r3-equiv r3-early \
-  r3-gate-equiv r3-gate-equiv-faults r3-image r3-gate-timing r3-gate-banks r3-gate-activity r3-gate-table gate-timing r3-lef-pins r3-lef-pins-faults
+  r3-gate-equiv r3-gate-equiv-faults r3-image r3-gate-timing r3-gate-banks r3-gate-activity r3-gate-table gate-timing r3-lef-pins r3-lef-pins-faults mutant-proofs-r3
 ifeq ($(DESIGN),odc)
 
 r3-synth: $(ECO2_SRC)/.patched $(ECO_SDCS)
@@ -70,6 +70,11 @@ r3-lef-pins: r3-views
 	$(STAGES)/lef_pins_compare.py views/release_2.0/$(TOP).lef $(R3_BUILD)/views/$(TOP).lef
 r3-lef-pins-faults: r3-views
 	tests/cases/checks/lef_pins/run.sh views/release_2.0/$(TOP).lef $(R3_BUILD)/views/$(TOP).lef build/checks-r3/lef_pins_faults
+
+# proofs that release 3.0's surviving mutants 16, 95 and 99 are equivalent,
+# each seen to fail on a mutant that differs
+mutant-proofs-r3:
+	tests/cases/mutant_proofs/release_3_0/run.sh build/checks-r3/mutant_proofs rtl3
 
 # pictures: the routed block, and its clock gates with their banks and the
 # scan-enable and reset trees
