@@ -16,6 +16,8 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s*(PLACED|FIXED|COVER|UNPL
 ORIGINS = [
     ("clock tree", r"(clkbuf|clone)_.*"),
     ("planned reset tree", r"reset_tree_\d+_\d+_\d+"),
+    ("planned scan-enable tree", r"scan_enable_tree_\d+_\d+"),
+    ("gate net tree buffers", r"\w+_gate_\w+_tree"),
     ("hold repair", r"hold\d+"),
     ("timing rebuffering", r"rebuffer\d+"),
     ("logic rebuilt by timing repair", r"remap\d+"),
@@ -82,7 +84,8 @@ def main():
     buffers = [name for name, cell in cells.items() if isinstance(name, str) and BUFFER.match(cell)]
     if not buffers:
         fail(f"no buffer or inverter in {args.netlist}")
-    placed = {plain(name): (cell, status) for name, cell, status in components}
+    # DEF escapes the brackets of names inside generate blocks
+    placed = {plain(name).replace("\\[", "[").replace("\\]", "]"): (cell, status) for name, cell, status in components}
     missing = [name for name in buffers if name not in placed]
     if missing or len(placed) != sum(isinstance(name, str) for name in cells):
         fail(f"{args.def_file} and {args.netlist} hold other cells, such as {(missing or ['?'])[0]}")
