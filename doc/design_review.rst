@@ -485,13 +485,14 @@ views unchanged with a stronger bench and these records (run record
        multiplexers (with the inverters that synthesis puts on most of them)
        are why release 2.0 misses its cell target by 69. Registers draw
        35.1 mW of release 2.0's 72.3 mW, mostly in their clock pins.
-     - Open. In the next full layout, registers that share a load enable
-       are gated in banks by the clock-gate wrapper in the RTL (or by
-       synthesis, if it can be made to insert the gates), with the test
-       enable on ``scan_en``. The specification will state the gating plan,
-       the power and cell targets from it, and the enable timing at the
-       gates.
-     - none yet
+     - Closed by release 3.0. Registers that share a load enable are gated
+       in banks by the clock-gate wrapper in the RTL, 136 gates with the test
+       enable on ``scan_en``, and the specification states the gating plan,
+       the power and cell targets from it, and the enable timing at the gates
+       (section Clock gating).
+     - Release 3.0's gating proof against release 1.2 and its closing run:
+       29,994 logic cells, 30,378 with the spares, and 55.4 mW (run record
+       "Release 3.0")
    * - RV-12
      - low
      - The reset picture's title gave the ``trst_n`` tree as 3 levels and 13
@@ -580,3 +581,10 @@ Clock gating).
        list (about 51.5%). A utilization under the band is listed, never
        filled with logic.
      - The utilization check on the routed layout
+
+Release 3.0 also closes the item listed since release 2.0 that the
+scan-enable nets keep repair-built trees: its ``scan_en`` has a planned tree
+of 1,022 buffers in 5 levels (run record "Release 3.0"). Still listed:
+dynamic drop is not analysed; survivors 93 and 104 of release 3.0's control
+draw are observable and need runs that the locked bench lacks, and 105 and
+111 are argued (verification plan, section Release 3.0).

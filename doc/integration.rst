@@ -13,22 +13,25 @@ specification (ODC interface behaviour), and its design in the specification
 Hand-off views
 ==============
 
-``make r2-views`` builds every view of the current release, 2.0, from the
-final database of its routed layout and writes it to ``build/odc2/views``;
-``make views``, ``eco-views`` and ``eco2-views`` do so for releases 1.0, 1.1
-and 1.2. The abstract LEF and the three Liberty files of release 2.0 are also
-kept in ``views/`` at the top of the repository, and those of the earlier
-releases in ``views/release_1.0/``, ``views/release_1.1/`` and
-``views/release_1.2/``. Sign-off holds each copy equal to the one just built
+``make r3-views`` builds every view of the current release, 3.0, from the
+final database of its routed layout and writes it to ``build/odc3/views``;
+``make views``, ``eco-views``, ``eco2-views`` and ``r2-views`` do so for
+releases 1.0, 1.1, 1.2 and 2.0 (which release 2.1 keeps). The abstract LEF and
+the three Liberty files of release 3.0 are also kept in ``views/`` at the top
+of the repository, and those of the earlier releases in
+``views/release_1.0/``, ``views/release_1.1/``, ``views/release_1.2/`` and
+``views/release_2.0/``. Sign-off holds each copy equal to the one just built
 from its release's layout, so a changed layout fails sign-off until ``make
-r2-views-commit`` (``views-commit``, ``eco-views-commit`` and
-``eco2-views-commit`` for the earlier releases) has copied the new views there
-and they are committed.
+r3-views-commit`` (``views-commit``, ``eco-views-commit``,
+``eco2-views-commit`` and ``r2-views-commit`` for the earlier releases) has
+copied the new views there and they are committed.
 
-Release 2.0's LEF has release 1.2's outline, pins, pin shapes and
-obstructions. Only the pins' antenna figures differ, since the wires behind
-the pins are routed anew. Each Liberty view of release 2.0 is written from
-the parasitics of its own corner.
+Release 3.0 drops into the place of release 2.x. Its LEF has release 2.0's
+outline, pins and pin shapes (``make r3-lef-pins`` compares every pin's
+direction, use, layers and shapes), and only the pins' antenna figures
+differ, since the wires behind the pins are routed anew. Its Liberty views
+differ in their timing, since the block's clock trees now pass the bank
+gates. Each Liberty view is written from the parasitics of its own corner.
 
 ==============  ====================================  =======================================================
 view            file                                  how it is made
@@ -155,7 +158,9 @@ one ``clk`` period, from rising edges that meet at its pins. Skew between the
 two pins comes straight off the slack of those paths, so the chip's tree must
 balance ``clk`` and ``aclk`` to the block's pins, not to its registers. Inside,
 the two trees have different insertion delays, and that difference is already
-in the block's timing. ``tck`` needs no relation to the other two. In the
+in the block's timing. In release 3.0 most registers sit behind one of 136
+bank gates inside the block. The gates change nothing at the clock pins, and
+the insertion delays below include them. ``tck`` needs no relation to the other two. In the
 functional modes it clocks only the TAP, and in scan mode it clocks every
 flip-flop through the clock muxes.
 
@@ -276,7 +281,12 @@ shift of 875 cycles fills every chain. Release 1.2 had 871, 872, 872, 884,
 885, 872, 872 and 872, releases 1.0 and 1.1 871 and 872 on each, with 20 of
 release 1.1's registers on no chain. The capture
 cycle runs on ``tck`` through the functional logic and is timed at 20 MHz
-together with the shift paths. The macros are not on the chains and hold
+together with the shift paths. In release 3.0 ``scan_en`` also opens the 143
+clock gates, so every flip-flop shifts, and in the capture cycle each gate
+follows its functional enable: a flip-flop behind a closed gate keeps the bit
+that was shifted in, and the tester's expected values must come from a
+simulation of the netlist that models the gates. The chains are as in
+release 2.0, 875 flip-flops each. The macros are not on the chains and hold
 unknown data after power-up, so a flip-flop whose input comes from a macro may
 capture an unknown value. The tester must mask those bits.
 
