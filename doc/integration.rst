@@ -491,21 +491,20 @@ it.
 Sign-off state
 ==============
 
-Releases 1.0 and 1.2 are signed off: their whole runs of the sign-off command
-give SIGNOFF PASS, at the release bars too. Release 2.1, whose views these notes describe, gives SIGNOFF OPEN with
-one open item of the pending list, and the other releases are as follows
-(README, section Status):
+Release 3.0, whose views these notes describe, is signed off: its whole run
+of the sign-off command gives SIGNOFF PASS, at the release bars too (README,
+section Status). The other releases are as follows:
 
 ==================  ==============================================================
 release             state
 ==================  ==============================================================
+3.0 (``odc3``)      SIGNOFF PASS, with both goals met: 30,378 cells with the
+                    spares against 35,000, and 55.4 mW against 57.6 mW.
 2.1 (``odc2``)      Open on the cell target. Its 38,685 synthesized logic cells
                     and 384 spare cells make 39,069 against the specification's
-                    39,000 (section Cells and power). Every other check passes,
-                    the mutant score among them (26 of 30).
+                    39,000 (section Cells and power). Every other check passes.
 1.2 (``odc_eco2``)  SIGNOFF PASS.
-1.1 (``odc_eco``)   Judged by the function checks only in release 2.1, which
-                    pass.
+1.1 (``odc_eco``)   SIGNOFF PASS, judged in full at release 3.0.
 1.0 (``odc``)       SIGNOFF PASS.
 ==================  ==============================================================
 
@@ -517,7 +516,7 @@ Some figures in these notes are not judged by the sign-off command at all:
 - The electromigration figures and the tap currents come from our own solution
   of the grid. On the release 1.0 layout its VDD drop at the workload's power
   is the command's 5.35 mV.
-- The port clock table uses the flow's extraction. In release 2.0 that is one
+- The port clock table uses the flow's extraction. From release 2.0 on that is one
   copy of the parasitics for each corner, scaled as the command scales them;
   up to release 1.2 it was one SPEF for both corners, and the command's
   port-skew figures differed by a few tens of picoseconds. On the release 1.0
@@ -529,19 +528,21 @@ Some figures in these notes are not judged by the sign-off command at all:
 Refreshing the figures
 ======================
 
-The generated tables and pictures come from the release 2.0 layout of commit
-e408f4e and the instance powers of the closing sign-off run on it. The commit
-and the DEF's checksum are in each caption. After a change of the layout, and
-a sign-off run on it that writes the instance powers, one call rebuilds every
-one of them::
+The generated tables and pictures come from the release 3.0 layout of commit
+499527b and the instance powers of the closing sign-off run on it (release
+2.0's spare map stands, since release 3.0 places the spare groups as release
+2.0 does). The commit and the DEF's checksum are in each caption. After a
+change of the layout, and a sign-off run on it that writes the instance
+powers, one call rebuilds every one of them::
 
-    make r2-handoff
+    make r3-handoff
 
-which runs ``make power-handoff port-clocks`` on release 2.0's build; ``make
-eco2-handoff``, ``eco-handoff`` and ``power-handoff port-clocks`` do it for
-releases 1.2, 1.1 and 1.0. ``make r2-spare-table`` writes the spare groups'
-map from release 2.0's layout, and ``make r2-image`` the pictures of the
-routed block and of its reset trees and spare groups.
+which runs ``make power-handoff port-clocks`` on release 3.0's build; ``make
+r2-handoff``, ``eco2-handoff``, ``eco-handoff`` and ``power-handoff
+port-clocks`` do it for releases 2.0, 1.2, 1.1 and 1.0. ``make r3-image``
+draws the routed block and its clock gates with their banks and the
+scan-enable and reset trees, and ``make r3-gate-table`` the specification's
+table of gates.
 
 ``power-handoff`` writes ``images/ir_vdd.png``, ``ir_vss.png``, ``em_vdd.png``,
 ``em_vss.png`` and ``tables/power_taps.rst``, and ``port-clocks`` writes

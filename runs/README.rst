@@ -9,7 +9,9 @@ The record says what the run decided. Rows 13 to 18 are ECO layouts of release 1
 layout, and rows 19 to 21 ECO layouts of release 1.2 on row 18's; row 21 has the sign-off
 command's figures. Rows 27 to 29 judge the layouts of rows 26, 21 and 11 again with release 2.1's bench, each
 rebuilt from RTL to the same DEF, and row 30 runs the function checks on release 1.1's netlists
-from release 1.2's closing build (row 18's layout). Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
+from release 1.2's closing build (row 18's layout). Rows 31 and 32 are release 3.0's layout,
+row 31 judged by the sign-off command's size, electrical, slack, power, constrained, clocks and sdc
+checks (its goals check needs figures of the others), and row 33 judges row 18's layout, rebuilt from RTL on a clean clone, in full. Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
 at global route with the slow corner's capacitance, and rows 23 to 25 were judged by six
 checks of the sign-off command (size, placement, electrical, slack, clocks and power). The slack of rows 13 to 17 is the flow's final report after extraction (rows 15 and 16:
 before their repair), and their DRC column is the router's count where no GDS was checked; row 18
@@ -51,7 +53,7 @@ run  layout                   stage reached             setup    TNS    hold    
 21   release 1.2, clean       sign-off, whole (OPEN),   +0.180   0      +0.120  n/a       0      892,090    eco_1_2.rst
      clone                    release bars (FAIL)
 22   release 2.0, medium      global route              +0.56    0      +0.10   not kept  n/a               release_2_0.rst
-     synthesis, no tree sizes
+     synthesis, x16 trees
 23   high-effort synthesis,   sign-off, six checks      +0.645   0      +0.102  17        n/a    877,487    release_2_0.rst
      x2 to x8 clock trees
 24   hold margins 0.05 and    sign-off, six checks      +0.640   0      +0.048  17        n/a    867,826    release_2_0.rst
@@ -69,4 +71,10 @@ run  layout                   stage reached             setup    TNS    hold    
      new bench                release bars (PASS)
 30   release 1.1, new bench   sign-off, six function    n/a      n/a    n/a     n/a       n/a               release_2_1.rst
                               checks (pass)
+31   release 3.0, first       sign-off, eight checks    +0.550   0      +0.076  27        n/a    801,101    release_3_0.rst
+     layout, bank gates       (goals not judged)
+32   release 3.0, clean       sign-off, whole (PASS),   +0.550   0      +0.076  27        0      801,101    release_3_0.rst
+     clone                    release bars (PASS)
+33   release 1.1, clean       sign-off, whole (PASS),   +0.376   0      +0.111  n/a       0      876,684    release_3_0.rst
+     clone, whole run         release bars (PASS)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================

@@ -36,6 +36,25 @@ odc2,setup_slack_ns,0.642146
 odc2,synth_cells,42172
 odc2,timed_endpoints,68331
 odc2,wire_length_um,3.64609e+06
+odc3,bench_cycles,75491
+odc3,bench_latency_cycles,7
+odc3,bench_pixels_per_kcycle,1000
+odc3,bench_power_end_ns,641757
+odc3,bench_power_start_ns,249569
+odc3,cell_area_um2,801101
+odc3,cells_with_spares,30378
+odc3,core_area_um2,5.02313e+06
+odc3,die_area_um2,5.08944e+06
+odc3,excepted_endpoints,472
+odc3,exceptions,10
+odc3,hold_slack_ns,0.075686
+odc3,max_delays_ns,12.765
+odc3,period_ns,8.51
+odc3,power_mw,55.4042
+odc3,setup_slack_ns,0.550438
+odc3,synth_cells,32216
+odc3,timed_endpoints,68845
+odc3,wire_length_um,3.34055e+06
 odc_eco,bench_cycles,75491
 odc_eco,bench_latency_cycles,7
 odc_eco,bench_pixels_per_kcycle,1000
