@@ -279,9 +279,10 @@ database, netlist and view equals its closing run's, byte for byte, and each
 GDS differs only in its 532 or 534 date records. Their sign-off runs were
 not repeated.
 
-CI (``.ci/run``, ``make ci``) passed on a clean clone of a2f8604 with an
-empty HOME in 17 minutes 5 seconds, with release 3.0's placement, its early
-checks, the reset depth check and the gating proof with its failing cases.
+CI (``.ci/run``, ``make ci``) passed with an empty HOME on a clean clone of
+6cc2e22 (a2f8604 with these records) in 15 minutes 32 seconds, with release
+3.0's placement, its early checks, the reset depth check and the gating proof
+with its failing cases.
 
 What failed or went unchecked
 -----------------------------

@@ -41,8 +41,9 @@ What changed since release 2.1:
 ## Targets and results
 
 Figures from the closing run of release 3.0: `make signoff` on a clean checkout of commit
-a2f8604, which built release 3.0 from RTL to GDS and views, ran the whole sign-off command on
+499527b, which built release 3.0 from RTL to GDS and views, ran the whole sign-off command on
 it and the project's own checks on its layout (run record "Release 3.0", runs table row 32).
+The release commit a2f8604 builds the same layout byte for byte (see Status).
 Timing is at the slow (1.08 V, 125 C), typical and fast corners, with extracted parasitics and 5%
 OCV, in the func, shift and bist modes. Release 2.1's figures are from its closing run.
 
@@ -188,7 +189,7 @@ and the layout flow through detailed placement of releases 1.0 and 3.0, the equi
 release 1.0's placed netlist against the RTL, the sign-off command's early checks on both placed
 layouts, the floorplan check, the reset depth check on release 3.0's placed netlist with its fault
 cases, and release 3.0's gating proof against release 1.2's RTL with its two failing cases.
-It took 17 min 5 s on a clean clone of commit a2f8604 with an empty HOME, while a release run of the sign-off command and two layouts shared the machine.
+It took 15 min 32 s on a clean clone of commit 6cc2e22 (the release commit a2f8604 with its records) with an empty HOME, while a layout shared the machine.
 
 `make signoff` builds release 3.0 from a clean checkout to GDS and hand-off views, runs the whole
 sign-off command on it, and then the project's own checks on its layout, the reset depth check,
