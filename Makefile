@@ -345,3 +345,4 @@ include eco/eco.mk
 include eco/release_1.2/eco.mk
 include flow/release_2_0.mk
 include flow/release_3_0.mk
+include eco/release_3.1/eco.mk

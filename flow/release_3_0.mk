@@ -38,7 +38,7 @@ r3-views: r3-layout
 
 # the hand-off LEF and Liberty, which sign-off holds to release 3.0's layout
 r3-views-commit: r3-views
-	cp $(R3_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(R3_BUILD)/views/$(TOP)_$(c).lib) views/
+	cp $(R3_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(R3_BUILD)/views/$(TOP)_$(c).lib) views/release_3.0/
 
 # the power hand-off and port clock tables, from release 3.0's sign-off run
 r3-handoff:

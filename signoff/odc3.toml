@@ -112,17 +112,17 @@ built = "build/odc3/views/pin_order_south.txt"
 
 # the abstract and the timing views that the chip team receives
 [[rebuilt]]
-committed = "views/odc.lef"
+committed = "views/release_3.0/odc.lef"
 built = "build/odc3/views/odc.lef"
 
 [[rebuilt]]
-committed = "views/odc_slow.lib"
+committed = "views/release_3.0/odc_slow.lib"
 built = "build/odc3/views/odc_slow.lib"
 
 [[rebuilt]]
-committed = "views/odc_typ.lib"
+committed = "views/release_3.0/odc_typ.lib"
 built = "build/odc3/views/odc_typ.lib"
 
 [[rebuilt]]
-committed = "views/odc_fast.lib"
+committed = "views/release_3.0/odc_fast.lib"
 built = "build/odc3/views/odc_fast.lib"

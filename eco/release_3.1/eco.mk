@@ -1,0 +1,113 @@
+# Release 3.1: the AXI4-Lite handshake registered, by a metal-only ECO on
+# release 3.0's routed database with the spare cells
+
+R31_SRC := build/eco31/src
+
+# RTL and test changes, applied in this order to copies of release 3.0's RTL
+# and release 1.2's bench, model and unit benches
+R31_RTL_PATCHES := $(wildcard eco/release_3.1/rtl_*.patch)
+R31_TEST_PATCHES := $(wildcard eco/release_3.1/bench_*.patch)
+R31_PATCHES := $(R31_RTL_PATCHES) $(R31_TEST_PATCHES)
+
+.PHONY: r31-src r31-src-release-3.0-rtl
+r31-src: $(R31_SRC)/.patched
+
+$(R31_SRC)/.patched: $(ECO2_SRC)/.patched $(R31_PATCHES) $(shell find rtl3 -type f)
+	rm -rf $(R31_SRC)
+	mkdir -p $(R31_SRC)/tests
+	cp -r rtl3 $(ECO2_SRC)/tb $(ECO2_SRC)/model $(R31_SRC)
+	cp -r $(ECO2_SRC)/tests/unit $(R31_SRC)/tests
+	for patch in $(R31_PATCHES); do \
+	  patch -d $(R31_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	ln -s $(CURDIR)/tests/cases $(R31_SRC)/tests/cases
+	touch $@
+
+# The new bench on release 3.0's RTL
+r31-src-release-3.0-rtl: build/eco31/release_3.0_rtl/.patched
+build/eco31/release_3.0_rtl/.patched: $(ECO2_SRC)/.patched $(R31_TEST_PATCHES) $(shell find rtl3 -type f)
+	rm -rf build/eco31/release_3.0_rtl
+	mkdir -p build/eco31/release_3.0_rtl/tests
+	cp -r rtl3 $(ECO2_SRC)/tb $(ECO2_SRC)/model build/eco31/release_3.0_rtl
+	cp -r $(ECO2_SRC)/tests/unit build/eco31/release_3.0_rtl/tests
+	for patch in $(R31_TEST_PATCHES); do \
+	  patch -d build/eco31/release_3.0_rtl -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	ln -s $(CURDIR)/tests/cases build/eco31/release_3.0_rtl/tests/cases
+	touch $@
+
+# Release 3.1 is the design odc3_eco. Its functional mode takes the reset
+# section that the registered handshake makes true; shift and BIST are
+# release 3.0's.
+R31_DESIGN := odc3_eco
+R31_BUILD := build/$(R31_DESIGN)
+R31_RTL_FILES := $(addprefix $(R31_SRC)/,$(R3_RTL_FILES))
+R31_SDCS := $(addprefix $(R31_BUILD)/sdc/,func.sdc shift.sdc bist.sdc)
+R31_MAKE = $(MAKE) --no-print-directory DESIGN=$(R31_DESIGN) RTL_FILES="$(R31_RTL_FILES)" \
+  SDC_FUNC=$(R31_BUILD)/sdc/func.sdc SDC_SHIFT=$(R31_BUILD)/sdc/shift.sdc SDC_BIST=$(R31_BUILD)/sdc/bist.sdc \
+  VIEW_SDC_DIR=$(R31_BUILD)/sdc CHECKS=build/checks-r31 RC_CORNERS="$(R2_RC_CORNERS)" \
+  SYNTH_EFFORT=$(R2_SYNTH_EFFORT)
+
+.PHONY: r31-synth r31-eco r31-layout
+ifeq ($(DESIGN),odc)
+
+$(R31_BUILD)/sdc/func.sdc: eco/release_3.1/sdc/func.sdc $(ECO_EXTRA_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+$(R31_BUILD)/sdc/bist.sdc: flow/sdc/bist.sdc $(ECO_EXTRA_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+$(R31_BUILD)/sdc/shift.sdc: flow/sdc/shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# synthesis of release 3.1's RTL with release 3.0's script and settings, for
+# the equivalence of the ECO's netlist
+r31-synth: $(R31_SRC)/.patched $(R31_SDCS)
+	$(R31_MAKE) synth
+
+# The ECO stage on release 3.0's final database, rebuilt from committed
+# files: spare cells wired by the edits, changed nets routed again
+R31_EDITS := eco/release_3.1/handshake.tcl
+$(R31_BUILD)/7_1_handshake.sum: FORCE | $(R3_BUILD)/final.odb
+	@mkdir -p $(@D)
+	@{ sha256sum $(R31_EDITS) $(R3_BUILD)/final.odb $(STAGES)/eco_metal.tcl $(STAGES)/load_corners.tcl \
+	  $(STAGES)/rc_corners.tcl; $(foreach v,$(ROUTE_VARS),echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(R31_BUILD)/7_1_handshake.odb: $(R31_BUILD)/7_1_handshake.sum
+	@mkdir -p $(R31_BUILD)/logs
+	IN=$(R3_BUILD)/final.odb EDITS=$(R31_EDITS) OUT=$@ RC_CORNERS="$(R2_RC_CORNERS)" \
+	  $(call run_layout,$(STAGES)/eco_metal.tcl,$(R31_BUILD)/logs/7_1_handshake.log)
+	$(call run_log_check,$(R31_BUILD)/logs/7_1_handshake.log)
+
+# parasitics, the final database and GDS, as for the release
+$(R31_BUILD)/7_2_extract.spef: $(R31_BUILD)/7_1_handshake.odb $(STAGES)/extract.tcl $(STAGES)/rc_corners.tcl $(TECH_LEF)
+	IN=$< OUT=$@ RC_CORNERS="$(R2_RC_CORNERS)" \
+	  $(call run_layout,$(STAGES)/extract.tcl,$(R31_BUILD)/logs/7_2_extract.log)
+$(R31_BUILD)/6_2_extract.spef: $(R31_BUILD)/7_2_extract.spef
+	cp $< $@
+	for corner in slow typ fast; do cp $(R31_BUILD)/7_2_extract_$$corner.spef $(R31_BUILD)/6_2_extract_$$corner.spef; done
+$(R31_BUILD)/final.odb: $(R31_BUILD)/7_1_handshake.odb $(R31_BUILD)/6_2_extract.spef $(STAGES)/final.tcl \
+  $(STAGES)/load_modes.tcl $(STAGES)/rc_corners.tcl $(R31_SDCS)
+	IN=$(R31_BUILD)/7_1_handshake.odb SPEF=$(R31_BUILD)/6_2_extract.spef OUT=$@ RC_CORNERS="$(R2_RC_CORNERS)" \
+	  SDC_FUNC=$(R31_BUILD)/sdc/func.sdc SDC_SHIFT=$(R31_BUILD)/sdc/shift.sdc SDC_BIST=$(R31_BUILD)/sdc/bist.sdc \
+	  $(call run_layout,$(STAGES)/final.tcl,$(R31_BUILD)/logs/7_3_final.log)
+	$(call run_log_check,$(R31_BUILD)/logs/7_3_final.log)
+$(R31_BUILD)/final.def $(R31_BUILD)/final.v: $(R31_BUILD)/final.odb ;
+$(R31_BUILD)/final.gds: $(R31_BUILD)/final.odb $(STAGES)/gds.py
+	DEF=$(R31_BUILD)/final.def OUT=$@ LYT=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	  klayout -zz -r $(STAGES)/gds.py > $(R31_BUILD)/logs/gds.log 2>&1
+r31-eco: $(R31_BUILD)/7_1_handshake.odb
+r31-layout: $(R31_BUILD)/final.gds
+
+endif
+
+ifeq ($(DESIGN),odc)
+# equivalence of the ECO's routed netlist with release 3.1's RTL
+R31_EQUIV_NETLIST ?= $(R31_BUILD)/final.v
+.PHONY: r31-equiv
+r31-equiv:
+	RTL_FILES="$(addprefix $(R31_BUILD)/synth/rtl/,$(R31_RTL_FILES))" \
+	  $(call run_equiv,$(R31_BUILD)/equiv_routed,$(R31_EQUIV_NETLIST),$(R31_BUILD)/synth/stages)
+endif
