@@ -3,6 +3,7 @@
 # gate read as the enable of the registers it clocks, with scan_en at 0.
 # Usage: tools/gate_equiv.sh FOLDER GOLDEN_RTL_FOLDER CANDIDATE_RTL_FOLDER FILE...
 # FILE names are relative to each RTL folder; the libraries come from make's environment.
+# EQUIV_BLACKBOX=MODULE compares that module's instances at their pins alone.
 set -euo pipefail
 
 folder=$1
@@ -32,7 +33,9 @@ for side in golden candidate; do
   [ $side = candidate ] && source_folder=$candidate
   files=""
   for file in "$@"; do files="$files $source_folder/$file"; done
-  gatesyn ref --top "$TOP" $lib_flags --threads "$THREADS" --findings "$folder/in/${side}_findings.txt" \
+  box_flags=""
+  for module in ${EQUIV_BLACKBOX:-}; do box_flags="$box_flags --blackbox $module"; done
+  gatesyn ref --top "$TOP" $lib_flags $box_flags --threads "$THREADS" --findings "$folder/in/${side}_findings.txt" \
     --json "$folder/$side.json" -o "$folder/$side.v" $files > "$folder/$side.log" 2>&1
   python3 "$root/flow/scripts/macro_clock_ports.py" --top "$TOP" "$folder/$side.json" "$folder/${side}_ports.json" \
     >> "$folder/$side.log"
