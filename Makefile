@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts shift_repair global_route antenna detail_route fill eco route gds views signoff \
   image routed-image equiv equiv-routed early check-floorplan check-floorplan-faults signoff-ci signoff-ci-eco signoff-ci-eco2 \
-  signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.1 ci clean-flow \
+  signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.1 signoff-3.0 ci clean-flow \
   check-packages check-packages-faults
 
 BUILD := build/$(DESIGN)
@@ -269,11 +269,11 @@ check-packages-faults:
 	@if $(MAKE) --no-print-directory check-packages REQUIRED_MODULES=odc_absent_module; then \
 	  echo "absent module: not caught"; exit 1; fi; echo "absent module: failed as it should"
 
-# Release 3.0 is built from the RTL to its views; the sign-off command and the
-# project's own checks then run on its layout. Every part runs to the end, and
-# any failing fails the target. signoff-1.0, signoff-1.1, signoff-1.2 and
-# signoff-2.1 sign off the earlier releases, each rebuilt from the stages it
-# starts from.
+# Release 3.1 is built from the RTL: release 3.0's layout, then the ECO on
+# it, to its views; the sign-off command and the project's own checks then
+# run on its layout. Every part runs to the end, and any failing fails the
+# target. signoff-3.0, signoff-2.1, signoff-1.2, signoff-1.1 and signoff-1.0
+# sign off the earlier releases, each rebuilt from the stages it starts from.
 OWN_CHECKS ?=
 ECO_CHECKS ?=
 ECO2_CHECKS ?=
@@ -281,8 +281,21 @@ SIGNOFF_ARGS ?=
 R2_OWN_CHECKS := check-reset-depth
 R2_CHECKS := r2-equiv mutant-proofs-eco2
 R3_OWN_CHECKS := check-reset-depth
-R3_CHECKS := r3-equiv r3-gate-equiv r3-gate-equiv-faults r3-lef-pins r3-lef-pins-faults mutant-proofs-r3
+R3_CHECKS := r3-equiv r3-gate-equiv r3-gate-equiv-faults r3-lef-pins r3-lef-pins-faults mutant-proofs-r3 \
+  unit-mbist-r3 unit-mbist-r3-faults
+R31_OWN_CHECKS := check-reset-depth check-port-paths
+R31_CHECKS := r31-equiv r31-slave-equiv r31-slave-equiv-faults r31-lef-pins r31-lef-pins-faults \
+  check-port-paths-faults check-view-arcs check-view-arcs-faults check-scan-shift-faults check-reset-depth-faults \
+  unit-mbist-r31 unit-mbist-r3-faults
 signoff: check-packages
+	$(MAKE) --no-print-directory r3-layout r31-layout r31-views
+	status=0; \
+	signoff run signoff/odc3_eco.toml --out build/signoff/odc3_eco $(SIGNOFF_ARGS) || status=$$?; \
+	$(R31_MAKE) -k $(OWN_CHECKS) $(R31_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(R31_CHECKS) || status=1; \
+	exit $$status
+
+signoff-3.0: check-packages
 	$(MAKE) --no-print-directory r3-layout r3-views
 	status=0; \
 	signoff run signoff/odc3.toml --out build/signoff/odc3 $(SIGNOFF_ARGS) || status=$$?; \

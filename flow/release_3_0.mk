@@ -133,3 +133,12 @@ gate-timing: $(BUILD)/final.odb
 	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef OUT=$(BUILD)/final/gate_timing.rpt \
 	  $(call run_layout,$(STAGES)/gate_timing.tcl,$(LOGS)/gate_timing.log)
 	$(STAGES)/gate_timing_table.py $(BUILD)/final/gate_timing.rpt > $(BUILD)/final/gate_timing.rst
+
+# The MBIST unit bench of release 1.2, which release 3.0 keeps, on release
+# 3.0's wrappers and sequencer, and its failing cases on copies of them
+.PHONY: unit-mbist-r3 unit-mbist-r3-faults
+unit-mbist-r3: $(ECO2_SRC)/.patched
+	RTL_DIR=$(CURDIR)/rtl3 OUT=$(CURDIR)/build/checks-r3/unit_mbist sh $(ECO2_SRC)/tests/unit/mbist/run.sh
+	grep -qx 'TEST PASS' build/checks-r3/unit_mbist/run.log
+unit-mbist-r3-faults: $(ECO2_SRC)/.patched
+	tests/cases/checks/mbist/run.sh build/checks-r3/unit_mbist_faults $(ECO2_SRC)/tests/unit/mbist/run.sh rtl3

@@ -48,7 +48,7 @@ R31_MAKE = $(MAKE) --no-print-directory DESIGN=$(R31_DESIGN) RTL_FILES="$(R31_RT
   VIEW_SDC_DIR=$(R31_BUILD)/sdc CHECKS=build/checks-r31 RC_CORNERS="$(R2_RC_CORNERS)" \
   SYNTH_EFFORT=$(R2_SYNTH_EFFORT)
 
-.PHONY: r31-synth r31-eco r31-layout
+.PHONY: r31-synth r31-eco r31-layout r31-views r31-views-commit
 ifeq ($(DESIGN),odc)
 
 $(R31_BUILD)/sdc/func.sdc: eco/release_3.1/sdc/func.sdc $(ECO_EXTRA_SDC)
@@ -101,6 +101,19 @@ $(R31_BUILD)/final.gds: $(R31_BUILD)/final.odb $(STAGES)/gds.py
 r31-eco: $(R31_BUILD)/7_1_handshake.odb
 r31-layout: $(R31_BUILD)/final.gds
 
+# Hand-off views by the release's rules, made again whenever the layout
+# changes, since the second make is told not to remake the layout itself
+$(R31_BUILD)/views/.made: $(R31_BUILD)/final.gds $(R31_BUILD)/6_2_extract.spef $(R31_SDCS) flow/views.mk \
+  $(wildcard $(STAGES)/views_*.tcl $(STAGES)/abstract.tcl $(STAGES)/liberty.tcl $(STAGES)/pin_order.py)
+	rm -rf $(R31_BUILD)/views
+	$(R31_MAKE) views $(foreach f,final.odb final.def final.v final.gds 6_2_extract.spef,-o $(R31_BUILD)/$(f))
+	touch $@
+r31-views: $(R31_BUILD)/views/.made
+
+# release 3.1's LEF and Liberty, which sign-off holds to the ECO's layout
+r31-views-commit: r31-views
+	cp $(R31_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(R31_BUILD)/views/$(TOP)_$(c).lib) views/
+
 endif
 
 ifeq ($(DESIGN),odc)
@@ -110,4 +123,31 @@ R31_EQUIV_NETLIST ?= $(R31_BUILD)/final.v
 r31-equiv:
 	RTL_FILES="$(addprefix $(R31_BUILD)/synth/rtl/,$(R31_RTL_FILES))" \
 	  $(call run_equiv,$(R31_BUILD)/equiv_routed,$(R31_EQUIV_NETLIST),$(R31_BUILD)/synth/stages)
+endif
+
+# the MBIST unit bench of release 3.1 on its copy of the wrappers and sequencer
+.PHONY: unit-mbist-r31
+unit-mbist-r31: r31-src
+	RTL_DIR=rtl3 OUT=$(CURDIR)/build/checks-r31/unit_mbist sh $(R31_SRC)/tests/unit/mbist/run.sh
+	grep -qx 'TEST PASS' build/checks-r31/unit_mbist/run.log
+
+ifeq ($(DESIGN),odc)
+# Release 3.1's RTL against release 3.0's, register by register outside the
+# AXI slave, whose instance is compared at its pins; and a scratch copy with
+# one change outside the slave, which must fail
+.PHONY: r31-slave-equiv r31-slave-equiv-faults
+r31-slave-equiv: $(R31_SRC)/.patched
+	EQUIV_BLACKBOX=regs_axi $(GATE_EQUIV) $(R31_BUILD)/slave_equiv rtl3 $(R31_SRC)/rtl3 $(R3_EQUIV_FILES)
+r31-slave-equiv-faults: $(R31_SRC)/.patched
+	EQUIV_BLACKBOX=regs_axi GATE_EQUIV=$(GATE_EQUIV) tests/cases/checks/slave_equiv/run.sh \
+	  $(R31_BUILD)/slave_equiv_faults rtl3 $(R31_SRC)/rtl3 $(R3_EQUIV_FILES)
+endif
+
+ifeq ($(DESIGN),odc)
+# the abstract's outline and pins, as release 2.0's
+.PHONY: r31-lef-pins r31-lef-pins-faults
+r31-lef-pins: r31-views
+	$(STAGES)/lef_pins_compare.py views/release_2.0/$(TOP).lef $(R31_BUILD)/views/$(TOP).lef
+r31-lef-pins-faults: r31-views
+	tests/cases/checks/lef_pins/run.sh views/release_2.0/$(TOP).lef $(R31_BUILD)/views/$(TOP).lef build/checks-r31/lef_pins_faults
 endif

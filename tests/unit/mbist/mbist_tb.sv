@@ -80,9 +80,22 @@ module mbist_tb;
   logic [31:0] table_rdata;
   logic [63:0] pointer_rdata;
 
+  // Release 3 wrappers also take their unit's root clock, gate enable and
+  // scan_en, and .* connects them to these. Every unit's gate enable holds
+  // bist_hold, so its clock runs free through a BIST run, and the wrappers get
+  // the root clock with the enable at 1. Release 1 wrappers have none of them.
+  logic root_clk;
+  logic unit_enable;
+  logic scan_en;
+
+  assign root_clk    = clk;
+  assign unit_enable = 1'b1;
+  assign scan_en     = 1'b0;
+
   sram_2p_512x32 u_enc_bank (
     .clk         (clk),
     .rst_n       (rst_n),
+    .*,
     .a_en        (func_a_en),
     .a_we        (func_a_we),
     .a_addr      (func_a_addr),
@@ -108,6 +121,7 @@ module mbist_tb;
   sram_2p_512x32 u_dec_bank (
     .clk         (clk),
     .rst_n       (rst_n),
+    .*,
     .a_en        (func_a_en),
     .a_we        (func_a_we),
     .a_addr      (func_a_addr),
@@ -133,6 +147,7 @@ module mbist_tb;
   sram_1p_256x32 u_table (
     .clk         (clk),
     .rst_n       (rst_n),
+    .*,
     .en          (func_en),
     .we          (func_we),
     .addr        (func_addr[7:0]),
@@ -152,6 +167,7 @@ module mbist_tb;
   sram_1p_512x64 u_pointer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .*,
     .en          (func_en),
     .we          (func_we),
     .addr        (func_addr),

@@ -2,14 +2,15 @@
 # Each patch here makes a scratch copy of release 3.0's RTL that the
 # register-by-register proof against release 1.2 must reject with points that
 # differ; a proof that ends for another reason is no catch.
-# Usage: run.sh FOLDER GOLDEN_FOLDER CANDIDATE_FOLDER FILE...; GATE_EQUIV and the libraries come from make.
+# Usage: run.sh FOLDER GOLDEN_FOLDER CANDIDATE_FOLDER FILE...; GATE_EQUIV and the libraries come from make,
+# CASES names another folder of patches.
 set -uo pipefail
 
 folder=$1
 golden=$2
 candidate=$3
 shift 3
-cases=$(dirname "$0")
+cases=${CASES:-$(dirname "$0")}
 [ -n "${GATE_EQUIV:-}" ] || { echo "gate-equiv faults: no proof is set (GATE_EQUIV)"; exit 1; }
 patches=$(ls "$cases"/*.patch 2>/dev/null)
 [ -n "$patches" ] || { echo "gate-equiv faults: no cases in $cases"; exit 1; }
