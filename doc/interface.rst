@@ -354,16 +354,25 @@ Registers
 AXI4-Lite slave
 ---------------
 
-The slave serves one transaction at a time on ``aclk``.
+The slave serves one transaction at a time on ``aclk``. Every handshake
+output (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid``, ``s_axi_rvalid``) comes from a register, and no input
+reaches an output in the same cycle, as the AMBA AXI protocol specification
+(section Handshake process) requires of a slave.
 
-- A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1.
-  ``s_axi_awready`` and ``s_axi_wready`` are then 1 together for one cycle.
-- A read is taken on ``s_axi_arvalid``.
-- When a write is ready to be taken in the same cycle as a read, the write is
-  served first and the read after it, so a read of the address being written
-  returns the new value.
+- A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1. In
+  the cycle after the slave sees both valids, with no write waiting and no
+  write response pending, ``s_axi_awready`` and ``s_axi_wready`` are 1
+  together for one cycle, and the address, data and strobes are taken in that
+  cycle. The master holds both valids until then, as the protocol requires.
+- A read is taken on ``s_axi_arvalid`` in the same way: ``s_axi_arready`` is 1
+  for one cycle in the cycle after the slave sees ``s_axi_arvalid``, with no
+  read waiting and no read response pending.
+- A write and a read can be taken in the same cycle. The write is then served
+  first and the read after it, so a read of the address being written returns
+  the new value.
 - ``s_axi_bvalid`` and ``s_axi_rvalid`` stay 1 until the response is taken.
-  No new transaction is taken before that.
+  No new transaction of that channel is taken before that.
 - Address bits [1:0] are ignored. Register writes change only the bytes whose
   ``s_axi_wstrb`` bit is 1, so a bit that acts on write (W1C, ``TABLES``,
   ``BIST_CTRL``) needs its byte's strobe.
@@ -372,8 +381,23 @@ The slave serves one transaction at a time on ``aclk``.
 - The response is OKAY (``00``) except for the table accesses listed under
   Table windows, which can end with SLVERR (``10``).
 
-A register access completes within a few ``aclk`` cycles. A table access waits
-for its slot as well.
+A register write, cycle by cycle, with the master raising both valids in
+cycle 0 and holding ``s_axi_bready`` at 1:
+
+======  ==============================================  ==========================================
+cycle   ports                                           inside the slave
+======  ==============================================  ==========================================
+0       ``s_axi_awvalid`` and ``s_axi_wvalid`` rise     both valids seen, the ready register loads
+1       ``s_axi_awready`` and ``s_axi_wready`` are 1    address, data and strobes taken
+2       valids and readies low                          the register is written
+3       ``s_axi_bvalid`` is 1 and is taken              the response is taken
+4       ``s_axi_bvalid`` is 0                           a new write can be seen
+======  ==============================================  ==========================================
+
+A register read runs the same way, with ``s_axi_arready`` in cycle 1 and
+``s_axi_rvalid`` with the data in cycle 3. Each transfer takes one ``aclk``
+cycle more than in the releases before 3.1, whose readies followed the valids
+in the same cycle. A table access waits for its slot as well.
 
 Register map
 ------------
@@ -666,13 +690,20 @@ No port accepts a transfer while the logic behind it is in reset.
        and the SRAM contents are kept.
    * - ``aresetn``
      - 2 ``aclk`` cycles
-     - The AXI slave drops any transaction in progress and holds its ready and
-       valid outputs at 0. The RW registers return to their reset values and
-       ``irq`` falls. The frame in progress completes, because enable, width,
-       height and bases are taken at its start. Later frames go out in bypass
-       until software sets ``CTRL.enable`` again. A table access in progress
-       is either done or dropped inside the core, and gets no response. The slave may hold
-       its ready outputs at 0 for one more cycle after ``aresetn`` rises.
+     - The five handshake outputs (``s_axi_awready``, ``s_axi_wready``,
+       ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``) are cleared
+       as ``aresetn`` falls, so they are 0 from the first cycle of the reset,
+       whatever the phase of the fall. The slave drops any transaction in
+       progress, including a write taken but not yet started, and no
+       transaction starts from the fall on. The RW registers return to their
+       reset values and ``irq`` falls. The frame in progress completes,
+       because enable, width, height and bases are taken at its start. Later
+       frames go out in bypass until software sets ``CTRL.enable`` again. A
+       table access in progress is either done or dropped inside the core,
+       and gets no response. The release is synchronous: at the first
+       ``aclk`` edge with ``aresetn`` high the slave is still in reset, so no
+       output rises at that edge even with the valids held high, and valids
+       seen in the cycle after that edge are served as usual.
    * - ``trst_n``
      - 50 ns
      - The TAP goes to Test-Logic-Reset with IDCODE selected and drops a
@@ -682,8 +713,11 @@ Four ``clk`` cycles of ``rst_n`` are two full ``aclk`` cycles, so the AXI slave
 always sees a core reset and can end a pending table access. Any combination of
 the three resets is allowed, in any order and at any time, with each held for
 at least its own minimum. After every reset the first access in the first cycle
-after release is served normally, apart from the extra cycle that the AXI slave
-may take.
+after release is served normally.
+
+In scan mode (``scan_mode`` at 1) ``aresetn`` neither clears the handshake
+registers nor holds the slave in reset, so the tester reaches them through the
+scan chains alone.
 
 
 Test access port

@@ -149,3 +149,43 @@ mutant-proofs:
 # the same on release 1.1's patched copy of the RTL
 mutant-proofs-eco: eco-src
 	tests/cases/mutant_proofs/run.sh $(CHECKS)/mutant_proofs_eco $(ECO_SRC)/rtl
+
+# No input port reaches an output port through logic alone, in any mode; a
+# path through a register's asynchronous clear is listed apart. The inputs
+# default to release 3.1, the first release without such paths, and the
+# fault target runs on release 3.0, which has them.
+.PHONY: check-port-paths check-port-paths-faults check-view-arcs check-view-arcs-faults
+PORT_PATH_MODES := func shift bist
+PORT_PATH_NETLIST ?= $(firstword $(wildcard $(R31_BUILD)/final.v) $(R31_BUILD)/synth.v)
+PORT_PATH_SDC_DIR ?= $(R31_BUILD)/sdc
+PORT_PATH_FAULT_NETLIST ?= $(R3_BUILD)/synth.v
+PORT_PATH_FAULT_SDC_DIR ?= $(ECO_BUILD)/sdc
+port_path_sdcs = $(foreach mode,$(PORT_PATH_MODES),$(mode)=$(1)/$(mode).sdc)
+
+check-port-paths:
+	flow/checks/port_paths/run.sh $(CHECKS)/port_paths $(PORT_PATH_NETLIST) $(call port_path_sdcs,$(PORT_PATH_SDC_DIR))
+check-port-paths-faults:
+	tests/cases/checks/port_paths/run.sh $(CHECKS)/port_paths_faults $(PORT_PATH_FAULT_NETLIST) \
+	  $(call port_path_sdcs,$(PORT_PATH_FAULT_SDC_DIR))
+
+# the same rule in the hand-off Liberty at each corner: only aclk and a clear
+# from aresetn have arcs to the AXI handshake outputs
+HANDSHAKE_OUTPUTS := s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid
+HANDSHAKE_CLEAR := aresetn
+VIEW_ARC_LIBS ?= $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib)
+VIEW_ARC_FAULT_LIB ?= views/release_3.0/$(TOP)_slow.lib
+
+check-view-arcs:
+	@mkdir -p $(CHECKS)/view_arcs
+	@status=0; \
+	for view in $(VIEW_ARC_LIBS); do \
+	  log=$(CHECKS)/view_arcs/$$(basename $$view .lib).log; \
+	  VIEW=$$view OUTPUTS="$(HANDSHAKE_OUTPUTS)" CLEAR_PORT=$(HANDSHAKE_CLEAR) \
+	    sta -no_splash -exit flow/checks/port_paths/view_arcs.tcl > $$log 2>&1 || status=1; \
+	  cat $$log; \
+	  grep -q '^view arcs: PASS' $$log || status=1; \
+	done; \
+	exit $$status
+check-view-arcs-faults:
+	OUTPUTS="$(HANDSHAKE_OUTPUTS)" CLEAR_PORT=$(HANDSHAKE_CLEAR) \
+	  tests/cases/checks/port_paths/view_arcs.sh $(CHECKS)/view_arcs_faults $(VIEW_ARC_FAULT_LIB)

@@ -46,7 +46,7 @@ R31_SDCS := $(addprefix $(R31_BUILD)/sdc/,func.sdc shift.sdc bist.sdc)
 R31_MAKE = $(MAKE) --no-print-directory DESIGN=$(R31_DESIGN) RTL_FILES="$(R31_RTL_FILES)" \
   SDC_FUNC=$(R31_BUILD)/sdc/func.sdc SDC_SHIFT=$(R31_BUILD)/sdc/shift.sdc SDC_BIST=$(R31_BUILD)/sdc/bist.sdc \
   VIEW_SDC_DIR=$(R31_BUILD)/sdc CHECKS=build/checks-r31 RC_CORNERS="$(R2_RC_CORNERS)" \
-  SYNTH_EFFORT=$(R2_SYNTH_EFFORT)
+  SYNTH_EFFORT=$(R2_SYNTH_EFFORT) VIEW_CLEAR_ARCS=1
 
 .PHONY: r31-synth r31-eco r31-layout r31-views r31-views-commit
 ifeq ($(DESIGN),odc)

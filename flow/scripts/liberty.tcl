@@ -13,6 +13,12 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# From release 3.1 a clear reaches outputs (aresetn to the AXI handshake
+# outputs), and the top can time that fall only if the view carries its arc.
+if {[info exists ::env(VIEW_CLEAR_ARCS)] && $::env(VIEW_CLEAR_ARCS) eq "1"} {
+  set sta_preset_clear_arcs_enabled 1
+}
+
 set view $::env(OUT)
 write_timing_model -library_name $::env(TOP)_$::env(CORNER) -cell_name $::env(TOP) $view.raw
 write_sdc -digits 3 $view.sdc
