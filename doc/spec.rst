@@ -811,7 +811,7 @@ Resets
 reset      domain  kind                                                      minimum low time
 =========  ======  ========================================================  ====================
 rst_n      clk     both edges pass a two-stage synchronizer                  4 clk cycles
-aresetn    aclk    synchronous, registered once                              2 aclk cycles
+aresetn    aclk    clears the AXI handshake at once, else registered once    2 aclk cycles
 trst_n     tck     asynchronous (IEEE 1149.1)                                50 ns
 =========  ======  ========================================================  ====================
 
@@ -834,7 +834,9 @@ What each reset does alone:
   toward the block, so nothing is outstanding across it. The ``aclk``
   registers keep their values.
 - ``aresetn`` returns the AXI slave and the ``aclk`` registers to their reset
-  values and drops ``irq``. The frame in progress completes, because width,
+  values and drops ``irq``. From release 3.1 its fall clears the slave's five
+  handshake outputs at once, so they are 0 from the first cycle of the reset,
+  and stops a held transaction from starting in that cycle. The frame in progress completes, because width,
   height and enable are sampled at sof. Later frames go out in bypass until
   software sets ``CTRL.enable`` again.
 - ``trst_n`` puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and
@@ -853,8 +855,18 @@ on the gate's net. Every clear is then the same number of levels from the
 gate: four for the 6,742 clears of release 2.0. The tree's cells and nets are
 dont_touch, so no later repair rebuffers them, and the buffer size follows the
 span of each group's loads. ``trst_n`` gets the same tree below its port
-buffer (two levels for 78 TAP registers). ``aresetn`` is synchronous and
-drives one register and some logic, so it needs none.
+buffer (two levels for 78 TAP registers). ``aresetn`` drives one register
+(``aresetn_q``), through which it reaches the ``aclk`` registers, and some
+logic, so it needs no tree. From release 3.1 the gate that holds it inactive
+in scan mode (``aresetn || scan_mode``, which also feeds ``aresetn_q``)
+drives the asynchronous clears of the slave's four handshake registers
+(``write_ready_q``, ``read_ready_q``, ``bvalid`` and ``rvalid``) as well, six
+loads in all. Their recovery is held to one core period from the ``aclk``
+edge, as the port's other paths are. Their removal is not timed: at the
+``aclk`` edge where a clear is released, ``aresetn_q`` still holds the slave
+in reset, so all four registers load 0 on either side of the edge. The
+resets run checks this at the ports with the valids held high across the
+release.
 
 A register's reset pin may be at most 6 buffers or inverters from its root,
 the gate or the port. That bound is the core tree's four levels and two more
@@ -1061,6 +1073,72 @@ which is where the ECOs of releases 1.1 and 1.2 landed: three at (730, 470),
 (1592, 671) um and two at (1230, 627) and (1325, 792) um. In release 1.2 an
 ECO dropped them in after routing, and the flip-flop was left free of
 dont_touch. The integration notes give the map.
+
+Release 3.1 ECO
+===============
+
+Release 3.1 registers the AXI4-Lite handshake (interface specification,
+section AXI4-Lite slave) as a fix to a block that has gone to mask: every
+cell of release 3.0 keeps its place, fill and spares included, and only
+wires and vias on Metal1 to Metal5 change. The change in ``regs_axi`` was
+planned against the spare cells before it was written. It needs two
+flip-flops, the readies, and five gates. The two response valids already
+come from registers, so they only move onto their port chains and take the
+clear. Each handshake output was driven through a port chain of two
+inverters and the port buffer. The ECO moves the first inverter's input from
+the old logic to the register, so the chain still drives the port, and the
+old logic becomes the register's input. Two more spare gates add ``bus_up``
+to ``start_write`` and ``start_read``, and one input of the cell that clears
+``bvalid`` moves to a tie net, so that ``bvalid`` is cleared by ``bready``
+alone, as for ``rvalid``. Three gates of release 3.0 are left driving
+nothing: the two NOR gates that combined the valids with ``bus_up`` and the
+one that gave the old write handshake to the channel registers.
+
+The stage (``flow/scripts/eco_metal.tcl`` with the edits in
+``eco/release_3.1/handshake.tcl``) works on release 3.0's final database and
+finds everything it adds by query. A function takes the spare group nearest
+in sum to the cells that it connects and with all the cells it needs still
+free: ``spare_00`` for the write side and ``spare_06`` for the read side. A
+spare flip-flop takes the clear of the four registers (``aresetn ||
+scan_mode``, the gate that feeds ``aresetn_q``), the leaf of the slave's
+clock tree that has room and lies nearest, and a place on the chain of its
+nearest scan flip-flop of the ``aclk`` root, between that flip-flop and the
+next one. Every scan-enable net near the slave already carries eight loads,
+the fanout limit, so each flip-flop takes a net higher in the tree through a
+spare buffer of its group. Straight from the top of the tree the write
+flip-flop missed shift hold by 8 ps at the slow corner. For the same reason
+``s_axi_arvalid`` reaches the read side through the group's other buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - flip-flop
+     - clock leaf
+     - scan enable and chain place
+   * - ``spare_00_flop_0`` (``write_ready_q``)
+     - ``clknet_leaf_0_u_regs__042_``, 2 loads before the ECO and 4 after,
+       driver 114 um away
+     - ``scan_enable_tree_5_0_n`` (the top of the tree, 2 loads to 3) through
+       ``spare_00_buf_0``; after ``aresetn_q``, before ``w_full``
+   * - ``spare_06_flop_0`` (``read_ready_q``)
+     - ``clknet_leaf_0_u_regs__042_``, driver 390 um away
+     - the output of ``spare_00_buf_0`` through ``spare_06_buf_1``; after
+       ``rvalid``, before ``ar_full``
+
+Shift hold at the fast corner is 0.101 ns at ``spare_00_flop_0/SCE`` and
+0.160 ns at ``spare_06_flop_0/SCE``, and 0.049 and 0.040 ns at their D
+inputs (``make r31-eco-timing``). Recovery of the four clears has 7.68 ns of
+slack at the slow corner. The changed nets are routed again by the global
+router's incremental mode and the detailed router on Metal2 to Metal5. The
+sign-off command's ``frozen`` check holds the cells, their places, the fill,
+the pins, the pin order, the outline and the grid's TopVia1, TopMetal1,
+TopVia2 and TopMetal2 to release 3.0's.
+
+The spare cells used, with their distance to the nearest register of the
+slave, and every net that gains or loses a pin:
+
+.. include:: tables/eco_3_1.rst
 
 Power grid
 ==========

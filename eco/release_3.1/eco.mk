@@ -151,3 +151,26 @@ r31-lef-pins: r31-views
 r31-lef-pins-faults: r31-views
 	tests/cases/checks/lef_pins/run.sh views/release_2.0/$(TOP).lef $(R31_BUILD)/views/$(TOP).lef build/checks-r31/lef_pins_faults
 endif
+
+ifeq ($(DESIGN),odc)
+# the specification's tables of the spare cells and nets that the ECO uses
+.PHONY: r31-eco-table
+r31-eco-table: $(R31_BUILD)/final.def $(STAGES)/eco_table.py
+	@mkdir -p doc/tables
+	$(STAGES)/eco_table.py --changes $(R31_BUILD)/7_1_handshake/changes.rpt --def $(R31_BUILD)/final.def \
+	  --source "the ECO stage's change report and the final DEF of release 3.1" --out doc/tables/eco_3_1.rst
+endif
+
+ifeq ($(DESIGN),odc)
+# slack at every input pin of the registers that the ECO wired, in every mode
+# and corner ("-" where no check of that kind is timed)
+R31_ECO_REGISTERS := spare_00_flop_0 spare_06_flop_0 u_regs/u_axi/bvalid$$_DFFE_PP_ u_regs/u_axi/rvalid$$_DFFE_PP_ \
+  u_regs/u_axi/w_full$$_DFFE_PP_ u_regs/u_axi/ar_full$$_DFFE_PP_
+.PHONY: r31-eco-timing
+r31-eco-timing: $(R31_BUILD)/final.odb
+	IN=$(R31_BUILD)/final.odb SPEF=$(R31_BUILD)/6_2_extract.spef OUT=$(R31_BUILD)/final/eco_timing.rpt \
+	  RC_CORNERS="$(R2_RC_CORNERS)" ECO_REGISTERS='$(R31_ECO_REGISTERS)' \
+	  SDC_FUNC=$(R31_BUILD)/sdc/func.sdc SDC_SHIFT=$(R31_BUILD)/sdc/shift.sdc SDC_BIST=$(R31_BUILD)/sdc/bist.sdc \
+	  $(call run_layout,$(STAGES)/eco_pin_timing.tcl,$(R31_BUILD)/logs/eco_timing.log)
+	cat $(R31_BUILD)/final/eco_timing.rpt
+endif
