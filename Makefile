@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts shift_repair global_route antenna detail_route fill eco route gds views signoff \
   image routed-image equiv equiv-routed early check-floorplan check-floorplan-faults signoff-ci signoff-ci-eco signoff-ci-eco2 \
-  signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.1 signoff-3.0 ci clean-flow \
+  signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.1 signoff-3.0 signoff-ci-r31 ci-port-paths ci clean-flow \
   check-packages check-packages-faults
 
 BUILD := build/$(DESIGN)
@@ -288,7 +288,7 @@ R31_CHECKS := r31-equiv r31-slave-equiv r31-slave-equiv-faults r31-lef-pins r31-
   check-port-paths-faults check-view-arcs check-view-arcs-faults check-scan-shift-faults check-reset-depth-faults \
   unit-mbist-r31 unit-mbist-r3-faults
 signoff: check-packages
-	$(MAKE) --no-print-directory r3-layout r31-layout r31-views
+	$(MAKE) --no-print-directory r3-layout r31-synth r31-layout r31-views
 	status=0; \
 	signoff run signoff/odc3_eco.toml --out build/signoff/odc3_eco $(SIGNOFF_ARGS) || status=$$?; \
 	$(R31_MAKE) -k $(OWN_CHECKS) $(R31_OWN_CHECKS) || status=1; \
@@ -346,8 +346,18 @@ signoff-ci-eco: eco-src
 signoff-ci-eco2: eco2-src
 	signoff run signoff/odc_eco2.toml --only lock,design,bench,coverage --out build/signoff-ci-eco2
 
-ci: signoff-ci signoff-ci-eco signoff-ci-eco2 detail_place equiv early check-floorplan r3-early check-reset-depth-faults \
-  r3-gate-equiv r3-gate-equiv-faults
+# the bench and coverage of release 3.1's copy
+signoff-ci-r31: r31-src
+	signoff run signoff/odc3_eco.toml --only lock,design,bench,coverage --out build/signoff-ci-r31
+
+# Release 3.1's port paths on its synthesized netlist, after release 3.0's
+# placement has made the failing case's netlist
+ci-port-paths: r3-early
+	$(MAKE) --no-print-directory r31-synth
+	$(MAKE) --no-print-directory check-port-paths check-port-paths-faults
+
+ci: signoff-ci signoff-ci-eco signoff-ci-eco2 signoff-ci-r31 detail_place equiv early check-floorplan r3-early \
+  check-reset-depth-faults r3-gate-equiv r3-gate-equiv-faults ci-port-paths
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -588,3 +588,133 @@ of 1,022 buffers in 5 levels (run record "Release 3.0"). Still listed:
 dynamic drop is not analysed; survivors 93 and 104 of release 3.0's control
 draw are observable and need runs that the locked bench lacks, and 105 and
 111 are argued (verification plan, section Release 3.0).
+
+Review of release 3.0
+=====================
+
+A review of release 3.0's records, its AXI slave and its constraints found
+four more faults, RV-13 to RV-16. Release 3.1 fixes RV-13, RV-14 and RV-16
+as a metal-only ECO on release 3.0's layout (specification, section Release
+3.1 ECO). RV-15 needs a new layout and stays open for the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV-13
+     - medium
+     - The AXI4-Lite slave has combinational paths from input to output
+       ports, which the AMBA AXI protocol specification (section Handshake
+       process) forbids on a slave. ``s_axi_awready`` and ``s_axi_wready``
+       follow ``s_axi_awvalid`` AND ``s_axi_wvalid`` in the same cycle, and
+       ``bus_up`` puts ``aresetn`` on all five handshake outputs, so the
+       worst setup path of releases 2.0 and 3.0 is ``aresetn`` to
+       ``s_axi_awready``, port to port. The func constraints, the
+       ``aresetn`` crossing reason and the integration notes say that
+       ``aresetn`` is registered before it acts, which is not true of these
+       outputs.
+     - Every handshake output comes from a register. The readies are high
+       for one cycle in the cycle after the valids, and the four handshake
+       registers are cleared by ``aresetn`` at once and released through
+       ``aresetn_q``. The comments, the crossing reason, the integration
+       notes and the Liberty views now say what the block does.
+     - ``make check-port-paths`` (no pair through logic in any mode; fails
+       on release 3.0 with 9, 4 and 9 pairs), ``make check-view-arcs``, the
+       bench on the RTL and both netlists, equivalence of the ECO's netlist
+       with release 3.1's RTL
+   * - RV-14
+     - low
+     - The README's verdict line for ``--release`` on release 1.1 was an
+       unfilled placeholder.
+     - Each verdict line is copied as printed.
+     - README, runs table
+   * - RV-15
+     - low (next layout)
+     - Hold repair placed 2,960 buffers, 913 more than release 2.0, on
+       paths between registers behind different gates, whose clock pins
+       arrive between 1.268 and 2.307 ns at the slow corner.
+     - Open. A metal-only ECO cannot move a gate or a tree level; the next
+       full layout balances the gate subtrees and counts its hold buffers
+       against release 3.0's.
+     - listed
+   * - RV-16
+     - low
+     - Survivors 93 and 104 of the control draw were caught only by scratch
+       runs, the scan capture held the inputs idle so 39 gates were seen
+       closed only, and the MBIST unit bench did not instantiate release
+       3.0's wrappers.
+     - The overflow run's storm has the write stall for 93 and the starve
+       run the late third pixel for 104. The capture drives the inputs. The
+       MBIST unit bench takes a release's RTL folder.
+     - mutants check, ``make check-scan-shift``, ``make unit-mbist-r3`` and
+       ``unit-mbist-r31`` with ``unit-mbist-r3-faults``
+
+Review of the release 3.1 plan
+==============================
+
+The plan for release 3.1 was reviewed against release 3.0's AXI slave, its
+clock and reset wiring, the specification's reset, scan, spare and gating
+sections, the interface's AXI and reset sections, the func and shift
+constraints and the sign-off configurations of releases 1.1, 1.2 and 3.0.
+Five faults were found, and the plan was fixed for each before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-31
+     - medium
+     - The plan gave the frozen check the layers that the ECO may change.
+       The check keeps what it names unchanged, so listing Metal1 to Metal5
+       fails it at the first rerouted net.
+     - ``layers`` names the grid's TopVia1, TopMetal1, TopVia2 and
+       TopMetal2, as in releases 1.1 and 1.2.
+     - the sign-off command's ``frozen`` check
+   * - DR-32
+     - medium
+     - The plan added two bench runs, and the sign-off command's ``design``
+       check allows twelve at most.
+     - The cases join the overflow run's storm, the starve run and the
+       resets run, and the bench stays at twelve runs.
+     - ``design`` and ``bench`` checks
+   * - DR-33
+     - medium
+     - With ``bvalid`` cleared at once, a write taken behind a table access
+       and held behind ``bvalid`` starts in the first cycle of an
+       ``aresetn``, because ``in_reset`` lags the port by a cycle. It could
+       start BIST or clear sticky status bits that only ``rst_n`` may clear.
+     - ``start_write`` and ``start_read`` also need ``bus_up``, which holds
+       the port, inside the slave only.
+     - the resets run's write held behind a table access across
+       ``aresetn``; the equivalence of the ECO's netlist with the RTL
+   * - DR-34
+     - medium
+     - The scan-enable tree's leaves carry eight loads, the kit's fanout
+       limit, so a spare flip-flop on its neighbour's leaf makes nine and
+       fails ``electrical``. The slave's clock leaves may be as full.
+     - The specification names the scan-enable net with room (the top of
+       the tree, through a spare buffer) and the clock leaf of each used
+       flip-flop, and their shift hold at the fast corner.
+     - ``electrical`` and ``slack`` checks, ``make r31-eco-timing``
+   * - DR-35
+     - low
+     - The plan changed the interface in its AXI section alone, and the
+       func constraints' hold false path on ``aresetn`` would also cut the
+       removal check of the new clears. A ready register without a clear
+       can be 1 in the first cycle of a reset.
+     - The ready registers take the clear too. The interface's Resets
+       section, the specification's reset table, ``design.json`` and the
+       constraints follow. The removal stays untimed with its reason in the
+       constraints: at the release edge ``aresetn_q`` holds the registers'
+       inputs at 0.
+     - the resets run's check with the valids held high across the release

@@ -13,25 +13,28 @@ specification (ODC interface behaviour), and its design in the specification
 Hand-off views
 ==============
 
-``make r3-views`` builds every view of the current release, 3.0, from the
-final database of its routed layout and writes it to ``build/odc3/views``;
-``make views``, ``eco-views``, ``eco2-views`` and ``r2-views`` do so for
-releases 1.0, 1.1, 1.2 and 2.0 (which release 2.1 keeps). The abstract LEF and
-the three Liberty files of release 3.0 are also kept in ``views/`` at the top
-of the repository, and those of the earlier releases in
-``views/release_1.0/``, ``views/release_1.1/``, ``views/release_1.2/`` and
-``views/release_2.0/``. Sign-off holds each copy equal to the one just built
-from its release's layout, so a changed layout fails sign-off until ``make
-r3-views-commit`` (``views-commit``, ``eco-views-commit``,
-``eco2-views-commit`` and ``r2-views-commit`` for the earlier releases) has
-copied the new views there and they are committed.
+``make r31-views`` builds every view of the current release, 3.1, from the
+final database of its routed layout and writes it to ``build/odc3_eco/views``;
+``make views``, ``eco-views``, ``eco2-views``, ``r2-views`` and ``r3-views`` do
+so for releases 1.0, 1.1, 1.2, 2.0 (which release 2.1 keeps) and 3.0. The
+abstract LEF and the three Liberty files of release 3.1 are also kept in
+``views/`` at the top of the repository, and those of the earlier releases in
+``views/release_1.0/`` to ``views/release_3.0/``. Sign-off holds each copy
+equal to the one just built from its release's layout, so a changed layout
+fails sign-off until ``make r31-views-commit`` (``views-commit``,
+``eco-views-commit``, ``eco2-views-commit``, ``r2-views-commit`` and
+``r3-views-commit`` for the earlier releases) has copied the new views there
+and they are committed.
 
-Release 3.0 drops into the place of release 2.x. Its LEF has release 2.0's
-outline, pins and pin shapes (``make r3-lef-pins`` compares every pin's
-direction, use, layers and shapes), and only the pins' antenna figures
-differ, since the wires behind the pins are routed anew. Its Liberty views
-differ in their timing, since the block's clock trees now pass the bank
-gates. Each Liberty view is written from the parasitics of its own corner.
+Release 3.1 is release 3.0's layout with its AXI4-Lite handshake registered
+by a metal-only ECO, and drops into the same place. Its LEF has release 2.0's
+outline, pins and pin shapes (``make r31-lef-pins``). Its Liberty views have
+no arc from an input to the five handshake outputs but the clear from
+``aresetn``, written as a combinational arc with fall tables alone, so the top
+can time the outputs' fall at a reset (``make check-view-arcs``). Release
+3.0's views give those outputs combinational arcs from ``s_axi_awvalid``,
+``s_axi_wvalid`` and ``aresetn``. Each Liberty view is written from the
+parasitics of its own corner.
 
 ==============  ====================================  =======================================================
 view            file                                  how it is made
@@ -194,7 +197,8 @@ reset        clock         minimum low time   source
 ``rst_n``    ``clk``       4 ``clk`` cycles   any source, switching at any time, since both edges pass
                                               the block's own two-stage synchronizer. It must also reset
                                               the memory controller's ports toward the block.
-``aresetn``  ``aclk``      2 ``aclk`` cycles  the AXI interconnect's reset, synchronous to ``aclk``
+``aresetn``  ``aclk``      2 ``aclk`` cycles  the AXI interconnect's reset, asserted at any time and
+                                              released synchronously to ``aclk``
 ``trst_n``   none          50 ns              the chip's test controller (asynchronous, IEEE 1149.1)
 ===========  ============  =================  ==========================================================
 
@@ -211,10 +215,16 @@ registers through planned buffer trees (release 2.0): every core register's
 clear is 5 buffers from the synchronizer's gate and every TAP register's 4
 from the ``trst_n`` port, with 5.1 ns of recovery slack at the slow corner.
 
-``aresetn`` is sampled by one register on ``aclk`` before it acts. The block
-holds its own path from the pin to that register within one ``clk`` period,
-so the chip's path from its ``aclk`` register to the pin has the other half of
-the ``aclk`` period, less the skew between them.
+From release 3.1 ``aresetn`` clears the AXI slave's five handshake outputs
+as it falls, so they are 0 from the first cycle of a reset whatever the phase
+of the fall, and reaches everything else through one register on ``aclk``.
+The block holds its own path from the pin to that register and to the clears
+within one ``clk`` period, so the chip's path from its ``aclk`` register to
+the pin has the other half of the ``aclk`` period, less the skew between them.
+The release must be synchronous to ``aclk``. Removal at the clears is not
+timed, since at the edge where they are released the slave is still in reset
+and the registers load 0. Releases up to 3.0 drive the handshake outputs from
+``aresetn`` through logic instead (design review, RV-13).
 
 
 Port budgets
@@ -311,7 +321,11 @@ placement, and each of the 8 lies within 33 um of a cell of its unit, with 68
 to 1,152 of that unit's cells within 100 um. The picture
 ``doc/images/reset_spares_2_0.png`` shows them with the reset trees. The map
 below is release 2.0's; release 1.2's, where an ECO dropped the groups in, is
-in ``doc/tables/spare_groups_1_2.rst``.
+in ``doc/tables/spare_groups_1_2.rst``. Release 3.1's ECO uses 12 of them, in
+groups ``spare_00`` and ``spare_06`` beside the AXI slave: two flip-flops,
+two NAND2, four NOR2, the AND-OR of ``spare_00`` and three buffers
+(specification, section Release 3.1 ECO). The two flip-flops used are on the
+scan chains, and the 30 others stay off them.
 
 .. include:: tables/spare_groups.rst
 

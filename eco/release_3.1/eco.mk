@@ -174,3 +174,29 @@ r31-eco-timing: $(R31_BUILD)/final.odb
 	  $(call run_layout,$(STAGES)/eco_pin_timing.tcl,$(R31_BUILD)/logs/eco_timing.log)
 	cat $(R31_BUILD)/final/eco_timing.rpt
 endif
+
+ifeq ($(DESIGN),odc)
+# the power hand-off and port clock tables, from release 3.1's sign-off run
+.PHONY: r31-handoff r31-image
+r31-handoff:
+	$(R31_MAKE) power-handoff port-clocks SIGNOFF_OUT=build/signoff/odc3_eco
+endif
+
+ifeq ($(DESIGN),odc)
+# pictures: the routed block, and the ECO's spare cells and rerouted nets
+# over the south-west corner where the AXI slave lies
+r31-image: doc/images/routed_3_1.png doc/images/eco_3_1.png
+doc/images/routed_3_1.png: $(R31_BUILD)/final.def $(STAGES)/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(R31_BUILD)/final.def OUT=$@ IMAGE_WIDTH=600 \
+	  openroad -exit -no_splash $(STAGES)/image.tcl > $(R31_BUILD)/logs/routed_image.log 2>&1
+$(R31_BUILD)/rerouted.txt: $(R31_BUILD)/final.def $(STAGES)/def_changed_nets.py
+	$(STAGES)/def_changed_nets.py $(R3_BUILD)/final.def $(R31_BUILD)/final.def > $@
+$(R31_BUILD)/spares_used.txt: $(R31_BUILD)/7_1_handshake.odb
+	sed -n '/^spare cells used:/,/^pins moved:/p' $(R31_BUILD)/7_1_handshake/changes.rpt | awk 'NF == 2 { print $$1 }' > $@
+doc/images/eco_3_1.png: $(R31_BUILD)/final.def $(R31_BUILD)/rerouted.txt $(R31_BUILD)/spares_used.txt $(STAGES)/eco_image.py
+	@mkdir -p $(@D)
+	$(PLOT_PYTHON) $(STAGES)/eco_image.py --def $(R31_BUILD)/final.def --added $(R31_BUILD)/spares_used.txt \
+	  --nets $(R31_BUILD)/rerouted.txt --lef $(MACRO_LEFS) --title "Release 3.1 ECO" \
+	  --spare-label "spare cells used" --window 0 0 800 700 --out $@
+endif

@@ -75,6 +75,9 @@ def main():
     parser.add_argument("--nets", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--title", default="")
+    parser.add_argument("--spare-label", default="spare cells and their ties")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw this part of the die alone, in um")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -86,7 +89,8 @@ def main():
     if missing:
         raise SystemExit(f"eco image: {len(missing)} added cells are not in the DEF, such as {missing[0]}")
 
-    figure, axes = plt.subplots(figsize=(12, 12 * (die[3] - die[1]) / (die[2] - die[0]) + 0.6), dpi=100)
+    frame = arguments.window or die
+    figure, axes = plt.subplots(figsize=(12, 12 * (frame[3] - frame[1]) / (frame[2] - frame[0]) + 0.6), dpi=100)
     axes.add_patch(Rectangle((die[0], die[1]), die[2] - die[0], die[3] - die[1], fill=False, color="black"))
     macros = []
     for master, x, y, orient in components.values():
@@ -106,9 +110,10 @@ def main():
     axes.scatter([c[1] for c in cells], [c[2] for c in cells], s=3, color="#d62728", label="cells added or remade",
                  zorder=3)
     axes.scatter([c[1] for c in spares], [c[2] for c in spares], s=6, marker="s", color="#1f5fd6",
-                 label="spare cells and their ties", zorder=4)
-    axes.set_xlim(die[0], die[2])
-    axes.set_ylim(die[1], die[3])
+                 label=arguments.spare_label, zorder=4)
+    window = arguments.window or die
+    axes.set_xlim(window[0], window[2])
+    axes.set_ylim(window[1], window[3])
     axes.set_aspect("equal")
     axes.set_xlabel("um")
     axes.legend(loc="upper right", markerscale=3)
