@@ -1038,10 +1038,17 @@ cover it.
      - A register behind a gate with its enable low at the capture edge
        holds its shifted value, and one behind open gates loads its D, over
        rounds of loads of several densities and the states captured in the
-       round before. On release 3.0: all 143 gates seen closed and 104
-       open over 110 captures, every register as its gate says. Its failing
-       case makes one gate pass its clock whatever its enable, and the bank
-       is caught loading with its enable low.
+       round before. Each capture drives the functional inputs, and from
+       the second round a solver finds loads and input levels for every
+       gate not yet seen closed, open, holding or loading. On release 3.0's
+       routed netlist: all 143 gates seen closed and open over 36 captures
+       in two rounds, 141 holding and 143 loading, every register as its
+       gate says. The register slave's two unit gates cannot hold a changed
+       input, since their enables cover every change of their banks. With
+       the inputs held idle, as first run, 104 gates were seen open over 110
+       captures (RV-16). Its failing case makes one gate pass its clock
+       whatever its enable, and the bank is caught loading with its enable
+       low.
    * - outline
      - ``make r3-lef-pins``
      - The abstract's outline and every pin's direction, use, layers and

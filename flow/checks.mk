@@ -23,7 +23,8 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 MACRO_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
-export SIMULATE CHECK_THREADS CELL_MODELS MACRO_MODELS SCAN_CHAINS
+CELL_LIBERTY := $(STDCELL_TYP_LIB)
+export SIMULATE CHECK_THREADS CELL_MODELS MACRO_MODELS CELL_LIBERTY SCAN_CHAINS
 
 # scan shift and capture through every chain
 check-scan-shift:

@@ -19,6 +19,7 @@ MACRO = "RM_IHPSG13_"
 FLOPS = ("sg13g2_df", "sg13g2_sdf")
 LATCHES = "sg13g2_dl"
 DELAY_GATES = "sg13g2_dlygate"
+TIE = "sg13g2_tie"
 
 
 def passing(cell):
@@ -41,6 +42,12 @@ def state_kind(netlist, cell):
     if clock_gate(netlist, cell):
         return "clock gate"
     return None
+
+
+def tied(netlist, net):
+    """Whether a net is a constant or a tie cell's output."""
+    driver = netlist.drivers.get(net)
+    return bool(re.fullmatch(r"1'b[01]", net)) or (driver is not None and netlist.cell(driver[0]).startswith(TIE))
 
 
 def some(names, count=3):
@@ -186,6 +193,7 @@ def main():
     parser.add_argument("--root-pattern", default="u_clkrst/u_")
     parser.add_argument("--tap-prefix", default="u_tap/")
     parser.add_argument("--spare-pattern", default=r"^spare_[0-9]+_")
+    parser.add_argument("--balance", type=float, default=0.05, help="longest chain over shortest, less one")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -206,24 +214,37 @@ def main():
     # state elements off the chains
     on_chains = {element["name"] for chain in chains for element in chain["elements"]}
     spare = re.compile(arguments.spare_pattern)
-    off_chain, clock_gates, tap, spares = [], [], [], []
-    for name, (cell, _) in sorted(netlist.instances.items()):
+    off_chain, clock_gates, tap, spares, used_spares = [], [], [], [], []
+    for name, (cell, connections) in sorted(netlist.instances.items()):
         kind = state_kind(netlist, cell)
-        if kind is None or name in on_chains:
+        if kind is None:
+            continue
+        if name in on_chains:
+            if spare.search(name):
+                used_spares.append(name)
             continue
         # Clock gates are listed but never fail the check, because their latch
         # holds only the next cycle's enable, not data that a chain could load.
+        # A spare register is exempt only while its clock pin is tied, since
+        # an ECO that puts it into use connects its clock.
         if kind == "clock gate":
             clock_gates.append(name)
         elif name.startswith(arguments.tap_prefix):
             tap.append(name)
-        elif spare.search(name):
+        elif spare.search(name) and len(connections.get("CLK", [])) == 1 and tied(netlist, connections["CLK"][0]):
             spares.append(name)
         else:
-            off_chain.append({"name": name, "cell": cell, "kind": kind})
+            clock = connections.get("CLK") or connections.get("GATE") or connections.get("GATE_N") or []
+            try:
+                root = clock_root(netlist, clock[0], arguments.root_pattern)[0] if len(clock) == 1 else None
+            except NetlistError:
+                root = None
+            off_chain.append({"name": name, "cell": cell, "kind": kind, "spare": bool(spare.search(name)),
+                              "root": root})
     with open(arguments.out, "w") as stream:
         json.dump({"netlist": arguments.netlist, "chains": chains, "off_chain": off_chain,
-                   "tap": tap, "spares": spares, "clock_gates": clock_gates}, stream, indent=1)
+                   "tap": tap, "spares": spares, "used_spares": used_spares, "clock_gates": clock_gates},
+                  stream, indent=1)
 
     problems = []
     for chain in chains:
@@ -232,8 +253,19 @@ def main():
         if chain["missing_lockups"]:
             problems.append(f"chain {chain['chain']} changes clock root without a lockup latch at "
                             + ", ".join(chain["missing_lockups"][:3]))
-    print(f"off the chains: {len(tap)} TAP registers, {len(spares)} spare registers, "
+    lengths = [chain["length"] for chain in chains]
+    if min(lengths) == 0 or max(lengths) > (1 + arguments.balance) * min(lengths):
+        problems.append(f"the chains are {min(lengths)} to {max(lengths)} flip-flops long, more than "
+                        f"{arguments.balance:.0%} apart")
+    print(f"off the chains: {len(tap)} TAP registers, {len(spares)} unused spare registers (clock tied), "
           f"{len(clock_gates)} clock gates ({some(clock_gates)})")
+    if used_spares:
+        print(f"spare registers in use on the chains: {', '.join(used_spares)}")
+    for element in off_chain:
+        if element["spare"]:
+            clock = f"clocked from {element['root']}" if element["root"] else "its clock pin not tied"
+            problems.append(f"spare register {element['name']} is in use ({clock}) but on no chain")
+    off_chain = [element for element in off_chain if not element["spare"]]
     if off_chain:
         flops = sum(element["kind"] == "flop" for element in off_chain)
         # one example from each register, not three bits of the first
@@ -249,8 +281,8 @@ def main():
         sys.exit(1)
     after_macro = sum(element.get("after_macro", False) for chain in chains for element in chain["elements"])
     on_chain_flops = sum(element["kind"] == "flop" for chain in chains for element in chain["elements"])
-    print(f"scan chains: PASS, {on_chain_flops} flip-flops on {len(chains)} chains, "
-          f"{after_macro} of them capture from a macro output")
+    print(f"scan chains: PASS, {on_chain_flops} flip-flops on {len(chains)} chains of {min(lengths)} to "
+          f"{max(lengths)}, {len(used_spares)} of them spares, {after_macro} capture from a macro output")
 
 
 if __name__ == "__main__":

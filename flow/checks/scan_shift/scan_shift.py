@@ -5,11 +5,15 @@ import argparse
 import json
 import os
 import random
+import re
 import sys
+
+import enables
 
 MARGIN = 64
 PROBES_PER_LINE = 64
 MAXIMUM_CAPTURES = 24
+MAXIMUM_TARGETED = 16
 
 # Fraction of flip-flops loaded with 1 before each capture. Sparse loads
 # leave most units idle with their gates closed, and dense ones wake them.
@@ -73,18 +77,52 @@ def write_stimulus(arguments):
     captures = [{"load": "random"}]
     densities = FIRST_DENSITIES if arguments.round == 1 else LATER_DENSITIES
     captures += [{"load": "density", "density": density, "state": sparse(density)} for density in densities]
+    previous = []
     if arguments.round > 1:
-        previous = Round(arguments.folder, arguments.round - 1, report)
-        for index, origin in enumerate(previous.origins):
-            cycle = previous.captures[index]
-            state = [captured_state(previous, cycle, chain) for chain in chains]
-            if origin["load"] == "random" or state == [loaded_state(previous, cycle, chain) for chain in chains]:
+        previous = [Round(arguments.folder, number, report) for number in range(1, arguments.round)]
+        last = previous[-1]
+        for index, origin in enumerate(last.origins):
+            cycle = last.captures[index]
+            state = [captured_state(last, cycle, chain) for chain in chains]
+            if origin["load"] in ("random", "targeted") or state == [loaded_state(last, cycle, chain)
+                                                                       for chain in chains]:
                 continue
             if any(state == capture["state"] for capture in captures[1:]):
                 continue
             if len(captures) < MAXIMUM_CAPTURES:
                 captures.append({"load": "captured", "round": arguments.round - 1, "capture": index + 1,
                                  "state": state})
+
+    # From the second round on, each gate not yet seen closed and open (and
+    # for a bank, holding and loading a changed input) gets a load and input
+    # levels that the solver finds for it, with the rest of the load and the
+    # inputs random.
+    seen = Capture(report)
+    for run in previous:
+        seen.add(run)
+    try:
+        decided = unreachable(arguments.folder, arguments.round - 1)
+    except ValueError as error:
+        print(f"scan shift: FAIL, {error}", file=sys.stderr)
+        return 1
+    targets = [target for target in seen.wanted() if target not in decided]
+    loads, blocked, undecided = [], {}, []
+    if previous and targets:
+        try:
+            loads, blocked, undecided = enables.plan(arguments.cones, targets, MAXIMUM_TARGETED, generator)
+        except enables.NetlistError as error:
+            print(f"scan shift: FAIL, {error}", file=sys.stderr)
+            return 1
+    for target in loads:
+        state = sparse(1 / 2)
+        for (chain, position), level in target["state"].items():
+            state[chain][position] = level
+        captures.append({"load": "targeted", "targets": target["targets"], "state": state,
+                         "inputs": target["inputs"]})
+    with open(os.path.join(arguments.folder, f"targets_{arguments.round}.json"), "w") as stream:
+        json.dump({"targets": len(targets) if previous else 0, "loads": len(loads),
+                   "unreachable": [[gate, way, reason, stuck] for (gate, way), (reason, stuck) in blocked.items()],
+                   "undecided": [list(target) for target in undecided]}, stream, indent=1)
 
     lines = random_bytes(segment)
     for index, capture in enumerate(captures):
@@ -95,9 +133,24 @@ def write_stimulus(arguments):
             lines += random_bytes(segment)
     with open(os.path.join(arguments.folder, f"stimulus_{arguments.round}.hex"), "w") as stream:
         stream.writelines(f"{line:03x}\n" for line in lines)
+
+    # input levels of each capture, first port in the most significant bits
+    ports = json.load(open(arguments.cones + ".json"))["inputs"]
+    width = sum(max(bits, 1) for _, bits in ports)
+    with open(os.path.join(arguments.folder, f"inputs_{arguments.round}.hex"), "w") as stream:
+        for capture in captures:
+            chosen = capture.get("inputs", {})
+            vector = 0
+            for name, bits in ports:
+                for bit in range(max(bits, 1) - 1, -1, -1):
+                    level = chosen.get((name, bit), generator.getrandbits(1))
+                    vector = (vector << 1) | level
+            stream.write(f"{vector:0{(width + 3) // 4}x}\n")
     with open(os.path.join(arguments.folder, f"stimulus_{arguments.round}.json"), "w") as stream:
-        json.dump([{key: value for key, value in capture.items() if key != "state"} for capture in captures], stream)
+        json.dump([{key: value for key, value in capture.items() if key not in ("state", "inputs")}
+                   for capture in captures], stream)
     print(len(lines))
+    return 0
 
 
 def write_probes(arguments):
@@ -112,6 +165,19 @@ def write_probes(arguments):
             listed = ",\n    ".join(references[first:first + PROBES_PER_LINE])
             stream.write(f'  $fwrite(stream, "%b", {{\n    {listed}}});\n')
         stream.write('  $fwrite(stream, "\\n");\nendtask\n')
+
+    # the input ports that the captures drive, connected to the block by name
+    ports = json.load(open(arguments.cones + ".json"))["inputs"]
+    width = sum(max(bits, 1) for _, bits in ports)
+    with open(arguments.inputs, "w") as stream:
+        stream.write(f"// Generated by scan_shift.py probes from {report['netlist']}\n\n")
+        stream.write(f"localparam int INPUT_BITS = {width};\n\n")
+        for name, bits in ports:
+            vector = f"[{bits - 1}:0] " if bits else ""
+            stream.write(f"logic {vector}{name} = '0;\n")
+        stream.write("\ntask automatic drive_inputs(input logic [INPUT_BITS-1:0] levels);\n")
+        listed = ",\n    ".join(name for name, _ in ports)
+        stream.write(f"  {{\n    {listed}}} = levels;\nendtask\n")
 
 
 def read_lines(path, width):
@@ -173,6 +239,8 @@ class Capture:
         self.counts = {way: {gate: 0 for gate in self.gates} for way in ("low", "held", "high", "loaded")}
         self.breaks = {}
         self.judged = {"hold": 0, "load": 0, "free": 0}
+        self.missed_targets = []
+        self.targeted = 0
         self.unknown_enable = 0
         self.unknown_captures = 0
         self.captures = 0
@@ -220,6 +288,13 @@ class Capture:
                     if flop["gates"] and data in "01" and data != loaded:
                         shown["held" if rule == "hold" else "loaded"].add(flop["gates"][0])
                 offset += len(flops)
+            origin = run.origins[index]
+            if origin["load"] == "targeted":
+                self.targeted += 1
+                for gate, way in origin["targets"]:
+                    level = "0" if way in ("low", "held") else "1"
+                    if enable[gate] != level or (way in shown and gate not in shown[way] - broken):
+                        self.missed_targets.append((run.number, index + 1, gate, way))
             for gate, level in enable.items():
                 if level in "01":
                     self.counts["low" if level == "0" else "high"][gate] += 1
@@ -230,9 +305,17 @@ class Capture:
     def progress(self):
         return tuple(len(self.seen(way)) for way in ("low", "held", "high", "loaded"))
 
-    def complete(self):
-        return all(self.counts["held"][gate] and self.counts["loaded"][gate]
-                   for gate in self.gates if self.bank[gate])
+    def wanted(self):
+        """Gates and ways not yet seen: the enable low and high, and for a gate with registers on the
+        chains, also holding and loading a changed input."""
+        found = []
+        for gate in self.gates:
+            ways = enables.WAYS if self.bank[gate] else ("low", "high")
+            found += [(gate, way) for way in ways if not self.counts[way][gate]]
+        return found
+
+    def complete(self, unreachable=()):
+        return all(target in unreachable for target in self.wanted())
 
     def problems(self):
         found = []
@@ -249,11 +332,18 @@ class Capture:
             captures = {(run, capture) for run, capture, _ in registers}
             found.append(f"{where}: {plural(len(names), 'register')} {what} in {plural(len(captures), 'capture')}, "
                          f"such as {name} (round {run}, capture {capture})")
+        for run, capture, gate, way in self.missed_targets:
+            found.append(f"gate {gate}: the load of round {run}, capture {capture} was solved for it to be seen "
+                         f"{WAY_WORDS[way]}, and the simulation does not show it")
         if not self.seen("held"):
             found.append("no clock gate was seen holding its bank with the enable low")
         if not self.seen("loaded"):
             found.append("no clock gate was seen loading its bank with the enable high")
         return found
+
+
+WAY_WORDS = {"low": "with the enable low", "high": "with the enable high", "held": "holding a changed input",
+             "loaded": "loading a changed input"}
 
 
 def plural(count, noun):
@@ -265,16 +355,40 @@ def some(names, count=3):
     return listed + (f" and {len(names) - count} more" if len(names) > count else "")
 
 
+def unreachable(folder, rounds):
+    """Gates and ways that no load and input levels show in the capture, with the reason and
+    whether the enable is stuck, and those that the solver could not decide in its time, with
+    None."""
+    found = {}
+    for number in range(1, rounds + 1):
+        path = os.path.join(folder, f"targets_{number}.json")
+        if not os.path.isfile(path):
+            raise ValueError(f"{path} is missing")
+        targets = json.load(open(path))
+        for gate, way, reason, stuck in targets["unreachable"]:
+            found[(gate, way)] = (reason, stuck)
+        for gate, way in targets["undecided"]:
+            found[(gate, way)] = None
+    return found
+
+
+def gate_kind(gate):
+    """A unit's own gate, or a bank's gate inside the unit."""
+    return "unit" if re.search(r"(^|/)u_\w*clock_gate/[^/]+$", gate) else "bank"
+
+
 def load_rounds(arguments, report):
     return [Round(arguments.folder, number, report) for number in range(1, arguments.rounds + 1)]
 
 
 def settled(arguments):
-    """Exit 0 once every gate has been seen holding and loading, once a register has broken
-    the rule or captured an unknown value, or once a round after the second shows nothing new."""
+    """Exit 0 once every gate has been seen closed and open, and holding and loading where it has
+    registers, or shown unreachable; once a register has broken the rule, captured an unknown
+    value or missed its solved load; or once a round after the second shows nothing new."""
     report = json.load(open(arguments.chains))
     try:
         rounds = load_rounds(arguments, report)
+        blocked = unreachable(arguments.folder, arguments.rounds)
     except ValueError as error:
         print(error)
         return 0
@@ -286,7 +400,8 @@ def settled(arguments):
     low, held, high, loaded = capture.progress()
     print(f"round {arguments.rounds}: {capture.captures} captures, of {len(capture.gates)} clock gates {low} seen "
           f"with the enable low and {high} with it high, {held} holding and {loaded} loading")
-    if capture.complete() or capture.breaks or capture.unknown_captures:
+    if capture.complete(blocked) or capture.breaks \
+            or capture.unknown_captures or capture.missed_targets:
         return 0
     return 0 if arguments.rounds >= 3 and capture.progress() == before else 1
 
@@ -372,21 +487,62 @@ def judge(arguments):
     for gate in gates:
         print(f"{gate:<{width}} {capture.bank[gate]:>9} {counts['low'][gate]:>4} {counts['held'][gate]:>4} "
               f"{counts['high'][gate]:>4} {counts['loaded'][gate]:>6}")
-    print(f"registers judged over {captures} captures in {plural(len(rounds), 'round')}: "
+    print(f"registers judged over {captures} captures in {plural(len(rounds), 'round')}, "
+          f"{capture.targeted} of them loaded for chosen gates: "
           f"{capture.judged['hold']} holds, "
           f"{capture.judged['load']} loads behind an open gate, {capture.judged['free']} loads on a free clock, "
           f"{capture.unknown_enable} left out for an unknown enable")
     empty = [gate for gate in gates if not capture.bank[gate]]
     if empty:
         print(f"clock gates with no register on the chains: {some(empty)}")
-    for way, words in (("held", "never seen holding"), ("loaded", "never seen loading")):
-        missed = [gate for gate in gates if capture.bank[gate] and not counts[way][gate]]
-        if missed:
-            print(f"{words}: {some(missed)}")
     with open(os.path.join(arguments.folder, "gates.json"), "w") as stream:
         json.dump({gate: dict(registers=capture.bank[gate], **{way: counts[way][gate] for way in counts})
                    for gate in gates}, stream, indent=1)
+
+    # gates seen closed and open, by unit and kind
+    try:
+        blocked = unreachable(arguments.folder, len(rounds))
+    except ValueError as error:
+        print(f"scan capture: FAIL, {error}")
+        return 1
+    groups = {}
+    for gate in gates:
+        for key in ((gate.split("/")[0], gate_kind(gate)), ("all", gate_kind(gate))):
+            row = groups.setdefault(key, [0, 0, 0, 0])
+            row[0] += 1
+            row[1] += bool(counts["low"][gate])
+            row[2] += bool(counts["high"][gate])
+            row[3] += bool(counts["low"][gate] and counts["high"][gate])
+    print(f"{'unit':<8} {'kind':<5} {'gates':>5} {'closed':>6} {'open':>5} {'both':>5}")
+    for (unit, kind), row in sorted(groups.items(), key=lambda item: (item[0][0] == "all", item[0])):
+        print(f"{unit:<8} {kind:<5} {row[0]:>5} {row[1]:>6} {row[2]:>5} {row[3]:>5}")
+
+    # What was never seen, with the solver's reason where it found one. A
+    # gate that the capture cannot show closed or open for a reason of the
+    # test mode is named, and one whose enable is stuck, or that was never
+    # seen for no known reason, fails.
     problems = capture.problems()
+    for way in enables.WAYS:
+        missed = [gate for gate in gates if not counts[way][gate] and (capture.bank[gate] or way in ("low", "high"))]
+        unexplained = []
+        for gate in missed:
+            found = blocked.get((gate, way), "")
+            if found:
+                print(f"never seen {WAY_WORDS[way]}: {gate}, because {found[0]}")
+                if found[1]:
+                    problems.append(f"gate {gate}: {found[0]}")
+            elif found is None:
+                print(f"never seen {WAY_WORDS[way]}: {gate}, the solver gave no answer within "
+                      f"{enables.SOLVER_TIMEOUT} s")
+            if not found:
+                unexplained.append(gate)
+        if unexplained and way in ("low", "high"):
+            why = "no load was solved for them before the rounds stopped" if len(rounds) == 1 \
+                else "no reason was found"
+            problems.append(f"{plural(len(unexplained), 'clock gate')} never seen {WAY_WORDS[way]}, and {why}, "
+                            f"such as {some(unexplained)}")
+        elif unexplained and any((gate, way) not in blocked for gate in unexplained):
+            print(f"never seen {WAY_WORDS[way]}: {some([gate for gate in unexplained if (gate, way) not in blocked])}")
     for problem in problems:
         print(problem)
     low, held, high, loaded = capture.progress()
@@ -406,9 +562,12 @@ def main():
     stimulus.add_argument("--chains", required=True)
     stimulus.add_argument("--folder", required=True)
     stimulus.add_argument("--round", type=int, required=True)
+    stimulus.add_argument("--cones", required=True)
     probes = commands.add_parser("probes")
     probes.add_argument("--chains", required=True)
+    probes.add_argument("--cones", required=True)
     probes.add_argument("--out", required=True)
+    probes.add_argument("--inputs", required=True)
     for name in ("settled", "judge"):
         command = commands.add_parser(name)
         command.add_argument("--chains", required=True)
@@ -416,8 +575,7 @@ def main():
         command.add_argument("--rounds", type=int, required=True)
     arguments = parser.parse_args()
     if arguments.command == "stimulus":
-        write_stimulus(arguments)
-        return 0
+        return write_stimulus(arguments)
     if arguments.command == "probes":
         write_probes(arguments)
         return 0
