@@ -372,7 +372,11 @@ reaches an output in the same cycle, as the AMBA AXI protocol specification
   first and the read after it, so a read of the address being written returns
   the new value.
 - ``s_axi_bvalid`` and ``s_axi_rvalid`` stay 1 until the response is taken.
-  No new transaction of that channel is taken before that.
+  While a write response waits no write is taken, and while a read response
+  waits no read is taken. A write can be taken while a table write waits for
+  its slot, since its response is not yet up, and it starts once that
+  response has been taken. A transaction of one channel can be taken while a
+  response of the other waits.
 - Address bits [1:0] are ignored. Register writes change only the bytes whose
   ``s_axi_wstrb`` bit is 1, so a bit that acts on write (W1C, ``TABLES``,
   ``BIST_CTRL``) needs its byte's strobe.
@@ -639,6 +643,8 @@ Contention and ordering
      - The slave serves one transaction at a time.
    * - AXI write and read in the same cycle
      - The write is served first.
+   * - AXI read taken while a held write waits for its write response to be taken
+     - The read is served first, and the write after the response has been taken.
    * - event and W1C clear of one STATUS bit in the same cycle
      - The event wins and the bit stays 1.
    * - ``TABLES`` write and BIST start in the same cycle, or ``TABLES`` written while BIST runs

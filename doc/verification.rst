@@ -1104,3 +1104,124 @@ All seven sit at places where release 1.2 has the same code, so none is new
 with the gating but 95, whose gate enable is new and whose release 1.2
 counterpart (the window's write condition) is equally redundant. The runs for
 93 and 104 were scratch copies of the locked bench and are not committed.
+
+Release 3.1
+===========
+
+Release 3.1 registers the AXI4-Lite handshake (interface specification,
+section AXI4-Lite slave), so its bench is release 3.0's with the patch
+``eco/release_3.1/bench_handshake.patch``, and it keeps its twelve runs
+(``signoff/odc3_eco.toml``). Release 3.0's bench was first run unchanged on
+release 3.1's RTL, and all twelve runs passed: its master waits for each
+ready, so a ready one cycle later only makes each access longer, its reset
+rule on the outputs began at the second edge of a reset, and its master
+never overlaps transactions. The patch adds what tells the two handshakes
+apart and the two runs that the control draw's survivors needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - run
+     - change
+     - reason
+   * - every run (monitor)
+     - The five handshake outputs must be 0 at every sample while
+       ``aresetn`` is low and in the cycle after the first edge that samples
+       it high. The held-response rules give way while ``aresetn`` is low.
+     - The clear acts as the port falls. The second half backs the untimed
+       removal of the clears (func constraints, section Resets).
+   * - resets
+     - Four cases, each with ``aresetn`` falling 2.3 ns after a drive point,
+       between edges, and all five outputs checked 0.5 ns later: a
+       ``BIST_CTRL`` start taken behind a table write and held behind its
+       response, which must never start BIST (DR-33); a W1C of ``STATUS``
+       and a read with all three readies up, after which the sticky bit must
+       still be set; a read response waiting with a second read that must not
+       get ``s_axi_arready``; and after each fall a write and a read of
+       ``FRAME_HEIGHT`` held across the release, with no ready or valid in
+       the cycle after the release edge and the write served first.
+     - DR-33, DR-35 and RV-13. The third case answers mutant 108 of the
+       new draw (``!rvalid`` dropped from ``read_ready``).
+   * - reset_all
+     - The access after a reset waits for ``aresetn`` by polling it on
+       ``clk`` instead of ``wait (!aresetn)``.
+     - The simulator built a wait on ``aresetn`` and the new clear on
+       ``aresetn || scan_mode`` into one trigger and then never applied the
+       clear (0 of 25 falls in a debug run), so both runs failed on correct
+       RTL.
+   * - overflow
+     - After the storm, a whole frame, 1,000 idle cycles, a 400-cycle write
+       stall with three frames cut after 64 pixels and a whole frame sent
+       into it, then a frame that must be overdriven in full. The storm's
+       header check takes headers in order during the stall.
+     - Survivor 93 of release 3.0 (region 0's header count). After a stall
+       the block writes the waiting headers in order.
+   * - starve
+     - After a core reset, a line of flat patches and ``CTRL.enable``
+       cleared, two noise pixels and the third 300 cycles later; a word must
+       be written within 200 cycles of it (23 measured).
+     - Survivor 104 of release 3.0. The 200-cycle bound is the bench's; the
+       specification states none.
+
+Scratch copies of release 3.1's ``regs_axi.sv`` with ``bus_up`` left out of
+``start_write`` and ``start_read`` (the DR-33 fault), with ``bus_up`` taken
+from the port alone, and with no asynchronous clear each fail the resets
+run (the last the ``reset_all`` runs too), and each passes release 3.0's
+bench. The new bench fails on release 3.0's RTL in every run, on the rule of
+the cycle after the release edge, since release 3.0's ``s_axi_arready``
+rises without a valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - finding
+     - test
+     - what it checks, and what it showed
+   * - RV-13
+     - ``make check-port-paths``, ``make check-view-arcs``
+     - No input port reaches an output port through logic in func, shift or
+       bist; ``aresetn`` reaches the five handshake outputs through their
+       registers' clears alone, listed apart. Release 3.0 fails it with 9, 4
+       and 9 pairs. The Liberty views have no arc to those outputs but the
+       clock's and the clear's; release 3.0's fail.
+   * - RTL
+     - ``make r31-slave-equiv``, ``make r31-slave-equiv-faults``
+     - Release 3.1's RTL equals release 3.0's register by register with
+       ``regs_axi`` compared at its pins (EQUIVALENT). A copy that changes
+       ``regs_status`` fails it at 547 points.
+   * - ECO
+     - ``make r31-equiv``; the sign-off command's ``equiv``, ``rtl`` and
+       ``frozen`` checks
+     - The ECO's routed netlist equals release 3.1's RTL (EQUIVALENT), and
+       no cell is added, moved or resized.
+   * - RV-16
+     - ``make check-scan-shift``, ``make unit-mbist-r3``, ``unit-mbist-r31``
+     - Chains of 875 to 877 with both used spares on chain 1, shift passes,
+       and the capture sees all 143 gates closed and open. The MBIST unit
+       bench runs on release 3.0's and 3.1's wrappers, and two copies with
+       a defect each fail it (``unit-mbist-r3-faults``).
+
+The mutants check passes on release 3.1 with 29 of the 30 general mutants and
+16 of the 20 control mutants caught, 93, 104 and 108 among them; coverage is
+99.05% of lines and 97.13% of branches (bench work run; the closing run's
+figures are in run record "Release 3.1"). The survivors are release 3.0's,
+with 111 renumbered 112 because the draw moved with the changed
+``regs_axi.sv``:
+
+========  ===================================  ===============================================
+mutant    verdict                              evidence
+========  ===================================  ===============================================
+16        equivalent                           ``make mutant-proofs-r31``, as for release 3.0
+95        equivalent                           ``make mutant-proofs-r31``, with the same bound
+                                               on the parser as for release 3.0
+99        equivalent                           ``make mutant-proofs-r31``
+105       argued equivalent                    as for release 3.0
+112       argued equivalent                    release 3.0's 111: extra bank-0 writes repeat
+                                               the last write with its data
+========  ===================================  ===============================================
+
+Not checked: gate-level simulation of the bench is the sign-off command's
+alone (run record "Release 3.1"); the interface's order between a held write
+and a read taken while its response waits is stated but no run depends on it.

@@ -200,3 +200,10 @@ doc/images/eco_3_1.png: $(R31_BUILD)/final.def $(R31_BUILD)/rerouted.txt $(R31_B
 	  --nets $(R31_BUILD)/rerouted.txt --lef $(MACRO_LEFS) --title "Release 3.1 ECO" \
 	  --spare-label "spare cells used" --window 0 0 800 700 --out $@
 endif
+
+ifeq ($(DESIGN),odc)
+# the proofs of release 3.0's surviving mutants, on release 3.1's RTL
+.PHONY: mutant-proofs-r31
+mutant-proofs-r31: $(R31_SRC)/.patched
+	tests/cases/mutant_proofs/release_3_0/run.sh build/checks-r31/mutant_proofs $(R31_SRC)/rtl3
+endif
