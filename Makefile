@@ -283,10 +283,10 @@ R2_CHECKS := r2-equiv mutant-proofs-eco2
 R3_OWN_CHECKS := check-reset-depth
 R3_CHECKS := r3-equiv r3-gate-equiv r3-gate-equiv-faults r3-lef-pins r3-lef-pins-faults mutant-proofs-r3 \
   unit-mbist-r3 unit-mbist-r3-faults
-R31_OWN_CHECKS := check-reset-depth check-port-paths
+R31_OWN_CHECKS := check-reset-depth check-port-paths check-scan-shift-faults
 R31_CHECKS := r31-equiv r31-slave-equiv r31-slave-equiv-faults r31-lef-pins r31-lef-pins-faults \
-  check-port-paths-faults check-view-arcs check-view-arcs-faults check-scan-shift-faults check-reset-depth-faults \
-  unit-mbist-r31 unit-mbist-r3-faults
+  check-port-paths-faults check-view-arcs check-view-arcs-faults check-reset-depth-faults \
+  unit-mbist-r31 unit-mbist-r3-faults mutant-proofs-r31
 signoff: check-packages
 	$(MAKE) --no-print-directory r3-layout r31-synth r31-layout r31-views
 	status=0; \

@@ -35,11 +35,14 @@ spare_unchained is in use (clocked from
 chains_unbalanced more than 5% apart
 CASES
 
-# spares pass while their clock is tied, and once chained
+# spares pass while their clock is tied, and once chained; the counts are
+# the good netlist's plus the case's
 spares=$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["spares"]))' "$folder/good/chains.json")
+chained=$(grep -m1 -o ', [0-9]* of them spares,' "$folder/good.log" | grep -o '[0-9]*')
+[ -n "$chained" ] || { echo "scan shift faults: FAIL, the good netlist's log gives no count of chained spares"; exit 1; }
 while read -r case unused used; do
   if trace "$case" && grep -q ", $((spares + unused)) unused spare registers" "$folder/$case.log" \
-      && grep -q ", $used of them spares," "$folder/$case.log"; then
+      && grep -q ", $((chained + used)) of them spares," "$folder/$case.log"; then
     echo "$case: passed as it should: $(grep -m1 "scan chains: PASS" "$folder/$case.log")"
   else
     echo "$case: failed although its spares are exempt or chained, see $folder/$case.log"
