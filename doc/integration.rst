@@ -505,15 +505,18 @@ it.
 Sign-off state
 ==============
 
-Release 3.0, whose views these notes describe, is signed off: its whole run
+Release 3.1, whose views these notes describe, is signed off: its whole run
 of the sign-off command gives SIGNOFF PASS, at the release bars too (README,
 section Status). The other releases are as follows:
 
 ==================  ==============================================================
 release             state
 ==================  ==============================================================
-3.0 (``odc3``)      SIGNOFF PASS, with both goals met: 30,378 cells with the
-                    spares against 35,000, and 55.4 mW against 57.6 mW.
+3.1 (``odc3_eco``)  SIGNOFF PASS, with both of release 3.0's goals met: 30,309
+                    cells with the spares (release 3.1's RTL synthesized) against
+                    35,000, and 55.4 mW against 57.6 mW.
+3.0 (``odc3``)      SIGNOFF PASS. Its AXI4-Lite slave has paths from input to
+                    output ports through logic (design review, RV-13).
 2.1 (``odc2``)      Open on the cell target. Its 38,685 synthesized logic cells
                     and 384 spare cells make 39,069 against the specification's
                     39,000 (section Cells and power). Every other check passes.
@@ -542,21 +545,22 @@ Some figures in these notes are not judged by the sign-off command at all:
 Refreshing the figures
 ======================
 
-The generated tables and pictures come from the release 3.0 layout of commit
-499527b and the instance powers of the closing sign-off run on it (release
-2.0's spare map stands, since release 3.0 places the spare groups as release
-2.0 does). The commit and the DEF's checksum are in each caption. After a
-change of the layout, and a sign-off run on it that writes the instance
-powers, one call rebuilds every one of them::
+The generated tables and pictures come from the release 3.1 layout and the
+instance powers of its closing sign-off run (release 2.0's spare map stands,
+since releases 3.0 and 3.1 place the spare groups as release 2.0 does). The
+commit and the DEF's checksum are in each caption. After a change of the
+layout, and a sign-off run on it that writes the instance powers, one call
+rebuilds every one of them::
 
-    make r3-handoff
+    make r31-handoff
 
-which runs ``make power-handoff port-clocks`` on release 3.0's build; ``make
-r2-handoff``, ``eco2-handoff``, ``eco-handoff`` and ``power-handoff
-port-clocks`` do it for releases 2.0, 1.2, 1.1 and 1.0. ``make r3-image``
-draws the routed block and its clock gates with their banks and the
-scan-enable and reset trees, and ``make r3-gate-table`` the specification's
-table of gates.
+which runs ``make power-handoff port-clocks`` on release 3.1's build; ``make
+r3-handoff``, ``r2-handoff``, ``eco2-handoff``, ``eco-handoff`` and
+``power-handoff port-clocks`` do it for releases 3.0, 2.0, 1.2, 1.1 and 1.0.
+``make r31-image`` draws the routed block and the ECO's spare cells and nets,
+``make r3-image`` release 3.0's clock gates with their banks and the
+scan-enable and reset trees, ``make r3-gate-table`` the specification's
+table of gates and ``make r31-eco-table`` its tables of the ECO.
 
 ``power-handoff`` writes ``images/ir_vdd.png``, ``ir_vss.png``, ``em_vdd.png``,
 ``em_vss.png`` and ``tables/power_taps.rst``, and ``port-clocks`` writes

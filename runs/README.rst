@@ -13,7 +13,11 @@ from release 1.2's closing build (row 18's layout). Rows 31 and 32 are release 3
 row 31 judged by the sign-off command's size, electrical, slack, power, constrained, clocks and sdc
 checks (its goals check needs figures of the others), and row 33 judges row 18's layout, rebuilt from RTL on a clean clone, in full. Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
 at global route with the slow corner's capacitance, and rows 23 to 25 were judged by six
-checks of the sign-off command (size, placement, electrical, slack, clocks and power). The slack of rows 13 to 17 is the flow's final report after extraction (rows 15 and 16:
+checks of the sign-off command (size, placement, electrical, slack, clocks and power). Rows 34 to
+37 are release 3.1's metal-only ECO on row 32's layout; row 34's slack is the flow's final report
+and its DRC column the router's count, rows 35 to 37 have the sign-off command's figures (row 35
+from size, structure, placement, antenna, grid, parasitics, electrical, slack, corners, crossings,
+equiv, clocks, constrained, exceptions, sdc, frozen, macros, routing, rtl and lvs). The slack of rows 13 to 17 is the flow's final report after extraction (rows 15 and 16:
 before their repair), and their DRC column is the router's count where no GDS was checked; row 18
 has the sign-off command's figures. Row 19's slack is the repair stage's report after extraction,
 before its repair, and its DRC column the router's count after that repair.
@@ -77,4 +81,12 @@ run  layout                   stage reached             setup    TNS    hold    
      clone                    release bars (PASS)
 33   release 1.1, clean       sign-off, whole (PASS),   +0.376   0      +0.111  n/a       0      876,684    release_3_0.rst
      clone, whole run         release bars (PASS)
+34   release 3.1 ECO, scan    ECO routed, final timing  +0.680   0      -0.008  n/a       0      801,101    release_3_1.rst
+     enable from tree top     (router's count)
+35   release 3.1 ECO, spare   sign-off, 20 checks       +0.674   0      +0.066  n/a       0      801,101    release_3_1.rst
+     buffers for shift hold   (pass)
+36   row 35, release 3.0's    sign-off, whole (FAIL:    +0.674   0      +0.066  n/a       0      801,101    release_3_1.rst
+     bench                    mutants, record)
+37   release 3.1, clean       sign-off, whole (PASS),   +0.674   0      +0.066  n/a       0      801,101    release_3_1.rst
+     clone                    release bars (PASS)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================

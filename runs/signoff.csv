@@ -55,6 +55,25 @@ odc3,setup_slack_ns,0.550438
 odc3,synth_cells,32216
 odc3,timed_endpoints,68845
 odc3,wire_length_um,3.34055e+06
+odc3_eco,bench_cycles,76889
+odc3_eco,bench_latency_cycles,7
+odc3_eco,bench_pixels_per_kcycle,1000
+odc3_eco,bench_power_end_ns,653586
+odc3_eco,bench_power_start_ns,261397
+odc3_eco,cell_area_um2,801101
+odc3_eco,cells_with_spares,30309
+odc3_eco,core_area_um2,5.02313e+06
+odc3_eco,die_area_um2,5.08944e+06
+odc3_eco,excepted_endpoints,648
+odc3_eco,exceptions,18
+odc3_eco,hold_slack_ns,0.06566
+odc3_eco,max_delays_ns,12.765
+odc3_eco,period_ns,8.51
+odc3_eco,power_mw,55.4055
+odc3_eco,setup_slack_ns,0.673825
+odc3_eco,synth_cells,32218
+odc3_eco,timed_endpoints,68873
+odc3_eco,wire_length_um,3.34401e+06
 odc_eco,bench_cycles,75491
 odc_eco,bench_latency_cycles,7
 odc_eco,bench_pixels_per_kcycle,1000

@@ -1,6 +1,6 @@
 .. Written by make power-handoff (flow/checks/power_grid/power_grid.py and handoff_table.py).
 
-Supply taps at 1.25 times the peak workload's power (1.25 x 55.4 mW = 69.3 mW), from commit 499527b, final.def 2b7df96a06f4. The share left to the chip is 2% of 1.2 V (24.0 mV) less the block's own worst drop on that rail at the same power.
+Supply taps at 1.25 times the peak workload's power (1.25 x 55.4 mW = 69.3 mW), from commit 3646978, final.def f98a3dca0cc8. The share left to the chip is 2% of 1.2 V (24.0 mV) less the block's own worst drop on that rail at the same power.
 
 ====  ===  =======  =======  =========  ==========  ============  =================  ================
 rail  tap  x (um)   y (um)   layer      width (um)  current (mA)  left to chip (mV)  left to chip (%)
@@ -8,7 +8,7 @@ rail  tap  x (um)   y (um)   layer      width (um)  current (mA)  left to chip (
 VDD   N1   356.72   1834.64  TopMetal2  12.0        6.8           19.0               1.58
 VDD   N2   1256.72  1834.64  TopMetal2  12.0        6.8           19.0               1.58
 VDD   N3   2156.72  1834.64  TopMetal2  12.0        4.5           19.0               1.58
-VDD   E1   2749.04  237.56   TopMetal2  10.0        15.9          19.0               1.58
+VDD   E1   2749.04  237.56   TopMetal2  10.0        16.0          19.0               1.58
 VDD   E2   2749.04  877.56   TopMetal2  10.0        12.9          19.0               1.58
 VDD   E3   2749.04  1437.56  TopMetal2  10.0        10.8          19.0               1.58
 VSS   N1   566.72   1834.64  TopMetal2  12.0        8.4           19.4               1.62
