@@ -230,6 +230,14 @@ the creation dates of its library and cells (534, 534, 534 and 532 records).
 Release 3.0 built on the same clone, and again in the closing clone, is
 byte-identical to its closing run, its GDS but for 538 date records.
 
+CI (``.ci/run``, ``make ci``, with an empty HOME) passed on a clean clone of
+328bff1, whose code the release commit 43d7a20 keeps, in 17 min 52 s, with
+release 3.1's bench and coverage and the port-path check on its synthesized
+netlist and on release 3.0's::
+
+    port paths: PASS in all 3 modes
+    release_3.0: failed as it should: port paths: FAIL in 3 of 3 modes
+
 What failed or went unchecked
 -----------------------------
 

@@ -14,7 +14,7 @@ laid out as one flat level, `odc`.
 The picture is the routed layout of release 3.1 (`make r31-image`, which also draws
 `doc/images/eco_3_1.png`, the ECO's spare cells and rerouted nets over the south-west corner).
 
-**Release 3.1 is the commit whose message begins "Release 3.1:"** (its hash is added by the records commit after it). It is release 3.0 with its AXI4-Lite handshake taken
+**Release 3.1 is commit 43d7a20.** It is release 3.0 with its AXI4-Lite handshake taken
 from registers, made as a block that has gone to mask is fixed: a metal-only ECO on release 3.0's
 routed layout with 12 of the 384 spare cells that the layout has carried since release 1.2 (design
 `odc3_eco`, `eco/release_3.1/`). No cell is added, moved, resized or removed, and only Metal1 to
@@ -81,14 +81,14 @@ OCV, in the func, shift and bist modes. Release 3.0's figures are from its closi
 
 | release | design | judged | sign-off command | own checks |
 |---|---|---|---|---|
-| 3.1 (the release commit) | `odc3_eco` | `make signoff` in full on a clean clone of 6062acc, then `--release` | PASS; `--release` PASS | all pass; the scan check's fault cases after a fix of their harness (below) |
+| 3.1 (commit 43d7a20) | `odc3_eco` | `make signoff` in full on a clean clone of 6062acc, then `--release` | PASS; `--release` PASS | all pass; the scan check's fault cases after a fix of their harness (below) |
 | 3.0 (commit a2f8604) | `odc3` | in full at its release; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass |
 | 2.1 (commit d9ded2c, release 2.0's layout) | `odc2` | in full at its release; rebuilt byte-identical, not judged again | OPEN on the cell goal; `--release` FAIL on it | all pass |
 | 1.2 (commit 22fc730) | `odc_eco2` | in full at release 2.1; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass |
 | 1.1 (commit 7ea6d81) | `odc_eco` | in full at release 3.0; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass but the scan check, which fails by design (DR-22) |
 | 1.0 (commit 6454414) | `odc` | in full at release 2.1; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass |
 
-Release 3.1's closing run was made on a clean clone of commit 6062acc. The release commit adds to it the run records, the verification plan, the integration notes, the hand-off
+Release 3.1's closing run was made on a clean clone of commit 6062acc. The release commit 43d7a20 adds to it the run records, the verification plan, the integration notes, the hand-off
 maps and tables, make targets for the survivor proofs and the ECO's tables, and a fix of the scan
 check's fault cases: the closing run ran them in release 1.0's context, where no netlist had been
 built, and in release 3.1's two cases that must pass counted the chained spares from zero; now
@@ -194,9 +194,9 @@ check of release 1.0's placed netlist against the RTL, the sign-off command's ea
 placed layouts, the floorplan check, the reset depth check on release 3.0's placed netlist with its
 fault cases, release 3.0's gating proof against release 1.2's RTL with its two failing cases, and
 the port-path check on release 3.1's synthesized netlist with its failing case on release 3.0's.
-It took 19 min 55 s on a clean clone of commit 3646978 with an empty HOME while release 3.1's closing
-run shared the machine; the release commit's code equals commit 328bff1's, on which CI is run again
-(run record "Release 3.1").
+It took 17 min 52 s on a clean clone of commit 328bff1 (the release commit 43d7a20 adds documents
+only) with an empty HOME, partly while release 3.1's `--release` run shared the machine, and 19 min
+55 s on commit 3646978 beside the closing run.
 
 `make signoff` builds release 3.0 from a clean checkout, the release 3.1 ECO on its routed
 database, and release 3.1's views; runs the whole sign-off command on release 3.1 (`signoff/odc3_eco.toml`);
