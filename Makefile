@@ -369,3 +369,4 @@ include eco/release_1.2/eco.mk
 include flow/release_2_0.mk
 include flow/release_3_0.mk
 include eco/release_3.1/eco.mk
+include flow/release_4_0.mk
