@@ -718,3 +718,120 @@ Five faults were found, and the plan was fixed for each before the RTL.
        constraints: at the release edge ``aresetn_q`` holds the registers'
        inputs at 0.
      - the resets run's check with the valids held high across the release
+
+Review of release 3.1
+=====================
+
+A review of release 3.1's records, the AXI slave's RTL patch, the ECO stage's
+edit script, the release's func constraints and sign-off configuration, the
+bench patch and the ECO picture closed RV-13, RV-14, RV-16 and DR-31 to DR-35
+and found two more faults. RV-17 concerns how a release is closed, and RV-18
+needs a new layout, so both are fixed in release 4.0, as is RV-15 (DR-36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV-17
+     - low
+     - The closing run of release 3.1, ``make signoff`` on a clean clone of
+       6062acc, failed one of the project's own targets: the scan check's
+       fault cases ran in release 1.0's context, and two must-pass cases
+       counted chained spares from zero. The harness fix landed after it, in
+       328bff1, and was run on the netlists alone, so ``make signoff`` was not
+       run in full on the code that the release commit holds.
+     - The closing run of a release is made on the code that the release
+       commit holds.
+     - the closing run of release 4.0, ``make signoff`` on a clean clone of
+       the release commit itself
+   * - RV-18
+     - low (next layout)
+     - The func constraints keep a hold false path from ``rst_n``,
+       ``aresetn`` and ``trst_n`` whose written reason covers only the
+       removal at the four handshake clears. It also removes the hold check
+       from ``aresetn`` into the D input of ``aresetn_q``, an ordinary
+       synchronous input from the master's ``aclk`` register, which every
+       other AXI input has timed. A hold race there could leave
+       ``aresetn_q`` metastable as the whole slave leaves reset, and no
+       check would see it.
+     - Release 4.0's func constraints time hold from ``aresetn`` into
+       ``aresetn_q`` and the slave's start logic, and keep a hold false path
+       only at the first synchronizer stage of ``rst_n``, at ``trst_n`` and
+       at the removal of the four handshake clears, each with its reason
+       (specification, section Constraints of release 4.0).
+     - the hold check from ``aresetn`` in release 4.0's func constraints,
+       judged by the sign-off command's timing of that path
+
+.. results: to be filled
+
+Still listed by release 3.1: three of release 3.0's gates drive nothing,
+since a metal-only change cannot remove them; mutants 105 and 112 are argued;
+the proof of survivor 95 rests on a bound read from the parser's RTL; dynamic
+drop is not analysed; the BIST groups' supply figures are estimates; release
+2.1 stays open on its cell goal.
+
+Review of the release 4.0 plan
+==============================
+
+The plan for release 4.0 (a 125 MHz speed grade) was reviewed against the
+specification's SRAM, hold, latency, clock and gating sections, the
+constraints of releases 3.0 and 3.1, their sign-off configurations and run
+records, the Makefile and the speed grade's limits. Two faults were found,
+and the plan was fixed for both before the layout (specification, section
+Release 4.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-36
+     - high
+     - The plan balanced the gate subtrees by putting every gate at a common
+       depth. Release 3.0's gates' clock pins arrive from 1.268 ns and no
+       register before 2.307 ns, so a common depth gives every gate a lead
+       of 1.04 ns or more over its bank, where the specification allows 0.45
+       to 0.7 ns. The gating check from ``pix_in_valid`` into
+       ``u_enc/u_pack/u_gate_line`` takes 2.46 ns of its 3.26 ns budget at
+       8.51 ns, so at 8.0 ns it has +0.29 ns on release 3.0's tree and -0.05
+       to -0.30 ns on the balanced one. Every encoder gate fails in func and
+       bist, and the store manager's write port gate from ``mem_wr_ready``
+       likewise. A registered enable would act a cycle late (DR-29).
+     - Gate subtrees stay shallow, with cloned gates for large or far banks,
+       so that no gate leads its bank by more than 0.7 ns at the slow
+       corner. Gates with port-driven enables keep release 3.0's lead or
+       less.
+     - the trial's gate-lead report and the routed layout's
+       (``make r4-gate-leads``): every gate's lead, and the gating slack of
+       the port-driven gates
+   * - DR-37
+     - medium
+     - ``flow/sdc/bist.sdc`` sources ``flow/sdc/func.sdc``, which sets the
+       ``clk`` period to 8.51 ns and feeds the synthesis of releases 1.0 to
+       2.1 and the bist mode of releases 3.0 and 3.1. Built as release 3.1
+       was, release 4.0's bist mode is timed at 8.51 ns against limits of
+       8.0 ns, and the sign-off command's constraint check fails. Changing
+       that file instead breaks the byte identity of every earlier release.
+     - Release 4.0 has its own func and bist constraint files, and nothing
+       under ``flow/sdc/`` changes.
+     - release 4.0's own constraint files in its sign-off configuration, and
+       the byte-identical rebuilds of releases 1.0 to 3.1
+
+.. results: to be filled
+
+The review found sound the SRAM margins, the paths between ``clk`` and
+``aclk``, reset recovery and the reset lengths, the limits against the
+constraints, the locked bench, which takes its period from the design
+description and counts cycles, cells and utilization in the kept outline,
+and the IR drop and electromigration estimates. It noted that a margin of
+1 mW over the power estimate covers only about 270 clock buffers, so the
+estimate counts the clock tree as it will be built.

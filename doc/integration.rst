@@ -36,6 +36,13 @@ can time the outputs' fall at a reset (``make check-view-arcs``). Release
 ``s_axi_wvalid`` and ``aresetn``. Each Liberty view is written from the
 parasitics of its own corner.
 
+Release 4.0 is a faster speed grade of release 3.1's function, with the core
+clock at 125 MHz (section Clocks). It is a new full layout in release 2.0's
+outline with the same pins, pin order, macro placement, supply grid and spare
+groups, so its abstract has the same outline and pins, and it drops into the
+place of releases 2.x and 3.x. ``make r4-views`` builds its views from its own
+routed layout into ``build/odc4/views``.
+
 ==============  ====================================  =======================================================
 view            file                                  how it is made
 ==============  ====================================  =======================================================
@@ -146,15 +153,17 @@ order AW, W, B, AR, R, and ``irq`` at y = 547.68 um.
 Clocks
 ======
 
-========  ===================  ====================================================
-clock     frequency            what the chip must provide
-========  ===================  ====================================================
-``clk``   117.5 MHz (8.51 ns)  the core clock
-``aclk``  58.75 MHz            from the same source as ``clk``, with every rising
-                               edge aligned to a rising edge of ``clk`` at the
-                               block's pins
-``tck``   20 MHz               the test clock, asynchronous to both
-========  ===================  ====================================================
+========  ====================  ===================  ==============================================
+clock     release 3.1           release 4.0          what the chip must provide
+========  ====================  ===================  ==============================================
+``clk``   117.5 MHz (8.51 ns)   125 MHz (8.0 ns)     the core clock
+``aclk``  58.75 MHz (17.02 ns)  62.5 MHz (16.0 ns)   from the same source as ``clk`` at half its
+                                                     rate, with every rising edge aligned to a
+                                                     rising edge of ``clk`` at the block's pins
+``tck``   20 MHz (50 ns)        20 MHz (50 ns)       the test clock, asynchronous to both
+========  ====================  ===================  ==============================================
+
+Memory BIST runs at the core clock in both grades, 8.0 ns in release 4.0.
 
 The block times every path between ``clk`` and ``aclk`` as synchronous, with
 one ``clk`` period, from rising edges that meet at its pins. Skew between the
@@ -226,6 +235,18 @@ timed, since at the edge where they are released the slave is still in reset
 and the registers load 0. Releases up to 3.0 drive the handshake outputs from
 ``aresetn`` through logic instead (design review, RV-13).
 
+Release 4.0 keeps the minimum lengths in cycles, so at 125 MHz ``rst_n`` must
+be low for at least 32 ns (4 ``clk`` cycles), ``aresetn`` for at least 32 ns
+(2 ``aclk`` cycles) and ``trst_n`` for 50 ns. The block's own path
+from the ``aresetn`` pin is held to one ``clk`` period, 8.0 ns, which leaves
+the chip the other 8.0 ns of the ``aclk`` period. Up to release 3.1 no hold
+was timed from the reset ports. From release 4.0 hold is timed from
+``aresetn`` into ``aresetn_q`` and the slave's start logic (design review,
+RV-18), with a minimum external delay of 0 ns from the ``aclk`` edge at the
+pin, so ``aresetn`` must not change before that edge. Only the removal at the
+four handshake clears, the first synchronizer stage of ``rst_n`` and
+``trst_n`` stay untimed for hold, each with its reason in the constraints.
+
 
 Port budgets
 ============
@@ -262,6 +283,12 @@ clock      setup          hold
 ``aclk``   0.5 ns         0.05 ns
 ``tck``    0.25 ns        0.05 ns
 =========  =============  ===========
+
+Release 4.0 keeps every external delay and uncertainty of these tables in
+nanoseconds, since they are the neighbours' delays, so the block's side of
+each functional port has 0.51 ns less at 125 MHz (1.02 ns less on
+``aclk``). The one exception is the scan pins in func and bist, whose delay
+is 40% of the ``clk`` period, 3.2 ns.
 
 ``tdo`` changes after the falling edge of ``tck`` and is captured by the chip
 on the next rising edge. In the functional modes the scan pins carry no data,

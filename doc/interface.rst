@@ -96,7 +96,8 @@ Ports are listed in the order of the module header.
      - in
      - 1
      -
-     - core clock, 117.5 MHz (8.51 ns)
+     - core clock, 117.5 MHz (8.51 ns) in release 3.1 and 125 MHz (8.0 ns)
+       in release 4.0
    * - ``rst_n``
      - in
      - 1
@@ -106,7 +107,8 @@ Ports are listed in the order of the module header.
      - in
      - 1
      -
-     - 58.75 MHz, same source as ``clk``, rising edges aligned
+     - half the core clock, 58.75 MHz in release 3.1 and 62.5 MHz in
+       release 4.0, same source as ``clk``, rising edges aligned
    * - ``aresetn``
      - in
      - 1
@@ -150,7 +152,7 @@ Ports are listed in the order of the module header.
      - in
      - 1
      -
-     - 20 MHz test clock, asynchronous
+     - 20 MHz test clock in every release, asynchronous
    * - ``trst_n``
      - in
      - 1
@@ -716,9 +718,11 @@ No port accepts a transfer while the logic behind it is in reset.
        pending BIST start request. It never starts or stops BIST.
 
 Four ``clk`` cycles of ``rst_n`` are two full ``aclk`` cycles, so the AXI slave
-always sees a core reset and can end a pending table access. Any combination of
-the three resets is allowed, in any order and at any time, with each held for
-at least its own minimum. After every reset the first access in the first cycle
+always sees a core reset and can end a pending table access. The minimum
+lengths are counted in cycles, so they are the same in every speed grade: in
+release 3.1 the first two are 34.04 ns, and in release 4.0, at 125 MHz, both
+are 32 ns. Any combination of the three resets is allowed, in any order and
+at any time, with each held for at least its own minimum. After every reset the first access in the first cycle
 after release is served normally.
 
 In scan mode (``scan_mode`` at 1) ``aresetn`` neither clears the handshake

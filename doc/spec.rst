@@ -1387,6 +1387,309 @@ the saving of the multiplexers that go is not estimated. The estimate by unit
 and group is the second table above, 56.6 mW against release 2.0's 72.3 mW:
 registers 23.4 mW, clock network 6.6 mW, logic 11.2 mW and macros 15.4 mW.
 
+Release 4.0
+===========
+
+Release 4.0 is a faster speed grade of release 3.1's function. The core clock
+runs at 125 MHz (8.0 ns) and the AXI clock at half that, 62.5 MHz (16.0 ns),
+from the same source and synchronous as before. The test clock stays at
+20 MHz, and BIST runs at the core clock. At one pixel per cycle the block
+then serves panels up to 1920x720 at 75 Hz, whose pixel clock is
+99 MHz x 75/60 = 123.75 MHz.
+
+Release 4.0 is a new full layout in release 2.0's outline, with the same pins,
+pin order, macro placement, supply grid and spare groups, so it drops into the
+place of releases 2.x and 3.x. Every other target keeps its margin. The port
+budgets stay in nanoseconds, since they are the neighbours' delays, the pixel
+path stays at 7 cycles (56 ns), and IR drop and electromigration are judged at
+1.25 times the new peak. Release 4.0 starts from release 3.1's RTL. Where the
+trial below calls for an RTL change, the changed RTL stands beside release
+3.1's in a directory of its own.
+
+Clocks and modes
+----------------
+
+=========  ===========  ====================  ====================
+clock      port         release 4.0           release 3.1
+=========  ===========  ====================  ====================
+clk        ``clk``      8.0 ns (125 MHz)      8.51 ns (117.5 MHz)
+aclk       ``aclk``     16.0 ns (62.5 MHz)    17.02 ns (58.75 MHz)
+tck        ``tck``      50 ns (20 MHz)        50 ns (20 MHz)
+=========  ===========  ====================  ====================
+
+The modes are those of section Clocks, resets and modes: func, shift with
+every flip-flop on ``tck`` at 20 MHz, and bist, which is func with BIST
+running on ``clk`` at 8.0 ns. The uncertainties and the derate do not change:
+0.25 ns of setup uncertainty on ``clk`` and ``tck``, 0.5 ns on ``aclk``,
+50 ps of hold uncertainty and 5% OCV.
+
+Timing budget at 8.0 ns
+-----------------------
+
+A path between two ``clk`` registers has 8.0 - 0.25 = 7.75 ns, 0.51 ns less
+than at 117.5 MHz. Every path of release 3.0 with less than 0.51 ns of slack
+would be negative at 8.0 ns if it were laid out alike.
+
+SRAM read paths at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are read from the macros' slow Liberty models (1.08 V,
+125 C). The clock-to-data range covers every entry of the read-data arcs,
+rising and falling, over the tables' clock slews of 8 to 595 ps and loads of
+0.8 to 64 fF. The derated figure is the worst entry times 1.05.
+
+================================  ===============  ===========  =================
+macro                             clock to data    with derate  left of 7.75 ns
+================================  ===============  ===========  =================
+RM_IHPSG13_2P_512x32_c2_bm_bist   6.45 to 6.86 ns  7.21 ns      0.54 ns
+RM_IHPSG13_1P_512x64_c2_bm_bist   6.31 to 6.73 ns  7.06 ns      0.69 ns
+RM_IHPSG13_1P_256x32_c2_bm_bist   5.02 to 5.44 ns  5.71 ns      2.04 ns
+================================  ===============  ===========  =================
+
+What is left must cover the capture flip-flop's setup, its wire from the
+macro pin and any offset between the macro's clock and the capture
+register's. Release 3.0's worst path of this kind, into the capture register
+of ``u_enc/u_linebuf/u_bank0``, had +0.674 ns at 8.51 ns (run record
+"Release 3.0"), so as laid out it would have about +0.16 ns at 8.0 ns.
+
+The macros cannot be made faster, so these paths are the floor of the grade,
+and the layout spends its freedom on them first. The capture flip-flops stay
+at the macro pins with no logic in between. Where the trial finds one short,
+its clock may arrive later than the macro's by what the paths that it
+launches can give, and every such offset is reported. A later capture clock
+takes from the hold margin at the capture register, which is large: at the
+fast corner the read data comes no earlier than 1.84 ns after the macro's
+clock (1.75 ns with the early derate).
+
+Port budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The external delays are those of section Port budgets. Only the scan pins
+in the functional modes change, since their delay is 40% of the ``clk``
+period.
+
+============================  ==============  =========  ==============================
+interface                     external delay  clock      left inside the block
+============================  ==============  =========  ==============================
+pixel in                      4.3 ns          ``clk``    3.45 ns to the input registers
+pixel out                     3.4 ns          ``clk``    4.35 ns from the output registers
+memory write and read         3.8 ns          ``clk``    3.95 ns
+AXI4-Lite and ``irq``         6.8 ns          ``aclk``   8.70 ns
+TAP pins (func, bist)         20 ns           ``tck``    29.75 ns
+scan pins (func, bist)        3.2 ns          ``clk``    4.55 ns
+every port (shift)            20 ns           ``tck``    29.75 ns
+============================  ==============  =========  ==============================
+
+Enable timing at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gating check is timed as in section Enable timing, and the gate's lead
+over its bank, at most 0.7 ns, comes off an enable that starts at a port.
+The worst port-driven enables and their budgets at the slow corner are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 24 12
+
+   * - enable from
+     - gates
+     - port delay
+     - budget for its logic
+     - at 8.51 ns
+   * - ``pix_in_valid``
+     - every encoder gate, through the encoder's unit enable
+     - 4.3 ns
+     - 8.0 - 4.3 - 0.25 - 0.7 = 2.75 ns
+     - 3.26 ns
+   * - ``mem_wr_ready``
+     - the store manager's write port bank (87 bits)
+     - 3.8 ns
+     - 8.0 - 3.8 - 0.25 - 0.7 = 3.25 ns
+     - 3.76 ns
+   * - AXI handshake (``s_axi_awvalid``, ``s_axi_wvalid``,
+       ``s_axi_arvalid``)
+     - the AXI slave's write channel and read address banks
+     - 6.8 ns
+     - 16.0 - 6.8 - 0.5 - 0.7 = 8.00 ns
+     - 9.02 ns
+
+Release 3.0's worst gating check, from ``pix_in_valid`` into
+``u_enc/u_pack/u_gate_line``, had +0.796 ns at the slow corner (run record
+"Release 3.0"). Its path takes 2.46 ns of the 3.26 ns budget, so on release
+3.0's tree it would have about +0.29 ns at 8.0 ns. A tree that gives such a
+gate a larger lead than release 3.0 did takes the difference straight off
+that slack, and an enable registered to gain time would act a cycle late
+(DR-29). Section Clock tree at 8.0 ns keeps these gates' leads.
+
+Paths between clk and aclk
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``aclk`` is ``clk`` divided by two at the source, with rising edges aligned,
+so every second ``clk`` edge falls between two ``aclk`` edges. Setup between
+the two clocks is timed on the tightest pair of edges:
+
+==========  ==========  ========================================  ==========================  ===========
+from        to          launch edge                               capture edge                setup time
+==========  ==========  ========================================  ==========================  ===========
+``clk``     ``aclk``    the ``clk`` edge between two ``aclk``     the next ``aclk`` edge      8.0 ns
+                        edges (8.0 ns)                            (16.0 ns)
+``aclk``    ``clk``     an ``aclk`` edge (0 ns)                   the next ``clk`` edge       8.0 ns
+                                                                  (8.0 ns)
+``aclk``    ``aclk``    an ``aclk`` edge (0 ns)                   the next ``aclk`` edge      16.0 ns
+==========  ==========  ========================================  ==========================  ===========
+
+So every path between ``clk`` and ``aclk`` has one ``clk`` period, 8.0 ns,
+and loses 0.51 ns against release 3.1, while paths within ``aclk`` lose
+1.02 ns. Hold pairs the aligned edges, as before. These paths carry every
+signal between the register slave and the core, for example the register
+values that the core logic reads directly. The crossings between ``tck`` and
+the core clocks are held to one core period, 8.0 ns, with no hold check, and
+the BIST status bundle to half a ``clk`` period, 4.0 ns.
+
+Resets at 8.0 ns
+~~~~~~~~~~~~~~~~
+
+The minimum reset lengths are counted in cycles and do not change. ``rst_n``
+must be low for 4 ``clk`` cycles (32 ns), ``aresetn`` for 2 ``aclk`` cycles
+(32 ns) and ``trst_n`` for 50 ns. Since ``aclk`` is still ``clk``
+divided by two, four ``clk`` cycles still cover two full ``aclk`` cycles, so
+the register slave always sees a core reset and can end a pending table
+access.
+
+Recovery of the core reset's clears is timed to the next ``clk`` edge, so it
+loses 0.51 ns. Release 2.0's worst, 5.104 ns at 8.51 ns (run record
+"Release 2.0"), would be about 4.59 ns on the same tree, against the floor of
+1.85 ns in section Reset distribution. The clears of the AXI slave's four
+handshake registers are held to one core period from the ``aclk`` edge, now
+8.0 ns. Their recovery slack of 7.677 ns in release 3.1 (run record
+"Release 3.1") would be about 7.17 ns.
+
+Clock tree at 8.0 ns
+--------------------
+
+In release 3.0 the gates' clock pins arrive between 1.268 and 2.307 ns at the
+slow corner and their banks' registers between 2.307 and 2.818 ns (run record
+"Release 3.0"), and the gate-to-bank trees take up that spread unevenly. Hold
+repair put in 2,960 buffers, 913 more than in release 2.0, on paths between
+registers behind different gates (RV-15). At 8.0 ns that skew costs setup as
+well.
+
+We keep every gate's subtree shallow rather than deepen the short subtrees to
+match the deep ones. A common depth for every gate would give each a lead of
+1.04 ns or more over its bank, where 0.7 ns is allowed, and the gating check
+from ``pix_in_valid`` would then fail at every encoder gate by 0.05 to
+0.30 ns in func and bist, and the store manager's write port gate from
+``mem_wr_ready`` likewise (DR-36). The tree is built to these rules:
+
+- A bank that is large or spans far gets cloned gates, each beside its part
+  of the bank and each with the bank's enable and test enable.
+- No gate leads its registers by more than 0.7 ns at the slow corner.
+- A gate whose enable contains an input port (every encoder gate through
+  ``pix_in_valid``, the store manager's write port gate through
+  ``mem_wr_ready``, the AXI slave's write channel and read address gates
+  through the handshake) keeps its lead at or under its lead in release 3.0.
+- The root trees are balanced to the gates' clock pins and the registers on
+  the unit gates and the free clock.
+
+The trial reports every gate's lead and the gating slack of the port-driven
+gates on the new tree before the full layout is judged, and the routed
+layout reports them again (``make r4-gate-leads``). The flow reports the
+latency and skew of every class of clock pin in each mode and corner, as for
+release 3.0. Hold buffers are counted by origin against release 3.0's 2,960.
+The delay cells on the roughly 1,400 timed macro inputs are counted apart,
+since those inputs need up to 1.03 ns of hold at the slow corner at either
+speed.
+
+Constraints of release 4.0
+--------------------------
+
+Release 4.0 has its own func and bist constraint files, and nothing under
+``flow/sdc/`` changes. The files there are inputs of releases 1.0 to 3.1,
+whose synthesis and views must rebuild byte-identical, and their bist file
+sources the func file with ``clk`` at 8.51 ns. A release 4.0 built as release
+3.1 was would time its bist mode at 8.51 ns against limits of 8.0 ns
+(DR-37).
+
+=======  ================================  ==========================================================
+mode     file                              contents
+=======  ================================  ==========================================================
+func     ``flow/release_4.0/func.sdc``     release 3.1's func constraints with ``clk`` at 8.0 ns and
+                                           ``aclk`` at 16.0 ns, and hold timed from the reset ports
+                                           but for the three cases below
+bist     ``flow/release_4.0/bist.sdc``     sources the func file above
+shift    ``flow/sdc/shift.sdc``            release 3.0's shift file, unchanged, since ``tck`` stays
+                                           at 50 ns
+=======  ================================  ==========================================================
+
+The func and bist modes also read the BIST status bundle's bound
+(``eco/sdc/status_bundle.sdc``), which takes half the ``clk`` period from the
+clock itself.
+
+Up to release 3.1 the func constraints cut every hold check from ``rst_n``,
+``aresetn`` and ``trst_n``. That also removed the hold check from ``aresetn``
+into ``aresetn_q``, an ordinary input from the master's ``aclk`` register
+that could leave ``aresetn_q`` metastable as the whole slave leaves reset
+(RV-18). Release 4.0 times hold from ``aresetn`` into ``aresetn_q`` and the
+slave's start logic, and keeps a hold false path only where a reason stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 58
+
+   * - from
+     - to
+     - reason
+   * - ``rst_n``
+     - the first stage of the core reset synchronizer
+       (``u_clkrst/u_rst_sync/stage0``), its only load
+     - ``rst_n`` is asynchronous to ``clk``, so that stage may go metastable
+       by design and the second stage resolves it. A hold race there moves
+       the reset by one cycle.
+   * - ``trst_n``
+     - the clears of the TAP's registers, its only loads
+     - The TAP's asynchronous reset (IEEE 1149.1) is released with ``tms``
+       high, where the controller stays in Test-Logic-Reset and its
+       registers keep their reset values, so a register that leaves its
+       clear one edge early or late loads the same.
+   * - ``aresetn``
+     - the clears of ``write_ready_q``, ``read_ready_q``, ``bvalid`` and
+       ``rvalid`` (removal)
+     - At the ``aclk`` edge where a clear is released, ``aresetn_q`` still
+       holds the slave in reset, so the four registers load 0 on either side
+       of that edge. The resets run checks this at the ports with the valids
+       held high across the release.
+
+Trial at 8.0 ns
+---------------
+
+This section will list the trial's negative paths (release 3.1's RTL
+synthesized and placed at 8.0 ns with scan, gates, OCV and uncertainty) by
+unit and class, with counts, worst slack and whether the layout or the RTL
+fixes each class.
+
+.. results: to be filled from the trial run
+
+Power estimate
+--------------
+
+The goal is at most 61.3 mW at the typical corner on the peak workload
+(release 3.0's 57.6 mW scaled by 125/117.5), or this estimate plus 1 mW where
+that is lower. This section will hold the estimate by unit and group, with
+the clock tree counted as it is built, cloned gates and balancing buffers
+included.
+
+.. results: to be filled from the trial run
+
+Cells and utilization
+---------------------
+
+The goal is at most 35,000 cells with the 384 spares, as for release 3.0, and
+utilization is held to 53% within 2 points in the kept outline. This section
+will hold the trial's cell count and placed cell area, and the utilization
+derived from them.
+
+.. results: to be filled from the trial run
+
 Verification and sign-off
 =========================
 

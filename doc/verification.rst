@@ -1225,3 +1225,87 @@ mutant    verdict                              evidence
 Not checked: gate-level simulation of the bench is the sign-off command's
 alone (run record "Release 3.1"); the interface's order between a held write
 and a read taken while its response waits is stated but no run depends on it.
+
+Release 4.0
+===========
+
+Release 4.0 is release 3.1's function at 125 MHz (specification, section
+Release 4.0), so its bench is release 3.1's, held unchanged in the lock:
+release 1.2's bench with the storm patch and release 3.1's handshake patch,
+the SRAM fault models and the generated cases. The grade is then reached by
+the design alone. The bench runs on release 4.0's RTL, which is release
+3.1's unless the trial changes it, at the periods of release 4.0's design
+description (``flow/release_4.0/design.json``), with ``clk`` at 8.0 ns and
+``aclk`` made at half the rate.
+
+The bench counts cycles, so no run length, watchdog budget or figure changes
+with the period: the workload run must still give ``pixels_per_kcycle`` of
+1000 and ``latency_cycles`` of at most 9. Its few fixed offsets in
+nanoseconds still fall between clock edges at 8.0 ns. The latest is the
+resets run's check of the handshake outputs, 7.8 ns after an ``aclk`` edge
+and before the next ``clk`` edge at 8.0 ns. It comes from the drive point
+1 ns after the falling edge of ``clk`` at 4.0 ns, the fall of ``aresetn``
+2.3 ns later and the check 0.5 ns after that.
+
+Coverage and mutants are judged on release 4.0's RTL. Where that RTL is
+release 3.1's, so are the mutant draw, its survivors and their verdicts. The
+sign-off command proves the netlists equal to release 4.0's RTL.
+
+The project's own checks of the layout run on release 4.0's routed layout
+and netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - check
+     - make target
+     - what it holds in release 4.0
+   * - scan chains and shift
+     - ``check-scan-shift``
+     - Every flip-flop but the TAP's on one of eight chains within 5%, the
+       unused spares exempt, and a shift through every chain.
+   * - scan capture
+     - ``check-scan-shift``
+     - Captures with the functional inputs driven, in which every gate,
+       clones included, is seen closed and open, and every register holds
+       or loads as its gate says. Its fault cases
+       (``check-scan-shift-faults``) run in release 4.0's context.
+   * - reset, RTL and netlist
+     - ``check-reset-x``
+     - No control output is unknown after the minimum resets, on release
+       4.0's RTL and on its routed netlist.
+   * - reset depth
+     - ``check-reset-depth``
+     - Every reset pin is at most 6 buffers or inverters from its root.
+   * - utilization
+     - ``check-utilization``
+     - Standard cells and macros over the core, 53% within 2 points, in
+       release 2.0's outline.
+   * - supply grid, workload
+     - ``check-power-grid``
+     - Static drop at most 2% per rail and every supply wire and via under
+       70% of the DC limit, at 1.25 times the new peak workload's power.
+   * - supply grid, BIST
+     - ``check-power-grid-bist``
+     - The same limits under each of the three BIST groups at 125 MHz.
+   * - abstract
+     - the comparison that ``r31-lef-pins`` runs for release 3.1
+     - The LEF's outline and every pin's direction, use, layers and shapes
+       equal release 2.0's.
+   * - port paths
+     - ``check-port-paths``
+     - No input port reaches an output port through logic in func, shift or
+       bist. ``aresetn`` reaches the five handshake outputs through their
+       registers' clears alone, listed apart.
+   * - view arcs
+     - ``check-view-arcs``
+     - The Liberty views have no arc to the five handshake outputs but the
+       clock's and the clear's.
+
+.. results: to be filled
+
+The gate leads of DR-36 and the gating slack of the port-driven gates are
+reported by ``make r4-gate-leads`` (specification, section Clock tree at
+8.0 ns), and the hold check from ``aresetn`` (RV-18) is judged by the
+sign-off command's timing.
