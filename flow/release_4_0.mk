@@ -6,6 +6,15 @@ R4_DESIGN := odc4
 R4_BUILD := build/$(R4_DESIGN)
 R4_DIR := flow/release_4.0
 R4_RTL_FILES := $(R31_RTL_FILES)
+# Banks of more than 32 clock pins or wider than 300 um get cloned gates, so
+# that each gate's subtree has two levels (specification, section Release 4.0)
+R4_GATE_CLONE_SINKS ?= 32
+R4_GATE_CLONE_SPAN ?= 300
+
+# Gates with enables from input ports get stronger subtree buffers, so that
+# their leads stay at or under release 3.0's (design review, DR-36)
+R4_CTS_PORT_GATE_BUFFER ?= sg13g2_buf_4
+
 R4_SDCS := $(addprefix $(R4_BUILD)/sdc/,func.sdc shift.sdc bist.sdc)
 
 R4_MAKE = $(MAKE) --no-print-directory DESIGN=$(R4_DESIGN) RTL_FILES="$(R4_RTL_FILES)" \
@@ -16,7 +25,9 @@ R4_MAKE = $(MAKE) --no-print-directory DESIGN=$(R4_DESIGN) RTL_FILES="$(R4_RTL_F
   CTS_BUFFERS="$(R2_CTS_BUFFERS)" CTS_MAX_SLEW=$(R2_CTS_MAX_SLEW) \
   HOLD_SLACK_MARGIN=$(R2_HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(R2_ECO_HOLD_MARGIN) \
   SCAN_ENABLE_TREE_FANOUT=$(R3_SCAN_ENABLE_TREE_FANOUT) CLOCK_GATE_PLACE=$(R3_CLOCK_GATE_PLACE) \
-  CTS_GATED_NET_BUFFER=$(R3_CTS_GATED_NET_BUFFER) VIEW_CLEAR_ARCS=1
+  CTS_GATED_NET_BUFFER=$(R3_CTS_GATED_NET_BUFFER) VIEW_CLEAR_ARCS=1 \
+  GATE_CLONE_SINKS=$(R4_GATE_CLONE_SINKS) GATE_CLONE_SPAN=$(R4_GATE_CLONE_SPAN) \
+  CTS_PORT_GATE_BUFFER=$(R4_CTS_PORT_GATE_BUFFER)
 
 .PHONY: r4-sdc r4-synth r4-place r4-cts r4-global-route r4-layout r4-views
 ifeq ($(DESIGN),odc)
@@ -47,4 +58,44 @@ r4-layout: r4-synth
 r4-views: r4-layout
 	$(R4_MAKE) views
 
+endif
+
+# Lead of every clock gate over its bank and the gating checks from the
+# ports (design review, DR-36): on the clock tree stage's estimates, and on the
+# routed layout with its parasitics. r3-gate-leads gives release 3.0's.
+.PHONY: gate-leads gate-leads-routed r4-gate-leads r4-gate-leads-routed r3-gate-leads
+gate-leads: $(BUILD)/4_1_cts.odb
+	@mkdir -p $(BUILD)/4_1_cts
+	IN=$(BUILD)/4_1_cts.odb OUT=$(BUILD)/4_1_cts/gate_leads.rpt \
+	  $(call run_layout,$(STAGES)/gate_leads.tcl,$(LOGS)/gate_leads_cts.log)
+gate-leads-routed: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/final
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef OUT=$(BUILD)/final/gate_leads.rpt \
+	  $(call run_layout,$(STAGES)/gate_leads.tcl,$(LOGS)/gate_leads_routed.log)
+ifeq ($(DESIGN),odc)
+r4-gate-leads: r4-cts
+	$(R4_MAKE) gate-leads
+r4-gate-leads-routed: r4-layout
+	$(R4_MAKE) gate-leads-routed
+r3-gate-leads:
+	$(R3_MAKE) gate-leads-routed
+endif
+
+# Setup endpoints within a tenth of the period of failing at the slow
+# corner, placed (ideal clocks) or behind the clock tree, by class of path
+PATH_SLACK_LIMIT ?= 0.8
+path-ends-%: $(BUILD)/%.odb $(STAGES)/path_ends.tcl $(STAGES)/path_classes.py
+	@mkdir -p $(BUILD)/$*
+	IN=$< OUT=$(BUILD)/$*/path_ends.txt SLACK_LIMIT=$(PATH_SLACK_LIMIT) PROPAGATED=$(if $(filter 3_%,$*),0,1) \
+	  $(call run_layout,$(STAGES)/path_ends.tcl,$(LOGS)/path_ends_$*.log)
+	$(STAGES)/path_classes.py $(BUILD)/$*/path_ends.txt > $(BUILD)/$*/path_classes.rst
+
+# The trial: release 3.1's RTL synthesized and placed at 8.0 ns with release
+# 3.0's flow (no cloned gates), through the clock tree, with its paths by
+# class and its gates' leads
+.PHONY: r4-trial
+ifeq ($(DESIGN),odc)
+R4_TRIAL_MAKE = $(R4_MAKE) DESIGN=odc4_trial GATE_CLONE_SINKS= GATE_CLONE_SPAN= CTS_PORT_GATE_BUFFER=
+r4-trial: $(R31_SRC)/.patched $(R4_SDCS)
+	$(R4_TRIAL_MAKE) cts path-ends-3_3_detail_place path-ends-4_1_cts gate-leads
 endif

@@ -91,10 +91,11 @@ set_false_path -hold -from [get_clocks {clk aclk}] -to [get_clocks tck]
 # slave's register aresetn_q and its start logic, and clears the slave's four
 # handshake registers (five outputs). The specification gives them no budget,
 # so each is held to one core period from the edge of its clock, which bounds
-# the recovery of the handshake clears as well. Hold is timed from every reset
-# port but for the three cases below, each with its reason.
+# the recovery of the handshake clears as well. aresetn counts from the mean
+# aclk arrival at the registers, as the other AXI inputs do, and hold is timed
+# from every reset port but for the three cases below, each with its reason.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_input_delay 0.0 -clock aclk [get_ports aresetn]
+set_input_delay {*}[at_mean_arrival aclk] 0.0 [get_ports aresetn]
 set_input_delay 0.0 -clock tck [get_ports trst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n aresetn trst_n}]
 

@@ -60,6 +60,39 @@ if {[info exists ::env(CTS_GATED_NET_BUFFER)] && $::env(CTS_GATED_NET_BUFFER) ne
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A gate whose enable comes from an input port loses its lead straight off
+# the gating check, so its subtree is built of stronger buffers.
+if {[info exists ::env(CTS_PORT_GATE_BUFFER)] && $::env(CTS_PORT_GATE_BUFFER) ne ""} {
+  set strong [[ord::get_db] findMaster $::env(CTS_PORT_GATE_BUFFER)]
+  set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"] \
+    -filter "name == GATE"]
+  set port_gates {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -to $enables -path_delay max -scenes slow \
+      -group_path_count [llength $enables] -endpoint_path_count 1] {
+    lappend port_gates [get_full_name [get_property [get_property $path endpoint] instance]]
+  }
+  set resized 0
+  foreach name [lsort -unique $port_gates] {
+    set nets [list [[[$block findInst $name] findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+          $inst swapMaster $strong
+          incr resized
+        }
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  puts "gates with enables from input ports: [llength [lsort -unique $port_gates]], tree buffers made stronger: $resized"
+  estimate_parasitics -placement
+}
 report_clock_latency -scenes slow
 
 # port budgets follow the tree from here on

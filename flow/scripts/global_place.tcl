@@ -8,6 +8,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 if {[info exists ::env(RESET_TREE_FANOUT)] && $::env(RESET_TREE_FANOUT) ne ""} {
   source flow/scripts/reset_tree.tcl
 }
+if {[info exists ::env(GATE_CLONE_SINKS)] && $::env(GATE_CLONE_SINKS) ne ""} {
+  source flow/scripts/gate_clone.tcl
+}
 if {[info exists ::env(SCAN_ENABLE_TREE_FANOUT)] && $::env(SCAN_ENABLE_TREE_FANOUT) ne ""} {
   source flow/scripts/scan_enable_tree.tcl
 }
