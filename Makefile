@@ -29,7 +29,8 @@ export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MA
   LIMIT_MARGIN ECO_LIMIT_MARGIN PORT_BUFFER STDCELL_TYP_LIB MACRO_TYP_LIBS RC_CORNERS RESET_TREE_FANOUT \
   SPARE_GRID_COLUMNS SPARE_GRID_ROWS SPARE_UNIT_SITES SYNTH_EFFORT CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW \
   SCAN_ENABLE_TREE_FANOUT CLOCK_GATE_PLACE CTS_GATED_NET_BUFFER VIEW_CLEAR_ARCS GATE_CLONE_SINKS GATE_CLONE_SPAN \
-  CTS_PORT_GATE_BUFFER
+  GATE_CLONE_PORT_SINKS GATE_CLONE_PORT_BANK CTS_GATE_ROOT_BUFFER CTS_GATE_LEAF_BUFFER CTS_GATE_LEAF_SPAN \
+  LOCKUP_AT_LAUNCH
 
 all: place image
 
@@ -115,7 +116,7 @@ $(eval $(call inputs,3_1_global_place,$(STAGES)/global_place.tcl $(STAGES)/load.
   $(if $(RESET_TREE_FANOUT),$(STAGES)/reset_tree.tcl) $(if $(SCAN_ENABLE_TREE_FANOUT),$(STAGES)/scan_enable_tree.tcl) \
   $(if $(CLOCK_GATE_PLACE),$(STAGES)/gate_place.tcl) $(if $(GATE_CLONE_SINKS),$(STAGES)/gate_clone.tcl),\
   $(LIBRARY_VARS) PLACE_DENSITY RESET_TREE_FANOUT $(if $(SCAN_ENABLE_TREE_FANOUT),SCAN_ENABLE_TREE_FANOUT) \
-  $(if $(CLOCK_GATE_PLACE),CLOCK_GATE_PLACE) $(if $(GATE_CLONE_SINKS),GATE_CLONE_SINKS GATE_CLONE_SPAN),$(PLACE_FROM)))
+  $(if $(CLOCK_GATE_PLACE),CLOCK_GATE_PLACE) $(if $(GATE_CLONE_SINKS),GATE_CLONE_SINKS GATE_CLONE_SPAN GATE_CLONE_PORT_SINKS GATE_CLONE_PORT_BANK),$(PLACE_FROM)))
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.sum
 	IN=$(PLACE_FROM) OUT=$@ $(call run_layout,$(STAGES)/global_place.tcl,$(LOGS)/3_1_global_place.log)
 	$(call run_log_check,$(LOGS)/3_1_global_place.log)
@@ -123,7 +124,7 @@ global_place: $(BUILD)/3_1_global_place.odb
 
 # scan chains by location
 $(eval $(call inputs,3_2_scan_stitch,$(STAGES)/scan_stitch.tcl $(STAGES)/load.tcl $(STAGES)/rc_corners.tcl,\
-  $(LIBRARY_VARS) SCAN_CHAINS LOCKUP_CELL,$(BUILD)/3_1_global_place.odb))
+  $(LIBRARY_VARS) SCAN_CHAINS LOCKUP_CELL $(if $(LOCKUP_AT_LAUNCH),LOCKUP_AT_LAUNCH),$(BUILD)/3_1_global_place.odb))
 $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_2_scan_stitch.sum
 	IN=$(BUILD)/3_1_global_place.odb OUT=$@ $(call run_layout,$(STAGES)/scan_stitch.tcl,$(LOGS)/3_2_scan_stitch.log)
 scan_stitch: $(BUILD)/3_2_scan_stitch.odb
@@ -142,7 +143,7 @@ place: detail_place
 $(eval $(call inputs,4_1_cts,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC),\
   $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_BUFFER \
   CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW $(if $(CTS_GATED_NET_BUFFER),CTS_GATED_NET_BUFFER) \
-  $(if $(CTS_PORT_GATE_BUFFER),CTS_PORT_GATE_BUFFER),\
+  $(if $(CTS_GATE_ROOT_BUFFER),CTS_GATE_ROOT_BUFFER CTS_GATE_LEAF_BUFFER CTS_GATE_LEAF_SPAN),\
   $(BUILD)/3_3_detail_place.odb))
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
 	IN=$(BUILD)/3_3_detail_place.odb OUT=$@ $(call run_layout,$(STAGES)/cts.tcl,$(LOGS)/4_1_cts.log)

@@ -11,9 +11,23 @@ R4_RTL_FILES := $(R31_RTL_FILES)
 R4_GATE_CLONE_SINKS ?= 32
 R4_GATE_CLONE_SPAN ?= 300
 
-# Gates with enables from input ports get stronger subtree buffers, so that
-# their leads stay at or under release 3.0's (design review, DR-36)
-R4_CTS_PORT_GATE_BUFFER ?= sg13g2_buf_4
+# Gates with enables from input ports and banks of 32 registers or fewer get
+# a copy for every 8 registers, so that their leads stay at or under release
+# 3.0's (design review, DR-36)
+R4_GATE_CLONE_PORT_SINKS ?= 8
+R4_GATE_CLONE_PORT_BANK ?= 32
+
+# Each gate's subtree is built ahead of the tree builder: a root buffer beside
+# the gate and leaves of eight clock pins or fewer within 150 um. Scan lockup
+# latches sit by the flip-flop whose clock they take, inside its subtree.
+R4_CTS_GATE_ROOT_BUFFER ?= sg13g2_buf_8
+R4_CTS_GATE_LEAF_BUFFER ?= sg13g2_buf_4
+R4_CTS_GATE_LEAF_SPAN ?= 150
+
+# The routed repair pads hold to 0.1 ns: with release 3.0's 0.06 ns, the
+# routes of its own repair left an SRAM data input 41 ps short at the slow
+# corner, where the macros' hold time follows the input slew
+R4_ECO_HOLD_MARGIN ?= 0.1
 
 R4_SDCS := $(addprefix $(R4_BUILD)/sdc/,func.sdc shift.sdc bist.sdc)
 
@@ -23,11 +37,13 @@ R4_MAKE = $(MAKE) --no-print-directory DESIGN=$(R4_DESIGN) RTL_FILES="$(R4_RTL_F
   RESET_TREE_FANOUT=$(R2_RESET_TREE_FANOUT) SPARE_GRID_COLUMNS=6 SPARE_GRID_ROWS=4 \
   SPARE_UNIT_SITES="$(R2_SPARE_UNIT_SITES)" SYNTH_EFFORT=$(R2_SYNTH_EFFORT) \
   CTS_BUFFERS="$(R2_CTS_BUFFERS)" CTS_MAX_SLEW=$(R2_CTS_MAX_SLEW) \
-  HOLD_SLACK_MARGIN=$(R2_HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(R2_ECO_HOLD_MARGIN) \
+  HOLD_SLACK_MARGIN=$(R2_HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(R4_ECO_HOLD_MARGIN) \
   SCAN_ENABLE_TREE_FANOUT=$(R3_SCAN_ENABLE_TREE_FANOUT) CLOCK_GATE_PLACE=$(R3_CLOCK_GATE_PLACE) \
   CTS_GATED_NET_BUFFER=$(R3_CTS_GATED_NET_BUFFER) VIEW_CLEAR_ARCS=1 \
   GATE_CLONE_SINKS=$(R4_GATE_CLONE_SINKS) GATE_CLONE_SPAN=$(R4_GATE_CLONE_SPAN) \
-  CTS_PORT_GATE_BUFFER=$(R4_CTS_PORT_GATE_BUFFER)
+  GATE_CLONE_PORT_SINKS=$(R4_GATE_CLONE_PORT_SINKS) GATE_CLONE_PORT_BANK=$(R4_GATE_CLONE_PORT_BANK) \
+  CTS_GATE_ROOT_BUFFER=$(R4_CTS_GATE_ROOT_BUFFER) CTS_GATE_LEAF_BUFFER=$(R4_CTS_GATE_LEAF_BUFFER) \
+  CTS_GATE_LEAF_SPAN=$(R4_CTS_GATE_LEAF_SPAN) LOCKUP_AT_LAUNCH=1
 
 .PHONY: r4-sdc r4-synth r4-place r4-cts r4-global-route r4-layout r4-views
 ifeq ($(DESIGN),odc)
@@ -95,7 +111,8 @@ path-ends-%: $(BUILD)/%.odb $(STAGES)/path_ends.tcl $(STAGES)/path_classes.py
 # class and its gates' leads
 .PHONY: r4-trial
 ifeq ($(DESIGN),odc)
-R4_TRIAL_MAKE = $(R4_MAKE) DESIGN=odc4_trial GATE_CLONE_SINKS= GATE_CLONE_SPAN= CTS_PORT_GATE_BUFFER=
+R4_TRIAL_MAKE = $(R4_MAKE) DESIGN=odc4_trial GATE_CLONE_SINKS= GATE_CLONE_SPAN= GATE_CLONE_PORT_SINKS= GATE_CLONE_PORT_BANK= \
+  CTS_GATE_ROOT_BUFFER= CTS_GATE_LEAF_BUFFER= CTS_GATE_LEAF_SPAN= LOCKUP_AT_LAUNCH=
 r4-trial: $(R31_SRC)/.patched $(R4_SDCS)
 	$(R4_TRIAL_MAKE) cts path-ends-3_3_detail_place path-ends-4_1_cts gate-leads
 endif

@@ -30,6 +30,80 @@ detailed_placement
 # kit's fanout limit of 8 holds on clock nets too, so leaf clusters are 8 sinks
 # at most. The skew bound keeps the tree builder from spending skew on data
 # paths, because port budgets count from the mean arrival at the registers.
+# Each gate's subtree is built here, ahead of the tree builder, which then
+# balances the clock up to the gates' clock pins and leaves the subtrees
+# alone: a root buffer beside the gate and, where the bank has more than eight
+# clock pins or spans more than CTS_GATE_LEAF_SPAN um, a leaf buffer in the
+# middle of every group of eight or fewer, cut at the median along the longer
+# side, so that no gate leads its bank by more than two buffers.
+set skip_nets {}
+proc leaf_groups {iterms} {
+  set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $::env(CTS_CLUSTER_SIZE) && $width + $height <= $::leaf_span} { return [list $iterms] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed [lmap iterm $iterms { list [lindex [$iterm getAvgXY] $axis] [$iterm getId] $iterm }]
+  set sorted [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]]] [leaf_groups [lrange $sorted $half end]]
+}
+if {[info exists ::env(CTS_GATE_ROOT_BUFFER)] && $::env(CTS_GATE_ROOT_BUFFER) ne ""} {
+  set leaf_span [expr {$::env(CTS_GATE_LEAF_SPAN) * [$tech getDbUnitsPerMicron]}]
+  set root_master [[ord::get_db] findMaster $::env(CTS_GATE_ROOT_BUFFER)]
+  set leaf_master [[ord::get_db] findMaster $::env(CTS_GATE_LEAF_BUFFER)]
+  set subtrees 0
+  set leaves 0
+  foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [lmap inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+      set inst }]] {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks [lmap iterm [$output getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {![llength $sinks]} continue
+    foreach iterm $sinks { $iterm disconnect }
+    set root [odb::dbInst_create $block $root_master clkbuf_gate_${subtrees}_root]
+    set root_net [odb::dbNet_create $block [$output getName]_root]
+    $root_net setSigType CLOCK
+    [$root findITerm A] connect $output
+    [$root findITerm X] connect $root_net
+    lassign [$gate getLocation] x y
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    lappend skip_nets [$output getName] [$root_net getName]
+    set groups [leaf_groups $sinks]
+    if {[llength $groups] == 1} {
+      foreach iterm $sinks { $iterm connect $root_net }
+    } else {
+      set part 0
+      foreach group $groups {
+        set leaf [odb::dbInst_create $block $leaf_master clkbuf_gate_${subtrees}_leaf$part]
+        set leaf_net [odb::dbNet_create $block [$output getName]_leaf$part]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $root_net
+        [$leaf findITerm X] connect $leaf_net
+        set gx 0
+        set gy 0
+        foreach iterm $group {
+          $iterm connect $leaf_net
+          lassign [$iterm getAvgXY] found ix iy
+          incr gx $ix
+          incr gy $iy
+        }
+        $leaf setLocation [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+        lappend skip_nets [$leaf_net getName]
+        incr leaves
+        incr part
+      }
+    }
+    incr subtrees
+  }
+  set_cts_config -skip_nets $skip_nets
+  puts "gate subtrees built ahead of the tree: $subtrees with $leaves leaf buffers"
+}
+
 set cts_options {}
 if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} { lappend cts_options -buf_list $::env(CTS_BUFFERS) }
 if {[info exists ::env(CTS_MAX_DIAMETER)] && $::env(CTS_MAX_DIAMETER) ne ""} {
@@ -60,39 +134,6 @@ if {[info exists ::env(CTS_GATED_NET_BUFFER)] && $::env(CTS_GATED_NET_BUFFER) ne
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# A gate whose enable comes from an input port loses its lead straight off
-# the gating check, so its subtree is built of stronger buffers.
-if {[info exists ::env(CTS_PORT_GATE_BUFFER)] && $::env(CTS_PORT_GATE_BUFFER) ne ""} {
-  set strong [[ord::get_db] findMaster $::env(CTS_PORT_GATE_BUFFER)]
-  set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"] \
-    -filter "name == GATE"]
-  set port_gates {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -to $enables -path_delay max -scenes slow \
-      -group_path_count [llength $enables] -endpoint_path_count 1] {
-    lappend port_gates [get_full_name [get_property [get_property $path endpoint] instance]]
-  }
-  set resized 0
-  foreach name [lsort -unique $port_gates] {
-    set nets [list [[[$block findInst $name] findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-          $inst swapMaster $strong
-          incr resized
-        }
-        lappend nets [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  puts "gates with enables from input ports: [llength [lsort -unique $port_gates]], tree buffers made stronger: $resized"
-  estimate_parasitics -placement
-}
 report_clock_latency -scenes slow
 
 # port budgets follow the tree from here on

@@ -6,8 +6,21 @@
 # stays two levels deep. Sourced by the global placement stage, ahead of the
 # scan-enable tree, which then takes in the copies' test enables.
 
-set clone_sinks $::env(GATE_CLONE_SINKS)
 set clone_span [expr {$::env(GATE_CLONE_SPAN) * [$tech getDbUnitsPerMicron]}]
+
+# A gate whose enable comes from an input port loses its lead straight off
+# the gating check, so where its bank is small anyway it gets a copy for
+# every GATE_CLONE_PORT_SINKS registers, whose subtree is one buffer.
+set port_gates {}
+if {[info exists ::env(GATE_CLONE_PORT_SINKS)] && $::env(GATE_CLONE_PORT_SINKS) ne ""} {
+  estimate_parasitics -placement
+  set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"] \
+    -filter "name == GATE"]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -to $enables -path_delay max \
+      -group_path_count [llength $enables] -endpoint_path_count 1] {
+    dict set port_gates [get_full_name [get_property [get_property $path endpoint] instance]] 1
+  }
+}
 
 proc bank_span {iterms} {
   set xs {}
@@ -23,7 +36,7 @@ proc bank_span {iterms} {
 
 proc bank_parts {iterms} {
   lassign [bank_span $iterms] width height
-  if {[llength $iterms] <= $::clone_sinks && $width + $height <= $::clone_span} { return [list $iterms] }
+  if {[llength $iterms] <= $::part_sinks && $width + $height <= $::clone_span} { return [list $iterms] }
   set axis [expr {$width >= $height ? 1 : 2}]
   set keyed [lmap iterm $iterms { list [lindex [$iterm getAvgXY] $axis] [$iterm getId] $iterm }]
   set sorted [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
@@ -47,6 +60,10 @@ foreach name $gates {
     [lmap iterm [$output getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
   if {![llength $sinks]} continue
   lassign [bank_span $sinks] width height
+  set part_sinks $::env(GATE_CLONE_SINKS)
+  if {[dict exists $port_gates [string map {\\[ [ \\] ]} $name]] && [llength $sinks] <= $::env(GATE_CLONE_PORT_BANK)} {
+    set part_sinks $::env(GATE_CLONE_PORT_SINKS)
+  }
   set parts [bank_parts $sinks]
   puts $clone_report [format "%-52s %6d %9.1f %6d" $name [llength $sinks] \
     [expr {($width + $height) / double([$tech getDbUnitsPerMicron])}] [llength $parts]]

@@ -55,6 +55,7 @@ proc tree_sinks {net} {
 set port_inputs [all_inputs -no_clocks]
 set rows {}
 set leads {}
+set macro_only {}
 foreach cell [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"] {
   set name [get_full_name $cell]
   set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
@@ -63,13 +64,25 @@ foreach cell [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CEL
   if {$output eq ""} continue
   set gate_arrival [late_arrival $clock_pin]
   if {$gate_arrival eq ""} continue
+  # the lead is over the gate's registers; SRAM clock pins below a unit gate
+  # are counted apart
   set arrivals {}
-  set sinks [tree_sinks $output]
-  foreach pin $sinks {
+  set sinks {}
+  set macros 0
+  foreach pin [tree_sinks $output] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+      incr macros
+      continue
+    }
+    lappend sinks $pin
     set arrival [late_arrival $pin]
     if {$arrival ne ""} { lappend arrivals $arrival }
   }
-  if {![llength $arrivals]} { fail "no clocked sink below $name" }
+  if {![llength $arrivals]} {
+    lappend macro_only $name
+    continue
+  }
   set first [tcl::mathfunc::min {*}$arrivals]
   set last [tcl::mathfunc::max {*}$arrivals]
 
@@ -87,14 +100,15 @@ foreach cell [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CEL
   set slack [expr {$worst eq "" ? "-" : [format %.3f [get_property $worst slack]]}]
   set lead [expr {$last - $gate_arrival}]
   lappend leads $lead
-  lappend rows [list $name [llength $sinks] [format %.3f $gate_arrival] [format %.3f $first] [format %.3f $last] \
+  lappend rows [list $name [llength $sinks] $macros [format %.3f $gate_arrival] [format %.3f $first] [format %.3f $last] \
     [format %.3f [expr {$first - $gate_arrival}]] [format %.3f $lead] $slack $port_slack $port_start]
 }
 if {![llength $rows]} { fail "no $::env(CLOCK_GATE_CELL) with a clocked bank in $::env(IN)" }
 
 set report [open $::env(OUT) w]
-puts $report "# gate sinks gate_ns bank_first_ns bank_last_ns lead_first_ns lead_ns gating_setup_ns port_setup_ns port"
-foreach row [lsort -index 6 -real -decreasing $rows] { puts $report [join $row] }
+puts $report "# gate registers macros gate_ns bank_first_ns bank_last_ns lead_first_ns lead_ns gating_setup_ns port_setup_ns port"
+foreach row [lsort -index 7 -real -decreasing $rows] { puts $report [join $row] }
+foreach name $macro_only { puts $report "# no register, only SRAM clock pins: $name" }
 close $report
 puts [format "gate leads: %d gates, lead %.3f to %.3f ns at the slow corner, report in %s" [llength $rows] \
   [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $::env(OUT)]

@@ -11,7 +11,7 @@ import argparse
 import re
 import sys
 
-COLUMNS = 10
+COLUMNS = 11
 
 
 def read(path):
@@ -23,9 +23,9 @@ def read(path):
             fields = line.split()
             if len(fields) != COLUMNS:
                 sys.exit(f'{path}:{number}: cannot read: {line.rstrip()}')
-            name, sinks, gate, first, last, lead_first, lead, gating, port_slack, port = fields
+            name, sinks, macros, gate, first, last, lead_first, lead, gating, port_slack, port = fields
             try:
-                rows[name] = dict(sinks=int(sinks), lead=float(lead),
+                rows[name] = dict(sinks=int(sinks), macros=int(macros), lead=float(lead),
                                   gating=None if gating == '-' else float(gating),
                                   port_slack=None if port_slack == '-' else float(port_slack),
                                   port=None if port == '-' else port)

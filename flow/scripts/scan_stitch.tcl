@@ -117,8 +117,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$latch findITerm D] connect $previous
       [$latch findITerm GATE_N] connect $previous_clock
       [$latch findITerm Q] connect $out
+      # Where the flow asks for it, the latch sits by the flip-flop whose clock
+      # it takes, so that it stays inside that clock's subtree.
+      set place [list $x $y]
+      if {[info exists ::env(LOCKUP_AT_LAUNCH)] && $::env(LOCKUP_AT_LAUNCH) eq "1"} { set place $previous_place }
       foreach cell [list $latch $tie] {
-        $cell setLocation $x $y
+        $cell setLocation {*}$place
         $cell setPlacementStatus PLACED
       }
       set previous $out
@@ -131,6 +135,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$inst findITerm Q] getNet]
     set previous_root $root
     set previous_clock [[$inst findITerm CLK] getNet]
+    set previous_place [list $x $y]
   }
 
   # scan_out is tied low in the RTL: its tie cell goes and a buffer from the
