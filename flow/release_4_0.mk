@@ -45,7 +45,7 @@ R4_MAKE = $(MAKE) --no-print-directory DESIGN=$(R4_DESIGN) RTL_FILES="$(R4_RTL_F
   CTS_GATE_ROOT_BUFFER=$(R4_CTS_GATE_ROOT_BUFFER) CTS_GATE_LEAF_BUFFER=$(R4_CTS_GATE_LEAF_BUFFER) \
   CTS_GATE_LEAF_SPAN=$(R4_CTS_GATE_LEAF_SPAN) LOCKUP_AT_LAUNCH=1
 
-.PHONY: r4-sdc r4-synth r4-place r4-cts r4-global-route r4-layout r4-views
+.PHONY: r4-sdc r4-synth r4-place r4-cts r4-global-route r4-layout r4-views r4-views-commit
 ifeq ($(DESIGN),odc)
 
 # The constraints as the flow reads them: the func and bist files of release
@@ -73,6 +73,10 @@ r4-layout: r4-synth
 	$(R4_MAKE) $(R4_BUILD)/final.gds
 r4-views: r4-layout
 	$(R4_MAKE) views
+
+# the hand-off LEF and Liberty, which sign-off holds to release 4.0's layout
+r4-views-commit: r4-views
+	cp $(R4_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(R4_BUILD)/views/$(TOP)_$(c).lib) views/
 
 endif
 

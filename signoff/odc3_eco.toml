@@ -120,17 +120,17 @@ built = "build/odc3_eco/views/pin_order_south.txt"
 
 # the abstract and the timing views that the chip team receives
 [[rebuilt]]
-committed = "views/odc.lef"
+committed = "views/release_3.1/odc.lef"
 built = "build/odc3_eco/views/odc.lef"
 
 [[rebuilt]]
-committed = "views/odc_slow.lib"
+committed = "views/release_3.1/odc_slow.lib"
 built = "build/odc3_eco/views/odc_slow.lib"
 
 [[rebuilt]]
-committed = "views/odc_typ.lib"
+committed = "views/release_3.1/odc_typ.lib"
 built = "build/odc3_eco/views/odc_typ.lib"
 
 [[rebuilt]]
-committed = "views/odc_fast.lib"
+committed = "views/release_3.1/odc_fast.lib"
 built = "build/odc3_eco/views/odc_fast.lib"

@@ -112,7 +112,7 @@ r31-views: $(R31_BUILD)/views/.made
 
 # release 3.1's LEF and Liberty, which sign-off holds to the ECO's layout
 r31-views-commit: r31-views
-	cp $(R31_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(R31_BUILD)/views/$(TOP)_$(c).lib) views/
+	cp $(R31_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(R31_BUILD)/views/$(TOP)_$(c).lib) views/release_3.1/
 
 endif
 
