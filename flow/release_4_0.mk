@@ -80,6 +80,18 @@ r4-views-commit: r4-views
 
 endif
 
+# pictures: the routed block, and its clock gates with their banks
+.PHONY: r4-image
+r4-image: doc/images/routed_4_0.png doc/images/gates_4_0.png
+doc/images/routed_4_0.png: $(R4_BUILD)/final.def $(STAGES)/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(R4_BUILD)/final.def OUT=$@ IMAGE_WIDTH=600 \
+	  openroad -exit -no_splash $(STAGES)/image.tcl > $(R4_BUILD)/logs/routed_image.log 2>&1
+doc/images/gates_4_0.png: $(R4_BUILD)/final.def $(STAGES)/gate_image.py
+	@mkdir -p $(@D)
+	$(PLOT_PYTHON) $(STAGES)/gate_image.py --def $(R4_BUILD)/final.def --lef $(MACRO_LEFS) --gate-cell $(CLOCK_GATE_CELL) \
+	  --title "Release 4.0" --out $@
+
 # Lead of every clock gate over its bank and the gating checks from the
 # ports (design review, DR-36): on the clock tree stage's estimates, and on the
 # routed layout with its parasitics. r3-gate-leads gives release 3.0's.
@@ -119,4 +131,32 @@ R4_TRIAL_MAKE = $(R4_MAKE) DESIGN=odc4_trial GATE_CLONE_SINKS= GATE_CLONE_SPAN= 
   CTS_GATE_ROOT_BUFFER= CTS_GATE_LEAF_BUFFER= CTS_GATE_LEAF_SPAN= LOCKUP_AT_LAUNCH=
 r4-trial: $(R31_SRC)/.patched $(R4_SDCS)
 	$(R4_TRIAL_MAKE) cts path-ends-3_3_detail_place path-ends-4_1_cts gate-leads
+endif
+
+# the clock network's power at the typical corner, for the estimate
+.PHONY: clock-power r4-clock-power r3-clock-power
+clock-power: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/final
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/6_2_extract.spef OUT=$(BUILD)/final/clock_power.rpt \
+	  $(call run_layout,$(STAGES)/clock_power.tcl,$(LOGS)/clock_power.log)
+ifeq ($(DESIGN),odc)
+r4-clock-power:
+	$(R4_MAKE) clock-power
+r3-clock-power:
+	$(R3_MAKE) clock-power
+endif
+
+# hold buffers of the routed layout by where they lead, and by stage
+.PHONY: hold-origins r4-hold-origins r3-hold-origins
+hold-origins: $(BUILD)/final.odb $(STAGES)/hold_origins.py
+	@mkdir -p $(BUILD)/final
+	$(STAGES)/hold_origins.py $(BUILD)/final.v --stage "clock tree=$(BUILD)/4_1_cts.def" \
+	  --stage "global route=$(BUILD)/5_1_global_route.def" --stage "routed repair=$(BUILD)/final.def" \
+	  > $(BUILD)/final/hold_origins.rst
+	cat $(BUILD)/final/hold_origins.rst
+ifeq ($(DESIGN),odc)
+r4-hold-origins:
+	$(R4_MAKE) hold-origins
+r3-hold-origins:
+	$(R3_MAKE) hold-origins
 endif
