@@ -276,16 +276,34 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   if {!$ended && ![llength $chain_faults]} { lappend chain_faults "chain $chain does not reach scan_out" }
   lappend lengths $length
 }
+# A spare flip-flop may stay off the chains only while its clock pin is tied.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 set scan_flops 0
 set off_chain {}
+set unused_spares 0
 foreach inst [$block getInsts] {
   if {![string match $::env(SCAN_FLOP_TO)* [[$inst getMaster] getName]]} continue
   incr scan_flops
-  if {![dict exists $on_chain [$inst getName]]} { lappend off_chain [$inst getName] }
+  set name [$inst getName]
+  if {[dict exists $on_chain $name]} continue
+  if {[regexp {^spare_[0-9]+_} $name] && [tied [$inst findITerm CLK]]} {
+    incr unused_spares
+  } else {
+    lappend off_chain $name
+  }
 }
 if {[llength $off_chain]} { lappend chain_faults "[llength $off_chain] scan flip-flops on no chain ([lindex $off_chain 0])" }
+set spare_note [expr {$unused_spares ? ", $unused_spares unused spares with tied clocks off the chains" : ""}]
 result chains [expr {![llength $chain_faults] && [llength $lengths] == $::env(SCAN_CHAINS)}] \
-  "[llength $lengths] chains of $lengths for $scan_flops scan flip-flops [lrange $chain_faults 0 1]"
+  "[llength $lengths] chains of $lengths for $scan_flops scan flip-flops$spare_note [lrange $chain_faults 0 1]"
 set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 result chain_balance [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] "shortest $shortest, longest $longest, 5% allowed"

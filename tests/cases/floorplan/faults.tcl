@@ -99,6 +99,25 @@ switch $::env(FAULT) {
     $out disconnect
     $out connect $into
   }
+  spare_in_use {
+    # an unused spare flip-flop clocked like the first register of chain 0 but left off the chains
+    set clock [[[[scan_sink [[$block findBTerm {scan_in[0]}] getNet]] getInst] findITerm CLK] getNet]
+    foreach inst [$block getInsts] {
+      if {![regexp {^spare_[0-9]+_} [$inst getName]]} continue
+      if {![string match $::env(SCAN_FLOP_TO)* [[$inst getMaster] getName]]} continue
+      set tie [[[$inst findITerm CLK] getNet] getName]
+      if {[string match spare_*_tie_* $tie]} {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $clock
+        break
+      }
+    }
+    if {![info exists pin]} {
+      puts "faults: no unused spare flip-flop"
+      exit 1
+    }
+  }
   default {
     puts "faults: no fault [set ::env(FAULT)]"
     exit 1

@@ -12,7 +12,25 @@ check() {
   DEF=$1 openroad -exit -no_splash flow/check_floorplan.tcl > "$2" 2>&1
 }
 
-# layout faults: FAULT CHECK
+# layout faults: FAULT CHECK; a spare in use only where the layout has spare flip-flops
+faults=$(cat <<'LIST'
+outline outline
+halo halos
+keep_out keep_outs
+orientation macros
+pin_side pin_sides
+bit_order bit_order
+supply_tap supply_taps
+chain_break chains
+chain_balance chain_balance
+lockup chains
+LIST
+)
+if grep -q '^ *- spare_[0-9]*_flop' "$good"; then
+  faults="$faults"$'\n'"spare_in_use chains"
+else
+  echo "spare_in_use: the layout has no spare flip-flops"
+fi
 while read -r fault expected; do
   DEF=$good FAULT=$fault OUT=$folder/$fault.def openroad -exit -no_splash tests/cases/floorplan/faults.tcl \
     > "$folder/$fault.plant.log" 2>&1 || { echo "$fault: could not plant"; status=1; continue; }
@@ -25,18 +43,7 @@ while read -r fault expected; do
     echo "$fault: failed, but not on $expected"
     status=1
   fi
-done <<'LIST'
-outline outline
-halo halos
-keep_out keep_outs
-orientation macros
-pin_side pin_sides
-bit_order bit_order
-supply_tap supply_taps
-chain_break chains
-chain_balance chain_balance
-lockup chains
-LIST
+done <<< "$faults"
 
 # setting faults: VARIABLE=VALUE CHECK
 while read -r setting expected; do
