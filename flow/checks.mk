@@ -190,3 +190,11 @@ check-view-arcs:
 check-view-arcs-faults:
 	OUTPUTS="$(HANDSHAKE_OUTPUTS)" CLEAR_PORT=$(HANDSHAKE_CLEAR) \
 	  tests/cases/checks/port_paths/view_arcs.sh $(CHECKS)/view_arcs_faults $(VIEW_ARC_FAULT_LIB)
+
+# Global placement on faulty copies of the functional constraints: an output
+# without a delay must stop it, and an exception that names nothing must fail
+# the log check that follows it
+.PHONY: check-constraint-faults
+check-constraint-faults: $(BUILD)/3_1_global_place.odb
+	IN=$(PLACE_FROM) STAGE='$(call run_layout,$(STAGES)/global_place.tcl,$$LOG)' LOG_CHECK='$(call run_log_check,$$LOG)' \
+	  tests/cases/checks/constraints/run.sh $(SDC_FUNC) $(CHECKS)/constraint_faults
