@@ -53,7 +53,9 @@ spare_flop 1 0
 spare_chained -1 1
 CASES
 
-# a case may bring its own cell models
+# A case may bring its own cell models. The flip-flop without its scan enable
+# loads its functional input, which may come from a few places up the same
+# chain, so that the output repeats the input early rather than never.
 while read -r case reason; do
   models=$CELL_MODELS
   [ -f "$folder/${case}_cells.v" ] && models="$models $folder/${case}_cells.v"
@@ -66,7 +68,7 @@ while read -r case reason; do
     missed=$((missed + 1))
   fi
 done <<'CASES'
-scan_enable_cut the output never repeats the input
+scan_enable_cut chain 3: the output \(never repeats the input\|repeats the input after [0-9]* cycles, expected\)
 lockup_missing without a lockup latch
 capture_floating captured values are unknown
 gate_open loaded their input with the enable low
