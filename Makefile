@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place place cts shift_repair global_route antenna detail_route fill eco route gds views signoff \
   image routed-image equiv equiv-routed early check-floorplan check-floorplan-faults signoff-ci signoff-ci-eco signoff-ci-eco2 \
-  signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.1 signoff-3.0 signoff-ci-r31 ci-port-paths ci clean-flow \
+  signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.1 signoff-3.0 signoff-3.1 signoff-ci-r31 ci-port-paths ci clean-flow \
   check-packages check-packages-faults
 
 BUILD := build/$(DESIGN)
@@ -273,11 +273,12 @@ check-packages-faults:
 	@if $(MAKE) --no-print-directory check-packages REQUIRED_MODULES=odc_absent_module; then \
 	  echo "absent module: not caught"; exit 1; fi; echo "absent module: failed as it should"
 
-# Release 3.1 is built from the RTL: release 3.0's layout, then the ECO on
-# it, to its views; the sign-off command and the project's own checks then
-# run on its layout. Every part runs to the end, and any failing fails the
-# target. signoff-3.0, signoff-2.1, signoff-1.2, signoff-1.1 and signoff-1.0
-# sign off the earlier releases, each rebuilt from the stages it starts from.
+# Release 4.0 is built from the RTL to its views, with release 3.0's
+# synthesis for the port-path check's failing case; the sign-off command and
+# the project's own checks then run on its layout. Every part runs to the
+# end, and any failing fails the target. signoff-3.1, signoff-3.0,
+# signoff-2.1, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier
+# releases, each rebuilt from the stages it starts from.
 OWN_CHECKS ?=
 ECO_CHECKS ?=
 ECO2_CHECKS ?=
@@ -291,7 +292,18 @@ R31_OWN_CHECKS := check-reset-depth check-port-paths check-scan-shift-faults
 R31_CHECKS := r31-equiv r31-slave-equiv r31-slave-equiv-faults r31-lef-pins r31-lef-pins-faults \
   check-port-paths-faults check-view-arcs check-view-arcs-faults check-reset-depth-faults \
   unit-mbist-r31 unit-mbist-r3-faults mutant-proofs-r31
+R4_OWN_CHECKS := check-reset-depth check-port-paths check-view-arcs check-scan-shift-faults
+R4_CHECKS := r4-equiv r4-lef-pins r4-lef-pins-faults check-port-paths-faults check-view-arcs-faults \
+  check-reset-depth-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4
 signoff: check-packages
+	$(MAKE) --no-print-directory r4-layout r4-views r3-synth
+	status=0; \
+	signoff run signoff/odc4.toml --out build/signoff/odc4 $(SIGNOFF_ARGS) || status=$$?; \
+	$(R4_MAKE) -k $(OWN_CHECKS) $(R4_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(R4_CHECKS) || status=1; \
+	exit $$status
+
+signoff-3.1: check-packages
 	$(MAKE) --no-print-directory r3-layout r31-synth r31-layout r31-views
 	status=0; \
 	signoff run signoff/odc3_eco.toml --out build/signoff/odc3_eco $(SIGNOFF_ARGS) || status=$$?; \

@@ -160,3 +160,46 @@ r4-hold-origins:
 r3-hold-origins:
 	$(R3_MAKE) hold-origins
 endif
+
+# --- checks and CI ---
+
+# The folder of release 4.0's RTL, for the checks that take a folder; it
+# follows R4_RTL_FILES (release 3.1's patched copy until the grade has its own)
+R4_RTL_DIR = $(patsubst %/,%,$(dir $(firstword $(R4_RTL_FILES))))
+
+# The own checks read release 4.0's layout, views and sign-off run when make
+# runs as odc4: BIST at the core clock of this grade, and the port-path and
+# view-arc checks on its netlist, constraints and Liberty.
+ifeq ($(DESIGN),$(R4_DESIGN))
+BIST_CLOCK_PERIOD := 8.0
+PORT_PATH_NETLIST := $(firstword $(wildcard $(R4_BUILD)/final.v) $(R4_BUILD)/synth.v)
+PORT_PATH_SDC_DIR := $(R4_BUILD)/sdc
+VIEW_ARC_LIBS := $(foreach corner,$(VIEW_CORNERS),$(R4_BUILD)/views/$(TOP)_$(corner).lib)
+endif
+
+.PHONY: r4-equiv r4-lef-pins r4-lef-pins-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4
+ifeq ($(DESIGN),odc)
+
+# equivalence of the routed netlist with release 4.0's RTL
+r4-equiv:
+	$(R4_MAKE) equiv-routed
+
+# the abstract's outline and pins, as release 2.0's
+r4-lef-pins: r4-views
+	$(STAGES)/lef_pins_compare.py views/release_2.0/$(TOP).lef $(R4_BUILD)/views/$(TOP).lef
+r4-lef-pins-faults: r4-views
+	tests/cases/checks/lef_pins/run.sh views/release_2.0/$(TOP).lef $(R4_BUILD)/views/$(TOP).lef build/checks-r4/lef_pins_faults
+
+# Release 3.1's MBIST unit bench on release 4.0's wrappers and sequencer, and
+# its failing cases on copies of them
+unit-mbist-r4: $(R31_SRC)/.patched
+	RTL_DIR=$(CURDIR)/$(R4_RTL_DIR) OUT=$(CURDIR)/build/checks-r4/unit_mbist sh $(R31_SRC)/tests/unit/mbist/run.sh
+	grep -qx 'TEST PASS' build/checks-r4/unit_mbist/run.log
+unit-mbist-r4-faults: $(R31_SRC)/.patched
+	tests/cases/checks/mbist/run.sh build/checks-r4/unit_mbist_faults $(R31_SRC)/tests/unit/mbist/run.sh $(R4_RTL_DIR)
+
+# the proofs of release 3.0's surviving mutants, on release 4.0's RTL
+mutant-proofs-r4: $(R31_SRC)/.patched
+	tests/cases/mutant_proofs/release_3_0/run.sh build/checks-r4/mutant_proofs $(R4_RTL_DIR)
+
+endif
