@@ -372,8 +372,11 @@ ci-port-paths: r3-early
 	$(MAKE) --no-print-directory r31-synth
 	$(MAKE) --no-print-directory check-port-paths check-port-paths-faults
 
-ci: signoff-ci signoff-ci-eco signoff-ci-eco2 signoff-ci-r31 detail_place equiv early check-floorplan r3-early \
-  check-reset-depth-faults r3-gate-equiv r3-gate-equiv-faults ci-port-paths
+# Release 4.0 in full, and the placement of releases 1.0 and 3.0, which
+# share its stage scripts. The frozen releases' bench, coverage, mutants,
+# gating proof and port paths run in their own make signoff-N.
+ci: signoff-ci-r4 r4-place r4-constraint-faults r4-floorplan r4-floorplan-faults r4-equiv-stitched r4-early \
+  r4-scan-placed r4-port-paths detail_place equiv early check-floorplan r3-early check-reset-depth-faults
 
 clean-flow:
 	rm -rf $(BUILD)

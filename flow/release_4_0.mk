@@ -177,8 +177,34 @@ PORT_PATH_SDC_DIR := $(R4_BUILD)/sdc
 VIEW_ARC_LIBS := $(foreach corner,$(VIEW_CORNERS),$(R4_BUILD)/views/$(TOP)_$(corner).lib)
 endif
 
-.PHONY: r4-equiv r4-lef-pins r4-lef-pins-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4
+.PHONY: signoff-ci-r4 r4-constraint-faults r4-floorplan r4-floorplan-faults r4-equiv-stitched r4-early \
+  r4-scan-placed r4-port-paths r4-equiv r4-lef-pins r4-lef-pins-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4
 ifeq ($(DESIGN),odc)
+
+# the bench, mutants and coverage on release 4.0's RTL
+signoff-ci-r4: $(R31_SRC)/.patched
+	signoff run signoff/odc4.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-r4
+
+# the placed layout: its constraint faults, floorplan and scan checks, the
+# stitched netlist against the RTL, and the sign-off command's early checks
+r4-constraint-faults: r4-place
+	$(R4_MAKE) check-constraint-faults
+r4-floorplan: r4-place
+	$(R4_MAKE) check-floorplan
+r4-floorplan-faults: r4-place
+	$(R4_MAKE) check-floorplan-faults
+r4-equiv-stitched: r4-place
+	$(R4_MAKE) equiv
+r4-early: r4-place
+	signoff run signoff/odc4.toml --early $(R4_BUILD)/3_3_detail_place.def --out build/signoff-early-r4
+	$(R4_MAKE) check-reset-depth RESET_DEPTH_NETLIST=$(R4_BUILD)/3_3_detail_place.v
+r4-scan-placed: r4-place
+	$(R4_MAKE) check-scan-shift SCAN_NETLIST=$(R4_BUILD)/3_3_detail_place.v
+
+# the port paths of the latest netlist, with the failing case on release 3.0's
+r4-port-paths: r4-synth r3-synth
+	$(R4_MAKE) check-port-paths
+	$(MAKE) --no-print-directory check-port-paths-faults
 
 # equivalence of the routed netlist with release 4.0's RTL
 r4-equiv:
