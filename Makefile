@@ -139,14 +139,34 @@ $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_3_detail_place.sum
 detail_place: $(BUILD)/3_3_detail_place.odb
 place: detail_place
 
+# A first tree whose only product is the list of gates that it leaves within
+# CTS_PROBE_MARGIN of their bound on the lead; the clock tree stage builds
+# their subtrees by hand.
+ifneq ($(CTS_PROBE_MARGIN),)
+CTS_GATE_LIST := $(BUILD)/4_0_cts_probe/gates.txt
+$(eval $(call inputs,4_0_cts_probe,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC) \
+  $(STAGES)/gate_leads.tcl $(STAGES)/gate_leads_check.py $(CTS_LEAD_REFERENCE),\
+  $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_BUFFER \
+  CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW CTS_GATED_NET_BUFFER CTS_PROBE_MARGIN,$(BUILD)/3_3_detail_place.odb))
+$(CTS_GATE_LIST): $(BUILD)/4_0_cts_probe.sum
+	@mkdir -p $(@D)
+	IN=$(BUILD)/3_3_detail_place.odb OUT=$(BUILD)/4_0_cts_probe.odb CTS_GATE_LIST= \
+	  $(call run_layout,$(STAGES)/cts.tcl,$(LOGS)/4_0_cts_probe.log)
+	IN=$(BUILD)/4_0_cts_probe.odb OUT=$(@D)/gate_leads.rpt \
+	  $(call run_layout,$(STAGES)/gate_leads.tcl,$(LOGS)/4_0_cts_probe_leads.log)
+	$(STAGES)/gate_leads_check.py $(@D)/gate_leads.rpt --reference $(CTS_LEAD_REFERENCE) \
+	  --select $@ --margin $(CTS_PROBE_MARGIN)
+endif
+
 # clock trees and repair against them
-$(eval $(call inputs,4_1_cts,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC),\
+$(eval $(call inputs,4_1_cts,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC) $(CTS_GATE_LIST),\
   $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_BUFFER \
   CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW $(if $(CTS_GATED_NET_BUFFER),CTS_GATED_NET_BUFFER) \
-  $(if $(CTS_GATE_ROOT_BUFFER),CTS_GATE_ROOT_BUFFER CTS_GATE_LEAF_BUFFER CTS_GATE_LEAF_SPAN),\
-  $(BUILD)/3_3_detail_place.odb))
+  $(if $(CTS_GATE_LIST),CTS_GATE_ROOT_BUFFER CTS_GATE_LEAF_BUFFER CTS_GATE_LEAF_SPAN),\
+  $(BUILD)/3_3_detail_place.odb $(CTS_GATE_LIST)))
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
-	IN=$(BUILD)/3_3_detail_place.odb OUT=$@ $(call run_layout,$(STAGES)/cts.tcl,$(LOGS)/4_1_cts.log)
+	IN=$(BUILD)/3_3_detail_place.odb OUT=$@ CTS_GATE_LIST=$(CTS_GATE_LIST) \
+	  $(call run_layout,$(STAGES)/cts.tcl,$(LOGS)/4_1_cts.log)
 	$(call run_log_check,$(LOGS)/4_1_cts.log)
 cts: $(BUILD)/4_1_cts.odb
 
@@ -294,7 +314,8 @@ R31_CHECKS := r31-equiv r31-slave-equiv r31-slave-equiv-faults r31-lef-pins r31-
   unit-mbist-r31 unit-mbist-r3-faults mutant-proofs-r31
 R4_OWN_CHECKS := check-reset-depth check-port-paths check-view-arcs check-scan-shift-faults
 R4_CHECKS := r4-equiv r4-lef-pins r4-lef-pins-faults check-port-paths-faults check-view-arcs-faults \
-  check-reset-depth-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4
+  check-reset-depth-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4 r4-gate-leads-check \
+  r4-gate-leads-check-faults
 signoff: check-packages
 	$(MAKE) --no-print-directory r4-layout r4-views r3-synth
 	status=0; \

@@ -30,12 +30,13 @@ detailed_placement
 # kit's fanout limit of 8 holds on clock nets too, so leaf clusters are 8 sinks
 # at most. The skew bound keeps the tree builder from spending skew on data
 # paths, because port budgets count from the mean arrival at the registers.
-# Each gate's subtree is built here, ahead of the tree builder, which then
-# balances the clock up to the gates' clock pins and leaves the subtrees
-# alone: a root buffer beside the gate and, where the bank has more than eight
-# clock pins or spans more than CTS_GATE_LEAF_SPAN um, a leaf buffer in the
-# middle of every group of eight or fewer, cut at the median along the longer
-# side, so that no gate leads its bank by more than two buffers.
+# The gates named in CTS_GATE_LIST, those to which a first tree gave too long
+# a lead, get their subtrees here, ahead of the tree builder, which then
+# balances the clock up to their clock pins and leaves the subtrees alone: a
+# root buffer beside the gate and, where the bank has more than eight clock
+# pins or spans more than CTS_GATE_LEAF_SPAN um, a leaf buffer in the middle
+# of every group of eight or fewer, cut at the median along the longer side,
+# so that such a gate leads its bank by two buffers.
 set skip_nets {}
 proc leaf_groups {iterms} {
   set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
@@ -49,7 +50,14 @@ proc leaf_groups {iterms} {
   set half [expr {[llength $sorted] / 2}]
   concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]]] [leaf_groups [lrange $sorted $half end]]
 }
-if {[info exists ::env(CTS_GATE_ROOT_BUFFER)] && $::env(CTS_GATE_ROOT_BUFFER) ne ""} {
+if {[info exists ::env(CTS_GATE_LIST)] && $::env(CTS_GATE_LIST) ne ""} {
+  set channel [open $::env(CTS_GATE_LIST)]
+  set listed {}
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    dict set listed [lindex $line 0] 1
+  }
+  close $channel
   set leaf_span [expr {$::env(CTS_GATE_LEAF_SPAN) * [$tech getDbUnitsPerMicron]}]
   set root_master [[ord::get_db] findMaster $::env(CTS_GATE_ROOT_BUFFER)]
   set leaf_master [[ord::get_db] findMaster $::env(CTS_GATE_LEAF_BUFFER)]
@@ -57,6 +65,7 @@ if {[info exists ::env(CTS_GATE_ROOT_BUFFER)] && $::env(CTS_GATE_ROOT_BUFFER) ne
   set leaves 0
   foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [lmap inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+      if {![dict exists $listed [string map {\\[ [ \\] ]} [$inst getName]]]} continue
       set inst }]] {
     set output [[$gate findITerm GCLK] getNet]
     if {$output eq "NULL"} continue
@@ -100,7 +109,8 @@ if {[info exists ::env(CTS_GATE_ROOT_BUFFER)] && $::env(CTS_GATE_ROOT_BUFFER) ne
     }
     incr subtrees
   }
-  set_cts_config -skip_nets $skip_nets
+  if {[llength $skip_nets]} { set_cts_config -skip_nets $skip_nets }
+  if {$subtrees != [dict size $listed]} { fail "[dict size $listed] gates listed, $subtrees found with a bank" }
   puts "gate subtrees built ahead of the tree: $subtrees with $leaves leaf buffers"
 }
 

@@ -5,6 +5,8 @@ Every gate must lead its bank by at most --max-lead ns, and every gate whose
 enable comes from an input port by no more than the same gate did in the
 reference report (a cloned gate is compared with the gate it was copied
 from). Prints a table and exits 1 on any miss or on a line it cannot read.
+With --select, it instead writes the gates that come within --margin of
+either bound, one a line, for the clock tree stage to build by hand.
 """
 
 import argparse
@@ -45,10 +47,25 @@ def main():
     parser.add_argument('report')
     parser.add_argument('--reference', required=True)
     parser.add_argument('--max-lead', type=float, default=0.7)
+    parser.add_argument('--select', help='file for the gates within --margin of a bound')
+    parser.add_argument('--margin', type=float, default=0.0)
     args = parser.parse_args()
 
     rows = read(args.report)
     reference = read(args.reference)
+    if args.select:
+        chosen = []
+        for name, row in sorted(rows.items()):
+            bound = args.max_lead
+            if row['port'] and original(name) in reference:
+                bound = min(bound, reference[original(name)]['lead'])
+            if row['lead'] > bound - args.margin:
+                chosen.append(f'{name} {row["lead"]:.3f} {bound:.3f}')
+        with open(args.select, 'w') as listing:
+            listing.write(f'# gate, lead and bound (ns) of the gates within {args.margin:.3f} ns of their bound\n')
+            listing.writelines(line + '\n' for line in chosen)
+        print(f'gate leads: {len(chosen)} of {len(rows)} gates within {args.margin:.3f} ns of their bound')
+        return 0
     misses = []
     worst = max(rows, key=lambda name: rows[name]['lead'])
     print(f'gates: {len(rows)}, largest lead {rows[worst]["lead"]:.3f} ns ({worst}), bound {args.max_lead:.3f} ns')
