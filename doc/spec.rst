@@ -1581,19 +1581,44 @@ from ``pix_in_valid`` would then fail at every encoder gate by 0.05 to
 0.30 ns in func and bist, and the store manager's write port gate from
 ``mem_wr_ready`` likewise (DR-36). The tree is built to these rules:
 
-- A bank that is large or spans far gets cloned gates, each beside its part
-  of the bank and each with the bank's enable and test enable.
-- No gate leads its registers by more than 0.7 ns at the slow corner.
-- A gate whose enable contains an input port (every encoder gate through
-  ``pix_in_valid``, the store manager's write port gate through
-  ``mem_wr_ready``, the AXI slave's write channel and read address gates
-  through the handshake) keeps its lead at or under its lead in release 3.0.
-- The root trees are balanced to the gates' clock pins and the registers on
-  the unit gates and the free clock.
+- A bank of more than 48 clock pins, or wider than 500 um (half the perimeter
+  of its box), is cut at its median along the longer side until every part
+  fits, and each part past the first gets a copy of the gate on the same
+  clock, enable and test enable, placed in the middle of its part. A gate
+  whose enable starts at an input port and whose bank holds 48 registers or
+  fewer gets a copy for every eight registers, so that its subtree is one
+  buffer.
+- No gate leads its registers by more than 0.7 ns at the slow corner, and a
+  gate whose enable contains an input port (every encoder gate through
+  ``pix_in_valid``, the store manager's write port gates through
+  ``mem_wr_ready``, the AXI slave's gates through the handshake and
+  ``aresetn``) keeps its lead at or under its lead in release 3.0. The lead
+  is the latest arrival at the gate's registers less the arrival at its
+  clock pin.
+- The tree is built twice. The first tree only finds the gates that it leaves
+  within 0.05 ns of their bound, and for those the clock tree stage builds
+  the subtree ahead of the tree builder: an x16 buffer beside the gate and,
+  past eight clock pins or 150 um, an x8 leaf buffer in the middle of every
+  group of eight or fewer. The tree builder then balances the clock up to the
+  gates' clock pins and leaves those subtrees alone. Routing adds about
+  0.05 ns to a lead, which the strong cells take up.
+- A scan lockup latch sits by the flip-flop whose clock it takes, so that it
+  stays inside that gate's subtree (one latch 830 um away put 0.1 ns on a
+  copy's lead).
+
+Smaller parts would shorten the leads further, but every gate's clock pin and
+the tree leaf that feeds it switch in every cycle: with parts of 32 pins and
+300 um (558 gates) the block took 62.6 mW in the power check, against 60.6 mW
+with the parts above (364 gates). Building every subtree ahead of the tree
+builder, with x8 and x4 cells, kept every lead under 0.69 ns but took
+65.1 mW, so only the gates that need it get one.
 
 The trial reports every gate's lead and the gating slack of the port-driven
 gates on the new tree before the full layout is judged, and the routed
-layout reports them again (``make r4-gate-leads``). The flow reports the
+layout reports them again (``make r4-gate-leads`` and
+``make r4-gate-leads-routed``; ``make r4-gate-leads-check`` judges the routed
+leads against release 3.0's, committed as generated in
+``flow/release_4.0/gate_leads_release_3_0.txt``). The flow reports the
 latency and skew of every class of clock pin in each mode and corner, as for
 release 3.0. Hold buffers are counted by origin against release 3.0's 2,960.
 The delay cells on the roughly 1,400 timed macro inputs are counted apart,
@@ -1662,33 +1687,74 @@ slave's start logic, and keeps a hold false path only where a reason stands:
 Trial at 8.0 ns
 ---------------
 
-This section will list the trial's negative paths (release 3.1's RTL
-synthesized and placed at 8.0 ns with scan, gates, OCV and uncertainty) by
-unit and class, with counts, worst slack and whether the layout or the RTL
-fixes each class.
+The trial (``make r4-trial``, design ``odc4_trial``) is release 3.1's RTL
+synthesized at 8.0 ns and laid out with release 3.0's flow through the clock
+tree, with scan flip-flops, lockup latches, the 143 gates, OCV and
+uncertainty in. Synthesis gave 29,753 logic cells with 7,080 registers. Its
+own estimate of the layout missed 8.0 ns by 0.38 ns in the reconstruction
+loop (``u_enc/u_search/grp_left`` into ``u_enc/u_group/q_mag``), but
+timing-driven placement and repair closed it. No path is negative, placed
+with ideal clocks (worst +0.409 ns) or behind the clock tree (worst
++0.340 ns), so placed timing is well within 5% of the period.
 
-.. results: to be filled from the trial run
+Setup endpoints within 0.8 ns of failing behind the trial's clock tree, at
+the slow corner in func mode (``make r4-trial``, report
+``build/odc4_trial/4_1_cts/path_classes.rst``):
+
+==============  =====  =========  ========  ==========  ===========================================
+class           unit   endpoints  negative  worst (ns)  fixed by
+==============  =====  =========  ========  ==========  ===========================================
+SRAM capture    u_enc  160        0         +0.340      layout: capture registers at the macro pins
+SRAM capture    u_dec  160        0         +0.388      layout, as above
+SRAM capture    u_sm   64         0         +0.415      layout, as above
+loops           u_enc  30         0         +0.642      layout (placement and repair)
+gating checks   u_enc  7          0         +0.491      layout: the clock tree rules above
+ports           u_dec  1          0         +0.721      layout
+other           u_enc  15         0         +0.450      layout (colour stage into the search)
+crossings       -      0          0         -           none within 0.8 ns
+reset recovery  -      0          0         -           none within 0.8 ns
+==============  =====  =========  ========  ==========  ===========================================
+
+The trial's own clock tree gave leads of 0.353 to 1.362 ns, 32 gates over
+0.7 ns (the encoder's unit gate the most, 439 clock pins across the die),
+which is what the rules above fix. The port-driven gates' gating setup was
++0.491 ns at worst (``pix_in_valid`` into ``u_enc/u_pack/u_gate_sweep_line``).
+No class needs the RTL, so release 4.0 builds from release 3.1's RTL
+unchanged.
 
 Power estimate
 --------------
 
 The goal is at most 61.3 mW at the typical corner on the peak workload
 (release 3.0's 57.6 mW scaled by 125/117.5), or this estimate plus 1 mW where
-that is lower. This section will hold the estimate by unit and group, with
-the clock tree counted as it is built, cloned gates and balancing buffers
-included.
+that is lower. Registers, logic and macros are release 3.1's figures scaled
+by 125/117.5. The clock network is that of the tree as it is built, from the
+sign-off command's power check on an exploratory layout with the final flow
+settings (364 gates, 1,689 clock buffers). Every gate's clock pin and the
+tree above the gates switch in every cycle, which is why the network grows
+more than the clock rate alone.
 
-.. results: to be filled from the trial run
+================  ===========  ============
+group             release 3.1  release 4.0
+================  ===========  ============
+registers         22.87 mW     24.33 mW
+logic             9.02 mW      9.60 mW
+macros            15.42 mW     16.40 mW
+clock network     8.09 mW      10.09 mW
+total             55.41 mW     60.4 mW
+================  ===========  ============
+
+The estimate plus 1 mW is 61.4 mW, so the goal stays at 61.3 mW
+(``signoff/odc4.toml``).
 
 Cells and utilization
 ---------------------
 
 The goal is at most 35,000 cells with the 384 spares, as for release 3.0, and
-utilization is held to 53% within 2 points in the kept outline. This section
-will hold the trial's cell count and placed cell area, and the utilization
-derived from them.
-
-.. results: to be filled from the trial run
+utilization is held to 53% within 2 points in the kept outline. Synthesis at
+8.0 ns gives 29,753 logic cells (release 3.1's RTL at 8.51 ns: 29,925), so
+30,137 with the spares. The trial placed 51% of the core, and the copies of
+the gates, their subtrees and the tighter repair add about one point.
 
 Verification and sign-off
 =========================
