@@ -34,6 +34,11 @@ text = text[:head.start(1)] + ",\n    ".join(ports) + text[head.end(1):]
 text = re.sub(r"output\s+(\[7:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", text, count=1)
 open(target, "w").write(text)
 EOF
+# Where the layout copies clock gates (release 4.0), the copies are folded
+# into their gates first, each checked to take its gate's inputs.
+if [ -n "${EQUIV_GATE_COPIES:-}" ]; then
+  python3 "$root/flow/scripts/fold_gate_copies.py" "$folder/in/net.v" "$EQUIV_GATE_COPIES"
+fi
 cp -r "$root/$stages" "$folder/in/stages"
 
 # Where the RTL leaves a value open, the netlist may take either.
