@@ -30,7 +30,7 @@ export TOP RTL_FILES THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB MACRO_LEFS MA
   SPARE_GRID_COLUMNS SPARE_GRID_ROWS SPARE_UNIT_SITES SYNTH_EFFORT CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW \
   SCAN_ENABLE_TREE_FANOUT CLOCK_GATE_PLACE CTS_GATED_NET_BUFFER VIEW_CLEAR_ARCS GATE_CLONE_SINKS GATE_CLONE_SPAN \
   GATE_CLONE_PORT_SINKS GATE_CLONE_PORT_BANK CTS_GATE_ROOT_BUFFER CTS_GATE_LEAF_BUFFER CTS_GATE_LEAF_SPAN \
-  LOCKUP_AT_LAUNCH
+  LOCKUP_AT_LAUNCH EQUIV_GATE_COPIES
 
 all: place image
 
@@ -315,7 +315,7 @@ R31_CHECKS := r31-equiv r31-slave-equiv r31-slave-equiv-faults r31-lef-pins r31-
 R4_OWN_CHECKS := check-reset-depth check-port-paths check-view-arcs check-scan-shift-faults
 R4_CHECKS := r4-equiv r4-lef-pins r4-lef-pins-faults check-port-paths-faults check-view-arcs-faults \
   check-reset-depth-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4 r4-gate-leads-check \
-  r4-gate-leads-check-faults
+  r4-gate-leads-check-faults r4-gate-copies-faults
 signoff: check-packages
 	$(MAKE) --no-print-directory r4-layout r4-views r3-synth
 	status=0; \
@@ -396,7 +396,7 @@ ci-port-paths: r3-early
 # Release 4.0 in full, and the placement of releases 1.0 and 3.0, which
 # share its stage scripts. The frozen releases' bench, coverage, mutants,
 # gating proof and port paths run in their own make signoff-N.
-ci: signoff-ci-r4 r4-place r4-constraint-faults r4-floorplan r4-floorplan-faults r4-equiv-stitched r4-early \
+ci: signoff-ci-r4 r4-place r4-constraint-faults r4-floorplan r4-floorplan-faults r4-equiv-stitched r4-gate-copies-faults r4-early \
   r4-scan-placed r4-port-paths detail_place equiv early check-floorplan r3-early check-reset-depth-faults
 
 clean-flow:

@@ -51,7 +51,8 @@ R4_MAKE = $(MAKE) --no-print-directory DESIGN=$(R4_DESIGN) RTL_FILES="$(R4_RTL_F
   GATE_CLONE_PORT_SINKS=$(R4_GATE_CLONE_PORT_SINKS) GATE_CLONE_PORT_BANK=$(R4_GATE_CLONE_PORT_BANK) \
   CTS_GATE_ROOT_BUFFER=$(R4_CTS_GATE_ROOT_BUFFER) CTS_GATE_LEAF_BUFFER=$(R4_CTS_GATE_LEAF_BUFFER) \
   CTS_GATE_LEAF_SPAN=$(R4_CTS_GATE_LEAF_SPAN) LOCKUP_AT_LAUNCH=1 \
-  CTS_PROBE_MARGIN=$(R4_CTS_PROBE_MARGIN) CTS_LEAD_REFERENCE=$(R4_LEAD_REFERENCE)
+  CTS_PROBE_MARGIN=$(R4_CTS_PROBE_MARGIN) CTS_LEAD_REFERENCE=$(R4_LEAD_REFERENCE) \
+  EQUIV_GATE_COPIES=$(CLOCK_GATE_CELL)
 
 .PHONY: r4-sdc r4-synth r4-place r4-cts r4-global-route r4-layout r4-views r4-views-commit
 ifeq ($(DESIGN),odc)
@@ -152,7 +153,8 @@ path-ends-%: $(BUILD)/%.odb $(STAGES)/path_ends.tcl $(STAGES)/path_classes.py
 .PHONY: r4-trial
 ifeq ($(DESIGN),odc)
 R4_TRIAL_MAKE = $(R4_MAKE) DESIGN=odc4_trial GATE_CLONE_SINKS= GATE_CLONE_SPAN= GATE_CLONE_PORT_SINKS= GATE_CLONE_PORT_BANK= \
-  CTS_GATE_ROOT_BUFFER= CTS_GATE_LEAF_BUFFER= CTS_GATE_LEAF_SPAN= LOCKUP_AT_LAUNCH= CTS_PROBE_MARGIN=
+  CTS_GATE_ROOT_BUFFER= CTS_GATE_LEAF_BUFFER= CTS_GATE_LEAF_SPAN= LOCKUP_AT_LAUNCH= CTS_PROBE_MARGIN= \
+  EQUIV_GATE_COPIES=
 r4-trial: $(R31_SRC)/.patched $(R4_SDCS)
 	$(R4_TRIAL_MAKE) cts path-ends-3_3_detail_place path-ends-4_1_cts gate-leads
 endif
@@ -202,7 +204,8 @@ VIEW_ARC_LIBS := $(foreach corner,$(VIEW_CORNERS),$(R4_BUILD)/views/$(TOP)_$(cor
 endif
 
 .PHONY: signoff-ci-r4 r4-constraint-faults r4-floorplan r4-floorplan-faults r4-equiv-stitched r4-early \
-  r4-scan-placed r4-port-paths r4-equiv r4-lef-pins r4-lef-pins-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4
+  r4-scan-placed r4-port-paths r4-equiv r4-lef-pins r4-lef-pins-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4 \
+  r4-gate-copies-faults
 ifeq ($(DESIGN),odc)
 
 # the bench, mutants and coverage on release 4.0's RTL
@@ -230,9 +233,12 @@ r4-port-paths: r4-synth r3-synth
 	$(R4_MAKE) check-port-paths
 	$(MAKE) --no-print-directory check-port-paths-faults
 
-# equivalence of the routed netlist with release 4.0's RTL
+# equivalence of the routed netlist with release 4.0's RTL, the gates'
+# copies folded into their gates first, and the folding's bad inputs
 r4-equiv:
 	$(R4_MAKE) equiv-routed
+r4-gate-copies-faults: r4-place
+	tests/cases/checks/gate_copies/run.sh $(R4_BUILD)/3_2_scan_stitch.v $(CLOCK_GATE_CELL) build/checks-r4/gate_copies_faults
 
 # the abstract's outline and pins, as release 2.0's
 r4-lef-pins: r4-views
@@ -263,4 +269,19 @@ sram-capture: $(BUILD)/final.odb $(STAGES)/sram_capture.tcl
 ifeq ($(DESIGN),odc)
 r4-sram-capture:
 	$(R4_MAKE) sram-capture
+endif
+
+# gating checks, latency and skew by class of clock pin, clock slew and holds
+# between banks, in every mode and corner of the routed layout
+.PHONY: r4-gate-timing
+ifeq ($(DESIGN),odc)
+r4-gate-timing: r4-layout
+	$(R4_MAKE) gate-timing
+endif
+
+# the power hand-off and port clock tables, from release 4.0's sign-off run
+.PHONY: r4-handoff
+ifeq ($(DESIGN),odc)
+r4-handoff:
+	$(R4_MAKE) power-handoff port-clocks SIGNOFF_OUT=build/signoff/odc4
 endif
