@@ -342,8 +342,10 @@ def build(arguments):
             if flop["kind"] == "flop" and flop["gates"] and not flop["clock_inverted"]:
                 banks[flop["gates"][0]].append(flop["name"])
 
+    # Copies of a gate share its enable net, so each gate's change term is
+    # named by the gate's place in the list rather than by that net.
     gates = {}
-    for gate in report["clock_gates"]:
+    for index, gate in enumerate(report["clock_gates"]):
         net = netlist.pin(gate, "GATE")
         define(net)
         number = identifiers[net]
@@ -356,9 +358,9 @@ def build(arguments):
             changes.append(f"(or (and h{data} l{out}) (and l{data} h{out}))")
         enable = cone_sources([net])
         bank = enable | cone_sources([netlist.pin(flop, "D") for flop in banks[gate]])
-        gates[gate] = {"net": number, "registers": len(banks[gate]), "enable": describe(enable),
-                       "bank": describe(bank)}
-        definitions.append(f"(define-fun change_{number} () Bool (or false {' '.join(changes)}))")
+        gates[gate] = {"net": number, "change": f"change_{index}", "registers": len(banks[gate]),
+                       "enable": describe(enable), "bank": describe(bank)}
+        definitions.append(f"(define-fun change_{index} () Bool (or false {' '.join(changes)}))")
 
     relax = [f"r_{name}" for name in HELD] + [f"r_{kind}" for kind in UNKNOWN_KINDS]
     with open(arguments.out + ".smt2", "w") as stream:
@@ -446,8 +448,9 @@ class Solver:
     def condition(self, target):
         gate, way = target
         number = self.cones["gates"][gate]["net"]
-        return {"low": f"l{number}", "high": f"h{number}", "held": f"(and l{number} change_{number})",
-                "loaded": f"(and h{number} change_{number})"}[way]
+        change = self.cones["gates"][gate]["change"]
+        return {"low": f"l{number}", "high": f"h{number}", "held": f"(and l{number} {change})",
+                "loaded": f"(and h{number} {change})"}[way]
 
     def shown(self, targets):
         """The targets that the last answer meets."""
