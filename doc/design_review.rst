@@ -767,7 +767,12 @@ needs a new layout, so both are fixed in release 4.0, as is RV-15 (DR-36).
      - the hold check from ``aresetn`` in release 4.0's func constraints,
        judged by the sign-off command's timing of that path
 
-.. results: to be filled
+Results: RV-18's hold from ``aresetn`` into ``aresetn_q`` is timed and met,
++0.349 ns at the fast corner and +0.888 ns at the slow one on release 4.0's
+routed layout. RV-17: release 4.0's closing run is ``make signoff`` on a
+clean clone of its release commit, 9d773e4, and the commit after it holds
+documents and run records only (run record "Release 4.0").
+
 
 Still listed by release 3.1: three of release 3.0's gates drive nothing,
 since a metal-only change cannot remove them; mutants 105 and 112 are argued;
@@ -826,7 +831,14 @@ Release 4.0).
      - release 4.0's own constraint files in its sign-off configuration, and
        the byte-identical rebuilds of releases 1.0 to 3.1
 
-.. results: to be filled
+Results: DR-36, the largest lead on release 4.0's routed layout is 0.698 ns
+(release 3.0: 1.279 ns), and all 102 gates with an enable from a port lead
+by no more than in release 3.0 (``make r4-gate-leads-check``); the worst
+gating setup from ``pix_in_valid`` is +0.463 ns at the slow corner. DR-37,
+release 4.0's sign-off configuration names its own func and bist files, and
+releases 1.0 to 3.1 rebuild byte-identical from the same flow (run record
+"Release 4.0").
+
 
 The review found sound the SRAM margins, the paths between ``clk`` and
 ``aclk``, reset recovery and the reset lengths, the limits against the

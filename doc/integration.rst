@@ -13,18 +13,18 @@ specification (ODC interface behaviour), and its design in the specification
 Hand-off views
 ==============
 
-``make r31-views`` builds every view of the current release, 3.1, from the
-final database of its routed layout and writes it to ``build/odc3_eco/views``;
-``make views``, ``eco-views``, ``eco2-views``, ``r2-views`` and ``r3-views`` do
-so for releases 1.0, 1.1, 1.2, 2.0 (which release 2.1 keeps) and 3.0. The
-abstract LEF and the three Liberty files of release 3.1 are also kept in
-``views/`` at the top of the repository, and those of the earlier releases in
-``views/release_1.0/`` to ``views/release_3.0/``. Sign-off holds each copy
-equal to the one just built from its release's layout, so a changed layout
-fails sign-off until ``make r31-views-commit`` (``views-commit``,
-``eco-views-commit``, ``eco2-views-commit``, ``r2-views-commit`` and
-``r3-views-commit`` for the earlier releases) has copied the new views there
-and they are committed.
+``make r4-views`` builds every view of the current release, 4.0, from the
+final database of its routed layout and writes it to ``build/odc4/views``;
+``make views``, ``eco-views``, ``eco2-views``, ``r2-views``, ``r3-views`` and
+``r31-views`` do so for releases 1.0, 1.1, 1.2, 2.0 (which release 2.1 keeps),
+3.0 and 3.1. The abstract LEF and the three Liberty files of release 4.0 are
+also kept in ``views/`` at the top of the repository, and those of the earlier
+releases in ``views/release_1.0/`` to ``views/release_3.1/``. Sign-off holds
+each copy equal to the one just built from its release's layout, so a changed
+layout fails sign-off until ``make r4-views-commit`` (``views-commit``,
+``eco-views-commit``, ``eco2-views-commit``, ``r2-views-commit``,
+``r3-views-commit`` and ``r31-views-commit`` for the earlier releases) has
+copied the new views there and they are committed.
 
 Release 3.1 is release 3.0's layout with its AXI4-Lite handshake registered
 by a metal-only ECO, and drops into the same place. Its LEF has release 2.0's
@@ -40,8 +40,10 @@ Release 4.0 is a faster speed grade of release 3.1's function, with the core
 clock at 125 MHz (section Clocks). It is a new full layout in release 2.0's
 outline with the same pins, pin order, macro placement, supply grid and spare
 groups, so its abstract has the same outline and pins, and it drops into the
-place of releases 2.x and 3.x. ``make r4-views`` builds its views from its own
-routed layout into ``build/odc4/views``.
+place of releases 2.x and 3.x (``make r4-lef-pins``). Its Liberty views, like
+release 3.1's, have no arc to the five handshake outputs but the clock's and
+the clear from ``aresetn``, and each is written in a session of its own
+corner, so the fast view carries the fast clock-to-output.
 
 ==============  ====================================  =======================================================
 view            file                                  how it is made
@@ -532,13 +534,16 @@ it.
 Sign-off state
 ==============
 
-Release 3.1, whose views these notes describe, is signed off: its whole run
-of the sign-off command gives SIGNOFF PASS, at the release bars too (README,
+Release 4.0, whose views these notes describe, is signed off by the sign-off
+command: its whole run gives SIGNOFF PASS, and the project's own scan
+capture check fails on seven copies of gates (README,
 section Status). The other releases are as follows:
 
 ==================  ==============================================================
 release             state
 ==================  ==============================================================
+4.0 (``odc4``)      SIGNOFF PASS, with both goals met: 30,137 cells with the
+                    spares against 35,000, and 60.56 mW against 61.3 mW.
 3.1 (``odc3_eco``)  SIGNOFF PASS, with both of release 3.0's goals met: 30,309
                     cells with the spares (release 3.1's RTL synthesized) against
                     35,000, and 55.4 mW against 57.6 mW.
@@ -572,22 +577,22 @@ Some figures in these notes are not judged by the sign-off command at all:
 Refreshing the figures
 ======================
 
-The generated tables and pictures come from the release 3.1 layout and the
+The generated tables and pictures come from the release 4.0 layout and the
 instance powers of its closing sign-off run (release 2.0's spare map stands,
-since releases 3.0 and 3.1 place the spare groups as release 2.0 does). The
+since releases 3.0 to 4.0 place the spare groups as release 2.0 does). The
 commit and the DEF's checksum are in each caption. After a change of the
 layout, and a sign-off run on it that writes the instance powers, one call
 rebuilds every one of them::
 
-    make r31-handoff
+    make r4-handoff
 
-which runs ``make power-handoff port-clocks`` on release 3.1's build; ``make
-r3-handoff``, ``r2-handoff``, ``eco2-handoff``, ``eco-handoff`` and
-``power-handoff port-clocks`` do it for releases 3.0, 2.0, 1.2, 1.1 and 1.0.
-``make r31-image`` draws the routed block and the ECO's spare cells and nets,
-``make r3-image`` release 3.0's clock gates with their banks and the
-scan-enable and reset trees, ``make r3-gate-table`` the specification's
-table of gates and ``make r31-eco-table`` its tables of the ECO.
+which runs ``make power-handoff port-clocks`` on release 4.0's build; ``make
+r31-handoff``, ``r3-handoff``, ``r2-handoff``, ``eco2-handoff``,
+``eco-handoff`` and ``power-handoff port-clocks`` do it for releases 3.1, 3.0,
+2.0, 1.2, 1.1 and 1.0. ``make r4-image`` draws release 4.0's routed block and
+its clock gates, copies included, with their banks; ``make r31-image``,
+``make r3-image``, ``make r3-gate-table`` and ``make r31-eco-table`` draw and
+write those of releases 3.1 and 3.0.
 
 ``power-handoff`` writes ``images/ir_vdd.png``, ``ir_vss.png``, ``em_vdd.png``,
 ``em_vss.png`` and ``tables/power_taps.rst``, and ``port-clocks`` writes

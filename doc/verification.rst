@@ -1290,7 +1290,7 @@ and netlist:
      - ``check-power-grid-bist``
      - The same limits under each of the three BIST groups at 125 MHz.
    * - abstract
-     - the comparison that ``r31-lef-pins`` runs for release 3.1
+     - ``r4-lef-pins``
      - The LEF's outline and every pin's direction, use, layers and shapes
        equal release 2.0's.
    * - port paths
@@ -1302,10 +1302,27 @@ and netlist:
      - ``check-view-arcs``
      - The Liberty views have no arc to the five handshake outputs but the
        clock's and the clear's.
+   * - gate leads
+     - ``r4-gate-leads-check``
+     - Every gate leads its registers by at most 0.7 ns at the slow corner,
+       and every gate with an enable from a port by no more than the same
+       gate in release 3.0 (copies compared with their original). It fails
+       on release 3.0's own leads (``r4-gate-leads-check-faults``).
 
-.. results: to be filled
+Results on release 4.0's layout, from its closing run on a clean clone of
+9d773e4: the chains (7,002 flip-flops on 8 chains of 875 to 876) and shift
+pass; the capture fails, since for seven copies of gates a capture that its
+solver chose to show the gate holding or loading a changed input does not
+show it in the gate-level simulation, and one bank gate
+(``u_dec/u_fifo/g_entry[9].u_gate_entry/u_icg``) is never seen with its
+enable high; the cause was not found, and the check is listed as open. The
+reset checks of the RTL and the netlist, reset depth, utilization (52.02%),
+the supply grid (28% of the EM bound at 1.25 times 60.6 mW; 47%, 38% and 35%
+under the BIST groups), the abstract, port paths, view arcs and gate leads
+pass, each with its failing cases where it has them.
 
 The gate leads of DR-36 and the gating slack of the port-driven gates are
-reported by ``make r4-gate-leads`` (specification, section Clock tree at
-8.0 ns), and the hold check from ``aresetn`` (RV-18) is judged by the
-sign-off command's timing.
+reported by ``make r4-gate-leads`` and ``make r4-gate-leads-routed``
+(specification, section Clock tree at 8.0 ns), and the hold check from
+``aresetn`` (RV-18) is judged by the sign-off command's timing: +0.349 ns
+into ``aresetn_q`` at the fast corner on the routed layout.

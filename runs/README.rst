@@ -11,7 +11,9 @@ command's figures. Rows 27 to 29 judge the layouts of rows 26, 21 and 11 again w
 rebuilt from RTL to the same DEF, and row 30 runs the function checks on release 1.1's netlists
 from release 1.2's closing build (row 18's layout). Rows 31 and 32 are release 3.0's layout,
 row 31 judged by the sign-off command's size, electrical, slack, power, constrained, clocks and sdc
-checks (its goals check needs figures of the others), and row 33 judges row 18's layout, rebuilt from RTL on a clean clone, in full. Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
+checks (its goals check needs figures of the others), and row 33 judges row 18's layout, rebuilt from RTL on a clean clone, in full. Rows 38 to 45 are release 4.0: row 38 the trial at its
+clock tree, rows 39, 41 to 44 the flow's final report with the power check where one was run, row 40
+judged in full by the sign-off command, and row 45 the closing run. Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
 at global route with the slow corner's capacitance, and rows 23 to 25 were judged by six
 checks of the sign-off command (size, placement, electrical, slack, clocks and power). Rows 34 to
 37 are release 3.1's metal-only ECO on row 32's layout; row 34's slack is the flow's final report
@@ -89,4 +91,20 @@ run  layout                   stage reached             setup    TNS    hold    
      bench                    mutants, record)
 37   release 3.1, clean       sign-off, whole (PASS),   +0.674   0      +0.066  n/a       0      801,101    release_3_1.rst
      clone                    release bars (PASS)
+38   release 4.0 trial,       clock tree, no negative   +0.340   0      +0.05   n/a       n/a               release_4_0.rst
+     release 3.0's flow       path
+39   4.0, copies for 32       routed, flow's report     +0.322   0      +0.052  not kept  0                 release_4_0.rst
+     pins / 300 um
+40   4.0, every subtree       sign-off, whole (FAIL:    +0.371   0      +0.053  not kept  0      827,410    release_4_0.rst
+     built ahead              goals, record)
+41   4.0, probe tree, 32      sign-off, power check     +0.304   0      +0.097  not kept  0                 release_4_0.rst
+     pins / 300 um            (62.62 mW)
+42   4.0, probe, 48 / 400,    sign-off, power check     +0.369   0      +0.075  not kept  0                 release_4_0.rst
+     x16 and x8 cells         (61.93 mW)
+43   4.0, probe, 48 / 500     sign-off, power check     +0.146   0      +0.056  not kept  0                 release_4_0.rst
+                              (62.08 mW)
+44   4.0, probe margin        sign-off, power check     +0.233   0      +0.125  not kept  0                 release_4_0.rst
+     0.05 ns, final settings  (60.56 mW)
+45   release 4.0, clean       sign-off, whole (PASS),   +0.235   0      +0.106  not kept  0      808,040    release_4_0.rst
+     clone of 9d773e4         release bars not finished
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================
