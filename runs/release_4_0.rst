@@ -45,19 +45,18 @@ Clock tree
 Four ideas were tried in turn, each judged at the clock tree and on the routed
 layout with ``make r4-gate-leads-routed`` and ``gate_leads_check.py``:
 
-=================================================  =====  =========  ========  =======  ==========
-layout                                             gates  lead, max  port     setup    power
-                                                                     misses   (flow)   (check)
-=================================================  =====  =========  ========  =======  ==========
-trial: release 3.0's tree (at the clock tree)     143    1.362      0        +0.340   58.9 mW
-copies for 32 pins / 300 um, tree builder           527    0.699      4        +0.322   not run
- + copies per 8 for port-driven banks of 24          544    0.704      5        +0.276   not run
- + every subtree built ahead (x8 root, x4 leaves)   558    0.683      0        +0.372   65.07 mW
-copies for 32 / 300, probe (0.1 ns)                 558    0.684      0        +0.304   62.62 mW
-copies for 48 / 400, probe, x16 and x8 cells        394    0.696      1        +0.369   61.93 mW
-copies for 48 / 500, probe (0.1 ns)                 364    0.689      0        +0.146   62.08 mW
-copies for 48 / 500, probe (0.05 ns), final         364    0.698      0        +0.233   60.56 mW
-=================================================  =====  =========  ========  =======  ==========
+========================================================  =====  ============  ===========  ============  =============
+layout                                                    gates  largest lead  port misses  setup (flow)  power (check)
+========================================================  =====  ============  ===========  ============  =============
+trial: release 3.0's tree (at the clock tree)             143    1.362         0            +0.340        58.9 mW
+copies for 32 pins / 300 um, tree builder                 527    0.699         4            +0.322        not run
+as above, and copies per 8 for port-driven banks of 24    544    0.704         5            +0.276        not run
+as above, every subtree built ahead (x8 root, x4 leaves)  558    0.683         0            +0.372        65.07 mW
+copies for 32 / 300, probe (0.1 ns)                       558    0.684         0            +0.304        62.62 mW
+copies for 48 / 400, probe, x16 and x8 cells              394    0.696         1            +0.369        61.93 mW
+copies for 48 / 500, probe (0.1 ns)                       364    0.689         0            +0.146        62.08 mW
+copies for 48 / 500, probe (0.05 ns), final               364    0.698         0            +0.233        60.56 mW
+========================================================  =====  ============  ===========  ============  =============
 
 Leads are at the slow corner on the routed layout (the trial's at its clock
 tree), setup is the flow's final report and power the sign-off command's
