@@ -535,8 +535,8 @@ Sign-off state
 ==============
 
 Release 4.0, whose views these notes describe, is signed off by the sign-off
-command: its whole run gives SIGNOFF PASS, and the project's own scan
-capture check fails on seven copies of gates (README,
+command: its whole run gives SIGNOFF PASS, at the release bars too, and the
+project's own scan capture check fails on seven copies of gates (README,
 section Status). The other releases are as follows:
 
 ==================  ==============================================================

@@ -106,5 +106,5 @@ run  layout                   stage reached             setup    TNS    hold    
 44   4.0, probe margin        sign-off, power check     +0.233   0      +0.125  not kept  0                 release_4_0.rst
      0.05 ns, final settings  (60.56 mW)
 45   release 4.0, clean       sign-off, whole (PASS),   +0.235   0      +0.106  not kept  0      808,040    release_4_0.rst
-     clone of 9d773e4         release bars not finished
+     clone of 9d773e4         release bars (PASS)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================

@@ -152,7 +152,8 @@ Closing run
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of the release
 commit 9d773e4 (runs table, row 45) built the same final DEF as the working
-tree, byte for byte, and the sign-off command passed it:
+tree, byte for byte, and the sign-off command passed it, at the release
+bars too (``--release``: SIGNOFF PASS odc4: 31 passed):
 60.56 mW, 30,137 cells with the spares, 52.02% utilization, 0.352% static
 drop (4.22 mV). Worst slack by mode and corner, the sign-off command's
 figures (ns):

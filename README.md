@@ -19,7 +19,8 @@ The picture is the routed layout of release 4.0 (`make r4-image`, which also dra
 release 2.0's outline with the same pins, pin order, macro placement, supply grid and spare groups,
 so that it drops into the place of releases 2.x and 3.x (design `odc4`, `flow/release_4_0.mk`). Its
 RTL is release 3.1's, unchanged: the trial at 8.0 ns found no path that the layout could not close.
-It is signed off by the sign-off command: `make signoff` gives SIGNOFF PASS, with both goals met (30,137 cells against 35,000 and 60.56 mW against 61.3 mW) and every gate
+It is signed off by the sign-off command: `make signoff` gives SIGNOFF PASS, at the release bars
+too, with both goals met (30,137 cells against 35,000 and 60.56 mW against 61.3 mW) and every gate
 leading its registers by at most 0.7 ns. One of the project's own checks fails: the scan capture
 check (Status, Open), so `make signoff` as a whole ends in failure. Releases 3.1, 3.0, 1.2, 1.1 and 1.0 stay signed off, and release 2.1 stays open on
 its cell goal.
@@ -81,7 +82,7 @@ OCV, in the func, shift and bist modes. Release 3.1's figures are from its closi
 
 | release | design | judged | sign-off command | own checks |
 | --- | --- | --- | --- | --- |
-| 4.0 (commit 9d773e4) | `odc4` | `make signoff` in full on a clean clone of the release commit, then `--release` | PASS; `--release` not finished at this commit | all pass but the scan capture check (solver and simulation disagree on seven copies of gates; one bank gate never seen open) and, with it, that check's fault cases, whose good netlist does not pass; listed |
+| 4.0 (commit 9d773e4) | `odc4` | `make signoff` in full on a clean clone of the release commit, then `--release` | PASS; `--release` PASS | all pass but the scan capture check (solver and simulation disagree on seven copies of gates; one bank gate never seen open) and, with it, that check's fault cases, whose good netlist does not pass; listed |
 | 3.1 (commit 43d7a20) | `odc3_eco` | in full at its release; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass |
 | 3.0 (commit a2f8604) | `odc3` | in full at its release; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass |
 | 2.1 (commit d9ded2c, release 2.0's layout) | `odc2` | in full at its release; rebuilt byte-identical, not judged again | OPEN on the cell goal; `--release` FAIL on it | all pass |
@@ -146,8 +147,7 @@ Verdict lines:
                                  scan shift faults: FAIL, the good netlist does not pass
                                  every other own check passes; make ends with Error 1
     signoff run signoff/odc4.toml --release:
-                                 not finished when these records were committed (it had passed 28 checks through rtl, with DRC
-                                 and LVS still running)
+                                 SIGNOFF PASS odc4: 31 passed; not applicable: frozen, levels, faults
 
 Verdict lines of release 3.1's closing runs (clean clone of 6062acc), not run again:
 
