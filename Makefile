@@ -293,114 +293,41 @@ check-packages-faults:
 	@if $(MAKE) --no-print-directory check-packages REQUIRED_MODULES=odc_absent_module; then \
 	  echo "absent module: not caught"; exit 1; fi; echo "absent module: failed as it should"
 
-# Release 4.0 is built from the RTL to its views, with release 3.0's
-# synthesis for the port-path check's failing case; the sign-off command and
-# the project's own checks then run on its layout. Every part runs to the
-# end, and any failing fails the target. signoff-3.1, signoff-3.0,
-# signoff-2.1, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier
-# releases, each rebuilt from the stages it starts from.
+# The release is built from the RTL to its views, with a netlist whose AXI
+# slave is release 3.0's for the port-path check's failing case; the
+# sign-off command and the project's own checks then run on its layout.
+# Every part runs to the end, and any failing fails the target. Releases
+# 1.0 to 4.0 are withdrawn, and their targets run only at commit 9d773e4.
 OWN_CHECKS ?=
 ECO_CHECKS ?=
 ECO2_CHECKS ?=
 SIGNOFF_ARGS ?=
-R2_OWN_CHECKS := check-reset-depth
-R2_CHECKS := r2-equiv mutant-proofs-eco2
-R3_OWN_CHECKS := check-reset-depth
-R3_CHECKS := r3-equiv r3-gate-equiv r3-gate-equiv-faults r3-lef-pins r3-lef-pins-faults mutant-proofs-r3 \
-  unit-mbist-r3 unit-mbist-r3-faults
-R31_OWN_CHECKS := check-reset-depth check-port-paths check-scan-shift-faults
-R31_CHECKS := r31-equiv r31-slave-equiv r31-slave-equiv-faults r31-lef-pins r31-lef-pins-faults \
-  check-port-paths-faults check-view-arcs check-view-arcs-faults check-reset-depth-faults \
-  unit-mbist-r31 unit-mbist-r3-faults mutant-proofs-r31
 R4_OWN_CHECKS := check-reset-depth check-port-paths check-view-arcs check-scan-shift-faults
 R4_CHECKS := r4-equiv r4-lef-pins r4-lef-pins-faults check-port-paths-faults check-view-arcs-faults \
   check-reset-depth-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4 r4-gate-leads-check \
   r4-gate-leads-check-faults r4-gate-copies-faults
 signoff: check-packages
-	$(MAKE) --no-print-directory r4-layout r4-views r3-synth
+	$(MAKE) --no-print-directory r4-layout r4-views port-path-fault-synth
 	status=0; \
 	signoff run signoff/odc4.toml --out build/signoff/odc4 $(SIGNOFF_ARGS) || status=$$?; \
 	$(R4_MAKE) -k $(OWN_CHECKS) $(R4_OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(R4_CHECKS) || status=1; \
 	exit $$status
 
-signoff-3.1: check-packages
-	$(MAKE) --no-print-directory r3-layout r31-synth r31-layout r31-views
-	status=0; \
-	signoff run signoff/odc3_eco.toml --out build/signoff/odc3_eco $(SIGNOFF_ARGS) || status=$$?; \
-	$(R31_MAKE) -k $(OWN_CHECKS) $(R31_OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k $(R31_CHECKS) || status=1; \
-	exit $$status
+WITHDRAWN_SIGNOFFS := signoff-4.0 signoff-3.1 signoff-3.0 signoff-2.1 signoff-1.2 signoff-1.1 signoff-1.0 \
+  signoff-ci signoff-ci-eco signoff-ci-eco2 signoff-ci-r31 ci-port-paths
+.PHONY: $(WITHDRAWN_SIGNOFFS)
+$(WITHDRAWN_SIGNOFFS):
+	@echo "$@: release withdrawn; its sources and flow run at commit 9d773e4"; exit 1
 
-signoff-3.0: check-packages
-	$(MAKE) --no-print-directory r3-layout r3-views
-	status=0; \
-	signoff run signoff/odc3.toml --out build/signoff/odc3 $(SIGNOFF_ARGS) || status=$$?; \
-	$(R3_MAKE) -k $(OWN_CHECKS) $(R3_OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k $(R3_CHECKS) check-reset-depth-faults || status=1; \
-	exit $$status
-
-signoff-2.1: check-packages
-	$(MAKE) --no-print-directory r2-layout r2-views
-	status=0; \
-	signoff run signoff/odc2.toml --out build/signoff/odc2 $(SIGNOFF_ARGS) || status=$$?; \
-	$(R2_MAKE) -k $(OWN_CHECKS) $(R2_OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k $(R2_CHECKS) check-reset-depth-faults || status=1; \
-	exit $$status
-
-signoff-1.2: check-packages
-	$(MAKE) --no-print-directory $(BUILD)/final.gds views eco-layout eco-views eco2-layout eco2-views
-	status=0; \
-	signoff run signoff/odc_eco2.toml --out build/signoff/odc_eco2 $(SIGNOFF_ARGS) || status=$$?; \
-	$(if $(strip $(OWN_CHECKS)),$(ECO2_MAKE) -k $(OWN_CHECKS) || status=1;) \
-	$(if $(strip $(ECO2_CHECKS)),$(MAKE) --no-print-directory -k $(ECO2_CHECKS) || status=1;) \
-	exit $$status
-
-signoff-1.0: check-packages
-	$(MAKE) --no-print-directory $(BUILD)/final.gds views
-	status=0; \
-	signoff run signoff/odc.toml --out build/signoff/odc $(SIGNOFF_ARGS) || status=$$?; \
-	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \
-	$(MAKE) --no-print-directory -k equiv equiv-routed mutant-proofs || status=1; \
-	exit $$status
-
-signoff-1.1: check-packages
-	$(MAKE) --no-print-directory $(BUILD)/final.gds views eco-layout eco-views
-	status=0; \
-	signoff run signoff/odc_eco.toml --out build/signoff/odc_eco $(SIGNOFF_ARGS) || status=$$?; \
-	$(if $(strip $(OWN_CHECKS)),$(ECO_MAKE) -k $(OWN_CHECKS) || status=1;) \
-	$(if $(strip $(ECO_CHECKS)),$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1;) \
-	exit $$status
-
-signoff-ci:
-	signoff run signoff/odc.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
-
-# the patched copy's bench and coverage
-signoff-ci-eco: eco-src
-	signoff run signoff/odc_eco.toml --only lock,design,bench,coverage --out build/signoff-ci-eco
-
-# the bench and coverage of release 1.2's copy
-signoff-ci-eco2: eco2-src
-	signoff run signoff/odc_eco2.toml --only lock,design,bench,coverage --out build/signoff-ci-eco2
-
-# the bench and coverage of release 3.1's copy
-signoff-ci-r31: r31-src
-	signoff run signoff/odc3_eco.toml --only lock,design,bench,coverage --out build/signoff-ci-r31
-
-# Release 3.1's port paths on its synthesized netlist, after release 3.0's
-# placement has made the failing case's netlist
-ci-port-paths: r3-early
-	$(MAKE) --no-print-directory r31-synth
-	$(MAKE) --no-print-directory check-port-paths check-port-paths-faults
-
-# Release 4.0 in full, and the placement of releases 1.0 and 3.0, which
-# share its stage scripts. The frozen releases' bench, coverage, mutants,
-# gating proof and port paths run in their own make signoff-N.
-# The scan capture check fails on release 4.0's netlists (four copies of
-# gates that its solver and the simulation judge apart, one bank gate never
-# seen open); it stays in make signoff as a listed miss and leaves CI.
+# The release in full, short of routing: bench, coverage and mutants,
+# placement, constraint faults, floorplan and scan checks, equivalence of the
+# stitched netlist and the early sign-off. The scan capture check fails on
+# the layout's netlists (gate copies that its solver and the simulation judge
+# apart, one bank gate never seen open); it stays in make signoff as a listed
+# miss and leaves CI.
 ci: signoff-ci-r4 r4-place r4-constraint-faults r4-floorplan r4-floorplan-faults r4-equiv-stitched r4-gate-copies-faults r4-early \
-  r4-port-paths detail_place equiv early check-floorplan r3-early check-reset-depth-faults
+  r4-port-paths check-reset-depth-faults
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -6,7 +6,7 @@ R4_DESIGN := odc4
 R4_BUILD := build/$(R4_DESIGN)
 R4_DIR := flow/release_4.0
 R4_LEAD_REFERENCE := $(R4_DIR)/gate_leads_release_3_0.txt
-R4_RTL_FILES := $(R31_RTL_FILES)
+R4_RTL_FILES := $(R3_RTL_FILES)
 # Banks of more than 48 clock pins or wider than 500 um get cloned gates, so
 # that the tree builder can give each a shallow subtree (specification,
 # section Release 4.0). Smaller parts leave more gates, whose clock pins and
@@ -70,7 +70,7 @@ $(R4_BUILD)/sdc/shift.sdc: flow/sdc/shift.sdc
 	cp $< $@
 r4-sdc: $(R4_SDCS)
 
-r4-synth: $(R31_SRC)/.patched $(R4_SDCS)
+r4-synth: $(R4_SDCS)
 	$(R4_MAKE) synth
 r4-place: r4-synth
 	$(R4_MAKE) place
@@ -155,7 +155,7 @@ ifeq ($(DESIGN),odc)
 R4_TRIAL_MAKE = $(R4_MAKE) DESIGN=odc4_trial GATE_CLONE_SINKS= GATE_CLONE_SPAN= GATE_CLONE_PORT_SINKS= GATE_CLONE_PORT_BANK= \
   CTS_GATE_ROOT_BUFFER= CTS_GATE_LEAF_BUFFER= CTS_GATE_LEAF_SPAN= LOCKUP_AT_LAUNCH= CTS_PROBE_MARGIN= \
   EQUIV_GATE_COPIES=
-r4-trial: $(R31_SRC)/.patched $(R4_SDCS)
+r4-trial: $(R4_SDCS)
 	$(R4_TRIAL_MAKE) cts path-ends-3_3_detail_place path-ends-4_1_cts gate-leads
 endif
 
@@ -189,8 +189,7 @@ endif
 
 # --- checks and CI ---
 
-# The folder of release 4.0's RTL, for the checks that take a folder; it
-# follows R4_RTL_FILES (release 3.1's patched copy until the grade has its own)
+# the folder of the RTL, for the checks that take a folder
 R4_RTL_DIR = $(patsubst %/,%,$(dir $(firstword $(R4_RTL_FILES))))
 
 # The own checks read release 4.0's layout, views and sign-off run when make
@@ -209,7 +208,7 @@ endif
 ifeq ($(DESIGN),odc)
 
 # the bench, mutants and coverage on release 4.0's RTL
-signoff-ci-r4: $(R31_SRC)/.patched
+signoff-ci-r4:
 	signoff run signoff/odc4.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-r4
 
 # the placed layout: its constraint faults, floorplan and scan checks, the
@@ -228,8 +227,20 @@ r4-early: r4-place
 r4-scan-placed: r4-place
 	$(R4_MAKE) check-scan-shift SCAN_NETLIST=$(R4_BUILD)/3_3_detail_place.v
 
-# the port paths of the latest netlist, with the failing case on release 3.0's
-r4-port-paths: r4-synth r3-synth
+# The port paths of the latest netlist, with the failing case on a netlist
+# whose AXI slave is release 3.0's, with its paths through logic
+PORT_PATH_FAULT_SRC := build/port_path_fault/rtl3
+PORT_PATH_FAULT_DESIGN := odc_port_path_fault
+PORT_PATH_FAULT_NETLIST := build/$(PORT_PATH_FAULT_DESIGN)/synth.v
+.PHONY: port-path-fault-synth
+port-path-fault-synth: $(ECO_SDCS)
+	rm -rf $(PORT_PATH_FAULT_SRC)
+	mkdir -p $(PORT_PATH_FAULT_SRC)
+	cp $(R3_RTL_FILES) $(PORT_PATH_FAULT_SRC)
+	cp tests/cases/checks/port_paths/release_3_0/regs_axi.sv $(PORT_PATH_FAULT_SRC)
+	$(R3_MAKE) DESIGN=$(PORT_PATH_FAULT_DESIGN) RTL_FILES="$(patsubst rtl3/%,$(PORT_PATH_FAULT_SRC)/%,$(R3_RTL_FILES))" \
+	  CHECKS=build/checks-port-path-fault synth
+r4-port-paths: r4-synth port-path-fault-synth
 	$(R4_MAKE) check-port-paths
 	$(MAKE) --no-print-directory check-port-paths-faults
 
@@ -248,14 +259,14 @@ r4-lef-pins-faults: r4-views
 
 # Release 3.1's MBIST unit bench on release 4.0's wrappers and sequencer, and
 # its failing cases on copies of them
-unit-mbist-r4: $(R31_SRC)/.patched
-	RTL_DIR=$(CURDIR)/$(R4_RTL_DIR) OUT=$(CURDIR)/build/checks-r4/unit_mbist sh $(R31_SRC)/tests/unit/mbist/run.sh
+unit-mbist-r4:
+	RTL_DIR=$(CURDIR)/$(R4_RTL_DIR) OUT=$(CURDIR)/build/checks-r4/unit_mbist sh tests/unit/mbist/run.sh
 	grep -qx 'TEST PASS' build/checks-r4/unit_mbist/run.log
-unit-mbist-r4-faults: $(R31_SRC)/.patched
-	tests/cases/checks/mbist/run.sh build/checks-r4/unit_mbist_faults $(R31_SRC)/tests/unit/mbist/run.sh $(R4_RTL_DIR)
+unit-mbist-r4-faults:
+	tests/cases/checks/mbist/run.sh build/checks-r4/unit_mbist_faults tests/unit/mbist/run.sh $(R4_RTL_DIR)
 
 # the proofs of release 3.0's surviving mutants, on release 4.0's RTL
-mutant-proofs-r4: $(R31_SRC)/.patched
+mutant-proofs-r4:
 	tests/cases/mutant_proofs/release_3_0/run.sh build/checks-r4/mutant_proofs $(R4_RTL_DIR)
 
 endif

@@ -486,6 +486,51 @@ def overdrive_pixel(table_set, previous, current):
     return result
 
 
+# packer after a loss of its item queue (release 1.2)
+
+PACK_QUEUE_DEPTH = 4
+
+
+def packer_outcome(items, lost, depth=PACK_QUEUE_DEPTH):
+    """What the packer makes of each frame when the queue loses the items at the
+    indexes in lost. An item is (kind, frame), kind being "start" (which also ends
+    the frame before it), "abort", "group" or "last" (the group that ends the frame).
+    Returns {frame: "whole" | "cut" | "dropped"} and whether STATUS.overflow is set.
+    """
+    lost = set(lost)
+    dropped = [False] * len(items)
+    for index in lost:
+        for k in range(max(0, index - depth), index + 1):
+            dropped[k] = True
+
+    # after a loss, items go until the first start queued after it
+    dropping = False
+    for k, (kind, _) in enumerate(items):
+        if k in lost:
+            dropping = True
+        elif dropping and kind == "start" and not dropped[k]:
+            dropping = False
+        elif dropping:
+            dropped[k] = True
+
+    outcome = {}
+    frame_on = None
+    for k, (kind, frame) in enumerate(items):
+        if dropped[k] or kind in ("start", "abort"):
+            if frame_on is not None:
+                outcome[frame_on] = "cut"
+                frame_on = None
+        if dropped[k]:
+            if kind == "start":
+                outcome[frame] = "dropped"
+        elif kind == "start":
+            frame_on = frame
+            outcome[frame] = "whole"
+        elif kind == "last":
+            frame_on = None
+    return outcome, bool(lost)
+
+
 # system output
 
 def expected_output(input_frames, decoded_frames, table_sets):

@@ -34,6 +34,11 @@
   localparam int RESP_ABORTED = -1;
 
   int axi_fixed_order = -1;
+
+  // Set while a run drives a second write into the slave as a table write waits for its
+  // slot. The slave takes it and holds it behind that write's response.
+  bit axi_write_behind_table = 1'b0;
+
   bit axi_write_busy = 1'b0;
   bit axi_read_busy = 1'b0;
   bit axi_write_taken = 1'b0;
@@ -304,9 +309,11 @@
     end
   endtask
 
-  // Protocol monitor at the aclk sample points. Outputs are checked as held in reset
-  // from the second edge that samples aresetn low, since the slave registers aresetn once.
+  // Protocol monitor at the aclk sample points. The handshake registers clear as
+  // aresetn falls and load 0 at the first edge that samples it high again, so the
+  // outputs are checked as quiet while aresetn is low and for one cycle after that edge.
   int          axi_low_edges = 0;
+  int          axi_high_edges = 0;
   logic        aresetn_sampled = 1'b0;
   int          axi_aw_count = 0;
   int          axi_w_count = 0;
@@ -331,6 +338,7 @@
 
     // aresetn as sampled by the edge that produced the current outputs
     axi_low_edges = aresetn_sampled ? 0 : axi_low_edges + 1;
+    axi_high_edges = aresetn_sampled ? axi_high_edges + 1 : 0;
     aresetn_sampled = aresetn;
 
     if (!checks_armed) begin
@@ -339,13 +347,13 @@
       return;
     end
 
-    if (axi_low_edges >= 2) begin
+    if (!aresetn || axi_high_edges < 2) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
-        fail_once("AXI quiet in reset", $sformatf("AXI slave active in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
+        fail_once("AXI quiet in reset", $sformatf("AXI slave active in reset or in the cycle after its release edge (awready %b wready %b arready %b bvalid %b rvalid %b)",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       end
     end
-    if (axi_low_edges > 0) begin
+    if (!aresetn || axi_low_edges > 0) begin
       axi_aw_count = 0;
       axi_w_count = 0;
       axi_b_count = 0;
@@ -384,7 +392,7 @@
       fail_once("awready with wready", $sformatf("awready %b and wready %b differ", s_axi_awready, s_axi_wready));
     end
     if (((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))
-        && (axi_b_count < written || axi_r_count < axi_ar_count)) begin
+        && (axi_b_count < written || axi_r_count < axi_ar_count) && !axi_write_behind_table) begin
       fail_once("one transaction at a time", "a transaction taken while a response is pending");
     end
 

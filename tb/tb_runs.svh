@@ -380,6 +380,69 @@
     end
     check_register(REG_STATUS, (32'h1 << ST_TABLES) | (32'h1 << ST_FRAMING), 32'h33F,
                    "status after a frame decoded from an aborted one");
+
+    run_single_line_frames();
+  endtask
+
+  // Noise frames of one 480-pixel line without blanking, with the write port taking one
+  // word every 8 cycles. The rate buffer then holds more than a frame, so a region is
+  // reused while the last words of its previous frame still wait to be written. A frame's
+  // only line is complete just as the next frame starts, so no frame can be overdriven.
+  localparam int SINGLE_LINE_FRAMES = 16;
+
+  task automatic run_single_line_frames();
+    int     first;
+    int     requests;
+    int     idle;
+    longint start;
+
+    pulse_core_reset(4);
+    wait_clk(4);
+    write_mode = WRITE_SLOWEST;
+    write_phase = random_range(0, 7);
+    memwr_check = 1'b0;
+    write_register(REG_FRAME_WIDTH, 480);
+    write_register(REG_FRAME_HEIGHT, 1);
+    set_tables();
+    drive_idle(16);
+
+    first = frames_sent;
+    requests = read_requests;
+    longest_write_lag = 0;
+    for (int f = 0; f < SINGLE_LINE_FRAMES; f++) begin
+      send_own_frame(480, 1, 480, MODE_BYPASS, -1, -1);
+    end
+    drive_idle(1);
+    wait_pixels_out();
+
+    // the words still queued drain at one per 8 cycles
+    idle = 0;
+    start = cycle;
+    while (idle < 64 && cycle - start < 8000) begin
+      @(negedge clk);
+      idle = mem_wr_valid ? 0 : idle + 1;
+    end
+
+    note($sformatf("single-line frames: %0d read requests, a frame started up to %0d frames ahead of the write stream",
+                   read_requests - requests, longest_write_lag));
+    if (longest_write_lag < 2) begin
+      fail($sformatf("single-line frames: a frame started at most %0d frames ahead of the write stream, so no region was reused with words of its previous frame queued",
+                     longest_write_lag));
+    end
+    if (read_requests == requests) begin
+      fail("single-line frames: no read request, so the read order went unchecked");
+    end
+    if (written_frame != SINGLE_LINE_FRAMES - 1) begin
+      fail($sformatf("single-line frames: %0d frame headers written for %0d frames", written_frame + 1,
+                     SINGLE_LINE_FRAMES));
+    end
+    for (int f = first; f < frames_sent; f++) begin
+      if (frame_as_input[f] != 480) begin
+        fail($sformatf("single-line frame %0d: %0d of 480 pixels equal the input", f - first, frame_as_input[f]));
+      end
+    end
+    check_register(REG_STATUS, 32'h1 << ST_TABLES, 32'h33F, "status after single-line frames");
+    check_register(REG_FRAME_COUNT, SINGLE_LINE_FRAMES, 32'hFFFF, "single-line frames accepted");
   endtask
 
   // A long mem_wr stall in frame 1 overflows the rate buffer
@@ -427,6 +490,182 @@
       fail($sformatf("%0d of 4 frame headers match the model", headers_matched));
     end
     check_register(REG_FRAME_COUNT, 4, 32'hFFFF, "frames accepted");
+
+    run_sof_storm();
+  endtask
+
+  // Bursts of sofs one to twelve pixels apart overflow the packer's item queue. Each burst
+  // ends in a longer frame, cut by the next burst in the first half of the storm and whole
+  // (one line) in the second, where a start then follows a complete frame. A frame's words
+  // must be its own codes, and STATUS.overflow must tell of the loss. The sizes are drawn
+  // before the storm, so the storm does not depend on the block.
+  // Flat patches keep the codec lossless. The last storm frame may write nothing, and the
+  // decoder then waits on it until the second sof after it, so the third frame after the
+  // storm is the first that must be overdriven.
+  localparam int STORM_BURSTS = 64;
+
+  task automatic send_storm_frame(input int pixels, input int pattern);
+    for (int x = 0; x < pixels; x++) begin
+      drive_pixel(patch_pixel(pattern, x, 0), x == 0, x == 0, -1, x, -1);
+    end
+  endtask
+
+  task automatic run_sof_storm();
+    int sizes[$];
+    int whole;
+    int first;
+    int written_whole;
+    int written_cut;
+
+    pulse_core_reset(4);
+    wait_clk(4);
+    watchdog_cycles = cycle + STORM_BURSTS * 600 + 20000;
+    write_mode = WRITE_ALWAYS;
+    memwr_check = 1'b0;
+    storm_words = 1'b1;
+    storm_region_frame = '{-1, -1};
+    storm_frame = -1;
+    storm_headers = 0;
+    storm_overlong = 0;
+    storm_foreign = 0;
+    write_register(REG_FRAME_WIDTH, STORM_WIDTH);
+    write_register(REG_FRAME_HEIGHT, 1);
+    set_tables();
+    drive_idle(16);
+
+    whole = 0;
+    for (int burst = 0; burst < STORM_BURSTS; burst++) begin
+      repeat (random_range(2, 6)) begin
+        sizes.push_back(random_range(1, 12));
+      end
+      repeat (random_range(0, 4)) begin
+        sizes.push_back(random_range(1, 2));
+      end
+      if (burst < STORM_BURSTS / 2) begin
+        sizes.push_back(random_range(240, STORM_WIDTH - 12));
+      end else begin
+        sizes.push_back(STORM_WIDTH);
+        whole++;
+      end
+    end
+    sizes.push_back(6);
+
+    // every frame's own stream, the three after the storm included, from the F of a reset
+    storm_fullness = 64;
+    foreach (sizes[f]) begin
+      storm_code_frame(f, sizes[f], f);
+    end
+    for (int f = 0; f < 3; f++) begin
+      storm_code_frame(sizes.size() + f, STORM_WIDTH, f + 1);
+    end
+
+    foreach (sizes[f]) begin
+      send_storm_frame(sizes[f], f);
+    end
+    drive_idle(1000);
+
+    // three whole frames after the storm, the last overdriven from the one before
+    first = frames_sent;
+    for (int f = 0; f < 3; f++) begin
+      send_own_frame(STORM_WIDTH, 1, STORM_WIDTH, (f < 2) ? MODE_ANY : MODE_EXACT, f + 1, f);
+      drive_idle(1000);
+    end
+    wait_pixels_out();
+
+    written_whole = 0;
+    written_cut = 0;
+    foreach (sizes[f]) begin
+      if (storm_written[f] == storm_stream[f].size() + 1 && !storm_cut[f]) begin
+        written_whole++;
+      end else if (storm_written[f] > 0) begin
+        written_cut++;
+      end
+    end
+    note($sformatf("sof storm: %0d frames, %0d of them whole, %0d frame headers written, %0d frames written whole and %0d cut",
+                   sizes.size() + 3, whole, storm_headers, written_whole, written_cut));
+
+    // the frames after the storm start normally and are written whole
+    for (int f = sizes.size(); f < sizes.size() + 3; f++) begin
+      if (storm_written[f] != storm_stream[f].size() + 1 || storm_cut[f]) begin
+        fail($sformatf("frame %0d after the storm: %0d words written, its own codes take %0d",
+                       f - sizes.size(), storm_written[f], storm_stream[f].size() + 1));
+      end
+    end
+    if (frame_matches[first + 2] != STORM_WIDTH) begin
+      fail($sformatf("third frame after the storm: %0d of %0d pixels overdriven from the frame before (%0d equal the input)",
+                     frame_matches[first + 2], STORM_WIDTH, frame_as_input[first + 2]));
+    end
+    if (storm_overlong != 0 || storm_foreign != 0) begin
+      fail($sformatf("sof storm: %0d frames wrote more words than their own codes, %0d a word not their own",
+                     storm_overlong, storm_foreign));
+    end
+    check_register(REG_STATUS, (32'h1 << ST_OVERFLOW) | (32'h1 << ST_FRAMING) | (32'h1 << ST_TABLES), 32'h33F,
+                   "status after the sof storm");
+    check_register(REG_FRAME_COUNT, sizes.size() + 3, 32'hFFFF, "frames accepted in the sof storm");
+
+    storm_header_lag(sizes.size() + 3);
+    storm_in_order = 1'b0;
+    storm_words = 1'b0;
+  endtask
+
+  // A write stall after a whole frame in region 0, with three frames cut after 64 pixels
+  // and a whole frame sent behind it, leaves the three cut frames' headers waiting when
+  // that whole frame starts in region 0. The frame after it must still be overdriven
+  // from it.
+  localparam int LAG_STALL_CYCLES = 400;
+  localparam int LAG_CUT_PIXELS = 64;
+
+  task automatic storm_header_lag(input int first);
+    int frame;
+    int pattern;
+    int checked;
+    int overlong;
+    int foreign;
+
+    overlong = storm_overlong;
+    foreign = storm_foreign;
+    frame = first;
+    pattern = 100;
+    repeat (1 + frame % 2) begin
+      storm_code_frame(frame, STORM_WIDTH, pattern);
+      send_own_frame(STORM_WIDTH, 1, STORM_WIDTH, MODE_ANY, pattern, -1);
+      drive_idle(1000);
+      frame++;
+      pattern++;
+    end
+
+    storm_in_order = 1'b1;
+    write_stall_from = cycle;
+    write_stall_until = cycle + LAG_STALL_CYCLES;
+    repeat (3) begin
+      storm_code_frame(frame, LAG_CUT_PIXELS, pattern);
+      send_own_frame(STORM_WIDTH, 1, LAG_CUT_PIXELS, MODE_ANY, pattern, -1);
+      frame++;
+      pattern++;
+    end
+    storm_code_frame(frame, STORM_WIDTH, pattern);
+    send_own_frame(STORM_WIDTH, 1, STORM_WIDTH, MODE_ANY, pattern, -1);
+    drive_idle(1500);
+    storm_code_frame(frame + 1, STORM_WIDTH, pattern + 1);
+    checked = frames_sent;
+    send_own_frame(STORM_WIDTH, 1, STORM_WIDTH, MODE_EXACT, pattern + 1, pattern);
+    drive_idle(1000);
+    wait_pixels_out();
+
+    for (int f = frame; f <= frame + 1; f++) begin
+      if (storm_written[f] != storm_stream[f].size() + 1 || storm_cut[f]) begin
+        fail($sformatf("frame %0d after the write stall: %0d words written, its own codes take %0d",
+                       f - frame, storm_written[f], storm_stream[f].size() + 1));
+      end
+    end
+    if (frame_matches[checked] != STORM_WIDTH) begin
+      fail($sformatf("frame after the write stall and three cut frames: %0d of %0d pixels overdriven (%0d equal the input)",
+                     frame_matches[checked], STORM_WIDTH, frame_as_input[checked]));
+    end
+    if (storm_overlong != overlong || storm_foreign != foreign) begin
+      fail($sformatf("write stall: %0d frames wrote more words than their own codes, %0d a word not their own",
+                     storm_overlong - overlong, storm_foreign - foreign));
+    end
   endtask
 
   // A long read latency in frame 1 starves the decoder
@@ -482,6 +721,58 @@
     if (headers_matched != 4) begin
       fail($sformatf("%0d of 4 frame headers match the model", headers_matched));
     end
+
+    late_third_pixel();
+  endtask
+
+  // After a core reset and a line of flat patches the fullness is low and the packer
+  // empty, so a group of noise codes to more than a word. With enable at 0 the encoder
+  // runs on its own activity, and when the group's third pixel comes LATE_PIXEL_CYCLES
+  // after the other two, its first word must follow within GROUP_WORD_CYCLES.
+  localparam int LATE_WIDTH = 480;
+  localparam int LATE_PIXEL_CYCLES = 300;
+  localparam int GROUP_WORD_CYCLES = 200;
+
+  task automatic late_third_pixel();
+    int     words;
+    longint sent;
+
+    pulse_core_reset(4);
+    wait_clk(4);
+    memwr_check = 1'b0;
+    write_register(REG_FRAME_WIDTH, LATE_WIDTH);
+    write_register(REG_FRAME_HEIGHT, 2);
+    write_register(REG_CTRL, 32'h1);
+    drive_idle(16);
+
+    for (int x = 0; x < LATE_WIDTH; x++) begin
+      drive_pixel(patch_pixel(0, x, 0), x == 0, x == 0, -1, x, -1);
+    end
+    drive_idle(1);
+    write_register(REG_CTRL, 32'h0);
+    drive_idle(1000);
+
+    drive_pixel(24'(random_word()), 1'b0, 1'b1, -1, LATE_WIDTH, -1);
+    drive_pixel(24'(random_word()), 1'b0, 1'b0, -1, LATE_WIDTH + 1, -1);
+    drive_idle(LATE_PIXEL_CYCLES);
+    words = words_written;
+    drive_pixel(24'(random_word()), 1'b0, 1'b0, -1, LATE_WIDTH + 2, -1);
+    sent = cycle;
+    while (words_written == words && cycle - sent < GROUP_WORD_CYCLES) begin
+      drive_idle(1);
+    end
+    if (words_written == words) begin
+      fail($sformatf("no word written within %0d cycles of a group's third pixel, sent %0d cycles after the other two with enable at 0",
+                     GROUP_WORD_CYCLES, LATE_PIXEL_CYCLES));
+    end else begin
+      note($sformatf("late third pixel: first word %0d cycles after it", cycle - sent));
+    end
+
+    for (int x = 3; x < LATE_WIDTH; x++) begin
+      drive_pixel(24'(random_word()), 1'b0, 1'b0, -1, LATE_WIDTH + x, -1);
+    end
+    drive_idle(1000);
+    wait_pixels_out();
   endtask
 
   // rst_n, aresetn and trst_n alone, each in mid-traffic
@@ -612,6 +903,16 @@
           end
         end
         write_table_word(11, tables_typical[11][31:0], RESP_OKAY);
+
+        // aresetn between clock edges with each handshake output up, and a write held
+        // behind a table write, which must never act
+        held_write_across_axi_reset(REG_BIST_CTRL, 32'h1, "BIST start held behind a table write");
+        handshake_across_axi_reset();
+        response_across_axi_reset();
+        wait_clk(20);
+        check_register(REG_BIST_STATUS, 0, 32'h3_3FFF, "BIST_STATUS after a held BIST start and aresetn");
+        check_register(REG_STATUS, (32'h1 << ST_DISPLACED) | (32'h1 << ST_TABLES), 32'h33F,
+                       "status after a W1C cut by aresetn");
       end
     join
     wait_pixels_out();
@@ -622,14 +923,226 @@
     note($sformatf("%0d pixels lost at rst_n", pixels_lost));
   endtask
 
+  // aresetn falls 2.3 ns after a drive point, between clock edges, and the five
+  // handshake outputs must be 0 before the next edge
+  task automatic axi_reset_between_edges(input string what);
+    #2.3;
+    assert_axi_reset();
+    #0.5;
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+      fail($sformatf("%s: in the first cycle of aresetn awready %b wready %b arready %b bvalid %b rvalid %b",
+                     what, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+  endtask
+
+  // Release after the minimum length, with a write and a read of FRAME_HEIGHT presented in
+  // the last cycle of the reset and held across its release. The slave must raise no ready
+  // and no valid in the cycle after the first edge that samples aresetn high, then serve
+  // the write first.
+  task automatic release_axi_reset_with_valids(input string what);
+    logic [9:0]  height;
+    logic [31:0] data;
+    int          write_response;
+    int          read_response;
+    bit          write_taken;
+    bit          read_taken;
+    int          count;
+
+    height = 10'(random_range(1, 719));
+    aclk_point();
+    aclk_point();
+    s_axi_awaddr = REG_FRAME_HEIGHT;
+    s_axi_wdata = {22'h0, height};
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = REG_FRAME_HEIGHT;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    aclk_point();
+    aresetn = 1'b1;
+    aclk_point();
+    #1;
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+      fail($sformatf("%s: in the cycle after the release edge awready %b wready %b arready %b bvalid %b rvalid %b",
+                     what, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+
+    write_taken = 1'b0;
+    read_taken = 1'b0;
+    write_response = RESP_ABORTED;
+    read_response = RESP_ABORTED;
+    data = '0;
+    count = 0;
+    while ((write_response == RESP_ABORTED || read_response == RESP_ABORTED) && count < 40) begin
+      write_taken |= s_axi_awvalid && s_axi_awready;
+      read_taken |= s_axi_arvalid && s_axi_arready;
+      if (s_axi_bvalid && s_axi_bready) begin
+        write_response = int'(s_axi_bresp);
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        read_response = int'(s_axi_rresp);
+        data = s_axi_rdata;
+      end
+      aclk_point();
+      s_axi_awvalid = !write_taken;
+      s_axi_wvalid = !write_taken;
+      s_axi_arvalid = !read_taken;
+      s_axi_bready = write_taken && write_response == RESP_ABORTED;
+      s_axi_rready = read_taken && read_response == RESP_ABORTED;
+      #1;
+      count++;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (write_response != RESP_OKAY || read_response != RESP_OKAY || data != {22'h0, height}) begin
+      fail($sformatf("%s: write and read held across the release answered %0d and %0d, read %08h, expected %08h",
+                     what, write_response, read_response, data, {22'h0, height}));
+    end
+  endtask
+
+  // A table write waits for its slot, and a second write is taken behind it and held
+  // while the table write's response waits. aresetn then falls with that response up.
+  task automatic held_write_across_axi_reset(input logic [11:0] address, input logic [31:0] data,
+                                             input string what);
+    int word;
+    int count;
+
+    word = random_range(0, 767);
+    axi_write_behind_table = 1'b1;
+    aclk_point();
+    s_axi_awaddr = table_address(word);
+    s_axi_wdata = tables_typical[word][31:0];
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    #1;
+    count = 0;
+    while (!s_axi_awready && count < 20) begin
+      aclk_point();
+      #1;
+      count++;
+    end
+    if (!s_axi_awready) begin
+      fail($sformatf("%s: table write %0d not taken", what, word));
+    end
+
+    // the second write, presented from the cycle after the table write was taken
+    aclk_point();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    #1;
+    count = 0;
+    while (!s_axi_awready && count < 20) begin
+      aclk_point();
+      #1;
+      count++;
+    end
+    if (!s_axi_awready) begin
+      fail($sformatf("%s: the second write was not taken while the table write waited", what));
+    end
+    aclk_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_awaddr = 12'(random_word());
+    s_axi_wdata = random_word();
+
+    // the table write's response, left waiting
+    #1;
+    count = 0;
+    while (!s_axi_bvalid && count < 100) begin
+      aclk_point();
+      #1;
+      count++;
+    end
+    if (!s_axi_bvalid) begin
+      fail($sformatf("%s: no response to the table write", what));
+    end
+    aclk_point();
+    axi_reset_between_edges(what);
+    axi_write_behind_table = 1'b0;
+    release_axi_reset_with_valids(what);
+  endtask
+
+  // A W1C of STATUS.displaced and a read of STATUS presented together; aresetn falls
+  // while their readies are up, so neither is taken
+  task automatic handshake_across_axi_reset();
+    int count;
+
+    aclk_point();
+    s_axi_awaddr = REG_STATUS;
+    s_axi_wdata = 32'h1 << ST_DISPLACED;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = REG_STATUS;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    #1;
+    count = 0;
+    while (!(s_axi_awready && s_axi_arready) && count < 20) begin
+      aclk_point();
+      #1;
+      count++;
+    end
+    if (!(s_axi_awready && s_axi_wready && s_axi_arready)) begin
+      fail("the readies of a write and a read presented together did not rise together");
+    end
+    axi_reset_between_edges("W1C and read with their readies up");
+    release_axi_reset_with_valids("W1C and read with their readies up");
+  endtask
+
+  // A read of ID whose data waits with rready low. A second read presented meanwhile
+  // must not be taken, and aresetn falls with rvalid up and that read in flight.
+  task automatic response_across_axi_reset();
+    int count;
+    bit taken;
+
+    aclk_point();
+    s_axi_araddr = REG_ID;
+    s_axi_arvalid = 1'b1;
+    #1;
+    count = 0;
+    while (!s_axi_rvalid && count < 20) begin
+      taken = s_axi_arvalid && s_axi_arready;
+      aclk_point();
+      if (taken) begin
+        s_axi_arvalid = 1'b0;
+      end
+      #1;
+      count++;
+    end
+    if (!s_axi_rvalid) begin
+      fail("no read data for ID");
+    end
+    s_axi_araddr = REG_STATUS;
+    s_axi_arvalid = 1'b1;
+    repeat (3) begin
+      aclk_point();
+      #1;
+      if (s_axi_arready) begin
+        fail("arready while read data waits for rready");
+      end
+    end
+    axi_reset_between_edges("read data waiting");
+    release_axi_reset_with_valids("read data waiting");
+  endtask
+
   // All three resets together at their minimum lengths
   task automatic reset_all_with_access();
     fork
       reset_all_minimum();
       begin
-        // first cycle after aresetn ends
-        wait (!aresetn);
-        wait (aresetn);
+        // First cycle after aresetn ends. aresetn is polled on clk, because a wait on it
+        // shares its trigger with the slave's asynchronous clear in the simulator, which
+        // then misses the clear.
+        do begin
+          @(negedge clk);
+        end while (aresetn);
+        do begin
+          @(negedge clk);
+        end while (!aresetn);
         check_id_now();
       end
       begin
@@ -768,6 +1281,7 @@
         wait_position(1, 3000);
         memwr_check = 1'b0;
         start = cycle;
+        bist_running = 1'b1;
         write_register(REG_BIST_CTRL, 32'h1);
         wait_clk(16);
         force_bypass_pixels = 1'b1;
@@ -784,6 +1298,8 @@
         wait_clk(2000);
         write_register(REG_BIST_CTRL, 32'h1);
         poll_register(REG_BIST_STATUS, 32'h1 << 16, 32'h1 << 16, 40000, "BIST done");
+        bist_running = 1'b0;
+        frame_tracker_reset();
         bist_cycles = cycle - start;
         note($sformatf("BIST took %0d cycles", bist_cycles));
         check_register(REG_BIST_STATUS, 32'h1 << 16, 32'h3_3FFF, "BIST_STATUS: done, every macro passed");
@@ -1272,4 +1788,47 @@
     check_register(REG_STATUS, 0, 32'h33F, "status after rst_n");
     check_register(REG_FRAME_COUNT, 0, 32'hFFFF, "FRAME_COUNT after rst_n");
     check_irq(1'b0, "irq after rst_n");
+
+    run_three_starts();
+  endtask
+
+  // 720-line frames with a sof at t0, t0 + 100 and t0 + 200, then two whole frames. Neither
+  // cut frame has a complete line, so the frames after them go out in bypass. The third
+  // start finds the decoder still on frame 0, which it drops, so it decodes frame 2 and
+  // frame 3 is overdriven from it. Lines of 480 pixels keep the run short.
+  localparam int SWEEP_WIDTH = 480;
+  localparam int SWEEP_LINES = 720;
+
+  task automatic run_three_starts();
+    int first;
+    int pixels;
+
+    pixels = SWEEP_WIDTH * SWEEP_LINES;
+    watchdog_cycles = cycle + 2 * pixels + 40000;
+    load_tables(1'b0);
+    set_tables();
+    write_register(REG_FRAME_WIDTH, SWEEP_WIDTH);
+    write_register(REG_FRAME_HEIGHT, SWEEP_LINES);
+    write_register(REG_CTRL, 32'h1);
+    drive_idle(16);
+
+    first = frames_sent;
+    send_own_frame(SWEEP_WIDTH, SWEEP_LINES, 100, MODE_BYPASS, 1, -1);
+    send_own_frame(SWEEP_WIDTH, SWEEP_LINES, 100, MODE_BYPASS, 2, -1);
+    send_own_frame(SWEEP_WIDTH, SWEEP_LINES, pixels, MODE_BYPASS, 3, -1);
+    send_own_frame(SWEEP_WIDTH, SWEEP_LINES, pixels, MODE_EXACT, 4, 3);
+    drive_idle(1);
+    wait_pixels_out();
+    wait_clk(64);
+
+    if (frame_matches[first + 3] != pixels) begin
+      fail($sformatf("frame 3 after three starts: %0d of %0d pixels overdriven from frame 2 (%0d equal the input)",
+                     frame_matches[first + 3], pixels, frame_as_input[first + 3]));
+    end
+    if (written_frame != 3) begin
+      fail($sformatf("%0d frame headers written for the three starts and the frame after them", written_frame + 1));
+    end
+    check_register(REG_STATUS, (32'h1 << ST_FRAMING) | (32'h1 << ST_TABLES), 32'h33F,
+                   "status after three starts and two whole frames");
+    check_register(REG_FRAME_COUNT, 4, 32'hFFFF, "frames accepted in the three-start case");
   endtask

@@ -144,6 +144,7 @@
     core_resets.push_back('{cycle + 1, NEVER});
     written_frame = -1;
     written_region_free = 1'b0;
+    frame_tracker_reset();
   endtask
 
   task automatic release_core_reset();

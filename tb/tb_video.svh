@@ -93,6 +93,8 @@
     int          position;
     int          frame;
     int          mode;
+    int          width;
+    logic [24:0] own_expected;
   } pixel_t;
 
   pixel_t      pixel_queue[$];
@@ -101,6 +103,7 @@
   int          frames_sent = 0;
   int          current_frame = -1;
   int          current_position = 0;
+  int          line_width = LINE_PIXELS;
   int          pixels_checked = 0;
   int          pixels_lost = 0;
   int          displaced_frame = -1;
@@ -154,7 +157,8 @@
   endtask
 
   task automatic drive_pixel(input logic [23:0] data, input logic sof, input logic sol,
-                             input int index, input int position, input int frame);
+                             input int index, input int position, input int frame,
+                             input logic [24:0] own_expected = {1'b1, 24'h0});
     pixel_t entry;
     @(negedge clk);
     pix_in_valid = 1'b1;
@@ -170,6 +174,8 @@
       entry.position = position;
       entry.frame = frame;
       entry.mode = (force_bypass_pixels || frame < 0) ? MODE_BYPASS : frame_mode[frame];
+      entry.width = line_width;
+      entry.own_expected = own_expected;
       pixel_queue.push_back(entry);
     end
     if (sof && frame >= 0) begin
@@ -191,6 +197,7 @@
     frame_mode[frame] = mode;
     frame_case[frame] = case_frame;
     current_frame = frame;
+    line_width = LINE_PIXELS;
     for (int y = 0; y < case_lines; y++) begin
       for (int x = 0; x < LINE_PIXELS; x++) begin
         while (gap_percent > 0 && random_percent(gap_percent)) begin
@@ -207,6 +214,75 @@
       end
     end
     current_position = frame_pixels;
+  endtask
+
+  // Frames of the bench's own content, for geometries that no case covers. Pattern -1 is
+  // noise. Any other pattern is a grid of flat patches, 30 pixels wide and one line high,
+  // with a colour drawn per patch. Such a frame codes to fewer than 24 bits per group, so
+  // the fullness stays under 1,536 and qp at 0, where the codec is lossless. The decoded
+  // frame is then the input itself, and the bench can compute the overdriven output.
+  localparam int PATCH_PIXELS = 30;
+
+  function automatic logic [23:0] patch_pixel(input int pattern, input int x, input int y);
+    bit [31:0] state;
+    state = 32'h9E37_79B9 ^ (32'(pattern) << 24) ^ (32'(y) << 8) ^ 32'(x / PATCH_PIXELS);
+    repeat (3) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+    end
+    return state[23:0];
+  endfunction
+
+  function automatic logic [7:0] overdrive_level(input int colour, input logic [7:0] previous,
+                                                 input logic [7:0] current);
+    logic [31:0] word;
+    int          a;
+    int          b;
+    int          top;
+    int          bottom;
+    word = tables_typical[colour * 256 + int'({previous[7:4], current[7:4]})][31:0];
+    a = int'(previous[3:0]);
+    b = int'(current[3:0]);
+    top = int'(word[7:0]) * (16 - b) + int'(word[15:8]) * b;
+    bottom = int'(word[23:16]) * (16 - b) + int'(word[31:24]) * b;
+    return 8'((top * (16 - a) + bottom * a + 128) >> 8);
+  endfunction
+
+  // typical tables, R, G and B in turn
+  function automatic logic [23:0] overdrive_pixel(input logic [23:0] previous, input logic [23:0] current);
+    return {overdrive_level(0, previous[23:16], current[23:16]),
+            overdrive_level(1, previous[15:8], current[15:8]),
+            overdrive_level(2, previous[7:0], current[7:0])};
+  endfunction
+
+  // The first pixels of a frame, all of it when pixels is width x lines. A frame in
+  // MODE_EXACT is overdriven from the frame of pattern previous.
+  task automatic send_own_frame(input int width, input int lines, input int pixels, input int mode,
+                                input int pattern, input int previous);
+    int          frame;
+    int          x;
+    int          y;
+    logic [23:0] data;
+    logic [24:0] expected;
+
+    frame = frames_sent;
+    frames_sent++;
+    frame_mode[frame] = mode;
+    current_frame = frame;
+    line_width = width;
+    for (int position = 0; position < pixels; position++) begin
+      x = position % width;
+      y = position / width;
+      data = (pattern < 0) ? 24'(random_word()) : patch_pixel(pattern, x, y);
+      expected = {1'b1, 24'h0};
+      if (mode == MODE_EXACT) begin
+        expected = {1'b0, overdrive_pixel(patch_pixel(previous, x, y), data)};
+      end
+      current_position = position;
+      drive_pixel(data, position == 0, x == 0, -1, position, frame, expected);
+    end
+    current_position = width * lines;
   endtask
 
   // waits until the driver has reached a pixel of a frame sent in this run
@@ -288,8 +364,8 @@
       pixels_lost++;
     end else begin
       fail_once("every pixel out", $sformatf("frame %0d pixel %0d (line %0d x %0d), in at cycle %0d, did not come out %0d cycles later",
-                     entry.frame, entry.position, entry.position / LINE_PIXELS,
-                     entry.position % LINE_PIXELS, entry.in_cycle, LATENCY));
+                     entry.frame, entry.position, entry.position / entry.width,
+                     entry.position % entry.width, entry.in_cycle, LATENCY));
     end
   endfunction
 
@@ -312,7 +388,11 @@
 
     out = pix_out_data;
     bypass = entry.data;
-    expected = (entry.index >= 0) ? case_expected[entry.index][23:0] : bypass;
+    if (!entry.own_expected[24]) begin
+      expected = entry.own_expected[23:0];
+    end else begin
+      expected = (entry.index >= 0) ? case_expected[entry.index][23:0] : bypass;
+    end
     f = entry.frame;
     pixels_checked++;
 
@@ -357,7 +437,7 @@
     if (!good) begin
       fail_once($sformatf("pixels of frame %0d", f),
                 $sformatf("frame %0d pixel %0d (line %0d x %0d): out %06h, model %06h, in %06h, %s",
-                          f, entry.position, entry.position / LINE_PIXELS, entry.position % LINE_PIXELS,
+                          f, entry.position, entry.position / entry.width, entry.position % entry.width,
                           out, expected, bypass, mode_name(entry.mode)));
     end
     if (pix_out_sof != entry.sof || pix_out_sol != entry.sol) begin

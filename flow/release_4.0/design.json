@@ -1,44 +1,44 @@
 {
   "top": "odc",
   "files": [
-    "build/eco31/src/rtl3/odc_pkg.sv",
-    "build/eco31/src/rtl3/dec_color.sv",
-    "build/eco31/src/rtl3/dec_fetch.sv",
-    "build/eco31/src/rtl3/dec_fifo.sv",
-    "build/eco31/src/rtl3/dec_group.sv",
-    "build/eco31/src/rtl3/dec_parse.sv",
-    "build/eco31/src/rtl3/dec_window.sv",
-    "build/eco31/src/rtl3/enc_code.sv",
-    "build/eco31/src/rtl3/enc_color.sv",
-    "build/eco31/src/rtl3/enc_framing.sv",
-    "build/eco31/src/rtl3/enc_group.sv",
-    "build/eco31/src/rtl3/enc_pack.sv",
-    "build/eco31/src/rtl3/enc_search.sv",
-    "build/eco31/src/rtl3/enc_stream.sv",
-    "build/eco31/src/rtl3/od_interp.sv",
-    "build/eco31/src/rtl3/od_table_access.sv",
-    "build/eco31/src/rtl3/odc_bist_collar.sv",
-    "build/eco31/src/rtl3/odc_clkrst.sv",
-    "build/eco31/src/rtl3/odc_clock_gate.sv",
-    "build/eco31/src/rtl3/odc_clock_mux.sv",
-    "build/eco31/src/rtl3/odc_dec.sv",
-    "build/eco31/src/rtl3/odc_enc.sv",
-    "build/eco31/src/rtl3/odc_linebuf.sv",
-    "build/eco31/src/rtl3/odc_mbist.sv",
-    "build/eco31/src/rtl3/odc_od.sv",
-    "build/eco31/src/rtl3/odc_regs.sv",
-    "build/eco31/src/rtl3/odc_reset_sync.sv",
-    "build/eco31/src/rtl3/odc_sm.sv",
-    "build/eco31/src/rtl3/odc_sync.sv",
-    "build/eco31/src/rtl3/odc_tap.sv",
-    "build/eco31/src/rtl3/regs_axi.sv",
-    "build/eco31/src/rtl3/regs_status.sv",
-    "build/eco31/src/rtl3/sm_pointers.sv",
-    "build/eco31/src/rtl3/sm_write_stream.sv",
-    "build/eco31/src/rtl3/sram_1p_256x32.sv",
-    "build/eco31/src/rtl3/sram_1p_512x64.sv",
-    "build/eco31/src/rtl3/sram_2p_512x32.sv",
-    "build/eco31/src/rtl3/odc.sv"
+    "rtl3/odc_pkg.sv",
+    "rtl3/dec_color.sv",
+    "rtl3/dec_fetch.sv",
+    "rtl3/dec_fifo.sv",
+    "rtl3/dec_group.sv",
+    "rtl3/dec_parse.sv",
+    "rtl3/dec_window.sv",
+    "rtl3/enc_code.sv",
+    "rtl3/enc_color.sv",
+    "rtl3/enc_framing.sv",
+    "rtl3/enc_group.sv",
+    "rtl3/enc_pack.sv",
+    "rtl3/enc_search.sv",
+    "rtl3/enc_stream.sv",
+    "rtl3/od_interp.sv",
+    "rtl3/od_table_access.sv",
+    "rtl3/odc_bist_collar.sv",
+    "rtl3/odc_clkrst.sv",
+    "rtl3/odc_clock_gate.sv",
+    "rtl3/odc_clock_mux.sv",
+    "rtl3/odc_dec.sv",
+    "rtl3/odc_enc.sv",
+    "rtl3/odc_linebuf.sv",
+    "rtl3/odc_mbist.sv",
+    "rtl3/odc_od.sv",
+    "rtl3/odc_regs.sv",
+    "rtl3/odc_reset_sync.sv",
+    "rtl3/odc_sm.sv",
+    "rtl3/odc_sync.sv",
+    "rtl3/odc_tap.sv",
+    "rtl3/regs_axi.sv",
+    "rtl3/regs_status.sv",
+    "rtl3/sm_pointers.sv",
+    "rtl3/sm_write_stream.sv",
+    "rtl3/sram_1p_256x32.sv",
+    "rtl3/sram_1p_512x64.sv",
+    "rtl3/sram_2p_512x32.sv",
+    "rtl3/odc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -78,10 +78,10 @@
   "bench": {
     "top": "odc_tb",
     "files": [
-      "build/eco31/src/tb/odc_tb.sv"
+      "tb/odc_tb.sv"
     ],
     "inc": [
-      "build/eco31/src/tb"
+      "tb"
     ],
     "data": [
       "tests/cases"
@@ -104,7 +104,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco31/src/model/odc_model.py",
+  "model": "model/odc_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

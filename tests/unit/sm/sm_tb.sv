@@ -22,6 +22,7 @@ module sm_tb;
   logic [1:0]       frame_start_tag;
   logic [10:0]      frame_start_width;
   logic [9:0]       frame_start_height;
+  logic             header_queued;
   logic             frame_end;
   logic             frame_end_region;
   logic [19:0]      frame_end_total;
@@ -68,6 +69,7 @@ module sm_tb;
     .frame_start_tag    (frame_start_tag),
     .frame_start_width  (frame_start_width),
     .frame_start_height (frame_start_height),
+    .header_queued      (header_queued),
     .frame_end          (frame_end),
     .frame_end_region   (frame_end_region),
     .frame_end_total    (frame_end_total),
@@ -134,6 +136,7 @@ module sm_tb;
   int     written_words = 0;
   int     accepted [2];
   bit     stall_seen;
+  int     headers_to_queue = 0;
 
   task automatic queue_frame_words(input logic region, input logic [19:0] base, input int count);
     word_t w;
@@ -143,6 +146,9 @@ module sm_tb;
       w.first = (i == 0);
       w.region = region;
       send.push_back(w);
+      if (i == 0) begin
+        headers_to_queue++;
+      end
       if (i < 32'h2A800) begin
         e.addr = base + 20'(i);
         e.data = w.data;
@@ -169,6 +175,19 @@ module sm_tb;
       end
       #1;
       taken = wr_valid && wr_ready;
+    end
+  end
+
+  // one header_queued pulse for each header put in the queue, as the encoder's rate buffer would give
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      header_queued = 1'b0;
+      headers_to_queue = 0;
+    end else begin
+      header_queued = headers_to_queue != 0;
+      if (header_queued) begin
+        headers_to_queue--;
+      end
     end
   end
 
@@ -307,6 +326,9 @@ module sm_tb;
     repeat (4) @(negedge clk);
   endtask
 
+  int older_accepted;
+  int own_accepted;
+
   initial begin
     rst_n = 1'b0;
     wr_valid = 1'b0;
@@ -335,6 +357,8 @@ module sm_tb;
     mem_wr_ready = 1'b0;
     stall_seen = 1'b0;
     void'($urandom(3));
+    older_accepted = 0;
+    own_accepted = 0;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -469,6 +493,30 @@ module sm_tb;
     pulse_line(1'b1, 0, 1'b1, 20'h00001);
     read_pointer(1'b1, 0);
     drain();
+
+    // an older frame's words still queued at a start of their region are not counted
+    ready_percent = 0;
+    pulse_frame_start(1'b0, 2'd1, 480, 2);
+    queue_frame_words(1'b0, 20'h11111, 30);
+    repeat (10) @(negedge clk);
+    older_accepted = accepted[0];
+    pulse_frame_start(1'b0, 2'd3, 480, 2);
+    if (region_words[0] !== 20'd0) begin
+      fail("region 0 words not cleared with an older frame queued");
+    end
+    queue_frame_words(1'b0, 20'h11111, 20);
+    ready_percent = 70;
+    while (send.size() != 0 || writes.size() != 0) begin
+      @(negedge clk);
+      own_accepted = accepted[0] - older_accepted - 30;
+      if (region_words[0] !== 20'((own_accepted > 0) ? own_accepted : 0)) begin
+        fail($sformatf("region_words %0d with %0d words of the frame accepted", region_words[0], own_accepted));
+      end
+    end
+    drain();
+    if (region_words[0] !== 20'd20) begin
+      fail($sformatf("region_words %0d after the frame, expected 20", region_words[0]));
+    end
 
     $display("words written %0d, pointer reads %0d, stalls seen %0d", written_words, reads_done, stall_seen);
     if (errors != 0 || reads_done < 250 || written_words < 170000 || !stall_seen) begin
