@@ -523,9 +523,16 @@ Status and interrupts
 ---------------------
 
 ``STATUS.overflow`` means the memory controller fell behind the write
-bandwidth. The lines of that frame from the overflow on are missing in memory,
-so the matching lines of the next frame go out in bypass. ``STATUS.starved``
-means a read came back too late and the rest of a frame went out in bypass.
+bandwidth, or frame starts came too close together: a storm of sofs a few
+pixels apart, or a fifth frame start while four earlier frames' headers wait in
+the rate buffer, which at the write port's minimum bandwidth takes frames cut a
+few hundred pixels apart. The lines of that frame from the overflow on are
+missing in memory, so the matching lines of the next frame go out in bypass.
+``STATUS.starved`` means a read came back too late, or frames came too close
+together for the rate buffer's backlog (sofs less than 2,032 cycles plus the
+read latency apart at the write port's minimum bandwidth, interface
+specification, section Overdrive and bypass), and the rest of a frame went out
+in bypass.
 ``STATUS.framing_error`` points at the input stream, and ``STATUS.displaced``
 at a table access outside blanking. Each is sticky until software writes 1 to
 it.

@@ -237,11 +237,12 @@ A framing error sets ``STATUS.framing_error``. The cases are:
    * - ``pix_in_sof`` = 1 with ``pix_in_sol`` = 0
      - a new frame starts at this pixel
    * - ``pix_in_sol`` = 1 where no line starts, or 0 where one should
-     - the frame is aborted, its remaining lines are invalid in memory, and its remaining pixels go out in bypass until the next sof
+     - the frame is aborted, its remaining lines are invalid in memory, and its remaining pixels go out in bypass until the next sof, which starts a frame normally
 
 Valid pixels outside a frame (before the first accepted sof after a reset or
 BIST, after the H-th line, or in a frame whose start was not accepted) go out in
-bypass, with ``pix_out_data`` equal to ``pix_in_data``.
+bypass, with ``pix_out_data`` equal to ``pix_in_data``. ``pix_in_sol`` = 1 on
+such a pixel is no framing error.
 
 Overdrive and bypass
 --------------------
@@ -257,10 +258,24 @@ a table access displaced it, or when ``force_bypass`` is 1 or
 from the next pixel. Clearing it in mid-frame brings overdrive back from the
 next pixel only if the frame started overdriven.
 
+A frame that starts in bypass because ``force_bypass`` is 1 is not followed by
+the decoder, so the frame after it goes out in bypass as well, and the one after
+that is overdriven again.
+
 If the decoder has no pixel ready when an overdriven frame needs one, the frame
 has starved. ``STATUS.starved`` is set and the rest of the frame goes out in
-bypass. The decoder then restarts so that the frame after next can be
-overdriven again.
+bypass. The decoder restarts on the starved frame, so the next frame is
+overdriven if the decoder has the starved frame ready at its start, and the one
+after it is.
+
+Small frames can starve with no late read. At the write port's minimum
+bandwidth a word can wait in the rate buffer for up to 2,032 cycles (the
+cap's 12,288 bits and the 3,968 bits of the stall budget at 8 bits a cycle,
+specification, section Rate buffer and fullness), and the decoder cannot read a frame's first words before
+they have been written. A frame whose sof follows the previous sof by fewer
+than 2,032 cycles plus the read latency can therefore starve. Without blanking
+that is a frame of fewer pixels (W x H), and smaller frames need blanking to
+make up the time. The 1920 x 720 panel is far from this limit.
 
 
 Memory interfaces
@@ -292,17 +307,24 @@ without its header if that was not yet packed either. No status bit is set
 for a stale frame, because its region already holds a newer frame and nothing
 of frame k is read after frame k+2 has started.
 
-From release 1.2 on, a storm of sofs a few pixels apart that overflows the
+A storm of sofs a few pixels apart that overflows the
 encoder's internal queue sets ``STATUS.overflow``. The frame being written then
 ends as if aborted, and a few frames after it write no word, not even a header,
 until a frame starts normally again. A frame never writes another frame's codes.
-The specification's section Encoder gives the exact rule.
+The rate buffer also holds at most four frame starts. A frame that starts while
+four earlier frames' headers wait there writes no word and sets
+``STATUS.overflow``. At the write port's minimum bandwidth this takes frames cut
+by sofs a few hundred pixels apart. The specification's section Encoder gives
+the exact rules.
 
 The controller must give the write port this bandwidth. Over any interval of n
-cycles during which ``mem_wr_valid`` is 1 throughout, it must accept at least
-``(n - 496) / 8`` words. So a stall lasts at most 496 cycles, and in the long
-run one word is accepted every 8 cycles, which is 8 bits per pixel at one pixel
-per cycle. The bound comes from the 4,096 bits of the rate buffer above the
+cycles in which ``mem_wr_valid`` is never 0 for more than three cycles running,
+it must accept at least ``(n - 496) / 8`` words, rounded down. Three cycles is
+the longest gap that the block leaves while words wait in the rate buffer,
+whose 32-bit read port refills the 64-bit output more slowly than a controller
+that takes a word every cycle. So a stall lasts at most 496 cycles, and in the
+long run one word is accepted every 8 cycles, which is 8 bits per pixel at one
+pixel per cycle. The bound comes from the 4,096 bits of the rate buffer above the
 fullness cap, less 128 bits held in registers.
 
 Read port
@@ -327,9 +349,15 @@ region are read while the encoder is still writing its last lines). The
 controller must return the written data for a read requested after the write
 of that address was accepted.
 
-Every response must arrive within 496 cycles of the first cycle in which its
-request was presented, counting any cycles that ``mem_rd_req_ready`` held the
-request back and not counting the time a response waits on ``mem_rd_ready``.
+Every response must arrive within 496 cycles of the cycle in which the block
+first asked for its word. That is the first cycle in which its request was
+presented or, for a request queued behind one that ``mem_rd_req_ready`` held
+back, the first cycle in which that request was presented, because the block
+presents at most one request every other cycle and the queued ones only after
+it. Cycles in which a response waits on ``mem_rd_ready`` do not count, and a
+response in the 496th cycle is in time. So the controller must also take
+requests at the rate that the decoder reads: one that holds each request for
+most of the 496 cycles misses the bound for the requests queued behind it.
 The decoder's fullness can use 12,288 of the input buffer's 16,384 bits, and in
 496 cycles it reads at most 496 x 8 bits more than that, so 128 bits of the
 buffer remain spare. A response later than this can starve the decoder, which
@@ -372,13 +400,16 @@ reaches an output in the same cycle, as the AMBA AXI protocol specification
   read waiting and no read response pending.
 - A write and a read can be taken in the same cycle. The write is then served
   first and the read after it, so a read of the address being written returns
-  the new value.
+  the new value, and its ``s_axi_rvalid`` comes in cycle 4.
 - ``s_axi_bvalid`` and ``s_axi_rvalid`` stay 1 until the response is taken.
   While a write response waits no write is taken, and while a read response
   waits no read is taken. A write can be taken while a table write waits for
   its slot, since its response is not yet up, and it starts once that
-  response has been taken. A transaction of one channel can be taken while a
-  response of the other waits.
+  response has been taken. Likewise a read can be taken while a table read
+  waits for its slot. It is held and served after that response has been
+  taken, and after a write taken in the same cycle, so it can return a value
+  written after it was taken, which AXI allows. A transaction of one channel
+  can be taken while a response of the other waits.
 - Address bits [1:0] are ignored. Register writes change only the bytes whose
   ``s_axi_wstrb`` bit is 1, so a bit that acts on write (W1C, ``TABLES``,
   ``BIST_CTRL``) needs its byte's strobe.
@@ -646,7 +677,7 @@ Contention and ordering
    * - AXI write and read in the same cycle
      - The write is served first.
    * - AXI read taken while a held write waits for its write response to be taken
-     - The read is served first, and the write after the response has been taken.
+     - The read is served first, and the write after the response has been taken. A read taken in the cycle in which that response is taken is served after the write.
    * - event and W1C clear of one STATUS bit in the same cycle
      - The event wins and the bit stays 1.
    * - ``TABLES`` write and BIST start in the same cycle, or ``TABLES`` written while BIST runs
@@ -688,14 +719,19 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - The core enters reset two cycles after ``rst_n`` falls and leaves it two
-       cycles after it rises. Pixels in flight are lost and ``pix_out_valid``
+       cycles after it rises, counted from the first ``clk`` edge that samples
+       the new level. A change of ``rst_n`` between edges c and c+1 clears the
+       pipeline from edge c+2, and after a release between edges d and d+1 the
+       first pixel taken is sampled at edge d+3. Pixels in flight are lost and ``pix_out_valid``
        is 0. Both memory ports go quiet (section Reset of the memory ports).
        STATUS, the counters, ``tables_loaded`` and BIST status are cleared, and
        a running BIST stops. The fullness returns to 64 and frame numbering
        restarts, so the first frame accepted after release is written to
        region 0 and goes out in bypass. A pending table access ends with
-       SLVERR. The ``aclk`` registers, the AXI slave and the TAP go on working,
-       and the SRAM contents are kept.
+       SLVERR. A write to ``TABLES`` or ``BIST_CTRL`` while the core is in reset
+       answers OKAY and does nothing, so no run follows the reset and
+       ``tables_loaded`` stays 0. The ``aclk`` registers, the AXI slave and the
+       TAP go on working, and the SRAM contents are kept.
    * - ``aresetn``
      - 2 ``aclk`` cycles
      - The five handshake outputs (``s_axi_awready``, ``s_axi_wready``,

@@ -620,8 +620,8 @@ already on its way to the store manager when the start arrives is dropped
 there.
 
 The packer's item queue holds four items and overflows only in a storm of sofs
-a few pixels apart. From release 1.2 on, a lost item sets ``STATUS.overflow``
-and the packer treats the loss as follows:
+a few pixels apart. A lost item sets ``STATUS.overflow`` and the packer treats
+the loss as follows:
 
 - The frame that it is on is cut as at an abort. Lines already complete stay
   valid, and the rest are reported invalid unless the region already holds a
@@ -639,6 +639,13 @@ cut, frames 5 to 7 write nothing, and frame 8 is packed whole. The decoder
 waits on a frame without a header until the second sof after it, so the two
 frames after a dropped frame go out in bypass, and the third can be overdriven
 again.
+
+The rate buffer holds one frame start mark for each of at most four frames. A
+frame that starts while four earlier frames' headers wait there finds no free
+mark. It writes no word, not even its header, and sets ``STATUS.overflow``. At
+the write port's minimum bandwidth this takes frames cut by sofs a few hundred
+pixels apart, since each frame's words then wait in the rate buffer for longer
+than such a frame lasts.
 
 Releases 1.0 and 1.1 behave as before. A start queued ahead of a lost one
 clears the loss, so the packer can append a later frame's codes to an earlier
@@ -712,8 +719,9 @@ If the FIFO is empty when an overdriven frame needs a pixel, the frame has
 starved. ``STATUS.starved`` is set, the rest of the frame goes out in bypass and
 the decoder aborts, flushing its FIFO, its input buffer and its outstanding
 reads. It also aborts when, at an accepted sof of frame k, it is still on a
-frame older than k-1. After an abort fd = k, so the frame after next is
-overdriven again.
+frame older than k-1. After an abort fd = k, so the decoder restarts on the
+starved frame k. Frame k+1 is overdriven if the decoder has frame k ready at its
+start, and frame k+2 is.
 
 
 Memories
