@@ -302,7 +302,8 @@ OWN_CHECKS ?=
 ECO_CHECKS ?=
 ECO2_CHECKS ?=
 SIGNOFF_ARGS ?=
-R4_OWN_CHECKS := check-reset-depth check-port-paths check-view-arcs check-scan-shift-faults
+R4_OWN_CHECKS := check-reset-depth check-port-paths check-view-arcs check-scan-shift-faults \
+  check-reset-margin check-reset-margin-faults
 R4_CHECKS := r4-equiv r4-lef-pins r4-lef-pins-faults check-port-paths-faults check-view-arcs-faults \
   check-reset-depth-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4 r4-gate-leads-check \
   r4-gate-leads-check-faults r4-gate-copies-faults

@@ -198,3 +198,21 @@ check-view-arcs-faults:
 check-constraint-faults: $(BUILD)/3_1_global_place.odb
 	IN=$(PLACE_FROM) STAGE='$(call run_layout,$(STAGES)/global_place.tcl,$$LOG)' LOG_CHECK='$(call run_log_check,$$LOG)' \
 	  tests/cases/checks/constraints/run.sh $(SDC_FUNC) $(CHECKS)/constraint_faults
+
+# Recovery and removal slack of the clears against the floor of the
+# specification's section Reset distribution, in every mode at every corner,
+# on the routed netlist with the flow's extraction; the same runs give the
+# slack between clk and aclk for the integration notes
+.PHONY: check-reset-margin check-reset-margin-faults
+RESET_MARGIN_NETLIST ?= build/$(DESIGN)/final.v
+RESET_MARGIN_SDC_DIR ?= build/$(DESIGN)/sdc
+RESET_MARGIN_SPEF ?= build/$(DESIGN)/6_2_extract_CORNER.spef
+RESET_MARGIN_LIBS = STDCELL_SLOW_LIB="$(STDCELL_SLOW_LIB)" STDCELL_TYP_LIB="$(STDCELL_TYP_LIB)" \
+  STDCELL_FAST_LIB="$(STDCELL_FAST_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
+  MACRO_TYP_LIBS="$(MACRO_TYP_LIBS)" MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)"
+check-reset-margin:
+	$(RESET_MARGIN_LIBS) flow/checks/reset_margin/run.sh $(CHECKS)/reset_margin $(RESET_MARGIN_NETLIST) \
+	  $(RESET_MARGIN_SDC_DIR) $(RESET_MARGIN_SPEF)
+check-reset-margin-faults:
+	$(RESET_MARGIN_LIBS) tests/cases/checks/reset_margin/run.sh $(CHECKS)/reset_margin_faults \
+	  $(RESET_MARGIN_NETLIST) $(RESET_MARGIN_SDC_DIR) $(RESET_MARGIN_SPEF)

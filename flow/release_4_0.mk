@@ -58,14 +58,15 @@ R4_MAKE = $(MAKE) --no-print-directory DESIGN=$(R4_DESIGN) RTL_FILES="$(R4_RTL_F
 ifeq ($(DESIGN),odc)
 
 # The constraints as the flow reads them: the func and bist files of release
-# 4.0 with the BIST status bundle, and release 3.0's shift file
+# 4.0 with the BIST status bundle, and the shift file, which sources release
+# 3.0's
 $(R4_BUILD)/sdc/func.sdc: $(R4_DIR)/func.sdc $(ECO_EXTRA_SDC)
 	@mkdir -p $(@D)
 	cat $^ > $@
 $(R4_BUILD)/sdc/bist.sdc: $(R4_DIR)/bist.sdc $(R4_DIR)/func.sdc $(ECO_EXTRA_SDC)
 	@mkdir -p $(@D)
 	cat $(R4_DIR)/bist.sdc $(ECO_EXTRA_SDC) > $@
-$(R4_BUILD)/sdc/shift.sdc: flow/sdc/shift.sdc
+$(R4_BUILD)/sdc/shift.sdc: $(R4_DIR)/shift.sdc flow/sdc/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 r4-sdc: $(R4_SDCS)

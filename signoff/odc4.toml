@@ -34,7 +34,7 @@ sdc = ["flow/release_4.0/func.sdc", "eco/sdc/status_bundle.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
+sdc = ["flow/release_4.0/shift.sdc"]
 
 [[mode]]
 name = "bist"
