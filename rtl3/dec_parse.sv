@@ -18,6 +18,7 @@ module dec_parse
   // overdrive unit
   input  logic                   od_frame_sof,
   input  logic [1:0]             od_frame_tag,
+  input  logic                   od_frame_restart,
   input  logic                   od_starved,
   output logic                   restart,
   output logic [1:0]             restart_frame,
@@ -95,7 +96,8 @@ module dec_parse
   logic [2:0]  qp;
   logic [1:0]  input_frame;
 
-  // restart on starvation or when the input has moved two frames past us
+  // restart on starvation, when the input has moved two frames past us, or when the overdrive
+  // unit starts a frame afresh
   logic [1:0] decoding;
   logic [1:0] lag;
   logic       reset_frame;
@@ -110,7 +112,7 @@ module dec_parse
       restart_frame <= 2'd0;
       input_frame   <= 2'd0;
     end else begin
-      restart       <= !clear && ((od_frame_sof && (lag >= 2'd2)) || od_starved);
+      restart       <= !clear && ((od_frame_sof && (od_frame_restart || (lag >= 2'd2))) || od_starved);
       restart_frame <= od_frame_sof ? od_frame_tag : input_frame;
       if (clear) begin
         input_frame <= 2'd0;

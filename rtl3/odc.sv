@@ -140,6 +140,7 @@ module odc (
   logic        od_pop;
   logic        od_frame_sof;
   logic [1:0]  od_frame_tag;
+  logic        od_frame_restart;
   logic        od_starved;
 
   // registers to units
@@ -273,6 +274,7 @@ module odc (
     .od_pop           (od_pop),
     .od_frame_sof     (od_frame_sof),
     .od_frame_tag     (od_frame_tag),
+    .od_frame_restart (od_frame_restart),
     .od_starved       (od_starved),
     .bist_enable      (bist_enable[1]),
     .bist_valid       (bist_valid),
@@ -296,6 +298,10 @@ module odc (
     .s1_data           (s1_data),
     .s1_in_frame       (s1_in_frame),
     .s1_frame_tag      (s1_frame_tag),
+    .frame_width       (frame_width),
+    .frame_height      (frame_height),
+    .previous_width    (frame_start_width),
+    .previous_height   (frame_start_height),
     .fifo_valid        (fifo_valid),
     .fifo_first        (fifo_first),
     .fifo_tag          (fifo_tag),
@@ -304,6 +310,7 @@ module odc (
     .od_pop            (od_pop),
     .od_frame_sof      (od_frame_sof),
     .od_frame_tag      (od_frame_tag),
+    .od_frame_restart  (od_frame_restart),
     .od_starved        (od_starved),
     .pix_out_valid     (pix_out_valid),
     .pix_out_sof       (pix_out_sof),

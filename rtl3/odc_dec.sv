@@ -2,7 +2,8 @@
 // The prefetcher fills the input buffer from the frame store, the parser walks the group codes
 // with the encoder's rate control, and the group engine rebuilds each group against its own line
 // buffer. The decoder runs up to sixteen pixels ahead of the overdrive unit, frame after frame,
-// and restarts at the input's frame when it starves or falls two frames behind.
+// and restarts at the input's frame when it starves, falls two frames behind or the overdrive unit
+// starts a frame afresh.
 module odc_dec
   import odc_pkg::*;
 (
@@ -46,6 +47,7 @@ module odc_dec
   input  logic             od_pop,
   input  logic             od_frame_sof,
   input  logic [1:0]       od_frame_tag,
+  input  logic             od_frame_restart,
   input  logic             od_starved,
 
   // memory BIST
@@ -230,6 +232,7 @@ module odc_dec
     .clear         (hold),
     .od_frame_sof  (od_frame_sof),
     .od_frame_tag  (od_frame_tag),
+    .od_frame_restart (od_frame_restart),
     .od_starved    (od_starved),
     .restart       (restart),
     .restart_frame (restart_frame),

@@ -4,7 +4,8 @@
 // path is fixed at seven cycles from the pixel input: transit register, table
 // read, two interpolation stages and the bypass mux at the output registers.
 // A frame is overdriven only when the decoder's FIFO holds the previous frame at
-// its accepted sof; software table accesses take free slots in the table stage.
+// its accepted sof, that frame had the same size and no sof was refused since it.
+// Software table accesses take free slots in the table stage.
 module odc_od (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +17,10 @@ module odc_od (
   input  logic [23:0] s1_data,
   input  logic        s1_in_frame,
   input  logic [1:0]  s1_frame_tag,
+  input  logic [10:0] frame_width,
+  input  logic [9:0]  frame_height,
+  input  logic [10:0] previous_width,
+  input  logic [9:0]  previous_height,
 
   input  logic        fifo_valid,
   input  logic        fifo_first,
@@ -25,6 +30,7 @@ module odc_od (
   output logic        od_pop,
   output logic        od_frame_sof,
   output logic [1:0]  od_frame_tag,
+  output logic        od_frame_restart,
   output logic        od_starved,
 
   output logic        pix_out_valid,
@@ -76,6 +82,10 @@ module odc_od (
   // frame decision at the accepted sof
   logic       frame_active;
   logic       accepted_sof;
+  logic       refused_sof;
+  logic       sof_missed;
+  logic       same_size;
+  logic       fresh_frame;
   logic       overdrive_allowed;
   logic       head_matches;
   logic       frame_overdrive;
@@ -84,11 +94,17 @@ module odc_od (
   logic       pixel_overdrive;
   logic [1:0] previous_tag;
 
+  // After a refused sof the panel shows other pixels than the decoder holds, and a frame of
+  // another size goes to bypass whole, not only where the previous frame lacks its pixel.
+  // The decoder then restarts at the frame, so the frame after it can be overdriven.
   assign accepted_sof      = s1_valid && s1_sof && s1_in_frame;
+  assign refused_sof       = s1_valid && s1_sof && !s1_in_frame;
+  assign same_size         = (frame_width == previous_width) && (frame_height == previous_height);
+  assign fresh_frame       = sof_missed || !same_size;
   assign overdrive_allowed = tables_loaded && !ctrl_force_bypass && !bist_hold;
   assign previous_tag      = s1_frame_tag - 2'd1;
   assign head_matches      = fifo_valid && fifo_first && (fifo_tag == previous_tag);
-  assign frame_overdrive   = accepted_sof ? (head_matches && overdrive_allowed) : frame_active;
+  assign frame_overdrive   = accepted_sof ? (head_matches && overdrive_allowed && !fresh_frame) : frame_active;
   assign frame_pixel       = s1_valid && s1_in_frame && !bist_hold;
 
   assign od_pop          = frame_pixel && frame_overdrive && fifo_valid;
@@ -107,13 +123,25 @@ module odc_od (
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      od_frame_sof <= 1'b0;
-      od_frame_tag <= '0;
-      od_starved   <= 1'b0;
+      sof_missed <= 1'b0;
+    end else if (accepted_sof) begin
+      sof_missed <= 1'b0;
+    end else if (refused_sof) begin
+      sof_missed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      od_frame_sof     <= 1'b0;
+      od_frame_tag     <= '0;
+      od_frame_restart <= 1'b0;
+      od_starved       <= 1'b0;
     end else begin
-      od_frame_sof <= accepted_sof;
-      od_frame_tag <= s1_frame_tag;
-      od_starved   <= starve;
+      od_frame_sof     <= accepted_sof;
+      od_frame_tag     <= s1_frame_tag;
+      od_frame_restart <= accepted_sof && fresh_frame;
+      od_starved       <= starve;
     end
   end
 
