@@ -533,14 +533,35 @@ def packer_outcome(items, lost, depth=PACK_QUEUE_DEPTH):
 
 # system output
 
-def expected_output(input_frames, decoded_frames, table_sets):
-    """Frame 0 in bypass, frame k overdriven from decoded frame k-1 with table_sets[k]."""
-    output = []
+def overdrive_sources(input_frames, accepted=None):
+    """For each frame, the index of the frame that it is overdriven from, or None for a frame
+    in bypass. accepted[k] is False for a frame whose sof was refused. A frame is overdriven
+    from the frame just before it, when that frame was accepted and has the same size."""
+    sources = []
+    previous = None
     for k, frame in enumerate(input_frames):
-        if k == 0:
+        if accepted is not None and not accepted[k]:
+            sources.append(None)
+            previous = None
+            continue
+        size = (len(frame[0]), len(frame))
+        if previous is not None and size == (len(input_frames[previous][0]), len(input_frames[previous])):
+            sources.append(previous)
+        else:
+            sources.append(None)
+        previous = k
+    return sources
+
+
+def expected_output(input_frames, decoded_frames, table_sets, accepted=None):
+    """Each frame overdriven from the decoded frame that overdrive_sources gives, with
+    table_sets[k], or in bypass. decoded_frames[k] may be None for a refused frame."""
+    output = []
+    for k, (frame, source) in enumerate(zip(input_frames, overdrive_sources(input_frames, accepted))):
+        if source is None:
             output.append([list(row) for row in frame])
             continue
-        previous_frame = decoded_frames[k - 1].rgb
+        previous_frame = decoded_frames[source].rgb
         out_frame = []
         for y, row in enumerate(frame):
             previous_row = previous_frame[y]

@@ -248,6 +248,34 @@ class Overdrive(unittest.TestCase):
         self.assertEqual(output[0], frames[0])
         self.assertEqual(output[1][1][7], model.overdrive_pixel(table_set, decoded[0].rgb[1][7], frames[1][1][7]))
 
+    def decoded_noise(self, sizes):
+        params = model.Params()
+        frames = [gen_cases.noise_frames(k + 1, 1, width, height)[0] for k, (width, height) in enumerate(sizes)]
+        sequence = model.encode_sequence(frames, params)
+        decoded = [model.decode_frame(encoded.words, width, height, params, encoded.pointers)
+                   for encoded, (width, height) in zip(sequence, sizes)]
+        return frames, decoded
+
+    def test_size_change_bypass(self):
+        sizes = [(480, 2), (480, 2), (960, 2), (960, 2), (960, 1), (960, 1), (480, 3)]
+        frames, decoded = self.decoded_noise(sizes)
+        table_set = (model.table_words(model.typical_table()),) * 3
+        self.assertEqual(model.overdrive_sources(frames), [None, 0, None, 2, None, 4, None])
+        output = model.expected_output(frames, decoded, [table_set] * len(frames))
+        for k in (2, 4, 6):
+            self.assertEqual(output[k], frames[k])
+        self.assertEqual(output[3][1][700], model.overdrive_pixel(table_set, decoded[2].rgb[1][700], frames[3][1][700]))
+
+    def test_refused_frame(self):
+        frames, decoded = self.decoded_noise([(480, 2)] * 5)
+        accepted = [True, True, False, True, True]
+        decoded[2] = None
+        table_set = (model.table_words(model.typical_table()),) * 3
+        self.assertEqual(model.overdrive_sources(frames, accepted), [None, 0, None, None, 3])
+        output = model.expected_output(frames, decoded, [table_set] * 5, accepted)
+        self.assertEqual(output[2:4], frames[2:4])
+        self.assertEqual(output[4][0][9], model.overdrive_pixel(table_set, decoded[3].rgb[0][9], frames[4][0][9]))
+
 
 class Cases(unittest.TestCase):
     def test_committed_cases_current(self):
