@@ -382,6 +382,7 @@
                    "status after a frame decoded from an aborted one");
 
     run_single_line_frames();
+    run_size_changes();
   endtask
 
   // Noise frames of one 480-pixel line without blanking, with the write port taking one
@@ -443,6 +444,52 @@
     end
     check_register(REG_STATUS, 32'h1 << ST_TABLES, 32'h33F, "status after single-line frames");
     check_register(REG_FRAME_COUNT, SINGLE_LINE_FRAMES, 32'hFFFF, "single-line frames accepted");
+  endtask
+
+  // Frames of flat patches whose width, height or both change: 990x4, then 1173x4, 1173x2
+  // and 990x3. The first frame of each size goes out in bypass without starving the decoder,
+  // and the frames after it are overdriven from the frame before them.
+  localparam int SIZE_FRAMES = 10;
+
+  task automatic run_size_changes();
+    int widths [SIZE_FRAMES] = '{990, 990, 1173, 1173, 1173, 1173, 1173, 1173, 990, 990};
+    int lines [SIZE_FRAMES] = '{4, 4, 4, 4, 4, 2, 2, 2, 3, 3};
+    bit fresh [SIZE_FRAMES] = '{1, 0, 1, 0, 0, 1, 0, 0, 1, 0};
+    int first;
+    int pixels;
+    int frame;
+
+    pulse_core_reset(4);
+    wait_clk(4);
+    write_mode = WRITE_ALWAYS;
+    set_tables();
+
+    first = frames_sent;
+    for (int f = 0; f < SIZE_FRAMES; f++) begin
+      write_register(REG_FRAME_WIDTH, widths[f]);
+      write_register(REG_FRAME_HEIGHT, lines[f]);
+      drive_idle(16);
+      pixels = widths[f] * lines[f];
+      send_own_frame(widths[f], lines[f], pixels, fresh[f] ? MODE_BYPASS : MODE_EXACT, 20 + f, 19 + f);
+      drive_idle(1);
+    end
+    wait_pixels_out();
+    wait_clk(64);
+
+    for (int f = 0; f < SIZE_FRAMES; f++) begin
+      frame = first + f;
+      pixels = widths[f] * lines[f];
+      if (fresh[f] && frame_as_input[frame] != pixels) begin
+        fail($sformatf("size changes: frame %0d of %0dx%0d has %0d of %0d pixels in bypass",
+                       f, widths[f], lines[f], frame_as_input[frame], pixels));
+      end
+      if (!fresh[f] && frame_matches[frame] != pixels) begin
+        fail($sformatf("size changes: frame %0d of %0dx%0d has %0d of %0d pixels overdriven from frame %0d",
+                       f, widths[f], lines[f], frame_matches[frame], pixels, f - 1));
+      end
+    end
+    check_register(REG_STATUS, 32'h1 << ST_TABLES, 32'h33F, "status after frames of changing size");
+    check_register(REG_FRAME_COUNT, SIZE_FRAMES, 32'hFFFF, "frames of changing size accepted");
   endtask
 
   // A long mem_wr stall in frame 1 overflows the rate buffer
@@ -1790,6 +1837,7 @@
     check_irq(1'b0, "irq after rst_n");
 
     run_three_starts();
+    run_refused_starts();
   endtask
 
   // 720-line frames with a sof at t0, t0 + 100 and t0 + 200, then two whole frames. Neither
@@ -1831,4 +1879,71 @@
     check_register(REG_STATUS, (32'h1 << ST_FRAMING) | (32'h1 << ST_TABLES), 32'h33F,
                    "status after three starts and two whole frames");
     check_register(REG_FRAME_COUNT, 4, 32'hFFFF, "frames accepted in the three-start case");
+  endtask
+
+  // Frames of 480x2 flat patches with sofs refused in between, once with CTRL.enable
+  // cleared and once by aresetn. The panel shows the refused frame in bypass, so the next
+  // accepted frame goes out in bypass too and the one after it is overdriven from it.
+  // Neither aresetn nor a cleared enable changes anything when no sof comes in between.
+  localparam int REFUSED_FRAMES = 9;
+  localparam int REFUSED_WIDTH = 480;
+  localparam int REFUSED_LINES = 2;
+
+  task automatic restore_video_registers();
+    write_register(REG_FRAME_WIDTH, REFUSED_WIDTH);
+    write_register(REG_FRAME_HEIGHT, REFUSED_LINES);
+    write_register(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic run_refused_starts();
+    int modes [REFUSED_FRAMES] = '{MODE_BYPASS, MODE_EXACT, MODE_BYPASS, MODE_BYPASS, MODE_EXACT,
+                                   MODE_BYPASS, MODE_BYPASS, MODE_EXACT, MODE_EXACT};
+    int first;
+    int pixels;
+    int frame;
+
+    watchdog_cycles = cycle + 40000;
+    pulse_core_reset(4);
+    wait_clk(4);
+    restore_video_registers();
+    set_tables();
+    drive_idle(16);
+
+    first = frames_sent;
+    pixels = REFUSED_WIDTH * REFUSED_LINES;
+    for (int f = 0; f < REFUSED_FRAMES; f++) begin
+      case (f)
+        2: write_register(REG_CTRL, 32'h0);
+        3: write_register(REG_CTRL, 32'h1);
+        5: pulse_axi_reset(2);
+        6: restore_video_registers();
+        7: begin
+          pulse_axi_reset(2);
+          restore_video_registers();
+        end
+        8: begin
+          write_register(REG_CTRL, 32'h0);
+          write_register(REG_CTRL, 32'h1);
+        end
+        default: ;
+      endcase
+      drive_idle(16);
+      send_own_frame(REFUSED_WIDTH, REFUSED_LINES, pixels, modes[f], 40 + f, 39 + f);
+      drive_idle(1);
+    end
+    wait_pixels_out();
+    wait_clk(64);
+
+    for (int f = 0; f < REFUSED_FRAMES; f++) begin
+      frame = first + f;
+      if (modes[f] == MODE_BYPASS && frame_as_input[frame] != pixels) begin
+        fail($sformatf("refused starts: frame %0d has %0d of %0d pixels in bypass", f, frame_as_input[frame], pixels));
+      end
+      if (modes[f] == MODE_EXACT && frame_matches[frame] != pixels) begin
+        fail($sformatf("refused starts: frame %0d has %0d of %0d pixels overdriven from frame %0d",
+                       f, frame_matches[frame], pixels, f - 1));
+      end
+    end
+    check_register(REG_STATUS, 32'h1 << ST_TABLES, 32'h33F, "status after refused starts");
+    check_register(REG_FRAME_COUNT, REFUSED_FRAMES - 2, 32'hFFFF, "frames accepted around two refused starts");
   endtask
