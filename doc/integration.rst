@@ -509,6 +509,11 @@ The first frame after this goes out in bypass, because there is no previous
 frame, and the frames after it are overdriven. The same sequence from step 4
 applies after every ``rst_n``, since ``rst_n`` clears ``tables_loaded``.
 
+Later, a new ``FRAME_WIDTH`` or ``FRAME_HEIGHT`` between frames, or frames sent
+while ``CTRL.enable`` is 0, cost one more frame in bypass. The first frame
+accepted after either goes out in bypass and the next is overdriven again
+(interface specification, section Overdrive and bypass).
+
 Table reload
 ------------
 

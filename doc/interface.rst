@@ -249,10 +249,24 @@ Overdrive and bypass
 The first frame accepted after ``rst_n`` or BIST goes out in bypass, because
 it has no previous frame. A later frame is overdriven when all of these hold at
 its start: the decoder has the previous frame ready, ``tables_loaded`` is 1 and
-``CTRL.force_bypass`` is 0. In an overdriven frame each output pixel is the
-interpolation of the specification's section Overdrive, per colour, and a
-single pixel still goes out in bypass when its line is invalid in memory, when
-a table access displaced it, or when ``force_bypass`` is 1 or
+``CTRL.force_bypass`` is 0. Two more kinds of frame go out wholly in bypass,
+as the first frame does, and the frame after each can be overdriven from it:
+
+- a frame whose width or height, as taken at its start, differs from the
+  previous accepted frame's, even where that frame has a pixel at the same
+  place
+- the first frame accepted after a valid ``pix_in_sof`` that was not accepted
+  (with ``CTRL.enable`` at 0, written so or cleared by ``aresetn``), since the
+  panel then shows that frame in bypass
+
+For example, after two 990x4 frames and a write of 1173 to ``FRAME_WIDTH``,
+the first 1173x4 frame goes out in bypass and the second is overdriven from
+it. Neither case sets ``STATUS.starved``.
+
+In an overdriven frame each output pixel is the interpolation of the
+specification's section Overdrive, per colour, and a single pixel still goes
+out in bypass when its line is invalid in memory, when a table access
+displaced it, or when ``force_bypass`` is 1 or
 ``tables_loaded`` is 0 as it passes. Setting ``force_bypass`` therefore acts
 from the next pixel. Clearing it in mid-frame brings overdrive back from the
 next pixel only if the frame started overdriven.
@@ -706,7 +720,9 @@ No port accepts a transfer while the logic behind it is in reset.
        transaction starts from the fall on. The RW registers return to their
        reset values and ``irq`` falls. The frame in progress completes,
        because enable, width, height and bases are taken at its start. Later
-       frames go out in bypass until software sets ``CTRL.enable`` again. A
+       frames go out in bypass until software sets ``CTRL.enable`` again, and
+       if a sof came in the meantime, so does the first frame accepted after
+       it (section Overdrive and bypass). A
        table access in progress is either done or dropped inside the core,
        and gets no response. The release is synchronous: at the first
        ``aclk`` edge with ``aresetn`` high the slave is still in reset, so no

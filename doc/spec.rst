@@ -154,7 +154,9 @@ safe because the two clocks are synchronous.
      - signals
    * - ``u_enc`` to ``u_od``
      - the pixel after the input registers (``s1_valid``, ``s1_sof``,
-       ``s1_sol``, ``s1_data``) with ``s1_in_frame`` and ``s1_frame_tag[1:0]``
+       ``s1_sol``, ``s1_data``) with ``s1_in_frame`` and ``s1_frame_tag[1:0]``,
+       and the size of the last accepted frame (``frame_start_width``,
+       ``frame_start_height``)
    * - ``u_enc`` to ``u_sm``
      - word stream (``wr_valid``, ``wr_ready``, ``wr_data[63:0]``,
        ``wr_first`` for the header word, ``wr_region``), and pulses
@@ -169,7 +171,8 @@ safe because the two clocks are synchronous.
    * - ``u_dec`` and ``u_od``
      - the FIFO head (``fifo_valid``, ``fifo_first``, ``fifo_tag``,
        ``fifo_ok``, ``fifo_data``), popped by ``od_pop``, and back to the
-       decoder ``od_frame_sof`` with its tag and ``od_starved``
+       decoder ``od_frame_sof`` with its tag, ``od_frame_restart`` and
+       ``od_starved``
    * - ``u_regs`` to units
      - ``ctrl_enable``, ``ctrl_force_bypass``, frame width and height, both
        frame bases
@@ -573,7 +576,8 @@ out = (3,560 * 6 + 3,512 * 10 + 128) >> 8 = 221. The level rises from 90 to
 A pixel goes out in bypass (out = cur) when any of these holds:
 
 - ``CTRL.force_bypass`` is 1, or ``tables_loaded`` is 0
-- the frame has no decodable previous frame
+- the previous frame is not decodable, differs in size, or is not what the
+  panel showed last (section Decoder)
 - the FIFO entry is not a decoded pixel (``fifo_ok`` = 0)
 - the frame has starved
 - a software table access displaced the pixel
@@ -697,9 +701,31 @@ and the rest of that frame, give entries with ``fifo_ok`` = 0, and the parser
 discards the frame's remaining words.
 
 At an accepted sof of frame k, the overdrive unit overdrives the frame only if
-the FIFO head is a first entry tagged ``(k-1)[1:0]``, ``tables_loaded`` is 1
-and ``force_bypass`` is 0. Otherwise the whole frame goes out in bypass. Frame 0
-after any reset of the core therefore goes out in bypass.
+all of these hold:
+
+- the FIFO head is a first entry tagged ``(k-1)[1:0]``
+- the width and height taken at this sof equal those of frame k-1
+- every sof since frame k-1's was accepted
+- ``tables_loaded`` is 1 and ``force_bypass`` is 0
+
+Otherwise the whole frame goes out in bypass. Frame 0 after any reset of the
+core therefore goes out in bypass. A frame of another size than frame k-1 goes
+out in bypass as a whole, rather than only at the pixels that frame k-1 lacks,
+which keeps the decision at the sof. A refused sof means that the panel last
+showed that frame's pixels in bypass and not frame k-1. In both cases the
+overdrive unit sends ``od_frame_restart`` with ``od_frame_sof``, and the
+decoder restarts at frame k as after an abort, so frame k+1 can be overdriven
+from frame k. The overdrive unit takes the size of frame k-1 from the
+encoder's framing, which keeps the size of every accepted frame from its sof
+to the next.
+
+For example, two frames of 990x4 are followed by a write of 1173 to
+``FRAME_WIDTH`` and two frames of 1173x4. The first 1173-wide frame goes out in
+bypass and the second is overdriven from it, with no starvation. Or frames A
+and B are accepted, frame C comes while ``CTRL.enable`` is 0 and goes out in
+bypass, and frames D and E follow with ``CTRL.enable`` at 1 again. D goes out
+in bypass and E is overdriven from D. A sof that ``aresetn`` leaves refused,
+by clearing ``CTRL.enable``, counts the same.
 
 Overflow and starvation
 -----------------------
@@ -838,7 +864,8 @@ What each reset does alone:
   handshake outputs at once, so they are 0 from the first cycle of the reset,
   and stops a held transaction from starting in that cycle. The frame in progress completes, because width,
   height and enable are sampled at sof. Later frames go out in bypass until
-  software sets ``CTRL.enable`` again.
+  software sets ``CTRL.enable`` again, and if a sof came in the meantime, so
+  does the first frame accepted after it (section Decoder).
 - ``trst_n`` puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and
   drops a pending start request. It never starts or stops a BIST run.
 
@@ -1404,7 +1431,8 @@ budgets stay in nanoseconds, since they are the neighbours' delays, the pixel
 path stays at 7 cycles (56 ns), and IR drop and electromigration are judged at
 1.25 times the new peak. Release 4.0 starts from release 3.1's RTL. Where the
 trial below calls for an RTL change, the changed RTL stands beside release
-3.1's in a directory of its own.
+3.1's in a directory of its own. Its overdrive decision differs from release
+3.1's at a change of frame size and after a refused sof (section Decoder).
 
 Clocks and modes
 ----------------

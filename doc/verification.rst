@@ -89,9 +89,11 @@ forgets every outstanding read.
 Runs
 ====
 
-Frames are 1920 pixels wide. The cycle counts were measured on the current RTL
-and move by a few percent with it. Together the runs take about 629,000 core
-cycles, about 8 seconds in Verilator on the RTL.
+The frames of the generated cases are 1920 pixels wide, and frames of other
+widths are made by the bench from flat patches. The cycle counts were measured
+on the current RTL and move by a few percent with it. Together the runs take
+about 1,454,000 core cycles, about 24 seconds in Verilator on the RTL, half of
+that in the regs run's 720-line frames.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +110,7 @@ cycles, about 8 seconds in Verilator on the RTL.
        frames 1 to 3, which must be 1000), ``latency_cycles`` (at most 9) and
        the power window from the sof of frame 1 to the last pixel of frame 3.
        ``irq`` stays low with every enable set.
-     - 75,000
+     - 77,000
    * - natural
      - Three 6-line natural frames with 8% random input gaps, 64 idle cycles
        after each line and 200 to 400 between frames. The write port is ready
@@ -116,7 +118,7 @@ cycles, about 8 seconds in Verilator on the RTL.
        gaps. The frame bases are moved to 0x55000 and 0x80000. The tables are
        loaded during frame 0, which goes out in bypass, so no pixel may be
        displaced.
-     - 40,000
+     - 41,000
    * - reload
      - Four 4-line natural frames. In frame 1, which has no gaps, five table
        words are rewritten with their own value and one is read back. Each
@@ -128,7 +130,7 @@ cycles, about 8 seconds in Verilator on the RTL.
        identity tables are loaded in blanking, which displaces nothing, and
        frames 2 and 3 match the model. ``STATUS.displaced``, its interrupt and
        W1C are checked.
-     - 51,000
+     - 54,000
    * - frames
      - Four 4-line texture frames with the write port ready for 4 cycles in 32,
        one word per 8 cycles, so the rate buffer carries words across frame
@@ -141,8 +143,13 @@ cycles, about 8 seconds in Verilator on the RTL.
        wholly in bypass while the decoder restarts. Then ``rst_n`` is pulsed,
        frame 0 is sent again without the sol of line 2, and frame 1, decoded
        from it, must match the model in lines 0 and 1 and go to bypass at line
-       2 without starving.
-     - 55,000
+       2 without starving. Next come sixteen single-line frames with the write
+       port at one word per 8 cycles. Last, after ``rst_n``, frames of flat
+       patches change size: two of 990x4, three of 1173x4, three of 1173x2
+       and two of 990x3, with the memory always ready. The first frame of each
+       size must be wholly in bypass and every later one overdriven from the
+       frame before it, pixel by pixel, with no ``STATUS.starved``.
+     - 102,000
    * - overflow
      - The write port stalls for 4000 cycles from line 1 of frame 1, well past
        the 496 cycles that the interface specification allows.
@@ -150,7 +157,7 @@ cycles, about 8 seconds in Verilator on the RTL.
        clears them. Frame 1 itself is still overdriven, frame 2 goes to bypass
        from the overflowed line on, and frame 3 and the words of frames 2 and 3
        match the model.
-     - 37,000
+     - 79,000
    * - starve
      - Read responses stop for 4500 cycles from pixel 1500 of frame 1.
        ``STATUS.starved`` and ``irq`` must rise, frame 1 goes out as the model
@@ -160,7 +167,7 @@ cycles, about 8 seconds in Verilator on the RTL.
        cleared halfway through it, and the write port stalls for 2000 cycles
        from 600 pixels before its end. The encoder must finish the frame on
        its own activity, and every word of it must be written.
-     - 39,000
+     - 44,000
    * - resets
      - Each reset alone in mid-traffic. ``rst_n`` is pulsed for 4 cycles in
        frame 1 while a table write waits for its slot. The write must end with
@@ -178,7 +185,7 @@ cycles, about 8 seconds in Verilator on the RTL.
        frame 3 ``trst_n`` is pulsed for 50 ns in the middle of a data scan,
        and the first scan after it reads IDCODE. The table port then works
        again.
-     - 65,000
+     - 68,000
    * - reset_all (``+seed=1`` and ``+seed=2``)
      - The block starts without reset under random pixel traffic and then
        gets all three resets together at their minimum lengths. The same is
@@ -191,7 +198,7 @@ cycles, about 8 seconds in Verilator on the RTL.
        nothing from the decoder, which restarts at the next sof, so frame 2
        must be wholly overdriven or wholly in bypass, and frame 3 matches the
        model.
-     - 52,000 each
+     - 55,000 each
    * - bist
      - BIST is started from ``BIST_CTRL`` at pixel 3000 of an overdriven frame.
        From then on every pixel is the input. Table accesses end with SLVERR,
@@ -215,13 +222,13 @@ cycles, about 8 seconds in Verilator on the RTL.
        changed and a word of another table does not. A last run with no fault
        must clear the fail bits a cycle after its start and end with every
        macro passing.
-     - 149,000
+     - 152,000
    * - tap
      - IDCODE after reset and by instruction, the instruction register's
        capture value, BYPASS and four unused codes acting as BYPASS,
        MBIST_STATUS after reset, Test-Logic-Reset by five cycles of ``tms``,
        and ``trst_n`` in the middle of an instruction scan.
-     - 2,000
+     - 2,500
    * - regs
      - Reset value of every register, write and read-back of every RW register
        with its field mask, writes to read-only registers, unaligned addresses,
@@ -234,11 +241,20 @@ cycles, about 8 seconds in Verilator on the RTL.
        mid-line) on 480-pixel lines. Each fault sets ``framing_error``, which
        is cleared by W1C and drives ``irq`` through its enable, and
        ``FRAME_COUNT`` counts the frames that each fault starts. Every
-       accepted frame, aborted ones included, must write its header.
-     - 8,800
+       accepted frame, aborted ones included, must write its header. Then
+       three sofs come 100 pixels apart in 480x720 frames, and the whole
+       frame after them must be overdriven. Last, after ``rst_n``, 480x2
+       frames of flat patches have refused sofs in between, one with
+       ``CTRL.enable`` written 0 and one after an ``aresetn`` pulse. The
+       refused frame and the first frame accepted after it must be in
+       bypass, and the next overdriven from that one. After an ``aresetn``
+       pulse, and after ``CTRL.enable`` is cleared and set, with no sof in
+       between, the next frame must still be overdriven. ``FRAME_COUNT``
+       must count the seven frames accepted.
+     - 725,000
    * - total
      -
-     - 629,000
+     - 1,454,000
 
 
 Review findings
@@ -396,6 +412,18 @@ on the RTL as it first arrived. The copies are not kept in the repository.
      - bist
      - the line-buffer bank's fault leaves ``BIST_STATUS`` at 0x10000 and
        ``STATUS.bist_fail`` and ``irq`` at 0, while MBIST_STATUS is right
+   * - the overdrive unit deciding from the FIFO head alone, blind to a
+       change of frame size (release 4.0 as first released)
+     - frames
+     - frame 24 pixel 0, the first 1173x4 frame after two of 990x4, comes
+       out as 76fd35 where the bypass value 5adb60 is expected. The first
+       1173x2 and 990x3 frames fail the same way.
+   * - the same, blind to a refused sof (release 4.0 as first released)
+     - regs
+     - frame 7 pixel 0, the first accepted after a sof refused with
+       ``CTRL.enable`` at 0, comes out as 892003 where the bypass value
+       683707 is expected, and frame 10, the first after the sof refused
+       behind ``aresetn``, likewise.
 
 
 Mutants
@@ -780,7 +808,9 @@ simulation (see Netlist equivalence). ``DISPLACED_COUNT`` saturation and
 ``FRAME_COUNT`` wrapping would take too many cycles. An event and a W1C clear of
 the same STATUS bit in one cycle, and the pointer table's write and read in one
 cycle, cannot be aimed at from the ports and are left to the unit benches.
-Frame widths other than 1920 are run only in bypass, in the regs run.
+Frame widths other than 1920 are overdriven only in frames of flat patches
+(the frames and regs runs), which the codec keeps lossless, so at those widths
+the quantizer never leaves step 0.
 
 Release 1.1
 ===========
@@ -1230,11 +1260,13 @@ Release 4.0
 ===========
 
 Release 4.0 is release 3.1's function at 125 MHz (specification, section
-Release 4.0), so its bench is release 3.1's, held unchanged in the lock:
-release 1.2's bench with the storm patch and release 3.1's handshake patch,
-the SRAM fault models and the generated cases. The grade is then reached by
-the design alone. The bench runs on release 4.0's RTL, which is release
-3.1's unless the trial changes it, at the periods of release 4.0's design
+Release 4.0), with an overdrive decision that also covers a change of frame
+size and a refused sof. Its bench is release 3.1's (release 1.2's bench with
+the storm patch and release 3.1's handshake patch, the SRAM fault models and
+the generated cases) with two phases added for that decision, the size
+changes at the end of the frames run and the refused sofs at the end of the
+regs run (section Runs). The grade itself is reached by the design alone.
+The bench runs on release 4.0's RTL at the periods of release 4.0's design
 description (``flow/release_4.0/design.json``), with ``clk`` at 8.0 ns and
 ``aclk`` made at half the rate.
 
@@ -1247,9 +1279,16 @@ and before the next ``clk`` edge at 8.0 ns. It comes from the drive point
 1 ns after the falling edge of ``clk`` at 4.0 ns, the fall of ``aresetn``
 2.3 ns later and the check 0.5 ns after that.
 
-Coverage and mutants are judged on release 4.0's RTL. Where that RTL is
-release 3.1's, so are the mutant draw, its survivors and their verdicts. The
-sign-off command proves the netlists equal to release 4.0's RTL.
+Coverage and mutants are judged on release 4.0's RTL. With its overdrive
+decision, the run ``--only lock,design,bench,coverage,mutants`` gives 99.05%
+of lines (2,407 of 2,430) and 97.14% of branches (986 of 1,015). The mutants
+check catches 29 of the 30 general mutants, with one more proved equivalent,
+and 16 of the 20 control mutants, with two more proved equivalent and one set
+aside and redrawn. The survivors, 16 of the general draw and 95, 98, 105 and
+112 of the control draw, stand at the places of release 3.1's survivors 16,
+95, 99, 105 and 112, so their verdicts hold (section Release 3.1), with 99
+renumbered 98. The sign-off command proves the netlists equal to release
+4.0's RTL.
 
 The project's own checks of the layout run on release 4.0's routed layout
 and netlist:
