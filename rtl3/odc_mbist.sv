@@ -50,7 +50,7 @@ module odc_mbist (
 
   // These flip-flops sample every cycle, so they stay on the free-running
   // clock. After a reset they learn the request level before they may see an
-  // edge, which keeps a request left high across rst_n from starting a run.
+  // edge, so a request pulse that spans the release of rst_n starts no run.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle       <= '0;

@@ -1,8 +1,8 @@
 // IEEE 1149.1 test access port. Besides BYPASS and IDCODE it has two
 // instructions for the memory BIST: MBIST_STATUS captures the sequencer's
-// done, busy and fail flags, and MBIST_START raises a start request that the
-// sequencer takes on its rising edge. The request stays up until the
-// sequencer reports busy, so a TAP reset can only drop it, never start a run.
+// done, busy and fail flags, and MBIST_START sends a start request. Each
+// Update-DR with bit 0 = 1 raises the request for one tck period, and the
+// sequencer starts on its rising edge, so no request can be left standing.
 module odc_tap (
   input  logic        tck,
   input  logic        trst_n,
@@ -133,13 +133,13 @@ module odc_tap (
   end
 
   // start request
+  // The pulse lasts one tck period, which is several core cycles at the
+  // 20 MHz test clock, so the two-stage synchronizer always sees it.
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET || status[14]) begin
-      bist_request <= 1'b0;
-    end else if (state == UPDATE_DR && instruction == IR_MBIST_START && dr_shift[0]) begin
-      bist_request <= 1'b1;
+    end else begin
+      bist_request <= (state == UPDATE_DR) && (instruction == IR_MBIST_START) && dr_shift[0];
     end
   end
 
