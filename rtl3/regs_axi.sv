@@ -4,7 +4,9 @@
 // a ready rises for one cycle in the cycle after the slave sees its valids.
 // Table accesses are passed to the overdrive unit through a four-phase
 // handshake: tbl_req stays high until tbl_ack, and the next request waits for
-// tbl_ack to fall.
+// tbl_ack to fall. The fall of aresetn clears the slave's state at once, and
+// the table request and the strobes to the core are each decided by one
+// register, so a transaction that meets the fall starts whole or not at all.
 module regs_axi (
   input  logic        aclk,
   input  logic        root_clk,
@@ -82,27 +84,28 @@ module regs_axi (
 
   localparam logic [31:0] ID_VALUE = 32'h0DC0_0100;
 
-  // reset, registered once and held inactive in scan mode
+  // reset, held inactive in scan mode
+  // The port clears the slave's state and handshake registers as it falls,
+  // and aresetn_q with them. Release is synchronous to aclk: aresetn_q rises
+  // at the first edge that sees the port high, and up to that edge in_reset
+  // holds the input of every cleared register at its reset value.
+  logic handshake_clear_n;
   logic aresetn_q;
   logic in_reset;
   logic bus_up;
 
-  always_ff @(posedge aclk) begin
-    aresetn_q <= aresetn;
+  assign handshake_clear_n = aresetn || scan_mode;
+
+  always_ff @(posedge aclk or negedge handshake_clear_n) begin
+    if (!handshake_clear_n) begin
+      aresetn_q <= 1'b0;
+    end else begin
+      aresetn_q <= 1'b1;
+    end
   end
 
-  assign in_reset = !(aresetn_q || scan_mode);
-
-  // The registered reset lags the port by a cycle, so the port itself also
-  // stops a held transaction from starting in the first cycle of a reset.
-  assign bus_up = (aresetn && aresetn_q) || scan_mode;
-
-  // The port clears the handshake registers at once, so that both valids are
-  // low from the first cycle of a reset. Release follows aresetn_q, which
-  // holds their inputs at 0 for the cycle after the port rises.
-  logic handshake_clear_n;
-
-  assign handshake_clear_n = aresetn || scan_mode;
+  assign bus_up   = aresetn_q || scan_mode;
+  assign in_reset = !bus_up;
 
   // channel holding registers
   logic        aw_full;
@@ -163,12 +166,14 @@ module regs_axi (
   logic   table_write;
   logic   table_error;
   logic   table_refused;
+  logic   table_end;
 
   assign start_write   = (state == IDLE) && aw_full && w_full && !bvalid && bus_up;
   assign start_read    = (state == IDLE) && !start_write && ar_full && !rvalid && bus_up;
   assign write_table   = (aw_addr[11:10] != 2'b00);
   assign read_table    = (ar_addr[11:10] != 2'b00);
   assign table_refused = !core_up || bist_busy;
+  assign table_end     = !core_up || tbl_ack;
 
   // byte lanes
   logic [31:0] strobe_mask;
@@ -281,21 +286,25 @@ module regs_axi (
   end
 
   // strobes to the core side, high for one aclk cycle
-  logic strobe_lane;
+  // One register decides the strobe and the held address and data select it.
+  // They stay unchanged until the strobe has fallen, so a start that meets a
+  // fall of aresetn sends all of a W1C or none of it.
+  logic strobe_word;
+  logic strobe_write;
 
-  assign strobe_lane = w_strb[0] && write_register;
+  assign strobe_word = (write_word == STATUS) || (write_word == TABLES) || (write_word == BIST_CTRL);
 
   always_ff @(posedge aclk) begin
     if (in_reset) begin
-      status_clear <= '0;
-      tables_set   <= 1'b0;
-      bist_request <= 1'b0;
+      strobe_write <= 1'b0;
     end else begin
-      status_clear <= (strobe_lane && (write_word == STATUS)) ? w_data[5:0] : 6'd0;
-      tables_set   <= strobe_lane && (write_word == TABLES) && w_data[0];
-      bist_request <= strobe_lane && (write_word == BIST_CTRL) && w_data[0];
+      strobe_write <= write_register && w_strb[0] && strobe_word;
     end
   end
+
+  assign status_clear = (strobe_write && (write_word == STATUS)) ? w_data[5:0] : 6'd0;
+  assign tables_set   = strobe_write && (write_word == TABLES) && w_data[0];
+  assign bist_request = strobe_write && (write_word == BIST_CTRL) && w_data[0];
 
   // register read
   logic [31:0] read_value;
@@ -317,17 +326,13 @@ module regs_axi (
     endcase
   end
 
-  // access state, table handshake and responses
-  always_ff @(posedge aclk) begin
-    if (in_reset) begin
-      state       <= IDLE;
-      aw_full     <= 1'b0;
-      w_full      <= 1'b0;
-      ar_full     <= 1'b0;
-      s_axi_bresp <= OKAY;
-      s_axi_rresp <= OKAY;
-      tbl_req     <= 1'b0;
-      table_error <= 1'b0;
+  // access state
+  always_ff @(posedge aclk or negedge handshake_clear_n) begin
+    if (!handshake_clear_n) begin
+      state   <= IDLE;
+      aw_full <= 1'b0;
+      w_full  <= 1'b0;
+      ar_full <= 1'b0;
     end else begin
       if (aw_take) begin
         aw_full <= 1'b1;
@@ -344,44 +349,25 @@ module regs_axi (
           if (start_write) begin
             aw_full <= 1'b0;
             w_full  <= 1'b0;
-            if (write_table && table_refused) begin
-              s_axi_bresp <= SLVERR;
-            end else if (write_table) begin
-              tbl_req <= 1'b1;
-              state   <= TABLE_WAIT;
-            end else begin
-              s_axi_bresp <= OKAY;
+            if (write_table && !table_refused) begin
+              state <= TABLE_WAIT;
             end
           end else if (start_read) begin
             ar_full <= 1'b0;
-            if (read_table && table_refused) begin
-              s_axi_rresp <= SLVERR;
-            end else if (read_table) begin
-              tbl_req <= 1'b1;
-              state   <= TABLE_WAIT;
-            end else begin
-              s_axi_rresp <= OKAY;
+            if (read_table && !table_refused) begin
+              state <= TABLE_WAIT;
             end
           end
         end
 
-        // A core reset while the request is up ends it with SLVERR. The
-        // overdrive unit drops a request that falls before its slot.
         TABLE_WAIT: begin
-          if (!core_up || tbl_ack) begin
-            tbl_req     <= 1'b0;
-            table_error <= !core_up || tbl_err;
-            state       <= TABLE_RELEASE;
+          if (table_end) begin
+            state <= TABLE_RELEASE;
           end
         end
 
         TABLE_RELEASE: begin
           if (!tbl_ack) begin
-            if (table_write) begin
-              s_axi_bresp <= table_error ? SLVERR : OKAY;
-            end else begin
-              s_axi_rresp <= table_error ? SLVERR : OKAY;
-            end
             state <= IDLE;
           end
         end
@@ -390,6 +376,43 @@ module regs_axi (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // table handshake
+  // tbl_req rises a cycle after the slave enters TABLE_WAIT, from the
+  // registered state alone, and falls only at an aclk edge. The request banks
+  // are loaded a cycle before it, so the core never sees a request with banks
+  // that a fall of aresetn caught half loaded, and never sees tbl_req cut
+  // between clock edges. A core reset while the request is up ends it with
+  // SLVERR, and the overdrive unit drops a request that falls before its slot.
+  always_ff @(posedge aclk) begin
+    if (in_reset) begin
+      tbl_req     <= 1'b0;
+      table_error <= 1'b0;
+    end else begin
+      tbl_req <= (state == TABLE_WAIT) && !table_end;
+      if (state == TABLE_WAIT && table_end) begin
+        table_error <= !core_up || tbl_err;
+      end
+    end
+  end
+
+  // responses
+  always_ff @(posedge aclk) begin
+    if (in_reset) begin
+      s_axi_bresp <= OKAY;
+      s_axi_rresp <= OKAY;
+    end else if (start_write && (!write_table || table_refused)) begin
+      s_axi_bresp <= write_table ? SLVERR : OKAY;
+    end else if (start_read && (!read_table || table_refused)) begin
+      s_axi_rresp <= read_table ? SLVERR : OKAY;
+    end else if (state == TABLE_RELEASE && !tbl_ack) begin
+      if (table_write) begin
+        s_axi_bresp <= table_error ? SLVERR : OKAY;
+      end else begin
+        s_axi_rresp <= table_error ? SLVERR : OKAY;
+      end
     end
   end
 
@@ -552,8 +575,8 @@ module regs_axi (
     end
   end
 
-  assign active = !aresetn || !aresetn_q || s_axi_awvalid || s_axi_wvalid || s_axi_arvalid
+  assign active = !aresetn_q || s_axi_awvalid || s_axi_wvalid || s_axi_arvalid
                   || aw_full || w_full || ar_full || bvalid || rvalid || (state != IDLE)
-                  || (status_clear != 6'd0) || tables_set || bist_request || (irq != irq_next);
+                  || strobe_write || (irq != irq_next);
 
 endmodule

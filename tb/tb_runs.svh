@@ -156,7 +156,7 @@
   endtask
 
   // core cycles from a table request taken on AXI to the pixel that it displaces
-  localparam int DISPLACE_DELAY = 17;
+  localparam int DISPLACE_DELAY = 19;
 
   // Table rewrites during an overdriven frame, then new tables in vertical blanking
   task automatic run_reload();
