@@ -909,6 +909,9 @@
         held_write_across_axi_reset(REG_BIST_CTRL, 32'h1, "BIST start held behind a table write");
         handshake_across_axi_reset();
         response_across_axi_reset();
+        for (int offset = 0; offset < 3; offset++) begin
+          table_write_at_axi_reset_fall(offset);
+        end
         wait_clk(20);
         check_register(REG_BIST_STATUS, 0, 32'h3_3FFF, "BIST_STATUS after a held BIST start and aresetn");
         check_register(REG_STATUS, (32'h1 << ST_DISPLACED) | (32'h1 << ST_TABLES), 32'h33F,
@@ -1127,6 +1130,94 @@
     end
     axi_reset_between_edges("read data waiting");
     release_axi_reset_with_valids("read data waiting");
+  endtask
+
+  // A table write to word A is answered, and a write of D to word B, taken
+  // behind it, starts in the cycle after that response is taken. aresetn falls
+  // in that cycle, early, midway or late. B must then hold D or its old value,
+  // and A must be unchanged.
+  task automatic table_write_at_axi_reset_fall(input int offset);
+    int          first;
+    int          second;
+    int          response;
+    int          count;
+    logic [31:0] value;
+    logic [31:0] data;
+    string       what;
+
+    first = random_range(0, 767);
+    second = (first + random_range(1, 766)) % 768;
+    value = ~tables_typical[second][31:0];
+    what = $sformatf("table write of word %0d starting as aresetn falls %0d", second, offset);
+
+    axi_write_behind_table = 1'b1;
+    aclk_point();
+    s_axi_awaddr = table_address(first);
+    s_axi_wdata = tables_typical[first][31:0];
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    #1;
+    count = 0;
+    while (!s_axi_awready && count < 20) begin
+      aclk_point();
+      #1;
+      count++;
+    end
+    aclk_point();
+    s_axi_awaddr = table_address(second);
+    s_axi_wdata = value;
+    #1;
+    count = 0;
+    while (!s_axi_awready && count < 20) begin
+      aclk_point();
+      #1;
+      count++;
+    end
+    if (!s_axi_awready) begin
+      fail($sformatf("%s: the second write was not taken", what));
+    end
+    aclk_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    #1;
+    count = 0;
+    while (!s_axi_bvalid && count < 100) begin
+      aclk_point();
+      #1;
+      count++;
+    end
+    if (!s_axi_bvalid) begin
+      fail($sformatf("%s: no response to the first write", what));
+    end
+
+    // the response is taken at the next edge, and the held write may start at the one after
+    s_axi_bready = 1'b1;
+    aclk_point();
+    s_axi_bready = 1'b0;
+    #(0.5 + offset * 5.5);
+    assert_axi_reset();
+    axi_write_behind_table = 1'b0;
+    #0.3;
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+      fail($sformatf("%s: handshake outputs up in the first cycle of aresetn", what));
+    end
+    repeat (2) aclk_point();
+    aresetn = 1'b1;
+    aclk_point();
+    aclk_point();
+
+    axi_read(table_address(first), data, response);
+    if (response != RESP_OKAY || data != tables_typical[first][31:0]) begin
+      fail($sformatf("%s: word %0d reads %08h (response %0d), expected %08h", what, first, data, response,
+                     tables_typical[first][31:0]));
+    end
+    axi_read(table_address(second), data, response);
+    if (response != RESP_OKAY || (data != value && data != tables_typical[second][31:0])) begin
+      fail($sformatf("%s: word %0d reads %08h (response %0d), expected %08h or %08h", what, second, data,
+                     response, value, tables_typical[second][31:0]));
+    end
+    write_table_word(second, tables_typical[second][31:0], RESP_OKAY);
   endtask
 
   // All three resets together at their minimum lengths
@@ -1500,7 +1591,7 @@
     logic        unused;
     logic [3:0]  unused_codes [4] = '{4'b0000, 4'b0100, 4'b0111, 4'b1010};
 
-    start_run("", 0, 0, 60000);
+    start_run("", 0, 0, 100000);
     check_idcode("after power-up");
 
     // BYPASS: one bit that captures 0
@@ -1552,6 +1643,101 @@
     // the core does not see the TAP
     check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     check_register(REG_BIST_STATUS, 0, 32'h3_3FFF, "BIST_STATUS after TAP scans");
+
+    // MBIST_START captures 0, and an update with bit 0 = 0 requests nothing
+    tap_instruction(IR_MBIST_START);
+    tap_data(1, 64'h0, data);
+    if (data[0] != 1'b0) begin
+      fail("MBIST_START captured 1");
+    end
+    wait_clk(40);
+    tap_bist_status(status);
+    if (status != 16'h0000) begin
+      fail($sformatf("MBIST_START updated with 0 started BIST (MBIST_STATUS %04h)", status));
+    end
+
+    tap_start_after_lost_requests();
+  endtask
+
+  // Wait for busy after a start from the TAP. On a miss, Test-Logic-Reset
+  // drops whatever the TAP holds, so that the next case starts clean.
+  task automatic tap_expect_busy(input string what);
+    logic [15:0] status;
+    longint      start;
+    start = cycle;
+    do begin
+      tap_bist_status(status);
+    end while (!status[14] && cycle - start < 2000);
+    if (!status[14]) begin
+      fail($sformatf("%s: BIST not busy %0d cycles after a TAP start (MBIST_STATUS %04h)", what, cycle - start,
+                     status));
+      tap_reset_by_tms();
+    end
+  endtask
+
+  // A TAP start request that finds no run to start (raised while rst_n is
+  // low, around its fall, or while BIST is busy) must leave the next start
+  // from the TAP working, with no Test-Logic-Reset and no trst_n between.
+  task automatic tap_start_after_lost_requests();
+    logic [15:0] status;
+    longint      start;
+    longint      updates;
+
+    // raised in reset, then the start procedure 400 cycles after the release
+    @(negedge clk);
+    assert_core_reset();
+    wait_clk(2);
+    tap_bist_start();
+    wait_clk(20);
+    release_core_reset();
+    wait_clk(400);
+    tap_bist_status(status);
+    if (status != 16'h0000) begin
+      fail($sformatf("a TAP start raised in rst_n started BIST (MBIST_STATUS %04h)", status));
+    end
+    start = cycle;
+    tap_bist_start();
+    tap_expect_busy("start after a request raised in rst_n");
+
+    // a second start while the run is busy, then the run to its end
+    tap_bist_start();
+    do begin
+      tap_bist_status(status);
+    end while ((!status[15] || status[14]) && cycle - start < 20000);
+    if (status != 16'h8000) begin
+      fail($sformatf("TAP start after a request raised in rst_n: MBIST_STATUS %04h, expected 8000", status));
+    end
+    note($sformatf("TAP start after a request raised in rst_n ran to done in %0d cycles", cycle - start));
+    tap_bist_start();
+    tap_expect_busy("start after a request while busy");
+    pulse_core_reset(4);
+
+    // rst_n falling on each core cycle around the request's arrival
+    for (int offset = 0; offset < 7; offset++) begin
+      wait_clk(40);
+      updates = tap_updates;
+      fork
+        tap_bist_start();
+        begin
+          while (tap_updates < updates + 2) begin
+            @(negedge clk);
+          end
+          wait_clk(offset);
+          assert_core_reset();
+          wait_clk(4);
+          release_core_reset();
+        end
+      join
+      wait_clk(40);
+      tap_bist_start();
+      tap_expect_busy($sformatf("start after rst_n fell %0d cycles after a request", offset));
+      pulse_core_reset(4);
+    end
+    wait_clk(40);
+    tap_bist_status(status);
+    if (status != 16'h0000) begin
+      fail($sformatf("MBIST_STATUS after the last core reset %04h", status));
+    end
   endtask
 
   // Registers: reset values, access, W1C, interrupt, unmapped addresses and table access
