@@ -226,28 +226,34 @@ registers through planned buffer trees (release 2.0): every core register's
 clear is 5 buffers from the synchronizer's gate and every TAP register's 4
 from the ``trst_n`` port, with 5.1 ns of recovery slack at the slow corner.
 
-From release 3.1 ``aresetn`` clears the AXI slave's five handshake outputs
-as it falls, so they are 0 from the first cycle of a reset whatever the phase
-of the fall, and reaches everything else through one register on ``aclk``.
-The block holds its own path from the pin to that register and to the clears
-within one ``clk`` period, so the chip's path from its ``aclk`` register to
-the pin has the other half of the ``aclk`` period, less the skew between them.
-The release must be synchronous to ``aclk``. Removal at the clears is not
-timed, since at the edge where they are released the slave is still in reset
-and the registers load 0. Releases up to 3.0 drive the handshake outputs from
-``aresetn`` through logic instead (design review, RV-13).
+``aresetn`` reaches only asynchronous clears in the AXI slave. As it falls it
+clears the slave's access state, its three channel flags, the four registers
+behind the five handshake outputs and ``aresetn_q``, so the slave stops at
+once whatever the phase of the fall, and the rest of the ``aclk`` registers
+are reset through ``aresetn_q`` at the next edges. ``aresetn_q`` loads 1 once
+its clear is released, so it rises at the first ``aclk`` edge that sees the
+port high. For that the release must be synchronous to ``aclk``: it must
+reach ``aresetn_q`` after the removal time of the edge at which the chip's
+register launched it, and every clear within the recovery time of the next
+edge. The block holds its own path from the pin to the clears within one
+``clk`` period, so the chip's path from its ``aclk`` register to the pin has
+the other half of the ``aclk`` period, less the skew between them. Removal at
+the other clears need not be timed, since at the edge where they are released
+``aresetn_q`` still holds their inputs at their reset values. Releases up to
+3.0 drive the handshake outputs from ``aresetn`` through logic instead (design
+review, RV-13).
 
 Release 4.0 keeps the minimum lengths in cycles, so at 125 MHz ``rst_n`` must
 be low for at least 32 ns (4 ``clk`` cycles), ``aresetn`` for at least 32 ns
 (2 ``aclk`` cycles) and ``trst_n`` for 50 ns. The block's own path
 from the ``aresetn`` pin is held to one ``clk`` period, 8.0 ns, which leaves
 the chip the other 8.0 ns of the ``aclk`` period. Up to release 3.1 no hold
-was timed from the reset ports. From release 4.0 hold is timed from
-``aresetn`` into ``aresetn_q`` and the slave's start logic (design review,
-RV-18), with a minimum external delay of 0 ns from the ``aclk`` edge at the
-pin, so ``aresetn`` must not change before that edge. Only the removal at the
-four handshake clears, the first synchronizer stage of ``rst_n`` and
-``trst_n`` stay untimed for hold, each with its reason in the constraints.
+was timed from the reset ports. From release 4.0 the reset ports are timed for
+hold as well (design review, RV-18), with a minimum external delay of 0 ns from
+the ``aclk`` edge at the pin, so the release of ``aresetn`` must not come
+before that edge. Only the removal at the slave's clears other than
+``aresetn_q``, the first synchronizer stage of ``rst_n`` and ``trst_n`` stay
+untimed for hold, each with its reason in the constraints.
 
 
 Port budgets
@@ -384,9 +390,12 @@ A run from software goes as follows:
 
 A tester without AXI access can run BIST through the TAP instead. It loads
 MBIST_START (``0011``) and updates the data register with bit 0 = 1, then
-loads MBIST_STATUS (``0010``) and shifts out 16 bits until ``done`` is 1. The
-start request crosses into the core through a two-stage synchronizer, and a
-request still high when ``rst_n`` is released starts no run.
+loads MBIST_STATUS (``0010``) and shifts out 16 bits until ``done`` is 1. Each
+such update sends one start request, a pulse one ``tck`` period long that
+crosses into the core through a two-stage synchronizer. A request that arrives
+while ``rst_n`` holds the core in reset or while BIST runs is dropped, so a
+tester that sees no ``busy`` within a few captures simply repeats the update.
+No TAP reset is needed in between.
 
 =========================  ==========================================  ==================================================
 register                   bits                                        meaning

@@ -360,7 +360,8 @@ The slave serves one transaction at a time on ``aclk``. Every handshake
 output (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 ``s_axi_bvalid``, ``s_axi_rvalid``) comes from a register, and no input
 reaches an output in the same cycle, as the AMBA AXI protocol specification
-(section Handshake process) requires of a slave.
+(section Handshake process) requires of a slave. Section Resets gives what a
+fall of ``aresetn`` does to a transaction at any phase.
 
 - A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1. In
   the cycle after the slave sees both valids, with no write waiting and no
@@ -698,24 +699,26 @@ No port accepts a transfer while the logic behind it is in reset.
        and the SRAM contents are kept.
    * - ``aresetn``
      - 2 ``aclk`` cycles
-     - The five handshake outputs (``s_axi_awready``, ``s_axi_wready``,
-       ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``) are cleared
-       as ``aresetn`` falls, so they are 0 from the first cycle of the reset,
-       whatever the phase of the fall. The slave drops any transaction in
-       progress, including a write taken but not yet started, and no
-       transaction starts from the fall on. The RW registers return to their
-       reset values and ``irq`` falls. The frame in progress completes,
-       because enable, width, height and bases are taken at its start. Later
-       frames go out in bypass until software sets ``CTRL.enable`` again. A
-       table access in progress is either done or dropped inside the core,
-       and gets no response. The release is synchronous: at the first
-       ``aclk`` edge with ``aresetn`` high the slave is still in reset, so no
-       output rises at that edge even with the valids held high, and valids
-       seen in the cycle after that edge are served as usual.
+     - ``aresetn`` may fall at any time and must rise synchronously to
+       ``aclk``. The five handshake outputs (``s_axi_awready``,
+       ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+       ``s_axi_rvalid``) are cleared as it falls, so they are 0 from the first
+       cycle of the reset, whatever the phase of the fall. The slave drops
+       any transaction in progress, including a write taken but not yet
+       started, and no transaction starts from the fall on. A transaction
+       whose start meets the fall either acts whole or not at all. The RW
+       registers return to their reset values and ``irq`` falls within the
+       first two ``aclk`` edges of the reset. The frame in progress completes, because enable, width,
+       height and bases are taken at its start. Later frames go out in bypass
+       until software sets ``CTRL.enable`` again. A table access in progress
+       is either done or dropped inside the core, and gets no response. At
+       the first ``aclk`` edge with ``aresetn`` high the slave is still in
+       reset, so no output rises at that edge even with the valids held high,
+       and valids seen in the cycle after that edge are served as usual.
    * - ``trst_n``
      - 50 ns
-     - The TAP goes to Test-Logic-Reset with IDCODE selected and drops a
-       pending BIST start request. It never starts or stops BIST.
+     - The TAP goes to Test-Logic-Reset with IDCODE selected and ends a BIST
+       start request in progress. It never starts or stops BIST.
 
 Four ``clk`` cycles of ``rst_n`` are two full ``aclk`` cycles, so the AXI slave
 always sees a core reset and can end a pending table access. The minimum
@@ -736,20 +739,24 @@ Test access port
 The TAP follows IEEE 1149.1 and has no boundary scan. The instruction register
 is 4 bits and captures ``0001``.
 
-============  ====  ==============  ==================================================
+============  ====  ==============  =============================================================
 instruction   code  data register   use
-============  ====  ==============  ==================================================
+============  ====  ==============  =============================================================
 IDCODE        0001  32 bits         ``0x1000_0001``, selected after Test-Logic-Reset
 MBIST_STATUS  0010  16 bits         ``{done, busy, fail[13:0]}``, captured in Capture-DR
-MBIST_START   0011  1 bit           Update-DR with bit 0 = 1 raises the start request
+MBIST_START   0011  1 bit           captures 0, and Update-DR with bit 0 = 1 sends a start request
 BYPASS        1111  1 bit           also every unused code
-============  ====  ==============  ==================================================
+============  ====  ==============  =============================================================
 
-The start request stays up until the TAP sees ``busy``, and Test-Logic-Reset
-drops it. BIST starts on the request's rising edge as seen in the core. A
-request that is high when ``rst_n`` is released does not start a run. The
-status reaches ``tck`` through a two-stage synchronizer (section Reading the
-BIST status).
+Every Update-DR of MBIST_START with bit 0 = 1 sends a new start request, a
+pulse one ``tck`` period long, and an update with bit 0 = 0 sends nothing.
+BIST starts on the pulse's rising edge as seen in the core. A request that
+reaches the core while it is in reset, while ``rst_n`` is being released or
+while BIST runs starts nothing and is gone, so the next update works as usual
+without a TAP reset. The pulse spans more than six core cycles at the 20 MHz
+test clock, and ``tck`` must stay slower than half the core clock. The status
+reaches ``tck`` through a two-stage synchronizer (section Reading the BIST
+status).
 
 In scan mode (``scan_mode`` = 1) every flip-flop but the TAP's runs on
 ``tck``. ``scan_en`` = 1 shifts the eight chains from ``scan_in`` to

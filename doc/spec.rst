@@ -811,7 +811,7 @@ Resets
 reset      domain  kind                                                      minimum low time
 =========  ======  ========================================================  ====================
 rst_n      clk     both edges pass a two-stage synchronizer                  4 clk cycles
-aresetn    aclk    clears the AXI handshake at once, else registered once    2 aclk cycles
+aresetn    aclk    clears the AXI slave at once, released synchronously      2 aclk cycles
 trst_n     tck     asynchronous (IEEE 1149.1)                                50 ns
 =========  ======  ========================================================  ====================
 
@@ -834,13 +834,13 @@ What each reset does alone:
   toward the block, so nothing is outstanding across it. The ``aclk``
   registers keep their values.
 - ``aresetn`` returns the AXI slave and the ``aclk`` registers to their reset
-  values and drops ``irq``. From release 3.1 its fall clears the slave's five
-  handshake outputs at once, so they are 0 from the first cycle of the reset,
-  and stops a held transaction from starting in that cycle. The frame in progress completes, because width,
-  height and enable are sampled at sof. Later frames go out in bypass until
-  software sets ``CTRL.enable`` again.
+  values and drops ``irq``. Its fall clears the slave's state and its five
+  handshake outputs at once, so they are 0 from the first cycle of the reset
+  and no held transaction starts from the fall on. The frame in progress
+  completes, because width, height and enable are sampled at sof. Later frames
+  go out in bypass until software sets ``CTRL.enable`` again.
 - ``trst_n`` puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and
-  drops a pending start request. It never starts or stops a BIST run.
+  ends a start request in progress. It never starts or stops a BIST run.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -855,18 +855,30 @@ on the gate's net. Every clear is then the same number of levels from the
 gate: four for the 6,742 clears of release 2.0. The tree's cells and nets are
 dont_touch, so no later repair rebuffers them, and the buffer size follows the
 span of each group's loads. ``trst_n`` gets the same tree below its port
-buffer (two levels for 78 TAP registers). ``aresetn`` drives one register
-(``aresetn_q``), through which it reaches the ``aclk`` registers, and some
-logic, so it needs no tree. From release 3.1 the gate that holds it inactive
-in scan mode (``aresetn || scan_mode``, which also feeds ``aresetn_q``)
-drives the asynchronous clears of the slave's four handshake registers
-(``write_ready_q``, ``read_ready_q``, ``bvalid`` and ``rvalid``) as well, six
-loads in all. Their recovery is held to one core period from the ``aclk``
-edge, as the port's other paths are. Their removal is not timed: at the
-``aclk`` edge where a clear is released, ``aresetn_q`` still holds the slave
-in reset, so all four registers load 0 on either side of the edge. The
-resets run checks this at the ports with the valids held high across the
-release.
+buffer (two levels for 78 TAP registers). ``aresetn`` needs no tree. It
+passes one gate that holds it inactive in scan mode (``aresetn || scan_mode``)
+and reaches nothing but the asynchronous clears of ten flip-flops of the AXI
+slave: ``aresetn_q``, the two bits of ``state``, ``aw_full``, ``w_full``,
+``ar_full`` and the four handshake registers (``write_ready_q``,
+``read_ready_q``, ``bvalid`` and ``rvalid``). So the slave stops as the port
+falls, and its start logic and ``in_reset`` read only these registers.
+``aresetn_q`` loads 1 once its clear is released and resets the other
+``aclk`` registers synchronously through ``in_reset``. Recovery at the ten
+clears is held to one core period from the ``aclk`` edge. Removal is timed at
+``aresetn_q`` alone: at the ``aclk`` edge where the clears are released,
+``aresetn_q`` still holds the slave in reset, so the other nine load their
+reset values on either side of the edge. The resets run checks this at the
+ports with the valids held high across the release.
+
+Whatever reaches the core from the slave is decided by one register, so a fall
+of ``aresetn`` close to an edge can catch it only whole or not at all. The
+W1C, ``TABLES`` and ``BIST_CTRL`` strobes come from ``strobe_write`` with the
+held address and data, which stay unchanged until it falls. ``tbl_req`` rises
+from the registered ``state`` one ``aclk`` cycle after the request banks
+(``tbl_index``, ``tbl_wdata`` and the rest) are loaded, and falls only at an
+``aclk`` edge, because it reaches the table macros' enables within the core.
+A table access therefore takes one ``aclk`` cycle more on the AXI side than
+the handshake alone would need.
 
 A register's reset pin may be at most 6 buffers or inverters from its root,
 the gate or the port. That bound is the core tree's four levels and two more
@@ -935,12 +947,14 @@ memory BIST (MBIST_START and MBIST_STATUS), and has no boundary scan. The
 interface specification, section Test access port, gives the codes and data
 registers.
 
-The start request crosses from ``tck`` to the core as a level, through a
-two-stage synchronizer. It stays up until the synchronized ``busy`` comes back,
-and Test-Logic-Reset or ``trst_n`` drops it. The sequencer starts on a rising
-edge of the synchronized request. After ``rst_n`` it first learns the
-request's level, so a request left high across a core reset does not start a
-run, and a TAP reset can only drop the request. The status goes the other way
+The start request crosses from ``tck`` to the core through a two-stage
+synchronizer. Every Update-DR of MBIST_START with bit 0 = 1 raises it for one
+``tck`` period, which the synchronizer sees whole as long as ``tck`` is slower
+than half the core clock. The sequencer starts on a rising edge of the
+synchronized request. After ``rst_n`` it first learns the request's level, so
+a pulse that spans the release starts no run. A request that finds the core in
+reset or BIST busy is simply gone, and a TAP reset can only cut a pulse short,
+never start a run. The status goes the other way
 through a synchronizer too. ``done`` rises a cycle after the fail bits settle,
 and at the next start the fail bits clear a cycle after ``done`` falls, so a
 reader that sees ``done`` also sees the final fail bits of a run. A core reset
@@ -1654,8 +1668,9 @@ Up to release 3.1 the func constraints cut every hold check from ``rst_n``,
 ``aresetn`` and ``trst_n``. That also removed the hold check from ``aresetn``
 into ``aresetn_q``, an ordinary input from the master's ``aclk`` register
 that could leave ``aresetn_q`` metastable as the whole slave leaves reset
-(RV-18). Release 4.0 times hold from ``aresetn`` into ``aresetn_q`` and the
-slave's start logic, and keeps a hold false path only where a reason stands:
+(RV-18). Release 4.0 times hold and removal from the reset ports, which for
+``aresetn`` means removal at the clear of ``aresetn_q``, and keeps a hold
+false path only where a reason stands:
 
 .. list-table::
    :header-rows: 1
@@ -1677,12 +1692,12 @@ slave's start logic, and keeps a hold false path only where a reason stands:
        registers keep their reset values, so a register that leaves its
        clear one edge early or late loads the same.
    * - ``aresetn``
-     - the clears of ``write_ready_q``, ``read_ready_q``, ``bvalid`` and
-       ``rvalid`` (removal)
+     - the clears of the AXI slave's flip-flops other than ``aresetn_q``
+       (removal)
      - At the ``aclk`` edge where a clear is released, ``aresetn_q`` still
-       holds the slave in reset, so the four registers load 0 on either side
-       of that edge. The resets run checks this at the ports with the valids
-       held high across the release.
+       holds the slave in reset, so those registers load their reset values
+       on either side of that edge. The resets run checks this at the ports
+       with the valids held high across the release.
 
 Trial at 8.0 ns
 ---------------

@@ -90,7 +90,7 @@ Runs
 ====
 
 Frames are 1920 pixels wide. The cycle counts were measured on the current RTL
-and move by a few percent with it. Together the runs take about 629,000 core
+and move by a few percent with it. Together the runs take about 656,000 core
 cycles, about 8 seconds in Verilator on the RTL.
 
 .. list-table::
@@ -120,7 +120,7 @@ cycles, about 8 seconds in Verilator on the RTL.
    * - reload
      - Four 4-line natural frames. In frame 1, which has no gaps, five table
        words are rewritten with their own value and one is read back. Each
-       access displaces exactly one pixel, the one whose table slot comes 17
+       access displaces exactly one pixel, the one whose table slot comes 19
        core cycles after the request was taken on AXI, and a pixel of frame 1
        that differs from the model must equal the input and sit at such a
        slot. One more write is cut by ``aresetn`` while it waits, so
@@ -177,8 +177,13 @@ cycles, about 8 seconds in Verilator on the RTL.
        the core may do it or drop it, so ``DISPLACED_COUNT`` is 1 or 2. In
        frame 3 ``trst_n`` is pulsed for 50 ns in the middle of a data scan,
        and the first scan after it reads IDCODE. The table port then works
-       again.
-     - 65,000
+       again. Last, a table write is answered and a second one, taken behind
+       it, starts in the cycle after that answer is taken, while ``aresetn``
+       falls early in that cycle, midway and 0.5 ns before the start edge.
+       The handshake outputs must be 0 in the first cycle of the reset, the
+       answered word must read back unchanged and the held word must read
+       back with its new or its old value.
+     - 71,000
    * - reset_all (``+seed=1`` and ``+seed=2``)
      - The block starts without reset under random pixel traffic and then
        gets all three resets together at their minimum lengths. The same is
@@ -220,8 +225,16 @@ cycles, about 8 seconds in Verilator on the RTL.
      - IDCODE after reset and by instruction, the instruction register's
        capture value, BYPASS and four unused codes acting as BYPASS,
        MBIST_STATUS after reset, Test-Logic-Reset by five cycles of ``tms``,
-       and ``trst_n`` in the middle of an instruction scan.
-     - 2,000
+       and ``trst_n`` in the middle of an instruction scan. MBIST_START must
+       capture 0, and an update with bit 0 = 0 must start nothing. Then
+       start requests that find no run to start: one raised while ``rst_n``
+       is low, 400 cycles before the start procedure, one while BIST is busy,
+       and one with ``rst_n`` falling on each of seven core cycles around its
+       arrival. After each, a start from the TAP alone, with no
+       Test-Logic-Reset between, must show ``busy`` within 2,000 cycles. The
+       first runs to ``done`` with every macro passing, and the others are
+       stopped by ``rst_n``.
+     - 23,000
    * - regs
      - Reset value of every register, write and read-back of every RW register
        with its field mask, writes to read-only registers, unaligned addresses,
@@ -238,7 +251,7 @@ cycles, about 8 seconds in Verilator on the RTL.
      - 8,800
    * - total
      -
-     - 629,000
+     - 656,000
 
 
 Review findings
@@ -327,6 +340,12 @@ on the RTL as it first arrived. The copies are not kept in the repository.
    * - fault
      - run
      - first failure
+   * - a TAP start request that starts no run stays high and blocks every
+       later start from the TAP (the TAP of release 4.0 as released)
+     - tap
+     - ``start after a request raised in rst_n: BIST not busy 2131 cycles
+       after a TAP start (MBIST_STATUS 0000)``, then the same for ``rst_n``
+       falling 0 to 3 cycles after a request
    * - IDCODE constant changed
      - tap
      - IDCODE read after power-up, by instruction and after Test-Logic-Reset
@@ -371,7 +390,7 @@ on the RTL as it first arrived. The copies are not kept in the repository.
      - ``awready`` and ``wready`` differ at the first register write
    * - a table request withdrawn by ``aresetn`` left waiting in the core
      - reload
-     - a pixel of frame 1 in bypass that is not at the 17th cycle of a request
+     - a pixel of frame 1 in bypass that is not 19 cycles after a request
    * - the rate buffer's words left out of the encoder's clock enable
      - starve
      - frame 3 ends with 887 of the model's 960 words written
@@ -396,6 +415,16 @@ on the RTL as it first arrived. The copies are not kept in the repository.
      - bist
      - the line-buffer bank's fault leaves ``BIST_STATUS`` at 0x10000 and
        ``STATUS.bist_fail`` and ``irq`` at 0, while MBIST_STATUS is right
+
+The resets run's table write that starts as ``aresetn`` falls passes on the
+slave of release 4.0 as released as well. In zero-delay simulation every
+register sees the fall at the same instant, and that slave's start logic read
+the raw port, so it never started a transaction after the fall. Its fault
+needed the fall to reach the registers of one start at different times, which
+no port-level simulation shows. The argument of the specification (section
+Reset distribution) stands in for a failing check: the start logic reads only
+registers that the fall clears, and what reaches the core is decided by one
+register each.
 
 
 Mutants
