@@ -216,6 +216,8 @@
                 while (!axi_write_taken) begin
                   @(negedge clk);
                 end
+                // two aclk cycles on, the request is up and the core waits for its slot
+                repeat (2) aclk_point();
                 pulse_axi_reset(2);
               end
             join
@@ -856,6 +858,7 @@
             while (!axi_write_taken) begin
               @(negedge clk);
             end
+            repeat (2) aclk_point();
             pulse_axi_reset(2);
             axi_read(REG_ID, data, response);
             if (response != RESP_OKAY || data != ID_VALUE) begin
