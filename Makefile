@@ -303,12 +303,12 @@ ECO_CHECKS ?=
 ECO2_CHECKS ?=
 SIGNOFF_ARGS ?=
 R4_OWN_CHECKS := check-reset-depth check-port-paths check-view-arcs check-scan-shift-faults \
-  check-reset-margin check-reset-margin-faults
+  check-reset-margin check-reset-margin-faults check-reset-reach check-reset-reach-faults
 R4_CHECKS := r4-equiv r4-lef-pins r4-lef-pins-faults check-port-paths-faults check-view-arcs-faults \
   check-reset-depth-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4 r4-gate-leads-check \
   r4-gate-leads-check-faults r4-gate-copies-faults
 signoff: check-packages
-	$(MAKE) --no-print-directory r4-layout r4-views port-path-fault-synth
+	$(MAKE) --no-print-directory r4-layout r4-views port-path-fault-synth reset-reach-fault-synth
 	status=0; \
 	signoff run signoff/odc4.toml --out build/signoff/odc4 $(SIGNOFF_ARGS) || status=$$?; \
 	$(R4_MAKE) -k $(OWN_CHECKS) $(R4_OWN_CHECKS) || status=1; \
@@ -328,7 +328,7 @@ $(WITHDRAWN_SIGNOFFS):
 # apart, one bank gate never seen open); it stays in make signoff as a listed
 # miss and leaves CI.
 ci: signoff-ci-r4 r4-place r4-constraint-faults r4-floorplan r4-floorplan-faults r4-equiv-stitched r4-gate-copies-faults r4-early \
-  r4-port-paths check-reset-depth-faults
+  r4-port-paths r4-reset-reach check-reset-depth-faults
 
 clean-flow:
 	rm -rf $(BUILD)

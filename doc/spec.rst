@@ -896,7 +896,9 @@ and reaches nothing but the asynchronous clears of ten flip-flops of the AXI
 slave: ``aresetn_q``, the two bits of ``state``, ``aw_full``, ``w_full``,
 ``ar_full`` and the four handshake registers (``write_ready_q``,
 ``read_ready_q``, ``bvalid`` and ``rvalid``). So the slave stops as the port
-falls, and its start logic and ``in_reset`` read only these registers.
+falls, and its start logic and ``in_reset`` read only these registers. ``make
+check-reset-reach`` walks the layout's netlist from the port and fails on any
+pin it reaches other than a clear.
 ``aresetn_q`` loads 1 once its clear is released and resets the other
 ``aclk`` registers synchronously through ``in_reset``. Recovery at the ten
 clears is held to one core period from the ``aclk`` edge. Removal is timed at
@@ -922,9 +924,13 @@ for the port buffer and for slew repair on the root net, which is not dont_touch
 reset was built by repair as placement went, reached its registers through up
 to 39 buffers.
 
-Recovery and removal of the clears are timed in every mode at every corner.
-Each must keep at least the margin of release 1.1, 1.85 ns of recovery and
-0.24 ns of removal slack (release 1.2 had 1.815 and 0.238 ns).
+Recovery and removal of the clears are timed in every mode at every corner,
+but for the removal that the constraints leave untimed with a written reason
+(``trst_n``'s clears, and the slave's clears other than ``aresetn_q``) and for
+the clears that case analysis holds in shift mode. Each timed check must keep
+at least the margin of release 1.1, 1.85 ns of recovery and 0.24 ns of removal
+slack (release 1.2 had 1.815 and 0.238 ns). ``make check-reset-margin``
+measures both on the routed netlist and fails under the floor.
 
 Modes
 -----
@@ -1692,8 +1698,8 @@ func     ``flow/release_4.0/func.sdc``     release 3.1's func constraints with `
                                            ``aclk`` at 16.0 ns, and hold timed from the reset ports
                                            but for the three cases below
 bist     ``flow/release_4.0/bist.sdc``     sources the func file above
-shift    ``flow/sdc/shift.sdc``            release 3.0's shift file, unchanged, since ``tck`` stays
-                                           at 50 ns
+shift    ``flow/release_4.0/shift.sdc``    sources release 3.0's shift file, since ``tck`` stays at
+                                           50 ns, and times ``trst_n`` as the func file does
 =======  ================================  ==========================================================
 
 The func and bist modes also read the BIST status bundle's bound

@@ -449,10 +449,15 @@ slave of release 4.0 as released as well. In zero-delay simulation every
 register sees the fall at the same instant, and that slave's start logic read
 the raw port, so it never started a transaction after the fall. Its fault
 needed the fall to reach the registers of one start at different times, which
-no port-level simulation shows. The argument of the specification (section
-Reset distribution) stands in for a failing check: the start logic reads only
-registers that the fall clears, and what reaches the core is decided by one
-register each.
+no port-level simulation shows. A static check stands in for a failing
+run: ``make check-reset-reach`` follows the netlist from the port through
+logic and fails on any register pin other than a clear. On release 4.0's
+slave it reaches 53 such pins in the synthesized netlist (the start logic,
+the channel flags, the strobes and the table request), and on the current RTL
+only the ten clears (``make r4-reset-reach``, which runs both). The argument
+of the specification (section Reset distribution) covers the rest: the start
+logic reads only registers that the fall clears, and what reaches the core is
+decided by one register each.
 
 
 Mutants

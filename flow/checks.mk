@@ -216,3 +216,19 @@ check-reset-margin:
 check-reset-margin-faults:
 	$(RESET_MARGIN_LIBS) tests/cases/checks/reset_margin/run.sh $(CHECKS)/reset_margin_faults \
 	  $(RESET_MARGIN_NETLIST) $(RESET_MARGIN_SDC_DIR) $(RESET_MARGIN_SPEF)
+
+# aresetn reaches nothing but clear pins (specification, section Reset
+# distribution), on a flat netlist of the layout; the failing case is the
+# synthesized netlist of release 4.0's AXI slave, whose start logic read the
+# raw port
+.PHONY: check-reset-reach check-reset-reach-faults
+RESET_REACH_NETLIST ?= $(firstword $(wildcard build/$(DESIGN)/final.v) build/$(DESIGN)/3_3_detail_place.v)
+RESET_REACH_GOOD ?= build/$(DESIGN)/synth.v
+RESET_REACH_BAD ?= build/odc_reset_reach_fault/synth.v
+check-reset-reach:
+	@mkdir -p $(CHECKS)/reset_reach
+	flow/checks/reset_reach/reset_reach.py $(RESET_REACH_NETLIST) --port aresetn --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  | tee $(CHECKS)/reset_reach/aresetn.log
+check-reset-reach-faults:
+	STDCELL_SLOW_LIB="$(STDCELL_SLOW_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
+	  tests/cases/checks/reset_reach/run.sh $(CHECKS)/reset_reach_faults $(RESET_REACH_GOOD) $(RESET_REACH_BAD)

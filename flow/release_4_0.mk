@@ -241,6 +241,20 @@ port-path-fault-synth: $(ECO_SDCS)
 	cp tests/cases/checks/port_paths/release_3_0/regs_axi.sv $(PORT_PATH_FAULT_SRC)
 	$(R3_MAKE) DESIGN=$(PORT_PATH_FAULT_DESIGN) RTL_FILES="$(patsubst rtl3/%,$(PORT_PATH_FAULT_SRC)/%,$(R3_RTL_FILES))" \
 	  CHECKS=build/checks-port-path-fault synth
+# The netlist of release 4.0's AXI slave, whose start logic read the raw
+# aresetn, for the reset reach check's failing case
+RESET_REACH_FAULT_SRC := build/reset_reach_fault/rtl3
+.PHONY: reset-reach-fault-synth r4-reset-reach
+reset-reach-fault-synth: $(ECO_SDCS)
+	rm -rf $(RESET_REACH_FAULT_SRC)
+	mkdir -p $(RESET_REACH_FAULT_SRC)
+	cp $(R3_RTL_FILES) $(RESET_REACH_FAULT_SRC)
+	cp tests/cases/checks/reset_reach/release_4_0/regs_axi.sv $(RESET_REACH_FAULT_SRC)
+	$(R3_MAKE) DESIGN=odc_reset_reach_fault RTL_FILES="$(patsubst rtl3/%,$(RESET_REACH_FAULT_SRC)/%,$(R3_RTL_FILES))" \
+	  CHECKS=build/checks-reset-reach-fault synth
+r4-reset-reach: r4-place reset-reach-fault-synth
+	$(R4_MAKE) check-reset-reach check-reset-reach-faults RESET_REACH_NETLIST=$(R4_BUILD)/3_3_detail_place.v
+
 r4-port-paths: r4-synth port-path-fault-synth
 	$(R4_MAKE) check-port-paths
 	$(MAKE) --no-print-directory check-port-paths-faults

@@ -76,7 +76,7 @@ scheme = "synchroniser"
 from = ["u_tap.bist_request"]
 to = ["u_mbist.u_request_sync.stage"]
 stages = 2
-reason = "the TAP's BIST request is a level on tck, taken into clk by a two-stage synchroniser"
+reason = "each MBIST_START update sends the TAP's BIST request as a pulse one tck period long, more than six clk periods at 20 MHz, which a two-stage synchroniser takes into clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -93,7 +93,7 @@ reason = "trst_n is the asynchronous TAP reset of IEEE 1149.1 and clears only TA
 [[crossing]]
 scheme = "other"
 from = ["aresetn"]
-reason = "aresetn is asserted asynchronously and released synchronously to aclk, as AXI defines it. It clears the AXI slave's four handshake registers (five outputs) at once, and reaches everything else through u_regs's register aresetn_q and the slave's start logic, whose hold the SDC times like any AXI input; the SDC bounds it to one core period, which times the clears' recovery, and at the release edge aresetn_q holds those registers' inputs at 0"
+reason = "aresetn is asserted asynchronously and released synchronously to aclk, as AXI defines it. It reaches nothing but the asynchronous clears of ten registers of the AXI slave (aresetn_q, state, the channel flags and the four handshake registers), so the slave stops as it falls. The SDC counts it from the mean aclk arrival and bounds it to one core period, which times the clears' recovery, and times removal at aresetn_q, which decides the release edge; at that edge aresetn_q still holds the other nine at their reset values through in_reset"
 
 [power]
 workload = "test=workload"

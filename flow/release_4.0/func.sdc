@@ -87,13 +87,14 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk aclk}]
 set_false_path -hold -from [get_clocks {clk aclk}] -to [get_clocks tck]
 
 # Resets. rst_n only feeds the first stage of the core reset synchronizer,
-# trst_n clears the TAP, and aresetn is an ordinary input on aclk into the AXI
-# slave's register aresetn_q and its start logic, and clears the slave's four
-# handshake registers (five outputs). The specification gives them no budget,
+# trst_n clears the TAP, and aresetn clears ten registers of the AXI slave
+# (aresetn_q, state, the channel flags and the handshake registers), which
+# it reaches through no other path. The specification gives them no budget,
 # so each is held to one core period from the edge of its clock, which bounds
-# the recovery of the handshake clears as well. aresetn counts from the mean
-# aclk arrival at the registers, as the other AXI inputs do, and hold is timed
-# from every reset port but for the three cases below, each with its reason.
+# the recovery of the clears. aresetn is released synchronously and counts
+# from the mean aclk arrival at the registers, as the other AXI inputs do, and
+# removal and hold are timed from every reset port but for the three cases
+# below, each with its reason.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival aclk] 0.0 [get_ports aresetn]
 set_input_delay 0.0 -clock tck [get_ports trst_n]
@@ -112,11 +113,14 @@ set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_clkrst/u_rst_sync/
 # sample a level that they resynchronize in any case.
 set_false_path -hold -from [get_ports trst_n]
 
-# No removal check at the four handshake registers' clears (write_ready_q,
-# read_ready_q, bvalid, rvalid). At the aclk edge where a clear from aresetn
-# is released, aresetn_q still holds the slave in reset, so those registers
-# load 0 on either side of that edge. The resets run checks it at the ports
-# with the valids held high across the release. Hold into aresetn_q and the
-# slave's start logic is timed like every other AXI input.
+# No removal check at the clears of the slave's registers other than
+# aresetn_q. At the aclk edge where a clear from aresetn is released,
+# aresetn_q still holds the slave in reset through in_reset, so those
+# registers load their reset values on either side of that edge. The resets
+# run checks it at the ports with the valids held high across the release.
+# Removal at aresetn_q's own clear is timed, since it decides the edge at
+# which the slave leaves reset.
 set_false_path -hold -from [get_ports aresetn] -to [get_pins {u_regs/u_axi/write_ready_q*/RESET_B
-  u_regs/u_axi/read_ready_q*/RESET_B u_regs/u_axi/bvalid$*/RESET_B u_regs/u_axi/rvalid$*/RESET_B}]
+  u_regs/u_axi/read_ready_q*/RESET_B u_regs/u_axi/bvalid$*/RESET_B u_regs/u_axi/rvalid$*/RESET_B
+  u_regs/u_axi/state*/RESET_B u_regs/u_axi/aw_full$*/RESET_B u_regs/u_axi/w_full$*/RESET_B
+  u_regs/u_axi/ar_full$*/RESET_B}]
