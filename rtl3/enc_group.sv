@@ -379,17 +379,29 @@ module enc_group
     end
   end
 
-  // update; the floor at 0 can only act before the line and frame charges are added
+  // Update; the floor at 0 can only act before the line and frame charges are added.
+  // A cut frame pays the padding of its last line and the next header word, like a
+  // frame end. The charge is taken while the abort is in the quantize stage, because
+  // the next frame's first group can enter quantize, and its header leave, one cycle
+  // later, and both must see it. A group updating in that cycle is the last one
+  // before the cut and takes the charge with its own.
+  logic               ends_line;
+  logic               ends_frame;
   logic [5:0]         next_phase;
   logic [5:0]         pad;
   logic [6:0]         charge;
   logic signed [14:0] delta;
   logic [14:0]        charged;
   logic [13:0]        next_fullness;
+  logic [14:0]        cut_charged;
+  logic [13:0]        cut_fullness;
 
+  assign ends_line  = d_line_end || q_abort;
+  assign ends_frame = d_frame_end || q_abort;
   assign next_phase = phase + d_length[5:0];
   assign pad        = d_line_end ? 6'd0 - next_phase : 6'd0;
-  assign charge     = {1'b0, pad} + (d_frame_end ? 7'(HEADER_BITS) : 7'd0);
+  assign charge     = (ends_line ? {1'b0, 6'd0 - next_phase} : 7'd0)
+                      + (ends_frame ? 7'(HEADER_BITS) : 7'd0);
   assign delta      = $signed({1'b0, fullness}) + $signed({8'b0, d_length}) - 15'(BITS_PER_GROUP);
   assign charged    = delta + {8'b0, charge};
 
@@ -403,6 +415,10 @@ module enc_group
     end
   end
 
+  // a cut with no group updating in its cycle
+  assign cut_charged  = {1'b0, fullness} + {9'b0, 6'd0 - phase} + 15'(HEADER_BITS);
+  assign cut_fullness = (cut_charged > 15'(FULLNESS_MAX)) ? 14'(FULLNESS_MAX) : cut_charged[13:0];
+
   // Fullness stays on the unit clock. Its reset value (64) is not zero, and a
   // simulation that starts in reset with no falling edge on rst_n loads it only
   // from clock edges in reset, which a gate enabled by bist_hold || d_valid blocks.
@@ -415,9 +431,10 @@ module enc_group
       phase    <= '0;
     end else if (d_valid) begin
       fullness <= next_fullness;
-      phase    <= d_line_end ? 6'd0 : next_phase;
-    end else if (d_start || d_abort) begin
-      phase <= '0;
+      phase    <= ends_line ? 6'd0 : next_phase;
+    end else if (q_abort) begin
+      fullness <= cut_fullness;
+      phase    <= '0;
     end
   end
 
