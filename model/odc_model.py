@@ -234,6 +234,10 @@ def charge_frame_end(fullness):
     return min(FULLNESS_MAX, fullness + HEADER_BITS)
 
 
+def charge_cut(fullness, padding):
+    return min(FULLNESS_MAX, fullness + padding + HEADER_BITS)
+
+
 # encoder
 
 class GroupRecord:
@@ -285,9 +289,18 @@ def encode_group(writer, original_line, recon_line, above, g, fullness, params):
     return "MPP", vector, qp, mpp_length(qp), reconstruct_mpp(q, qp)
 
 
-def encode_frame(frame, fullness, params, region_words=REGION_WORDS):
-    """Encode one frame (rows of 24-bit RGB) from the fullness in force at its first group."""
+def encode_frame(frame, fullness, params, region_words=REGION_WORDS, pixels=None):
+    """Encode one frame (rows of 24-bit RGB) from the fullness in force at its first group.
+
+    With pixels, the frame is cut after that many valid pixels, as by the next sof or
+    a misplaced sol. Only the whole groups before the cut are coded, the cut line and
+    every later line are invalid, and recon holds the whole lines only. The words are
+    then the most that the block writes, since the packer may drop the last words of
+    the cut line, depending on when the cut reaches it.
+    """
     width = len(frame[0])
+    if pixels is None:
+        pixels = width * len(frame)
     encoded = EncodedFrame()
     encoded.header_fullness = fullness
     writer = BitWriter()
@@ -298,14 +311,22 @@ def encode_frame(frame, fullness, params, region_words=REGION_WORDS):
         original_line = [rgb_to_ycocg(pixel) for pixel in row]
         recon_line = []
         start_word = 1 + len(writer.words)
+        line_pixels = max(0, min(width, pixels - y * width))
 
-        for g in range(width // 3):
+        for g in range(line_pixels // 3):
             position = WORD_BITS + writer.position()
             mode, vector, qp, length, group = encode_group(
                 writer, original_line, recon_line, above, g, fullness, params)
             recon_line.extend(group)
             encoded.groups.append(GroupRecord(y, g, qp, mode, vector, length, fullness, position))
             fullness = update_fullness(fullness, length)
+
+        # a cut pays the padding of its line and the next header word, with no end charge
+        if line_pixels < width:
+            encoded.end_fullness = charge_cut(fullness, writer.pad())
+            encoded.pointers += [(False, 0)] * (len(frame) - y)
+            encoded.words = ([encoded.header_fullness] + writer.words)[:region_words]
+            return encoded
 
         fullness = charge_padding(fullness, writer.pad())
 
@@ -321,11 +342,12 @@ def encode_frame(frame, fullness, params, region_words=REGION_WORDS):
     return encoded
 
 
-def encode_sequence(frames, params, fullness=FULLNESS_RESET):
-    """Encode frames back to back from a reset, carrying the fullness."""
+def encode_sequence(frames, params, fullness=FULLNESS_RESET, cuts=None):
+    """Encode frames back to back from a reset, carrying the fullness. cuts gives the
+    valid pixels of each frame, None for a whole frame."""
     sequence = []
-    for frame in frames:
-        encoded = encode_frame(frame, fullness, params)
+    for k, frame in enumerate(frames):
+        encoded = encode_frame(frame, fullness, params, pixels=None if cuts is None else cuts[k])
         sequence.append(encoded)
         fullness = encoded.end_fullness
     return sequence

@@ -183,6 +183,8 @@ class RateControl(unittest.TestCase):
         self.assertEqual(model.update_fullness(12280, 79), 12288)
         self.assertEqual(model.charge_padding(12250, 63), 12288)
         self.assertEqual(model.charge_frame_end(12250), 12288)
+        self.assertEqual(model.charge_cut(12200, 40), 12288)
+        self.assertEqual(model.charge_cut(1000, 40), 1104)
         self.assertEqual([model.quantizer(f) for f in (0, 1535, 1536, 10751, 10752, 12288)],
                          [0, 0, 1, 6, 7, 7])
 
@@ -203,6 +205,53 @@ class RateControl(unittest.TestCase):
         table_set = (model.table_words(model.typical_table()),) * 3
         output = model.expected_output(frames * 2, [decoded, decoded], [table_set] * 2)
         self.assertEqual(output[1][2:], frames[0][2:])
+
+
+class CutFrames(unittest.TestCase):
+    def test_flat_grey_cut(self):
+        # 33 groups of 16 bits end 16 bits into the ninth word, so the cut pays 48 + 64
+        params = model.Params(6)
+        frame = [[0x808080] * 480, [0x808080] * 480]
+        encoded = model.encode_frame(frame, model.FULLNESS_RESET, params, pixels=100)
+        self.assertEqual(encoded.words[1:], [0x8000800080008000] * 8 + [0x8000000000000000])
+        self.assertEqual(encoded.pointers, [(False, 0), (False, 0)])
+        self.assertEqual(encoded.end_fullness, 0 + 48 + 64)
+
+    def test_cut_at_line_start(self):
+        params = model.Params()
+        frame = content("noise", 1, 480, 3)[0]
+        whole = model.encode_frame(frame, model.FULLNESS_RESET, params)
+        cut = model.encode_frame(frame, model.FULLNESS_RESET, params, pixels=2 * 480 + 2)
+        self.assertEqual(cut.pointers, whole.pointers[:2] + [(False, 0)])
+        self.assertEqual(cut.words, whole.words[:whole.pointers[2][1]])
+        start_fullness = whole.groups[2 * 160].fullness
+        self.assertEqual(cut.end_fullness, start_fullness + 64)
+
+    def test_cut_frames_pay_their_words(self):
+        # Every frame cut 1,427 pixels into its third line, as at the 496-cycle write port
+        # bound. The words written, headers included, never exceed what F has counted.
+        params = model.Params()
+        width = 1920
+        frames = content("noise", 4, width, 3, seed=3)
+        cuts = [2 * width + 1427] * len(frames)
+        sequence = model.encode_sequence(frames, params, cuts=cuts)
+        written = 0
+        groups = 0
+        for k, encoded in enumerate(sequence):
+            written += 64 * len(encoded.words)
+            groups += len(encoded.groups)
+            self.assertEqual(len(encoded.groups), 2 * 640 + 475)
+            self.assertLessEqual(written - 24 * groups, encoded.end_fullness, k)
+            if k + 1 < len(sequence):
+                self.assertEqual(sequence[k + 1].header_fullness, encoded.end_fullness)
+
+    def test_cut_decodes(self):
+        params = model.Params()
+        frame = content("natural", 1, 960, 3)[0]
+        cut = model.encode_frame(frame, model.FULLNESS_RESET, params, pixels=960 + 500)
+        decoded = model.decode_frame(cut.words, 960, 3, params, cut.pointers)
+        self.assertEqual(decoded.recon[0], cut.recon[0])
+        self.assertEqual(decoded.rgb[1:], [None, None])
 
 
 class Overdrive(unittest.TestCase):
