@@ -69,10 +69,11 @@
   int          storm_overlong = 0;
   int          storm_foreign = 0;
 
-  // each frame's own stream, its F at the start, and what it wrote
+  // each frame's own stream, its F at the start, its decoded pixels, and what it wrote
   int          storm_fullness = 64;
   int          storm_pixels [int];
   logic [63:0] storm_stream [int][$];
+  logic [23:0] storm_decoded [int][$];
   int          storm_group_end [int][$];
   int          storm_header [int];
   int          storm_written [int];
@@ -413,9 +414,9 @@
     end
   endfunction
 
-  // Storm frames are one line of flat patches, coded here by the specification's algorithm.
-  // In line 0 every candidate from above predicts the midpoint, so vector 1 stands for
-  // them all. With the block's 6 vectors a vector takes 3 bits.
+  // Storm frames are one line of flat patches or of noise, coded here by the specification's
+  // algorithm. In line 0 every candidate from above predicts the midpoint, so vector 1
+  // stands for them all. With the block's 6 vectors a vector takes 3 bits.
   localparam int STORM_VECTOR_BITS = 3;
   localparam int STORM_FULLNESS_STEP = 1536;
   localparam int STORM_FULLNESS_MAX = 12288;
@@ -447,9 +448,30 @@
     return width;
   endfunction
 
+  // Noise codes to more than 24 bits a group, so it takes the fullness through the qp steps.
+  function automatic logic [23:0] storm_pixel(input int pattern, input bit noise, input int x);
+    bit [31:0] state;
+    if (!noise) begin
+      return patch_pixel(pattern, x, 0);
+    end
+    state = 32'h85EB_CA6B ^ (32'(pattern) << 16) ^ 32'(x);
+    repeat (3) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+    end
+    return state[23:0];
+  endfunction
+
+  function automatic logic [7:0] level_clamp(input int value);
+    return (value < 0) ? 8'd0 : (value > 255) ? 8'd255 : 8'(value);
+  endfunction
+
   // The stream of a frame's whole groups, from the F carried over. A frame cut by the next
-  // sof gets neither padding nor the end charge, and its last word is shown padded.
-  function automatic void storm_code_frame(input int frame, input int pixels, input int pattern);
+  // sof is charged at the cut like a line end, its padding and the next header, and its
+  // last word is shown padded.
+  function automatic void storm_code_frame(input int frame, input int pixels, input int pattern,
+                                           input bit noise = 1'b0);
     int          original [3][3];
     int          left [3][3];
     int          recon [3][3];
@@ -471,6 +493,9 @@
     int          value;
     int          residual;
     int          magnitude;
+    int          red;
+    int          green;
+    int          blue;
 
     midpoint = '{128, 0, 0};
     low = '{0, -255, -255};
@@ -478,6 +503,7 @@
     storm_pixels[frame] = pixels;
     storm_header[frame] = storm_fullness;
     storm_stream[frame] = {};
+    storm_decoded[frame] = {};
     storm_group_end[frame] = {};
     storm_written[frame] = 0;
     storm_cut[frame] = 1'b0;
@@ -492,7 +518,7 @@
     for (int g = 0; g < pixels / 3; g++) begin
       // colour transform
       for (int i = 0; i < 3; i++) begin
-        rgb = patch_pixel(pattern, 3 * g + i, 0);
+        rgb = storm_pixel(pattern, noise, 3 * g + i);
         original[i][1] = int'(rgb[23:16]) - int'(rgb[7:0]);
         original[i][0] = int'(rgb[7:0]) + (original[i][1] >>> 1);
         original[i][2] = int'(rgb[15:8]) - original[i][0];
@@ -556,6 +582,15 @@
       end
       left = original;
       position += length;
+
+      // the decoder's pixels
+      for (int i = 0; i < 3; i++) begin
+        value = recon[i][0] - (recon[i][2] >>> 1);
+        green = recon[i][2] + value;
+        blue = value - (recon[i][1] >>> 1);
+        red = blue + recon[i][1];
+        storm_decoded[frame].push_back({level_clamp(red), level_clamp(green), level_clamp(blue)});
+      end
       storm_group_end[frame].push_back(position);
 
       // rate control; the last group of a whole line pays its padding and the next header
@@ -575,6 +610,12 @@
 
     if (storm_bit_count != 0) begin
       storm_stream[frame].push_back(storm_bits << (64 - storm_bit_count));
+    end
+    if (pixels < STORM_WIDTH) begin
+      storm_fullness += (64 - position % 64) % 64 + 64;
+      if (storm_fullness > STORM_FULLNESS_MAX) begin
+        storm_fullness = STORM_FULLNESS_MAX;
+      end
     end
   endfunction
 

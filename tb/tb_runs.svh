@@ -382,6 +382,7 @@
                    "status after a frame decoded from an aborted one");
 
     run_single_line_frames();
+    run_cut_frames();
   endtask
 
   // Noise frames of one 480-pixel line without blanking, with the write port taking one
@@ -445,6 +446,77 @@
     check_register(REG_FRAME_COUNT, SINGLE_LINE_FRAMES, 32'hFFFF, "single-line frames accepted");
   endtask
 
+  // Noise frames of one 480-pixel line, each cut in mid-line by the next sof. Every cut
+  // pays the padding of its line and the next header word, so each header must carry the
+  // coder's F and each frame's words must be its own codes. Then a whole frame cuts the
+  // last one, and the frame after it must be overdriven from the whole frame's decoded
+  // pixels, which the decoder gets right only with the F of that frame's header.
+  localparam int CUT_FRAMES = 12;
+
+  task automatic run_cut_frames();
+    int sizes[$];
+    int first;
+
+    pulse_core_reset(4);
+    wait_clk(4);
+    write_mode = WRITE_ALWAYS;
+    memwr_check = 1'b0;
+    storm_words = 1'b1;
+    storm_in_order = 1'b1;
+    storm_region_frame = '{-1, -1};
+    storm_frame = -1;
+    storm_headers = 0;
+    storm_overlong = 0;
+    storm_foreign = 0;
+    write_register(REG_FRAME_WIDTH, STORM_WIDTH);
+    write_register(REG_FRAME_HEIGHT, 1);
+    set_tables();
+    drive_idle(16);
+
+    storm_fullness = 64;
+    for (int f = 0; f < CUT_FRAMES; f++) begin
+      sizes.push_back(random_range(240, STORM_WIDTH - 20));
+      storm_code_frame(f, sizes[f], 200 + f, 1'b1);
+    end
+    storm_code_frame(CUT_FRAMES, STORM_WIDTH, 300, 1'b1);
+    storm_code_frame(CUT_FRAMES + 1, STORM_WIDTH, 301, 1'b1);
+
+    foreach (sizes[f]) begin
+      send_coded_frame(sizes[f], 200 + f, 1'b1, MODE_ANY, -1);
+    end
+    drive_idle(1000);
+    first = frames_sent;
+    send_coded_frame(STORM_WIDTH, 300, 1'b1, MODE_ANY, -1);
+    drive_idle(1000);
+    send_coded_frame(STORM_WIDTH, 301, 1'b1, MODE_EXACT, CUT_FRAMES);
+    drive_idle(1000);
+    wait_pixels_out();
+
+    note($sformatf("cut frames: %0d headers written for %0d frames, F %0d after the cuts",
+                   storm_headers, CUT_FRAMES + 2, storm_header[CUT_FRAMES]));
+    if (storm_headers != CUT_FRAMES + 2) begin
+      fail($sformatf("cut frames: %0d frame headers written for %0d frames", storm_headers, CUT_FRAMES + 2));
+    end
+    for (int f = CUT_FRAMES; f < CUT_FRAMES + 2; f++) begin
+      if (storm_written[f] != storm_stream[f].size() + 1 || storm_cut[f]) begin
+        fail($sformatf("whole frame %0d after the cut frames: %0d words written, its own codes take %0d",
+                       f - CUT_FRAMES, storm_written[f], storm_stream[f].size() + 1));
+      end
+    end
+    if (frame_matches[first + 1] != STORM_WIDTH) begin
+      fail($sformatf("frame after the cut frames: %0d of %0d pixels overdriven from the frame before (%0d equal the input)",
+                     frame_matches[first + 1], STORM_WIDTH, frame_as_input[first + 1]));
+    end
+    if (storm_overlong != 0 || storm_foreign != 0) begin
+      fail($sformatf("cut frames: %0d frames wrote more words than their own codes, %0d a word not their own",
+                     storm_overlong, storm_foreign));
+    end
+    check_register(REG_STATUS, (32'h1 << ST_TABLES) | (32'h1 << ST_FRAMING), 32'h33F, "status after the cut frames");
+    check_register(REG_FRAME_COUNT, CUT_FRAMES + 2, 32'hFFFF, "cut frames accepted");
+    storm_in_order = 1'b0;
+    storm_words = 1'b0;
+  endtask
+
   // A long mem_wr stall in frame 1 overflows the rate buffer
   task automatic run_overflow();
     start_run("frames", 4, 4, 160000);
@@ -499,15 +571,41 @@
   // (one line) in the second, where a start then follows a complete frame. A frame's words
   // must be its own codes, and STATUS.overflow must tell of the loss. The sizes are drawn
   // before the storm, so the storm does not depend on the block.
-  // Flat patches keep the codec lossless. The last storm frame may write nothing, and the
-  // decoder then waits on it until the second sof after it, so the third frame after the
-  // storm is the first that must be overdriven.
+  // The cuts raise the fullness, so the frames after the storm are coded with loss and
+  // are checked against the coder's decoded pixels. The last storm frame may write
+  // nothing, and the decoder then waits on it until the second sof after it, so the
+  // third frame after the storm is the first that must be overdriven.
   localparam int STORM_BURSTS = 64;
 
   task automatic send_storm_frame(input int pixels, input int pattern);
     for (int x = 0; x < pixels; x++) begin
       drive_pixel(patch_pixel(pattern, x, 0), x == 0, x == 0, -1, x, -1);
     end
+  endtask
+
+  // A one-line frame of the storm coder's content. In MODE_EXACT it is overdriven from
+  // the decoded pixels of coded frame previous.
+  task automatic send_coded_frame(input int pixels, input int pattern, input bit noise, input int mode,
+                                  input int previous);
+    int          frame;
+    logic [23:0] data;
+    logic [24:0] expected;
+
+    frame = frames_sent;
+    frames_sent++;
+    frame_mode[frame] = mode;
+    current_frame = frame;
+    line_width = STORM_WIDTH;
+    for (int x = 0; x < pixels; x++) begin
+      data = storm_pixel(pattern, noise, x);
+      expected = {1'b1, 24'h0};
+      if (mode == MODE_EXACT) begin
+        expected = {1'b0, overdrive_pixel(storm_decoded[previous][x], data)};
+      end
+      current_position = x;
+      drive_pixel(data, x == 0, x == 0, -1, x, frame, expected);
+    end
+    current_position = STORM_WIDTH;
   endtask
 
   task automatic run_sof_storm();
@@ -567,7 +665,7 @@
     // three whole frames after the storm, the last overdriven from the one before
     first = frames_sent;
     for (int f = 0; f < 3; f++) begin
-      send_own_frame(STORM_WIDTH, 1, STORM_WIDTH, (f < 2) ? MODE_ANY : MODE_EXACT, f + 1, f);
+      send_coded_frame(STORM_WIDTH, f + 1, 1'b0, (f < 2) ? MODE_ANY : MODE_EXACT, sizes.size() + f - 1);
       drive_idle(1000);
     end
     wait_pixels_out();
@@ -648,7 +746,7 @@
     drive_idle(1500);
     storm_code_frame(frame + 1, STORM_WIDTH, pattern + 1);
     checked = frames_sent;
-    send_own_frame(STORM_WIDTH, 1, STORM_WIDTH, MODE_EXACT, pattern + 1, pattern);
+    send_coded_frame(STORM_WIDTH, pattern + 1, 1'b0, MODE_EXACT, frame);
     drive_idle(1000);
     wait_pixels_out();
 
