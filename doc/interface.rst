@@ -233,11 +233,16 @@ A framing error sets ``STATUS.framing_error``. The cases are:
    * - input
      - outcome
    * - ``pix_in_sof`` = 1 before the frame has ended
-     - a new frame starts at this pixel, and the old one ends there without its end charge
+     - a new frame starts at this pixel, and the old one ends there as if aborted
    * - ``pix_in_sof`` = 1 with ``pix_in_sol`` = 0
      - a new frame starts at this pixel
    * - ``pix_in_sol`` = 1 where no line starts, or 0 where one should
      - the frame is aborted, its remaining lines are invalid in memory, and its remaining pixels go out in bypass until the next sof
+
+A frame cut short by a sof or aborted at a sol is charged at the cut with the
+padding of its last line and the next header word (specification, section Rate
+control), so the F in the next header counts every bit that the frame left in
+the rate buffer.
 
 Valid pixels outside a frame (before the first accepted sof after a reset or
 BIST, after the H-th line, or in a frame whose start was not accepted) go out in

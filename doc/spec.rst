@@ -256,9 +256,11 @@ every three cycles at most. Two loops must close within one group:
 
 Each loop is three register stages (quantize, measure and decide, update), so
 group g+1 enters its quantize stage in the cycle after group g has updated both
-the fullness and the left reference. Neither loop may have a path longer than
-one cycle at the slow corner. The search runs on original pixels one group
-ahead, so it sits outside both loops.
+the fullness and the left reference. A cut frame (section Rate control) is
+charged while its abort is in the quantize stage, because the next frame's first
+group can enter quantize, and its header leave, in the cycle after. Neither
+loop may have a path longer than one cycle at the slow corner. The search runs
+on original pixels one group ahead, so it sits outside both loops.
 
 The midpoint mode bounds a group's code at 79 bits, and block prediction is
 chosen only when shorter. 79 bits in three cycles is less than one 32-bit word
@@ -458,14 +460,21 @@ event                       update
 after each group            ``F = min(12288, max(0, F + len - 24))``
 line end, padding p bits    ``F = min(12288, F + p)``
 frame end                   ``F = min(12288, F + 64)``
+cut, padding p bits         ``F = min(12288, F + p + 64)``
 rst_n or BIST               ``F = 64``
 ==========================  ===========================================
 
 The frame-end charge pays for the next frame's header word, and the reset value
 pays for the first one. F is carried across frames and never reset at a frame
-boundary. A frame that is cut short (an early start of frame or a framing
-error) gets no end charge. The next header still carries the F in force, so the
-decoder never depends on the previous frame being complete.
+boundary. A frame that is cut short (a sof before its end, or a misplaced or
+missing sol) pays at the cut what a line end and a frame end would have paid:
+the padding p from its last coded group to the next 64-bit boundary, and the
+next header word. p is charged whether or not the packer writes the cut word,
+and it is 0 when the cut falls before the first group of a line. For example, a
+line cut 1,427 pixels in has 475 groups coded (the last two pixels are not), and
+if they end 40 bits into a word the cut charges 24 + 64 bits. The next header
+carries F with the charge, so the decoder, which loads F from every header,
+never depends on the previous frame being complete.
 
 The constants come from the buffers. The step 1536 spreads the seven steps over
 the lower 10,752 bits. At qp 7 the midpoint code is 16 bits, 8 less than the

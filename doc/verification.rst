@@ -90,7 +90,7 @@ Runs
 ====
 
 Frames are 1920 pixels wide. The cycle counts were measured on the current RTL
-and move by a few percent with it. Together the runs take about 629,000 core
+and move by a few percent with it. Together the runs take about 648,000 core
 cycles, about 8 seconds in Verilator on the RTL.
 
 .. list-table::
@@ -141,8 +141,14 @@ cycles, about 8 seconds in Verilator on the RTL.
        wholly in bypass while the decoder restarts. Then ``rst_n`` is pulsed,
        frame 0 is sent again without the sol of line 2, and frame 1, decoded
        from it, must match the model in lines 0 and 1 and go to bypass at line
-       2 without starving.
-     - 55,000
+       2 without starving. Last, after another ``rst_n`` pulse, twelve noise
+       frames of one 480-pixel line are each cut by the next sof 240 to 460
+       pixels in. The bench codes them itself, charging every cut with its
+       line's padding and the next header word, and every header must carry
+       that F and every frame's words must be its own codes. A whole frame
+       follows, and the next frame must be overdriven exactly from the whole
+       frame's decoded pixels.
+     - 74,000
    * - overflow
      - The write port stalls for 4000 cycles from line 1 of frame 1, well past
        the 496 cycles that the interface specification allows.
@@ -238,7 +244,7 @@ cycles, about 8 seconds in Verilator on the RTL.
      - 8,800
    * - total
      -
-     - 629,000
+     - 648,000
 
 
 Review findings
@@ -378,6 +384,12 @@ on the RTL as it first arrived. The copies are not kept in the repository.
    * - a framing abort dropped by the colour transform
      - regs
      - 6 frame headers written for 7 frames accepted
+   * - a cut frame's padding and the next header word not charged to F
+       (release 4.0 as released)
+     - frames, overflow
+     - the cut frames' second header carries F 5,234 against the bench
+       coder's 5,344 (frames), and the storm's headers fall short the same
+       way (overflow)
    * - the transit register takes ``sof`` without ``valid``
      - frames, regs
      - ``pix_out_sof`` is 1 while ``pix_out_valid`` is 0
@@ -1230,13 +1242,16 @@ Release 4.0
 ===========
 
 Release 4.0 is release 3.1's function at 125 MHz (specification, section
-Release 4.0), so its bench is release 3.1's, held unchanged in the lock:
-release 1.2's bench with the storm patch and release 3.1's handshake patch,
-the SRAM fault models and the generated cases. The grade is then reached by
-the design alone. The bench runs on release 4.0's RTL, which is release
-3.1's unless the trial changes it, at the periods of release 4.0's design
-description (``flow/release_4.0/design.json``), with ``clk`` at 8.0 ns and
-``aclk`` made at half the rate.
+Release 4.0), so its bench is release 3.1's: release 1.2's bench with the storm
+patch and release 3.1's handshake patch, the SRAM fault models and the
+generated cases. The grade is then reached by the design alone. One change
+came with the charge of a cut frame (specification, section Rate control).
+The frames run ends with the cut frames of section Runs, and the storm's coder
+charges every cut, so the frames after the storm are coded with loss and are
+checked against the coder's decoded pixels. The bench runs on release 4.0's
+RTL, which is release 3.1's unless the trial changes it, at the periods of
+release 4.0's design description (``flow/release_4.0/design.json``), with
+``clk`` at 8.0 ns and ``aclk`` made at half the rate.
 
 The bench counts cycles, so no run length, watchdog budget or figure changes
 with the period: the workload run must still give ``pixels_per_kcycle`` of
