@@ -143,7 +143,8 @@ cycles, about 8 seconds in Verilator on the RTL.
        from it, must match the model in lines 0 and 1 and go to bypass at line
        2 without starving. Last, after another ``rst_n`` pulse, twelve noise
        frames of one 480-pixel line are each cut by the next sof 240 to 460
-       pixels in. The bench codes them itself, charging every cut with its
+       pixels in, every third by a misplaced sol one pixel before that sof.
+       The bench codes them itself, charging every cut with its
        line's padding and the next header word, and every header must carry
        that F and every frame's words must be its own codes. A whole frame
        follows, and the next frame must be overdriven exactly from the whole

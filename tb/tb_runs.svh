@@ -446,11 +446,12 @@
     check_register(REG_FRAME_COUNT, SINGLE_LINE_FRAMES, 32'hFFFF, "single-line frames accepted");
   endtask
 
-  // Noise frames of one 480-pixel line, each cut in mid-line by the next sof. Every cut
-  // pays the padding of its line and the next header word, so each header must carry the
-  // coder's F and each frame's words must be its own codes. Then a whole frame cuts the
-  // last one, and the frame after it must be overdriven from the whole frame's decoded
-  // pixels, which the decoder gets right only with the F of that frame's header.
+  // Noise frames of one 480-pixel line, each cut in mid-line by the next sof, or every
+  // third one by a misplaced sol just before it. Every cut pays the padding of its line
+  // and the next header word, so each header must carry the coder's F and each frame's
+  // words must be its own codes. Then a whole frame cuts the last one, and the frame
+  // after it must be overdriven from the whole frame's decoded pixels, which the decoder
+  // gets right only with the F of that frame's header.
   localparam int CUT_FRAMES = 12;
 
   task automatic run_cut_frames();
@@ -483,6 +484,9 @@
 
     foreach (sizes[f]) begin
       send_coded_frame(sizes[f], 200 + f, 1'b1, MODE_ANY, -1);
+      if (f % 3 == 2) begin
+        drive_pixel(storm_pixel(200 + f, 1'b1, sizes[f]), 1'b0, 1'b1, -1, sizes[f], frames_sent - 1);
+      end
     end
     drive_idle(1000);
     first = frames_sent;
