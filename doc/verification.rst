@@ -144,12 +144,19 @@ that in the regs run's 720-line frames.
        frame 0 is sent again without the sol of line 2, and frame 1, decoded
        from it, must match the model in lines 0 and 1 and go to bypass at line
        2 without starving. Next come sixteen single-line frames with the write
-       port at one word per 8 cycles. Last, after ``rst_n``, frames of flat
-       patches change size: two of 990x4, three of 1173x4, three of 1173x2
-       and two of 990x3, with the memory always ready. The first frame of each
-       size must be wholly in bypass and every later one overdriven from the
-       frame before it, pixel by pixel, with no ``STATUS.starved``.
-     - 102,000
+       port at one word per 8 cycles. Then, after another ``rst_n`` pulse,
+       twelve noise frames of one 480-pixel line are each cut by the next sof
+       240 to 460 pixels in, every third by a misplaced sol one pixel before
+       that sof. The bench codes them itself, charging every cut with its
+       line's padding and the next header word, and every header must carry
+       that F and every frame's words must be its own codes. A whole frame
+       follows, and the next frame must be overdriven exactly from the whole
+       frame's decoded pixels. Last, after ``rst_n``, frames of flat patches
+       change size: two of 990x4, three of 1173x4, three of 1173x2 and two of
+       990x3, with the memory always ready. The first frame of each size must
+       be wholly in bypass and every later one overdriven from the frame
+       before it, pixel by pixel, with no ``STATUS.starved``.
+     - 110,000
    * - overflow
      - The write port stalls for 4000 cycles from line 1 of frame 1, well past
        the 496 cycles that the interface specification allows.
@@ -413,6 +420,12 @@ on the RTL as it first arrived. The copies are not kept in the repository.
    * - a framing abort dropped by the colour transform
      - regs
      - 6 frame headers written for 7 frames accepted
+   * - a cut frame's padding and the next header word not charged to F
+       (release 4.0 as released)
+     - frames, overflow
+     - the cut frames' second header carries F 5,234 against the bench
+       coder's 5,344 (frames), and the storm's headers fall short the same
+       way (overflow)
    * - the transit register takes ``sof`` without ``valid``
      - frames, regs
      - ``pix_out_sof`` is 1 while ``pix_out_valid`` is 0
@@ -1294,15 +1307,16 @@ Release 4.0
 ===========
 
 Release 4.0 is release 3.1's function at 125 MHz (specification, section
-Release 4.0), with an overdrive decision that also covers a change of frame
-size and a refused sof. Its bench is release 3.1's (release 1.2's bench with
+Release 4.0), so its bench began as release 3.1's: release 1.2's bench with
 the storm patch and release 3.1's handshake patch, the SRAM fault models and
-the generated cases) with two phases added for that decision, the size
-changes at the end of the frames run and the refused sofs at the end of the
-regs run (section Runs). The grade itself is reached by the design alone.
-The bench runs on release 4.0's RTL at the periods of release 4.0's design
-description (``flow/release_4.0/design.json``), with ``clk`` at 8.0 ns and
-``aclk`` made at half the rate.
+the generated cases. Release 4.1 adds the phases of its mends (section Runs):
+the TAP starts after lost requests in the tap run, the table writes that meet
+a fall of ``aresetn`` in the resets run, the cut frames and the size changes
+at the end of the frames run, and the refused sofs at the end of the regs run.
+The storm's coder charges every cut, so the frames after the storm are coded
+with loss and are checked against the coder's decoded pixels. The bench runs
+at the periods of the design description (``flow/release_4.0/design.json``),
+with ``clk`` at 8.0 ns and ``aclk`` made at half the rate.
 
 The bench counts cycles, so no run length, watchdog budget or figure changes
 with the period: the workload run must still give ``pixels_per_kcycle`` of
