@@ -445,12 +445,12 @@ on the RTL as it first arrived. The copies are not kept in the repository.
      - the line-buffer bank's fault leaves ``BIST_STATUS`` at 0x10000 and
        ``STATUS.bist_fail`` and ``irq`` at 0, while MBIST_STATUS is right
    * - the overdrive unit deciding from the FIFO head alone, blind to a
-       change of frame size (release 4.0 as first released)
+       change of frame size (release 4.0 as released)
      - frames
      - frame 24 pixel 0, the first 1173x4 frame after two of 990x4, comes
        out as 76fd35 where the bypass value 5adb60 is expected. The first
        1173x2 and 990x3 frames fail the same way.
-   * - the same, blind to a refused sof (release 4.0 as first released)
+   * - the same, blind to a refused sof (release 4.0 as released)
      - regs
      - frame 7 pixel 0, the first accepted after a sof refused with
        ``CTRL.enable`` at 0, comes out as 892003 where the bypass value

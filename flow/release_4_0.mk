@@ -1,6 +1,7 @@
-# Release 4.0: release 3.1's function at 125 MHz (core clock 8.0 ns, AXI
-# clock 16.0 ns), laid out anew in release 2.0's outline, pins, macros, grid
-# and spare groups
+# The 125 MHz grade (core clock 8.0 ns, AXI clock 16.0 ns), laid out in
+# release 2.0's outline, pins, macros, grid and spare groups: release 4.1,
+# which builds from rtl3/ as it stands (release 4.0, withdrawn, built from
+# release 3.1's RTL with this flow at commit 9d773e4)
 
 R4_DESIGN := odc4
 R4_BUILD := build/$(R4_DESIGN)
@@ -84,7 +85,7 @@ r4-layout: r4-synth
 r4-views: r4-layout
 	$(R4_MAKE) views
 
-# the hand-off LEF and Liberty, which sign-off holds to release 4.0's layout
+# the hand-off LEF and Liberty, which sign-off holds to the layout
 r4-views-commit: r4-views
 	cp $(R4_BUILD)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(R4_BUILD)/views/$(TOP)_$(c).lib) views/
 
@@ -92,15 +93,15 @@ endif
 
 # pictures: the routed block, and its clock gates with their banks
 .PHONY: r4-image
-r4-image: doc/images/routed_4_0.png doc/images/gates_4_0.png
-doc/images/routed_4_0.png: $(R4_BUILD)/final.def $(STAGES)/image.tcl
+r4-image: doc/images/routed_4_1.png doc/images/gates_4_1.png
+doc/images/routed_4_1.png: $(R4_BUILD)/final.def $(STAGES)/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(R4_BUILD)/final.def OUT=$@ IMAGE_WIDTH=600 \
 	  openroad -exit -no_splash $(STAGES)/image.tcl > $(R4_BUILD)/logs/routed_image.log 2>&1
-doc/images/gates_4_0.png: $(R4_BUILD)/final.def $(STAGES)/gate_image.py
+doc/images/gates_4_1.png: $(R4_BUILD)/final.def $(STAGES)/gate_image.py
 	@mkdir -p $(@D)
 	$(PLOT_PYTHON) $(STAGES)/gate_image.py --def $(R4_BUILD)/final.def --lef $(MACRO_LEFS) --gate-cell $(CLOCK_GATE_CELL) \
-	  --title "Release 4.0" --out $@
+	  --title "Release 4.1" --out $@
 
 # Lead of every clock gate over its bank and the gating checks from the
 # ports (design review, DR-36): on the clock tree stage's estimates, and on the

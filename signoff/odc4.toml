@@ -1,6 +1,5 @@
-# Release 4.0: release 3.1's function at 125 MHz (core clock 8.0 ns, AXI
-# clock 16.0 ns), laid out anew in release 2.0's outline, pins, macros and
-# grid, judged with the speed grade's limits
+# Release 4.1: the 125 MHz grade (core clock 8.0 ns, AXI clock 16.0 ns) in
+# release 2.0's outline, pins, macros and grid, judged with the grade's limits
 include = ["signoff/odc4.limits.toml", "signoff/macro_models.toml"]
 design = "flow/release_4.0/design.json"
 patience = 3
@@ -14,7 +13,7 @@ synth = "build/odc4/synth.v"
 def = "build/odc4/final.def"
 gds = "build/odc4/final.gds"
 
-# Targets of release 4.0 (specification, section Release 4.0): the
+# Targets of the grade (specification, section Release 4.0): the
 # synthesized logic cells with the 384 spare cells that the floorplan adds,
 # as release 3.0, and power at the typical corner on the peak workload
 [[goal]]
