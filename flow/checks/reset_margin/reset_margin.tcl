@@ -24,6 +24,10 @@ if {[catch {link_design $::env(TOP)} message] || [catch {get_cells *}]} {
   stop "$::env(NETLIST) does not link: $message"
 }
 if {[catch {read_spef $::env(SPEF)} message]} { stop "$::env(SPEF): $message" }
+
+# The constraints count port budgets from the clocks' arrival at the
+# registers, which they measure only once the tree is marked as built.
+set ::clock_tree_built 1
 foreach sdc $::env(MODE_SDCS) {
   if {[catch {read_sdc $sdc} message]} { stop "$sdc: $message" }
 }
