@@ -139,23 +139,37 @@ $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_3_detail_place.sum
 detail_place: $(BUILD)/3_3_detail_place.odb
 place: detail_place
 
-# A first tree whose only product is the list of gates that it leaves within
-# CTS_PROBE_MARGIN of their bound on the lead; the clock tree stage builds
-# their subtrees by hand.
+# Trees whose only product is the list of gates left within
+# CTS_PROBE_MARGIN of their bound on the lead, whose subtrees the clock tree
+# stage builds by hand. The first is the tree builder's alone. Each later one
+# builds the list so far, which moves the tree builder's clusters for other
+# gates, and adds the gates that it leaves within the margin, until a round
+# adds none or CTS_PROBE_ROUNDS have run.
+CTS_PROBE_ROUNDS ?= 4
 ifneq ($(CTS_PROBE_MARGIN),)
 CTS_GATE_LIST := $(BUILD)/4_0_cts_probe/gates.txt
 $(eval $(call inputs,4_0_cts_probe,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC) \
   $(STAGES)/gate_leads.tcl $(STAGES)/gate_leads_check.py $(CTS_LEAD_REFERENCE),\
   $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_BUFFER \
-  CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW CTS_GATED_NET_BUFFER CTS_PROBE_MARGIN,$(BUILD)/3_3_detail_place.odb))
+  CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW CTS_GATED_NET_BUFFER CTS_PROBE_MARGIN CTS_PROBE_ROUNDS \
+  CTS_GATE_ROOT_BUFFER CTS_GATE_LEAF_BUFFER CTS_GATE_LEAF_SPAN,$(BUILD)/3_3_detail_place.odb))
 $(CTS_GATE_LIST): $(BUILD)/4_0_cts_probe.sum
 	@mkdir -p $(@D)
-	IN=$(BUILD)/3_3_detail_place.odb OUT=$(BUILD)/4_0_cts_probe.odb CTS_GATE_LIST= \
-	  $(call run_layout,$(STAGES)/cts.tcl,$(LOGS)/4_0_cts_probe.log)
-	IN=$(BUILD)/4_0_cts_probe.odb OUT=$(@D)/gate_leads.rpt \
-	  $(call run_layout,$(STAGES)/gate_leads.tcl,$(LOGS)/4_0_cts_probe_leads.log)
-	$(STAGES)/gate_leads_check.py $(@D)/gate_leads.rpt --reference $(CTS_LEAD_REFERENCE) \
-	  --select $@ --margin $(CTS_PROBE_MARGIN)
+	rm -f $(@D)/gates_*.txt
+	list=; \
+	for round in $$(seq 1 $(CTS_PROBE_ROUNDS)); do \
+	  IN=$(BUILD)/3_3_detail_place.odb OUT=$(BUILD)/4_0_cts_probe.odb CTS_GATE_LIST=$$list \
+	    $(call run_layout,$(STAGES)/cts.tcl,$(LOGS)/4_0_cts_probe_$$round.log) || exit 1; \
+	  IN=$(BUILD)/4_0_cts_probe.odb OUT=$(@D)/gate_leads_$$round.rpt \
+	    $(call run_layout,$(STAGES)/gate_leads.tcl,$(LOGS)/4_0_cts_probe_leads_$$round.log) || exit 1; \
+	  $(STAGES)/gate_leads_check.py $(@D)/gate_leads_$$round.rpt --reference $(CTS_LEAD_REFERENCE) \
+	    --select $(@D)/gates_$$round.txt --margin $(CTS_PROBE_MARGIN) $${list:+--also $$list} || exit 1; \
+	  if [ -n "$$list" ] && cmp -s <(grep -v '^#' $$list | cut -d' ' -f1) <(grep -v '^#' $(@D)/gates_$$round.txt | cut -d' ' -f1); then \
+	    echo "clock tree probe: round $$round adds no gate"; break; \
+	  fi; \
+	  list=$(@D)/gates_$$round.txt; \
+	done; \
+	cp $$list $@
 endif
 
 # clock trees and repair against them

@@ -13,18 +13,17 @@ specification (ODC interface behaviour), and its design in the specification
 Hand-off views
 ==============
 
-``make r4-views`` builds every view of the current release, 4.0, from the
-final database of its routed layout and writes it to ``build/odc4/views``;
-``make views``, ``eco-views``, ``eco2-views``, ``r2-views``, ``r3-views`` and
-``r31-views`` do so for releases 1.0, 1.1, 1.2, 2.0 (which release 2.1 keeps),
-3.0 and 3.1. The abstract LEF and the three Liberty files of release 4.0 are
-also kept in ``views/`` at the top of the repository, and those of the earlier
-releases in ``views/release_1.0/`` to ``views/release_3.1/``. Sign-off holds
-each copy equal to the one just built from its release's layout, so a changed
-layout fails sign-off until ``make r4-views-commit`` (``views-commit``,
-``eco-views-commit``, ``eco2-views-commit``, ``r2-views-commit``,
-``r3-views-commit`` and ``r31-views-commit`` for the earlier releases) has
-copied the new views there and they are committed.
+``make r4-views`` builds every view of the current release, 4.1, from the
+final database of its routed layout and writes it to ``build/odc4/views``. The
+abstract LEF and the three Liberty files of release 4.1 are also kept in
+``views/`` at the top of the repository. Sign-off holds them equal to the ones
+just built from the layout, so a changed layout fails sign-off until ``make
+r4-views-commit`` has copied the new views there and they are committed.
+
+Releases 1.0 to 4.0 are withdrawn and must not be integrated (section
+Sign-off state). Their views stay in ``views/release_1.0/`` to
+``views/release_4.0/`` for reference, and their layouts build at commit
+9d773e4.
 
 Release 3.1 is release 3.0's layout with its AXI4-Lite handshake registered
 by a metal-only ECO, and drops into the same place. Its LEF has release 2.0's
@@ -36,11 +35,11 @@ can time the outputs' fall at a reset (``make check-view-arcs``). Release
 ``s_axi_wvalid`` and ``aresetn``. Each Liberty view is written from the
 parasitics of its own corner.
 
-Release 4.0 is a faster speed grade of release 3.1's function, with the core
-clock at 125 MHz (section Clocks). It is a new full layout in release 2.0's
-outline with the same pins, pin order, macro placement, supply grid and spare
+Release 4.1 is the 125 MHz speed grade of release 4.0 with the data faults
+of the earlier releases mended (section Sign-off state). It is a new full
+layout in release 2.0's outline with the same pins, pin order, macro placement, supply grid and spare
 groups, so its abstract has the same outline and pins, and it drops into the
-place of releases 2.x and 3.x (``make r4-lef-pins``). Its Liberty views, like
+place of releases 2.x, 3.x and 4.0 (``make r4-lef-pins``). Its Liberty views, like
 release 3.1's, have no arc to the five handshake outputs but the clock's and
 the clear from ``aresetn``, and each is written in a session of its own
 corner, so the fast view carries the fast clock-to-output.
@@ -155,24 +154,42 @@ order AW, W, B, AR, R, and ``irq`` at y = 547.68 um.
 Clocks
 ======
 
-========  ====================  ===================  ==============================================
-clock     release 3.1           release 4.0          what the chip must provide
-========  ====================  ===================  ==============================================
-``clk``   117.5 MHz (8.51 ns)   125 MHz (8.0 ns)     the core clock
-``aclk``  58.75 MHz (17.02 ns)  62.5 MHz (16.0 ns)   from the same source as ``clk`` at half its
-                                                     rate, with every rising edge aligned to a
-                                                     rising edge of ``clk`` at the block's pins
-``tck``   20 MHz (50 ns)        20 MHz (50 ns)       the test clock, asynchronous to both
-========  ====================  ===================  ==============================================
+========  ===================  ==============================================
+clock     release 4.1          what the chip must provide
+========  ===================  ==============================================
+``clk``   125 MHz (8.0 ns)     the core clock
+``aclk``  62.5 MHz (16.0 ns)   from the same source as ``clk`` at half its
+                               rate, with every rising edge aligned to a
+                               rising edge of ``clk`` at the block's pins,
+                               within the pin skew below
+``tck``   20 MHz (50 ns)       the test clock, asynchronous to both
+========  ===================  ==============================================
 
-Memory BIST runs at the core clock in both grades, 8.0 ns in release 4.0.
+Memory BIST runs at the core clock, 8.0 ns. The withdrawn releases up to 3.1
+ran at 117.5 MHz (``aclk`` 58.75 MHz).
 
 The block times every path between ``clk`` and ``aclk`` as synchronous, with
 one ``clk`` period, from rising edges that meet at its pins. Skew between the
 two pins comes straight off the slack of those paths, so the chip's tree must
 balance ``clk`` and ``aclk`` to the block's pins, not to its registers. Inside,
 the two trees have different insertion delays, and that difference is already
-in the block's timing. In release 3.0 most registers sit behind one of 136
+in the block's timing. The chip's skew between the pins may take the worst
+slack of those paths in each direction, over the three corners of the func
+and bist modes:
+
+=========================  ==========  ===============================================
+``aclk`` at its pin        pin skew    bound by
+=========================  ==========  ===============================================
+later than ``clk``         0.568 ns    setup from ``aclk`` to ``clk``, slow corner
+                                       (hold from ``clk`` to ``aclk``: 0.759 ns, fast)
+earlier than ``clk``       0.238 ns    hold from ``aclk`` to ``clk``, fast corner
+                                       (setup from ``clk`` to ``aclk``: 1.066 ns, slow)
+=========================  ==========  ===============================================
+
+The figures are the slack of release 4.1's routed layout with the flow's
+extraction (``make check-reset-margin`` prints them), which already holds the
+block's own 50 ps of hold uncertainty and its setup uncertainty, so the chip
+must keep its skew inside them with its own margin on top. In release 3.0 most registers sit behind one of 136
 bank gates inside the block. The gates change nothing at the clock pins, and
 the insertion delays below include them. ``tck`` needs no relation to the other two. In the
 functional modes it clocks only the TAP, and in scan mode it clocks every

@@ -6,7 +6,8 @@ enable comes from an input port by no more than the same gate did in the
 reference report (a cloned gate is compared with the gate it was copied
 from). Prints a table and exits 1 on any miss or on a line it cannot read.
 With --select, it instead writes the gates that come within --margin of
-either bound, one a line, for the clock tree stage to build by hand.
+either bound, one a line, for the clock tree stage to build by hand, and
+with --also the gates of an earlier such list as well.
 """
 
 import argparse
@@ -49,6 +50,7 @@ def main():
     parser.add_argument('--max-lead', type=float, default=0.7)
     parser.add_argument('--select', help='file for the gates within --margin of a bound')
     parser.add_argument('--margin', type=float, default=0.0)
+    parser.add_argument('--also', help='an earlier list of --select, whose gates stay selected')
     args = parser.parse_args()
 
     rows = read(args.report)
@@ -61,10 +63,23 @@ def main():
                 bound = min(bound, reference[original(name)]['lead'])
             if row['lead'] > bound - args.margin:
                 chosen.append(f'{name} {row["lead"]:.3f} {bound:.3f}')
+        kept = 0
+        if args.also:
+            named = {line.split()[0] for line in chosen}
+            with open(args.also) as earlier:
+                for line in earlier:
+                    if line.startswith('#') or not line.strip() or line.split()[0] in named:
+                        continue
+                    if line.split()[0] not in rows:
+                        sys.exit(f'{args.also}: {line.split()[0]} is no gate of {args.report}')
+                    chosen.append(line.split()[0] + ' ' + ' '.join(line.split()[1:]))
+                    kept += 1
+            chosen.sort()
         with open(args.select, 'w') as listing:
             listing.write(f'# gate, lead and bound (ns) of the gates within {args.margin:.3f} ns of their bound\n')
             listing.writelines(line + '\n' for line in chosen)
-        print(f'gate leads: {len(chosen)} of {len(rows)} gates within {args.margin:.3f} ns of their bound')
+        print(f'gate leads: {len(chosen) - kept} of {len(rows)} gates within {args.margin:.3f} ns of their bound'
+              + (f', and {kept} more from {args.also}' if args.also else ''))
         return 0
     misses = []
     worst = max(rows, key=lambda name: rows[name]['lead'])
