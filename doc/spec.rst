@@ -1660,13 +1660,17 @@ from ``pix_in_valid`` would then fail at every encoder gate by 0.05 to
   ``aresetn``) keeps its lead at or under its lead in release 3.0. The lead
   is the latest arrival at the gate's registers less the arrival at its
   clock pin.
-- The tree is built twice. The first tree only finds the gates that it leaves
-  within 0.05 ns of their bound, and for those the clock tree stage builds
-  the subtree ahead of the tree builder: an x16 buffer beside the gate and,
-  past eight clock pins or 150 um, an x8 leaf buffer in the middle of every
-  group of eight or fewer. The tree builder then balances the clock up to the
-  gates' clock pins and leaves those subtrees alone. Routing adds about
-  0.05 ns to a lead, which the strong cells take up.
+- Trees are built in rounds before the final one. The first only finds the
+  gates that it leaves within 0.05 ns of their bound, and for those the clock
+  tree stage builds the subtree ahead of the tree builder: an x16 buffer
+  beside the gate and, past eight clock pins or 150 um, an x8 leaf buffer in
+  the middle of every group of eight or fewer. The tree builder then balances
+  the clock up to the gates' clock pins and leaves those subtrees alone. That
+  moves its clusters for the other gates, so each later round builds the
+  gates chosen so far and adds those that it leaves within the margin, until
+  a round adds none or four have run. In release 4.1 each of rounds two to
+  four added one gate, and nine were built ahead. Routing adds up to about
+  0.07 ns to a lead, which the margin and the strong cells take up.
 - A scan lockup latch sits by the flip-flop whose clock it takes, so that it
   stays inside that gate's subtree (one latch 830 um away put 0.1 ns on a
   copy's lead).

@@ -92,7 +92,7 @@ Runs
 The frames of the generated cases are 1920 pixels wide, and frames of other
 widths are made by the bench from flat patches. The cycle counts were measured
 on the current RTL and move by a few percent with it. Together the runs take
-about 1,454,000 core cycles, about 24 seconds in Verilator on the RTL, half of
+about 1,486,000 core cycles, about 20 seconds in Verilator on the RTL, half of
 that in the regs run's 720-line frames.
 
 .. list-table::
@@ -274,7 +274,7 @@ that in the regs run's 720-line frames.
      - 725,000
    * - total
      -
-     - 1,454,000
+     - 1,486,000
 
 
 Review findings
