@@ -151,7 +151,7 @@ CTS_GATE_LIST := $(BUILD)/4_0_cts_probe/gates.txt
 $(eval $(call inputs,4_0_cts_probe,$(STAGES)/cts.tcl $(STAGES)/load_corners.tcl $(STAGES)/rc_corners.tcl $(SDC_FUNC) \
   $(STAGES)/gate_leads.tcl $(STAGES)/gate_leads_check.py $(CTS_LEAD_REFERENCE),\
   $(LIBRARY_VARS) STDCELL_FAST_LIB MACRO_FAST_LIBS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_BUFFER \
-  CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW CTS_GATED_NET_BUFFER CTS_PROBE_MARGIN CTS_PROBE_ROUNDS \
+  CTS_BUFFERS CTS_MAX_DIAMETER CTS_MAX_SLEW CTS_GATED_NET_BUFFER CTS_PROBE_MARGIN CTS_PROBE_ROUNDS CTS_PROBE_ALWAYS \
   CTS_GATE_ROOT_BUFFER CTS_GATE_LEAF_BUFFER CTS_GATE_LEAF_SPAN,$(BUILD)/3_3_detail_place.odb))
 $(CTS_GATE_LIST): $(BUILD)/4_0_cts_probe.sum
 	@mkdir -p $(@D)
@@ -163,7 +163,8 @@ $(CTS_GATE_LIST): $(BUILD)/4_0_cts_probe.sum
 	  IN=$(BUILD)/4_0_cts_probe.odb OUT=$(@D)/gate_leads_$$round.rpt \
 	    $(call run_layout,$(STAGES)/gate_leads.tcl,$(LOGS)/4_0_cts_probe_leads_$$round.log) || exit 1; \
 	  $(STAGES)/gate_leads_check.py $(@D)/gate_leads_$$round.rpt --reference $(CTS_LEAD_REFERENCE) \
-	    --select $(@D)/gates_$$round.txt --margin $(CTS_PROBE_MARGIN) $${list:+--also $$list} || exit 1; \
+	    --select $(@D)/gates_$$round.txt --margin $(CTS_PROBE_MARGIN) $${list:+--also $$list} \
+	    $(if $(CTS_PROBE_ALWAYS),--always $(foreach pattern,$(CTS_PROBE_ALWAYS),'$(pattern)')) || exit 1; \
 	  if [ -n "$$list" ] && cmp -s <(grep -v '^#' $$list | cut -d' ' -f1) <(grep -v '^#' $(@D)/gates_$$round.txt | cut -d' ' -f1); then \
 	    echo "clock tree probe: round $$round adds no gate"; break; \
 	  fi; \

@@ -28,6 +28,12 @@ R4_GATE_CLONE_PORT_BANK ?= 48
 # Scan lockup latches sit by the flip-flop whose clock they take, inside its
 # subtree.
 R4_CTS_PROBE_MARGIN ?= 0.05
+
+# The tables' read-data gates sit by their macros, where routing added 0.1 ns
+# to their leads after the probe had left them at 0.62 ns, so their subtrees
+# are always built ahead. A margin of 0.08 ns for every gate met the bound
+# with 43 subtrees but took 61.54 mW.
+R4_CTS_PROBE_ALWAYS ?= u_od/u_table_?/u_gate_rdata/u_icg*
 R4_CTS_GATE_ROOT_BUFFER ?= sg13g2_buf_16
 R4_CTS_GATE_LEAF_BUFFER ?= sg13g2_buf_8
 R4_CTS_GATE_LEAF_SPAN ?= 150
@@ -52,7 +58,7 @@ R4_MAKE = $(MAKE) --no-print-directory DESIGN=$(R4_DESIGN) RTL_FILES="$(R4_RTL_F
   GATE_CLONE_PORT_SINKS=$(R4_GATE_CLONE_PORT_SINKS) GATE_CLONE_PORT_BANK=$(R4_GATE_CLONE_PORT_BANK) \
   CTS_GATE_ROOT_BUFFER=$(R4_CTS_GATE_ROOT_BUFFER) CTS_GATE_LEAF_BUFFER=$(R4_CTS_GATE_LEAF_BUFFER) \
   CTS_GATE_LEAF_SPAN=$(R4_CTS_GATE_LEAF_SPAN) LOCKUP_AT_LAUNCH=1 \
-  CTS_PROBE_MARGIN=$(R4_CTS_PROBE_MARGIN) CTS_LEAD_REFERENCE=$(R4_LEAD_REFERENCE) \
+  CTS_PROBE_MARGIN=$(R4_CTS_PROBE_MARGIN) CTS_PROBE_ALWAYS="$(R4_CTS_PROBE_ALWAYS)" CTS_LEAD_REFERENCE=$(R4_LEAD_REFERENCE) \
   EQUIV_GATE_COPIES=$(CLOCK_GATE_CELL)
 
 .PHONY: r4-sdc r4-synth r4-place r4-cts r4-global-route r4-layout r4-views r4-views-commit

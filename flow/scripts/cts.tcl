@@ -38,17 +38,24 @@ detailed_placement
 # of every group of eight or fewer, cut at the median along the longer side,
 # so that such a gate leads its bank by two buffers.
 set skip_nets {}
-proc leaf_groups {iterms} {
+# Groups of a bank's clock pins for the leaf buffers, at most budget of them,
+# which keeps the root within the kit's fanout limit too: a group that still
+# spans more than the leaf span when the budget runs out stays whole.
+proc leaf_groups {iterms budget} {
   set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
   set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $::env(CTS_CLUSTER_SIZE) && $width + $height <= $::leaf_span} { return [list $iterms] }
+  set fits [expr {[llength $iterms] <= $::env(CTS_CLUSTER_SIZE)}]
+  if {$fits && ($width + $height <= $::leaf_span || $budget <= 1)} { return [list $iterms] }
   set axis [expr {$width >= $height ? 1 : 2}]
   set keyed [lmap iterm $iterms { list [lindex [$iterm getAvgXY] $axis] [$iterm getId] $iterm }]
   set sorted [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
   set half [expr {[llength $sorted] / 2}]
-  concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]]] [leaf_groups [lrange $sorted $half end]]
+  set first_budget [expr {max(1, $budget / 2)}]
+  set second_budget [expr {max(1, $budget - $first_budget)}]
+  concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $first_budget] \
+    [leaf_groups [lrange $sorted $half end] $second_budget]
 }
 if {[info exists ::env(CTS_GATE_LIST)] && $::env(CTS_GATE_LIST) ne ""} {
   set channel [open $::env(CTS_GATE_LIST)]
@@ -81,7 +88,7 @@ if {[info exists ::env(CTS_GATE_LIST)] && $::env(CTS_GATE_LIST) ne ""} {
     $root setLocation $x $y
     $root setPlacementStatus PLACED
     lappend skip_nets [$output getName] [$root_net getName]
-    set groups [leaf_groups $sinks]
+    set groups [leaf_groups $sinks $::env(CTS_CLUSTER_SIZE)]
     if {[llength $groups] == 1} {
       foreach iterm $sinks { $iterm connect $root_net }
     } else {

@@ -11,6 +11,7 @@ with --also the gates of an earlier such list as well.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -51,6 +52,7 @@ def main():
     parser.add_argument('--select', help='file for the gates within --margin of a bound')
     parser.add_argument('--margin', type=float, default=0.0)
     parser.add_argument('--also', help='an earlier list of --select, whose gates stay selected')
+    parser.add_argument('--always', nargs='*', default=[], help='patterns of gates selected whatever their lead')
     args = parser.parse_args()
 
     rows = read(args.report)
@@ -61,7 +63,7 @@ def main():
             bound = args.max_lead
             if row['port'] and original(name) in reference:
                 bound = min(bound, reference[original(name)]['lead'])
-            if row['lead'] > bound - args.margin:
+            if row['lead'] > bound - args.margin or any(fnmatch.fnmatchcase(name, pattern) for pattern in args.always):
                 chosen.append(f'{name} {row["lead"]:.3f} {bound:.3f}')
         kept = 0
         if args.also:
