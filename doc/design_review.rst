@@ -847,3 +847,69 @@ description and counts cycles, cells and utilization in the kept outline,
 and the IR drop and electromigration estimates. It noted that a margin of
 1 mW over the power estimate covers only about 270 clock buffers, so the
 estimate counts the clock tree as it will be built.
+
+
+Faults at the ports of release 4.0
+==================================
+
+Tests at the block's ports, written from the interface specification and the
+integration notes, found five faults in release 4.0's RTL, all with legal
+inputs, and the same causes in every earlier release. Release 4.1 mends them
+and withdraws releases 1.0 to 4.0. A sixth finding was that nothing checked
+the floor on reset recovery and removal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-38
+     - high
+     - A TAP start request that finds no run (raised while ``rst_n`` is low)
+       stays high, and BIST starts only on its rising edge, so no later start
+       from the TAP works until Test-Logic-Reset.
+     - Every MBIST_START update with bit 0 = 1 sends a pulse one ``tck``
+       period long.
+     - tap run, starts after lost requests
+   * - DR-39
+     - high
+     - A frame cut short pays neither its line padding nor the next header
+       word into F, so at the write port's minimum bandwidth the rate buffer
+       overflows after some tens of cut frames.
+     - A cut is charged like a frame end, in the quantize stage.
+     - frames run, cut frames; overflow run, the storm's coder
+   * - DR-40
+     - high
+     - A frame of another width or height than the previous one is overdriven
+       in raster order from the previous frame's pixels.
+     - Such a frame goes out in bypass and the decoder restarts at it.
+     - frames run, size changes
+   * - DR-41
+     - high
+     - The first frame accepted after a refused sof is overdriven from the
+       frame before the refused one.
+     - A refused sof is remembered until the next accepted one, which goes
+       out in bypass.
+     - regs run, refused sofs
+   * - DR-42
+     - medium
+     - The slave's start logic reads the raw ``aresetn``, so a fall near an
+       ``aclk`` edge can start half a transaction (a table write to the wrong
+       word).
+     - ``aresetn`` reaches only the clears of the slave's state, flags,
+       handshake registers and ``aresetn_q``; what reaches the core is
+       decided by one register each.
+     - ``make check-reset-reach`` (no port-level simulation shows it)
+   * - DR-43
+     - medium
+     - The floor of 1.85 ns recovery and 0.24 ns removal is checked by
+       nothing.
+     - ``make check-reset-margin`` in every mode at every corner, in ``make
+       signoff``.
+     - the check's four failing cases
+
+Results are in the run record "Release 4.1".

@@ -180,10 +180,10 @@ and bist modes:
 =========================  ==========  ===============================================
 ``aclk`` at its pin        pin skew    bound by
 =========================  ==========  ===============================================
-later than ``clk``         0.568 ns    setup from ``aclk`` to ``clk``, slow corner
-                                       (hold from ``clk`` to ``aclk``: 0.759 ns, fast)
-earlier than ``clk``       0.238 ns    hold from ``aclk`` to ``clk``, fast corner
-                                       (setup from ``clk`` to ``aclk``: 1.066 ns, slow)
+later than ``clk``         0.697 ns    hold from ``clk`` to ``aclk``, fast corner
+                                       (setup from ``aclk`` to ``clk``: 1.181 ns, slow)
+earlier than ``clk``       0.247 ns    hold from ``aclk`` to ``clk``, fast corner
+                                       (setup from ``clk`` to ``aclk``: 1.172 ns, slow)
 =========================  ==========  ===============================================
 
 The figures are the slack of release 4.1's routed layout with the flow's
@@ -260,15 +260,14 @@ the other clears need not be timed, since at the edge where they are released
 3.0 drive the handshake outputs from ``aresetn`` through logic instead (design
 review, RV-13).
 
-Release 4.0 keeps the minimum lengths in cycles, so at 125 MHz ``rst_n`` must
+The 125 MHz grade keeps the minimum lengths in cycles, so ``rst_n`` must
 be low for at least 32 ns (4 ``clk`` cycles), ``aresetn`` for at least 32 ns
 (2 ``aclk`` cycles) and ``trst_n`` for 50 ns. The block's own path
 from the ``aresetn`` pin is held to one ``clk`` period, 8.0 ns, which leaves
-the chip the other 8.0 ns of the ``aclk`` period. Up to release 3.1 no hold
-was timed from the reset ports. From release 4.0 the reset ports are timed for
-hold as well (design review, RV-18), with a minimum external delay of 0 ns from
-the ``aclk`` edge at the pin, so the release of ``aresetn`` must not come
-before that edge. Only the removal at the slave's clears other than
+the chip the other 8.0 ns of the ``aclk`` period. The reset ports are timed
+for hold and removal as well (design review, RV-18), with a minimum external
+delay of 0 ns from the ``aclk`` edge at the pin, so the release of ``aresetn``
+must not come before that edge. Only the removal at the slave's clears other than
 ``aresetn_q``, the first synchronizer stage of ``rst_n`` and ``trst_n`` stay
 untimed for hold, each with its reason in the constraints.
 
@@ -309,7 +308,7 @@ clock      setup          hold
 ``tck``    0.25 ns        0.05 ns
 =========  =============  ===========
 
-Release 4.0 keeps every external delay and uncertainty of these tables in
+The 125 MHz grade keeps every external delay and uncertainty of these tables in
 nanoseconds, since they are the neighbours' delays, so the block's side of
 each functional port has 0.51 ns less at 125 MHz (1.02 ns less on
 ``aclk``). The one exception is the scan pins in func and bist, whose delay
@@ -572,27 +571,29 @@ it.
 Sign-off state
 ==============
 
-Release 4.0, whose views these notes describe, is signed off by the sign-off
-command: its whole run gives SIGNOFF PASS, at the release bars too, and the
-project's own scan capture check fails on seven copies of gates (README,
-section Status). The other releases are as follows:
+Release 4.1, whose views these notes describe, is signed off by the sign-off
+command: its whole run gives SIGNOFF PASS, at the release bars too, with both
+goals met (30,327 cells with the spares against 35,000, and 61.125 mW
+against 61.3 mW). The project's own scan capture check still fails on copies
+of gates (README, section Status).
+
+Every earlier release is withdrawn and must not be integrated:
 
 ==================  ==============================================================
-release             state
+release             why it is withdrawn
 ==================  ==============================================================
-4.0 (``odc4``)      SIGNOFF PASS, with both goals met: 30,137 cells with the
-                    spares against 35,000, and 60.56 mW against 61.3 mW.
-3.1 (``odc3_eco``)  SIGNOFF PASS, with both of release 3.0's goals met: 30,309
-                    cells with the spares (release 3.1's RTL synthesized) against
-                    35,000, and 55.4 mW against 57.6 mW.
-3.0 (``odc3``)      SIGNOFF PASS. Its AXI4-Lite slave has paths from input to
-                    output ports through logic (design review, RV-13).
-2.1 (``odc2``)      Open on the cell target. Its 38,685 synthesized logic cells
-                    and 384 spare cells make 39,069 against the specification's
-                    39,000 (section Cells and power). Every other check passes.
-1.2 (``odc_eco2``)  SIGNOFF PASS.
-1.1 (``odc_eco``)   SIGNOFF PASS, judged in full at release 3.0.
-1.0 (``odc``)       SIGNOFF PASS.
+4.0 (``odc4``)      A TAP start request held across ``rst_n`` blocks every later
+                    start from the TAP. A frame cut short leaves its padding and
+                    the next header uncharged to the fullness, so the rate buffer
+                    can overflow inside the write port's bound. A frame whose size
+                    differs from the previous frame's, or the first after a
+                    refused sof, is overdriven from the wrong previous pixels. A
+                    fall of ``aresetn`` can start half a transaction.
+3.1, 3.0            The same RTL faults as release 4.0 (release 3.0's slave also
+                    has paths from input to output ports through logic).
+2.1, 1.2            The same faults, in release 1.x's RTL.
+1.1, 1.0            The same faults, and those of DR-16 and DR-20: frames can be
+                    overdriven from words of another frame after cut frames.
 ==================  ==============================================================
 
 Some figures in these notes are not judged by the sign-off command at all:
@@ -615,22 +616,18 @@ Some figures in these notes are not judged by the sign-off command at all:
 Refreshing the figures
 ======================
 
-The generated tables and pictures come from the release 4.0 layout and the
+The generated tables and pictures come from the release 4.1 layout and the
 instance powers of its closing sign-off run (release 2.0's spare map stands,
-since releases 3.0 to 4.0 place the spare groups as release 2.0 does). The
-commit and the DEF's checksum are in each caption. After a change of the
-layout, and a sign-off run on it that writes the instance powers, one call
-rebuilds every one of them::
+since release 4.1 places the spare groups as release 2.0 does). The commit
+and the DEF's checksum are in each caption. After a change of the layout, and
+a sign-off run on it that writes the instance powers, one call rebuilds every
+one of them::
 
     make r4-handoff
 
-which runs ``make power-handoff port-clocks`` on release 4.0's build; ``make
-r31-handoff``, ``r3-handoff``, ``r2-handoff``, ``eco2-handoff``,
-``eco-handoff`` and ``power-handoff port-clocks`` do it for releases 3.1, 3.0,
-2.0, 1.2, 1.1 and 1.0. ``make r4-image`` draws release 4.0's routed block and
-its clock gates, copies included, with their banks; ``make r31-image``,
-``make r3-image``, ``make r3-gate-table`` and ``make r31-eco-table`` draw and
-write those of releases 3.1 and 3.0.
+which runs ``make power-handoff port-clocks`` on release 4.1's build. ``make
+r4-image`` draws release 4.1's routed block and its clock gates, copies
+included, with their banks.
 
 ``power-handoff`` writes ``images/ir_vdd.png``, ``ir_vss.png``, ``em_vdd.png``,
 ``em_vss.png`` and ``tables/power_taps.rst``, and ``port-clocks`` writes

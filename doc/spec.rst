@@ -1664,13 +1664,14 @@ from ``pix_in_valid`` would then fail at every encoder gate by 0.05 to
   gates that it leaves within 0.05 ns of their bound, and for those the clock
   tree stage builds the subtree ahead of the tree builder: an x16 buffer
   beside the gate and, past eight clock pins or 150 um, an x8 leaf buffer in
-  the middle of every group of eight or fewer. The tree builder then balances
-  the clock up to the gates' clock pins and leaves those subtrees alone. That
-  moves its clusters for the other gates, so each later round builds the
-  gates chosen so far and adds those that it leaves within the margin, until
-  a round adds none or four have run. In release 4.1 each of rounds two to
-  four added one gate, and nine were built ahead. Routing adds up to about
-  0.07 ns to a lead, which the margin and the strong cells take up.
+  the middle of each of at most eight groups (the kit's fanout limit on the
+  root), cut at the median along the longer side. The tree builder then
+  balances the clock up to the gates' clock pins and leaves those subtrees
+  alone. That moves its clusters for the other gates, so each later round
+  builds the gates chosen so far and adds those that it leaves within the
+  margin, until a round adds none or four have run. The tables' read-data
+  gates are always built ahead, because routing near their macros added
+  0.1 ns to their leads. In release 4.1, 14 subtrees were built ahead.
 - A scan lockup latch sits by the flip-flop whose clock it takes, so that it
   stays inside that gate's subtree (one latch 830 um away put 0.1 ns on a
   copy's lead).
@@ -1680,7 +1681,11 @@ the tree leaf that feeds it switch in every cycle: with parts of 32 pins and
 300 um (558 gates) the block took 62.6 mW in the power check, against 60.6 mW
 with the parts above (364 gates). Building every subtree ahead of the tree
 builder, with x8 and x4 cells, kept every lead under 0.69 ns but took
-65.1 mW, so only the gates that need it get one.
+65.1 mW, so only the gates that need it get one. On release 4.1's RTL a
+margin of 0.08 ns for every gate met the bound with 43 subtrees but took
+61.54 mW, over the power goal, and the 0.05 ns margin leaves one copy of the
+overdrive unit's gate, whose 25 registers lie around the three table macros,
+0.044 ns over the bound (run record "Release 4.1").
 
 The trial reports every gate's lead and the gating slack of the port-driven
 gates on the new tree before the full layout is judged, and the routed

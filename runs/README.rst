@@ -13,7 +13,9 @@ from release 1.2's closing build (row 18's layout). Rows 31 and 32 are release 3
 row 31 judged by the sign-off command's size, electrical, slack, power, constrained, clocks and sdc
 checks (its goals check needs figures of the others), and row 33 judges row 18's layout, rebuilt from RTL on a clean clone, in full. Rows 38 to 45 are release 4.0: row 38 the trial at its
 clock tree, rows 39, 41 to 44 the flow's final report with the power check where one was run, row 40
-judged in full by the sign-off command, and row 45 the closing run. Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
+judged in full by the sign-off command, and row 45 the closing run. Rows 46 to 51 are release
+4.1: rows 46, 47, 49 and 50 judged by some of the sign-off command's checks, row 48 the first
+closing run, which failed the electrical check, and row 51 the closing run. Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
 at global route with the slow corner's capacitance, and rows 23 to 25 were judged by six
 checks of the sign-off command (size, placement, electrical, slack, clocks and power). Rows 34 to
 37 are release 3.1's metal-only ECO on row 32's layout; row 34's slack is the flow's final report
@@ -107,4 +109,16 @@ run  layout                   stage reached             setup    TNS    hold    
      0.05 ns, final settings  (60.56 mW)
 45   release 4.0, clean       sign-off, whole (PASS),   +0.235   0      +0.106  not kept  0      808,040    release_4_0.rst
      clone of 9d773e4         release bars (PASS)
+46   4.1, one probe round     sign-off, slack and       +0.309   0      +0.056  not kept  0                 release_4_1.rst
+                              constrained checks
+47   4.1, four probe rounds   sign-off, power check     +0.272   0      +0.036  not kept  0                 release_4_1.rst
+                              (61.205 mW)
+48   4.1, clean clone of      sign-off, whole (FAIL:    +0.272   0      +0.036  not kept  0                 release_4_1.rst
+     f9e800d                  electrical)
+49   4.1, probe margin        sign-off, power check     +0.228   0      +0.037  not kept  0                 release_4_1.rst
+     0.08 ns                  (61.537 mW)
+50   4.1, final settings      sign-off, power check     +0.284   0      +0.115  not kept  0                 release_4_1.rst
+                              (61.125 mW)
+51   release 4.1, clean       sign-off, whole (PASS),   +0.284   0      +0.115  not kept  0      815,166    release_4_1.rst
+     clone of 2d0dec0         release bars (PASS)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================

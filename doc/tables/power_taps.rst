@@ -1,22 +1,22 @@
 .. Written by make power-handoff (flow/checks/power_grid/power_grid.py and handoff_table.py).
 
-Supply taps at 1.25 times the peak workload's power (1.25 x 60.6 mW = 75.7 mW), from commit 9d773e4, final.def b72ee110cb87. The share left to the chip is 2% of 1.2 V (24.0 mV) less the block's own worst drop on that rail at the same power.
+Supply taps at 1.25 times the peak workload's power (1.25 x 61.1 mW = 76.4 mW), from commit 2d0dec0, final.def 25613ac639b2. The share left to the chip is 2% of 1.2 V (24.0 mV) less the block's own worst drop on that rail at the same power.
 
 ====  ===  =======  =======  =========  ==========  ============  =================  ================
 rail  tap  x (um)   y (um)   layer      width (um)  current (mA)  left to chip (mV)  left to chip (%)
 ====  ===  =======  =======  =========  ==========  ============  =================  ================
-VDD   N1   356.72   1834.64  TopMetal2  12.0        7.4           18.7               1.56
-VDD   N2   1256.72  1834.64  TopMetal2  12.0        7.4           18.7               1.56
-VDD   N3   2156.72  1834.64  TopMetal2  12.0        4.9           18.7               1.56
-VDD   E1   2749.04  237.56   TopMetal2  10.0        17.5          18.7               1.56
-VDD   E2   2749.04  877.56   TopMetal2  10.0        14.1          18.7               1.56
-VDD   E3   2749.04  1437.56  TopMetal2  10.0        11.7          18.7               1.56
-VSS   N1   566.72   1834.64  TopMetal2  12.0        9.1           19.0               1.58
-VSS   N2   1466.72  1834.64  TopMetal2  12.0        7.6           19.0               1.58
-VSS   N3   2426.72  1834.64  TopMetal2  12.0        4.4           19.0               1.58
-VSS   E1   2749.04  357.56   TopMetal2  10.0        17.3          19.0               1.58
-VSS   E2   2749.04  997.56   TopMetal2  10.0        14.8          19.0               1.58
-VSS   E3   2749.04  1637.56  TopMetal2  10.0        9.8           19.0               1.58
+VDD   N1   356.72   1834.64  TopMetal2  12.0        7.5           18.7               1.56
+VDD   N2   1256.72  1834.64  TopMetal2  12.0        7.5           18.7               1.56
+VDD   N3   2156.72  1834.64  TopMetal2  12.0        5.0           18.7               1.56
+VDD   E1   2749.04  237.56   TopMetal2  10.0        17.6          18.7               1.56
+VDD   E2   2749.04  877.56   TopMetal2  10.0        14.2          18.7               1.56
+VDD   E3   2749.04  1437.56  TopMetal2  10.0        11.8          18.7               1.56
+VSS   N1   566.72   1834.64  TopMetal2  12.0        9.3           18.8               1.57
+VSS   N2   1466.72  1834.64  TopMetal2  12.0        7.7           18.8               1.57
+VSS   N3   2426.72  1834.64  TopMetal2  12.0        4.4           18.8               1.57
+VSS   E1   2749.04  357.56   TopMetal2  10.0        17.5          18.8               1.57
+VSS   E2   2749.04  997.56   TopMetal2  10.0        15.0          18.8               1.57
+VSS   E3   2749.04  1637.56  TopMetal2  10.0        9.9           18.8               1.57
 ====  ===  =======  =======  =========  ==========  ============  =================  ================
 
 Drop and current density of each load at 1.25 times its power. The BIST rows are estimates from the SRAM Liberty models.
@@ -24,10 +24,10 @@ Drop and current density of each load at 1.25 times its power. The BIST rows are
 ============================================  ==========  ===========  =============  =============  =================  ===================================
 load                                          power (mW)  x 1.25 (mW)  VDD drop (mV)  VSS drop (mV)  left to chip (mV)  worst wire or via (of 70% of limit)
 ============================================  ==========  ===========  =============  =============  =================  ===================================
-peak workload                                 60.6        75.7         5.27 (0.44%)   5.00 (0.42%)   18.7               28% (VDD Metal1)
-BIST group A (encoder), estimate              110.4       138.0        10.87 (0.91%)  10.24 (0.85%)  13.1               47% (VDD Metal1)
-BIST group B (decoder), estimate              109.9       137.4        7.42 (0.62%)   6.81 (0.57%)   16.6               38% (VDD Metal1)
-BIST group C (tables and pointers), estimate  73.3        91.6         6.46 (0.54%)   6.22 (0.52%)   17.5               35% (VDD Metal1)
+peak workload                                 61.1        76.4         5.33 (0.44%)   5.16 (0.43%)   18.7               38% (VDD Metal1)
+BIST group A (encoder), estimate              110.9       138.7        10.91 (0.91%)  10.25 (0.85%)  13.1               51% (VDD Metal1)
+BIST group B (decoder), estimate              110.5       138.1        7.48 (0.62%)   6.94 (0.58%)   16.5               46% (VDD Metal1)
+BIST group C (tables and pointers), estimate  73.9        92.3         6.52 (0.54%)   6.37 (0.53%)   17.5               43% (VDD Metal1)
 ============================================  ==========  ===========  =============  =============  =================  ===================================
 
 Tap currents (mA) at 1.25 times each BIST group's power, estimated from the SRAM Liberty models.
@@ -35,16 +35,16 @@ Tap currents (mA) at 1.25 times each BIST group's power, estimated from the SRAM
 ====  ===  =======  =======  =======
 rail  tap  group A  group B  group C
 ====  ===  =======  =======  =======
-VDD   N1   18.5     10.8     8.8
-VDD   N2   15.4     11.9     8.8
-VDD   N3   8.8      10.9     5.8
-VDD   E1   27.7     27.1     21.8
-VDD   E2   23.9     27.5     17.2
-VDD   E3   20.6     26.2     14.0
-VSS   N1   22.6     12.9     10.9
-VSS   N2   15.3     12.2     9.1
+VDD   N1   18.6     10.9     8.9
+VDD   N2   15.5     12.0     8.9
+VDD   N3   8.9      11.0     5.9
+VDD   E1   27.9     27.2     21.9
+VDD   E2   24.0     27.7     17.3
+VDD   E3   20.7     26.3     14.1
+VSS   N1   22.7     13.0     11.0
+VSS   N2   15.4     12.3     9.2
 VSS   N3   7.7      9.9      5.2
-VSS   E1   27.4     27.2     21.5
-VSS   E2   24.9     29.7     18.0
-VSS   E3   17.1     22.7     11.7
+VSS   E1   27.5     27.3     21.7
+VSS   E2   25.0     29.8     18.1
+VSS   E3   17.2     22.8     11.8
 ====  ===  =======  =======  =======

@@ -5,191 +5,188 @@ It takes one RGB888 pixel of the current frame per clock, compresses the frame t
 pixel into an external frame store, decodes the co-located pixel of the previous frame, and emits
 one overdriven pixel per clock, 7 clocks after its input. Overdrive looks each colour up in a 17x17
 table indexed by the previous and the current level, with bilinear interpolation. The block has 14
-SRAM macros and, after synthesis, 29,753 logic cells in release 4.0 (buffers and ties aside;
-29,994 in release 3.0, 38,685 in release 2.x), and is laid out as one flat level, `odc`. Release
-4.0 is the 125 MHz speed grade (AXI clock 62.5 MHz) for panels up to 1920x720 at 75 Hz; releases
-1.0 to 3.1 run at 117.5 MHz.
+SRAM macros and, after synthesis, 29,943 logic cells in release 4.1 (buffers and ties aside), and
+is laid out as one flat level, `odc`. Release 4.1 is the 125 MHz speed grade (AXI clock 62.5 MHz)
+for panels up to 1920x720 at 75 Hz.
 
-<img src="doc/images/routed_4_0.png" width="420" alt="routed layout of the odc block, release 4.0">
+<img src="doc/images/routed_4_1.png" width="420" alt="routed layout of the odc block, release 4.1">
 
-The picture is the routed layout of release 4.0 (`make r4-image`, which also draws
-`doc/images/gates_4_0.png`, the clock gates and their copies over their banks).
+The picture is the routed layout of release 4.1 (`make r4-image`, which also draws
+`doc/images/gates_4_1.png`, the clock gates and their copies over their banks).
 
-**Release 4.0 is commit 9d773e4.** It is release 3.1's function at 125 MHz, laid out anew in
-release 2.0's outline with the same pins, pin order, macro placement, supply grid and spare groups,
-so that it drops into the place of releases 2.x and 3.x (design `odc4`, `flow/release_4_0.mk`). Its
-RTL is release 3.1's, unchanged: the trial at 8.0 ns found no path that the layout could not close.
-It is signed off by the sign-off command: `make signoff` gives SIGNOFF PASS, at the release bars
-too, with both goals met (30,137 cells against 35,000 and 60.56 mW against 61.3 mW) and every gate
-leading its registers by at most 0.7 ns. One of the project's own checks fails: the scan capture
-check (Status, Open), so `make signoff` as a whole ends in failure. Releases 3.1, 3.0, 1.2, 1.1 and 1.0 stay signed off, and release 2.1 stays open on
-its cell goal.
+**Release 4.1 is commit 2d0dec0.** It is release 4.0's speed grade with five defects of the
+earlier releases' RTL mended, laid out anew with release 4.0's flow in release 2.0's outline, pins,
+pin order, macro placement, supply grid and spare groups (design `odc4`, `flow/release_4_0.mk`). It
+is signed off by the sign-off command: `make signoff` gives SIGNOFF PASS, at the release bars too,
+with both goals met (30,327 cells against 35,000 and 61.125 mW against 61.3 mW). Two of the
+project's own checks fail and are listed (Status, Open): the scan capture check, as in release 4.0,
+and the gate-lead check on one gate, 0.744 ns against its 0.7 ns bound, so `make signoff` as a
+whole ends in failure.
 
-What changed since release 3.1:
+**Releases 1.0 to 4.0 are withdrawn** from the hand-off and must not be integrated. Their RTL has
+the faults that release 4.1 mends, and releases 1.0 and 1.1 also those of DR-16 and DR-20 (the
+verification plan and the design review give both). Their views stay in `views/release_1.0/` to
+`views/release_4.0/` for reference only, and their sources, patches, ECO scripts and make targets
+(`make signoff-4.0`, `signoff-3.1` and the rest) stay in the tree outside the build and CI: they
+run at commit 9d773e4, the last at which the withdrawn releases build, and stop at once on later
+commits.
 
-- Clocks: `clk` at 8.0 ns and `aclk` at 16.0 ns (specification, section Release 4.0), with the
-  same uncertainties, derates and port budgets in nanoseconds, and release 4.0's own func and bist
-  constraint files (`flow/release_4.0/`); nothing under `flow/sdc/` changed (DR-37). Hold from
-  `aresetn` is now timed like every other AXI input, and a hold false path stays only at `rst_n`'s
-  first synchronizer stage, at `trst_n` and at the removal of the four handshake clears, each with
-  its reason (RV-18).
-- Clock tree (DR-36, RV-15): banks over 48 clock pins or 500 um get copies of their gate, and
-  port-driven gates of banks up to 48 registers a copy for every 8; a first tree picks the gates
-  that it leaves within 0.05 ns of their bound, whose subtrees are then built ahead of the tree
-  builder. No gate leads its registers by more than 0.7 ns at the slow corner (largest 0.698 ns,
-  against 1.279 ns in release 3.0), and each of the 102 gates with an enable from a port leads by
-  no more than in release 3.0.
-- Scan lockup latches sit by the flip-flop whose clock they take, and the routed repair pads hold
-  to 0.1 ns.
-- Checks: the gate-lead check against release 3.0's leads with its failing case, the SRAM capture
-  report, hold buffers by where they lead, the constraint faults of the placed flow, and every
-  check of release 3.1 run on release 4.0's layout and RTL.
+What changed since release 4.0 (each mend has a test that fails on release 4.0's RTL and passes on
+release 4.1's, listed in the verification plan, section Checks seen failing):
+
+- TAP start: each Update-DR of MBIST_START with bit 0 = 1 now sends a start pulse one `tck` period
+  long, so a request that found no run (raised in core reset, or while BIST ran) no longer blocks
+  every later start from the TAP until Test-Logic-Reset. MBIST_START captures 0, and an update with
+  bit 0 = 0 does nothing (interface specification, section Test access port; tap run).
+- Rate buffer: a frame cut short (by the next sof, a misplaced or missing sol, or in a storm) now
+  pays its line's padding and the next header word into the fullness F, as a frame end does, so the
+  words waiting for memory no longer grow from cut to cut (specification, section Rate control;
+  frames and overflow runs).
+- Overdrive decision: a frame whose width or height differs from the previous accepted frame's, and
+  the first frame accepted after a refused sof (`CTRL.enable` at 0, written or cleared by
+  `aresetn`), go out wholly in bypass, and the decoder restarts at them, so no pixel is overdriven
+  from another frame's pixels (interface specification, section Overdrive and bypass; frames and
+  regs runs).
+- AXI slave: `aresetn` reaches nothing but the asynchronous clears of ten registers of the slave
+  (`aresetn_q`, its access state, its channel flags and its handshake registers), so a fall at any
+  phase lets a transaction start whole or not at all. The strobes to the core come from one
+  register, and the table request rises a cycle after its banks are loaded, so a table access takes
+  one `aclk` cycle more. No port-level simulation can show the fault, and `make check-reset-reach`
+  stands in: it passes on release 4.1's netlists and fails on release 4.0's slave.
+- Constraints: removal from `aresetn` is timed at `aresetn_q`, which decides the release edge, and
+  untimed at the slave's other nine clears with the reason; `trst_n` is timed in shift mode as in
+  func (`flow/release_4.0/shift.sdc`). The floor on reset recovery and removal (1.85 and 0.24 ns)
+  is checked by `make check-reset-margin` in every mode at every corner.
+- Clock tree: the probe that picks the gates whose subtrees are built ahead of the tree builder
+  runs in rounds (up to four), the tables' read-data gates are always among them, and a subtree
+  has at most eight leaves, the kit's fanout limit on its root (specification, section Clock tree
+  at 8.0 ns). 14 subtrees are built ahead; one gate still leads by 0.744 ns (Status, Open).
+- Sources: release 3.1's AXI slave, bench, model and unit benches, which release 4.0 built from
+  patches on top of release 3.0's and 1.2's, are committed in `rtl3/`, `tb/`, `model/` and
+  `tests/unit/`.
 
 ## Targets and results
 
-Figures from the closing run of release 4.0: `make signoff SIGNOFF_ARGS=--record` on a clean clone
-of the release commit 9d773e4, which built release 4.0 from RTL to its views, ran the whole
-sign-off command and the project's own checks (run record "Release 4.0", runs table row 45).
+Figures from the closing run of release 4.1: `make signoff SIGNOFF_ARGS=--record` on a clean clone
+of the release commit 2d0dec0, which built release 4.1 from RTL to its views, ran the whole
+sign-off command and the project's own checks (run record "Release 4.1", runs table row 51).
 Timing is at the slow (1.08 V, 125 C), typical and fast corners, with extracted parasitics and 5%
-OCV, in the func, shift and bist modes. Release 3.1's figures are from its closing run.
+OCV, in the func, shift and bist modes. Release 4.0's figures are from its closing run; that
+release is withdrawn.
 
-| target | specification | release 4.0, measured | release 3.1 | state |
+| target | specification | release 4.1, measured | release 4.0 | state |
 | --- | --- | --- | --- | --- |
-| core clock | 125 MHz (8.0 ns), setup at slow with OCV | setup slack +0.235 ns (func and bist, slow, an SRAM read into the encoder line-buffer capture register `u_enc/u_linebuf/u_bank3/b_rdata[1]`); +1.661 typical, +2.306 fast; shift +3.262 | 117.5 MHz, +0.674 ns | met |
-| AXI clock | 62.5 MHz (16.0 ns), synchronous to `clk` | timed with `clk` as one related pair; worst `aclk` path in the setup figure above | 58.75 MHz | met |
-| hold | slow and fast corners, 50 ps uncertainty | +0.106 ns (shift, fast, `rst_n` into the synchronizer's first stage, timed on `tck` there); func and bist +0.121 ns (fast, a BIST collar into an SRAM input); from `aresetn` into `aresetn_q` +0.349 ns (fast), now timed | +0.066 ns | met |
-| reset clears | recovery timed; removal timed or proved | recovery timed at every clear; removal untimed only at the four handshake clears, with the resets run's check (RV-18) | the same, with all reset-port hold cut | met |
-| clock gating checks | setup and hold at every gate, every mode and corner | +0.463 ns setup (`pix_in_valid` into `u_enc/u_pack/u_gate_sweep_line`), +0.226 ns hold, 369 gates (flow's extraction) | +0.796 / +0.262 ns at 8.51 ns | met |
-| gate leads (DR-36) | no gate leads its registers by more than 0.7 ns at slow; port-driven gates at or under release 3.0's | largest 0.698 ns; all 102 port-driven gates at or under release 3.0's (own check) | 1.279 ns (release 3.0's tree) | met |
-| modes | func, shift (with the capture cycle), bist at 8.0 ns | every mode timed at every corner | the same at 8.51 ns | met |
-| port budgets | pixel in 4.3 ns, pixel out 3.4, memory 3.8, AXI 6.8, test pins 40% | as constraints; sign-off's sdc and clocks checks pass | the same | met |
+| core clock | 125 MHz (8.0 ns), setup at slow with OCV | setup slack +0.284 ns (func and bist, slow, an SRAM read into the encoder line-buffer capture register `u_enc/u_linebuf/u_bank3/b_rdata[12]`); +1.636 typical, +2.300 fast; shift +4.168 | +0.235 ns | met |
+| AXI clock | 62.5 MHz (16.0 ns), synchronous to `clk` | timed with `clk` as one related pair; the pins may be skewed by up to 0.697 ns (`aclk` later) and 0.247 ns (`aclk` earlier), integration notes, section Clocks | the same, no skew figure | met |
+| hold | slow and fast corners, 50 ps uncertainty | +0.115 ns (fast, every mode, `u_dec/u_fetch/staging[48]` into the decoder's input buffer `u_dec/u_inbuf/u_ram/A_DIN[16]`) | +0.106 ns | met |
+| reset clears | recovery and removal timed, at least 1.85 ns and 0.24 ns | recovery +4.511 ns at worst (func, slow), removal +0.251 ns (func, fast, `aresetn` into `aresetn_q`); removal untimed with a written reason at `trst_n`'s clears and the AXI slave's clears other than `aresetn_q`, and none timed in shift, where case analysis holds the clears (own check, flow's extraction) | not checked | met |
+| `aresetn` | asserted at any time, released synchronously | reaches only the asynchronous clears of ten registers of the AXI slave (own check on the synthesized and routed netlists; release 4.0's slave reaches 53 other pins) | through logic into the start logic | met |
+| clock gating checks | setup and hold at every gate, every mode and corner | +0.444 ns setup (`pix_in_valid` into `u_enc/u_pack/u_gate_sweep_line`), +0.286 ns hold, 350 gates (flow's extraction) | +0.463 / +0.226 ns | met |
+| gate leads (DR-36) | no gate leads its registers by more than 0.7 ns at slow; port-driven gates at or under release 3.0's | largest 0.744 ns (`u_od/u_clock_gate/u_icg_clone7`, an internal enable with 2.659 ns of gating slack); every other gate at 0.7 ns or less, and every port-driven gate at or under release 3.0's (own check) | 0.698 ns | open (one gate) |
+| modes | func, shift (with the capture cycle), bist at 8.0 ns | every mode timed at every corner | the same | met |
+| port budgets | pixel in 4.3 ns, pixel out 3.4, memory 3.8, AXI 6.8, test pins 40% | as constraints; sign-off's sdc, constrained and clocks checks pass | the same | met |
 | latency | at most 9 core cycles | 7 cycles (bench, workload run) | 7 | met |
 | throughput | 1 pixel per cycle sustained | 1000 pixels per 1000 cycles, peak workload | 1000 | met |
 | outline | release 2.0's, locked | LEF outline and all 370 pins equal to release 2.0's (own check) | the same | met |
-| utilization | 53% within 2 points | 52.02% | 51.88% | met |
-| static IR drop | 2% per rail at 1.25 x peak | 0.352% (4.22 mV) at the workload's 60.6 mW (sign-off); VDD 0.44% and VSS 0.42% at 1.25 times (own check) | 0.34% | met |
-| electromigration | under 70% of the LEF DC limit at 1.25 x peak | worst supply wire at 28% of the 70% bound at 1.25 times the workload; 47%, 38% and 35% under the three BIST groups at 125 MHz, estimates from the SRAM Liberty (own check) | 28%, 50% under BIST | met |
-| DRC, LVS | clean, no waiver | no DRC marker; LVS passes; no antenna fault | no marker; LVS passes | met |
-| scan | every flip-flop but the TAP's on 8 chains within 5% | 7,002 flip-flops on 8 chains of 875 to 876, the 32 unused spares exempt; shift passes; the capture check fails: its solver and the simulation disagree on seven copies of gates, and one bank gate is never seen open (own check, listed under Open) | 7,002 on chains of 875 to 877 | open (capture) |
-| equivalence | netlists equal to the RTL | the command's equiv and rtl checks pass; own proof of the routed netlist | the same | met |
-| size | at most 62,000 cells | 29,753 logic cells in the synthesis netlist | 29,925 | met |
-| cells (goal) | at most 35,000 with the 384 spares | 30,137 | 30,309 | met |
-| power (goal) | at most 61.3 mW (57.6 x 125/117.5; the estimate, 60.4 mW, plus 1 is higher) | 60.56 mW (clock network 10.10, registers 24.41, logic 9.65, macros 16.39) | 55.41 mW at 117.5 MHz | met |
-| coverage | 90% of lines and branches | 99.05% of lines, 97.13% of branches | 99.05%, 97.13% | met |
-| mutants | 26 of 30 caught, 14 of 20 in control | 29 of 30 (96.7%), 16 of 20 in control (80%); release 3.1's RTL and draw | 29 of 30, 16 of 20 | met |
+| utilization | 53% within 2 points | 52.16% | 52.02% | met |
+| static IR drop | 2% per rail at 1.25 x peak | 0.355% (4.27 mV) at the workload's 61.1 mW (sign-off); VDD 0.44% and VSS 0.43% at 1.25 times (own check) | 0.352% | met |
+| electromigration | under 70% of the LEF DC limit at 1.25 x peak | worst supply wire at 38% of the 70% bound at 1.25 times the workload; 51%, 46% and 43% under the three BIST groups at 125 MHz, estimates from the SRAM Liberty (own check) | 28%, 47/38/35% under BIST | met |
+| DRC, LVS | clean, no waiver | no DRC marker; LVS passes; no antenna fault | the same | met |
+| scan | every flip-flop but the TAP's on 8 chains within 5% | 6,997 flip-flops on 8 chains of 874 to 875, the 32 unused spares exempt; shift passes; the capture check fails on four copies of gates and one bank gate never seen open (own check, listed under Open) | 7,002 on chains of 875 to 876; capture failed the same way | open (capture) |
+| equivalence | netlists equal to the RTL | the command's equiv and rtl checks pass; own proof of the routed netlist with the gates' copies folded: EQUIVALENT | the same | met |
+| size | at most 62,000 cells | 29,943 logic cells in the synthesis netlist | 29,753 | met |
+| cells (goal) | at most 35,000 with the 384 spares | 30,327 | 30,137 | met |
+| power (goal) | at most 61.3 mW (57.6 x 125/117.5; the estimate, 60.4 mW, plus 1 is higher) | 61.125 mW (clock network 10.39, registers 24.45, logic 9.89, macros 16.40) | 60.56 mW | met |
+| coverage | 90% of lines and branches | 99.05% of lines, 97.08% of branches | 99.05%, 97.13% | met |
+| mutants | 26 of 30 caught, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); survivors 17, 95, 98 and 106 | 29 of 30, 16 of 20 | met |
 
 ## Status
 
 | release | design | judged | sign-off command | own checks |
 | --- | --- | --- | --- | --- |
-| 4.0 (commit 9d773e4) | `odc4` | `make signoff` in full on a clean clone of the release commit, then `--release` | PASS; `--release` PASS | all pass but the scan capture check (solver and simulation disagree on seven copies of gates; one bank gate never seen open) and, with it, that check's fault cases, whose good netlist does not pass; listed |
-| 3.1 (commit 43d7a20) | `odc3_eco` | in full at its release; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass |
-| 3.0 (commit a2f8604) | `odc3` | in full at its release; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass |
-| 2.1 (commit d9ded2c, release 2.0's layout) | `odc2` | in full at its release; rebuilt byte-identical, not judged again | OPEN on the cell goal; `--release` FAIL on it | all pass |
-| 1.2 (commit 22fc730) | `odc_eco2` | in full at release 2.1; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass |
-| 1.1 (commit 7ea6d81) | `odc_eco` | in full at release 3.0; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass but the scan check, which fails by design (DR-22) |
-| 1.0 (commit 6454414) | `odc` | in full at release 2.1; rebuilt byte-identical, not judged again | PASS; `--release` PASS | all pass |
+| 4.1 (commit 2d0dec0) | `odc4` | `make signoff` in full on a clean clone of the release commit, then `--release` | PASS; `--release` PASS | all pass but the scan capture check (solver and simulation disagree on copies of gates; one bank gate never seen open) with that check's fault cases, whose good netlist does not pass, and the gate-lead check (one gate at 0.744 ns); listed |
+| 1.0 to 4.0 | `odc` to `odc4` | withdrawn: their RTL has the faults that release 4.1 mends (section Sign-off state of the integration notes) | not judged again; their closing verdicts are in their run records | not run |
 
-Release 4.0's closing run was `make signoff SIGNOFF_ARGS=--record` on a clean clone of the
-release commit 9d773e4 itself (RV-17), then `signoff run signoff/odc4.toml --release`. Two earlier
-attempts did not finish: one on 7a63172, whose own equivalence proof failed in CI on the gates'
-copies (fixed in bcb1be3), and one on bcb1be3, which stopped when the build disk filled; 9d773e4
-then let the scan capture check run at all (run record "Release 4.0"). The records commit after
-it adds documents, the runs table row and `runs/signoff.csv` only.
+Release 4.1's closing run was `make signoff SIGNOFF_ARGS=--record` on a clean clone of the
+release commit 2d0dec0, then `signoff run signoff/odc4.toml --release` on the same build. A first
+closing run on f9e800d failed the sign-off command's electrical check alone (one gate subtree's
+root buffer drove nine leaves, over the kit's fanout limit of eight), which commit db89ac8 fixed
+(run record "Release 4.1"). The records commit after the release commit adds documents, the runs
+table row and `runs/signoff.csv` only.
 
-Releases 3.1, 3.0, 2.0 (2.1), 1.2, 1.1 and 1.0 were built again from RTL on a clean clone of
-the release commit 9d773e4: every synthesis netlist, DEF, ODB,
-final netlist, SPEF and committed view is byte-identical to their closing runs, and the GDS files
-differ only in their date records (538 for releases 3.1 and 3.0, 532 for 2.0 and 534 for 1.2,
-1.1 and 1.0). Release 4.0's shared layout scripts (global
-placement, scan stitching, clock tree) take their new steps only where release 4.0's settings ask
-for them.
-
-Closed for release 4.0: every check of the sign-off command on `signoff/odc4.toml`, on a layout built from a clean
-checkout of the release commit, with both goals; the project's own checks on its layout but the
-scan capture (scan chains, shift, reset depth, four-state reset of the RTL and the netlist,
-utilization, the supply grid at 1.25 times the workload's and each BIST group's power at 125 MHz);
-the gate-lead check against release 3.0's leads and its failing case; the port-path and view-arc
-checks with their failing cases; the routed netlist against the RTL with the gates' copies folded
-in and the folding's failing cases; the abstract's outline and pins against release 2.0's; the
-MBIST unit bench on the current wrappers; and the proofs of survivors 16, 95 and 99 on release
-4.0's RTL. RV-17, RV-18, DR-36 and DR-37 are closed, and RV-15 in part
-(leads bounded; the hold buffers between banks fell only from 468 to 454).
+Closed for release 4.1: the five mends, each with its test that fails on release 4.0's RTL (four
+bench phases and the reset reach check); every check of the sign-off command on
+`signoff/odc4.toml`, on a layout built from a clean checkout of the release commit, with both
+goals; the project's own checks on its layout but the scan capture and one gate's lead (scan
+chains, shift, reset depth, reset margin in every mode and corner, reset reach, four-state reset of
+the RTL and the netlist, utilization, the supply grid at 1.25 times the workload's and each BIST
+group's power); the port-path and view-arc checks with their failing cases; the routed netlist
+against the RTL with the gates' copies folded in; the abstract's outline and pins against release
+2.0's; the MBIST unit bench on the current wrappers; and the proofs of survivors 16, 95 and 99 of
+release 3.0's draw on release 4.1's RTL. The interface, the integration notes and the
+specification now state the write bandwidth, read latency, overflow and starving rules as the
+design needs them, and nine points of the AXI slave, framing, resets and overdrive that they had
+left open; the design review lists the five faults and the unchecked reset floor as DR-38 to
+DR-43.
 
 Open:
 
-- RV-15 in part: skew across the bank registers grew (0.427 ns at slow, against 0.269 ns in
-  release 3.0), since the tree balances the gates' clock pins and the shallow subtrees differ, and
-  hold repair placed 3,096 buffers (2,960 in release 3.0), 1,642 of them on the SRAM inputs.
-- The scan capture check fails on release 4.0's netlists: for seven copies of gates (three of
-  `u_dec/u_clock_gate/u_icg`, one of `u_enc/u_clock_gate/u_icg`, three in `u_sm`) a capture solved to
-  show the gate holding or loading a changed input does not show it in the gate-level simulation,
-  and `u_dec/u_fifo/g_entry[9].u_gate_entry/u_icg` is never seen with its enable high. The cause was
-  not found; the chain and shift parts pass. The check stays in `make signoff` and left CI.
-- The largest gate lead, 0.698 ns, is 2 ps under its bound; the lead report and its check are the
-  project's own, on the flow's session of the routed layout.
-- Release 2.1 stays open on its cell goal (39,069 against 39,000), listed in `signoff/pending`.
-- Mutants 105 and 112 (release 3.0's 111) are argued, not proved; the proof of 95 rests on a bound
-  on the parser read from its RTL. Release 1.x's and 2.x's mutants 15, 24 and 28 end undecided in the
-  command's proof and are proved by `make mutant-proofs-eco2`; survivor 93 of those releases'
-  control draws is argued.
-- Release 3.1's ECO leaves three of release 3.0's gates driving nothing; release 4.0, laid out
-  anew, has none of them.
-- The starve run's 200-cycle bound on a late group's word is the bench's; the specification states none.
+- One gate's lead: `u_od/u_clock_gate/u_icg_clone7`, a copy of the overdrive unit's gate whose 25
+  registers lie around the three table macros, leads them by 0.744 ns against the 0.7 ns bound
+  of DR-36 (own check). Its enable is internal, with 2.659 ns of gating setup slack. A probe margin
+  that met every lead took 61.54 mW, over the power goal.
+- The scan capture check fails on release 4.1's netlists as on release 4.0's: for four copies of
+  gates (`u_dec/u_clock_gate/u_icg_clone22`, `u_sm/g_region[0].u_gate_start/u_icg_clone3`,
+  `u_sm/g_region[1].u_gate_start/u_icg_clone4`, `u_regs/u_clock_gate/u_icg_clone2`) a capture solved
+  to show the gate holding or loading a changed input does not show it in the gate-level
+  simulation, and `u_dec/u_fifo/g_entry[9].u_gate_entry/u_icg` is never seen with its enable high.
+  The cause was not found; the chain and shift parts pass. The check stays in `make signoff` and
+  left CI.
+- The fault of a fall of `aresetn` between clock edges cannot be shown by a port-level
+  simulation; the reset reach check and the specification's argument stand in for a failing
+  test. CTRL, IRQ_ENABLE and FRAME_* keep a synchronous reset, so a held write whose start edge
+  meets the fall can leave one of them partly written for one `aclk` cycle before it resets.
+- Margins that are met but thin: removal at `aresetn_q` is 11 ps over its floor of 0.24 ns
+  (fast), power is 0.175 mW under its goal, and hold is +0.115 ns at an SRAM data input.
+- Mutants 17, 98 and 106 of this draw survive and are not yet answered by a better test; 95 (the
+  `!flush` term of one window gate's enable) is proved to change no output by `make
+  mutant-proofs-r4`. The missing-sol path of the cut charge takes the same branch as the
+  misplaced sol but is not compared with a coder.
+- RV-15 in part: hold repair placed 3,433 buffers (release 4.0: 3,096), 1,822 on the SRAM
+  inputs; the skew across the bank registers fell to 0.284 ns (release 4.0: 0.427).
 - The BIST groups' supply figures are estimates from the SRAM Liberty models, and dynamic drop is
   not analysed.
 
 Verdict lines:
 
-    make signoff SIGNOFF_ARGS=--record, release 4.0 (clean clone of 9d773e4; 95 min 42 s):
+    make signoff SIGNOFF_ARGS=--record, release 4.1 (clean clone of 2d0dec0; 70 min 31 s):
                                  SIGNOFF PASS odc4: 30 passed; not applicable: frozen, levels, faults, record
-      own checks:                scan capture: FAIL, of 369 clock gates 369 seen with the enable low and 368 with it high over 37 captures, 349 holding and 363 loading a changed input
+      own checks:                scan capture: FAIL, of 350 clock gates 350 seen with the enable low and 349 with it high over 37 captures, 337 holding and 348 loading a changed input
                                  scan shift faults: FAIL, the good netlist does not pass
+                                 gate leads: FAIL (1 misses), u_od/u_clock_gate/u_icg_clone7 at 0.744 ns
                                  every other own check passes; make ends with Error 1
     signoff run signoff/odc4.toml --release:
-                                 SIGNOFF PASS odc4: 31 passed; not applicable: frozen, levels, faults
-
-Verdict lines of release 3.1's closing runs (clean clone of 6062acc), not run again:
-
-    make signoff, release 3.1:   SIGNOFF PASS odc3_eco: 31 passed; not applicable: levels, faults, record
-    signoff run signoff/odc3_eco.toml --release:
-                                 SIGNOFF PASS odc3_eco: 32 passed; not applicable: levels, faults
-
-Verdict lines of release 3.0's closing runs (commit 499527b for the whole run), not run again:
-
-    make signoff (release 3.0):  SIGNOFF PASS odc3: 30 passed; not applicable: frozen, levels, faults, record
-    --release:                   SIGNOFF PASS odc3: 31 passed; not applicable: frozen, levels, faults
-    make signoff-1.1 (clean clone of 243da62):
-                                 SIGNOFF PASS odc_eco: 32 passed; not applicable: levels, faults
-    signoff run signoff/odc_eco.toml --release:
-                                 SIGNOFF PASS odc_eco: 32 passed; not applicable: levels, faults
-
-Verdict lines of release 2.1's closing runs (commit d9ded2c), not run again:
-
-    make signoff (release 2.1):  SIGNOFF OPEN odc2 (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
-    --release:                   SIGNOFF FAIL odc2 (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
-    make signoff-1.2:            SIGNOFF PASS odc_eco2: 32 passed; not applicable: levels, faults
-    make signoff-1.0:            SIGNOFF PASS odc: 31 passed; not applicable: frozen, levels, faults
+                                 SIGNOFF PASS odc4: 31 passed; not applicable: frozen, levels, faults (16 min 22 s)
 
 ### RTL freeze
 
-The RTL is frozen. The outline is fixed at a core of 2,745.6 x 1,829.52 um (1.50:1) and a die of
-2,759.04 x 1,844.64 um (5.089 mm2), which gives 53% utilization with the routed cells. The south
-edge's pin order, in the receiver's, panel transmitter's and memory controller's bit order, is in
-`flow/pin_order_south.txt`, which the sign-off command holds to the one rebuilt from the layout. A
-later change of the RTL needs a reason from a report, a review or a failing test.
+The outline is fixed at a core of 2,745.6 x 1,829.52 um (1.50:1) and a die of 2,759.04 x
+1,844.64 um (5.089 mm2), which gives 53% utilization with the routed cells. The south edge's pin
+order, in the receiver's, panel transmitter's and memory controller's bit order, is in
+`flow/pin_order_south.txt`, which the sign-off command holds to the one rebuilt from the layout.
+The RTL of release 4.1 changed from release 4.0's only for the five mends above, each with its
+failing test; a later change needs a reason from a report, a review or a failing test.
 
 ## Hand-off
 
-`make r4-views` builds the views of release 4.0 from the final database of its layout in
-`build/odc4/views/` (`make views`, `eco-views`, `eco2-views`, `r2-views`, `r3-views` and
-`r31-views` build releases 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1's). Its abstract LEF and Liberty files
-are committed in `views/`, the earlier releases' in `views/release_1.0/` to `views/release_3.1/`,
-and the integration notes describe every view, the taps, the clocks, the chains and the spare
-cells. The LEF's outline and pins equal release 2.0's (`make r4-lef-pins`), so release 4.0 drops
-into the place of releases 2.x and 3.x. Its Liberty views have no arc from an input to the five
-handshake outputs but the clear from `aresetn` (`make check-view-arcs`), and each is written in a
-session of its own corner.
+`make r4-views` builds the views of release 4.1 from the final database of its layout in
+`build/odc4/views/`. Its abstract LEF and Liberty files are committed in `views/`, and the
+integration notes describe every view, the taps, the clocks and the pin skew that `clk` and `aclk`
+may have, the chains and the spare cells. The LEF's outline and pins equal release 2.0's (`make
+r4-lef-pins`), so release 4.1 drops into the place of releases 2.x, 3.x and 4.0. Its Liberty views
+have no arc from an input to the five handshake outputs but the clear from `aresetn` (`make
+check-view-arcs`), and each is written in a session of its own corner. The withdrawn releases'
+views in `views/release_1.0/` to `views/release_4.0/` are kept for reference only (`views/README.rst`).
 
 | view | file |
 |---|---|
@@ -203,7 +200,7 @@ session of its own corner.
 
 The supply maps at 1.25 times the peak workload's power and the current at each tap are in the
 integration notes (`doc/images/ir_*.png`, `em_*.png` and `doc/tables/power_taps.rst`, written by
-`make r4-handoff` from release 4.0's layout and the power of its closing sign-off run), with the
+`make r4-handoff` from release 4.1's layout and the power of its closing sign-off run), with the
 port clock table and the spare groups' map.
 
 ## Building and testing
@@ -212,36 +209,29 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage checks on release 4.0's
-RTL (release 3.1's patched copy), synthesis and the layout flow through detailed placement of
-releases 4.0, 3.0 and 1.0, release 4.0's constraint faults (an output without its delay, an
-exception that names nothing) and floorplan faults (an illegal macro, an unconnected supply and the
-rest of the floorplan check's cases), the equivalence of release 4.0's and 1.0's stitched netlists
-with their RTL, the folding of the gates' copies with its failing cases, the sign-off command's
-early checks on the three placed layouts, the floorplan check with the scan chains on release
-4.0's, the reset depth check with its fault cases, and the port-path check
-on release 4.0's netlist with its failing case on release 3.0's. It took 22 min 40 s on a clean
-clone of the release commit 9d773e4 with an empty HOME, while the closing run and a rebuild of the
-earlier releases shared the machine. The scan capture check leaves CI for release 4.0, since it
-fails there (Status, Open); the CI steps of the
-frozen releases moved to their `make signoff-N`: release 1.0's bench, mutants and coverage
-(`signoff-1.0`), the patched copies' bench and coverage of releases 1.1, 1.2 and 3.1
-(`signoff-1.1`, `signoff-1.2`, `signoff-3.1`), release 3.0's gating proof with its failing cases
-(`signoff-3.0`) and release 3.1's port paths on its synthesized netlist (`signoff-3.1` runs them on
-its routed one).
+It runs the sign-off command's lock, design, bench, mutants and coverage checks on release 4.1's
+RTL, synthesis and the layout flow through detailed placement, the constraint faults of the placed
+flow (an output without its delay, an exception that names nothing) and the floorplan faults (an
+illegal macro, an unconnected supply and the rest of the floorplan check's cases), the equivalence
+of the stitched netlist with the RTL, the folding of the gates' copies with its failing cases, the
+sign-off command's early checks on the placed layout, the floorplan check with the scan chains, the
+reset depth check with its fault cases, the port-path check with its failing case on release 3.0's
+slave, and the reset reach check on the placed netlist with its failing case on release 4.0's
+slave. It took 11 min 36 s on a clean clone of the release commit 2d0dec0 with an empty HOME, beside
+the closing run. The scan capture check leaves CI, since it fails (Status, Open). The withdrawn
+releases' CI steps left CI with them.
 
-`make signoff` builds release 4.0 from a clean checkout to its views, runs the whole sign-off
-command on it (`signoff/odc4.toml`), then the project's own checks on its layout, the reset depth
-check, the port-path and view-arc checks with their failing cases, the equivalence of its routed
-netlist with its RTL, the outline and pin check against release 2.0's LEF, the gate-lead check
-against release 3.0's leads with its failing case, the MBIST unit bench on its wrappers and the
-proofs of the surviving mutants on its RTL. `make signoff-3.1`, `signoff-3.0`, `signoff-2.1`,
-`signoff-1.2`, `signoff-1.1` and `signoff-1.0` do the same for the earlier releases, rebuilt from
-the stages they start from. `make signoff-1.1` fails in the own scan check by design, since the
-chain trace finds release 1.1's 20 added registers on no chain (DR-22). `make r4-trial` lays out
-the trial at 8.0 ns with release 3.0's flow and classes its paths; `make r4-gate-leads-routed`,
-`r4-gate-timing`, `r4-hold-origins`, `r4-sram-capture` and `r4-clock-power` write the reports of
-the run record.
+`make signoff` builds release 4.1 from a clean checkout to its views, runs the whole sign-off
+command on it (`signoff/odc4.toml`), then the project's own checks on its layout, the reset depth,
+reset margin and reset reach checks with their failing cases, the port-path and view-arc checks
+with their failing cases, the equivalence of its routed netlist with its RTL, the outline and pin
+check against release 2.0's LEF, the gate-lead check against release 3.0's leads with its failing
+case, the MBIST unit bench on its wrappers and the proofs of the surviving mutants on its RTL.
+`make r4-trial` lays out release 4.0's trial at 8.0 ns with release 3.0's flow and classes its
+paths; `make r4-gate-leads-routed`, `r4-gate-timing`, `r4-hold-origins`, `r4-sram-capture` and
+`r4-clock-power` write the reports of the run record. The withdrawn releases' targets
+(`make signoff-4.0` to `signoff-1.0`, `signoff-ci`, `signoff-ci-eco`, `signoff-ci-eco2`,
+`signoff-ci-r31`, `ci-port-paths`) stop with the commit at which they run, 9d773e4.
 
 The project needs the sign-off command `signoff`, the IHP SG13G2 kit under `$PDK_ROOT`, GNU make,
 patch, Python 3 with NumPy and matplotlib in `/usr/bin/python3` (Debian's python3-numpy and
@@ -255,14 +245,14 @@ stage (`make check-packages`), so that a missing one stops it at once.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file (release 1.0; releases 1.1 and 1.2 patch it) |
-| `rtl3/` | release 3.0's RTL, release 1.2's with its register banks behind clock gates (release 3.1 patches it, and release 4.0 builds from that copy) |
+| `rtl3/` | the RTL of release 4.1, one module per file |
+| `rtl/` | the RTL of the withdrawn releases 1.0 to 2.1, which build at commit 9d773e4 |
 | `tb/` | the self-checking top-level testbench, and the SRAM models that can hold a read bit stuck (`tb/macros/`) |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
-| `eco/` | release 1.1: the RTL and test patches, the status bound's constraints and the ECO's make stages; release 1.2's in `eco/release_1.2/`, which release 2.0 builds and whose bench release 3.0 runs; release 3.1's in `eco/release_3.1/` (RTL and bench patches, func constraints, the ECO's edits and make stages) |
+| `eco/` | the RTL, bench and model patches, constraints, ECO edits and make stages of the withdrawn releases 1.1, 1.2 (`eco/release_1.2/`) and 3.1 (`eco/release_3.1/`), outside the build and CI; they run at commit 9d773e4, and release 4.1's sources hold what their patches changed |
 | `tests/` | test cases, the model's self-test, unit testbenches and bad inputs for the own checks |
-| `flow/` | constraints by mode (`flow/sdc/`, release 4.0's in `flow/release_4.0/`), layout scripts by stage, own checks (`flow/checks/`), release 2.0's, 3.0's and 4.0's settings (`flow/release_2_0.mk`, `flow/release_3_0.mk`, `flow/release_4_0.mk`) |
-| `views/` | the committed abstract LEF and Liberty of the current release (4.0), and the earlier releases' in `views/release_1.0/` to `release_3.1/` |
+| `flow/` | constraints by mode (`flow/sdc/`, the 125 MHz grade's in `flow/release_4.0/`), layout scripts by stage, own checks (`flow/checks/`), the settings of release 4.1 (`flow/release_4_0.mk`) and of the withdrawn releases 2.0 and 3.0, whose variables it shares |
+| `views/` | the committed abstract LEF and Liberty of release 4.1, and the withdrawn releases' in `views/release_1.0/` to `release_4.0/` |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, verification plan |
