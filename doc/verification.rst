@@ -1338,6 +1338,57 @@ aside and redrawn. The survivors, 16 of the general draw and 95, 98, 105 and
 renumbered 98. The sign-off command proves the netlists equal to release
 4.0's RTL.
 
+On release 4.1's RTL the draw moves, and the mutants check leaves 17 of the
+general draw and 95, 98 and 106 of the control draw. They stand at the places
+of release 4.0's 16, 95, 98 and 105 with the same changes. None of them can
+change a port, so the bench has no check for them. ``make mutant-proofs-r4``
+runs release 3.0's proofs on ``rtl3/``, and every proof passes while every
+differing mutant fails with a trace. The probes below were placed in a scratch
+copy of the RTL and ran with the twelve runs, all of which passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - mutant
+     - change
+     - verdict and evidence
+   * - 17
+     - ``emit`` stuck at 1 in ``emit && pending == 3'd1`` (``line_complete``
+       of the packer)
+     - Equivalent. At a line end ``pending`` is set to the whole 32-bit
+       halves in the accumulator, and only an emit lowers ``count``, by 32
+       while it lowers ``pending`` by one. So ``count`` is at least 32 whenever
+       ``pending`` is 1, and ``emit`` is then 1 as well. Proved as release
+       3.0's 16, in 192 s of CPU, and a probe saw ``pending`` at 1 without
+       ``emit`` in none of the twelve runs.
+   * - 95
+     - ``!flush`` stuck at 1 in the gate enable of slot 6 of the decoder's
+       window
+     - Equivalent, the same change at the same line as release 3.0's 95. A
+       word written to slot 6 at a flush is written again before the parser
+       reads it. Proved in 17 s, with release 3.0's bound on the parser.
+   * - 98
+     - ``next_rem`` of the framing never reset
+     - Equivalent. The first pixel after a reset is a frame start, which loads
+       ``next_rem`` and has ``px_wrap`` at 0, and the search reads
+       ``px_prefix`` only with ``px_wrap``. Proved as release 3.0's 99, in
+       2.2 s. The runs reach it: a probe saw nine resets with ``next_rem``
+       not 0 (resets, frames, overflow, starve and regs runs), and no read of
+       it before the next frame start loaded it.
+   * - 106
+     - ``!bist_hold`` stuck at 1 on the encoder line buffer's ``rd_valid``
+     - Argued equivalent, as release 4.0's 105. ``rd_valid`` is registered in
+       the framing from ``encode``, which is 0 during ``bist_hold``, so the
+       mutant adds at most one read, in the first cycle of a BIST start. The
+       colour stage drops that pixel, so no search register loads the read
+       data. BIST then reads every bank of the line buffer, and every use of
+       ``rd_pixel`` after the hold is either preceded by its own read or
+       replaced by the midpoint on line 0. The bist run reaches it once, at
+       its BIST start in mid-frame (a probe saw a read of x = 1093 in the
+       first hold cycle), and the sign-off check found every run passing on
+       the mutant.
+
 The project's own checks of the layout run on release 4.0's routed layout
 and netlist:
 
