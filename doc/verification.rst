@@ -1344,7 +1344,11 @@ of release 4.0's 16, 95, 98 and 105 with the same changes. None of them can
 change a port, so the bench has no check for them. ``make mutant-proofs-r4``
 runs release 3.0's proofs on ``rtl3/``, and every proof passes while every
 differing mutant fails with a trace. The probes below were placed in a scratch
-copy of the RTL and ran with the twelve runs, all of which passed.
+copy of the RTL and ran with the twelve runs, all of which passed. The run
+``--only lock,design,bench,coverage,mutants`` on release 4.1 catches 29 of the
+30 general mutants with one more proved equivalent, and 17 of the 20 control
+mutants with one more proved equivalent and one set aside, and covers 99.05%
+of lines (2,408 of 2,431) and 97.08% of branches (998 of 1,028).
 
 .. list-table::
    :header-rows: 1
@@ -1387,7 +1391,9 @@ copy of the RTL and ran with the twelve runs, all of which passed.
        replaced by the midpoint on line 0. The bist run reaches it once, at
        its BIST start in mid-frame (a probe saw a read of x = 1093 in the
        first hold cycle), and the sign-off check found every run passing on
-       the mutant.
+       the mutant. In a scratch copy of the bench, a hash of every output
+       port taken in every core cycle of the bist run came out the same on the
+       RTL and on the mutant.
 
 The project's own checks of the layout run on release 4.0's routed layout
 and netlist:
