@@ -98,7 +98,7 @@ release is withdrawn.
 | cells (goal) | at most 35,000 with the 384 spares | 30,327 | 30,137 | met |
 | power (goal) | at most 61.3 mW (57.6 x 125/117.5; the estimate, 60.4 mW, plus 1 is higher) | 61.125 mW (clock network 10.39, registers 24.45, logic 9.89, macros 16.40) | 60.56 mW | met |
 | coverage | 90% of lines and branches | 99.05% of lines, 97.08% of branches | 99.05%, 97.13% | met |
-| mutants | 26 of 30 caught, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); survivors 17, 95, 98 and 106 | 29 of 30, 16 of 20 | met |
+| mutants | 26 of 30 caught, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%); survivors 17, 95, 98 and 106, three proved and one argued unobservable | 29 of 30, 16 of 20 | met |
 
 ## Status
 
@@ -148,10 +148,12 @@ Open:
   meets the fall can leave one of them partly written for one `aclk` cycle before it resets.
 - Margins that are met but thin: removal at `aresetn_q` is 11 ps over its floor of 0.24 ns
   (fast), power is 0.175 mW under its goal, and hold is +0.115 ns at an SRAM data input.
-- Mutants 17, 98 and 106 of this draw survive and are not yet answered by a better test; 95 (the
-  `!flush` term of one window gate's enable) is proved to change no output by `make
-  mutant-proofs-r4`. The missing-sol path of the cut charge takes the same branch as the
-  misplaced sol but is not compared with a coder.
+- Mutants 17, 95, 98 and 106 of this draw survive, and no port-level test can catch them: 17, 95
+  and 98 are release 3.0's 16, 95 and 99, which `make mutant-proofs-r4` proves change no output
+  on release 4.1's RTL (95's proof rests on a bound on the parser read from its RTL), and 106 is
+  argued, with a hash of every output port over the bist run equal on the RTL and the mutant
+  (verification plan, section Release 4.0). The missing-sol path of the cut charge takes the same
+  branch as the misplaced sol but is not compared with a coder.
 - RV-15 in part: hold repair placed 3,433 buffers (release 4.0: 3,096), 1,822 on the SRAM
   inputs; the skew across the bank registers fell to 0.284 ns (release 4.0: 0.427).
 - The BIST groups' supply figures are estimates from the SRAM Liberty models, and dynamic drop is
