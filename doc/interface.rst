@@ -277,9 +277,11 @@ displaced it, or when ``force_bypass`` is 1 or
 from the next pixel. Clearing it in mid-frame brings overdrive back from the
 next pixel only if the frame started overdriven.
 
-A frame that starts in bypass because ``force_bypass`` is 1 is not followed by
-the decoder, so the frame after it goes out in bypass as well, and the one after
-that is overdriven again.
+Of a run of frames that start in bypass because ``force_bypass`` is 1, the
+decoder follows only every other one, from the run's second. The frame after
+the run is therefore overdriven from the run's last frame when the run has an
+even number of frames, and goes out in bypass when it has an odd number; the
+frame after it is overdriven.
 
 If the decoder has no pixel ready when an overdriven frame needs one, the frame
 has starved. ``STATUS.starved`` is set and the rest of the frame goes out in
@@ -368,13 +370,14 @@ region are read while the encoder is still writing its last lines). The
 controller must return the written data for a read requested after the write
 of that address was accepted.
 
-Every response must arrive within 496 cycles of the cycle in which the block
-first asked for its word. That is the first cycle in which its request was
-presented or, for a request queued behind one that ``mem_rd_req_ready`` held
-back, the first cycle in which that request was presented, because the block
-presents at most one request every other cycle and the queued ones only after
-it. Cycles in which a response waits on ``mem_rd_ready`` do not count, and a
-response in the 496th cycle is in time. So the controller must also take
+Every response must arrive within 496 cycles of the cycle from which its
+request counts. A request counts from the first cycle in which it was
+presented, but a request presented in the second cycle after the previous
+request was taken is queued behind that one and counts from the same cycle
+as it. The block presents at most one request every other cycle, so a request
+that ``mem_rd_req_ready`` holds back delays those queued behind it. Cycles in
+which a response waits on ``mem_rd_ready`` do not count, and a response in the
+496th cycle is in time. So the controller must also take
 requests at the rate that the decoder reads: one that holds each request for
 most of the 496 cycles misses the bound for the requests queued behind it.
 The decoder's fullness can use 12,288 of the input buffer's 16,384 bits, and in
