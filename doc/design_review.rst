@@ -913,3 +913,35 @@ the floor on reset recovery and removal.
      - the check's four failing cases
 
 Results are in the run record "Release 4.1".
+
+
+The read-write registers after a fall of ``aresetn``
+====================================================
+
+Release 4.1 kept the slave's start logic off the raw port, but its read-write
+registers still read the cleared state between edges. Release 4.2 mends it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - finding
+     - change
+     - test
+   * - DR-44
+     - medium
+     - The slave's read-write registers (``CTRL``, ``IRQ_ENABLE``,
+       ``FRAME_*``) take the cleared state and ``in_reset`` through the write
+       decode and their gate enables, so a fall of ``aresetn`` just before an
+       ``aclk`` edge can leave one partly written for a cycle; a request bank
+       can likewise load part of a held write while ``tbl_req`` rises.
+     - ``in_reset``, ``register_write`` and ``table_busy`` are single
+       flip-flops that sample the cleared state; the read-write registers and
+       strobes act from them with held address and data, and the request
+       banks load only while ``table_busy`` is 0.
+     - ``make check-cleared-reach`` (no port-level simulation shows it)
+
+
+Results are in the run record "Release 4.2".

@@ -246,8 +246,12 @@ from the ``trst_n`` port, with 5.1 ns of recovery slack at the slow corner.
 ``aresetn`` reaches only asynchronous clears in the AXI slave. As it falls it
 clears the slave's access state, its three channel flags, the four registers
 behind the five handshake outputs and ``aresetn_q``, so the slave stops at
-once whatever the phase of the fall, and the rest of the ``aclk`` registers
-are reset through ``aresetn_q`` at the next edges. ``aresetn_q`` loads 1 once
+once whatever the phase of the fall. The rest of the ``aclk`` registers
+read those registers only through single flip-flops: ``in_reset`` samples
+``aresetn_q`` and resets them synchronously, so the read-write registers hold
+their reset values and ``irq`` is low from the second ``aclk`` edge after the
+fall, and a register write or table request that meets the fall acts whole or
+not at all (specification, section Reset distribution). ``aresetn_q`` loads 1 once
 its clear is released, so it rises at the first ``aclk`` edge that sees the
 port high. For that the release must be synchronous to ``aclk``: it must
 reach ``aresetn_q`` after the removal time of the edge at which the chip's

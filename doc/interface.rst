@@ -444,15 +444,15 @@ fall of ``aresetn`` does to a transaction at any phase.
 A register write, cycle by cycle, with the master raising both valids in
 cycle 0 and holding ``s_axi_bready`` at 1:
 
-======  ==============================================  ==========================================
+======  ==============================================  ================================================
 cycle   ports                                           inside the slave
-======  ==============================================  ==========================================
+======  ==============================================  ================================================
 0       ``s_axi_awvalid`` and ``s_axi_wvalid`` rise     both valids seen, the ready register loads
 1       ``s_axi_awready`` and ``s_axi_wready`` are 1    address, data and strobes taken
-2       valids and readies low                          the register is written
-3       ``s_axi_bvalid`` is 1 and is taken              the response is taken
+2       valids and readies low                          the write starts, and one register decides it
+3       ``s_axi_bvalid`` is 1 and is taken              the register is written as the response is taken
 4       ``s_axi_bvalid`` is 0                           a new write can be seen
-======  ==============================================  ==========================================
+======  ==============================================  ================================================
 
 A register read runs the same way, with ``s_axi_arready`` in cycle 1 and
 ``s_axi_rvalid`` with the data in cycle 3. Each transfer takes one ``aclk``

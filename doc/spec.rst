@@ -905,26 +905,55 @@ and reaches nothing but the asynchronous clears of ten flip-flops of the AXI
 slave: ``aresetn_q``, the two bits of ``state``, ``aw_full``, ``w_full``,
 ``ar_full`` and the four handshake registers (``write_ready_q``,
 ``read_ready_q``, ``bvalid`` and ``rvalid``). So the slave stops as the port
-falls, and its start logic and ``in_reset`` read only these registers. ``make
+falls, and its start logic reads only these registers. ``make
 check-reset-reach`` walks the layout's netlist from the port and fails on any
 pin it reaches other than a clear.
-``aresetn_q`` loads 1 once its clear is released and resets the other
-``aclk`` registers synchronously through ``in_reset``. Recovery at the ten
+``aresetn_q`` loads 1 once its clear is released, on the ungated ``aclk``,
+which keeps its clock early enough for the removal floor below. Recovery at the ten
 clears is held to one core period from the ``aclk`` edge. Removal is timed at
 ``aresetn_q`` alone: at the ``aclk`` edge where the clears are released,
-``aresetn_q`` still holds the slave in reset, so the other nine load their
-reset values on either side of the edge. The resets run checks this at the
-ports with the valids held high across the release.
+``aresetn_q`` still holds the slave in reset through ``bus_up``, so the other
+nine load their reset values on either side of the edge. The resets run
+checks this at the ports with the valids held high across the release.
 
-Whatever reaches the core from the slave is decided by one register, so a fall
-of ``aresetn`` close to an edge can catch it only whole or not at all. The
-W1C, ``TABLES`` and ``BIST_CTRL`` strobes come from ``strobe_write`` with the
-held address and data, which stay unchanged until it falls. ``tbl_req`` rises
-from the registered ``state`` one ``aclk`` cycle after the request banks
-(``tbl_index``, ``tbl_wdata`` and the rest) are loaded, and falls only at an
-``aclk`` edge, because it reaches the table macros' enables within the core.
-A table access therefore takes one ``aclk`` cycle more on the AXI side than
-the handshake alone would need.
+The ten cleared registers change as the port falls, at any phase of
+``aclk``, so no other register may read them except through a single
+flip-flop, which takes either the state before the fall or the state after
+it. Each of these decides one thing:
+
+- ``in_reset``, on the ungated ``aclk``, samples ``!bus_up`` and resets every
+  other ``aclk`` register of the slave synchronously: at the first ``aclk``
+  edge after the fall it rises, and at the second the read-write registers
+  (``CTRL``, ``IRQ_ENABLE``, ``FRAME_*``) hold their reset values and ``irq``
+  falls. A fall that meets the first edge is seen at the next one.
+- ``register_write`` decides a register write in the cycle the write starts.
+  In the next cycle the held address and data select the read-write register
+  and its value, and drive the W1C, ``TABLES`` and ``BIST_CTRL`` strobes to
+  the core. The register loads at the end of that cycle, the edge at which a
+  master with ``s_axi_bready`` at 1 takes the response, and a read served in
+  that cycle returns the new value. No handshake can reload the held address
+  and data while ``register_write`` is 1, so a write whose start meets the
+  fall loads every bit of its register, or none, and the strobes act whole or
+  not at all. The gates of the read-write registers open on ``in_reset`` or
+  ``register_write`` alone.
+- ``table_busy`` is set as the request banks (``tbl_index``, ``tbl_wdata``
+  and the rest) load, and falls as the table access ends. The banks load only
+  while it is 0, and ``tbl_req`` rises only while it is 1, one ``aclk`` cycle
+  after the banks, so the core never sees a request with banks that a fall
+  caught half loaded. ``tbl_req`` falls only at an ``aclk`` edge, because it
+  reaches the table macros' enables within the core. A table access therefore
+  takes one ``aclk`` cycle more on the AXI side than the handshake alone would
+  need.
+
+The cleared state also reaches, between edges, banks that nothing reads until
+a later load has filled them whole: the channel banks (read only while their
+cleared full flags are 1), the read data and the response codes (seen only
+with ``s_axi_rvalid`` or ``s_axi_bvalid``, which the fall clears), and the
+request banks behind ``table_busy``. ``make check-cleared-reach`` walks the
+layout's netlist from the ten registers through logic, and through any clock
+gate whose enable it reaches, and fails on any register that is neither
+cleared nor named with its reason in
+``flow/checks/reset_reach/aresetn_allowed.txt``.
 
 A register's reset pin may be at most 6 buffers or inverters from its root,
 the gate or the port. That bound is the core tree's four levels and two more
@@ -1335,7 +1364,10 @@ which it is open on the peak workload, counted in simulation of release 3.0's
 RTL over the power window of the workload run. Since every gate's enable is
 the unit enable AND the bank's load condition of release 1.2, the shares are
 release 1.2's (and release 2.0's) load activity. Registers of one bank are
-named once where a bank holds an array.
+named once where a bank holds an array. Release 4.2's AXI slave differs: it
+adds a gate for ``CTRL`` and ``IRQ_ENABLE``, and the gates of the read-write
+registers open on ``in_reset`` or ``register_write`` alone (section Reset
+distribution).
 
 .. include:: tables/clock_gates.rst
 

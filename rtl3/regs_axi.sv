@@ -4,9 +4,9 @@
 // a ready rises for one cycle in the cycle after the slave sees its valids.
 // Table accesses are passed to the overdrive unit through a four-phase
 // handshake: tbl_req stays high until tbl_ack, and the next request waits for
-// tbl_ack to fall. The fall of aresetn clears the slave's state at once, and
-// the table request and the strobes to the core are each decided by one
-// register, so a transaction that meets the fall starts whole or not at all.
+// tbl_ack to fall. The fall of aresetn clears the slave's state at once. No
+// other register reads that state but through one flip-flop, so a fall close
+// to an edge reaches each decision whole or not at all.
 module regs_axi (
   input  logic        aclk,
   input  logic        root_clk,
@@ -87,8 +87,10 @@ module regs_axi (
   // reset, held inactive in scan mode
   // The port clears the slave's state and handshake registers as it falls,
   // and aresetn_q with them. Release is synchronous to aclk: aresetn_q rises
-  // at the first edge that sees the port high, and up to that edge in_reset
-  // holds the input of every cleared register at its reset value.
+  // at the first edge that sees the port high, and up to that edge bus_up
+  // holds the input of every cleared register at its reset value. The other
+  // registers are reset through in_reset, which samples the cleared state, so
+  // it changes only at an edge. Both are on the ungated clock.
   logic handshake_clear_n;
   logic aresetn_q;
   logic in_reset;
@@ -96,7 +98,7 @@ module regs_axi (
 
   assign handshake_clear_n = aresetn || scan_mode;
 
-  always_ff @(posedge aclk or negedge handshake_clear_n) begin
+  always_ff @(posedge root_clk or negedge handshake_clear_n) begin
     if (!handshake_clear_n) begin
       aresetn_q <= 1'b0;
     end else begin
@@ -104,8 +106,11 @@ module regs_axi (
     end
   end
 
-  assign bus_up   = aresetn_q || scan_mode;
-  assign in_reset = !bus_up;
+  assign bus_up = aresetn_q || scan_mode;
+
+  always_ff @(posedge root_clk) begin
+    in_reset <= !bus_up;
+  end
 
   // channel holding registers
   logic        aw_full;
@@ -175,13 +180,23 @@ module regs_axi (
   assign table_refused = !core_up || bist_busy;
   assign table_end     = !core_up || tbl_ack;
 
+  logic table_start;
+  logic table_write_start;
+
+  assign table_write_start = start_write && write_table && !table_refused;
+  assign table_start       = table_write_start || (start_read && read_table && !table_refused);
+
   // byte lanes
   logic [31:0] strobe_mask;
 
   assign strobe_mask = {{8{w_strb[3]}}, {8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
 
   // register write
+  // One register, register_write, decides a register write in the cycle the
+  // write starts. The held address and data then select the register and
+  // its value, and the register loads at the next edge.
   logic        write_register;
+  logic        register_write;
   logic [9:0]  write_word;
   logic [5:0]  irq_enable;
   logic [1:0]  ctrl_value;
@@ -194,6 +209,14 @@ module regs_axi (
   assign write_register = start_write && !write_table;
   assign write_word     = aw_addr[11:2];
 
+  always_ff @(posedge aclk) begin
+    if (in_reset) begin
+      register_write <= 1'b0;
+    end else begin
+      register_write <= write_register;
+    end
+  end
+
   assign ctrl_value       = ({ctrl_force_bypass, ctrl_enable} & ~strobe_mask[1:0]) | (w_data[1:0] & strobe_mask[1:0]);
   assign irq_enable_value = (irq_enable & ~strobe_mask[5:0]) | (w_data[5:0] & strobe_mask[5:0]);
   assign width_value      = (frame_width & ~strobe_mask[10:0]) | (w_data[10:0] & strobe_mask[10:0]);
@@ -201,21 +224,25 @@ module regs_axi (
   assign base0_value      = (base0 & ~strobe_mask[19:0]) | (w_data[19:0] & strobe_mask[19:0]);
   assign base1_value      = (base1 & ~strobe_mask[19:0]) | (w_data[19:0] & strobe_mask[19:0]);
 
-  always_ff @(posedge aclk) begin
+  logic clk_control;
+
+  odc_clock_gate u_gate_control (
+    .clk         (root_clk),
+    .enable      (in_reset || (register_write && ((write_word == CTRL) || (write_word == IRQ_ENABLE)))),
+    .test_enable (scan_en),
+    .gclk        (clk_control)
+  );
+
+  always_ff @(posedge clk_control) begin
     if (in_reset) begin
       ctrl_enable       <= 1'b0;
       ctrl_force_bypass <= 1'b0;
       irq_enable        <= '0;
-    end else if (write_register) begin
-      case (write_word)
-        CTRL: begin
-          ctrl_enable       <= ctrl_value[0];
-          ctrl_force_bypass <= ctrl_value[1];
-        end
-        IRQ_ENABLE: irq_enable <= irq_enable_value;
-        default: begin
-        end
-      endcase
+    end else if (write_word == CTRL) begin
+      ctrl_enable       <= ctrl_value[0];
+      ctrl_force_bypass <= ctrl_value[1];
+    end else begin
+      irq_enable <= irq_enable_value;
     end
   end
 
@@ -227,7 +254,7 @@ module regs_axi (
 
   odc_clock_gate u_gate_frame_width (
     .clk         (root_clk),
-    .enable      (active && (in_reset || (write_register && (write_word == FRAME_WIDTH)))),
+    .enable      (in_reset || (register_write && (write_word == FRAME_WIDTH))),
     .test_enable (scan_en),
     .gclk        (clk_frame_width)
   );
@@ -242,7 +269,7 @@ module regs_axi (
 
   odc_clock_gate u_gate_frame_height (
     .clk         (root_clk),
-    .enable      (active && (in_reset || (write_register && (write_word == FRAME_HEIGHT)))),
+    .enable      (in_reset || (register_write && (write_word == FRAME_HEIGHT))),
     .test_enable (scan_en),
     .gclk        (clk_frame_height)
   );
@@ -257,7 +284,7 @@ module regs_axi (
 
   odc_clock_gate u_gate_base0 (
     .clk         (root_clk),
-    .enable      (active && (in_reset || (write_register && (write_word == FRAME_BASE0)))),
+    .enable      (in_reset || (register_write && (write_word == FRAME_BASE0))),
     .test_enable (scan_en),
     .gclk        (clk_base0)
   );
@@ -272,7 +299,7 @@ module regs_axi (
 
   odc_clock_gate u_gate_base1 (
     .clk         (root_clk),
-    .enable      (active && (in_reset || (write_register && (write_word == FRAME_BASE1)))),
+    .enable      (in_reset || (register_write && (write_word == FRAME_BASE1))),
     .test_enable (scan_en),
     .gclk        (clk_base1)
   );
@@ -286,39 +313,33 @@ module regs_axi (
   end
 
   // strobes to the core side, high for one aclk cycle
-  // One register decides the strobe and the held address and data select it.
-  // They stay unchanged until the strobe has fallen, so a start that meets a
-  // fall of aresetn sends all of a W1C or none of it.
-  logic strobe_word;
+  // The held address and data stay unchanged while register_write is 1, so a
+  // start that meets a fall of aresetn sends all of a W1C or none of it.
   logic strobe_write;
 
-  assign strobe_word = (write_word == STATUS) || (write_word == TABLES) || (write_word == BIST_CTRL);
-
-  always_ff @(posedge aclk) begin
-    if (in_reset) begin
-      strobe_write <= 1'b0;
-    end else begin
-      strobe_write <= write_register && w_strb[0] && strobe_word;
-    end
-  end
-
+  assign strobe_write = register_write && w_strb[0];
   assign status_clear = (strobe_write && (write_word == STATUS)) ? w_data[5:0] : 6'd0;
   assign tables_set   = strobe_write && (write_word == TABLES) && w_data[0];
   assign bist_request = strobe_write && (write_word == BIST_CTRL) && w_data[0];
 
   // register read
+  // A read served in the cycle that a register write is decided returns the
+  // value that the register loads at the end of it.
   logic [31:0] read_value;
+  logic        read_written;
+
+  assign read_written = register_write && (write_word == ar_addr[11:2]);
 
   always_comb begin
     case (ar_addr[11:2])
       ID:              read_value = ID_VALUE;
-      CTRL:            read_value = {30'b0, ctrl_force_bypass, ctrl_enable};
+      CTRL:            read_value = {30'b0, read_written ? ctrl_value : {ctrl_force_bypass, ctrl_enable}};
       STATUS:          read_value = {22'b0, tables_loaded, bist_busy, 2'b0, status};
-      IRQ_ENABLE:      read_value = {26'b0, irq_enable};
-      FRAME_WIDTH:     read_value = {21'b0, frame_width};
-      FRAME_HEIGHT:    read_value = {22'b0, frame_height};
-      FRAME_BASE0:     read_value = {12'b0, base0};
-      FRAME_BASE1:     read_value = {12'b0, base1};
+      IRQ_ENABLE:      read_value = {26'b0, read_written ? irq_enable_value : irq_enable};
+      FRAME_WIDTH:     read_value = {21'b0, read_written ? width_value : frame_width};
+      FRAME_HEIGHT:    read_value = {22'b0, read_written ? height_value : frame_height};
+      FRAME_BASE0:     read_value = {12'b0, read_written ? base0_value : base0};
+      FRAME_BASE1:     read_value = {12'b0, read_written ? base1_value : base1};
       DISPLACED_COUNT: read_value = {16'b0, displaced_count};
       FRAME_COUNT:     read_value = {16'b0, frame_count};
       BIST_STATUS:     read_value = {14'b0, bist_busy, bist_done, 2'b0, bist_fail};
@@ -380,18 +401,30 @@ module regs_axi (
   end
 
   // table handshake
-  // tbl_req rises a cycle after the slave enters TABLE_WAIT, from the
-  // registered state alone, and falls only at an aclk edge. The request banks
-  // are loaded a cycle before it, so the core never sees a request with banks
-  // that a fall of aresetn caught half loaded, and never sees tbl_req cut
-  // between clock edges. A core reset while the request is up ends it with
-  // SLVERR, and the overdrive unit drops a request that falls before its slot.
+  // table_busy loads with the request banks and falls as the access ends.
+  // The banks load only while it is 0, and tbl_req rises only while it is 1,
+  // a cycle after the banks, so the core never sees a request with banks that
+  // a fall of aresetn caught half loaded. tbl_req falls only at an aclk edge.
+  // A core reset while the request is up ends it with SLVERR, and the
+  // overdrive unit drops a request that falls before its slot.
+  logic table_busy;
+
+  always_ff @(posedge aclk) begin
+    if (in_reset) begin
+      table_busy <= 1'b0;
+    end else if (!table_busy) begin
+      table_busy <= table_start;
+    end else if (state == TABLE_RELEASE && !tbl_ack) begin
+      table_busy <= 1'b0;
+    end
+  end
+
   always_ff @(posedge aclk) begin
     if (in_reset) begin
       tbl_req     <= 1'b0;
       table_error <= 1'b0;
     end else begin
-      tbl_req <= (state == TABLE_WAIT) && !table_end;
+      tbl_req <= table_busy && (state == TABLE_WAIT) && !table_end;
       if (state == TABLE_WAIT && table_end) begin
         table_error <= !core_up || tbl_err;
       end
@@ -511,17 +544,12 @@ module regs_axi (
   end
 
   // table request
-  logic table_start;
-  logic table_write_start;
   logic clk_tbl_index;
   logic clk_tbl_wdata;
 
-  assign table_write_start = start_write && write_table && !table_refused;
-  assign table_start       = table_write_start || (start_read && read_table && !table_refused);
-
   odc_clock_gate u_gate_tbl_index (
     .clk         (root_clk),
-    .enable      (active && (in_reset || table_start)),
+    .enable      (active && (in_reset || (table_start && !table_busy))),
     .test_enable (scan_en),
     .gclk        (clk_tbl_index)
   );
@@ -547,7 +575,7 @@ module regs_axi (
 
   odc_clock_gate u_gate_tbl_wdata (
     .clk         (root_clk),
-    .enable      (active && (in_reset || table_write_start)),
+    .enable      (active && (in_reset || (table_write_start && !table_busy))),
     .test_enable (scan_en),
     .gclk        (clk_tbl_wdata)
   );
@@ -575,8 +603,8 @@ module regs_axi (
     end
   end
 
-  assign active = !aresetn_q || s_axi_awvalid || s_axi_wvalid || s_axi_arvalid
+  assign active = !aresetn_q || in_reset || s_axi_awvalid || s_axi_wvalid || s_axi_arvalid
                   || aw_full || w_full || ar_full || bvalid || rvalid || (state != IDLE)
-                  || strobe_write || (irq != irq_next);
+                  || register_write || table_busy || (irq != irq_next);
 
 endmodule

@@ -115,7 +115,7 @@ set_false_path -hold -from [get_ports trst_n]
 
 # No removal check at the clears of the slave's registers other than
 # aresetn_q. At the aclk edge where a clear from aresetn is released,
-# aresetn_q still holds the slave in reset through in_reset, so those
+# aresetn_q still holds the slave in reset through bus_up, so those
 # registers load their reset values on either side of that edge. The resets
 # run checks it at the ports with the valids held high across the release.
 # Removal at aresetn_q's own clear is timed, since it decides the edge at
