@@ -312,18 +312,20 @@ check-packages-faults:
 # slave is release 3.0's for the port-path check's failing case; the
 # sign-off command and the project's own checks then run on its layout.
 # Every part runs to the end, and any failing fails the target. Releases
-# 1.0 to 4.0 are withdrawn, and their targets run only at commit 9d773e4.
+# 1.0 to 4.0 are withdrawn, and their targets run only at commit 9d773e4;
+# release 4.1, withdrawn too, is this target at commit 609f103.
 OWN_CHECKS ?=
 ECO_CHECKS ?=
 ECO2_CHECKS ?=
 SIGNOFF_ARGS ?=
 R4_OWN_CHECKS := check-reset-depth check-port-paths check-view-arcs check-scan-shift-faults \
-  check-reset-margin check-reset-margin-faults check-reset-reach check-reset-reach-faults
+  check-reset-margin check-reset-margin-faults check-reset-reach check-reset-reach-faults \
+  check-cleared-reach check-cleared-reach-faults
 R4_CHECKS := r4-equiv r4-lef-pins r4-lef-pins-faults check-port-paths-faults check-view-arcs-faults \
   check-reset-depth-faults unit-mbist-r4 unit-mbist-r4-faults mutant-proofs-r4 r4-gate-leads-check \
   r4-gate-leads-check-faults r4-gate-copies-faults
 signoff: check-packages
-	$(MAKE) --no-print-directory r4-layout r4-views port-path-fault-synth reset-reach-fault-synth
+	$(MAKE) --no-print-directory r4-layout r4-views port-path-fault-synth reset-reach-fault-synth cleared-reach-fault-synth
 	status=0; \
 	signoff run signoff/odc4.toml --out build/signoff/odc4 $(SIGNOFF_ARGS) || status=$$?; \
 	$(R4_MAKE) -k $(OWN_CHECKS) $(R4_OWN_CHECKS) || status=1; \

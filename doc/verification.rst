@@ -467,10 +467,27 @@ run: ``make check-reset-reach`` follows the netlist from the port through
 logic and fails on any register pin other than a clear. On release 4.0's
 slave it reaches 53 such pins in the synthesized netlist (the start logic,
 the channel flags, the strobes and the table request), and on the current RTL
-only the ten clears (``make r4-reset-reach``, which runs both). The argument
-of the specification (section Reset distribution) covers the rest: the start
-logic reads only registers that the fall clears, and what reaches the core is
-decided by one register each.
+only the ten clears (``make r4-reset-reach``, which runs both).
+
+Those ten registers change between edges too, so the same kind of fault
+lies one step further on: a register that reads them through logic can take
+part of a value at the edge after the fall. ``make check-cleared-reach``
+follows the netlist from their outputs through logic, and from any clock
+gate's enable to the registers behind it, and fails on any register that is
+neither cleared by the port nor named with its reason in
+``flow/checks/reset_reach/aresetn_allowed.txt`` (the single flip-flops that
+sample the cleared state, and the banks that nothing reads until a whole
+load). On release 4.1's slave, synthesized, it fails on 70 registers: the
+read-write registers ``CTRL``, ``IRQ_ENABLE``, ``FRAME_WIDTH``,
+``FRAME_HEIGHT``, ``FRAME_BASE0`` and ``FRAME_BASE1`` and the strobe register,
+which took ``in_reset`` and the write decode straight from the cleared state.
+On the current RTL it passes on the synthesized and placed netlists, and its
+bad inputs (a list without ``register_write``, a list with a name that
+nothing reaches, a list it cannot read, a truncated netlist) fail
+(``make r4-reset-reach`` runs it with the reset reach check). No port-level
+simulation shows this fault either, for the reason above. The argument of
+the specification (section Reset distribution) covers the rest: why each
+listed register may be reached.
 
 
 Mutants

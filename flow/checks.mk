@@ -232,3 +232,22 @@ check-reset-reach:
 check-reset-reach-faults:
 	STDCELL_SLOW_LIB="$(STDCELL_SLOW_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
 	  tests/cases/checks/reset_reach/run.sh $(CHECKS)/reset_reach_faults $(RESET_REACH_GOOD) $(RESET_REACH_BAD)
+
+# The registers that aresetn clears reach, between aclk edges, only
+# themselves, the single decisions and the loads that the list names with
+# their reasons (specification, section Reset distribution); the failing case
+# is the synthesized netlist of release 4.1's AXI slave, whose read-write
+# registers took the cleared state through the write decode
+.PHONY: check-cleared-reach check-cleared-reach-faults
+CLEARED_REACH_NETLIST ?= $(RESET_REACH_NETLIST)
+CLEARED_REACH_ALLOWED ?= flow/checks/reset_reach/aresetn_allowed.txt
+CLEARED_REACH_GOOD ?= build/$(DESIGN)/synth.v
+CLEARED_REACH_BAD ?= build/odc_cleared_reach_fault/synth.v
+check-cleared-reach:
+	@mkdir -p $(CHECKS)/reset_reach
+	flow/checks/reset_reach/cleared_reach.py $(CLEARED_REACH_NETLIST) --port aresetn --allowed $(CLEARED_REACH_ALLOWED) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) | tee $(CHECKS)/reset_reach/cleared.log
+check-cleared-reach-faults:
+	STDCELL_SLOW_LIB="$(STDCELL_SLOW_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
+	  tests/cases/checks/cleared_reach/run.sh $(CHECKS)/cleared_reach_faults $(CLEARED_REACH_GOOD) $(CLEARED_REACH_BAD) \
+	  $(CLEARED_REACH_ALLOWED)

@@ -259,8 +259,21 @@ reset-reach-fault-synth: $(ECO_SDCS)
 	cp tests/cases/checks/reset_reach/release_4_0/regs_axi.sv $(RESET_REACH_FAULT_SRC)
 	$(R3_MAKE) DESIGN=odc_reset_reach_fault RTL_FILES="$(patsubst rtl3/%,$(RESET_REACH_FAULT_SRC)/%,$(R3_RTL_FILES))" \
 	  CHECKS=build/checks-reset-reach-fault synth
-r4-reset-reach: r4-place reset-reach-fault-synth
-	$(R4_MAKE) check-reset-reach check-reset-reach-faults RESET_REACH_NETLIST=$(R4_BUILD)/3_3_detail_place.v
+# The netlist of release 4.1's AXI slave, whose read-write registers took the
+# cleared state through the write decode, for the cleared reach check's
+# failing case
+CLEARED_REACH_FAULT_SRC := build/cleared_reach_fault/rtl3
+.PHONY: cleared-reach-fault-synth
+cleared-reach-fault-synth: $(ECO_SDCS)
+	rm -rf $(CLEARED_REACH_FAULT_SRC)
+	mkdir -p $(CLEARED_REACH_FAULT_SRC)
+	cp $(R3_RTL_FILES) $(CLEARED_REACH_FAULT_SRC)
+	cp tests/cases/checks/cleared_reach/release_4_1/regs_axi.sv $(CLEARED_REACH_FAULT_SRC)
+	$(R3_MAKE) DESIGN=odc_cleared_reach_fault RTL_FILES="$(patsubst rtl3/%,$(CLEARED_REACH_FAULT_SRC)/%,$(R3_RTL_FILES))" \
+	  CHECKS=build/checks-cleared-reach-fault synth
+r4-reset-reach: r4-place reset-reach-fault-synth cleared-reach-fault-synth
+	$(R4_MAKE) check-reset-reach check-reset-reach-faults check-cleared-reach check-cleared-reach-faults \
+	  RESET_REACH_NETLIST=$(R4_BUILD)/3_3_detail_place.v
 
 r4-port-paths: r4-synth port-path-fault-synth
 	$(R4_MAKE) check-port-paths
