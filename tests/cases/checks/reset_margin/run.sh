@@ -33,8 +33,8 @@ bad() {
   mkdir -p "$folder/$1/sdc"
   { cat "$sdc_dir/func.sdc"; echo "$2"; } > "$folder/$1/sdc/func.sdc"
 }
-bad recovery "set_clock_uncertainty -setup 3.0 [get_clocks clk]"
-bad removal "set_clock_uncertainty -hold 1.2 [get_clocks clk]"
+bad recovery "set_clock_uncertainty -setup 6.0 [get_clocks {clk aclk}]"
+bad removal "set_clock_uncertainty -hold 3.0 [get_clocks {clk aclk}]"
 bad untimed "set_false_path -to [get_pins -hierarchical */RESET_B]"
 
 expect recovery "worst recovery slack .* is under the floor" "$folder/recovery/sdc" "$spef_pattern"
