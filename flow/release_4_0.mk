@@ -1,7 +1,7 @@
 # The 125 MHz grade (core clock 8.0 ns, AXI clock 16.0 ns), laid out in
-# release 2.0's outline, pins, macros, grid and spare groups: release 4.1,
-# which builds from rtl3/ as it stands (release 4.0, withdrawn, built from
-# release 3.1's RTL with this flow at commit 9d773e4)
+# release 2.0's outline, pins, macros, grid and spare groups: release 4.2,
+# which builds from rtl3/ as it stands (releases 4.1 and 4.0, withdrawn, built
+# with this flow at commits 609f103 and 9d773e4)
 
 R4_DESIGN := odc4
 R4_BUILD := build/$(R4_DESIGN)
@@ -99,15 +99,15 @@ endif
 
 # pictures: the routed block, and its clock gates with their banks
 .PHONY: r4-image
-r4-image: doc/images/routed_4_1.png doc/images/gates_4_1.png
-doc/images/routed_4_1.png: $(R4_BUILD)/final.def $(STAGES)/image.tcl
+r4-image: doc/images/routed_4_2.png doc/images/gates_4_2.png
+doc/images/routed_4_2.png: $(R4_BUILD)/final.def $(STAGES)/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(R4_BUILD)/final.def OUT=$@ IMAGE_WIDTH=600 \
 	  openroad -exit -no_splash $(STAGES)/image.tcl > $(R4_BUILD)/logs/routed_image.log 2>&1
-doc/images/gates_4_1.png: $(R4_BUILD)/final.def $(STAGES)/gate_image.py
+doc/images/gates_4_2.png: $(R4_BUILD)/final.def $(STAGES)/gate_image.py
 	@mkdir -p $(@D)
 	$(PLOT_PYTHON) $(STAGES)/gate_image.py --def $(R4_BUILD)/final.def --lef $(MACRO_LEFS) --gate-cell $(CLOCK_GATE_CELL) \
-	  --title "Release 4.1" --out $@
+	  --title "Release 4.2" --out $@
 
 # Lead of every clock gate over its bank and the gating checks from the
 # ports (design review, DR-36): on the clock tree stage's estimates, and on the

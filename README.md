@@ -5,65 +5,52 @@ It takes one RGB888 pixel of the current frame per clock, compresses the frame t
 pixel into an external frame store, decodes the co-located pixel of the previous frame, and emits
 one overdriven pixel per clock, 7 clocks after its input. Overdrive looks each colour up in a 17x17
 table indexed by the previous and the current level, with bilinear interpolation. The block has 14
-SRAM macros and, after synthesis, 29,943 logic cells in release 4.1 (buffers and ties aside), and
-is laid out as one flat level, `odc`. Release 4.1 is the 125 MHz speed grade (AXI clock 62.5 MHz)
+SRAM macros and, after synthesis, 30,288 logic cells in release 4.2 (buffers and ties aside), and
+is laid out as one flat level, `odc`. Release 4.2 is the 125 MHz speed grade (AXI clock 62.5 MHz)
 for panels up to 1920x720 at 75 Hz.
 
-<img src="doc/images/routed_4_1.png" width="420" alt="routed layout of the odc block, release 4.1">
+<img src="doc/images/routed_4_2.png" width="420" alt="routed layout of the odc block, release 4.2">
 
-The picture is the routed layout of release 4.1 (`make r4-image`, which also draws
-`doc/images/gates_4_1.png`, the clock gates and their copies over their banks).
+The picture is the routed layout of release 4.2 (`make r4-image`, which also draws
+`doc/images/gates_4_2.png`, the clock gates and their copies over their banks).
 
-**Release 4.1 is commit 2d0dec0.** It is release 4.0's speed grade with five defects of the
-earlier releases' RTL mended, laid out anew with release 4.0's flow in release 2.0's outline, pins,
-pin order, macro placement, supply grid and spare groups (design `odc4`, `flow/release_4_0.mk`). It
-is signed off by the sign-off command: `make signoff` gives SIGNOFF PASS, at the release bars too,
-with both goals met (30,327 cells against 35,000 and 61.125 mW against 61.3 mW). Two of the
-project's own checks fail and are listed (Status, Open): the scan capture check, as in release 4.0,
-and the gate-lead check on one gate, 0.744 ns against its 0.7 ns bound, so `make signoff` as a
-whole ends in failure.
+**Release 4.2 is in sign-off.** It is release 4.1 with its AXI slave mended against a fall of
+`aresetn` between `aclk` edges, laid out anew with the same flow in release 2.0's outline, pins,
+pin order, macro placement, supply grid and spare groups (design `odc4`, `flow/release_4_0.mk`).
+Its closing run, `make signoff` on a clean clone of the release commit, has not run yet, so the
+table below still gives release 4.1's closing figures; the run record "Release 4.2" and the
+records commit after the release commit give release 4.2's.
 
-**Releases 1.0 to 4.0 are withdrawn** from the hand-off and must not be integrated. Their RTL has
-the faults that release 4.1 mends, and releases 1.0 and 1.1 also those of DR-16 and DR-20 (the
-verification plan and the design review give both). Their views stay in `views/release_1.0/` to
-`views/release_4.0/` for reference only, and their sources, patches, ECO scripts and make targets
-(`make signoff-4.0`, `signoff-3.1` and the rest) stay in the tree outside the build and CI: they
-run at commit 9d773e4, the last at which the withdrawn releases build, and stop at once on later
-commits.
+**Releases 1.0 to 4.1 are withdrawn** from the hand-off and must not be integrated. Release 4.1's
+AXI slave can leave `CTRL`, `IRQ_ENABLE` or a `FRAME_` register partly written for one `aclk`
+cycle after a fall of `aresetn` (DR-44), and the earlier releases' RTL also has the faults that
+release 4.1 mended (DR-38 to DR-42), releases 1.0 and 1.1 also those of DR-16 and DR-20. Their
+views stay in `views/release_1.0/` to `views/release_4.1/` for reference only. Release 4.1's
+layout builds with `make signoff` at commit 609f103; the older releases' sources, patches, ECO
+scripts and make targets (`make signoff-4.0`, `signoff-3.1` and the rest) stay in the tree outside
+the build and CI, run at commit 9d773e4 and stop at once on later commits.
 
-What changed since release 4.0 (each mend has a test that fails on release 4.0's RTL and passes on
-release 4.1's, listed in the verification plan, section Checks seen failing):
+What changed since release 4.1:
 
-- TAP start: each Update-DR of MBIST_START with bit 0 = 1 now sends a start pulse one `tck` period
-  long, so a request that found no run (raised in core reset, or while BIST ran) no longer blocks
-  every later start from the TAP until Test-Logic-Reset. MBIST_START captures 0, and an update with
-  bit 0 = 0 does nothing (interface specification, section Test access port; tap run).
-- Rate buffer: a frame cut short (by the next sof, a misplaced or missing sol, or in a storm) now
-  pays its line's padding and the next header word into the fullness F, as a frame end does, so the
-  words waiting for memory no longer grow from cut to cut (specification, section Rate control;
-  frames and overflow runs).
-- Overdrive decision: a frame whose width or height differs from the previous accepted frame's, and
-  the first frame accepted after a refused sof (`CTRL.enable` at 0, written or cleared by
-  `aresetn`), go out wholly in bypass, and the decoder restarts at them, so no pixel is overdriven
-  from another frame's pixels (interface specification, section Overdrive and bypass; frames and
-  regs runs).
-- AXI slave: `aresetn` reaches nothing but the asynchronous clears of ten registers of the slave
-  (`aresetn_q`, its access state, its channel flags and its handshake registers), so a fall at any
-  phase lets a transaction start whole or not at all. The strobes to the core come from one
-  register, and the table request rises a cycle after its banks are loaded, so a table access takes
-  one `aclk` cycle more. No port-level simulation can show the fault, and `make check-reset-reach`
-  stands in: it passes on release 4.1's netlists and fails on release 4.0's slave.
-- Constraints: removal from `aresetn` is timed at `aresetn_q`, which decides the release edge, and
-  untimed at the slave's other nine clears with the reason; `trst_n` is timed in shift mode as in
-  func (`flow/release_4.0/shift.sdc`). The floor on reset recovery and removal (1.85 and 0.24 ns)
-  is checked by `make check-reset-margin` in every mode at every corner.
-- Clock tree: the probe that picks the gates whose subtrees are built ahead of the tree builder
-  runs in rounds (up to four), the tables' read-data gates are always among them, and a subtree
-  has at most eight leaves, the kit's fanout limit on its root (specification, section Clock tree
-  at 8.0 ns). 14 subtrees are built ahead; one gate still leads by 0.744 ns (Status, Open).
-- Sources: release 3.1's AXI slave, bench, model and unit benches, which release 4.0 built from
-  patches on top of release 3.0's and 1.2's, are committed in `rtl3/`, `tb/`, `model/` and
-  `tests/unit/`.
+- AXI slave: the ten registers that `aresetn` clears as it falls (`aresetn_q`, the access state,
+  the channel flags and the handshake registers) reach every other register only through single
+  flip-flops, each of which takes either the state before the fall or after it. `in_reset`, on
+  the ungated `aclk`, resets the other `aclk` registers, so the read-write registers hold their
+  reset values and `irq` is low from the second edge after the fall. `register_write` decides a
+  register write and the core strobes in the cycle the write starts, and the held address and
+  data then select the register, which loads at the next edge, as the response is taken; a read
+  served in that cycle returns the new value, so the port timing is unchanged. `table_busy`
+  keeps the table request banks from loading while a request can rise. `aresetn_q` moved to the
+  ungated `aclk`, which keeps its removal over the 0.24 ns floor (specification, section Reset
+  distribution; interface specification, section AXI4-Lite slave).
+- Test: no port-level simulation can show the fault, and `make check-cleared-reach` stands in. It
+  walks the netlist from the cleared registers and fails on release 4.1's slave ("70 registers or
+  outputs outside the list are reached": the read-write registers and the strobe register), and
+  passes on release 4.2's netlists with only the listed single decisions and banks reached
+  (verification plan, section Checks seen failing).
+- Interface specification: the frame after a run of frames started in bypass by `force_bypass`,
+  and which read requests count as queued behind a held one (sections Overdrive and bypass, Read
+  port).
 
 ## Targets and results
 
