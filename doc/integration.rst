@@ -13,17 +13,17 @@ specification (ODC interface behaviour), and its design in the specification
 Hand-off views
 ==============
 
-``make r4-views`` builds every view of the current release, 4.1, from the
+``make r4-views`` builds every view of the current release, 4.2, from the
 final database of its routed layout and writes it to ``build/odc4/views``. The
-abstract LEF and the three Liberty files of release 4.1 are also kept in
+abstract LEF and the three Liberty files of release 4.2 are also kept in
 ``views/`` at the top of the repository. Sign-off holds them equal to the ones
 just built from the layout, so a changed layout fails sign-off until ``make
 r4-views-commit`` has copied the new views there and they are committed.
 
-Releases 1.0 to 4.0 are withdrawn and must not be integrated (section
+Releases 1.0 to 4.1 are withdrawn and must not be integrated (section
 Sign-off state). Their views stay in ``views/release_1.0/`` to
-``views/release_4.0/`` for reference, and their layouts build at commit
-9d773e4.
+``views/release_4.1/`` for reference. Release 4.1's layout builds at commit
+609f103, and the older ones at commit 9d773e4.
 
 Release 3.1 is release 3.0's layout with its AXI4-Lite handshake registered
 by a metal-only ECO, and drops into the same place. Its LEF has release 2.0's
@@ -35,14 +35,16 @@ can time the outputs' fall at a reset (``make check-view-arcs``). Release
 ``s_axi_wvalid`` and ``aresetn``. Each Liberty view is written from the
 parasitics of its own corner.
 
-Release 4.1 is the 125 MHz speed grade of release 4.0 with the data faults
-of the earlier releases mended (section Sign-off state). It is a new full
-layout in release 2.0's outline with the same pins, pin order, macro placement, supply grid and spare
-groups, so its abstract has the same outline and pins, and it drops into the
-place of releases 2.x, 3.x and 4.0 (``make r4-lef-pins``). Its Liberty views, like
-release 3.1's, have no arc to the five handshake outputs but the clock's and
-the clear from ``aresetn``, and each is written in a session of its own
-corner, so the fast view carries the fast clock-to-output.
+Release 4.2 is the 125 MHz speed grade of release 4.1 with its AXI slave
+mended against a fall of ``aresetn`` between ``aclk`` edges (section Sign-off
+state); release 4.1 had mended release 4.0's data faults. It is a new full
+layout in release 2.0's outline with the same pins, pin order, macro
+placement, supply grid and spare groups, so its abstract has the same outline
+and pins, and it drops into the place of releases 2.x, 3.x and 4.x (``make
+r4-lef-pins``). Its Liberty views, like release 3.1's, have no arc to the
+five handshake outputs but the clock's and the clear from ``aresetn``, and
+each is written in a session of its own corner, so the fast view carries the
+fast clock-to-output.
 
 ==============  ====================================  =======================================================
 view            file                                  how it is made
@@ -155,7 +157,7 @@ Clocks
 ======
 
 ========  ===================  ==============================================
-clock     release 4.1          what the chip must provide
+clock     release 4.2          what the chip must provide
 ========  ===================  ==============================================
 ``clk``   125 MHz (8.0 ns)     the core clock
 ``aclk``  62.5 MHz (16.0 ns)   from the same source as ``clk`` at half its
@@ -180,13 +182,13 @@ and bist modes:
 =========================  ==========  ===============================================
 ``aclk`` at its pin        pin skew    bound by
 =========================  ==========  ===============================================
-later than ``clk``         0.697 ns    hold from ``clk`` to ``aclk``, fast corner
-                                       (setup from ``aclk`` to ``clk``: 1.181 ns, slow)
-earlier than ``clk``       0.247 ns    hold from ``aclk`` to ``clk``, fast corner
-                                       (setup from ``clk`` to ``aclk``: 1.172 ns, slow)
+later than ``clk``         0.529 ns    hold from ``clk`` to ``aclk``, fast corner
+                                       (setup from ``aclk`` to ``clk``: 1.680 ns, slow)
+earlier than ``clk``       0.228 ns    hold from ``aclk`` to ``clk``, fast corner
+                                       (setup from ``clk`` to ``aclk``: 1.892 ns, slow)
 =========================  ==========  ===============================================
 
-The figures are the slack of release 4.1's routed layout with the flow's
+The figures are the slack of release 4.2's routed layout with the flow's
 extraction (``make check-reset-margin`` prints them), which already holds the
 block's own 50 ps of hold uncertainty and its setup uncertainty, so the chip
 must keep its skew inside them with its own margin on top. In release 3.0 most registers sit behind one of 136
@@ -575,17 +577,22 @@ it.
 Sign-off state
 ==============
 
-Release 4.1, whose views these notes describe, is signed off by the sign-off
+Release 4.2, whose views these notes describe, is signed off by the sign-off
 command: its whole run gives SIGNOFF PASS, at the release bars too, with both
-goals met (30,327 cells with the spares against 35,000, and 61.125 mW
-against 61.3 mW). The project's own scan capture check still fails on copies
-of gates (README, section Status).
+goals met (30,672 cells with the spares against 35,000, and 61.164 mW
+against 61.3 mW). Two of the project's own checks fail and stand in
+``signoff/pending``: the scan capture check, on copies of gates, and the
+gate-lead check, on one gate 5 ps over its bound (README, section Status).
 
 Every earlier release is withdrawn and must not be integrated:
 
 ==================  ==============================================================
 release             why it is withdrawn
 ==================  ==============================================================
+4.1 (``odc4``)      A fall of ``aresetn`` just before an ``aclk`` edge can leave
+                    ``CTRL``, ``IRQ_ENABLE`` or a ``FRAME_`` register partly
+                    written for one ``aclk`` cycle, so a frame can start with a
+                    mixed base, width or height, and ``irq`` can pulse.
 4.0 (``odc4``)      A TAP start request held across ``rst_n`` blocks every later
                     start from the TAP. A frame cut short leaves its padding and
                     the next header uncharged to the fullness, so the rate buffer
@@ -620,17 +627,17 @@ Some figures in these notes are not judged by the sign-off command at all:
 Refreshing the figures
 ======================
 
-The generated tables and pictures come from the release 4.1 layout and the
+The generated tables and pictures come from the release 4.2 layout and the
 instance powers of its closing sign-off run (release 2.0's spare map stands,
-since release 4.1 places the spare groups as release 2.0 does). The commit
+since release 4.2 places the spare groups as release 2.0 does). The commit
 and the DEF's checksum are in each caption. After a change of the layout, and
 a sign-off run on it that writes the instance powers, one call rebuilds every
 one of them::
 
     make r4-handoff
 
-which runs ``make power-handoff port-clocks`` on release 4.1's build. ``make
-r4-image`` draws release 4.1's routed block and its clock gates, copies
+which runs ``make power-handoff port-clocks`` on release 4.2's build. ``make
+r4-image`` draws release 4.2's routed block and its clock gates, copies
 included, with their banks.
 
 ``power-handoff`` writes ``images/ir_vdd.png``, ``ir_vss.png``, ``em_vdd.png``,

@@ -1703,7 +1703,8 @@ from ``pix_in_valid`` would then fail at every encoder gate by 0.05 to
   builds the gates chosen so far and adds those that it leaves within the
   margin, until a round adds none or four have run. The tables' read-data
   gates are always built ahead, because routing near their macros added
-  0.1 ns to their leads. In release 4.1, 14 subtrees were built ahead.
+  0.1 ns to their leads. In release 4.1, 14 subtrees were built ahead, and
+  in release 4.2, 22.
 - A scan lockup latch sits by the flip-flop whose clock it takes, so that it
   stays inside that gate's subtree (one latch 830 um away put 0.1 ns on a
   copy's lead).
@@ -1717,7 +1718,9 @@ builder, with x8 and x4 cells, kept every lead under 0.69 ns but took
 margin of 0.08 ns for every gate met the bound with 43 subtrees but took
 61.54 mW, over the power goal, and the 0.05 ns margin leaves one copy of the
 overdrive unit's gate, whose 25 registers lie around the three table macros,
-0.044 ns over the bound (run record "Release 4.1").
+0.044 ns over the bound (run record "Release 4.1"). On release 4.2's RTL it
+leaves the store manager's ``u_sm/u_pointers/u_gate_ptr_start`` 0.005 ns over
+(run record "Release 4.2").
 
 The trial reports every gate's lead and the gating slack of the port-driven
 gates on the new tree before the full layout is judged, and the routed

@@ -1367,6 +1367,14 @@ copy of the RTL and ran with the twelve runs, all of which passed. The run
 mutants with one more proved equivalent and one set aside, and covers 99.05%
 of lines (2,408 of 2,431) and 97.08% of branches (998 of 1,028).
 
+Release 4.2 changes the AXI slave alone, and the draw keeps the same
+survivors, 17, 95, 98 and 106, with the same changes at the same places, so
+the verdicts below hold. The run ``--only lock,design,bench,coverage,mutants``
+on release 4.2 (CI on a clean clone of the release commit) catches 29 of the
+30 general mutants and 17 of the 20 control mutants, as on release 4.1, and
+covers 99.06% of lines (2,415 of 2,438) and 97.09% of branches (999 of
+1,029).
+
 .. list-table::
    :header-rows: 1
    :widths: 8 26 66

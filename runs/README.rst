@@ -15,7 +15,10 @@ checks (its goals check needs figures of the others), and row 33 judges row 18's
 clock tree, rows 39, 41 to 44 the flow's final report with the power check where one was run, row 40
 judged in full by the sign-off command, and row 45 the closing run. Rows 46 to 51 are release
 4.1: rows 46, 47, 49 and 50 judged by some of the sign-off command's checks, row 48 the first
-closing run, which failed the electrical check, and row 51 the closing run. Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
+closing run, which failed the electrical check, and row 51 the closing run. Rows 52 to 54 are
+release 4.2: row 52 its first layout, judged by every check of the sign-off command (only rebuilt
+failed, its views not yet committed), row 53 the layout of the release judged by four checks,
+and row 54 the closing run. Rows 22 to 26 are full layouts of release 2.0; row 22's slack is the flow's
 at global route with the slow corner's capacitance, and rows 23 to 25 were judged by six
 checks of the sign-off command (size, placement, electrical, slack, clocks and power). Rows 34 to
 37 are release 3.1's metal-only ECO on row 32's layout; row 34's slack is the flow's final report
@@ -121,4 +124,10 @@ run  layout                   stage reached             setup    TNS    hold    
                               (61.125 mW)
 51   release 4.1, clean       sign-off, whole (PASS),   +0.284   0      +0.115  not kept  0      815,166    release_4_1.rst
      clone of 2d0dec0         release bars (PASS)
+52   4.2, ``aresetn_q`` on    sign-off, whole (FAIL:    +0.278   0      +0.130  not kept  0      816,030    release_4_2.rst
+     the gated clock          rebuilt)
+53   4.2, ``aresetn_q`` on    sign-off, four checks     +0.364   0      +0.054  not kept                    release_4_2.rst
+     the ungated clock        (61.164 mW)
+54   release 4.2, clean       sign-off, whole (PASS),   +0.364   0      +0.054  not kept  0      809,861    release_4_2.rst
+     clone of 6645138         release bars (PASS)
 ===  =======================  ========================  =======  =====  ======  ========  =====  =========  ====================

@@ -79,20 +79,20 @@ odc4,bench_latency_cycles,7
 odc4,bench_pixels_per_kcycle,1000
 odc4,bench_power_end_ns,627185
 odc4,bench_power_start_ns,258500
-odc4,cell_area_um2,815166
-odc4,cells_with_spares,30327
+odc4,cell_area_um2,809861
+odc4,cells_with_spares,30672
 odc4,core_area_um2,5.02313e+06
 odc4,die_area_um2,5.08944e+06
 odc4,excepted_endpoints,610
 odc4,exceptions,14
-odc4,hold_slack_ns,0.114982
+odc4,hold_slack_ns,0.054444
 odc4,max_delays_ns,12
 odc4,period_ns,8
-odc4,power_mw,61.125
-odc4,setup_slack_ns,0.2839
-odc4,synth_cells,32160
-odc4,timed_endpoints,69674
-odc4,wire_length_um,3.44962e+06
+odc4,power_mw,61.1638
+odc4,setup_slack_ns,0.363649
+odc4,synth_cells,32440
+odc4,timed_endpoints,69735
+odc4,wire_length_um,3.43435e+06
 odc_eco,bench_cycles,75491
 odc_eco,bench_latency_cycles,7
 odc_eco,bench_pixels_per_kcycle,1000
