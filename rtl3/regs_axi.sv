@@ -4,9 +4,9 @@
 // a ready rises for one cycle in the cycle after the slave sees its valids.
 // Table accesses are passed to the overdrive unit through a four-phase
 // handshake: tbl_req stays high until tbl_ack, and the next request waits for
-// tbl_ack to fall. The fall of aresetn clears the slave's state at once. No
-// other register reads that state but through one flip-flop, so a fall close
-// to an edge reaches each decision whole or not at all.
+// tbl_ack to fall. aresetn clears the slave's state as it falls. The rest read
+// it through one flip-flop per decision, or are banks read only after a whole
+// load (specification, section Reset distribution).
 module regs_axi (
   input  logic        aclk,
   input  logic        root_clk,
