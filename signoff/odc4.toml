@@ -92,7 +92,7 @@ reason = "trst_n is the asynchronous TAP reset of IEEE 1149.1 and clears only TA
 [[crossing]]
 scheme = "other"
 from = ["aresetn"]
-reason = "aresetn is asserted asynchronously and released synchronously to aclk, as AXI defines it. It reaches nothing but the asynchronous clears of ten registers of the AXI slave (aresetn_q, state, the channel flags and the four handshake registers), so the slave stops as it falls. The SDC counts it from the mean aclk arrival and bounds it to one core period, which times the clears' recovery, and times removal at aresetn_q, which decides the release edge; at that edge aresetn_q still holds the other nine at their reset values through bus_up"
+reason = "aresetn is asserted asynchronously and released synchronously to aclk, as AXI defines it. It reaches nothing but the asynchronous clears of ten registers of the AXI slave (aresetn_q, state, the channel flags and the four handshake registers), so the slave stops as it falls. The SDC counts it from the mean aclk arrival and bounds it to one core period, which times the clears' recovery, and times removal at aresetn_q, which decides the release edge; at that edge aresetn_q still holds the other nine at their reset values through bus_up. Every other register reads the ten only through single flip-flops, one for each decision, or is a bank read only after a whole load (specification, section Reset distribution)"
 
 [power]
 workload = "test=workload"

@@ -124,3 +124,9 @@ set_false_path -hold -from [get_ports aresetn] -to [get_pins {u_regs/u_axi/write
   u_regs/u_axi/read_ready_q*/RESET_B u_regs/u_axi/bvalid$*/RESET_B u_regs/u_axi/rvalid$*/RESET_B
   u_regs/u_axi/state*/RESET_B u_regs/u_axi/aw_full$*/RESET_B u_regs/u_axi/w_full$*/RESET_B
   u_regs/u_axi/ar_full$*/RESET_B}]
+
+# As aresetn falls, the ten cleared registers change at any phase of aclk.
+# The other registers read them only through single flip-flops, each taking
+# the state before or after the fall, or are banks read only after a whole
+# load (specification, section Reset distribution; make check-cleared-reach).
+# No exception here names those flip-flops or banks.
