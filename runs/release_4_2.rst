@@ -224,7 +224,10 @@ release 4.0's slave now reaches 52 pins (53 in release 4.1's run), since
 synthesis maps that slave a little differently.
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of 6645138 in
-13 min 42 s, beside the closing run. Mutants: 29 of 30 and 17 of 20 caught,
+13 min 42 s, beside the closing run, and on the records commit 4fc5457 in
+11 min 9 s. Commits 40de12c and f8dc11e change comments and the crossing's
+reason text only; ``make r4-layout`` on their sources gave the same synthesis
+netlist and final DEF (sha256 907dff6a6d32...). Mutants: 29 of 30 and 17 of 20 caught,
 survivors 17, 95, 98 and 106 as in release 4.1; coverage 99.06% of lines and
 97.09% of branches.
 

@@ -101,7 +101,9 @@ Release 4.2's closing run was `make signoff SIGNOFF_ARGS=--record` on a clean cl
 release commit 6645138, then `signoff run signoff/odc4.toml --release` on the same build. It built
 the same final layout, byte for byte, as the working tree's last layout (runs table row 53). The
 records commit after the release commit adds documents, the runs table rows, the hand-off tables
-and maps and `runs/signoff.csv` only.
+and maps and `runs/signoff.csv` only. The two commits after it change comments alone (the slave's
+header comment, the constraints' reset section and the text of the `aresetn` crossing's reason),
+and their sources build the same synthesis netlist and final DEF (checksum 907dff6a6d32).
 
 Closed for release 4.2: the mend of the AXI slave, with the cleared reach check that fails on
 release 4.1's slave and its bad inputs; every check of the sign-off command on
