@@ -278,10 +278,14 @@ from the next pixel. Clearing it in mid-frame brings overdrive back from the
 next pixel only if the frame started overdriven.
 
 Of a run of frames that start in bypass because ``force_bypass`` is 1, the
-decoder follows only every other one, from the run's second. The frame after
-the run is therefore overdriven from the run's last frame when the run has an
-even number of frames, and goes out in bypass when it has an odd number; the
-frame after it is overdriven.
+decoder follows every other one: from the run's first when that frame is one of
+the frames above that go out wholly in bypass (the first frame after ``rst_n``
+or BIST, a frame of another size, the first frame accepted after a refused
+``pix_in_sof``), since the decoder restarts at it, and from the run's second
+otherwise. The frame after the run is therefore overdriven from the run's last
+frame when the decoder followed that frame (a run of an even number of frames
+counted from its second, or of an odd number counted from its first), and goes
+out in bypass otherwise; the frame after that one is overdriven.
 
 If the decoder has no pixel ready when an overdriven frame needs one, the frame
 has starved. ``STATUS.starved`` is set and the rest of the frame goes out in
